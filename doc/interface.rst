@@ -1,0 +1,408 @@
+Schio-FHS interface
+===================
+
+Schio-FHS takes U-plane section descriptors from the host, holds them in
+per-carrier, per-symbol lists, releases each list when its transmit window
+opens, and sends the resulting Ethernet frames to the MAC. This document
+gives what can be seen at the ports and registers. A testbench and a
+reference model are written from it alone.
+
+All multi-byte fields on the MAC stream are big-endian (network order).
+Byte 0 of every 128-bit stream word is ``tdata[7:0]``.
+
+Clocks and resets
+-----------------
+
+=============  ============  ==========================================
+Clock          Frequency     Use
+=============  ============  ==========================================
+``core_clk``   805.664 MHz   Descriptor, payload and MAC streams, all
+                             scheduling state
+``cfg_clk``    402.832 MHz   AXI4-Lite registers. ``core_clk`` divided by
+                             2 outside the block, rising edges aligned
+``air_clk``    491.52 MHz    Radio timebase. One air-time tick per cycle.
+                             Asynchronous to the other two
+=============  ============  ==========================================
+
+Each clock has an active-low reset input (``core_rst_n``, ``cfg_rst_n``,
+``air_rst_n``) that may be asserted asynchronously and is released inside
+the block by a two-stage synchronizer. A reset must be held low for at
+least 4 cycles of its own clock. All three may be asserted in any order and
+any combination.
+
+``core_rst_n``
+   Clears every list, the sorter, the free-slot maps, the pacing bucket,
+   the intake drop counters, the ecpri sequence numbers and all stream
+   state. ``desc_tready``, ``pldat_tready``, ``plreq_valid`` and
+   ``mac_tvalid`` are low while the reset is asserted and for at least two
+   cycles after it is released. A frame in progress on the MAC stream is cut
+   without ``tlast``. The MAC transmit path and the IQ buffer's read side
+   are reset with the same signal at the NIC level, so neither keeps half a
+   frame or half a request. After release the block clears the 128 words of
+   the counter memory (128 cycles, ``STATUS.core_ready`` low). Descriptors
+   may be accepted during the clearing, but no list is released before it
+   ends. Configuration registers keep their values.
+``cfg_rst_n``
+   Returns every register to its reset value, ends any AXI4-Lite
+   transaction in progress without a response, and clears the frame-start
+   capture count. The core keeps running with the reset values of the
+   configuration (see the register table). ``axil_awready``, ``axil_wready``
+   and ``axil_arready`` are low while the reset is asserted.
+``air_rst_n``
+   Restarts the air-time count from 0 and makes the air time invalid in the
+   core (see Air time). A frame-start pulse that arrives while the reset is
+   asserted, or whose capture has not reached the cfg domain when the reset
+   asserts, is never reported.
+
+Ports
+-----
+
+===================  =====  ===========  ====================================
+Port                 Dir    Clock        Description
+===================  =====  ===========  ====================================
+``desc_tdata[95:0]`` in     core         Section descriptor (format below)
+``desc_tvalid``      in     core         AXI4-Stream valid
+``desc_tready``      out    core         AXI4-Stream ready, from a register
+``plreq_addr[17:0]`` out    core         Payload byte address in the IQ buffer
+``plreq_len[13:0]``  out    core         Payload length in bytes, at least 1
+``plreq_valid``      out    core         Request valid
+``plreq_ready``      in     core         Request accepted when both are high
+``pldat_tdata[127:0]`` in   core         Payload bytes in order
+``pldat_tlast``      in     core         Last beat of one request
+``pldat_tvalid``     in     core         AXI4-Stream valid
+``pldat_tready``     out    core         AXI4-Stream ready, from a register
+``mac_tdata[127:0]`` out    core         Frame bytes
+``mac_tkeep[15:0]``  out    core         Valid bytes, all ones except on the
+                                         last beat, where the low
+                                         ``len mod 16`` bits (16 if 0) are set
+``mac_tlast``        out    core         Last beat of a frame
+``mac_tvalid``       out    core         AXI4-Stream valid
+``mac_tready``       in     core         AXI4-Stream ready
+``axil_*``           both   cfg          AXI4-Lite slave, 12-bit byte
+                                         addresses, 32-bit data, no PROT
+``air_frame_start``  in     air          One-cycle pulse at each radio frame
+                                         start
+``scan_en``          in     --           Scan shift enable, 0 in functional use
+``scan_in[7:0]``     in     scan         Scan chain inputs
+``scan_out[7:0]``    out    scan         Scan chain outputs
+===================  =====  ===========  ====================================
+
+Every output comes straight from a register. Every input goes straight
+into a register, so no path runs from an input to an output in one cycle.
+The streams follow AXI4-Stream: once ``tvalid`` is high, the data hold until
+``tready`` is seen high at a rising edge.
+
+Descriptor format
+-----------------
+
+==============  =======  =========================================================
+Field           Bits     Meaning
+==============  =======  =========================================================
+carrier         5:0      Carrier (eAxC table index), 0 to 63
+symbol slot     7:6      Absolute symbol number modulo 4
+deadline        31:8     Air time by which the first byte of each frame of the
+                         section must have left, in air-time ticks
+frame ID        39:32    O-RAN frameId
+subframe ID     43:40    O-RAN subframeId
+slot ID         49:44    O-RAN slotId
+symbol ID       53:50    O-RAN symbolId (sent as 6 bits, upper two zero)
+section ID      65:54    O-RAN sectionId
+start PRB       74:66    First PRB of the section
+PRB count       83:75    Number of PRBs, 1 to 511
+payload address 95:84    Start of the section's IQ data, in 64-byte units
+==============  =======  =========================================================
+
+Descriptors with the same carrier and symbol slot form one list. The
+descriptors of a list are sent in the order they were accepted. The list
+index is ``{carrier, symbol slot}``, 0 to 255.
+
+Intake
+------
+
+A descriptor is accepted in a cycle with ``desc_tvalid`` and
+``desc_tready`` high. Let ``now`` be the core's air time in that cycle and
+``d = (deadline - now) mod 2^24``. Checks are made in this order, and the
+first that fails drops the descriptor and adds one to its cause counter:
+
+1. PRB count 0: malformed (``DROP_MALFORMED``).
+2. ``d == 0`` or ``d >= 2^23`` (the deadline is now or has passed):
+   late (``DROP_LATE``).
+3. ``d > 2^22``: too far ahead (``DROP_FAR``).
+4. The list is open and its tag differs from ``deadline[11:0]``: slot
+   collision (``DROP_COLLISION``).
+
+A descriptor that passes either opens its list (when the list is not open)
+or is appended to it. An open list is released (popped) once and then
+closed. A descriptor for that list index that arrives after the pop opens
+a new list. The tag of a list is ``deadline[11:0]`` of the descriptor that
+opened it. Two descriptors whose deadlines differ only above bit 11 are
+therefore taken as one list. The host must keep the deadlines of one list
+equal.
+
+``desc_tready`` is low while:
+
+- the core is in reset, or the air time is invalid,
+- the sorter has no free entry for a new list after the lists already being
+  opened,
+- a descriptor bank has fewer than two free slots for each descriptor in
+  flight and the next one,
+- the descriptor write queue lacks room for each descriptor in flight and
+  the next one,
+- a pop takes the list memory's read port in the next cycle (one cycle per
+  pop).
+
+At most 1,024 descriptor slots exist. An open list keeps one empty slot at
+its tail, so a list of n descriptors holds n + 1 slots. With every slot
+taken, ``desc_tready`` stays low until a list is released and walked. Every
+descriptor that is accepted is either stored or counted as dropped.
+
+Air time
+--------
+
+The air-time counter counts ``air_clk`` cycles from 0 after ``air_rst_n``
+and wraps at 2^24 (34.13 ms). The core sees it through a Gray-coded
+crossing, 4 to 6 ``core_clk`` cycles behind. The core accepts a new sample
+only if it equals the last accepted value or that value plus one. Any other
+sample, or the air reset, makes the air time invalid. It becomes valid
+again after two consecutive samples that step by 0 or 1. While it is
+invalid:
+
+- ``desc_tready`` is low,
+- no list is popped and no frame is judged late,
+- frames already queued after a pop are marked late and dropped.
+
+When the air time becomes valid again every list in the sorter belongs to
+the old time base. Each is popped at once without pacing credit, walked
+and dropped, and its frames are counted in its carrier's drop counter.
+
+At each rising edge of ``air_clk`` with ``air_frame_start`` high, the
+air-time count of that cycle is captured. The capture reaches the cfg
+domain within 6 ``cfg_clk`` cycles and updates ``FS_TIME`` and adds one to
+``FS_COUNT``. A pulse that comes before the previous capture has been
+taken into the cfg domain (within about 4 ``air_clk`` cycles) may be lost.
+
+Release
+-------
+
+The lists are ordered by deadline, compared modulo 2^24. A sweep checks one
+sorter entry a cycle and marks it expired once its deadline has passed, so
+no entry ages past half the counter range unseen. The list with the
+earliest deadline (the head) is popped when the air time is valid, the
+counter memory is cleared, and either:
+
+- the head is expired, or its deadline has passed (``d`` as above is 0 or
+  at least 2^23). It is then dropped: its descriptors are walked and freed
+  without any payload request or MAC beat, and each descriptor adds
+  ``ceil(PRB count / PRB_PER_FRAME)`` to the carrier's drop counter; or
+- its window is open (``d <= WINDOW``), the pacing credit is not negative,
+  ``PRB_PER_FRAME`` is not 0, and the builder will be free within the
+  pop-to-first-beat limit.
+
+A pop also waits while a write of the head list is still in the intake
+pipeline or the write queue, and while the counter update queue is full.
+
+Pacing
+------
+
+The bucket gains ``RATE / 2^16`` bytes every ``core_clk`` cycle, up to
+``DEPTH`` bytes. It starts at 0 after a core reset. Each frame sent takes
+its length on the MAC stream plus ``OVERHEAD`` bytes from the bucket, in
+the cycle its first beat is loaded into the MAC output register. Dropped
+frames take nothing. The credit may go negative by up to one list's
+bytes. With the default ``RATE`` the long-run rate on the MAC stream,
+counting ``OVERHEAD`` bytes a frame, is 100 Gb/s.
+
+Frames
+------
+
+A released list is sent in descriptor order. Each descriptor becomes
+``ceil(PRB count / PRB_PER_FRAME)`` frames. Frame k (from 0) of a
+descriptor carries ``n_k = min(PRB_PER_FRAME, PRB count - k * PRB_PER_FRAME)``
+PRBs starting at PRB ``start PRB + k * PRB_PER_FRAME``. Its payload is
+``n_k * PRB_BYTES`` bytes, requested as one payload request at byte address
+``(payload address * 64 + k * PRB_PER_FRAME * PRB_BYTES) mod 2^18``.
+
+``PRB_PER_FRAME`` is ``min(255, floor((MTU - H + 18) / PRB_BYTES))``, where
+H is the header length below (34, or 36 with ``COMP.enable``). It is
+recomputed after each write of ``MTU``, ``PRB_BYTES`` or ``COMP`` and can be
+read in ``STATUS``. A value of 0 stops all releases other than drops.
+
+Frame layout:
+
+========  ======  ============================================================
+Bytes     Length  Content
+========  ======  ============================================================
+0-5       6       Destination MAC, ``MAC_DA``
+6-11      6       Source MAC, ``MAC_SA``
+12-13     2       0x8100
+14-15     2       ``{VLAN_PCP, 0, VLAN ID}``, VLAN ID from the header table
+16-17     2       0xAEFE
+18        1       0x10 (eCPRI revision 1, C = 0)
+19        1       0x00 (IQ data)
+20-21     2       eCPRI payload size: frame length - 22
+22-23     2       eAxC ID from the header table
+24        1       Sequence ID of the carrier
+25        1       0x80 (E = 1, subsequence 0)
+26        1       0x90 (downlink, payload version 1, filter index 0)
+27        1       frame ID
+28        1       ``{subframe ID, slot ID[5:2]}``
+29        1       ``{slot ID[1:0], 2'b00, symbol ID}``
+30-31     2       ``{section ID, rb = 0, symInc = 0, start PRB of frame[9:8]}``
+32        1       start PRB of frame [7:0]
+33        1       ``n_k`` (numPrbu)
+34-35     2       ``{COMP.ud_comp_hdr, 0x00}``, only with ``COMP.enable``
+H-        n*PB    Payload bytes, in the order the IQ buffer returns them
+========  ======  ============================================================
+
+The sequence ID of each carrier starts at 0 after a core reset and adds
+one (modulo 256) for each frame of the carrier that is sent. Dropped frames
+do not use a sequence ID.
+
+A frame goes out with no idle beat between its first and last beats. The
+header and payload are merged byte-aligned: with a 34-byte header the first
+payload byte is byte 2 of the third beat. Frames are sent back to back
+when the next frame is ready.
+
+Lateness
+--------
+
+A frame is late if, in the cycle its first beat would be loaded into the
+MAC output register, its deadline has passed (``d`` is 0 or at least 2^23)
+or it was marked late while queued. A late frame is not sent. Its payload,
+if already requested, is read from ``pldat`` and discarded up to its
+``tlast``. It adds one to its carrier's drop counter. Every frame queued
+after a pop is compared with the air time every cycle and marked late once
+its deadline passes, so a long stall on ``mac_tready`` never lets a frame's
+deadline wrap into the future.
+
+Payload interface
+-----------------
+
+Each frame has one payload request. The IQ buffer returns each request's
+bytes in order as ``ceil(len / 16)`` beats, the last with ``pldat_tlast``,
+the unused bytes of the last beat being ignored. Requests are served in
+order. The first beat of a request comes at most 4 cycles after the
+request is accepted, or right after the previous request's last beat,
+whichever is later, and then one beat a cycle while ``pldat_tready`` is
+high. The block issues a request while earlier payload is still streaming,
+and holds at most 4 requests outstanding.
+
+Pop to first beat
+-----------------
+
+Count cycles from the pop of a list that is not dropped. The first beat of
+its first frame is on ``mac_tdata`` with ``mac_tvalid`` high at most 7
+cycles later, not counting cycles in which ``mac_tready`` is low while
+``mac_tvalid`` is high or ``plreq_valid`` is high while ``plreq_ready`` is
+low. The RTL checks this with an assertion.
+
+Counters
+--------
+
+Each carrier has three counters in the counter memory. They are cleared
+after a core reset and wrap.
+
+===========  ====  ===============================================
+Counter      Bits  Counts
+===========  ====  ===============================================
+packets      32    Frames sent on the MAC stream
+drops        32    Frames dropped: late, or in a dropped list
+bytes        64    Bytes of the frames sent, as on the MAC stream
+===========  ====  ===============================================
+
+Updates are made once per list, after its last frame. A host read of a
+carrier includes every update of a list whose last frame has been sent or
+dropped before the read was accepted on ``axil_ar*``.
+
+Registers
+---------
+
+Access is 32-bit. Writes to read-only or unmapped addresses get SLVERR and
+change nothing. Reads of unmapped addresses get SLVERR and data 0. ``wstrb``
+selects the bytes written in the configuration registers. Header-table
+writes take the whole word.
+
+=======  ================  ====  ============  ===================================================
+Offset   Name              Acc   Reset         Fields
+=======  ================  ====  ============  ===================================================
+0x000    ID                RO    0x46485301    Block identifier
+0x004    STATUS            RO    --            [0] air time valid, [1] core ready (out of reset
+                                               and counters cleared), [15:8] PRB_PER_FRAME
+0x008    AIR_TIME          RO    --            [23:0] core air time
+0x010    WINDOW            RW    0x008000      [23:0] W, ticks before the deadline at which a
+                                               list may be released
+0x014    RATE              RW    0x0F83E1      [23:0] bucket gain, bytes a cycle times 2^16
+                                               (15.5152 bytes, 100 Gb/s)
+0x018    DEPTH             RW    0x01000       [19:0] bucket depth, bytes
+0x01C    OVERHEAD          RW    24            [7:0] bytes charged per frame besides its length
+0x020    MTU               RW    1500          [13:0] bytes after the VLAN tag's EtherType,
+                                               FCS excluded; frame length is at most MTU + 18
+0x024    PRB_BYTES         RW    48            [7:0] payload bytes per PRB, 1 to 255
+0x028    COMP              RW    0             [0] enable: udCompHdr and reserved byte present,
+                                               [15:8] ud_comp_hdr
+0x030    MAC_DA_LO         RW    0             [31:0] destination MAC bits 31:0
+0x034    MAC_DA_HI         RW    0             [15:0] destination MAC bits 47:32
+0x038    MAC_SA_LO         RW    0             [31:0] source MAC bits 31:0
+0x03C    MAC_SA_HI         RW    0             [15:0] source MAC bits 47:32
+0x040    VLAN_PCP          RW    0             [2:0] VLAN priority
+0x050    FS_TIME           RO    0             [23:0] air time of the last frame start
+0x054    FS_COUNT          RO    0             [31:0] frame starts captured
+0x060    DROP_LATE         RO    0             Descriptors dropped at intake as late
+0x064    DROP_FAR          RO    0             Descriptors dropped as too far ahead
+0x068    DROP_COLLISION    RO    0             Descriptors dropped on a tag mismatch
+0x06C    DROP_MALFORMED    RO    0             Descriptors dropped with PRB count 0
+0x400    CNT (64 x 16)     RO    0             Carrier c at 0x400 + 16c: +0 packets, +4 drops,
+                                               +8 bytes[31:0], +12 bytes[63:32]
+0x800    HDR (64 x 4)      RW    --            Carrier c at 0x800 + 4c: [11:0] VLAN ID,
+                                               [27:12] eAxC ID
+=======  ================  ====  ============  ===================================================
+
+The MAC address bytes go out most significant first: ``MAC_DA_HI[15:8]``
+is byte 0 of the frame. The destination MAC is ``{MAC_DA_HI[15:0],
+MAC_DA_LO}``.
+
+The intake drop counters are cleared by a core reset. The header table is
+not initialised by any reset, so the host must write every carrier it uses.
+
+A read of ``bytes[31:0]`` of carrier c also latches ``bytes[63:32]`` of the
+same update state, and the next read of ``bytes[63:32]`` of carrier c
+returns the latched value. A read of ``bytes[63:32]`` with no such latch
+(after a reset, or after a read of another counter address) returns the
+current high word.
+
+Counter and header-table accesses take several ``cfg_clk`` cycles. While
+the core is in reset or still clearing its counters they end at once with
+SLVERR (data 0 for reads, no write).
+
+Requests that meet
+------------------
+
+===================================  ==========================================
+Requests                             Outcome
+===================================  ==========================================
+Intake and a pop on the list         The pop takes the read port. Intake loses
+memory's read port                   that cycle (``desc_tready`` low for one
+                                     cycle)
+Walker and write queue on one bank   The walker reads. The queued write waits
+                                     and goes to the bank in a later cycle
+                                     (at most one cycle per bank)
+Host and builder on the header       The builder's read at a pop goes first.
+table                                The host access waits for the next free
+                                     cycle
+Host and update queue on the         The host read goes first between two
+counter memory                       updates and includes every queued update
+                                     of its carrier
+Pop of list L and an append to L     A pop of L waits while any write of L is in
+                                     flight. An append accepted after the pop
+                                     opens a new list
+AXI4-Lite read and write together    Served in either order. A read of a
+                                     register being written returns the old or
+                                     the new value
+Core reset during a counter or       The access ends with SLVERR
+header access
+cfg reset during an access           The access ends with no response. The core
+                                     finishes or drops its half, and nothing is
+                                     written after the reset is released
+Air reset during a frame-start       The capture is either reported in full
+capture transfer                     before the reset asserts, or not at all
+===================================  ==========================================

@@ -1,0 +1,44 @@
+// Single-port memory macro, selected by size
+module fhs_sram_sp #(
+  parameter int WORDS = 256,
+  parameter int BITS = 128,
+  localparam int ADDR_W = $clog2(WORDS)
+) (
+  input  logic              clk,
+  input  logic              ce,
+  input  logic              we,
+  input  logic [ADDR_W-1:0] addr,
+  input  logic [BITS-1:0]   wdata,
+  output logic [BITS-1:0]   rdata
+);
+
+  if (WORDS == 256 && BITS == 128) begin : g_256x128
+    fakeram_256x128 u_macro (
+      .clk     (clk),
+      .ce_in   (ce),
+      .we_in   (we),
+      .addr_in (addr),
+      .wd_in   (wdata),
+      .rd_out  (rdata)
+    );
+  end else if (WORDS == 128 && BITS == 64) begin : g_128x64
+    fakeram7_128x64 u_macro (
+      .clk     (clk),
+      .ce_in   (ce),
+      .we_in   (we),
+      .addr_in (addr),
+      .wd_in   (wdata),
+      .rd_out  (rdata)
+    );
+  end else if (WORDS == 64 && BITS == 28) begin : g_64x28
+    fakeram7_64x28 u_macro (
+      .clk     (clk),
+      .ce_in   (ce),
+      .we_in   (we),
+      .addr_in (addr),
+      .wd_in   (wdata),
+      .rd_out  (rdata)
+    );
+  end
+
+endmodule
