@@ -183,13 +183,44 @@ module schio_fhs
   logic [19:0]             bupd_drops;
 
   // List path: intake, list table, descriptor store, walker
-  // (inner wiring of these four units is declared here)
+  logic                        list_read_valid;
+  logic [LIST_W-1:0]           list_read_list;
+  logic [PTR_W-1:0]            list_read_tail;
+  logic [9:0]                  list_read_count;
+  logic [11:0]                 list_read_tag;
+  logic                        list_write_valid;
+  logic [LIST_W-1:0]           list_write_list;
+  logic [PTR_W-1:0]            list_write_tail;
+  logic [9:0]                  list_write_count;
+  logic [11:0]                 list_write_tag;
+  logic [DESC_BANKS-1:0][8:0]  free_count;
+  logic [DESC_BANKS-1:0][7:0]  slot_row;
+  logic [DESC_BANKS-1:0]       slot_take;
+  logic                        queue_push;
+  logic [1:0]                  queue_bank;
+  logic [7:0]                  queue_row;
+  logic [PTR_W-1:0]            queue_next;
+  fhs_desc_t                   queue_desc;
+  logic [4:0]                  queue_count;
+  logic                        intake_busy;
+  logic                        queue_busy;
+  logic                        walk_start;
+  logic [PTR_W-1:0]            walk_head;
+  logic                        walk_follow;
+  fhs_desc_t                   walk_desc;
+  logic [PTR_W-1:0]            walk_slot;
+  logic                        free_valid;
+  logic [PTR_W-1:0]            free_ptr;
+
+  // A pop of the head list waits while any write of it is in flight
+  assign list_busy = intake_busy | queue_busy;
 
   fhs_intake #(
     .SORT_DEPTH (SORT_DEPTH)
   ) u_intake (
     .clk                  (core_clk),
     .rst                  (core_rst),
+    .scan_en              (scan_en),
     .desc_tdata           (desc_tdata),
     .desc_tvalid          (desc_tvalid),
     .desc_tready          (desc_tready),
@@ -203,6 +234,27 @@ module schio_fhs
     .pop_plan             (pop_plan),
     .pop                  (pop),
     .pop_list             (pop_list),
+    .list_read_valid      (list_read_valid),
+    .list_read_list       (list_read_list),
+    .list_read_tail       (list_read_tail),
+    .list_read_count      (list_read_count),
+    .list_read_tag        (list_read_tag),
+    .list_write_valid     (list_write_valid),
+    .list_write_list      (list_write_list),
+    .list_write_tail      (list_write_tail),
+    .list_write_count     (list_write_count),
+    .list_write_tag       (list_write_tag),
+    .free_count           (free_count),
+    .slot_row             (slot_row),
+    .slot_take            (slot_take),
+    .queue_push           (queue_push),
+    .queue_bank           (queue_bank),
+    .queue_row            (queue_row),
+    .queue_next           (queue_next),
+    .queue_desc           (queue_desc),
+    .queue_count          (queue_count),
+    .busy_list            (sort_head_list),
+    .busy                 (intake_busy),
     .drop_late_count      (drop_late_count),
     .drop_far_count       (drop_far_count),
     .drop_collision_count (drop_collision_count),
@@ -210,15 +262,44 @@ module schio_fhs
   );
 
   fhs_list_table u_list_table (
-    .clk      (core_clk),
-    .rst      (core_rst),
-    .pop      (pop),
-    .pop_list (pop_list)
+    .clk         (core_clk),
+    .rst         (core_rst),
+    .pop         (pop),
+    .pop_list    (pop_list),
+    .read_valid  (list_read_valid),
+    .read_list   (list_read_list),
+    .read_tail   (list_read_tail),
+    .read_count  (list_read_count),
+    .read_tag    (list_read_tag),
+    .write_valid (list_write_valid),
+    .write_list  (list_write_list),
+    .write_tail  (list_write_tail),
+    .write_count (list_write_count),
+    .write_tag   (list_write_tag)
   );
 
   fhs_desc_store u_desc_store (
-    .clk      (core_clk),
-    .rst      (core_rst)
+    .clk         (core_clk),
+    .rst         (core_rst),
+    .scan_en     (scan_en),
+    .free_count  (free_count),
+    .slot_row    (slot_row),
+    .slot_take   (slot_take),
+    .queue_push  (queue_push),
+    .queue_bank  (queue_bank),
+    .queue_row   (queue_row),
+    .queue_next  (queue_next),
+    .queue_desc  (queue_desc),
+    .queue_count (queue_count),
+    .busy_list   (sort_head_list),
+    .busy        (queue_busy),
+    .walk_start  (walk_start),
+    .walk_head   (walk_head),
+    .walk_follow (walk_follow),
+    .walk_desc   (walk_desc),
+    .walk_slot   (walk_slot),
+    .free_valid  (free_valid),
+    .free_ptr    (free_ptr)
   );
 
   fhs_walker u_walker (
@@ -231,6 +312,15 @@ module schio_fhs
     .pop_drop          (pop_drop),
     .cfg_prb_per_frame (cfg_prb_per_frame),
     .walker_idle       (walker_idle),
+    .list_tail         (list_read_tail),
+    .list_count        (list_read_count),
+    .walk_start        (walk_start),
+    .walk_head         (walk_head),
+    .walk_follow       (walk_follow),
+    .walk_desc         (walk_desc),
+    .walk_slot         (walk_slot),
+    .free_valid        (free_valid),
+    .free_ptr          (free_ptr),
     .bd_valid          (bd_valid),
     .bd_desc           (bd_desc),
     .bd_first          (bd_first),
