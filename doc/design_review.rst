@@ -1,0 +1,164 @@
+Schio-FHS design review
+=======================
+
+Before design work the plan was reviewed against the requirements alone, by
+working concrete cases through it (Schio-FHS plan review). Its findings are
+R1 to R13. A second review of the plan, after those fixes, found S1 to S5.
+Each row gives the failing case, the fix now in Schio-FHS plan and Schio-FHS
+interface, and the testbench run or layout check that covers it. Testbench
+runs are named by their plusarg.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 37 8 28 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - Sorter full, 64 carriers on one deadline. A descriptor for a new list
+       is taken and waits in intake for a sorter entry. The next one, for the
+       head list, waits behind it with a write of the head, so the head never
+       pops. A bank out of slots hangs the same way.
+     - serious
+     - Intake decides at acceptance. ``desc_tready`` needs a free sorter entry
+       and two free slots in every bank for each descriptor in flight and the
+       next one.
+     - ``+test=sorter_full``, which must drain completely
+   * - R2
+     - The header is 34 to 36 bytes, so beat 2 needs payload. A request
+       registered in cycle 3 gets its payload in cycle 8 or 9, and the frame
+       has an idle beat or misses the 7-cycle limit. One request at a time
+       carries 82-byte frames at only 85 Gb/s.
+     - serious
+     - First request registered in cycle 1, beat 0 in cycle 6. Up to four
+       requests outstanding. Stalls on ``mac_tready`` and ``plreq_ready`` are
+       not counted.
+     - RTL assertion in every run, ``+test=small_frames`` (IQ latency 4, and
+       1 to 4 at random), ``+test=workload`` for the line rate
+   * - R3
+     - Intake uses both list-memory ports at one descriptor a cycle, and a pop
+       needs the read port too. A pop that waits for a 1,000-descriptor burst
+       waits 1.24 us.
+     - serious
+     - The pop takes the read port for one cycle and intake loses it (about
+       0.2%). The close is a flop.
+     - ``+test=burst``, pop latency and intake rate
+   * - R4
+     - List open state was kept in the list memory, which a core reset does
+       not clear. A descriptor for a list open before the reset appends to a
+       freed slot and is never sorted, so slots leak and lists cross-link.
+     - serious
+     - Open bits are flops cleared by the core reset.
+     - ``+test=reset_core``, with descriptors for every list open before the
+       reset
+   * - R5
+     - An air reset clears the count and the valid flag, but each bit resolves
+       separately. The count 0x5A3C71 (Gray 0x772249) read with its low half
+       already cleared decodes as 0x5A3FFF, 910 ticks ahead, while valid still
+       reads 1. The sorter keeps old keys, and cfg can see a capture that
+       never happened.
+     - serious
+     - A sample is taken only if equal to the last or the last plus one, else
+       the time is invalid. While invalid nothing pops and ``desc_tready`` is
+       low. On return every sorter list is dropped and counted. The cfg side
+       never sees a capture from an air reset.
+     - ``+test=reset_air``, ``+test=reset_min`` (each cycle of a capture
+       transfer, random start states)
+   * - R6
+     - ``mac_tready`` low for 20 ms, or ``RATE`` at 0. The head's key passes
+       2^23 ticks and reads as 17 ms ahead. It leaves 34 ms late, and keys
+       inserted meanwhile break the order.
+     - serious
+     - A sweep sets a sticky expired bit, one entry a cycle. Expired lists pop
+       without credit and the walker drops them while the builder is stalled.
+     - ``+test=stall``, every list dropped and counted, none sent late
+   * - R7
+     - One counter accumulator. Late one-frame lists of carriers 3 and 9
+       dropped two cycles apart collide in its write-back and a count is lost.
+       Intake drops come at up to one a cycle.
+     - serious
+     - Eight-entry update queue merging by carrier, pops held while it is
+       full. Intake drops in flop counters by cause.
+     - ``+test=stall``, ``+test=drops``, every carrier's counters exact
+   * - R8
+     - A 64-bit byte counter read as two words is torn by an update between
+       the reads (2^32 too high).
+     - minor
+     - A read of the low word latches the high word.
+     - ``+test=random``, with a byte counter preloaded just under a low-word
+       wrap
+   * - R9
+     - A core reset alone cuts a frame on the MAC stream, and the IQ buffer
+       still delivers the rest of an old request.
+     - minor
+     - The MAC transmit path and the IQ buffer's read side are reset with
+       ``core_rst_n`` (Schio-FHS integration notes). The bench's models obey
+       that.
+     - ``+test=reset_core``, reset in mid-frame, next frame complete
+   * - R10
+     - With each ready signal on its interface's budget, an input-to-output
+       path in one cycle has 86 ps.
+     - minor
+     - Every output comes from a register and every input goes into one.
+     - Sign-off timing, port paths in ``func``, placed and routed runs
+   * - R11
+     - ``SORT_DEPTH`` was said to move the size 3,500 cells either way. At
+       220 cells an entry, 24 entries remove 1,760 and 48 add 3,520.
+     - minor
+     - Corrected. The estimate is corrected, the design not padded or cut.
+     - Cell count at the first synthesis and at the chosen depth
+   * - R12
+     - IR drop was to be judged at typical, while every target is set at SS
+       (3% is 18.9 mV at 0.63 V). The memory views already draw 2.2 mW each.
+     - minor
+     - Judged at SS. The 5 and 2 mW are added to the views' power.
+     - Sign-off power grid and IR drop at SS
+   * - R13
+     - With ``scan_en`` held at 1 by case analysis, a clock gate passes no
+       edge in the timer, so the flow never repairs shift hold behind gates
+       that sign-off times at FF.
+     - minor
+     - The flow reads one SDC with ``scan_en`` free, and the sign-off modes
+       hold it.
+     - Sign-off timing, ``shift`` mode, hold at FF
+   * - S1
+     - 24 interleaved lists with their tails in one bank, while the walker
+       reads that bank every fourth cycle. The bank takes 18 of 24 writes, and
+       a four-entry write queue overflows.
+     - serious
+     - 16 entries, and ``desc_tready`` also needs queue room for each
+       descriptor in flight and the next one.
+     - ``+test=review2``, ``+test=burst``
+   * - S2
+     - A frame is found late in cycle 5, after its payload request has left.
+       Its payload still arrives and would start the next frame.
+     - serious
+     - Lateness is judged once, when the first beat is loaded into the MAC
+       output register. A late frame's payload is discarded up to its
+       ``tlast``.
+     - ``+test=review2``, ``+test=drops``
+   * - S3
+     - After a MAC stall of 20 ms the frames already queued from a popped
+       list read their deadlines as 14 ms ahead and are sent about 20 ms
+       late.
+     - serious
+     - Each queued frame has a sticky late bit, updated every cycle and set
+       while the air time is invalid.
+     - ``+test=stall``
+   * - S4
+     - With one core period as the Gray bus's maximum delay, bits can differ
+       by more than 2034.5 - 1241.2 = 793 ps. One sample reads n, the next
+       n + 2, and the step check drops every pending list.
+     - serious
+     - ``set_max_delay`` of 600 ps on the bus.
+     - Sign-off timing on the extracted layout at SS and FF, and the
+       crossing check
+   * - S5
+     - The walker counted one drop per descriptor of a dropped list and the
+       builder one per frame, so drop counts depended on the path.
+     - minor
+     - The walker counts ``ceil(PRB count / PRB_PER_FRAME)`` per descriptor.
+     - ``+test=drops``

@@ -1,0 +1,163 @@
+Schio-FHS integration notes
+===========================
+
+Schio-FHS is the transmit-window scheduler of one 100GbE fronthaul port, so
+the NIC holds two instances. It is a hard block, ``schio_fhs``, in ASAP7, with
+its streams on the south edge and its registers, clocks, resets and scan on the
+west edge. Its ports, registers and their behaviour are specified in Schio-FHS
+interface. These notes give what the NIC's top level must provide and what it
+receives.
+
+The block is not signed off yet, and none of the views below has been
+produced. Figures that rest on the memories' typical-only views are
+estimates.
+
+Clocks
+------
+
+=============  ============  ==============================================
+Pin            Frequency     Source and relation
+=============  ============  ==============================================
+``core_clk``   805.664 MHz   The MAC's clock, SerDes line rate over 32
+``cfg_clk``    402.832 MHz   ``core_clk`` divided by 2 from the same source,
+                             rising edges aligned at the block's pins
+``air_clk``    491.52 MHz    Radio timebase, asynchronous to both
+=============  ============  ==============================================
+
+The block times paths between ``core_clk`` and ``cfg_clk`` as synchronous,
+with one core period between a ``core_clk`` edge and the next ``cfg_clk``
+edge. Any skew between the two pins comes straight off the slack of those
+paths, so the divider and its routing must keep the rising edges aligned at
+the pins. The skew that the block can take is its worst setup or hold slack on
+these paths, and will be given here from the routed database.
+
+``air_frame_start`` is a one-cycle pulse timed on ``air_clk``, with a budget
+of 900 ps.
+
+In scan shift the chip's clock controller drives the same 100 MHz shift clock
+onto all three clock pins, and the block has no clock mux.
+
+Resets
+------
+
+Each clock has an active-low reset (``core_rst_n``, ``cfg_rst_n``,
+``air_rst_n``). They may be asserted asynchronously, in any order and any
+combination, and each must be held low for at least 4 cycles of its own clock.
+The block releases them through synchronizers.
+
+The MAC transmit path and the IQ buffer's read side must be reset with
+``core_rst_n``. A core reset alone can cut a frame on the MAC stream without
+``tlast``, and the IQ buffer would otherwise keep delivering the rest of an
+old request into the new one.
+
+The ready and valid outputs are registers with a synchronous reset. They fall
+at the first rising edge of their clock after the reset asserts, and a
+transfer that completes at that edge is lost. Reset the descriptor source
+with ``core_rst_n`` too, or have it send that descriptor again. In the same
+way a cfg reset ends an AXI4-Lite transaction without a response, so the
+master port that drives ``axil_*`` should be reset with ``cfg_rst_n``.
+
+IQ buffer
+---------
+
+The builder commits the header beats of a frame before its payload has
+arrived, counting on the IQ buffer's latency. If the buffer is late, a frame
+gets an idle beat in its middle, which the MAC sends as an underrun. The IQ
+buffer must:
+
+- return each request's bytes in order as ``ceil(len / 16)`` beats, the last
+  with ``pldat_tlast``,
+- serve requests in the order they were accepted,
+- deliver the first beat of a request at most 4 cycles after the request is
+  accepted, or right after the previous request's last beat if that is later,
+- then deliver one beat a cycle while ``pldat_tready`` is high,
+- accept new requests while earlier data are still streaming, up to the 4 that
+  the block holds outstanding.
+
+Addresses are byte addresses in an 18-bit (256 KB) space and wrap at its end.
+
+MAC
+---
+
+The MAC stream is AXI4-Stream without idle beats inside a frame.
+``mac_tready`` may be low at any time. Cycles in which it holds the block back
+are not counted against the block's 7-cycle limit from release to first beat,
+but long stalls make frames late, and late frames are dropped and counted. The
+frame on the stream ends before the FCS, and the MAC adds preamble, FCS and
+padding.
+
+Pins and placement
+------------------
+
+The stream ports sit on the south edge, from west to east ``desc``,
+``plreq``, ``pldat`` and ``mac``. Each port's bits follow the order of the
+block it faces, ``desc`` and ``plreq`` ascending from west to east, ``pldat``
+and ``mac`` descending. The AXI4-Lite port, the clocks, resets, frame start and
+scan are on the west edge. South pins are on M5, west pins on M4. The pin
+table gives the position of each pin.
+
+Signals inside the block use M1 to M7, and its supply mesh uses M8 and M9, so
+the top routes no signal across the block.
+
+Every output comes straight from a register and every input goes straight into
+one. The port budgets in Schio-FHS plan, section Ports and budgets, assume an
+input driven by ``BUFx4_ASAP7_75t_R`` and an output load of 5 fF.
+
+Power
+-----
+
+The supply pins are the M9 straps of the block's grid (``VDD``, ``VSS``). The
+top connects its bumps or its grid to them on M9. M9 is thin in this kit,
+so where the supply enters the straps matters.
+
+The static IR drop limit of 3% per rail (18.9 mV at 0.63 V, SS) holds for this
+level on its own. In a hierarchy the drops of the levels add, so the chip's
+limit must be divided between the block and the levels above it. The memories
+draw an estimated 41.4 mW in the block's analysis.
+
+Scan
+----
+
+There are eight chains. Chains 0 to 5 hold ``core_clk`` flops, chain 6
+``cfg_clk`` and chain 7 ``air_clk``, and none crosses a domain. To shift, hold
+``scan_en`` at 1, drive the 100 MHz shift clock on all three clock pins, and
+shift each chain from ``scan_in[i]`` to ``scan_out[i]``. The scan flops have
+an inverted output only, so a chain's output is its input inverted once per
+flop. The lengths of the chains are given here from the stitched netlist.
+Synchronizer flops are not scanned. ``scan_en`` must be 0 in functional use.
+
+Hand-off views
+--------------
+
+All views are produced by make from a clean checkout. The paths will be given
+once the hand-off target exists.
+
+==============  ================================================  =================
+View            Contents                                          Path
+==============  ================================================  =================
+GDS             Layout, macros merged                             ``build/...``
+LEF             Abstract with pins, obstructions and supply pins  ``build/...``
+Liberty         Timing model at SS and FF, one file a corner      ``build/...``
+Netlist         Final Verilog netlist with scan                   ``build/...``
+SPEF            Extracted parasitics                              ``build/...``
+SDC             Constraints of the ``func`` and ``shift`` modes   ``build/...``
+Pin table       Port, edge, layer and position of each pin        ``build/...``
+==============  ================================================  =================
+
+Known limits
+------------
+
+- A list's tag is ``deadline[11:0]``. Two descriptors of one carrier and symbol
+  slot whose deadlines differ only above bit 11 are taken as one list while it
+  is open, so the host must keep the deadlines of a list equal.
+- At most ``SORT_DEPTH`` lists (32 as planned) can wait for release at once.
+  While the sorter is full ``desc_tready`` is low, for descriptors that would
+  append to an open list too.
+- The core sees the air time 4 to 6 ``core_clk`` cycles late. Lateness is
+  judged against that time.
+- When the air time has been invalid, after an air reset or a broken crossing,
+  all lists waiting for release are dropped and counted.
+- The pacing bucket charges the frame and ``OVERHEAD`` bytes, not the MAC's
+  padding. Frames shorter than 60 bytes, whose payload is under 26 bytes (24
+  with ``udCompHdr``), are paced a little fast.
+- Memory timing and power come from typical-only views and are estimates.

@@ -1,0 +1,774 @@
+Schio-FHS plan
+==============
+
+Schio-FHS schedules the downlink U-plane traffic of one 100GbE fronthaul port
+of the distributed-unit NIC, which holds two instances, one per port. The host
+writes section descriptors into it. The block links them into lists by carrier
+and symbol, orders the lists by air-time deadline and holds each list until its
+transmit window opens. It then splits the sections into frames that fit the
+MTU, writes their Ethernet, VLAN, eCPRI and U-plane headers, fetches the IQ
+payload and sends the frames to the MAC at up to 16 bytes a cycle. A frame that
+would leave at or after its deadline is dropped and counted.
+
+The block is built flat, as one level ``schio_fhs``, in ASAP7 with the kit's
+fakeram macros, at a core clock of 805.664 MHz with scheduled clock skew. What
+it shows at its ports and registers is specified in Schio-FHS interface, and
+this document does not repeat it. Here we describe how the block is built, and
+derive the sizes and margins that the build rests on.
+
+RTL freeze is not declared yet.
+
+None of the figures below was measured on a synthesized or placed design. They
+are derived from the kit's Liberty and LEF files and from the estimates given
+here. Figures that rest on the memories' typical-only views are marked as
+estimates.
+
+Units and data flow
+-------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 18 8 60
+
+   * - Unit
+     - Module
+     - Clock
+     - Function
+   * - Intake
+     - ``fhs_intake``
+     - core
+     - Takes one descriptor a cycle, checks it, appends it to its list or
+       opens a new list, forwards its own list updates still in flight, and
+       inserts new lists into the sorter
+   * - Descriptor store
+     - ``fhs_desc_store``
+     - core
+     - Four 256x128 banks, a free-slot bitmap per bank, the write queue, bank
+       arbitration and the next-pointer path
+   * - List table
+     - ``fhs_list_table``
+     - core
+     - Tail, count and tag of the 256 lists in the two-port memory
+   * - Deadline sorter
+     - ``fhs_sorter``
+     - core
+     - ``SORT_DEPTH`` entries (planned 32, accepted from 24 to 48) kept in
+       deadline order, one insert and one pop a cycle, and the expiry sweep
+   * - Window and pacing
+     - ``fhs_window``
+     - core
+     - Pop decision, the byte-credit bucket
+   * - List walker
+     - ``fhs_walker``
+     - core
+     - Walks a popped list one descriptor a cycle, frees its slots and feeds
+       the builder through a small descriptor queue
+   * - Packet builder
+     - ``fhs_builder``
+     - core
+     - PRB split, headers from the header memory, payload requests, lateness,
+       byte-aligned merge onto the MAC stream
+   * - Counters
+     - ``fhs_counters``
+     - core
+     - Per-carrier packet, byte and drop counters in the counter memory, and
+       the update queue
+   * - Registers
+     - ``fhs_regs``
+     - cfg
+     - AXI4-Lite slave, configuration and status, host access to the counter
+       and header memories
+   * - Air time
+     - ``fhs_airtime``
+     - air, core, cfg
+     - 24-bit air-time counter, its Gray-coded crossing into the core, and the
+       frame-start capture into cfg
+
+Kit cells stay behind wrappers: ``fhs_sram_sp`` for the single-port macros,
+``fhs_sram_2p`` for the two-port macro, ``fhs_clock_gate``, ``fhs_sync`` (a
+two-stage synchronizer) and ``fhs_reset_sync``.
+
+A descriptor goes from intake to the descriptor store and the list table, and a
+new list also goes into the sorter. The window watches the sorter's head. When
+it pops a list, the walker follows the list's next pointers through the banks
+and hands each descriptor to the builder, which turns it into frames on the MAC
+stream. The counters and the registers sit beside this path. For example, a
+descriptor for carrier 5 and symbol slot 2 belongs to list 22 (``{5, 2}``).
+If list 22 is not open, intake opens it, and the sorter takes a new entry with
+the descriptor's deadline as its key and the descriptor's address as the list
+head.
+
+Memories
+--------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 20 10 20 34
+
+   * - Instance
+     - Macro
+     - Size (um)
+     - Ports
+     - Contents
+   * - ``u_desc_bank0`` to ``3``
+     - ``fakeram_256x128``
+     - 16.72 x 84.0
+     - one, no write mask
+     - Descriptor (96 bits) and next pointer (10 bits)
+   * - ``u_list_mem``
+     - ``fakeregfile_128x64``
+     - 8.36 x 33.6
+     - one read, one write, bit mask
+     - Two lists a word: tail (10), count (10), tag (12)
+   * - ``u_count_mem``
+     - ``fakeram7_128x64``
+     - 16.72 x 21.6
+     - one
+     - Two words a carrier: packets and drops (32 + 32), bytes (64)
+   * - ``u_header_mem``
+     - ``fakeram7_64x28``
+     - 14.63 x 6.0
+     - one
+     - VLAN ID (12) and eAxC ID (16) of each carrier
+
+A descriptor address is ``{bank, row}`` (10 bits) and a list index is
+``{carrier, symbol slot}`` (8 bits). All seven macros have a typical view only
+(218 ps clock-to-output, 50 ps setup and hold, the same at every corner), and
+the constraints derate them by 10% at every corner. The kit ships no
+behavioural model for the fakeram7 macros and a model with the wrong ports for
+the fakeregfile. The project therefore has models of all four types.
+
+Clocks, resets and modes
+------------------------
+
+=============  ===================  ===============  ==========================
+Clock          Period               Source           Relation
+=============  ===================  ===============  ==========================
+``core_clk``   1241.212 ps          port             Main clock, SerDes line
+                                                     rate over 32
+``cfg_clk``    2482.424 ps          port             ``core_clk`` over 2 outside
+                                                     the block, rising edges
+                                                     aligned
+``air_clk``    2034.505 ps          port             Radio timebase,
+                                                     asynchronous
+``scan_clk``   10 ns                the three clock  Shift only
+                                    ports
+=============  ===================  ===============  ==========================
+
+There are two modes, ``func`` and ``shift``, each with its own SDC. In shift
+the chip's clock controller drives the shift clock onto all three clock pins,
+so the block has no clock mux, and ``scan_en`` is 1 by case analysis. All
+clocks have 35 ps of setup and 8 ps of hold uncertainty in both modes. The SDC
+derates cells and nets by 5% early and late, and the memories by 10%.
+
+``cfg_clk`` is defined on its port with its rising edge at 0. Paths between
+``core_clk`` and ``cfg_clk`` are then timed as synchronous and get one core
+period. The two trees are built to the same insertion delay, because any
+difference between them is skew on those paths. The limits on the trees are
+given with the skew schedule below.
+
+Crossings
+~~~~~~~~~
+
+Only three things cross between asynchronous clocks. The air time goes from
+``air_clk`` to ``core_clk`` as a 24-bit Gray code with a synchronized valid
+flag. The frame-start capture goes from ``air_clk`` to ``cfg_clk`` as held data
+with a synchronized toggle. The reset ports reach only their synchronizers.
+Each of these paths has a ``set_max_delay -ignore_clock_latency`` and no hold
+check.
+
+The Gray bus gets a maximum delay of 600 ps, not one core period. The count
+steps once per air period (2034.5 ps) and the core samples it every 1241.2 ps.
+If two bits of the bus differ in delay by more than 2034.5 - 1241.2 = 793 ps,
+one sample can still see an old bit while the next sample already sees a bit
+that changed an air cycle later. The core then reads n and next n + 2. The step
+check takes that for a broken time base, makes the air time invalid and drops
+all pending lists when it returns. With one core period as the bound, the
+bits could differ by up to 1241 ps. With 600 ps, 193 ps remain for the clock
+spread between the bits' flops, jitter and the synchronizer's aperture. The 24
+Gray flops and the 24 first synchronizer stages are placed as two tight
+groups to keep the clock spread within each to a few picoseconds. The bound is
+checked on the extracted layout at SS and FF.
+
+The held frame-start capture and its toggle are bounded by one core period.
+The air side keeps a capture in its hold register for 6 air cycles
+(12.2 ns), which covers that bound and the four ``cfg_clk`` cycles (9.9 ns)
+that the cfg side takes to load it. A pulse within those 6 cycles of the
+previous capture is not captured.
+
+Resets
+~~~~~~
+
+Each domain has an active-low reset port (``core_rst_n``, ``cfg_rst_n``,
+``air_rst_n``) that reaches only reset synchronizers (``fhs_reset_sync``). A
+synchronizer asserts its output at once and releases it on the second rising
+edge of its clock after the port rises. All other flops take a synchronous
+reset from it, because no ASAP7 scan flop has an asynchronous reset. What
+each reset does alone is given in Schio-FHS interface, section Clocks and
+resets.
+
+The interface asks for at least 4 cycles of a reset's own clock. A synchronous
+reset needs only one clock edge, and the synchronizer adds two more after the
+release, so the length is set by what the reset must reach in the other
+domains.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 44 30 14
+
+   * - Reset
+     - What must happen while it is held
+     - Need
+     - 4 cycles give
+   * - ``core_rst_n``
+     - Core flops with a reset clear at the first edge. The cfg side sees
+       ``core_ready`` low, which stays low until the 128-cycle counter
+       clear ends, and ends a counter or header access with SLVERR.
+     - One core edge
+     - 4.97 ns, 4 edges
+   * - ``cfg_rst_n``
+     - Registers return to their reset values. The core finishes or drops its
+       half of a counter or header access: at most 3 more cycles of an update
+       in progress, then 2 memory cycles and one to return, about 6 core
+       cycles.
+     - 6 core cycles (7.4 ns)
+     - 9.93 ns, 8 core cycles
+   * - ``air_rst_n``
+     - The count restarts and the valid flag is low for the whole reset. The
+       core must sample the flag low at least once. The air side returns the
+       capture toggle to 0 one air cycle after the flag falls, and the cfg
+       side, which samples the flag with the toggle, must take that return
+       while it still sees the flag low, or it would report a capture.
+     - Two core cycles plus setup (2.5 ns), and after the toggle returns, two
+       cfg cycles plus setup (5.0 ns)
+     - 8.14 ns
+
+The tightest case is the air reset seen from the cfg side. The flag stays low
+for at least 8.14 ns after the toggle returns, against the 5.0 ns needed. The testbench holds each reset for exactly 4 cycles, alone and
+together, from a random state and in each cycle of a transfer between clocks.
+
+Ports and budgets
+-----------------
+
+The ports, their timing and their protocols are specified in Schio-FHS
+interface, section Ports. The budgets count from the mean clock arrival at the
+port registers, and each interface's budget holds for all its signals, the
+ready signal that runs against the stream included.
+
+======================  =====  =====  ==========  ===========================
+Interface               Pins   Clock  Budget      Edge
+======================  =====  =====  ==========  ===========================
+``desc_`` stream in     98     core   560 ps      south
+``plreq_`` request out  34     core   560 ps      south
+``pldat_`` stream in    131    core   620 ps      south
+``mac_`` stream out     147    core   500 ps      south
+``axil_`` registers     106    cfg    1100 ps     west
+``air_frame_start``     1      air    900 ps in   west
+clocks, resets          6                         west
+``scan_``               17     scan   3000 ps     west
+======================  =====  =====  ==========  ===========================
+
+Minimum delays are 0 ps. Inputs are driven by ``BUFx4_ASAP7_75t_R`` and
+outputs load 5 fF in both modes. Every output comes straight from a register
+and every input goes straight into one. An input-to-output path in one cycle
+would have 1241.2 - 560 - 560 - 35 = 86 ps (``desc_tdata`` to
+``desc_tready``, and the same for ``mac_tready`` to ``pldat_tready``), which no
+logic fits. With registers at both ends, an input at 560 ps leaves about
+1241 - 560 - 35 - 35 = 610 ps for the wire to its register, and the 500 ps
+output leaves about 1241 - 500 - 35 - 96 = 610 ps from its register. In
+``func`` the scan ports are timed on the clock of their chain at 40% of its
+period, so that none is left unconstrained.
+
+Operation
+---------
+
+Intake and lists
+~~~~~~~~~~~~~~~~
+
+The banks have no write mask, so intake appends without a read-modify-write of
+the previous descriptor. Each open list owns one reserved empty slot at its
+tail. An append writes the descriptor into that slot, with its next pointer set
+to a freshly reserved slot, which becomes the new tail. A new list reserves two
+slots. The reserved slot is taken from the bank after the previous one, so
+that consecutive descriptors of a list rotate through the four banks and the
+walker reads each bank every fourth cycle.
+
+Intake decides at acceptance whether it can take a descriptor, so that no
+descriptor ever waits inside the pipeline while it holds a write.
+``desc_tready`` is a register and is high only while the sorter has a free
+entry, every bank has two free slots for each descriptor in flight and the
+next one, and the write queue has room for each descriptor in flight and the
+next one. We check the worst case in all four banks because a descriptor's
+bank is known only after its list-table read. A descriptor that ends up
+needing fewer slots returns the rest when it is written.
+
+Each bank serves one access a cycle and the walker has priority. Intake writes
+wait in a write queue of 16 entries, which writes one entry into each bank
+that the walker is not reading in that cycle.
+
+A list enters the sorter with its first descriptor, keyed by that descriptor's
+deadline and carrying its head pointer. Its tag is ``deadline[11:0]``, and a
+later descriptor with another tag is dropped as a slot collision. The open bit
+of each of the 256 lists is a flop that the core reset clears, and the list
+memory is not read as valid after a reset.
+
+Release
+~~~~~~~
+
+A list's window opens ``WINDOW`` ticks before its deadline. The window pops the
+head when all of these hold:
+
+- the air time is valid and the counter memory has been cleared,
+- the head's window is open and the credit is not negative,
+- the builder will be free within the pop-to-first-beat limit,
+- the counter update queue has room.
+
+The pop reads the list's tail and count from the list memory and clears its
+open bit. A descriptor for that list index that arrives after the pop opens a
+new list. A pop of list L waits while the intake pipeline or the write queue
+holds a write of L.
+
+Deadlines are compared modulo 2^24 ticks (34.13 ms). Intake drops a descriptor
+whose deadline is now or has passed, or lies more than 2^22 ticks (8.53 ms)
+ahead. Each key therefore enters the sorter within half the counter range of the
+present.
+
+Walk and build
+~~~~~~~~~~~~~~
+
+The walker reads one descriptor a cycle, frees its slot and passes it to the
+builder's descriptor queue. The builder splits each descriptor into
+``ceil(PRB count / PRB_PER_FRAME)`` frames, reads the carrier's VLAN ID and
+eAxC ID from the header memory, sends one payload request per frame and merges
+the returned payload behind the 34-byte header (36 with ``udCompHdr``) onto the
+MAC stream. ``PRB_PER_FRAME`` is computed in the register block after each
+write of ``MTU``, ``PRB_BYTES`` or ``COMP``, and the datapath needs no divider.
+The builder keeps up to four payload requests outstanding, so that no idle
+beat appears inside or between frames.
+
+Pacing
+~~~~~~
+
+The bucket gains ``RATE / 2^16`` bytes a cycle up to ``DEPTH``. At 100 Gb/s
+the MAC stream carries 12.5e9 / 805.664e6 = 15.515 bytes a cycle, and
+``RATE`` resets to 15.515 x 2^16 = 0x0F83E1. Each frame debits its length plus
+``OVERHEAD`` bytes, 24 by default (preamble and start delimiter 8, FCS 4,
+inter-frame gap 12), when its first beat is loaded into the MAC output
+register.
+
+With that overhead any frame length fits the datapath. A frame of L bytes
+takes ceil(L/16) beats, at most (L + 15)/16 cycles, while the bucket allows
+one every (L + 24)/15.515 cycles on average. The second is larger for any L,
+because 15 x 15.515 < 24 x 16 and 1/16 < 1/15.515. For example, an 82-byte
+frame takes 6 beats and is allowed one every 6.8 cycles, and a 1,474-byte frame
+takes 93 beats against 96.5 cycles. The datapath moves 16 x 8 x 805.664e6 =
+103.1 Gb/s. It keeps up with the paced rate as long as the builder leaves no
+idle beat.
+
+Counters
+~~~~~~~~
+
+The counters are updated once per list, because updating all three counters
+of a carrier costs four memory cycles (read and write of two words). Updates
+wait in an eight-entry queue that merges entries of the same carrier, and
+pops stop while it is full. Descriptors dropped at intake are counted in flop
+counters by cause. A host read of a carrier includes any queued update of it,
+and a read of the low byte word latches the high word.
+
+Store budgets
+~~~~~~~~~~~~~
+
+Descriptor slots
+   There are 1,024 slots (4 x 256). An open list of n descriptors holds
+   n + 1 slots, and up to ``SORT_DEPTH`` slots are reserved tails. With F
+   descriptors in flight in intake, ``desc_tready`` falls once a bank has
+   fewer than 2(F + 1) free slots. The lists rotate through the banks, which
+   therefore fill about evenly, and intake stops with about 8(F + 1) slots
+   free. With four in flight, for example, that is 40 slots, and with 32 open
+   lists the store holds at least 1,024 - 40 - 32 = 952 descriptors.
+
+Write queue
+   The worst case we know is interleaved lists with their tails in one bank.
+   Take 24 open lists whose tails are all in bank 0 and a host that sends one
+   descriptor to each in turn. All 24 writes go to bank 0, one a cycle, while
+   the walker reads bank 0 every fourth cycle. The bank takes 18 writes in
+   those 24 cycles, so 6 wait, 7 counting the cycle in which a write enters
+   the queue. The next 24 writes go to bank 1 while bank 0 drains, and the
+   backlog does not build up from one round to the next. The same pattern
+   peaks at 9 entries with 32 lists and 13 with 48. The queue also keeps room
+   for each descriptor in flight and the next one (5 with four in flight).
+   Sixteen entries hold 9 + 5 = 14 at the planned depth, so intake runs at
+   full rate in this case. At a depth of 48 it loses a few cycles a round.
+   Whatever the pattern, ``desc_tready`` keeps the queue from overflowing.
+   Short lists whose heads sit in one bank can make the walker read that bank
+   more often than every fourth cycle. A queued write then waits longer, and
+   intake slows, but nothing is lost.
+
+List memory ports
+   At one descriptor a cycle intake uses the read port (tail, count and tag
+   of the list) and the write port (the update) every cycle. A pop takes the
+   read port in its cycle, and intake loses that cycle. For example, one
+   symbol of a 100 MHz carrier is 273 PRBs, which take 28 bytes each with
+   9-bit block floating point, about 7,650 bytes a list. At 100 Gb/s such
+   lists end about every 490 cycles, and the pops cost about 0.2% of the
+   intake rate.
+
+Counter update queue
+   One update takes four memory cycles. A sent list takes at least as many
+   cycles as the beats of its frames, and a frame with a 48-byte PRB is
+   82 bytes (6 beats). Sent traffic therefore keeps up. Dropped lists are
+   walked without the builder, and short ones can end every cycle or two. The eight
+   entries take such a burst of eight carriers, merging repeats, before pops
+   stop.
+
+Special cases
+~~~~~~~~~~~~~
+
+Lateness
+   A frame is judged late once, in the cycle its first beat is loaded into
+   the MAC output register, which is after its payload request has left. A
+   late frame is not sent. Its payload is read from ``pldat`` and discarded
+   up to its ``tlast``, so that the next frame starts on its own payload, and
+   the carrier's drop counter counts it.
+
+Queued frames
+   Each frame queued in the builder after a pop carries a sticky late bit.
+   The bit is updated every cycle against the air time and is set while the
+   air time is invalid. A MAC stall of 20 ms therefore cannot make a passed
+   deadline look 14 ms ahead.
+
+Expired lists
+   A sweep checks one sorter entry a cycle and sets a sticky expired bit once
+   the entry's deadline has passed, so no key ages past half the counter range
+   while pops are held up (a MAC stalled for 20 ms, or a rate of 0). An
+   expired list is popped without credit, and the walker drops it even while
+   the builder is stalled.
+
+Dropped lists
+   The walker frees a dropped list's slots without payload requests or MAC
+   beats and adds ``ceil(PRB count / PRB_PER_FRAME)`` per descriptor to the
+   carrier's drop counter, the number of frames the builder would have made.
+
+Air time
+   The core takes a Gray sample only if it equals the last value or the last
+   plus one. Any other sample, or the valid flag falling, makes the air time
+   invalid. While it is invalid no list is popped, queued frames are marked
+   late and ``desc_tready`` is low. When it becomes valid again all lists in
+   the sorter belong to the old time base and are dropped and counted.
+
+Core reset
+   A core reset alone can cut a frame on the MAC stream. The MAC transmit path
+   and the IQ buffer's read side must be reset with ``core_rst_n`` at the NIC
+   level.
+
+Pipeline and timing
+-------------------
+
+Pop to first beat
+~~~~~~~~~~~~~~~~~
+
+The first beat of a popped list must be on ``mac_tdata`` at most 7 cycles
+after the pop, not counting cycles in which ``mac_tready`` or ``plreq_ready``
+holds the block back. The header is 34 to 36 bytes, so the third beat of a
+frame already carries payload, and the payload request has to leave first.
+
+======  =================================================================
+Cycle   Step
+======  =================================================================
+0       Pop. The head pointer goes to the banks and the carrier to the
+        header memory
+1       Descriptor and header words leave the memories. The first payload
+        request is registered from the descriptor word
+2       ``plreq_valid`` is high and the request is accepted
+3 to 5  IQ buffer latency. At the end of cycle 5 header beat 0 is loaded
+        into the MAC output register, lateness is judged and the credit
+        debited
+6       Header beat 0 on ``mac_tdata``. The first payload beat arrives at
+        the latest
+7       Header beat 1
+8       Beat 2, the last header bytes and the first payload bytes
+======  =================================================================
+
+Beat 0 is loaded in cycle 5 before any payload has arrived. This relies on the
+IQ buffer's bound of 4 cycles from acceptance to first beat, which puts the
+payload in the input register in time for beat 2. Beat 0 is out in cycle 6,
+one cycle inside the limit. The designers look for more slack by reading the
+head's first descriptor before the pop. An RTL assertion checks the limit in
+all testbench runs.
+
+Single-cycle loops
+~~~~~~~~~~~~~~~~~~
+
+Three loops must close in one period at SS with 5% OCV and 10% on the
+memories. Flop figures are for ``SDFHx1`` (RVT, SS) at a light load, about
+96 ps clock-to-output after derate and 35 ps setup.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 52 30
+
+   * - Loop
+     - Budget
+     - Left for logic and wire
+   * - Next pointer
+     - 1241.2 - 218 x 1.1 (239.8) - 55 (setup, 50 x 1.1) - 35 = 911.4 ps.
+       The memory clock offset is on both ends and cancels.
+     - 911 ps, 868 ps before the 5% derate (estimate)
+   * - Sorter compare and select
+     - 1241.2 - 96 - 35 - 35 = 1,075 ps. The key register's early clock adds
+       50 ps on the key's paths.
+     - 1,075 ps, 1,125 ps from the key register
+   * - Pacing credit
+     - 1241.2 - 96 - 35 - 35 = 1,075 ps
+     - 1,075 ps for add, clamp and subtract
+
+The slots of a list rotate through the banks, so the next read of a list is
+always in the following bank. The next pointer's row goes from one bank's
+read data through the next bank's address mux into its address. The walker's
+bank is known a cycle ahead, which keeps the write queue's choice out of the
+loop.
+
+The sorter compares the inserted key, fanned out to all entries, with each
+entry's key modulo 2^24, and each entry then keeps its value, takes its
+neighbour's or takes the new key. A pop in the same cycle shifts the other way.
+The RTL compares an insert in its first cycle and places it in its second, so
+the compare and the select each get a full period and the loop through the
+entries holds only the select.
+
+The credit is wider than it looks. It can fall by one list's bytes below zero,
+and a list can reach about 2.9e8 bytes (1,023 descriptors of 511 one-PRB
+frames, each with 36 header bytes, 255 payload bytes and 255 of overhead), so
+the register needs 29 integer bits, a sign and 16 fraction bits. If add, clamp
+and subtract in series do not fit, both outcomes of the clamp can be computed
+at once and chosen by the compare, which leaves one adder and a mux in series.
+
+The derate on the part of the clock tree that the two ends of a loop do not
+have in common comes off these figures. With the registers of each loop placed
+together it is small. Other long paths are pipelined in the RTL before the
+first layout.
+
+Skew schedule
+~~~~~~~~~~~~~
+
+The memory clock pins are clocked 100 ps early at SS. A read path then has
+1241.2 - 239.8 - 35 - 35 + 100 = 1,031 ps (estimate), which pays for the
+request length (``min(PRB count, PRB_PER_FRAME) x PRB_BYTES``) in cycle 1 of
+the pop and for the header assembly. The paths into the memories lose the
+100 ps and keep 1241.2 - 100 - 96 - 55 - 35 = 955 ps (estimate). Their address
+and data registers sit in the channels next to the pins.
+
+At FF the same tree gives about 53 ps. A memory input needs 50 x 1.1 + 8 = 63 ps
+of hold. The 53 ps offset and the launching flop's 43 ps clock-to-output at FF
+cover it with about 30 ps to spare, so the 805 memory inputs need almost no
+hold buffers, where each would need about 22 ps without the offset. The read
+side loses the 53 ps, but a memory's clock-to-output at FF is at least
+218 x 0.9 = 196 ps. These figures are estimates.
+
+The insert-key register (the deadline bits of intake's last stage, which drive
+``sort_ins_key``) is clocked about 50 ps early at SS. That gives the key's
+fan-out to the sorter entries 50 ps more, and the short path into the register
+from the stage before pays for it. No offset is placed on a port
+register, because sign-off holds registers on port paths within 5% of the
+period of the mean arrival.
+
+The final schedule is set from placed timing. Each offset must come within
+15 ps of its plan, and none may exceed 150 ps.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 28 10 10 16 16
+
+   * - Offset
+     - Paths served
+     - Plan SS
+     - Plan FF
+     - Achieved SS
+     - Achieved FF
+   * - Clock pins of the seven memories, early
+     - Memory reads to flops, hold at the memory inputs
+     - 100 ps
+     - 53 ps (estimate)
+     - from the routed database
+     - from the routed database
+   * - Insert-key register (drives ``sort_ins_key``), early
+     - Key fan-out to the entries' compare and select
+     - 50 ps
+     - 27 ps (estimate)
+     - from the routed database
+     - from the routed database
+   * - Port registers
+     - Port budgets
+     - 0
+     - 0
+     - from the routed database
+     - from the routed database
+
+=============================================  =========  =======================
+Tree figure                                    Limit      Achieved
+=============================================  =========  =======================
+``core_clk`` insertion delay, offsets aside    350 ps     from the routed database
+Spread at the flops, offsets aside             80 ps      from the routed database
+Hold-buffer area over cell area                8%         from the routed database
+SLVT cells over all cells                      32%        from the routed database
+=============================================  =========  =======================
+
+Floorplan
+---------
+
+Outline
+~~~~~~~
+
+The outline is 2:1, long along the south edge, and its core is sized for 53%
+utilization at the floorplan, counting the synthesized cells, taps and macros.
+
+=======================================  ====================  ==========
+Item                                     Arithmetic            um2
+=======================================  ====================  ==========
+Descriptor banks                         4 x 16.72 x 84.0      5,617.9
+List memory                              8.36 x 33.6           280.9
+Counter memory                           16.72 x 21.6          361.2
+Header memory                            14.63 x 6.0           87.8
+Macros                                                         6,348
+Logic (48,500 cells at about 0.124 um2)                        6,000
+Core at 53%                              12,348 / 0.53         23,298
+=======================================  ====================  ==========
+
+A 2:1 core of 23,298 um2 is sqrt(2 x 23,298) = 215.9 um wide, so the core is
+216 x 108 um (400 rows of 0.27 um), at 52.9%. The die adds 4.32 um east and
+west and 2.16 um north and south, 224.64 x 112.32 um. The macro sizes come from
+their abstracts and the logic area is the estimate of the Size section, so the
+outline is recomputed from the first synthesis. The 53% counts the synthesized
+cells only. Scan flops, the clock tree and timing repair add to it later.
+
+Macros
+~~~~~~
+
+The kit's memories have all their pins on the left edge, on M4. Each is
+placed flush with the north edge and turned so that its pins face the logic
+that uses them. Coordinates are of the lower left corner, in the core, and the
+placement script snaps them to the site grid.
+
+=================  =======  =========  ======  ===============================
+Instance           x (um)   y (um)     Orient  Pins face
+=================  =======  =========  ======  ===============================
+``u_list_mem``     38.56    74.40      R0      Intake, to the west
+``u_desc_bank0``   48.00    24.00      MY      Channel 1, to the east
+``u_desc_bank1``   80.72    24.00      R0      Channel 1, to the west
+``u_desc_bank2``   97.44    24.00      MY      Channel 2, to the east
+``u_desc_bank3``   130.16   24.00      R0      Channel 2, to the west
+``u_count_mem``    150.00   86.40      MY      Counters, to the east
+``u_header_mem``   150.00   79.32      MY      Builder, to the east
+=================  =======  =========  ======  ===============================
+
+The banks are mirrored in pairs so that each pair's pins face a common channel
+16 um wide, which holds that pair's address mux, write data and read
+registers. The bank row then takes 4 x 16.72 + 2 x 16 = 98.9 um of the 102 um
+between x = 48 and 150 um. Banks 1 and 2 abut on their pinless edges. The
+banks leave a strip 24 um high along the south edge beneath them.
+
+Regions
+~~~~~~~
+
+At about 0.124 um2 a cell, the units fill their regions as follows.
+
+=================================  ========  ============================  =====
+Region                             Free um2  Units                         Fill
+=================================  ========  ============================  =====
+West, x 0 to 48                    4,900     Intake, sorter, registers,    46%
+                                             air time (18,000 cells)
+Middle, channels and south strip   5,400     Descriptor store              18%
+                                             (8,000 cells)
+East, x 150 to 216                 6,680     Builder, walker, window,      42%
+                                             counters (22,500 cells)
+=================================  ========  ============================  =====
+
+The three add up to the 16,980 um2 left beside the macros, which the logic
+fills to 35% on average.
+
+Intake and the sorter fill the west part, between the ``desc`` pins and the
+banks. The AXI4-Lite logic and the synchronizers lie along the west edge. The
+walker, window and builder fill the east part above the ``pldat`` and ``mac``
+pins, with the counters next to the counter memory. The middle region is light
+on purpose. It holds the store's queue and bitmaps, the ``pldat`` input
+registers in the south strip, and the hold and repair buffers that the channels
+need. The west part may spill into the strip under bank 0.
+
+Pins
+~~~~
+
+=====  =================================================  ====  ==========  =========
+Edge   Ports, in order                                    Pins  Core edge   Mean pitch
+=====  =================================================  ====  ==========  =========
+South  desc 98, plreq 34, pldat 131, mac 147, west to     410   216 um      0.527 um
+       east
+West   AXI4-Lite 106, clocks 3, resets 3, frame start 1,  130   108 um      0.831 um
+       scan 17
+=====  =================================================  ====  ==========  =========
+
+South pins are on M5 and west pins on M4, both with a 48 nm track. The pin
+table places them on whole tracks, 10 tracks (0.48 um) apart on the south edge
+and 12 tracks (0.576 um) on the west. Consecutive groups of pins stand 60
+tracks (2.88 um) apart, and each row is centred on its die edge. The south row
+then spans 203.5 um and the west row 81.2 um.
+
+Each stream port's bits follow the order of the block it faces, ``desc`` and
+``plreq`` ascending from west to east, ``pldat`` and ``mac`` descending. The
+pin table is a hand-off view.
+
+Signals are routed on M1 to M7. M8 and M9 carry power only.
+
+Power grid
+----------
+
+The grid has rails on M1 and M2, straps on M5 and M6 over the whole core and
+the macros, and a mesh on M8 and M9. The straps of M9 are the block's supply
+pins (``VDD``, ``VSS``). The memories' supply pins are M4 stripes across their
+full width, which the M5 straps cross. The M6 straps reach M8 through stacked
+vias.
+
+Static IR drop must stay within 3% per rail, 18.9 mV at 0.63 V, judged at SS
+where the other targets are set, with the activity of the workload run. To the
+2.2 mW that each memory's view draws at 805.664 MHz (15.4 mW for seven), the
+analysis adds 5 mW for each 256x128 memory and 2 mW for each other one
+(26 mW), which is conservative. The 41.4 mW of memory power is an estimate.
+The strap pitches are set from the first drop analysis.
+
+Test
+----
+
+There are eight scan chains. Chains 0 to 5 hold ``core_clk`` flops, chain 6
+``cfg_clk`` and chain 7 ``air_clk``. None crosses a domain. Synchronizer and
+reset-synchronizer flops are not scanned, and no chain ends on a
+synchronizer's first stage. Clock gates take ``scan_en`` on their test enable.
+Flops are swapped for scan flops before placement and stitched by location
+after it. ``SDFHx1`` has only an inverted output, and the data invert at each
+flop of a chain.
+
+The flow reads one SDC with ``scan_en`` left free, so that shift paths behind
+clock gates get hold repair. The sign-off modes hold it at 0 (``func``) and 1
+(``shift``) by case analysis. A shift simulation through every chain of the
+final netlist, and a short four-state simulation in which no control output is
+unknown after reset, cover what sign-off does not.
+
+Size
+----
+
+=================================================  ===============
+Unit                                               Estimated cells
+=================================================  ===============
+Sorter, 32 entries of 43 bits                      7,000
+Intake and list table logic                        6,000
+Descriptor store (bitmaps, queue, muxes)           8,000
+Walker and window                                  4,000
+Builder (headers, payload queue, merge)            16,000
+Counters                                           2,500
+Registers and air time                             5,000
+Total                                              about 48,500
+=================================================  ===============
+
+A sorter entry holds a 24-bit key, a 10-bit head pointer, an 8-bit list index
+and the expired bit, and costs about 220 cells. Within its accepted range
+``SORT_DEPTH`` moves the total by about 1,760 cells down (24 entries) and
+3,520 up (48). It is set after the first synthesis to come nearest 50,000
+cells. If the design is still off that size at either end, the estimate is
+corrected, and the design is neither padded nor cut.
