@@ -1,0 +1,30 @@
+# Schio-FHS build
+
+# Sorter depth, accepted from 24 to 48. It defaults to the RTL's own value, which sign-off elaborates,
+# so that a netlist built with another depth is only ever a trial.
+SORT_DEPTH ?= $(shell sed -n 's/^ *parameter int SORT_DEPTH = \([0-9]*\).*/\1/p' rtl/schio_fhs.sv)
+
+RTL_FILES := rtl/fhs_pkg.sv $(sort $(filter-out rtl/fhs_pkg.sv,$(wildcard rtl/*.sv)))
+MEMORIES := fakeram_256x128 fakeregfile_128x64 fakeram7_128x64 fakeram7_64x28
+
+SIGNOFF_CONFIG := signoff/schio_fhs.toml
+
+.PHONY: synth equiv early lock floorplan place
+
+# Synthesis and equivalence, whose rules stand in tools/tools.mk
+include tools/tools.mk
+
+synth: $(SYNTH_NETLIST)
+
+# Floorplan and placement, whose rules stand in tools/layout.mk
+include tools/layout.mk
+
+# Constraints and taps before routing, on the placed DEF that layout.mk names, else on the netlist
+EARLY_DESIGN ?= $(SYNTH_NETLIST)
+
+early: $(EARLY_DESIGN)
+	signoff run $(SIGNOFF_CONFIG) -j 8 --early $(EARLY_DESIGN) --out build/signoff_early
+
+# Locked limits, design description and configuration
+lock:
+	signoff run $(SIGNOFF_CONFIG) -j 8 --only lock,design --out build/signoff_lock
