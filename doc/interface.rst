@@ -151,9 +151,12 @@ equal.
 - a pop takes the list memory's read port in the next cycle (one cycle per
   pop).
 
-At most 1,024 descriptor slots exist. An open list keeps one empty slot at
+The sorter holds ``SORT_DEPTH`` lists (48 in this design). At most 1,024
+descriptor slots exist. An open list keeps one empty slot at
 its tail, so a list of n descriptors holds n + 1 slots. With every slot
-taken, ``desc_tready`` stays low until a list is released and walked. Every
+taken, ``desc_tready`` stays low until a list is released and walked.
+Because each bank keeps two free slots for every descriptor in flight,
+``desc_tready`` falls while any bank has fewer than 10 free slots. Every
 descriptor that is accepted is either stored or counted as dropped.
 
 Air time
@@ -164,8 +167,9 @@ and wraps at 2^24 (34.13 ms). The core sees it through a Gray-coded
 crossing, 4 to 6 ``core_clk`` cycles behind. The core accepts a new sample
 only if it equals the last accepted value or that value plus one. Any other
 sample, or the air reset, makes the air time invalid. It becomes valid
-again after two consecutive samples that step by 0 or 1. While it is
-invalid:
+again after two consecutive samples that step by 0 or 1. It is also
+invalid for the first few cycles after a core reset, until two such samples
+have been seen. While it is invalid:
 
 - ``desc_tready`` is low,
 - no list is popped and no frame is judged late,
@@ -178,8 +182,9 @@ and dropped, and its frames are counted in its carrier's drop counter.
 At each rising edge of ``air_clk`` with ``air_frame_start`` high, the
 air-time count of that cycle is captured. The capture reaches the cfg
 domain within 6 ``cfg_clk`` cycles and updates ``FS_TIME`` and adds one to
-``FS_COUNT``. A pulse that comes before the previous capture has been
-taken into the cfg domain (within about 4 ``air_clk`` cycles) may be lost.
+``FS_COUNT``. Pulses 6 or more ``air_clk`` cycles apart are all reported.
+A pulse that comes sooner after the previous one may be lost. No capture is
+ever reported twice or invented.
 
 Release
 -------
@@ -225,7 +230,12 @@ PRBs starting at PRB ``start PRB + k * PRB_PER_FRAME``. Its payload is
 ``PRB_PER_FRAME`` is ``min(255, floor((MTU - H + 18) / PRB_BYTES))``, where
 H is the header length below (34, or 36 with ``COMP.enable``). It is
 recomputed after each write of ``MTU``, ``PRB_BYTES`` or ``COMP`` and can be
-read in ``STATUS``. A value of 0 stops all releases other than drops.
+read in ``STATUS``. It reads 0 while it is being recomputed (at most 16
+``cfg_clk`` cycles), when ``PRB_BYTES`` is 0, and when ``MTU`` is shorter than
+the header after the EtherType. A value of 0 stops all releases other than
+drops. The configuration should be changed only while no list is pending.
+A change made while frames are in flight may apply from the middle of a
+list.
 
 Frame layout:
 
@@ -311,8 +321,9 @@ bytes        64    Bytes of the frames sent, as on the MAC stream
 ===========  ====  ===============================================
 
 Updates are made once per list, after its last frame. A host read of a
-carrier includes every update of a list whose last frame has been sent or
-dropped before the read was accepted on ``axil_ar*``.
+carrier includes every update of a list whose last frame had been sent or
+dropped at least 8 ``core_clk`` cycles before the read was accepted on
+``axil_ar*``.
 
 Registers
 ---------
@@ -384,8 +395,9 @@ Intake and a pop on the list         The pop takes the read port. Intake loses
 memory's read port                   that cycle (``desc_tready`` low for one
                                      cycle)
 Walker and write queue on one bank   The walker reads. The queued write waits
-                                     and goes to the bank in a later cycle
-                                     (at most one cycle per bank)
+                                     and goes to the bank in a later cycle.
+                                     While the queue lacks room,
+                                     ``desc_tready`` is low
 Host and builder on the header       The builder's read at a pop goes first.
 table                                The host access waits for the next free
                                      cycle

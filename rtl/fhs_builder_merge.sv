@@ -49,6 +49,7 @@ module fhs_builder_merge (
 
   // Payload buffer
   logic [128:0]            buffer_entry [BUFFER_DEPTH];
+  logic [128:0]            head_entry;
   logic [BUFFER_DEPTH-1:0] buffer_clock;
   logic [1:0]              buffer_head;
   logic [1:0]              buffer_tail;
@@ -127,8 +128,10 @@ module fhs_builder_merge (
     end
   end
 
-  assign payload = buffer_empty ? in_data : buffer_entry[buffer_head][127:0];
-  assign payload_last = buffer_empty ? in_last : buffer_entry[buffer_head][128];
+  // The head index never reaches 3, so entry 2 also serves that code
+  assign head_entry = buffer_head == 2'd0 ? buffer_entry[0] : buffer_head == 2'd1 ? buffer_entry[1] : buffer_entry[2];
+  assign payload = buffer_empty ? in_data : head_entry[127:0];
+  assign payload_last = buffer_empty ? in_last : head_entry[128];
   assign payload_present = in_valid || !buffer_empty;
   assign payload_end = in_valid && in_last;
 

@@ -2,7 +2,7 @@
 module schio_fhs
   import fhs_pkg::*;
 #(
-  parameter int SORT_DEPTH = 32
+  parameter int SORT_DEPTH = 48
 ) (
   // Clocks and resets
   input  logic         core_clk,
@@ -91,6 +91,20 @@ module schio_fhs
     .rst_n   (air_rst_n),
     .rst     (air_rst)
   );
+
+  // Stream handshakes in reset
+  // The reset synchronizer asserts at once but the unit registers clear only at
+  // the next edge, so we mask the handshake outputs with the synchronized reset
+  // to keep any transfer from completing while the core is in reset.
+  logic desc_tready_q;
+  logic plreq_valid_q;
+  logic pldat_tready_q;
+  logic mac_tvalid_q;
+
+  assign desc_tready = desc_tready_q & ~core_rst;
+  assign plreq_valid = plreq_valid_q & ~core_rst;
+  assign pldat_tready = pldat_tready_q & ~core_rst;
+  assign mac_tvalid = mac_tvalid_q & ~core_rst;
 
   // Configuration, cfg_clk registers read by the core as timed paths
   logic [23:0] cfg_window;
@@ -223,7 +237,7 @@ module schio_fhs
     .scan_en              (scan_en),
     .desc_tdata           (desc_tdata),
     .desc_tvalid          (desc_tvalid),
-    .desc_tready          (desc_tready),
+    .desc_tready          (desc_tready_q),
     .air_time             (air_time),
     .air_time_valid       (air_time_valid),
     .sort_ins_valid       (sort_ins_valid),
@@ -424,16 +438,16 @@ module schio_fhs
     .hdr_rdata         (hdr_rdata),
     .plreq_addr        (plreq_addr),
     .plreq_len         (plreq_len),
-    .plreq_valid       (plreq_valid),
+    .plreq_valid       (plreq_valid_q),
     .plreq_ready       (plreq_ready),
     .pldat_tdata       (pldat_tdata),
     .pldat_tlast       (pldat_tlast),
     .pldat_tvalid      (pldat_tvalid),
-    .pldat_tready      (pldat_tready),
+    .pldat_tready      (pldat_tready_q),
     .mac_tdata         (mac_tdata),
     .mac_tkeep         (mac_tkeep),
     .mac_tlast         (mac_tlast),
-    .mac_tvalid        (mac_tvalid),
+    .mac_tvalid        (mac_tvalid_q),
     .mac_tready        (mac_tready)
   );
 
