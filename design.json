@@ -23,27 +23,86 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "core_clk", "period_ns": 1.241212, "target_ns": 1.241212},
-    {"port": "cfg_clk", "period_ns": 2.482424, "target_ns": 2.482424},
-    {"port": "air_clk", "period_ns": 2.034505, "target_ns": 2.034505}
+    {
+      "port": "core_clk",
+      "period_ns": 1.241212,
+      "target_ns": 1.241212
+    },
+    {
+      "port": "cfg_clk",
+      "period_ns": 2.482424,
+      "target_ns": 2.482424
+    },
+    {
+      "port": "air_clk",
+      "period_ns": 2.034505,
+      "target_ns": 2.034505
+    }
   ],
-  "reset": {"port": "core_rst_n", "active": "low", "sync": false},
+  "reset": {
+    "port": "core_rst_n",
+    "active": "low",
+    "sync": false
+  },
   "more_resets": [
-    {"port": "cfg_rst_n", "active": "low", "sync": false},
-    {"port": "air_rst_n", "active": "low", "sync": false}
+    {
+      "port": "cfg_rst_n",
+      "active": "low",
+      "sync": false
+    },
+    {
+      "port": "air_rst_n",
+      "active": "low",
+      "sync": false
+    }
   ],
   "bench": {
     "top": "schio_fhs_tb",
-    "files": ["tb/fhs_tb_pkg.sv", "tb/fhs_ref_model.sv", "tb/fhs_tb_iq.sv", "tb/schio_fhs_tb.sv"],
+    "files": [
+      "tb/fhs_tb_pkg.sv",
+      "tb/fhs_ref_model.sv",
+      "tb/fhs_tb_iq.sv",
+      "tb/schio_fhs_tb.sv"
+    ],
     "inc": [],
     "data": [],
-    "plusargs": []
+    "plusargs": [
+      "+test=workload",
+      "+test=random +seed=1",
+      "+test=core_reset +seed=2",
+      "+test=cfg_reset +seed=3",
+      "+test=air_reset +seed=4",
+      "+test=reset_sweep +seed=5",
+      "+test=sorter_fill +seed=6",
+      "+test=short_frames +seed=7",
+      "+test=intake_burst +seed=8",
+      "+test=drop_storm +seed=9",
+      "+test=stall_cases +seed=10",
+      "+test=registers +seed=11"
+    ],
+    "seconds": 40
   },
   "spec": "doc/interface.rst",
   "model": "tb/fhs_ref_model.sv",
-  "macros": ["fakeram_256x128", "fakeregfile_128x64", "fakeram7_128x64", "fakeram7_64x28"],
+  "macros": [
+    "fakeram_256x128",
+    "fakeregfile_128x64",
+    "fakeram7_128x64",
+    "fakeram7_64x28"
+  ],
   "platform": "asap7",
-  "flow": {"config": "flow/config.mk", "sdc": ["constraints/schio_fhs_flow.sdc"]},
-  "goal": {"figure": "bench_line_gbps", "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "flow/config.mk",
+    "sdc": [
+      "constraints/schio_fhs_flow.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_line_gbps",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }

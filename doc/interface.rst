@@ -28,7 +28,10 @@ Each clock has an active-low reset input (``core_rst_n``, ``cfg_rst_n``,
 ``air_rst_n``) that may be asserted asynchronously and is released inside
 the block by a two-stage synchronizer. A reset must be held low for at
 least 4 cycles of its own clock. All three may be asserted in any order and
-any combination.
+any combination. A domain takes effect of a reset at once and leaves it at the
+third rising edge of its clock after the reset input rises. A transfer or a
+frame-start pulse at an earlier edge is ignored, and the ready outputs of that
+domain stay low until then.
 
 ``core_rst_n``
    Clears every list, the sorter, the free-slot maps, the pacing bucket,

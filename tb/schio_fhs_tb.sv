@@ -1,0 +1,2316 @@
+`timescale 1ns/1ps
+
+// Schio-FHS top-level testbench
+module schio_fhs_tb;
+
+  import fhs_tb_pkg::*;
+  import fhs_ref_pkg::*;
+
+  // Run options
+  string        test_name = "workload";
+  int           seed = 1;
+  real          core_period = 1.241212;
+  real          air_period = 2.034505;
+  real          air_phase = 0.7;
+  real          watchdog_ns = 600000.0;
+  fhs_rng       rng;
+  fhs_ref_model model;
+  bit           clocks_running = 1'b0;
+  bit           finished = 1'b0;
+
+  // Clocks and resets
+  logic core_clk = 1'b0;
+  logic cfg_clk = 1'b0;
+  logic air_clk = 1'b0;
+  logic core_rst_n = 1'b0;
+  logic cfg_rst_n = 1'b0;
+  logic air_rst_n = 1'b0;
+
+  // Block ports
+  logic [95:0]  desc_tdata = '0;
+  logic         desc_tvalid = 1'b0;
+  logic         desc_tready;
+  logic [17:0]  plreq_addr;
+  logic [13:0]  plreq_len;
+  logic         plreq_valid;
+  logic         plreq_ready;
+  logic [127:0] pldat_tdata;
+  logic         pldat_tlast;
+  logic         pldat_tvalid;
+  logic         pldat_tready;
+  logic [127:0] mac_tdata;
+  logic [15:0]  mac_tkeep;
+  logic         mac_tlast;
+  logic         mac_tvalid;
+  logic         mac_tready = 1'b0;
+  logic [11:0]  axil_awaddr = '0;
+  logic         axil_awvalid = 1'b0;
+  logic         axil_awready;
+  logic [31:0]  axil_wdata = '0;
+  logic [3:0]   axil_wstrb = '0;
+  logic         axil_wvalid = 1'b0;
+  logic         axil_wready;
+  logic [1:0]   axil_bresp;
+  logic         axil_bvalid;
+  logic         axil_bready = 1'b0;
+  logic [11:0]  axil_araddr = '0;
+  logic         axil_arvalid = 1'b0;
+  logic         axil_arready;
+  logic [31:0]  axil_rdata;
+  logic [1:0]   axil_rresp;
+  logic         axil_rvalid;
+  logic         axil_rready = 1'b0;
+  logic         air_frame_start = 1'b0;
+  logic         scan_en = 1'b0;
+  logic [7:0]   scan_in = '0;
+  logic [7:0]   scan_out;
+
+  schio_fhs dut (
+    .core_clk        (core_clk),
+    .cfg_clk         (cfg_clk),
+    .air_clk         (air_clk),
+    .core_rst_n      (core_rst_n),
+    .cfg_rst_n       (cfg_rst_n),
+    .air_rst_n       (air_rst_n),
+    .desc_tdata      (desc_tdata),
+    .desc_tvalid     (desc_tvalid),
+    .desc_tready     (desc_tready),
+    .plreq_addr      (plreq_addr),
+    .plreq_len       (plreq_len),
+    .plreq_valid     (plreq_valid),
+    .plreq_ready     (plreq_ready),
+    .pldat_tdata     (pldat_tdata),
+    .pldat_tlast     (pldat_tlast),
+    .pldat_tvalid    (pldat_tvalid),
+    .pldat_tready    (pldat_tready),
+    .mac_tdata       (mac_tdata),
+    .mac_tkeep       (mac_tkeep),
+    .mac_tlast       (mac_tlast),
+    .mac_tvalid      (mac_tvalid),
+    .mac_tready      (mac_tready),
+    .axil_awaddr     (axil_awaddr),
+    .axil_awvalid    (axil_awvalid),
+    .axil_awready    (axil_awready),
+    .axil_wdata      (axil_wdata),
+    .axil_wstrb      (axil_wstrb),
+    .axil_wvalid     (axil_wvalid),
+    .axil_wready     (axil_wready),
+    .axil_bresp      (axil_bresp),
+    .axil_bvalid     (axil_bvalid),
+    .axil_bready     (axil_bready),
+    .axil_araddr     (axil_araddr),
+    .axil_arvalid    (axil_arvalid),
+    .axil_arready    (axil_arready),
+    .axil_rdata      (axil_rdata),
+    .axil_rresp      (axil_rresp),
+    .axil_rvalid     (axil_rvalid),
+    .axil_rready     (axil_rready),
+    .air_frame_start (air_frame_start),
+    .scan_en         (scan_en),
+    .scan_in         (scan_in),
+    .scan_out        (scan_out)
+  );
+
+  // IQ buffer
+  int iq_latency_min = 4;
+  int iq_latency_max = 4;
+  int iq_ready_percent = 100;
+  bit judge_core = 1'b0;
+  bit judge_cfg = 1'b0;
+
+  fhs_tb_iq u_iq (
+    .clk           (core_clk),
+    .rst_n         (core_rst_n),
+    .judge         (judge_core),
+    .latency_min   (iq_latency_min),
+    .latency_max   (iq_latency_max),
+    .ready_percent (iq_ready_percent),
+    .seed          (seed),
+    .plreq_addr    (plreq_addr),
+    .plreq_len     (plreq_len),
+    .plreq_valid   (plreq_valid),
+    .plreq_ready   (plreq_ready),
+    .pldat_tdata   (pldat_tdata),
+    .pldat_tlast   (pldat_tlast),
+    .pldat_tvalid  (pldat_tvalid),
+    .pldat_tready  (pldat_tready)
+  );
+
+  //--------------------------------------------------------------------------
+  // Clocks
+  //--------------------------------------------------------------------------
+
+  // cfg_clk is core_clk divided by 2 in the same process, so both rising edges fall in
+  // one time step and the timed cfg-core paths see no race
+  initial begin : clock_core
+    bit cfg_phase;
+    cfg_phase = 1'b0;
+    wait (clocks_running);
+    forever begin
+      #(core_period / 2.0);
+      core_clk = 1'b1;
+      cfg_phase = !cfg_phase;
+      cfg_clk = cfg_phase;
+      #(core_period / 2.0);
+      core_clk = 1'b0;
+    end
+  end
+
+  initial begin : clock_air
+    wait (clocks_running);
+    #(air_phase);
+    forever begin
+      air_clk = 1'b1;
+      #(air_period / 2.0);
+      air_clk = 1'b0;
+      #(air_period / 2.0);
+    end
+  end
+
+  // Cycle counts and our air time
+  longint cycle = 0;
+  int     air_ticks = 0;
+
+  always @(posedge core_clk)
+    cycle <= cycle + 1;
+
+  always @(posedge air_clk or negedge air_rst_n)
+    if (!air_rst_n)
+      air_ticks <= 0;
+    else
+      air_ticks <= air_ticks + 1;
+
+  function automatic int air_now();
+    return air_ticks & TIME_MASK;
+  endfunction
+
+  task automatic wait_core(int cycles);
+    repeat (cycles) @(posedge core_clk);
+  endtask
+
+  task automatic wait_cfg(int cycles);
+    repeat (cycles) @(posedge cfg_clk);
+  endtask
+
+  task automatic wait_air_until(int target);
+    while (time_before(air_now(), target))
+      @(posedge core_clk);
+  endtask
+
+  //--------------------------------------------------------------------------
+  // Resets
+  //--------------------------------------------------------------------------
+
+  // Frame-start captures the cfg side must show
+  int     fs_count_expected = 0;
+  int     fs_offset = -1;
+
+  int     cfg_resets = 0;
+  longint air_assert_cycle = -1000;
+  int     core_edges_after_release = 0;
+
+  // Asserted at a point within a cycle drawn from the run's seed
+  task automatic core_reset_pulse(int cycles);
+    #(core_period * rng.range(50, 950) / 1000.0);
+    core_rst_n = 1'b0;
+    model.core_reset();
+    #(core_period * cycles + 0.01);
+    core_rst_n = 1'b1;
+  endtask
+
+  task automatic cfg_reset_pulse(int cycles);
+    #(core_period * rng.range(50, 1950) / 1000.0);
+    cfg_rst_n = 1'b0;
+    cfg_resets++;
+    model.cfg_previous = model.cfg;
+    model.cfg = cfg_reset_values();
+    model.previous_cfg_until = cycle + 1000000;
+    fs_count_expected = 0;
+    #(2.0 * core_period * cycles + 0.01);
+    cfg_rst_n = 1'b1;
+    model.previous_cfg_until = cycle + 24;
+  endtask
+
+  task automatic air_reset_pulse(int cycles);
+    #(air_period * rng.range(50, 950) / 1000.0);
+    air_rst_n = 1'b0;
+    air_assert_cycle = cycle;
+    model.air_reset();
+    fs_offset = -1;
+    #(air_period * cycles + 0.01);
+    air_rst_n = 1'b1;
+  endtask
+
+  // Outputs that must be low in a core reset and for two cycles after it
+  always @(posedge core_clk) begin : core_reset_outputs
+    if (core_rst_n !== 1'b1)
+      core_edges_after_release = 0;
+    else if (core_edges_after_release < 1000)
+      core_edges_after_release++;
+    if (judge_core && (core_rst_n !== 1'b1 || core_edges_after_release <= 2)) begin
+      if (desc_tready !== 1'b0 || pldat_tready !== 1'b0 || plreq_valid !== 1'b0 || mac_tvalid !== 1'b0)
+        fail($sformatf("core reset: desc_tready %b pldat_tready %b plreq_valid %b mac_tvalid %b, all must be low",
+                       desc_tready, pldat_tready, plreq_valid, mac_tvalid));
+    end else if (judge_core) begin
+      if ($isunknown({desc_tready, pldat_tready, plreq_valid, mac_tvalid}))
+        fail("a core stream control output is unknown");
+    end
+  end
+
+  // desc_tready low while the air time is invalid
+  always @(posedge core_clk) begin : air_reset_intake
+    if (judge_core && air_rst_n !== 1'b1 && cycle > air_assert_cycle + 16 && desc_tready === 1'b1)
+      fail("desc_tready high during an air reset");
+  end
+
+  //--------------------------------------------------------------------------
+  // Descriptor stream
+  //--------------------------------------------------------------------------
+
+  // Each descriptor carries what the test demands of the list it opens
+  typedef struct {
+    desc_t desc;
+    bit    must_send;
+    bit    must_drop;
+  } offer_t;
+
+  offer_t  desc_fifo[$];
+  offer_t  desc_offered;
+  bit      policy_must_send = 1'b0;
+  bit      policy_must_drop = 1'b0;
+  int      queued[LISTS] = '{default: 0};
+  bit      desc_pending = 1'b0;
+  int      desc_gap_percent = 0;
+  longint  desc_accepted = 0;
+  longint  desc_lost_cycles = 0;
+  longint  lists_opened = 0;
+  longint  last_accept_cycle = 0;
+  int      intake_outcomes[7] = '{default: 0};
+
+  always @(posedge core_clk) begin : descriptor_driver
+    intake_e outcome;
+    if (desc_pending && desc_tvalid === 1'b1 && desc_tready === 1'b1) begin
+      outcome = model.intake(desc_offered.desc, cycle, air_now(), desc_offered.must_send,
+                             desc_offered.must_drop);
+      intake_outcomes[outcome]++;
+      if (outcome == INTAKE_UNDECIDED)
+        fail($sformatf("testbench: descriptor %s accepted at air time %0d cannot be judged: %s",
+                       desc_text(desc_offered.desc), air_now(), model.undecided_reason));
+      if (outcome == INTAKE_NEW)
+        lists_opened++;
+      desc_accepted++;
+      queued[desc_offered.desc.carrier * 4 + desc_offered.desc.slot]--;
+      last_accept_cycle = cycle;
+      desc_pending = 1'b0;
+    end else if (desc_pending && desc_tvalid === 1'b1) begin
+      desc_lost_cycles++;
+    end
+    if (!desc_pending && desc_fifo.size() > 0 && !rng.chance(desc_gap_percent)) begin
+      desc_offered = desc_fifo.pop_front();
+      desc_tdata <= desc_pack(desc_offered.desc);
+      desc_tvalid <= 1'b1;
+      desc_pending = 1'b1;
+    end else if (!desc_pending) begin
+      desc_tvalid <= 1'b0;
+    end
+  end
+
+  int section_next = 0;
+  int payload_next = 0;
+
+  function automatic desc_t make_desc(int carrier, int slot, int deadline, int prbs);
+    desc_t d;
+    d.carrier = carrier;
+    d.slot = slot;
+    d.deadline = deadline & TIME_MASK;
+    d.frame_id = rng.range(0, 255);
+    d.subframe_id = rng.range(0, 9);
+    d.slot_id = rng.range(0, 63);
+    d.symbol_id = rng.range(0, 13);
+    d.section_id = section_next;
+    section_next = (section_next + 1) & 12'hFFF;
+    d.start_prb = rng.range(0, 511);
+    d.prb_count = prbs;
+    // Payload ranges of frames still to be requested never overlap, so that a request
+    // names one frame
+    for (int tries = 0; model.payload_in_use(payload_next * 64, prbs * model.cfg.prb_bytes); tries++) begin
+      if (tries == 4096) begin
+        fail("testbench: no free payload range");
+        break;
+      end
+      payload_next = (payload_next + 1) & 12'hFFF;
+    end
+    d.payload_addr = payload_next;
+    payload_next = (payload_next + (prbs * model.cfg.prb_bytes + 63) / 64) & 12'hFFF;
+    return d;
+  endfunction
+
+  task automatic wait_payload_room(int bytes);
+    while (model.payload_in_use(payload_next * 64, bytes))
+      wait_core(32);
+  endtask
+
+  task automatic send_desc(desc_t d);
+    desc_fifo.push_back('{d, policy_must_send, policy_must_drop});
+    queued[d.carrier * 4 + d.slot]++;
+  endtask
+
+  task automatic flush_desc_fifo();
+    foreach (desc_fifo[i])
+      queued[desc_fifo[i].desc.carrier * 4 + desc_fifo[i].desc.slot]--;
+    desc_fifo.delete();
+  endtask
+
+  task automatic wait_desc_room(int depth);
+    while (desc_fifo.size() >= depth)
+      @(posedge core_clk);
+  endtask
+
+  task automatic wait_desc_sent();
+    while (desc_fifo.size() > 0 || desc_pending)
+      @(posedge core_clk);
+  endtask
+
+  // Frame bytes charged by a section under the current configuration
+  function automatic int section_bytes(int prbs);
+    int per_frame;
+    int frames;
+    per_frame = prb_per_frame(model.cfg);
+    frames = (prbs + per_frame - 1) / per_frame;
+    return frames * (header_bytes(model.cfg) + model.cfg.overhead) + prbs * model.cfg.prb_bytes;
+  endfunction
+
+  //--------------------------------------------------------------------------
+  // Payload requests
+  //--------------------------------------------------------------------------
+
+  always @(posedge core_clk) begin : request_monitor
+    if (judge_core && core_rst_n === 1'b1 && plreq_valid === 1'b1 && plreq_ready === 1'b1)
+      model.check_request(plreq_addr, plreq_len);
+  end
+
+  //--------------------------------------------------------------------------
+  // MAC stream
+  //--------------------------------------------------------------------------
+
+  int  mac_ready_percent = 100;
+  bit  mac_hold = 1'b0;
+  int  mac_low_run = 0;
+
+  always @(posedge core_clk) begin : mac_ready_driver
+    if (mac_hold) begin
+      mac_tready <= 1'b0;
+    end else if (mac_ready_percent >= 100) begin
+      mac_tready <= 1'b1;
+    end else if (mac_low_run > 0) begin
+      mac_low_run--;
+      mac_tready <= 1'b0;
+    end else if (!rng.chance(mac_ready_percent)) begin
+      mac_low_run = rng.chance(10) ? rng.range(4, 40) : 0;
+      mac_tready <= 1'b0;
+    end else begin
+      mac_tready <= 1'b1;
+    end
+  end
+
+  logic [7:0]       frame_data[$];
+  bit               frame_open = 1'b0;
+  int               frame_beats = 0;
+  longint           frame_first_cycle = 0;
+  int               frame_first_now = 0;
+  int               frame_epoch = 0;
+  longint           frame_pop_bound = 0;
+  bit               frame_debited = 1'b0;
+  bit               beat_waiting = 1'b0;
+  logic [127:0]     held_data = '0;
+  logic [15:0]      held_keep = '0;
+  logic             held_last = 1'b0;
+  longint           non_stall[16] = '{default: 0};
+  int               non_stall_head = 0;
+  longint           frames_cut = 0;
+  longint           mac_idle_since = 0;
+  fhs_stream_frames last_record = null;
+  longint           last_frame_end = 0;
+  bit               check_back_to_back = 1'b0;
+  longint           back_to_back_checked = 0;
+
+  // Pacing credit as we see it, and the line-rate record
+  real              bucket = 0.0;
+  real              bucket_floor = 0.0;
+  longint           bucket_dry_cycle = -1;
+  bit               measure_rate = 1'b0;
+  longint           rate_start[$];
+  int               rate_bytes[$];
+  bit               rate_list_first[$];
+
+  always @(posedge core_clk) begin : mac_monitor
+    bit stall;
+    int length;
+    if (core_rst_n !== 1'b1) begin
+      if (frame_open)
+        frames_cut++;
+      frame_open = 1'b0;
+      frame_beats = 0;
+      frame_data.delete();
+      beat_waiting = 1'b0;
+      bucket = 0.0;
+      mac_idle_since = cycle;
+    end else if (judge_core) begin
+      if (core_edges_after_release > 2) begin
+        bucket += model.cfg.rate / 65536.0;
+        if (bucket > model.cfg.depth)
+          bucket = model.cfg.depth;
+      end
+
+      stall = (mac_tvalid === 1'b1 && mac_tready !== 1'b1) || (plreq_valid === 1'b1 && plreq_ready !== 1'b1);
+      if (!stall) begin
+        non_stall[non_stall_head] = cycle;
+        non_stall_head = (non_stall_head + 1) % 16;
+      end
+
+      if (beat_waiting && (mac_tvalid !== 1'b1 || mac_tdata !== held_data || mac_tkeep !== held_keep ||
+                           mac_tlast !== held_last))
+        fail("MAC beat withdrawn or changed before it was accepted");
+
+      if (mac_tvalid === 1'b1) begin
+        mac_idle_since = cycle;
+        if ($isunknown({mac_tlast, mac_tkeep}))
+          fail("mac_tlast or mac_tkeep unknown on a valid beat");
+        if (!frame_open) begin
+          frame_open = 1'b1;
+          frame_first_cycle = cycle;
+          frame_first_now = air_now();
+          frame_epoch = model.epoch;
+          frame_pop_bound = non_stall[(non_stall_head + 16 - 10) % 16];
+          frame_debited = 1'b0;
+        end
+        if (frame_beats == 1 && !frame_debited) begin
+          length = {mac_tdata[39:32], mac_tdata[47:40]} + 22;
+          bucket -= length + model.cfg.overhead;
+          frame_debited = 1'b1;
+          if (bucket < bucket_floor)
+            bucket_floor = bucket;
+          if (bucket < 0.0 && bucket_dry_cycle < 0 && measure_rate)
+            bucket_dry_cycle = cycle;
+          if (bucket < -(model.largest_stream_bytes + 2 * 16400 + 256))
+            fail($sformatf("pacing credit %0.0f bytes, below one list's bytes", bucket));
+        end
+        if (mac_tready === 1'b1) begin
+          if (mac_tlast !== 1'b1 && mac_tkeep !== 16'hFFFF)
+            fail($sformatf("mac_tkeep 0x%04h on a beat that is not the last", mac_tkeep));
+          if (mac_tlast === 1'b1 && (mac_tkeep == 16'h0000 || ((({1'b0, mac_tkeep}) + 17'd1) & {1'b0, mac_tkeep}) != 0))
+            fail($sformatf("mac_tkeep 0x%04h on a last beat is not a run of low bits", mac_tkeep));
+          for (int i = 0; i < 16; i++)
+            if (mac_tkeep[i] === 1'b1)
+              frame_data.push_back(mac_tdata[i*8 +: 8]);
+          frame_beats++;
+          beat_waiting = 1'b0;
+          if (mac_tlast === 1'b1) begin
+            finish_frame();
+            frame_open = 1'b0;
+            frame_beats = 0;
+            frame_data.delete();
+          end
+        end else begin
+          beat_waiting = 1'b1;
+          held_data = mac_tdata;
+          held_keep = mac_tkeep;
+          held_last = mac_tlast;
+        end
+      end else begin
+        if (frame_beats > 0)
+          fail("idle cycle inside a MAC frame");
+        beat_waiting = 1'b0;
+      end
+    end
+  end
+
+  task automatic finish_frame();
+    fhs_stream_frames record;
+    bit same_epoch;
+    same_epoch = frame_epoch == model.epoch;
+    record = model.check_frame(frame_data, frame_first_cycle, frame_first_now, frame_pop_bound, same_epoch);
+    if (record != null) begin
+      if (record.stream.epoch != model.epoch && frame_first_cycle > air_assert_cycle + 20)
+        fail($sformatf("frame of carrier %0d from before the air reset started %0d cycles after it",
+                       record.stream.carrier, frame_first_cycle - air_assert_cycle));
+      if (check_back_to_back && record == last_record) begin
+        back_to_back_checked++;
+        if (frame_first_cycle != last_frame_end + 1)
+          fail($sformatf("%0d idle cycles between two frames of list carrier %0d slot %0d",
+                         frame_first_cycle - last_frame_end - 1, record.stream.carrier, record.stream.list % 4));
+      end
+      if (measure_rate) begin
+        rate_start.push_back(frame_first_cycle);
+        rate_bytes.push_back(frame_data.size() + 24);
+        rate_list_first.push_back(record.first_cycle == frame_first_cycle);
+      end
+    end
+    last_record = record;
+    last_frame_end = cycle;
+  endtask
+
+  // Line rate from the first list that starts after the credit first ran dry to the start
+  // of the last list. Both ends are pops at a credit just above zero, so the bytes in
+  // between are what the pacer granted over that time.
+  function automatic real line_gbps();
+    int     first;
+    int     last;
+    longint bytes;
+    first = -1;
+    last = -1;
+    foreach (rate_start[i]) begin
+      if (rate_list_first[i] && bucket_dry_cycle >= 0 && rate_start[i] > bucket_dry_cycle && first < 0)
+        first = i;
+      if (rate_list_first[i])
+        last = i;
+    end
+    if (first < 0 || last <= first)
+      return 0.0;
+    bytes = 0;
+    for (int i = first; i < last; i++)
+      bytes += rate_bytes[i];
+    return bytes * 8.0 / ((rate_start[last] - rate_start[first]) * core_period);
+  endfunction
+
+  task automatic start_rate_measure();
+    rate_start.delete();
+    rate_bytes.delete();
+    rate_list_first.delete();
+    bucket_dry_cycle = -1;
+    measure_rate = 1'b1;
+  endtask
+
+  //--------------------------------------------------------------------------
+  // AXI4-Lite
+  //--------------------------------------------------------------------------
+
+  int          axil_ready_percent = 100;
+  int          aw_count = 0;
+  int          w_count = 0;
+  int          b_count = 0;
+  int          ar_count = 0;
+  int          r_count = 0;
+  bit          b_waiting = 1'b0;
+  bit          r_waiting = 1'b0;
+  logic [1:0]  held_bresp = '0;
+  logic [1:0]  held_rresp = '0;
+  logic [31:0] held_rdata = '0;
+
+  always @(posedge cfg_clk) begin : axil_monitor
+    if (cfg_rst_n !== 1'b1) begin
+      if (judge_cfg && (axil_awready !== 1'b0 || axil_wready !== 1'b0 || axil_arready !== 1'b0))
+        fail($sformatf("cfg reset: awready %b wready %b arready %b, all must be low",
+                       axil_awready, axil_wready, axil_arready));
+      aw_count = 0;
+      w_count = 0;
+      b_count = 0;
+      ar_count = 0;
+      r_count = 0;
+      b_waiting = 1'b0;
+      r_waiting = 1'b0;
+    end else if (judge_cfg) begin
+      if ($isunknown({axil_awready, axil_wready, axil_arready, axil_bvalid, axil_rvalid}))
+        fail("an AXI4-Lite control output is unknown");
+
+      // Responses, judged against the requests of earlier edges
+      if (axil_bvalid === 1'b1) begin
+        if (aw_count <= b_count || w_count <= b_count)
+          fail("AXI4-Lite write response without an outstanding write");
+        if (b_waiting && axil_bresp !== held_bresp)
+          fail("bresp changed while bvalid waited");
+        if (axil_bready) begin
+          b_count++;
+          b_waiting = 1'b0;
+        end else begin
+          b_waiting = 1'b1;
+          held_bresp = axil_bresp;
+        end
+      end else if (b_waiting) begin
+        fail("bvalid withdrawn before bready");
+        b_waiting = 1'b0;
+      end
+
+      if (axil_rvalid === 1'b1) begin
+        if (ar_count <= r_count)
+          fail("AXI4-Lite read response without an outstanding read");
+        if (axil_rresp === RESP_SLVERR && axil_rdata !== 32'h0)
+          fail($sformatf("read with SLVERR returned data 0x%08h", axil_rdata));
+        if (r_waiting && (axil_rresp !== held_rresp || axil_rdata !== held_rdata))
+          fail("rresp or rdata changed while rvalid waited");
+        if (axil_rready) begin
+          r_count++;
+          r_waiting = 1'b0;
+        end else begin
+          r_waiting = 1'b1;
+          held_rresp = axil_rresp;
+          held_rdata = axil_rdata;
+        end
+      end else if (r_waiting) begin
+        fail("rvalid withdrawn before rready");
+        r_waiting = 1'b0;
+      end
+
+      if (axil_awvalid && axil_awready === 1'b1)
+        aw_count++;
+      if (axil_wvalid && axil_wready === 1'b1)
+        w_count++;
+      if (axil_arvalid && axil_arready === 1'b1)
+        ar_count++;
+    end
+  end
+
+  // One process serves each AXI4-Lite direction, so a read and a write can overlap. It
+  // drives the inputs a short time after the clock edge because Verilator runs a
+  // non-blocking assignment in a process started by an initial block as a blocking one.
+  localparam real DRIVE_DELAY = 0.05;
+
+  typedef struct {
+    logic [11:0] address;
+    logic [31:0] data;
+    logic [3:0]  strobe;
+  } axil_request_t;
+
+  axil_request_t write_requests[$];
+  axil_request_t read_requests[$];
+  int            writes_done = 0;
+  int            reads_done = 0;
+  int            writes_asked = 0;
+  int            reads_asked = 0;
+  logic [1:0]    write_resp = '0;
+  logic [1:0]    read_resp = '0;
+  logic [31:0]   read_data = '0;
+
+  initial begin : axil_write_server
+    axil_request_t request;
+    int            resets;
+    int            waited;
+    bit            reset_hit;
+    bit            address_taken;
+    bit            data_taken;
+    bit            response_taken;
+    logic [1:0]    response;
+    forever begin
+      while (write_requests.size() == 0)
+        @(posedge cfg_clk);
+      request = write_requests.pop_front();
+      resets = cfg_resets;
+      write_resp = RESP_NONE;
+      @(posedge cfg_clk);
+      #(DRIVE_DELAY);
+      if (cfg_rst_n === 1'b1 && cfg_resets == resets) begin
+        axil_awaddr = request.address;
+        axil_awvalid = 1'b1;
+        axil_wdata = request.data;
+        axil_wstrb = request.strobe;
+        axil_wvalid = 1'b1;
+        axil_bready = rng.chance(axil_ready_percent);
+        waited = 0;
+        forever begin
+          @(posedge cfg_clk);
+          reset_hit = cfg_resets != resets || cfg_rst_n !== 1'b1;
+          address_taken = axil_awvalid && axil_awready === 1'b1;
+          data_taken = axil_wvalid && axil_wready === 1'b1;
+          response_taken = axil_bready && axil_bvalid === 1'b1;
+          response = axil_bresp;
+          #(DRIVE_DELAY);
+          if (address_taken)
+            axil_awvalid = 1'b0;
+          if (data_taken)
+            axil_wvalid = 1'b0;
+          if (response_taken)
+            write_resp = response;
+          waited++;
+          if (waited > 400)
+            fail($sformatf("AXI4-Lite write to 0x%03h got no response", request.address));
+          if (reset_hit || response_taken || waited > 400)
+            break;
+          axil_bready = rng.chance(axil_ready_percent);
+        end
+        axil_awvalid = 1'b0;
+        axil_wvalid = 1'b0;
+        axil_bready = 1'b0;
+      end
+      writes_done++;
+    end
+  end
+
+  initial begin : axil_read_server
+    axil_request_t request;
+    int            resets;
+    int            waited;
+    bit            reset_hit;
+    bit            address_taken;
+    bit            response_taken;
+    logic [1:0]    response;
+    logic [31:0]   value;
+    forever begin
+      while (read_requests.size() == 0)
+        @(posedge cfg_clk);
+      request = read_requests.pop_front();
+      resets = cfg_resets;
+      read_resp = RESP_NONE;
+      read_data = '0;
+      @(posedge cfg_clk);
+      #(DRIVE_DELAY);
+      if (cfg_rst_n === 1'b1 && cfg_resets == resets) begin
+        axil_araddr = request.address;
+        axil_arvalid = 1'b1;
+        axil_rready = rng.chance(axil_ready_percent);
+        waited = 0;
+        forever begin
+          @(posedge cfg_clk);
+          reset_hit = cfg_resets != resets || cfg_rst_n !== 1'b1;
+          address_taken = axil_arvalid && axil_arready === 1'b1;
+          response_taken = axil_rready && axil_rvalid === 1'b1;
+          response = axil_rresp;
+          value = axil_rdata;
+          #(DRIVE_DELAY);
+          if (address_taken)
+            axil_arvalid = 1'b0;
+          if (response_taken) begin
+            read_resp = response;
+            read_data = value;
+          end
+          waited++;
+          if (waited > 400)
+            fail($sformatf("AXI4-Lite read of 0x%03h got no response", request.address));
+          if (reset_hit || response_taken || waited > 400)
+            break;
+          axil_rready = rng.chance(axil_ready_percent);
+        end
+        axil_arvalid = 1'b0;
+        axil_rready = 1'b0;
+      end
+      reads_done++;
+    end
+  end
+
+  task automatic axil_write(input logic [11:0] address, input logic [31:0] data, input logic [3:0] strobe,
+                            output logic [1:0] resp);
+    int ticket;
+    ticket = ++writes_asked;
+    write_requests.push_back('{address, data, strobe});
+    while (writes_done < ticket)
+      @(negedge cfg_clk);
+    resp = write_resp;
+  endtask
+
+  task automatic axil_read(input logic [11:0] address, output logic [31:0] data, output logic [1:0] resp);
+    int ticket;
+    ticket = ++reads_asked;
+    read_requests.push_back('{address, 32'h0, 4'h0});
+    while (reads_done < ticket)
+      @(negedge cfg_clk);
+    resp = read_resp;
+    data = read_data;
+  endtask
+
+  // Register layout
+  function automatic logic [31:0] field_mask(logic [11:0] address);
+    case (address)
+      REG_WINDOW, REG_RATE: return 32'h00FF_FFFF;
+      REG_DEPTH:            return 32'h000F_FFFF;
+      REG_OVERHEAD:         return 32'h0000_00FF;
+      REG_MTU:              return 32'h0000_3FFF;
+      REG_PRB_BYTES:        return 32'h0000_00FF;
+      REG_COMP:             return 32'h0000_FF01;
+      REG_MAC_DA_LO:        return 32'hFFFF_FFFF;
+      REG_MAC_DA_HI:        return 32'h0000_FFFF;
+      REG_MAC_SA_LO:        return 32'hFFFF_FFFF;
+      REG_MAC_SA_HI:        return 32'h0000_FFFF;
+      REG_VLAN_PCP:         return 32'h0000_0007;
+      default:              return 32'h0000_0000;
+    endcase
+  endfunction
+
+  function automatic bit is_config(logic [11:0] address);
+    return field_mask(address) != 0;
+  endfunction
+
+  function automatic bit is_read_only(logic [11:0] address);
+    if (address inside {REG_ID, REG_STATUS, REG_AIR_TIME, REG_FS_TIME, REG_FS_COUNT, REG_DROP_LATE,
+                        REG_DROP_FAR, REG_DROP_COLLISION, REG_DROP_MALFORMED})
+      return 1'b1;
+    return address >= REG_CNT && address < REG_HDR && address[1:0] == 2'b00;
+  endfunction
+
+  function automatic bit is_header(logic [11:0] address);
+    return address >= REG_HDR && address < REG_HDR + 12'h100 && address[1:0] == 2'b00;
+  endfunction
+
+  function automatic logic [31:0] config_value(logic [11:0] address);
+    case (address)
+      REG_WINDOW:    return model.cfg.window;
+      REG_RATE:      return model.cfg.rate;
+      REG_DEPTH:     return model.cfg.depth;
+      REG_OVERHEAD:  return model.cfg.overhead;
+      REG_MTU:       return model.cfg.mtu;
+      REG_PRB_BYTES: return model.cfg.prb_bytes;
+      REG_COMP:      return {16'h0, model.cfg.comp_hdr[7:0], 7'h0, model.cfg.comp_en};
+      REG_MAC_DA_LO: return model.cfg.mac_da[31:0];
+      REG_MAC_DA_HI: return {16'h0, model.cfg.mac_da[47:32]};
+      REG_MAC_SA_LO: return model.cfg.mac_sa[31:0];
+      REG_MAC_SA_HI: return {16'h0, model.cfg.mac_sa[47:32]};
+      REG_VLAN_PCP:  return model.cfg.vlan_pcp;
+      default:       return 32'h0;
+    endcase
+  endfunction
+
+  function automatic void model_write(logic [11:0] address, logic [31:0] data, logic [3:0] strobe);
+    logic [31:0] value;
+    if (is_header(address)) begin
+      model.header[(address - REG_HDR) >> 2] = data[27:0];
+      return;
+    end
+    value = config_value(address);
+    for (int b = 0; b < 4; b++)
+      if (strobe[b])
+        value[b*8 +: 8] = data[b*8 +: 8];
+    value &= field_mask(address);
+    case (address)
+      REG_WINDOW:    model.cfg.window = value;
+      REG_RATE:      model.cfg.rate = value;
+      REG_DEPTH:     model.cfg.depth = value;
+      REG_OVERHEAD:  model.cfg.overhead = value;
+      REG_MTU:       model.cfg.mtu = value;
+      REG_PRB_BYTES: model.cfg.prb_bytes = value;
+      REG_COMP: begin
+        model.cfg.comp_en = value[0];
+        model.cfg.comp_hdr = value[15:8];
+      end
+      REG_MAC_DA_LO: model.cfg.mac_da[31:0] = value;
+      REG_MAC_DA_HI: model.cfg.mac_da[47:32] = value[15:0];
+      REG_MAC_SA_LO: model.cfg.mac_sa[31:0] = value;
+      REG_MAC_SA_HI: model.cfg.mac_sa[47:32] = value[15:0];
+      REG_VLAN_PCP:  model.cfg.vlan_pcp = value;
+      default: ;
+    endcase
+  endfunction
+
+  task automatic write_reg(input logic [11:0] address, input logic [31:0] data,
+                           input logic [3:0] strobe = 4'hF, input logic [1:0] expected = RESP_OKAY);
+    logic [1:0] resp;
+    axil_write(address, data, strobe, resp);
+    if (resp !== expected)
+      fail($sformatf("write of 0x%08h to 0x%03h: response %0d, expected %0d", data, address, resp, expected));
+    if (resp === RESP_OKAY)
+      model_write(address, data, strobe);
+  endtask
+
+  task automatic read_reg(input logic [11:0] address, output logic [31:0] data,
+                          input logic [1:0] expected = RESP_OKAY);
+    logic [1:0] resp;
+    axil_read(address, data, resp);
+    if (resp !== expected)
+      fail($sformatf("read of 0x%03h: response %0d, expected %0d", address, resp, expected));
+  endtask
+
+  task automatic expect_reg(input logic [11:0] address, input logic [31:0] expected, input string what);
+    logic [31:0] data;
+    read_reg(address, data);
+    if (data !== expected)
+      fail($sformatf("%s (0x%03h) reads 0x%08h, expected 0x%08h", what, address, data, expected));
+  endtask
+
+  task automatic read_counters(input int carrier, output logic [31:0] packets, output logic [31:0] drops,
+                               output logic [63:0] bytes);
+    logic [11:0] base;
+    base = REG_CNT + 12'(carrier * 16);
+    read_reg(base, packets);
+    read_reg(base + 12'd4, drops);
+    read_reg(base + 12'd8, bytes[31:0]);
+    read_reg(base + 12'd12, bytes[63:32]);
+  endtask
+
+  task automatic check_carrier(int carrier);
+    logic [31:0] packets;
+    logic [31:0] drops;
+    logic [63:0] bytes;
+    read_counters(carrier, packets, drops, bytes);
+    if (packets !== 32'(model.packets_sent[carrier]) || drops !== 32'(model.drops_expected(carrier)) ||
+        bytes !== 64'(model.bytes_sent[carrier]))
+      fail($sformatf("carrier %0d counters: packets %0d drops %0d bytes %0d, expected %0d %0d %0d",
+                     carrier, packets, drops, bytes, model.packets_sent[carrier],
+                     model.drops_expected(carrier), model.bytes_sent[carrier]));
+  endtask
+
+  task automatic check_counters();
+    for (int c = 0; c < CARRIERS; c++)
+      check_carrier(c);
+  endtask
+
+  task automatic check_drop_registers();
+    expect_reg(REG_DROP_LATE, model.drop_late, "DROP_LATE");
+    expect_reg(REG_DROP_FAR, model.drop_far, "DROP_FAR");
+    expect_reg(REG_DROP_COLLISION, model.drop_collision, "DROP_COLLISION");
+    expect_reg(REG_DROP_MALFORMED, model.drop_malformed, "DROP_MALFORMED");
+  endtask
+
+  task automatic check_config_registers();
+    logic [31:0] status;
+    foreach (config_addresses[i])
+      expect_reg(config_addresses[i], config_value(config_addresses[i]), "configuration register");
+    // PRB_PER_FRAME reads 0 for up to 16 cfg cycles after a write that changes it
+    wait_cfg(17);
+    read_reg(REG_STATUS, status);
+    if (status[15:8] !== 8'(prb_per_frame(model.cfg)))
+      fail($sformatf("STATUS PRB_PER_FRAME %0d, expected %0d", status[15:8], prb_per_frame(model.cfg)));
+    if (status[31:16] !== 16'h0 || status[7:2] !== 6'h0)
+      fail($sformatf("STATUS 0x%08h has bits set outside its fields", status));
+  endtask
+
+  logic [11:0] config_addresses[12] = '{REG_WINDOW, REG_RATE, REG_DEPTH, REG_OVERHEAD, REG_MTU, REG_PRB_BYTES,
+                                        REG_COMP, REG_MAC_DA_LO, REG_MAC_DA_HI, REG_MAC_SA_LO, REG_MAC_SA_HI,
+                                        REG_VLAN_PCP};
+
+  task automatic wait_core_ready(int limit = 4000);
+    logic [31:0] status;
+    longint start;
+    start = cycle;
+    forever begin
+      read_reg(REG_STATUS, status);
+      if (status[1:0] == 2'b11)
+        break;
+      if (cycle - start > limit) begin
+        fail($sformatf("STATUS 0x%08h: core not ready or air time not valid %0d cycles after reset",
+                       status, cycle - start));
+        break;
+      end
+      wait_cfg(8);
+    end
+  endtask
+
+  //--------------------------------------------------------------------------
+  // Frame start
+  //--------------------------------------------------------------------------
+
+  // Pulse sampled at the second air edge; returns our count for that cycle
+  task automatic frame_start_pulse(output int count);
+    @(posedge air_clk);
+    #(0.05);
+    air_frame_start = 1'b1;
+    count = air_ticks;
+    @(posedge air_clk);
+    #(0.05);
+    air_frame_start = 1'b0;
+  endtask
+
+  // The capture lies up to four ticks below our count, the same amount within one air reset
+  function automatic bit capture_matches(int count, int reported);
+    int low;
+    low = count - 4 < 0 ? 0 : count - 4;
+    if (fs_offset >= 0 && count > 8)
+      return reported == count - fs_offset;
+    return reported >= low && reported <= count;
+  endfunction
+
+  task automatic check_frame_start(int count);
+    logic [31:0] time_value;
+    logic [31:0] count_value;
+    wait_cfg(8);
+    read_reg(REG_FS_COUNT, count_value);
+    read_reg(REG_FS_TIME, time_value);
+    fs_count_expected++;
+    if (count_value !== fs_count_expected) begin
+      fail($sformatf("FS_COUNT %0d, expected %0d", count_value, fs_count_expected));
+      fs_count_expected = count_value;
+    end else if (!capture_matches(count, time_value)) begin
+      fail($sformatf("FS_TIME %0d for a pulse at our air count %0d", time_value, count));
+    end
+    if (fs_offset < 0 && count > 8)
+      fs_offset = count - time_value;
+  endtask
+
+  //--------------------------------------------------------------------------
+  // Start-up and end of run
+  //--------------------------------------------------------------------------
+
+  task automatic power_up();
+    fork
+      begin
+        wait_core(4);
+        judge_core = 1'b1;
+      end
+      begin
+        wait_cfg(4);
+        judge_cfg = 1'b1;
+      end
+      begin
+        wait_core(rng.range(6, 12));
+        #(core_period * rng.range(100, 900) / 1000.0);
+        core_rst_n = 1'b1;
+          end
+      begin
+        wait_cfg(rng.range(5, 8));
+        #(core_period * rng.range(100, 900) / 1000.0);
+        cfg_rst_n = 1'b1;
+          end
+      begin
+        repeat (rng.range(5, 10)) @(posedge air_clk);
+        #(air_period * rng.range(100, 900) / 1000.0);
+        air_rst_n = 1'b1;
+          end
+    join
+    wait_core_ready();
+    check_reset_values();
+  endtask
+
+  task automatic check_reset_values();
+    expect_reg(REG_ID, ID_VALUE, "ID");
+    check_config_registers();
+    expect_reg(REG_FS_TIME, 0, "FS_TIME");
+    expect_reg(REG_FS_COUNT, 0, "FS_COUNT");
+    check_drop_registers();
+  endtask
+
+  // Unique eAxC IDs, random VLAN IDs, random MAC addresses
+  task automatic program_headers();
+    logic [15:0] eaxc;
+    logic [11:0] vlan;
+    for (int c = 0; c < CARRIERS; c++) begin
+      eaxc = 16'(c * 16'h0457 + seed * 16'h0101);
+      vlan = 12'(rng.range(1, 4094));
+      write_reg(REG_HDR + 12'(c * 4), {4'h0, eaxc, vlan});
+    end
+    write_reg(REG_MAC_DA_LO, rng.next());
+    write_reg(REG_MAC_DA_HI, rng.next());
+    write_reg(REG_MAC_SA_LO, rng.next());
+    write_reg(REG_MAC_SA_HI, rng.next());
+    write_reg(REG_VLAN_PCP, rng.range(0, 7));
+  endtask
+
+  // Every frame sent, or its deadline well past, then the MAC quiet
+  task automatic wait_drained();
+    int latest;
+    wait_desc_sent();
+    forever begin
+      if (!model.pending(latest))
+        break;
+      if (time_diff(air_now() - NOW_TOLERANCE, latest) >= CLOSE_MARGIN &&
+          time_diff(air_now() - NOW_TOLERANCE, latest) < TIME_HALF)
+        break;
+      wait_core(16);
+    end
+    while (cycle - mac_idle_since < 400 || frame_open)
+      wait_core(16);
+    model.retire(air_now());
+  endtask
+
+  task automatic final_checks();
+    wait_drained();
+    check_drop_registers();
+    check_counters();
+  endtask
+
+  task automatic finish_bench();
+    if (finished)
+      return;
+    finished = 1'b1;
+    model.check_must_send();
+    $display("FIGURE cycles %0d", cycle);
+    note($sformatf("test %s: %0d descriptors accepted (new %0d append %0d malformed %0d late %0d far %0d collision %0d), %0d frames sent, %0d frames expected, %0d requests, %0d cut by reset",
+                   test_name, desc_accepted, intake_outcomes[INTAKE_NEW], intake_outcomes[INTAKE_APPEND],
+                   intake_outcomes[INTAKE_MALFORMED], intake_outcomes[INTAKE_LATE], intake_outcomes[INTAKE_FAR],
+                   intake_outcomes[INTAKE_COLLISION], model.frames_sent_total, model.frames_total,
+                   model.requests_total, frames_cut));
+    if (error_count == 0) begin
+      $display("BENCH PASS");
+    end else begin
+      $display("BENCH FAIL %0d errors, first: %s", error_count, first_error);
+      $error("testbench checks failed");
+    end
+    $finish;
+  endtask
+
+  // A frame whose first beat waits in a MAC stall may belong to a list long past its deadline
+  always @(posedge core_clk)
+    if (cycle % 2048 == 1000 && !frame_open)
+      model.retire(air_now());
+
+  initial begin : watchdog
+    wait (clocks_running);
+    #(watchdog_ns);
+    fail($sformatf("watchdog: test %s still running at %0.0f ns", test_name, $realtime));
+    finish_bench();
+  end
+
+  //--------------------------------------------------------------------------
+  // Traffic
+  //--------------------------------------------------------------------------
+
+  // Bytes the pacer grants per air tick at the configured rate
+  function automatic real bytes_per_tick();
+    return model.cfg.rate / 65536.0 * air_period / core_period;
+  endfunction
+
+  function automatic int pick_prbs(int mode);
+    int draw;
+    draw = rng.range(0, 99);
+    case (mode)
+      0: begin
+        if (draw < 40) return rng.range(1, 8);
+        if (draw < 80) return rng.range(9, 30);
+        return rng.range(31, 64);
+      end
+      1: return 1;
+      default: begin
+        if (draw < 70) return rng.range(1, 16);
+        if (draw < 95) return rng.range(17, 60);
+        return rng.range(61, 511);
+      end
+    endcase
+  endfunction
+
+  // Symbols at the pacer's rate: symbol n uses slot n mod 4 and a group of carriers that
+  // changes every four symbols, so a list is reused only after 4 * groups symbols. Each
+  // symbol's deadline lies slack ticks after the time its bytes are due at the rate.
+  real traffic_cursor = 0.0;
+  int  traffic_symbol = 0;
+  bit  traffic_stop = 1'b0;
+  int  traffic_run = 0;
+
+  task automatic symbol_traffic(int symbols, int groups, int carriers_per_group, int sections_max,
+                                int prb_mode, int slack, int first_carrier = 0);
+    int    carriers[$];
+    int    prbs[$];
+    int    deadline;
+    int    slot;
+    int    group;
+    real   charged;
+    int    run;
+    run = ++traffic_run;
+    for (int n = 0; n < symbols && !traffic_stop && run == traffic_run; n++) begin
+      slot = traffic_symbol % 4;
+      group = (traffic_symbol / 4) % groups;
+      carriers.delete();
+      prbs.delete();
+      charged = 0.0;
+      for (int c = 0; c < carriers_per_group; c++) begin
+        int count;
+        count = rng.range(1, sections_max);
+        for (int s = 0; s < count; s++) begin
+          carriers.push_back(first_carrier + group * carriers_per_group + c);
+          prbs.push_back(pick_prbs(prb_mode));
+          charged += section_bytes(prbs[$]);
+        end
+      end
+      if (time_before(int'(traffic_cursor) & TIME_MASK, air_now()))
+        traffic_cursor = air_now();
+      traffic_cursor += charged / bytes_per_tick();
+      deadline = (int'(traffic_cursor) + slack) & TIME_MASK;
+      foreach (carriers[i]) begin
+        wait_desc_room(4);
+        if (traffic_stop || run != traffic_run)
+          break;
+        send_desc(make_desc(carriers[i], slot, deadline, prbs[i]));
+      end
+      traffic_symbol++;
+    end
+  endtask
+
+  //--------------------------------------------------------------------------
+  // Tests
+  //--------------------------------------------------------------------------
+
+  // Sustained traffic over 64 carriers at the default rate
+  task automatic test_workload();
+    iq_latency_min = 4;
+    iq_latency_max = 4;
+    program_headers();
+    policy_must_send = 1'b1;
+    check_back_to_back = 1'b1;
+    start_rate_measure();
+    traffic_cursor = air_now();
+    symbol_traffic(26, 4, 16, 2, 0, 2500);
+    wait_drained();
+    measure_rate = 1'b0;
+    $display("FIGURE line_gbps %0.3f", line_gbps());
+    if (line_gbps() < 99.0 || line_gbps() > 100.5)
+      fail($sformatf("line rate %0.3f Gb/s outside 99.0 to 100.5", line_gbps()));
+    note($sformatf("frame pairs checked back to back: %0d, lowest credit %0.0f bytes",
+                   back_to_back_checked, bucket_floor));
+    final_checks();
+  endtask
+
+  // Random configuration, traffic and back-pressure. Lists are kept small enough that
+  // intake never waits long, so that no descriptor reaches the intake checks near a limit.
+  task automatic test_random();
+    longint stop_cycle;
+    int     future_lists[$];
+    int     window;
+    int     largest;
+    window = rng.range(5000, 8000);
+    program_headers();
+    write_reg(REG_WINDOW, window);
+    write_reg(REG_RATE, rng.range(32'h0C_0000, 32'hFF_FFFF));
+    write_reg(REG_DEPTH, rng.range(256, 32'hF_FFFF));
+    write_reg(REG_OVERHEAD, rng.range(0, 64));
+    write_reg(REG_PRB_BYTES, rng.range(1, 255));
+    write_reg(REG_COMP, {16'h0, 8'(rng.range(0, 255)), 7'h0, 1'(rng.range(0, 1))});
+    write_reg(REG_MTU, rng.range(model.cfg.prb_bytes + 24, 3000));
+    check_config_registers();
+    iq_latency_min = 1;
+    iq_latency_max = 4;
+    iq_ready_percent = rng.range(50, 100);
+    mac_ready_percent = rng.range(75, 100);
+    desc_gap_percent = rng.range(0, 50);
+    axil_ready_percent = rng.range(40, 100);
+    largest = 6000 / model.cfg.prb_bytes;
+    note($sformatf("random: window %0d rate 0x%06h depth %0d overhead %0d MTU %0d PRB bytes %0d COMP %0d, %0d PRBs a frame, MAC ready %0d%%, request ready %0d%%",
+                   model.cfg.window, model.cfg.rate, model.cfg.depth, model.cfg.overhead, model.cfg.mtu,
+                   model.cfg.prb_bytes, model.cfg.comp_en, prb_per_frame(model.cfg), mac_ready_percent,
+                   iq_ready_percent));
+
+    stop_cycle = cycle + 40000;
+    while (cycle < stop_cycle) begin
+      int draw;
+      int now;
+      int l;
+      int deadline;
+      int prbs;
+      wait_desc_room(2);
+      prbs = pick_prbs(2);
+      if (prbs > largest)
+        prbs = largest < 1 ? 1 : largest;
+      wait_payload_room(prbs * model.cfg.prb_bytes);
+      now = air_now();
+      draw = rng.range(0, 99);
+      l = rng.range(0, LISTS - 1);
+      if (draw < 3) begin
+        send_desc(make_desc(l / 4, l % 4, now + rng.range(-100000, 100000), 0));
+      end else if (draw < 6) begin
+        send_desc(make_desc(l / 4, l % 4, now - NOW_TOLERANCE - rng.range(50, FAR_LIMIT), prbs));
+      end else if (draw < 9) begin
+        send_desc(make_desc(l / 4, l % 4, now + FAR_LIMIT + rng.range(5000, FAR_LIMIT - 5000), prbs));
+      end else if (draw < 12) begin
+        // A different tag on a list whose window is still far off
+        foreach (future_lists[i]) begin
+          l = future_lists[i];
+          deadline = model.list_deadline(l);
+          if (deadline >= 0 && queued[l] == 0 && model.list_state(l, now) == LIST_OPEN &&
+              time_diff(deadline, now) > window + 2500 && time_diff(deadline, now) < TIME_HALF) begin
+            send_desc(make_desc(l / 4, l % 4, deadline + rng.range(1, 200), prbs));
+            break;
+          end
+        end
+      end else if (queued[l] == 0) begin
+        case (model.list_state(l, now))
+          LIST_CLOSED: begin
+            if (rng.chance(12)) begin
+              deadline = now + window + rng.range(2700, 4000);
+              future_lists.push_back(l);
+              if (future_lists.size() > 16)
+                void'(future_lists.pop_front());
+            end else begin
+              deadline = now + rng.range(4000, window);
+            end
+            send_desc(make_desc(l / 4, l % 4, deadline, prbs));
+          end
+          default: begin
+            deadline = model.list_deadline(l);
+            if (model.open_list[l].stream.epoch == model.epoch && model.open_list[l].frames.size() < 12 &&
+                time_diff(deadline, now) > 3500 && time_diff(deadline, now) < TIME_HALF)
+              send_desc(make_desc(l / 4, l % 4, deadline, prbs));
+          end
+        endcase
+      end
+      if (rng.chance(2))
+        fork
+          begin
+            int count;
+            frame_start_pulse(count);
+          end
+        join_none
+    end
+    mac_ready_percent = 100;
+    iq_ready_percent = 100;
+    final_checks();
+    note($sformatf("random: %0d requested frames dropped, most outstanding requests %0d",
+                   model.requested_not_sent, u_iq.outstanding_max));
+  endtask
+
+  // Core reset in mid-frame, a descriptor waiting as it ends, then every list that was open
+  task automatic test_core_reset();
+    int       open_lists[$];
+    logic [31:0] data;
+    longint   release_cycle;
+    program_headers();
+    traffic_cursor = air_now();
+    fork
+      symbol_traffic(1000, 4, 12, 2, 0, 2500);
+    join_none
+    wait_core(4000);
+    while (frame_beats == 0)
+      @(posedge core_clk);
+    traffic_stop = 1'b1;
+    foreach (model.open_list[l])
+      if (model.open_list[l] != null)
+        open_lists.push_back(l);
+    flush_desc_fifo();
+    send_desc(make_desc(50, 3, air_now() + 3000, 20));
+    if (!desc_pending)
+      fail("testbench: no descriptor waiting at the core reset");
+    note($sformatf("core reset with %0d lists open and a frame in progress", open_lists.size()));
+    core_reset_pulse(rng.range(4, 8));
+    release_cycle = cycle;
+    policy_must_send = 1'b1;
+
+    // Counter access while the counter memory is cleared
+    read_reg(REG_CNT + 12'h10, data, RESP_SLVERR);
+    read_reg(REG_STATUS, data);
+    if (data[1] !== 1'b0)
+      fail("STATUS core ready set while the counters are still cleared");
+    wait_core_ready();
+    if (last_accept_cycle < release_cycle + 2)
+      fail($sformatf("descriptor accepted %0d cycles after the core reset", last_accept_cycle - release_cycle));
+
+    // Descriptors for every list that was open, with new tags
+    foreach (open_lists[i]) begin
+      int deadline;
+      wait_desc_room(4);
+      deadline = air_now() + 3000 + i;
+      // The descriptor held across the reset may have opened one of them again
+      if (model.open_list[open_lists[i]] != null)
+        deadline = model.list_deadline(open_lists[i]);
+      send_desc(make_desc(open_lists[i] / 4, open_lists[i] % 4, deadline, rng.range(1, 40)));
+    end
+    check_drop_registers();
+    final_checks();
+  endtask
+
+  // cfg reset during a counter read, then a read in the first cycle after it ends
+  task automatic test_cfg_reset();
+    logic [31:0] data;
+    logic [1:0]  resp;
+    int          count;
+    program_headers();
+
+    // Intake drop counts and a frame-start capture from before the reset
+    for (int i = 0; i < 3; i++)
+      send_desc(make_desc(60, i, air_now() + 2000, 0));
+    for (int i = 0; i < 2; i++)
+      send_desc(make_desc(61, i, air_now() + FAR_LIMIT + 20000, 4));
+    wait_desc_sent();
+    check_drop_registers();
+    frame_start_pulse(count);
+    check_frame_start(count);
+
+    traffic_cursor = air_now();
+    fork
+      symbol_traffic(24, 4, 12, 2, 0, 2500);
+    join_none
+    wait_core(4000);
+    fork
+      begin
+        axil_read(REG_CNT + 12'h20, data, resp);
+        if (resp !== RESP_NONE && resp !== RESP_OKAY)
+          fail($sformatf("counter read cut by a cfg reset: response %0d", resp));
+      end
+      begin
+        wait_cfg(rng.range(1, 3));
+        cfg_reset_pulse(rng.range(4, 8));
+      end
+    join
+
+    // Read offered from the first cfg cycle after the release, outside the read process
+    axil_araddr = REG_ID;
+    axil_arvalid = 1'b1;
+    axil_rready = 1'b1;
+    forever begin
+      @(posedge cfg_clk);
+      if (axil_arvalid && axil_arready === 1'b1) begin
+        #(DRIVE_DELAY);
+        axil_arvalid = 1'b0;
+      end else if (axil_rvalid === 1'b1) begin
+        if (axil_rdata !== ID_VALUE || axil_rresp !== RESP_OKAY)
+          fail($sformatf("read of ID after the cfg reset: 0x%08h response %0d", axil_rdata, axil_rresp));
+        #(DRIVE_DELAY);
+        axil_rready = 1'b0;
+        break;
+      end
+    end
+
+    check_config_registers();
+    expect_reg(REG_FS_COUNT, 0, "FS_COUNT after cfg reset");
+    expect_reg(REG_FS_TIME, 0, "FS_TIME after cfg reset");
+    final_checks();
+  endtask
+
+  // Air reset in mid-traffic, frame starts during and just after it
+  task automatic test_air_reset();
+    int count;
+    logic [31:0] data;
+    program_headers();
+    traffic_cursor = air_now();
+    frame_start_pulse(count);
+    check_frame_start(count);
+    fork
+      symbol_traffic(1000, 4, 12, 2, 0, 2500);
+    join_none
+    wait_core(3000);
+    frame_start_pulse(count);
+    check_frame_start(count);
+    wait_core(1000);
+    traffic_stop = 1'b1;
+    wait_desc_sent();
+    note("air reset");
+    fork
+      begin
+        // The air domain leaves reset at the third air edge after the release, and a
+        // pulse sampled at that edge is reported
+        air_reset_pulse(rng.range(16, 24));
+        repeat (2) @(posedge air_clk);
+        #(0.05);
+        air_frame_start = 1'b1;
+        count = air_ticks;
+        @(posedge air_clk);
+        #(0.05);
+        air_frame_start = 1'b0;
+      end
+      begin
+        // Offered once the core has seen the air time invalid, for a list never used, in
+        // the new time base
+        @(negedge air_rst_n);
+        wait_core(20);
+        policy_must_send = 1'b1;
+        send_desc(make_desc(63, 3, 3000, 12));
+        policy_must_send = 1'b0;
+        read_reg(REG_STATUS, data);
+        if (air_rst_n === 1'b0 && data[0] !== 1'b0)
+          fail("STATUS air time valid during an air reset");
+      end
+      begin
+        // Lost while the reset is asserted
+        int lost_count;
+        @(negedge air_rst_n);
+        frame_start_pulse(lost_count);
+      end
+    join
+    check_frame_start(count);
+
+    wait_core(3000);
+    model.forget_old_lists();
+    traffic_stop = 1'b0;
+    traffic_cursor = air_now();
+    policy_must_send = 1'b1;
+    symbol_traffic(12, 3, 16, 2, 0, 2500);
+    frame_start_pulse(count);
+    check_frame_start(count);
+    final_checks();
+  endtask
+
+  // Minimum-length resets, alone and together, and in each cycle of a crossing transfer
+  task automatic test_reset_sweep();
+    int          count;
+    logic [31:0] before_count;
+    logic [31:0] before_time;
+    logic [31:0] count_value;
+    logic [31:0] time_value;
+    logic [31:0] data;
+    logic [1:0]  resp;
+    logic [27:0] old_entry;
+    logic [27:0] new_entry;
+    int          carrier;
+    int          outcomes[string];
+    program_headers();
+
+    // All three together from mid-traffic, three times
+    for (int round = 0; round < 3; round++) begin
+      traffic_cursor = air_now();
+      policy_must_send = 1'b0;
+      traffic_stop = 1'b0;
+      fork
+        symbol_traffic(3, 4, 8, 1, 0, 2000);
+      join_none
+      wait_core(rng.range(300, 900));
+      traffic_stop = 1'b1;
+      flush_desc_fifo();
+      fork
+        core_reset_pulse(4);
+        cfg_reset_pulse(4);
+        air_reset_pulse(4);
+      join
+      wait_core_ready();
+      model.forget_old_lists();
+      fs_count_expected = 0;
+      check_config_registers();
+      check_drop_registers();
+      expect_reg(REG_FS_COUNT, 0, "FS_COUNT after all resets");
+      restore_config();
+      traffic_stop = 1'b0;
+      traffic_cursor = air_now();
+      policy_must_send = 1'b1;
+      symbol_traffic(2, 4, 8, 1, 0, 2000);
+      wait_drained();
+      check_counters_of(0, 8);
+    end
+
+    // Air reset in each cycle of a frame-start capture crossing
+    for (int offset = 0; offset < 10; offset++) begin
+      read_reg(REG_FS_COUNT, before_count);
+      read_reg(REG_FS_TIME, before_time);
+      repeat (12) @(posedge air_clk);
+      fork
+        frame_start_pulse(count);
+        begin
+          @(posedge air_clk);
+          repeat (offset) @(posedge air_clk);
+          air_reset_pulse(4);
+        end
+      join
+      read_reg(REG_FS_COUNT, count_value);
+      read_reg(REG_FS_TIME, time_value);
+      outcomes[count_value == before_count ? "capture lost" : "capture reported"]++;
+      if (count_value == before_count) begin
+        if (time_value !== before_time)
+          fail($sformatf("air reset %0d cycles into a capture: FS_TIME changed without FS_COUNT", offset));
+      end else if (count_value == before_count + 1) begin
+        if (!(time_value >= count - 4 && time_value <= count))
+          fail($sformatf("air reset %0d cycles into a capture: FS_TIME %0d for a pulse at our count %0d",
+                         offset, time_value, count));
+      end else begin
+        fail($sformatf("air reset %0d cycles into a capture: FS_COUNT went from %0d to %0d",
+                       offset, before_count, count_value));
+      end
+      wait_cfg(20);
+      expect_reg(REG_FS_COUNT, count_value, "FS_COUNT some time after an air reset");
+      fs_count_expected = count_value;
+    end
+    wait_core(2000);
+    model.forget_old_lists();
+
+    // A few lists so that the counters hold values
+    carrier = 5;
+    traffic_cursor = air_now();
+    policy_must_send = 1'b1;
+    for (int i = 0; i < 3; i++)
+      send_desc(make_desc(carrier, i, air_now() + 1500, rng.range(10, 40)));
+    wait_drained();
+
+    // cfg reset in each cycle of a counter read and a header-table write
+    for (int offset = 0; offset < 12; offset++) begin
+      fork
+        begin
+          axil_read(REG_CNT + 12'(carrier * 16), data, resp);
+          outcomes[resp === RESP_OKAY ? "cfg reset, read answered" : "cfg reset, read cut"]++;
+          if (resp === RESP_OKAY && data !== 32'(model.packets_sent[carrier]))
+            fail($sformatf("counter read cut by a cfg reset at %0d returned %0d, expected %0d",
+                           offset, data, model.packets_sent[carrier]));
+          else if (resp !== RESP_OKAY && resp !== RESP_NONE)
+            fail($sformatf("counter read cut by a cfg reset at %0d: response %0d", offset, resp));
+        end
+        begin
+          @(posedge cfg_clk);
+          repeat (offset) @(posedge cfg_clk);
+          cfg_reset_pulse(4);
+        end
+      join
+      wait_cfg(4);
+      check_carrier(carrier);
+
+      old_entry = model.header[carrier];
+      new_entry = {16'(old_entry[27:12] ^ 16'h8000), 12'(old_entry[11:0] ^ 12'h5A5)};
+      fork
+        begin
+          axil_write(REG_HDR + 12'(carrier * 4), {4'h0, new_entry}, 4'hF, resp);
+          if (resp !== RESP_OKAY && resp !== RESP_NONE)
+            fail($sformatf("header write cut by a cfg reset at %0d: response %0d", offset, resp));
+        end
+        begin
+          @(posedge cfg_clk);
+          repeat (offset) @(posedge cfg_clk);
+          cfg_reset_pulse(4);
+        end
+      join
+      wait_cfg(4);
+      read_reg(REG_HDR + 12'(carrier * 4), data);
+      if (data[27:0] !== old_entry && data[27:0] !== new_entry)
+        fail($sformatf("header entry after a cfg reset at %0d: 0x%07h, neither old 0x%07h nor new 0x%07h",
+                       offset, data[27:0], old_entry, new_entry));
+      write_reg(REG_HDR + 12'(carrier * 4), {4'h0, old_entry});
+    end
+    restore_config();
+
+    // Core reset in each cycle of a counter read and a header-table write
+    for (int offset = 0; offset < 12; offset++) begin
+      longint packets_before;
+      policy_must_send = 1'b1;
+      send_desc(make_desc(carrier, offset % 4, air_now() + 1200, rng.range(5, 30)));
+      wait_drained();
+      packets_before = model.packets_sent[carrier];
+      fork
+        begin
+          axil_read(REG_CNT + 12'(carrier * 16), data, resp);
+          outcomes[resp === RESP_OKAY ? "core reset, read answered" : "core reset, read SLVERR"]++;
+          if (resp === RESP_OKAY && data !== 32'(packets_before))
+            fail($sformatf("counter read cut by a core reset at %0d returned %0d, expected %0d",
+                           offset, data, packets_before));
+          else if (resp !== RESP_OKAY && resp !== RESP_SLVERR)
+            fail($sformatf("counter read cut by a core reset at %0d: response %0d", offset, resp));
+        end
+        begin
+          @(posedge cfg_clk);
+          repeat (offset) @(posedge cfg_clk);
+          core_reset_pulse(4);
+        end
+      join
+      wait_core_ready();
+      check_carrier(carrier);
+
+      old_entry = model.header[carrier];
+      new_entry = {16'(old_entry[27:12] ^ 16'h4000), 12'(old_entry[11:0] ^ 12'h0F0)};
+      fork
+        begin
+          axil_write(REG_HDR + 12'(carrier * 4), {4'h0, new_entry}, 4'hF, resp);
+          if (resp !== RESP_OKAY && resp !== RESP_SLVERR)
+            fail($sformatf("header write cut by a core reset at %0d: response %0d", offset, resp));
+          if (resp === RESP_OKAY)
+            model.header[carrier] = new_entry;
+        end
+        begin
+          @(posedge cfg_clk);
+          repeat (offset) @(posedge cfg_clk);
+          core_reset_pulse(4);
+        end
+      join
+      wait_core_ready();
+      read_reg(REG_HDR + 12'(carrier * 4), data);
+      if (data[27:0] !== model.header[carrier] && !(model.header[carrier] == old_entry && data[27:0] == new_entry))
+        fail($sformatf("header entry after a core reset at %0d: 0x%07h, expected 0x%07h",
+                       offset, data[27:0], model.header[carrier]));
+      write_reg(REG_HDR + 12'(carrier * 4), {4'h0, old_entry});
+    end
+
+    // Each reset alone at its minimum length in mid-traffic
+    for (int which = 0; which < 3; which++) begin
+      traffic_cursor = air_now();
+      policy_must_send = 1'b0;
+      traffic_stop = 1'b0;
+      fork
+        symbol_traffic(4, 4, 8, 1, 0, 2000);
+      join_none
+      wait_core(rng.range(400, 900));
+      case (which)
+        0: core_reset_pulse(4);
+        1: cfg_reset_pulse(4);
+        default: begin
+          traffic_stop = 1'b1;
+          air_reset_pulse(4);
+        end
+      endcase
+      traffic_stop = 1'b1;
+      wait_drained();
+      if (which == 0)
+        wait_core_ready();
+      if (which == 1)
+        restore_config();
+      if (which == 2) begin
+        wait_core(2000);
+        model.forget_old_lists();
+      end
+    end
+    foreach (outcomes[what])
+      note($sformatf("reset sweep: %s %0d times", what, outcomes[what]));
+    final_checks();
+  endtask
+
+  // Registers the tests rely on, after a cfg reset
+  task automatic restore_config();
+    logic [47:0] da;
+    logic [47:0] sa;
+    int          pcp;
+    da = model.cfg_previous.mac_da;
+    sa = model.cfg_previous.mac_sa;
+    pcp = model.cfg_previous.vlan_pcp;
+    write_reg(REG_MAC_DA_LO, da[31:0]);
+    write_reg(REG_MAC_DA_HI, {16'h0, da[47:32]});
+    write_reg(REG_MAC_SA_LO, sa[31:0]);
+    write_reg(REG_MAC_SA_HI, {16'h0, sa[47:32]});
+    write_reg(REG_VLAN_PCP, pcp);
+  endtask
+
+  task automatic check_counters_of(int first, int count);
+    for (int c = first; c < first + count; c++)
+      check_carrier(c);
+  endtask
+
+  // R1: 64 carriers on one deadline fill the sorter, then the descriptor store
+  task automatic test_sorter_fill();
+    int  deadline;
+    longint stalled_since;
+    int  slots;
+    int  counts[$];
+    program_headers();
+    write_reg(REG_RATE, 32'hFF_FFFF);
+    write_reg(REG_WINDOW, 6000);
+    policy_must_send = 1'b1;
+
+    // 64 new lists on one deadline: the sorter takes 32, then intake waits for a pop
+    deadline = air_now() + 6000 + 1500;
+    for (int round = 0; round < 3; round++)
+      for (int c = 0; c < CARRIERS; c++)
+        send_desc(make_desc(c, 0, deadline, 1));
+    wait_core(600);
+    if (lists_opened != SORT_LISTS)
+      fail($sformatf("sorter full: %0d lists opened before any pop, expected %0d", lists_opened, SORT_LISTS));
+    if (desc_tready !== 1'b0)
+      fail("desc_tready high with the sorter full");
+    note($sformatf("sorter fill: %0d lists opened, intake waiting", lists_opened));
+    wait_desc_sent();
+    wait_drained();
+
+    // 16 lists of 70 descriptors: more than the 1,024 slots
+    deadline = air_now() + 6000 + 2500;
+    for (int i = 0; i < 70; i++)
+      for (int l = 0; l < 16; l++)
+        send_desc(make_desc(l, 1, deadline, 1));
+    stalled_since = cycle;
+    while (cycle - stalled_since < 300) begin
+      @(posedge core_clk);
+      if (desc_tready === 1'b1 || !desc_pending)
+        stalled_since = cycle;
+    end
+    slots = 0;
+    foreach (model.open_list[l])
+      if (model.open_list[l] != null && model.open_list[l].stream.deadline == deadline)
+        slots += model.open_list[l].frames.size() + 1;
+    $display("FIGURE store_slots_used %0d", slots);
+    note($sformatf("descriptor store: intake waiting with %0d slots in use", slots));
+    if (slots > DESC_SLOTS)
+      fail($sformatf("%0d descriptor slots in use, more than %0d", slots, DESC_SLOTS));
+    if (slots < DESC_SLOTS / 2)
+      fail($sformatf("intake stopped with only %0d descriptor slots in use", slots));
+    wait_desc_sent();
+    final_checks();
+  endtask
+
+  // R2: one-PRB frames back to back at the default rate, then with random payload latency
+  task automatic test_short_frames();
+    int deadline;
+    program_headers();
+    policy_must_send = 1'b1;
+    check_back_to_back = 1'b1;
+    mac_ready_percent = 100;
+    iq_ready_percent = 100;
+
+    // A small depth lets the credit run dry after the first list
+    write_reg(REG_DEPTH, 512);
+    for (int phase = 0; phase < 3; phase++) begin
+      case (phase)
+        0: begin
+          iq_latency_min = 4;
+          iq_latency_max = 4;
+        end
+        1: begin
+          iq_latency_min = 1;
+          iq_latency_max = 4;
+          write_reg(REG_PRB_BYTES, 12);
+          write_reg(REG_COMP, 32'h0000_5A01);
+        end
+        default: begin
+          iq_latency_min = 1;
+          iq_latency_max = 4;
+          write_reg(REG_PRB_BYTES, 48);
+          write_reg(REG_COMP, 32'h0);
+          write_reg(REG_RATE, 32'hFF_FFFF);
+        end
+      endcase
+      start_rate_measure();
+      deadline = air_now() + 4000;
+      for (int l = 0; l < 12; l++) begin
+        for (int i = 0; i < 30; i++) begin
+          wait_desc_room(8);
+          send_desc(make_desc(l * 5, phase, deadline + l, 1));
+        end
+      end
+      wait_drained();
+      measure_rate = 1'b0;
+      if (phase < 2) begin
+        $display("FIGURE short_frame_gbps_%0d %0.3f", phase, line_gbps());
+        if (line_gbps() < 99.0 || line_gbps() > 100.5)
+          fail($sformatf("one-PRB frames, phase %0d: line rate %0.3f Gb/s outside 99.0 to 100.5",
+                         phase, line_gbps()));
+      end
+    end
+    note($sformatf("frame pairs checked back to back: %0d", back_to_back_checked));
+    final_checks();
+  endtask
+
+  // R3: one descriptor a cycle across pops
+  task automatic test_intake_burst();
+    int     start;
+    int     base;
+    int     burst_deadline;
+    longint window_cycle[20];
+    longint burst_start;
+    longint burst_end;
+    longint lost_before;
+    longint lost;
+    int     pops;
+    int     latency_max;
+    int     list;
+    program_headers();
+    write_reg(REG_WINDOW, 3000);
+    write_reg(REG_RATE, 32'hFF_FFFF);
+    policy_must_send = 1'b1;
+    mac_ready_percent = 100;
+
+    // Twenty lists whose windows open one after another during the burst
+    start = air_now();
+    base = start + 3000 + 100;
+    for (int i = 0; i < 20; i++)
+      for (int k = 0; k < 2; k++)
+        send_desc(make_desc(i, 0, base + 12 * i, 1));
+    wait_desc_sent();
+
+    // 600 descriptors for four lists whose windows open after the burst, one a cycle
+    burst_deadline = base + 600;
+    desc_gap_percent = 0;
+    for (int i = 0; i < 600; i++)
+      send_desc(make_desc(32 + i % 4, 1, burst_deadline, 1));
+    burst_start = cycle;
+    lost_before = desc_lost_cycles;
+    foreach (window_cycle[i])
+      window_cycle[i] = -1;
+    while (desc_fifo.size() > 0 || desc_pending) begin
+      @(posedge core_clk);
+      foreach (window_cycle[i])
+        if (window_cycle[i] < 0 && !time_before(air_now(), base + 12 * i - 3000))
+          window_cycle[i] = cycle;
+    end
+    burst_end = cycle;
+    lost = desc_lost_cycles - lost_before;
+    if (time_before(burst_deadline - 3000, air_now()))
+      fail("testbench: the burst lasted past the window of its own lists");
+
+    // Lists released during the burst, and their delay after the window opened
+    wait_air_until(base + 12 * 19 - 3000 + 60);
+    wait_core(100);
+    pops = 0;
+    latency_max = 0;
+    for (int i = 0; i < 20; i++) begin
+      list = i * 4;
+      if (model.open_list[list] == null || !model.open_list[list].started) begin
+        fail($sformatf("list of carrier %0d not sent 60 ticks after its window opened", i));
+        continue;
+      end
+      if (model.open_list[list].first_cycle >= burst_start && model.open_list[list].first_cycle <= burst_end + 8)
+        pops++;
+      if (window_cycle[i] >= 0 && model.open_list[list].first_cycle - window_cycle[i] > latency_max)
+        latency_max = model.open_list[list].first_cycle - window_cycle[i];
+    end
+    $display("FIGURE intake_rate %0.4f", 600.0 / (burst_end - burst_start));
+    $display("FIGURE release_latency_cycles %0d", latency_max);
+    note($sformatf("burst of 600 in %0d cycles, %0d lost, %0d lists released during it, release latency at most %0d cycles",
+                   burst_end - burst_start, lost, pops, latency_max));
+    if (pops < 10)
+      fail($sformatf("testbench: only %0d lists released during the burst", pops));
+    if (lost > pops + 2)
+      fail($sformatf("burst lost %0d cycles of intake over %0d pops", lost, pops));
+    if (latency_max > 80)
+      fail($sformatf("a list was released %0d cycles after its window opened during the burst", latency_max));
+    final_checks();
+  endtask
+
+  // R6 and R7: MAC stalled, then a rate of 0, past every deadline
+  task automatic test_drop_storm();
+    program_headers();
+    write_reg(REG_WINDOW, 400);
+
+    // One frame takes the output register, then the MAC stalls
+    mac_hold = 1'b1;
+    policy_must_send = 1'b1;
+    send_desc(make_desc(63, 3, air_now() + 300, 1));
+    wait_desc_sent();
+    policy_must_send = 1'b0;
+    policy_must_drop = 1'b1;
+    storm_lists(air_now() + 600);
+    wait_air_until(model.open_list[63 * 4 + 3].stream.deadline + 3000);
+    wait_core(2000);
+    note("MAC stall released");
+    mac_hold = 1'b0;
+    policy_must_drop = 1'b0;
+    wait_drained();
+    check_counters();
+
+    // Credit spent, then a rate of 0
+    write_reg(REG_DEPTH, 64);
+    wait_core(200);
+    policy_must_send = 1'b1;
+    send_desc(make_desc(62, 2, air_now() + 300, 120));
+    while (!(model.open_list[62 * 4 + 2] != null && model.open_list[62 * 4 + 2].started))
+      @(posedge core_clk);
+    write_reg(REG_RATE, 0);
+    policy_must_send = 1'b0;
+    wait_drained();
+    policy_must_drop = 1'b1;
+    storm_lists(air_now() + 600);
+    wait_desc_sent();
+    wait_drained();
+    policy_must_drop = 1'b0;
+
+    // Pacing comes back with the rate
+    write_reg(REG_RATE, 32'h0F83E1);
+    write_reg(REG_DEPTH, 32'h1000);
+    policy_must_send = 1'b1;
+    send_desc(make_desc(61, 1, air_now() + 380, 5));
+    final_checks();
+  endtask
+
+  // Lists on all 64 carriers in two groups of 32 deadlines, with one-frame lists of
+  // carriers 3 and 9 on neighbouring deadlines
+  task automatic storm_lists(int first_deadline);
+    for (int group = 0; group < 2; group++) begin
+      for (int c = 0; c < 32; c++) begin
+        int carrier;
+        int deadline;
+        carrier = group * 32 + c;
+        deadline = first_deadline + group * 1000 + c;
+        if (carrier == 3 || carrier == 9) begin
+          send_desc(make_desc(carrier, 0, deadline, 1));
+        end else begin
+          for (int k = 0; k < rng.range(1, 2); k++)
+            send_desc(make_desc(carrier, 0, deadline, rng.range(31, 60)));
+        end
+      end
+    end
+  endtask
+
+  // Late frames whose payload was requested, popped lists in a stall, late sections both
+  // ways, and appends to lists whose tails share a bank while a long list is walked
+  task automatic test_stall_cases();
+    int     deadline_z;
+    int     deadline_v;
+    fhs_stream_frames z;
+    program_headers();
+    write_reg(REG_WINDOW, 600);
+    mac_ready_percent = 100;
+
+    // Z: one section of 100 PRBs, four frames. V: a later list that must be sent.
+    // X: a section of four frames whose deadline passes during the stall.
+    deadline_z = air_now() + 450;
+    deadline_v = deadline_z + 2500;
+    policy_must_send = 1'b0;
+    send_desc(make_desc(5, 0, deadline_z, 100));
+    send_desc(make_desc(7, 0, deadline_z + 100, 100));
+    policy_must_send = 1'b1;
+    send_desc(make_desc(6, 0, deadline_v, 5));
+    send_desc(make_desc(6, 0, deadline_v, 5));
+    policy_must_send = 1'b0;
+    wait_desc_sent();
+
+    // Stall while Z's first frame is on the stream and its second frame's payload is requested
+    z = model.open_list[5 * 4];
+    while (!(frame_open && z.frames[1].requested) && !z.frames[0].sent)
+      @(posedge core_clk);
+    if (z.frames[0].sent)
+      fail("stall cases: frame 1 of the long section was not requested before frame 0 ended");
+    mac_hold = 1'b1;
+    wait_air_until(deadline_z + 200);
+    mac_hold = 1'b0;
+    wait_drained();
+    if (z.frames[0].sent !== 1'b1 || z.frames[1].sent || z.frames[2].sent || z.frames[3].sent)
+      fail("stall cases: of the long section only frame 0 should have been sent");
+    if (!z.frames[1].requested || z.frames[1].sent)
+      fail("stall cases: the frame whose payload was requested before the stall was not dropped");
+    check_counters_of(5, 3);
+
+    // Appends while an expired list of 200 descriptors is walked, four times so that the
+    // tails of the 24 lists rotate over the banks
+    write_reg(REG_WINDOW, 1000);
+    for (int round = 0; round < 4; round++) begin
+      int deadline_x;
+      int deadline_lists;
+      deadline_x = air_now() + 1700;
+      deadline_lists = deadline_x + 1400;
+      mac_hold = 1'b1;
+      policy_must_send = 1'b0;
+      send_desc(make_desc(40, round, air_now() + 400, 1));
+      policy_must_drop = 1'b1;
+      for (int i = 0; i < 200; i++)
+        send_desc(make_desc(41, round, deadline_x, 1));
+      policy_must_drop = 1'b0;
+      policy_must_send = 1'b1;
+      for (int c = 0; c < 24; c++)
+        for (int k = 0; k <= round; k++)
+          send_desc(make_desc(10 + c, round, deadline_lists, 1));
+      wait_desc_sent();
+      wait_air_until(deadline_x + NOW_TOLERANCE + 4);
+      wait_core(8);
+      desc_gap_percent = 0;
+      for (int c = 0; c < 24; c++)
+        send_desc(make_desc(10 + c, round, deadline_lists, 1));
+      wait_desc_sent();
+      wait_core(300);
+      mac_hold = 1'b0;
+      policy_must_send = 1'b0;
+      wait_drained();
+    end
+    final_checks();
+  endtask
+
+  // Register access rules, counter reads beside updates, frame starts
+  task automatic test_registers();
+    logic [31:0] data;
+    logic [31:0] low_before;
+    logic [31:0] high;
+    logic [31:0] packets;
+    logic [11:0] unmapped[$] = '{12'h00C, 12'h02C, 12'h044, 12'h048, 12'h04C, 12'h058, 12'h05C,
+                                 12'h070, 12'h100, 12'h3FC, 12'h900, 12'hA00, 12'hFFC};
+    logic [11:0] read_only[$] = '{REG_ID, REG_STATUS, REG_AIR_TIME, REG_FS_TIME, REG_FS_COUNT,
+                                  REG_DROP_LATE, REG_DROP_FAR, REG_DROP_COLLISION, REG_DROP_MALFORMED,
+                                  12'h400, 12'h404, 12'h408, 12'h40C, 12'h7FC};
+    int          count;
+    int          deadline;
+    fhs_stream_frames record;
+    program_headers();
+    axil_ready_percent = 60;
+
+    // SLVERR on unmapped and read-only addresses
+    foreach (unmapped[i]) begin
+      read_reg(unmapped[i], data, RESP_SLVERR);
+      write_reg(unmapped[i], 32'hFFFF_FFFF, 4'hF, RESP_SLVERR);
+    end
+    foreach (read_only[i])
+      write_reg(read_only[i], 32'h1234_5678, 4'hF, RESP_SLVERR);
+    expect_reg(REG_ID, ID_VALUE, "ID after a write");
+    check_drop_registers();
+    check_counters_of(0, 2);
+
+    // Byte strobes, and bits outside the fields
+    foreach (config_addresses[i]) begin
+      write_reg(config_addresses[i], 32'hFFFF_FFFF);
+      expect_reg(config_addresses[i], config_value(config_addresses[i]), "register written with ones");
+      for (int b = 0; b < 4; b++) begin
+        write_reg(config_addresses[i], rng.next(), 4'(1 << b));
+        expect_reg(config_addresses[i], config_value(config_addresses[i]), "register after a byte write");
+      end
+    end
+    write_reg(REG_HDR + 12'h010, 32'hF123_4567, 4'h1);
+    expect_reg(REG_HDR + 12'h010, 32'h0123_4567, "header entry written with one strobe");
+
+    // PRB_PER_FRAME after each write of MTU, PRB_BYTES and COMP
+    for (int i = 0; i < 8; i++) begin
+      write_reg(REG_PRB_BYTES, rng.range(1, 255));
+      write_reg(REG_MTU, rng.range(1, 16383));
+      write_reg(REG_COMP, {16'h0, 8'(rng.next()), 7'h0, 1'(rng.next())});
+      check_config_registers();
+    end
+    write_reg(REG_PRB_BYTES, 1);
+    write_reg(REG_MTU, 16383);
+    check_config_registers();
+
+    // Back to the defaults, with random MAC addresses
+    foreach (config_addresses[i])
+      write_reg(config_addresses[i], config_value_of(cfg_reset_values(), config_addresses[i]));
+    program_headers();
+    write_reg(REG_WINDOW, 500);
+
+    // Read and write of one register together
+    fork
+      write_reg(REG_OVERHEAD, 30);
+      begin
+        read_reg(REG_OVERHEAD, data);
+        if (data !== 24 && data !== 30)
+          fail($sformatf("OVERHEAD read during its write: %0d", data));
+      end
+    join
+
+    // PRB_PER_FRAME of 0 holds every list until it is written back
+    policy_must_send = 1'b1;
+    deadline = air_now() + 1500;
+    for (int c = 0; c < 4; c++)
+      send_desc(make_desc(20 + c, 0, deadline, 40));
+    wait_desc_sent();
+    write_reg(REG_MTU, 20);
+    check_config_registers();
+    wait_air_until(deadline - 400);
+    if (model.frames_sent_total != 0 && last_record != null && last_record.stream.carrier >= 20 &&
+        last_record.stream.carrier < 24)
+      fail("a list was sent while PRB_PER_FRAME was 0");
+    write_reg(REG_MTU, 1500);
+    wait_drained();
+
+    // A read 8 cycles after a list's last frame includes it
+    deadline = air_now() + 800;
+    send_desc(make_desc(30, 1, deadline, 50));
+    wait_desc_sent();
+    record = model.open_list[30 * 4 + 1];
+    while (!(record.next_send == record.frames.size() && !frame_open))
+      @(posedge core_clk);
+    wait_core(8);
+    read_reg(REG_CNT + 12'(30 * 16), packets);
+    if (packets !== 32'(model.packets_sent[30]))
+      fail($sformatf("counter read after the last frame: %0d packets, expected %0d", packets,
+                     model.packets_sent[30]));
+
+    // Byte counter read as two words with an update in between
+    read_reg(REG_CNT + 12'(30 * 16 + 8), low_before);
+    if (low_before !== model.bytes_sent[30][31:0])
+      fail($sformatf("bytes low word %0d, expected %0d", low_before, model.bytes_sent[30]));
+    send_desc(make_desc(30, 2, air_now() + 600, 10));
+    wait_desc_sent();
+    wait_drained();
+    read_reg(REG_CNT + 12'(30 * 16 + 12), high);
+    if (high !== 32'(model.bytes_sent[30] >> 32))
+      fail($sformatf("bytes high word after an update %0d", high));
+    check_carrier(30);
+
+    // Header table reads beside releases
+    policy_must_send = 1'b1;
+    for (int c = 0; c < 16; c++)
+      send_desc(make_desc(c, 3, air_now() + 500 + c * 20, rng.range(1, 12)));
+    for (int c = 0; c < 16; c++)
+      expect_reg(REG_HDR + 12'(c * 4), {4'h0, model.header[c]}, "header entry read during releases");
+
+    // Frame starts, and the air time as the core sees it
+    for (int i = 0; i < 4; i++) begin
+      frame_start_pulse(count);
+      check_frame_start(count);
+      repeat (rng.range(10, 40)) @(posedge air_clk);
+    end
+    count = air_now();
+    read_reg(REG_AIR_TIME, data);
+    if (data[31:24] !== 8'h0 || time_diff(data[23:0], count - NOW_TOLERANCE) > 64)
+      fail($sformatf("AIR_TIME %0d, our air time %0d", data, count));
+    final_checks();
+  endtask
+
+  function automatic logic [31:0] config_value_of(fhs_cfg_t c, logic [11:0] address);
+    case (address)
+      REG_WINDOW:    return c.window;
+      REG_RATE:      return c.rate;
+      REG_DEPTH:     return c.depth;
+      REG_OVERHEAD:  return c.overhead;
+      REG_MTU:       return c.mtu;
+      REG_PRB_BYTES: return c.prb_bytes;
+      REG_COMP:      return {16'h0, c.comp_hdr[7:0], 7'h0, c.comp_en};
+      default:       return config_value(address);
+    endcase
+  endfunction
+
+  //--------------------------------------------------------------------------
+  // Run
+  //--------------------------------------------------------------------------
+
+  initial begin : main
+    void'($value$plusargs("test=%s", test_name));
+    void'($value$plusargs("seed=%d", seed));
+    void'($value$plusargs("period_ns=%f", core_period));
+    rng = new(seed);
+    model = new();
+    air_phase = 0.05 + (rng.next() % 1900) / 1000.0;
+    note($sformatf("test %s seed %0d, core period %0.6f ns, air phase %0.3f ns", test_name, seed,
+                   core_period, air_phase));
+    clocks_running = 1'b1;
+    power_up();
+    if (!(test_name inside {"workload", "random", "core_reset", "cfg_reset", "air_reset", "reset_sweep",
+                            "sorter_fill", "short_frames", "intake_burst", "drop_storm", "stall_cases",
+                            "registers"})) begin
+      fail($sformatf("unknown test %s", test_name));
+      finish_bench();
+    end
+    test_started = 1'b1;
+  end
+
+  // One process a test keeps each compiled process small
+  bit test_started = 1'b0;
+
+  initial begin
+    wait (test_started);
+    if (test_name == "workload") begin
+      test_workload();
+      finish_bench();
+    end
+  end
+
+  initial begin
+    wait (test_started);
+    if (test_name == "random") begin
+      test_random();
+      finish_bench();
+    end
+  end
+
+  initial begin
+    wait (test_started);
+    if (test_name == "core_reset") begin
+      test_core_reset();
+      finish_bench();
+    end
+  end
+
+  initial begin
+    wait (test_started);
+    if (test_name == "cfg_reset") begin
+      test_cfg_reset();
+      finish_bench();
+    end
+  end
+
+  initial begin
+    wait (test_started);
+    if (test_name == "air_reset") begin
+      test_air_reset();
+      finish_bench();
+    end
+  end
+
+  initial begin
+    wait (test_started);
+    if (test_name == "reset_sweep") begin
+      test_reset_sweep();
+      finish_bench();
+    end
+  end
+
+  initial begin
+    wait (test_started);
+    if (test_name == "sorter_fill") begin
+      test_sorter_fill();
+      finish_bench();
+    end
+  end
+
+  initial begin
+    wait (test_started);
+    if (test_name == "short_frames") begin
+      test_short_frames();
+      finish_bench();
+    end
+  end
+
+  initial begin
+    wait (test_started);
+    if (test_name == "intake_burst") begin
+      test_intake_burst();
+      finish_bench();
+    end
+  end
+
+  initial begin
+    wait (test_started);
+    if (test_name == "drop_storm") begin
+      test_drop_storm();
+      finish_bench();
+    end
+  end
+
+  initial begin
+    wait (test_started);
+    if (test_name == "stall_cases") begin
+      test_stall_cases();
+      finish_bench();
+    end
+  end
+
+  initial begin
+    wait (test_started);
+    if (test_name == "registers") begin
+      test_registers();
+      finish_bench();
+    end
+  end
+
+endmodule
