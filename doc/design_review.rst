@@ -26,7 +26,7 @@ runs are named by their plusarg.
      - Intake decides at acceptance. ``desc_tready`` needs a free sorter entry
        and two free slots in every bank for each descriptor in flight and the
        next one.
-     - ``+test=sorter_full``, which must drain completely
+     - ``+test=sorter_fill``, which must drain completely
    * - R2
      - The header is 34 to 36 bytes, so beat 2 needs payload. A request
        registered in cycle 3 gets its payload in cycle 8 or 9, and the frame
@@ -36,7 +36,7 @@ runs are named by their plusarg.
      - First request registered in cycle 1, beat 0 in cycle 6. Up to four
        requests outstanding. Stalls on ``mac_tready`` and ``plreq_ready`` are
        not counted.
-     - RTL assertion in every run, ``+test=small_frames`` (IQ latency 4, and
+     - RTL assertion in every run, ``+test=short_frames`` (IQ latency 4, and
        1 to 4 at random), ``+test=workload`` for the line rate
    * - R3
      - Intake uses both list-memory ports at one descriptor a cycle, and a pop
@@ -45,14 +45,14 @@ runs are named by their plusarg.
      - serious
      - The pop takes the read port for one cycle and intake loses it (about
        0.2%). The close is a flop.
-     - ``+test=burst``, pop latency and intake rate
+     - ``+test=intake_burst``, pop latency and intake rate
    * - R4
      - List open state was kept in the list memory, which a core reset does
        not clear. A descriptor for a list open before the reset appends to a
        freed slot and is never sorted, so slots leak and lists cross-link.
      - serious
      - Open bits are flops cleared by the core reset.
-     - ``+test=reset_core``, with descriptors for every list open before the
+     - ``+test=core_reset``, with descriptors for every list open before the
        reset
    * - R5
      - An air reset clears the count and the valid flag, but each bit resolves
@@ -65,7 +65,7 @@ runs are named by their plusarg.
        the time is invalid. While invalid nothing pops and ``desc_tready`` is
        low. On return every sorter list is dropped and counted. The cfg side
        never sees a capture from an air reset.
-     - ``+test=reset_air``, ``+test=reset_min`` (each cycle of a capture
+     - ``+test=air_reset``, ``+test=reset_sweep`` (each cycle of a capture
        transfer, random start states)
    * - R6
      - ``mac_tready`` low for 20 ms, or ``RATE`` at 0. The head's key passes
@@ -74,7 +74,7 @@ runs are named by their plusarg.
      - serious
      - A sweep sets a sticky expired bit, one entry a cycle. Expired lists pop
        without credit and the walker drops them while the builder is stalled.
-     - ``+test=stall``, every list dropped and counted, none sent late
+     - ``+test=drop_storm``, every list dropped and counted, none sent late
    * - R7
      - One counter accumulator. Late one-frame lists of carriers 3 and 9
        dropped two cycles apart collide in its write-back and a count is lost.
@@ -82,14 +82,15 @@ runs are named by their plusarg.
      - serious
      - Eight-entry update queue merging by carrier, pops held while it is
        full. Intake drops in flop counters by cause.
-     - ``+test=stall``, ``+test=drops``, every carrier's counters exact
+     - ``+test=drop_storm``, every carrier's counters exact
    * - R8
      - A 64-bit byte counter read as two words is torn by an update between
        the reads (2^32 too high).
      - minor
      - A read of the low word latches the high word.
-     - ``+test=random``, with a byte counter preloaded just under a low-word
-       wrap
+     - ``+test=registers`` reads the byte counter as two words around an
+       update. A low-word wrap needs about 2^32 bytes and is not reached in
+       a short run, so the latch is seen only with a high word of 0
    * - R9
      - A core reset alone cuts a frame on the MAC stream, and the IQ buffer
        still delivers the rest of an old request.
@@ -97,7 +98,7 @@ runs are named by their plusarg.
      - The MAC transmit path and the IQ buffer's read side are reset with
        ``core_rst_n`` (Schio-FHS integration notes). The bench's models obey
        that.
-     - ``+test=reset_core``, reset in mid-frame, next frame complete
+     - ``+test=core_reset``, reset in mid-frame, next frame complete
    * - R10
      - With each ready signal on its interface's budget, an input-to-output
        path in one cycle has 86 ps.
@@ -131,7 +132,7 @@ runs are named by their plusarg.
      - serious
      - 16 entries, and ``desc_tready`` also needs queue room for each
        descriptor in flight and the next one.
-     - ``+test=review2``, ``+test=burst``
+     - ``+test=stall_cases`` (24 appends while an expired list is walked), ``+test=intake_burst``
    * - S2
      - A frame is found late in cycle 5, after its payload request has left.
        Its payload still arrives and would start the next frame.
@@ -139,7 +140,7 @@ runs are named by their plusarg.
      - Lateness is judged once, when the first beat is loaded into the MAC
        output register. A late frame's payload is discarded up to its
        ``tlast``.
-     - ``+test=review2``, ``+test=drops``
+     - ``+test=stall_cases`` (a requested frame found late)
    * - S3
      - After a MAC stall of 20 ms the frames already queued from a popped
        list read their deadlines as 14 ms ahead and are sent about 20 ms
@@ -147,7 +148,7 @@ runs are named by their plusarg.
      - serious
      - Each queued frame has a sticky late bit, updated every cycle and set
        while the air time is invalid.
-     - ``+test=stall``
+     - ``+test=stall_cases`` (frames of a popped list during a stall)
    * - S4
      - With one core period as the Gray bus's maximum delay, bits can differ
        by more than 2034.5 - 1241.2 = 793 ps. One sample reads n, the next
@@ -161,4 +162,4 @@ runs are named by their plusarg.
        builder one per frame, so drop counts depended on the path.
      - minor
      - The walker counts ``ceil(PRB count / PRB_PER_FRAME)`` per descriptor.
-     - ``+test=drops``
+     - ``+test=stall_cases`` and ``+test=drop_storm``
