@@ -19,6 +19,9 @@ synth: $(SYNTH_NETLIST)
 # Floorplan and placement, whose rules stand in tools/layout.mk
 include tools/layout.mk
 
+# The project's own checks, whose rules stand in tools/checks.mk
+include tools/checks.mk
+
 # Constraints and taps before routing, on the placed DEF that layout.mk names, else on the netlist
 EARLY_DESIGN ?= $(SYNTH_NETLIST)
 
