@@ -1,8 +1,8 @@
-# The project's own checks: scan shift and reset in Poppy, the clock tree, cell mix and skew schedule in OpenROAD
+# The project's own checks, in Poppy and OpenROAD
 
 CHECKS_DIR := build/checks
 CHECKS_PLATFORM := $(FLOW_HOME)/platforms/asap7
-CHECKS_RESULTS ?= build/pnr/results/asap7/schio_fhs/base
+CHECKS_RESULTS ?= $(or $(PNR_RESULTS),build/pnr/results/asap7/schio_fhs/base)
 CHECKS_THREADS ?= 4
 CHECKS_TIMEOUT ?= 1200
 OPENROAD ?= openroad
@@ -12,35 +12,40 @@ CHECKS_POPPY = timeout $(CHECKS_TIMEOUT) poppy sim --threads $(CHECKS_THREADS) -
 # Latest layout: the final DEF, else routing, clock tree or placement
 CHECKS_DEF ?= $(firstword $(wildcard $(addprefix $(CHECKS_RESULTS)/,6_final.def 5_route.def 4_cts.def 3_place.def)))
 
-.PHONY: own-checks own-checks-cases scan-check scan-check-cases reset-check reset-check-netlist reset-check-cases \
+.PHONY: own-checks own-checks-cases scan-netlist scan-check scan-check-cases reset-check reset-check-netlist reset-check-cases \
   clock-check clock-check-cases cell-check cell-check-cases skew-schedule skew-schedule-cases
 
 own-checks: scan-check reset-check reset-check-netlist clock-check cell-check skew-schedule
 own-checks-cases: scan-check-cases reset-check-cases clock-check-cases cell-check-cases skew-schedule-cases
 
+CHECK_LINES := ^(PASS|FAIL|INFO|NOTE)  |^      [^ ]|^[A-Z ]+ (PASSED|FAILED|WRITTEN)
+
 # The run of a check passes only with exit status 0 and its closing line
 # $(1) command, $(2) log, $(3) closing line of a pass
 define check-run
 	@$(1) > $(2) 2>&1; status=$$?; \
-	  grep -E "^(PASS|FAIL|INFO|NOTE) |^[A-Z ]+ (PASSED|FAILED)" $(2); \
+	  grep -E "$(CHECK_LINES)" $(2); \
 	  if [ $$status -ne 0 ] || ! grep -q "^$(3)$$" $(2); then \
-	    echo "FAIL  $(2) ended with status $$status"; tail -n 5 $(2); exit 1; \
+	    grep -v -E "$(CHECK_LINES)" $(2) | tail -n 5; echo "FAIL  $(2) ended with status $$status"; exit 1; \
 	  fi
 endef
 
 # A bad input must fail for the reason that it plants, with the check itself able to run
-# $(1) command, $(2) log, $(3) line that the failure must print
+# $(1) command, $(2) log, $(3) and $(4) lines that the failure must print
 define check-case
 	@$(1) > $(2) 2>&1; status=$$?; \
 	  if [ $$status -eq 0 ]; then echo "$(2): passed, but must fail"; exit 1; fi; \
-	  if ! grep -q -E "$(3)" $(2); then echo "$(2): failed without the expected line"; tail -n 10 $(2); exit 1; fi; \
-	  echo "$(2): rejected as it must be (status $$status)"; grep -E "$(3)" $(2) | head -n 3
+	  for line in "$(3)" "$(or $(4),$(3))"; do \
+	    if ! grep -q -E "$$line" $(2); then echo "$(2): failed without a line '$$line'"; tail -n 10 $(2); exit 1; fi; \
+	  done; \
+	  echo "$(2): rejected as it must be (status $$status)"; grep -E "$(3)|$(or $(4),$(3))" $(2) | head -n 4
 endef
 
 # Cell models
 # Poppy runs the kit's own models, which exist for RVT only. The LVT and SLVT cells have the same function, so
 # run-time copies under their names stand in for them. The user-defined primitives are guarded by macros and are
-# defined once.
+# defined once. The models are read as libraries (-v), so that a module of the same name in a source file wins:
+# the RTL runs take the project's own models of the wrapped cells, and the netlist runs only its memory models.
 CELL_MODELS := $(CHECKS_DIR)/cells
 KIT_MODELS := $(CHECKS_PLATFORM)/verilog/stdcell
 
@@ -53,14 +58,17 @@ $(CELL_MODELS)/models.f:
 	  cp $$file $(CELL_MODELS)/$$name.v; \
 	  for vt in L SL; do sed 's/_ASAP7_75t_R\b/_ASAP7_75t_'$$vt'/g' $$file > $(CELL_MODELS)/$${name}_$$vt.v; done; \
 	done
-	ls $(CELL_MODELS)/*.v > $@
+	ls $(CELL_MODELS)/*.v | sed 's/^/-v /' > $@
+
+MEMORY_MODELS := $(foreach memory,$(MEMORIES),models/$(memory).v)
 
 # Scan shift
-# The netlist is written from the latest DEF, which also gives each chain's length and polarity.
+# The netlist is written from the latest DEF, which also gives each chain's length and polarity. The reset
+# check on the netlist uses the same netlist.
 SCAN_DIR := $(CHECKS_DIR)/scan
 SCAN_NETLIST_RUN = SCAN_DEF=$(CHECKS_DEF) SCAN_NETLIST=$(1)/schio_fhs.v SCAN_CHAINS=$(1)/chains.f SCAN_EDIT=$(2) \
   $(CHECKS_OPENROAD) checks/scan_chains.tcl
-SCAN_SIM_RUN = $(CHECKS_POPPY) -nospecify -f $(CELL_MODELS)/models.f models/*.v $(1)/schio_fhs.v checks/scan_shift_tb.sv \
+SCAN_SIM_RUN = $(CHECKS_POPPY) -nospecify -f $(CELL_MODELS)/models.f $(MEMORY_MODELS) $(1)/schio_fhs.v checks/scan_shift_tb.sv \
   --top scan_shift_tb -f $(2)
 
 define scan-netlist
@@ -69,9 +77,11 @@ define scan-netlist
 	$(call check-run,$(call SCAN_NETLIST_RUN,$(1),$(2)),$(1)/netlist.log,INFO  chain 7: .*)
 endef
 
-scan-check: $(CELL_MODELS)/models.f
-	@echo "Scan shift on $(CHECKS_DEF)"
+scan-netlist:
+	@echo "Netlist and scan chains of $(CHECKS_DEF)"
 	$(call scan-netlist,$(SCAN_DIR),)
+
+scan-check: $(CELL_MODELS)/models.f scan-netlist
 	$(call check-run,$(call SCAN_SIM_RUN,$(SCAN_DIR),$(SCAN_DIR)/chains.f),$(SCAN_DIR)/shift.log,SCAN SHIFT PASSED)
 
 # Cases: one scan flop, and one clock gate, whose scan enable is tied low
@@ -80,3 +90,91 @@ scan-check-cases: $(CELL_MODELS)/models.f
 	$(call check-case,$(call SCAN_SIM_RUN,$(SCAN_DIR)/bad_flop_enable,$(SCAN_DIR)/bad_flop_enable/chains.f),$(SCAN_DIR)/bad_flop_enable/shift.log,^FAIL  chain)
 	$(call scan-netlist,$(SCAN_DIR)/bad_gate_enable,$(CURDIR)/tests/cases/scan_bad_gate_enable.tcl)
 	$(call check-case,$(call SCAN_SIM_RUN,$(SCAN_DIR)/bad_gate_enable,$(SCAN_DIR)/bad_gate_enable/chains.f),$(SCAN_DIR)/bad_gate_enable/shift.log,^FAIL  chain)
+
+# Reset from an unknown start, on the RTL and on the layout's netlist
+RESET_DIR := $(CHECKS_DIR)/reset
+RESET_SIM_RUN = $(CHECKS_POPPY) -nospecify -f $(CELL_MODELS)/models.f $(1) checks/reset_tb.sv --top reset_tb
+
+reset-check: $(CELL_MODELS)/models.f
+	@mkdir -p $(RESET_DIR)
+	$(call check-run,$(call RESET_SIM_RUN,$(RTL_FILES) $(wildcard models/*.v)),$(RESET_DIR)/rtl.log,RESET CHECK PASSED)
+
+reset-check-netlist: $(CELL_MODELS)/models.f scan-netlist
+	@mkdir -p $(RESET_DIR)
+	$(call check-run,$(call RESET_SIM_RUN,$(SCAN_DIR)/schio_fhs.v $(MEMORY_MODELS)),$(RESET_DIR)/netlist.log,RESET CHECK PASSED)
+
+# Case: the read response valid flag left out of the cfg reset, in a patched copy of the RTL
+RESET_CASE := $(RESET_DIR)/bad_read_valid
+
+reset-check-cases: $(CELL_MODELS)/models.f
+	@rm -rf $(RESET_CASE)
+	@mkdir -p $(RESET_CASE)
+	@cp -r rtl $(RESET_CASE)/rtl
+	patch -s -d $(RESET_CASE) -p1 < tests/cases/reset_bad_read_valid.patch
+	$(call check-case,$(call RESET_SIM_RUN,$(addprefix $(RESET_CASE)/,$(RTL_FILES)) $(wildcard models/*.v)),$(RESET_CASE)/reset.log,^FAIL  axil_rvalid unknown,RESET CHECK FAILED)
+
+# Clock tree at both corners in both modes, one OpenROAD session each, side by side
+# ASAP7 has one set of extraction rules, so the final SPEF serves both corners unless a corner's own is given.
+CLOCK_DIR := $(CHECKS_DIR)/clock
+CLOCK_SCENES := func_SS func_FF shift_SS shift_FF
+CLOCK_SPEF_SS ?= $(CHECKS_RESULTS)/6_final.spef
+CLOCK_SPEF_FF ?= $(CHECKS_RESULTS)/6_final.spef
+CLOCK_RUN = CLOCK_DEF=$(CHECKS_DEF) CLOCK_MODE=$(1) CLOCK_CORNER=$(2) CLOCK_SPEF=$(5) \
+  CLOCK_RESULTS=$(3).tsv SKEW_PLAN=$(4) PLATFORM_DIR=$(CHECKS_PLATFORM) \
+  timeout $(CHECKS_TIMEOUT) $(OPENROAD) -no_init -threads 1 -exit checks/clock_tree.tcl
+
+clock-check:
+	@test -f "$(CHECKS_DEF)" || { echo "FAIL  no layout DEF in $(CHECKS_RESULTS)"; exit 1; }
+	@rm -rf $(CLOCK_DIR)
+	@mkdir -p $(CLOCK_DIR)
+	@echo "Clock tree of $(CHECKS_DEF)"
+	@for scene in $(CLOCK_SCENES); do \
+	  mode=$${scene%_*}; corner=$${scene#*_}; \
+	  spef=$$([ $$corner = SS ] && echo $(CLOCK_SPEF_SS) || echo $(CLOCK_SPEF_FF)); \
+	  ( $(call CLOCK_RUN,$$mode,$$corner,$(CLOCK_DIR)/$$scene,flow/skew_plan.csv,$$spef) > $(CLOCK_DIR)/$$scene.log 2>&1; \
+	    echo $$? > $(CLOCK_DIR)/$$scene.status ) & \
+	done; \
+	wait; \
+	failed=0; \
+	for scene in $(CLOCK_SCENES); do \
+	  grep -E "$(CHECK_LINES)" $(CLOCK_DIR)/$$scene.log; \
+	  if [ "$$(cat $(CLOCK_DIR)/$$scene.status)" != 0 ] || ! grep -q "^CLOCK TREE PASSED$$" $(CLOCK_DIR)/$$scene.log; then \
+	    echo "FAIL  $(CLOCK_DIR)/$$scene.log ended with status $$(cat $(CLOCK_DIR)/$$scene.status)"; failed=1; \
+	  fi; \
+	done; \
+	exit $$failed
+
+# Case: a plan whose insert-key row names a register that the design does not have
+clock-check-cases:
+	@test -f "$(CHECKS_DEF)" || { echo "FAIL  no layout DEF in $(CHECKS_RESULTS)"; exit 1; }
+	@mkdir -p $(CLOCK_DIR)/bad_plan
+	$(call check-case,$(call CLOCK_RUN,func,SS,$(CLOCK_DIR)/bad_plan/func_SS,tests/cases/clock_bad_plan.csv,$(CLOCK_SPEF_SS)),$(CLOCK_DIR)/bad_plan/func_SS.log,^FAIL  offset insert_key matches 0 clock pins,CLOCK TREE FAILED)
+
+# Hold buffers and threshold flavours
+CELL_DIR := $(CHECKS_DIR)/cell_mix
+CELL_RUN = CELL_DEF=$(CHECKS_DEF) CELL_RESULTS=$(1)/cell_mix.tsv CELL_EDIT=$(2) $(CHECKS_OPENROAD) checks/cell_mix.tcl
+
+cell-check:
+	@test -f "$(CHECKS_DEF)" || { echo "FAIL  no layout DEF in $(CHECKS_RESULTS)"; exit 1; }
+	@rm -rf $(CELL_DIR)
+	@mkdir -p $(CELL_DIR)
+	$(call check-run,$(call CELL_RUN,$(CELL_DIR),),$(CELL_DIR)/cell_mix.log,CELL MIX PASSED)
+
+# Case: two cells in five turned to SLVT, and hold buffers of a tenth of the cell area added
+cell-check-cases:
+	@test -f "$(CHECKS_DEF)" || { echo "FAIL  no layout DEF in $(CHECKS_RESULTS)"; exit 1; }
+	@mkdir -p $(CELL_DIR)/bad_mix
+	$(call check-case,$(call CELL_RUN,$(CELL_DIR)/bad_mix,$(CURDIR)/tests/cases/cell_bad_mix.tcl),$(CELL_DIR)/bad_mix/cell_mix.log,^FAIL  hold buffers,^FAIL  SLVT cells)
+
+# Skew schedule, written from the results of the clock tree and cell checks on the routed layout
+SKEW_SCHEDULE ?= doc/skew_schedule.rst
+SKEW_RUN = SKEW_PLAN=flow/skew_plan.csv SKEW_DATABASE=$(1) SKEW_CLOCK_SS=$(2) SKEW_CLOCK_FF=$(3) SKEW_CELLS=$(4) \
+  SKEW_SCHEDULE=$(5) timeout $(CHECKS_TIMEOUT) tclsh checks/skew_schedule.tcl
+
+skew-schedule:
+	$(call check-run,$(call SKEW_RUN,$(CHECKS_DEF),$(CLOCK_DIR)/func_SS.tsv,$(CLOCK_DIR)/func_FF.tsv,$(CELL_DIR)/cell_mix.tsv,$(SKEW_SCHEDULE)),$(CHECKS_DIR)/skew_schedule.log,SKEW SCHEDULE WRITTEN)
+
+# Case: results of a routed layout that lack a figure of one offset
+skew-schedule-cases:
+	@mkdir -p $(CHECKS_DIR)/bad_results
+	$(call check-case,$(call SKEW_RUN,6_final.def,tests/cases/skew_bad_results.tsv,tests/cases/skew_bad_results.tsv,tests/cases/skew_bad_results.tsv,$(CHECKS_DIR)/bad_results/skew_schedule.rst),$(CHECKS_DIR)/bad_results/skew_schedule.log,^FAIL  the schedule could not be written: no figure achieved_ps)
