@@ -54,8 +54,9 @@ domain stay low until then.
 ``air_rst_n``
    Restarts the air-time count from 0 and makes the air time invalid in the
    core (see Air time). A frame-start pulse that arrives while the reset is
-   asserted, or whose capture has not reached the cfg domain when the reset
-   asserts, is never reported.
+   asserted is never reported. A capture that is crossing to the cfg domain
+   when the reset asserts is either reported with its correct time or not at
+   all, and no capture is ever invented.
 
 Ports
 -----
@@ -170,8 +171,8 @@ and wraps at 2^24 (34.13 ms). The core sees it through a Gray-coded
 crossing, 4 to 6 ``core_clk`` cycles behind. The core accepts a new sample
 only if it equals the last accepted value or that value plus one. Any other
 sample, or the air reset, makes the air time invalid. It becomes valid
-again after two consecutive samples that step by 0 or 1. It is also
-invalid for the first few cycles after a core reset, until two such samples
+again after four consecutive samples that step by 0 or 1. It is also
+invalid for the first few cycles after a core reset, until four such samples
 have been seen. While it is invalid:
 
 - ``desc_tready`` is low,
@@ -418,6 +419,8 @@ header access
 cfg reset during an access           The access ends with no response. The core
                                      finishes or drops its half, and nothing is
                                      written after the reset is released
-Air reset during a frame-start       The capture is either reported in full
-capture transfer                     before the reset asserts, or not at all
+Air reset during a frame-start       The capture is either reported with its
+capture transfer                     correct time, or not at all. One already
+                                     crossing may still be reported up to 3
+                                     ``cfg_clk`` cycles after the reset asserts
 ===================================  ==========================================

@@ -55,7 +55,7 @@ module fhs_airtime
   logic [TIME_W-1:0] air_time_ahead;
   logic              sample_steps;
   logic              sample_good;
-  logic              sample_primed;
+  logic [1:0]        good_run;
 
   // Cfg side
   logic              frame_armed;
@@ -103,7 +103,9 @@ module fhs_airtime
     end
   end
 
-  // Core side synchronizers
+  // Core side synchronizers. Skew between the Gray bits must stay below the
+  // difference of the air and core periods (0.79 ns). With more, one sample can
+  // still hold count C while the next shows C + 2, which reads as a lost time.
   fhs_sync #(
     .WIDTH (TIME_W)
   ) u_gray_sync (
@@ -141,8 +143,10 @@ module fhs_airtime
     sample <= sample_decoded;
   end
 
-  // Acceptance. The time follows every sample and is valid after two
-  // consecutive samples that hold or step by one. The reset clears the
+  // Acceptance. The time follows every sample and is valid after four
+  // consecutive samples that hold or step by one. Four keeps the time invalid
+  // for longer than intake's pipeline, so a list accepted in the old time base
+  // is in the sorter before the restart marks it. The reset clears the
   // synchronizers, so the time itself is written during the reset.
   assign sample_steps = sample == air_time || sample == air_time_ahead;
   assign sample_good = sample_live && sample_steps;
@@ -156,13 +160,13 @@ module fhs_airtime
   // sorter is empty anyway
   always_ff @(posedge core_clk) begin
     if (core_rst) begin
-      sample_primed <= 1'b0;
+      good_run <= 2'd0;
       air_time_valid <= 1'b0;
       air_time_restart <= 1'b0;
     end else begin
-      sample_primed <= sample_good;
-      air_time_valid <= sample_good && (air_time_valid || sample_primed);
-      air_time_restart <= sample_good && sample_primed && !air_time_valid;
+      good_run <= !sample_good ? 2'd0 : good_run == 2'd3 ? 2'd3 : good_run + 2'd1;
+      air_time_valid <= sample_good && (air_time_valid || good_run == 2'd3);
+      air_time_restart <= sample_good && good_run == 2'd3 && !air_time_valid;
     end
   end
 

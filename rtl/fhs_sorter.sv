@@ -2,7 +2,8 @@
 // and every cycle can take one insert and one pop. We compare an insert with all
 // entries in its first cycle and place it in its second, so the key compare stays
 // out of the shift loop, and count already includes the insert in flight. A sweep
-// probes one entry a cycle and marks it expired once its deadline has passed.
+// probes one entry a cycle and, once its deadline has passed, marks it and every
+// entry ahead of it expired.
 module fhs_sorter
   import fhs_pkg::*;
 #(
@@ -145,6 +146,7 @@ module fhs_sorter
   assign expired_marked = expired
                         | (valid & {SORT_DEPTH{restart}})
                         | (valid & probe_reaches & {SORT_DEPTH{sweep_hit}});
+
   // An insert that lands ahead of the probed entry sorts earlier and takes
   // the mark too
   assign pending_expired_marked = pending_expired
