@@ -31,3 +31,17 @@ early: $(EARLY_DESIGN)
 # Locked limits, design description and configuration
 lock:
 	signoff run $(SIGNOFF_CONFIG) -j 8 --only lock,design --out build/signoff_lock
+
+# Continuous integration: sign-off of the lock, design, bench and mutants, the flow through
+# placement with its legality and supply checks, equivalence of the placed netlist, early sign-off
+# of the placed layout, and the floorplan and scan targets
+CI_DIR := build/ci
+
+.PHONY: ci
+ci:
+	mkdir -p $(CI_DIR)
+	signoff run $(SIGNOFF_CONFIG) -j 8 --only lock,design,bench,mutants --out $(CI_DIR)/signoff
+	$(MAKE) place
+	$(MAKE) equiv EQUIV_NETLIST=$(PNR_RESULTS)/3_place.v
+	signoff run $(SIGNOFF_CONFIG) -j 8 --early $(PNR_PLACED_DEF) --out $(CI_DIR)/early
+	$(MAKE) layout-check layout-check-cases

@@ -9,3 +9,16 @@ report_checks -path_delay max -group_path_count 5 -endpoint_path_count 1 -sort_b
 report_worst_slack -max -digits 1 > $reports/3_place_slack.rpt
 report_tns -digits 1 >> $reports/3_place_slack.rpt
 report_design_area >> $reports/3_place_slack.rpt
+
+# Netlist for equivalence, without the tap cells that hold no logic
+set tap_masters {}
+foreach master [get_lib_cells -quiet TAPCELL*] {
+  lappend tap_masters [get_name $master]
+}
+write_verilog -remove_cells [lsort -unique $tap_masters] $::env(RESULTS_DIR)/3_place.v
+
+# Legal cells and macros, every supply pin on the grid
+check_placement -verbose
+foreach net {VDD VSS} {
+  check_power_grid -net $net
+}
