@@ -208,6 +208,7 @@ module schio_fhs_tb;
   int     cfg_resets = 0;
   longint air_assert_cycle = -1000;
   int     core_edges_after_release = 0;
+  int     cfg_edges_after_release = 0;
 
   // Asserted at a point within a cycle drawn from the run's seed
   task automatic core_reset_pulse(int cycles);
@@ -241,13 +242,14 @@ module schio_fhs_tb;
     air_rst_n = 1'b1;
   endtask
 
-  // Outputs that must be low in a core reset and for two cycles after it
+  // Outputs that must be low in a core reset and up to the third edge after its release,
+  // where the core leaves the reset. The value seen at an edge is the one it had before.
   always @(posedge core_clk) begin : core_reset_outputs
     if (core_rst_n !== 1'b1)
       core_edges_after_release = 0;
     else if (core_edges_after_release < 1000)
       core_edges_after_release++;
-    if (judge_core && (core_rst_n !== 1'b1 || core_edges_after_release <= 2)) begin
+    if (judge_core && (core_rst_n !== 1'b1 || core_edges_after_release <= 3)) begin
       if (desc_tready !== 1'b0 || pldat_tready !== 1'b0 || plreq_valid !== 1'b0 || mac_tvalid !== 1'b0)
         fail($sformatf("core reset: desc_tready %b pldat_tready %b plreq_valid %b mac_tvalid %b, all must be low",
                        desc_tready, pldat_tready, plreq_valid, mac_tvalid));
@@ -396,8 +398,24 @@ module schio_fhs_tb;
   int  mac_ready_percent = 100;
   bit  mac_hold = 1'b0;
   int  mac_low_run = 0;
+  bit  mac_hold_at_last = 1'b0;
+  int  mac_next_beat = 0;
+  int  mac_frame_beats = 0;
 
+  // With mac_hold_at_last set, mac_hold is raised as the next frame's second-to-last beat is
+  // taken, so that its last beat waits in the output register
   always @(posedge core_clk) begin : mac_ready_driver
+    if (core_rst_n !== 1'b1) begin
+      mac_next_beat = 0;
+    end else if (mac_tvalid === 1'b1 && mac_tready === 1'b1) begin
+      if (mac_next_beat == 1)
+        mac_frame_beats = ({mac_tdata[39:32], mac_tdata[47:40]} + 22 + 15) / 16;
+      mac_next_beat = mac_tlast === 1'b1 ? 0 : mac_next_beat + 1;
+      if (mac_hold_at_last && mac_next_beat > 1 && mac_next_beat == mac_frame_beats - 1) begin
+        mac_hold = 1'b1;
+        mac_hold_at_last = 1'b0;
+      end
+    end
     if (mac_hold) begin
       mac_tready <= 1'b0;
     end else if (mac_ready_percent >= 100) begin
@@ -598,6 +616,14 @@ module schio_fhs_tb;
   logic [31:0] held_rdata = '0;
 
   always @(posedge cfg_clk) begin : axil_monitor
+    if (cfg_rst_n !== 1'b1)
+      cfg_edges_after_release = 0;
+    else if (cfg_edges_after_release < 1000)
+      cfg_edges_after_release++;
+    if (judge_cfg && cfg_rst_n === 1'b1 && cfg_edges_after_release <= 3 &&
+        (axil_awready !== 1'b0 || axil_wready !== 1'b0 || axil_arready !== 1'b0))
+      fail($sformatf("cfg reset released %0d edges ago: awready %b wready %b arready %b, all must be low",
+                     cfg_edges_after_release, axil_awready, axil_wready, axil_arready));
     if (cfg_rst_n !== 1'b1) begin
       if (judge_cfg && (axil_awready !== 1'b0 || axil_wready !== 1'b0 || axil_arready !== 1'b0))
         fail($sformatf("cfg reset: awready %b wready %b arready %b, all must be low",
@@ -1356,12 +1382,15 @@ module schio_fhs_tb;
     release_cycle = cycle;
     policy_must_send = 1'b1;
 
-    // Counter access while the counter memory is cleared
+    // Counter and header-table access while the counter memory is cleared
     read_reg(REG_CNT + 12'h10, data, RESP_SLVERR);
+    read_reg(REG_HDR + 12'h10, data, RESP_SLVERR);
+    write_reg(REG_HDR + 12'h10, {4'h0, ~model.header[4]}, 4'hF, RESP_SLVERR);
     read_reg(REG_STATUS, data);
     if (data[1] !== 1'b0)
       fail("STATUS core ready set while the counters are still cleared");
     wait_core_ready();
+    expect_reg(REG_HDR + 12'h10, {4'h0, model.header[4]}, "header entry after a write refused in the clearing");
     if (last_accept_cycle < release_cycle + 2)
       fail($sformatf("descriptor accepted %0d cycles after the core reset", last_accept_cycle - release_cycle));
 
@@ -1497,6 +1526,22 @@ module schio_fhs_tb;
     symbol_traffic(12, 3, 16, 2, 0, 2500);
     frame_start_pulse(count);
     check_frame_start(count);
+
+    // A pulse sampled at the second air edge after the release comes before the air domain
+    // leaves the reset, so it is never reported
+    wait_drained();
+    @(posedge air_clk);
+    air_reset_pulse(rng.range(4, 8));
+    @(posedge air_clk);
+    #(0.05);
+    air_frame_start = 1'b1;
+    @(posedge air_clk);
+    #(0.05);
+    air_frame_start = 1'b0;
+    wait_cfg(20);
+    expect_reg(REG_FS_COUNT, fs_count_expected, "FS_COUNT after a pulse at the second air edge after a reset");
+    wait_core(3000);
+    model.forget_old_lists();
     final_checks();
   endtask
 
@@ -1735,7 +1780,8 @@ module schio_fhs_tb;
       check_carrier(c);
   endtask
 
-  // R1: 64 carriers on one deadline fill the sorter, then the descriptor store
+  // R1: 64 carriers on one deadline fill the sorter, then the descriptor store, then new
+  // lists meet the expiry sweep
   task automatic test_sorter_fill();
     int  deadline;
     longint stalled_since;
@@ -1782,7 +1828,52 @@ module schio_fhs_tb;
     if (slots < DESC_SLOTS / 2)
       fail($sformatf("intake stopped with only %0d descriptor slots in use", slots));
     wait_desc_sent();
+    wait_drained();
+
+    // Three rounds, because a burst of new lists covers most of the sweep's 48-cycle period
+    // but not all of it
+    write_reg(REG_WINDOW, 2000);
+    for (int round = 0; round < 3; round++)
+      sweep_meets_inserts(round);
     final_checks();
+  endtask
+
+  // The MAC holds the first frame of list A, so the walker stays inside A and the four
+  // lists behind it pass their deadline in the sorter. Meanwhile new lists arrive one a
+  // cycle, each due a tick earlier than the one before, so each lands right behind the
+  // four. The sweep marks the four as they pass, and none of the new lists may be taken
+  // for expired with them.
+  task automatic sweep_meets_inserts(int round);
+    int start;
+    int late_deadline;
+    int new_deadline;
+    start = air_now();
+    mac_hold = 1'b1;
+    policy_must_send = 1'b0;
+    policy_must_drop = 1'b0;
+    for (int i = 0; i < 20; i++)
+      send_desc(make_desc(44 + round, 2, start + 2050, 1));
+    policy_must_drop = 1'b1;
+    late_deadline = start + 2700;
+    for (int c = 0; c < 4; c++)
+      send_desc(make_desc(48 + 4 * round + c, 2, late_deadline, 1));
+    policy_must_drop = 1'b0;
+    wait_desc_sent();
+    while (!frame_open)
+      @(posedge core_clk);
+
+    // The burst starts a few ticks before the core sees the four lists pass
+    wait_air_until(late_deadline + 3);
+    policy_must_send = 1'b1;
+    desc_gap_percent = 0;
+    new_deadline = late_deadline + 1800;
+    for (int i = 0; i < 44; i++)
+      send_desc(make_desc(i, 2 + round % 2, new_deadline - i, 1));
+    wait_core(150);
+    mac_hold = 1'b0;
+    wait_desc_sent();
+    policy_must_send = 1'b0;
+    wait_drained();
   endtask
 
   // R2: one-PRB frames back to back at the default rate, then with random payload latency
@@ -1978,7 +2069,8 @@ module schio_fhs_tb;
   endtask
 
   // Late frames whose payload was requested, popped lists in a stall, late sections both
-  // ways, and appends to lists whose tails share a bank while a long list is walked
+  // ways, appends to lists whose tails share a bank while a long list is walked, and a
+  // first beat that turns late behind a stalled last beat
   task automatic test_stall_cases();
     int     deadline_z;
     int     deadline_v;
@@ -2016,8 +2108,11 @@ module schio_fhs_tb;
       fail("stall cases: the frame whose payload was requested before the stall was not dropped");
     check_counters_of(5, 3);
 
-    // Appends while an expired list of 200 descriptors is walked, four times so that the
-    // tails of the 24 lists rotate over the banks
+    // Appends while a list of 200 descriptors is walked, four times so that the tails of
+    // the 24 lists rotate over the banks. The long list is popped while the MAC holds the
+    // one frame before it, and its deadline passes in the stall. Once the MAC takes the
+    // frame, the walker reads the long list one descriptor a cycle, and its frames are
+    // dropped as late.
     write_reg(REG_WINDOW, 1000);
     for (int round = 0; round < 4; round++) begin
       int deadline_x;
@@ -2037,16 +2132,38 @@ module schio_fhs_tb;
           send_desc(make_desc(10 + c, round, deadline_lists, 1));
       wait_desc_sent();
       wait_air_until(deadline_x + NOW_TOLERANCE + 4);
-      wait_core(8);
-      desc_gap_percent = 0;
-      for (int c = 0; c < 24; c++)
-        send_desc(make_desc(10 + c, round, deadline_lists, 1));
-      wait_desc_sent();
-      wait_core(300);
       mac_hold = 1'b0;
+      wait_core(50);
+
+      // Lists opened one after another take their head slots from the banks in turn, so
+      // every fourth list has its tail in the same bank. Appended in that order, six writes
+      // in a row go to one bank, and the write queue holds two of them whenever the walker
+      // reads that bank.
+      desc_gap_percent = 0;
+      for (int group = 0; group < 4; group++)
+        for (int k = 0; k < 6; k++)
+          send_desc(make_desc(10 + group + 4 * k, round, deadline_lists, 1));
+      wait_desc_sent();
       policy_must_send = 1'b0;
       wait_drained();
     end
+
+    // The MAC stalls on the last beat of a frame, so the first beat of the next frame waits
+    // behind it, and the deadline of both passes in the stall. The waiting frame is late when
+    // it reaches the output register and is dropped.
+    deadline_z = air_now() + 300;
+    send_desc(make_desc(45, 0, deadline_z, 10));
+    send_desc(make_desc(45, 0, deadline_z, 1));
+    wait_desc_sent();
+    z = model.open_list[45 * 4];
+    mac_hold_at_last = 1'b1;
+    while (!mac_hold)
+      @(posedge core_clk);
+    wait_air_until(deadline_z + NOW_TOLERANCE + 8);
+    mac_hold = 1'b0;
+    wait_drained();
+    if (!z.frames[0].sent || z.frames[1].sent)
+      fail("stall cases: of the two frames behind the last-beat stall only the first should have been sent");
     final_checks();
   endtask
 
@@ -2087,6 +2204,18 @@ module schio_fhs_tb;
         expect_reg(config_addresses[i], config_value(config_addresses[i]), "register after a byte write");
       end
     end
+
+    // One byte at a time over all ones, then over all zeros, so that each bit is kept at
+    // both values while another byte is written
+    foreach (config_addresses[i]) begin
+      for (int pass = 0; pass < 2; pass++) begin
+        write_reg(config_addresses[i], pass == 0 ? 32'hFFFF_FFFF : 32'h0);
+        for (int b = 0; b < 4; b++) begin
+          write_reg(config_addresses[i], pass == 0 ? 32'h0 : 32'hFFFF_FFFF, 4'(1 << b));
+          expect_reg(config_addresses[i], config_value(config_addresses[i]), "register after a byte write");
+        end
+      end
+    end
     write_reg(REG_HDR + 12'h010, 32'hF123_4567, 4'h1);
     expect_reg(REG_HDR + 12'h010, 32'h0123_4567, "header entry written with one strobe");
 
@@ -2099,6 +2228,18 @@ module schio_fhs_tb;
     end
     write_reg(REG_PRB_BYTES, 1);
     write_reg(REG_MTU, 16383);
+    check_config_registers();
+
+    // PRB_PER_FRAME of 0 for a PRB size of 0, and for an MTU shorter than the header after
+    // the EtherType with and without udCompHdr
+    write_reg(REG_PRB_BYTES, 0);
+    check_config_registers();
+    write_reg(REG_PRB_BYTES, 48);
+    write_reg(REG_COMP, 32'h0);
+    write_reg(REG_MTU, 15);
+    check_config_registers();
+    write_reg(REG_COMP, 32'h1);
+    write_reg(REG_MTU, 17);
     check_config_registers();
 
     // Back to the defaults, with random MAC addresses
@@ -2156,6 +2297,12 @@ module schio_fhs_tb;
     if (high !== 32'(model.bytes_sent[30] >> 32))
       fail($sformatf("bytes high word after an update %0d", high));
     check_carrier(30);
+
+    // After a read of another counter the high word has no latch and comes from the counters
+    read_reg(REG_CNT + 12'(30 * 16), packets);
+    read_reg(REG_CNT + 12'(30 * 16 + 12), high);
+    if (high !== 32'(model.bytes_sent[30] >> 32))
+      fail($sformatf("bytes high word read after the packet count: %0d", high));
 
     // Header table reads beside releases
     policy_must_send = 1'b1;
