@@ -57,3 +57,8 @@ export GPL_ROUTABILITY_DRIVEN = 1
 export TNS_END_PERCENT = 100
 export POST_RESIZE_TCL = $(LAYOUT_DIR)/place_repair.tcl
 export POST_DETAIL_PLACE_TCL = $(LAYOUT_DIR)/place_write.tcl
+
+# Clock tree, routing and finishing. Each stage group has its own file, so that
+# a change there restarts the flow at that group and not at the floorplan.
+include $(LAYOUT_DIR)/cts.mk
+include $(LAYOUT_DIR)/route.mk

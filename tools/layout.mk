@@ -1,4 +1,4 @@
-# Floorplan and placement with laypnr in OpenROAD-flow-scripts
+# Layout with laypnr in OpenROAD-flow-scripts, from the netlist to GDS
 
 # The flow wants the full path of its executable. FLOW_HOME comes from the environment.
 LAYPNR ?= $(shell command -v laypnr)
@@ -37,7 +37,17 @@ PNR_STAGE_INPUTS := \
   flow/scan_swap.tcl:$(PNR_RESULTS)/3_1_place_gp_skip_io.odb \
   flow/scan_stitch.tcl:$(PNR_RESULTS)/3_1_place_gp_skip_io.odb \
   flow/place_repair.tcl:$(PNR_RESULTS)/3_4_place_resized.odb \
-  flow/place_write.tcl:$(PNR_RESULTS)/3_5_place_dp.odb
+  flow/place_write.tcl:$(PNR_RESULTS)/3_5_place_dp.odb \
+  flow/cts.mk:$(PNR_RESULTS)/4_1_cts.odb \
+  flow/cts_prepare.tcl:$(PNR_RESULTS)/4_1_cts.odb \
+  flow/cts_offsets.tcl:$(PNR_RESULTS)/4_1_cts.odb \
+  flow/layout_common.tcl:$(PNR_RESULTS)/4_1_cts.odb \
+  flow/route.mk:$(PNR_RESULTS)/5_1_grt.odb \
+  flow/route_report.tcl:$(PNR_RESULTS)/5_1_grt.odb \
+  flow/global_route_prepare.tcl:$(PNR_RESULTS)/5_1_grt.odb \
+  flow/eco.tcl:$(PNR_RESULTS)/6_1_fill.odb \
+  flow/final_prepare.tcl:$(PNR_LOGS)/6_report.log \
+  flow/final_report.tcl:$(PNR_LOGS)/6_report.log
 
 pnr_result_of = $(lastword $(subst :, ,$(1)))
 pnr_results := $(sort $(foreach pair,$(PNR_STAGE_INPUTS),$(call pnr_result_of,$(pair))))
@@ -71,7 +81,7 @@ $(PNR_RESULTS)/1_2_yosys.v: $(PNR_NETLIST)
 $(PNR_RESULTS)/1_2_yosys.sdc: $(PNR_SDC)
 	$(pnr-copy-input)
 
-.PHONY: floorplan place layout-picture layout-check layout-check-cases
+.PHONY: floorplan place cts route eco final gds layout-picture layout-check layout-check-cases
 
 floorplan: flow/pins.csv $(PNR_RESULTS)/1_2_yosys.v $(PNR_RESULTS)/1_2_yosys.sdc
 	@test -d "$(FLOW_HOME)/platforms/asap7" || { echo "FLOW_HOME must name the flow folder of OpenROAD-flow-scripts"; exit 1; }
@@ -86,6 +96,45 @@ place: floorplan
 	$(pnr-record)
 
 $(PNR_PLACED_DEF): place
+
+# Clock tree with the scheduled offsets, then global and detailed routing and filler
+cts: place
+	$(pnr-restart)
+	$(PNR_MAKE) cts
+	$(pnr-record)
+
+route: cts
+	$(pnr-restart)
+	$(PNR_MAKE) route
+	$(pnr-record)
+
+# The ECO on the routed layout writes the flow's fill stage, 6_1_fill.odb and its SDC, which the final
+# report then reads. The flow's run target hides the tool's exit status, so the result is checked.
+eco: route
+	$(pnr-restart)
+	@if [ ! -f $(PNR_RESULTS)/6_1_fill.odb ] || [ $(PNR_RESULTS)/5_route.odb -nt $(PNR_RESULTS)/6_1_fill.odb ]; then \
+	  rm -f $(PNR_RESULTS)/6_1_fill.odb; \
+	  $(PNR_MAKE) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=6_1_eco > /dev/null; \
+	  test -f $(PNR_RESULTS)/6_1_fill.odb || { tail -n 20 $(PNR_LOGS)/6_1_eco.log; exit 1; }; \
+	  grep "FLW-096" $(PNR_LOGS)/6_1_eco.log; \
+	fi
+	$(pnr-record)
+
+# Final report, DEF, netlist and SPEF, then the GDS
+PNR_FINAL_DEF := $(PNR_RESULTS)/6_final.def
+PNR_FINAL_GDS := $(PNR_RESULTS)/6_final.gds
+
+final: eco
+	$(pnr-restart)
+	$(PNR_MAKE) $(CURDIR)/$(PNR_LOGS)/6_report.log $(CURDIR)/$(PNR_RESULTS)/6_final.v $(CURDIR)/$(PNR_RESULTS)/6_final.sdc
+	$(pnr-record)
+
+gds: final
+	$(PNR_MAKE) gds
+
+# Sign-off reads the final DEF and GDS
+$(PNR_FINAL_DEF): final
+$(PNR_FINAL_GDS): gds
 
 # Picture of the placed layout, drawn by OpenROAD from the DEF
 LAYOUT_PICTURE ?= doc/layout.png

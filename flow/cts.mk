@@ -1,0 +1,34 @@
+# Clock tree settings of schio_fhs
+
+export PRE_CTS_TCL = $(LAYOUT_DIR)/cts_prepare.tcl
+export CTS_BUF_LIST = BUFx12_ASAP7_75t_L
+
+# Timing repair runs in the hook after the offsets, once the port budgets
+# have been read again against the built tree
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(LAYOUT_DIR)/cts_offsets.tcl
+export LAYOUT_SDC = $(SDC_FILE)
+
+# A block's hold reads 4 to 6 ps worse in flat timing at the top level than
+# alone, so repair keeps 10 ps in hand
+export HOLD_SLACK_MARGIN = 10
+
+# Scheduled offsets at the slow corner, in ps before the mean arrival at the flops
+export CLOCK_OFFSET_MEMORIES = 100
+export CLOCK_OFFSET_INSERT_KEY = 50
+
+# Once routed and extracted, the memory feeds came out up to 9 ps later
+# against the flops than placed. The tree aims this much further early, and
+# the ECO trims what is left by threshold swaps.
+export CLOCK_OFFSET_ALLOWANCE = 6
+
+# The clock port is on the west edge and the counter and header memories at
+# the east end of the bank row, so their feeds must cross the die ahead of
+# the tree. SLVT buffers make that possible.
+export CLOCK_OFFSET_BUFFER = BUFx16f_ASAP7_75t_SL
+
+# Buffer for a port that placement or repair left without one
+export PORT_BUFFER_CELL = BUFx4_ASAP7_75t_R
+
+# Hold buffers carry this name, which the clock report counts
+export HOLD_BUFFER_PATTERN = hold*

@@ -1,0 +1,16 @@
+# Routing and finishing settings of schio_fhs
+
+# Global routing
+export PRE_GLOBAL_ROUTE_TCL = $(LAYOUT_DIR)/global_route_prepare.tcl
+export POST_GLOBAL_ROUTE_TCL = $(LAYOUT_DIR)/route_report.tcl
+
+# ECO on the extracted layout. Hold is repaired, to the repair's own margin,
+# wherever less than this is left, to keep room for flat timing at the top.
+export ECO_HOLD_TARGET = 6
+
+# Final report on the extracted layout
+export PRE_FINAL_REPORT_TCL = $(LAYOUT_DIR)/final_prepare.tcl
+export POST_FINAL_REPORT_TCL = $(LAYOUT_DIR)/final_report.tcl
+
+# The kit ships no layout for any of the memories, the fakeregfile included
+export GDS_ALLOW_EMPTY = fake.*

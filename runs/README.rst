@@ -1,0 +1,54 @@
+Layout runs
+===========
+
+Each row is one run of the layout flow on ``schio_fhs``, numbered in the
+order they were made. Setup and hold are the worst slacks at SS and FF,
+read with the flow's constraints (``constraints/schio_fhs_flow.sdc``) on
+the extracted layout once the design is routed, on placed wires before.
+Figures marked (r) are repair's own, read in the same session. TNS was 0 ps
+in every run. Overflow counts the gcell edges over the global router's
+derated capacity at the end of global routing, and DRC the detailed
+router's violations. Cell area is that of the standard cells, taps and
+memories aside. All timing rests on the memories' typical-only views and
+is an estimate. The RTL changed while the runs were made and synthesis ran
+again, so runs 1 to 8, 9 to 12 and 13 to 19 each used a netlist of their
+own, all at SORT_DEPTH 48 (the last one of 47,762 cells).
+
+===  ======================  =================  =================  ========  ===  =========  =======  ==========================
+Run  Stage reached           Setup SS / FF ps   Hold SS / FF ps    Overflow  DRC  Cell um2   Time     Record
+===  ======================  =================  =================  ========  ===  =========  =======  ==========================
+1    placement               +146.8 / -         -                  -         -    7,571      1:25     (none)
+2    clock tree, no repair   -                  -                  -         -    7,724      0:20     ``r02_cts_bare_tree.rst``
+3    clock tree              +144.5 (r)         +7.2 (r)           -         -    7,866      0:47     ``r03_offsets_on_tree_nets.rst``
+4    clock tree              +123.0 (r)         +7.2 (r)           -         -    7,863      1:52     ``r04_feeds_from_port.rst``
+5    clock tree              +106.5 (r)         +7.2 (r)           -         -    7,841      2:57     ``r05_feed_trunk.rst``
+6    clock tree              +94.5 (r)          +7.2 (r)           -         -    7,844      1:05     ``r06_slvt_feeds.rst``
+7    clock tree              +65.6 / -          - / +7.2           -         -    7,865      0:49     ``r07_x16_feeds.rst``
+8    GDS, sign-off slack     +120.0 / +381.0    +8.4 / +4.4        2         0    7,956      4:59     ``r08_first_route.rst``
+9    GDS                     +109.7 / +385.2    +18.9 / +6.1       3         0    8,005      3:21     ``r09_offset_trim.rst``
+10   GDS                     +109.7 / +385.2    +18.9 / +6.1       3         0    8,005      1:43     ``r11_route_capacity.rst``
+11   GDS, sign-off slack     +118.7 / +390.6    +24.9 / +8.6       0         0    8,001      1:45     ``r11_route_capacity.rst``
+12   ECO, scratch copy       +119.5 / +390.6    +43.8 / +26.4      -         0    -          0:28     ``r12_eco_exercise.rst``
+13   GDS                     +138.1 / +369.8    +21.4 / +6.9       2         0    8,009      4:09     ``r13_cfg_balance_lvt.rst``
+14   GDS, sign-off slack     +120.5 / +347.7    +28.2 / +7.1       0         0    8,005      1:59     ``r14_m6_capacity.rst``
+15   GDS, sign-off slack     +139.7 / +369.4    +30.5 / +14.3      0         0    8,097      3:29     ``r15_port_buffers.rst``
+16   GDS                     +139.7 / +369.4    +30.5 / +14.3      0         0    8,097      3:12     ``r15_port_buffers.rst``
+17   GDS                     +139.7 / +369.4    +30.5 / +14.3      0         0    8,097      3:25     ``r15_port_buffers.rst``
+18   GDS, sign-off slack     +139.7 / +369.4    +30.5 / +14.3      0         0    8,097      3:08     ``r18_net_names.rst``
+19   GDS                     +139.7 / +369.4    +30.5 / +14.3      0         0    8,097      2:51     ``r18_net_names.rst``
+===  ======================  =================  =================  ========  ===  =========  =======  ==========================
+
+Runs 1 and 2 list their area from the design area that the flow reports,
+less 6,347.7 um2 of memories and 101.4 um2 of taps. Times are wall time on
+8 threads, from the first stage that the run changed, and runs 8 and 13
+include synthesis or placement. Run 10 changed nothing in the layout, and
+runs 16, 17 and 19 repeat the run before them after edits that change no
+cell. Sign-off of run 18 is the one that stands:
+
+==========================  ======================================
+Sign-off check (run 18)     Result
+==========================  ======================================
+slack                       passed, setup +149.6 ps, hold +14.0 ps
+electrical                  passed
+clocks                      passed, clock-pin slew 25.7 ps at TT
+==========================  ======================================
