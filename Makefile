@@ -45,3 +45,13 @@ ci:
 	$(MAKE) equiv EQUIV_NETLIST=$(PNR_RESULTS)/3_place.v
 	signoff run $(SIGNOFF_CONFIG) -j 8 --early $(PNR_PLACED_DEF) --out $(CI_DIR)/early
 	$(MAKE) layout-check layout-check-cases
+
+# Full sign-off: the layout from a clean build to GDS, the sign-off command and the project's own
+# checks. Both run even when the first fails, and the target fails if either does.
+.PHONY: signoff
+signoff:
+	$(MAKE) gds
+	status=0; \
+	signoff run $(SIGNOFF_CONFIG) -j 8 --out build/signoff/schio_fhs || status=1; \
+	$(MAKE) -k own-checks || status=1; \
+	exit $$status

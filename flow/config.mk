@@ -28,8 +28,8 @@ export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(MEMORY_LIBS)
 override export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4_*
 
 # Floorplan, derived in the layout section of tools/README.rst
-export DIE_AREA = 0 0 224.64 112.32
-export CORE_AREA = 4.32 2.16 220.32 110.16
+export DIE_AREA = 0 0 228.96 114.48
+export CORE_AREA = 4.32 2.16 224.64 112.32
 export FOOTPRINT_TCL = $(LAYOUT_DIR)/pins.tcl
 export PIN_TABLE = $(LAYOUT_DIR)/pins.csv
 export MACRO_PLACEMENT_TCL = $(LAYOUT_DIR)/macros.tcl

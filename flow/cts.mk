@@ -13,9 +13,11 @@ export LAYOUT_SDC = $(SDC_FILE)
 # alone, so repair keeps 10 ps in hand
 export HOLD_SLACK_MARGIN = 10
 
-# Scheduled offsets at the slow corner, in ps before the mean arrival at the flops
-export CLOCK_OFFSET_MEMORIES = 100
-export CLOCK_OFFSET_INSERT_KEY = 50
+# Scheduled offsets at the slow corner, in ps before the mean arrival at the
+# flops, from the skew plan that the clock check also reads
+SKEW_PLAN = $(LAYOUT_DIR)/skew_plan.csv
+export CLOCK_OFFSET_MEMORIES = $(shell awk -F, '$$1 == "memories" {print $$3}' $(SKEW_PLAN))
+export CLOCK_OFFSET_INSERT_KEY = $(shell awk -F, '$$1 == "insert_key" {print $$3}' $(SKEW_PLAN))
 
 # Once routed and extracted, the memory feeds came out up to 9 ps later
 # against the flops than placed. The tree aims this much further early, and

@@ -4,10 +4,15 @@ design = "design.json"
 # cfg_clk is core_clk divided by two outside the block, with rising edges aligned
 related_clocks = [["core_clk", "cfg_clk"]]
 
-[files]
+# A run can judge a saved copy of a layout with -D layout=FOLDER -D synth=FILE
+[vars]
+layout = "build/pnr/results/asap7/schio_fhs/base"
 synth = "build/synth/schio_fhs.v"
-def = "build/pnr/results/asap7/schio_fhs/base/6_final.def"
-gds = "build/pnr/results/asap7/schio_fhs/base/6_final.gds"
+
+[files]
+synth = "$synth"
+def = "$layout/6_final.def"
+gds = "$layout/6_final.gds"
 
 # Memories, with the project's own behavioural models
 [[macro]]

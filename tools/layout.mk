@@ -32,6 +32,10 @@ PNR_LOGS := $(PNR_DIR)/logs/asap7/schio_fhs/base
 PNR_STAGE_INPUTS := \
   flow/config.mk:$(PNR_RESULTS)/2_1_floorplan.odb \
   flow/pins.csv:$(PNR_RESULTS)/2_1_floorplan.odb \
+  flow/pins.tcl:$(PNR_RESULTS)/2_1_floorplan.odb \
+  flow/macros.tcl:$(PNR_RESULTS)/2_2_floorplan_macro.odb \
+  flow/tapcell.tcl:$(PNR_RESULTS)/2_3_floorplan_tapcell.odb \
+  flow/pdn.tcl:$(PNR_RESULTS)/2_4_floorplan_pdn.odb \
   flow/floorplan_write.tcl:$(PNR_RESULTS)/2_4_floorplan_pdn.odb \
   flow/scan_common.tcl:$(PNR_RESULTS)/3_1_place_gp_skip_io.odb \
   flow/scan_swap.tcl:$(PNR_RESULTS)/3_1_place_gp_skip_io.odb \
@@ -39,6 +43,7 @@ PNR_STAGE_INPUTS := \
   flow/place_repair.tcl:$(PNR_RESULTS)/3_4_place_resized.odb \
   flow/place_write.tcl:$(PNR_RESULTS)/3_5_place_dp.odb \
   flow/cts.mk:$(PNR_RESULTS)/4_1_cts.odb \
+  flow/skew_plan.csv:$(PNR_RESULTS)/4_1_cts.odb \
   flow/cts_prepare.tcl:$(PNR_RESULTS)/4_1_cts.odb \
   flow/cts_offsets.tcl:$(PNR_RESULTS)/4_1_cts.odb \
   flow/layout_common.tcl:$(PNR_RESULTS)/4_1_cts.odb \
