@@ -144,8 +144,8 @@ $(PNR_FINAL_GDS): gds
 # Picture of the placed layout, drawn by OpenROAD from the DEF
 LAYOUT_PICTURE ?= doc/layout.png
 
-layout-picture: place
-	QT_QPA_PLATFORM=offscreen LAYOUT_DEF=$(abspath $(PNR_PLACED_DEF)) LAYOUT_PICTURE=$(abspath $(LAYOUT_PICTURE)) \
+layout-picture: gds
+	QT_QPA_PLATFORM=offscreen LAYOUT_DEF=$(abspath $(PNR_FINAL_DEF)) LAYOUT_PICTURE=$(abspath $(LAYOUT_PICTURE)) \
 	  PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 \
 	  $(OPENROAD) -no_init -exit flow/layout_picture.tcl > $(PNR_DIR)/layout_picture.log 2>&1 \
 	  || (tail -n 20 $(PNR_DIR)/layout_picture.log; exit 1)
