@@ -1,4 +1,4 @@
-// Shared types and sizes of the scheduler
+// Common types and sizes of the scheduler
 package fhs_pkg;
 
   // Descriptor store
