@@ -721,17 +721,21 @@ Power grid
 ----------
 
 The grid has rails on M1 and M2, straps on M5 and M6 over the whole core and
-the macros, and a mesh on M8 and M9. The straps of M9 are the block's supply
-pins (``VDD``, ``VSS``). The memories' supply pins are M4 stripes across their
-full width, which the M5 straps cross. The M6 straps reach M8 through stacked
-vias.
+the macros (pairs every 5.4 um), and a mesh on M7, M8 and M9 (pairs every
+10.8 um). M6 and M8 both run east to west, so the M7 straps join them. The
+straps of M9 are the block's supply pins (``VDD``, ``VSS``). The memories'
+supply pins are M4 stripes across their full width, which the M5 straps
+cross.
 
 Static IR drop must stay within 3% per rail, 18.9 mV at 0.63 V, judged at SS
 where the other targets are set, with the activity of the workload run. To the
 2.2 mW that each memory's view draws at 805.664 MHz (15.4 mW for seven), the
 analysis adds 5 mW for each 256x128 memory and 2 mW for each other one
 (26 mW), which is conservative. The 41.4 mW of memory power is an estimate.
-The strap pitches are set from the first drop analysis.
+The first routed layout, with the mesh at 21.6 um, dropped 3.90% at the
+header memory, whose 4.2 mW left the straps over it along M6 for up to
+10.8 um. At a 10.8 um mesh sign-off reads 2.45% on VDD and 2.50% on VSS
+(layout run 21, an estimate that rests on the memories' stated power).
 
 Test
 ----
