@@ -13,44 +13,45 @@ seven memory macros and about 48,000 cells.
 
 ![Routed layout](doc/layout.png)
 
-**Status: not signed off.** The routed layout passes sign-off's timing in
-both modes at every corner, DRC, LVS, routing, placement, the power grid,
-equivalence, crossings, the testbench, gate-level simulation, coverage and
-mutants. The static IR drop and two of the project's own checks are still
-open (see [Open items](#open-items)).
+**Status: not signed off.** The installed sign-off command gives SIGNOFF
+PASS on the routed layout of run 21 (timing in both modes at every corner,
+IR drop, DRC, LVS, routing, equivalence, crossings, the testbench,
+gate-level simulation, coverage and mutants), but two of the project's own
+items are still open (see [Open items](#open-items)).
 
 ## Targets and results
 
-Figures are from layout run 20 (`runs/README.rst`), built from commit
-258c966, and from the full sign-off of that layout (`runs/signoff.csv`)
-and the project's own checks on it. The memories have typical-only timing
-and power views, so every timing, power and IR figure is an estimate.
+Figures are from layout run 21 (`runs/README.rst`), built from commit
+336b109, from the full sign-off of that layout (`runs/signoff.csv`,
+verdict SIGNOFF PASS, 28 checks passed, none failed) and from the
+project's own checks on it. The memories have typical-only timing and
+power views, so every timing, power and IR figure is an estimate.
 
 | Target (specification) | Limit | Result | Judged by |
 |---|---|---|---|
 | Clock, core_clk | 805.664 MHz | met | sign-off slack |
-| Setup slack, func, SS / TT / FF | >= 0 | +127.8 / +327.6 / +405.5 ps | sign-off slack |
-| Hold slack, func, SS / TT / FF | >= 0 | +24.5 / +18.0 / +9.2 ps | sign-off slack |
-| Hold slack, shift, FF | >= 0 | +7.5 ps | sign-off slack |
+| Setup slack, func, SS / TT / FF | >= 0 | +125.3 / +356.4 / +426.6 ps | sign-off slack |
+| Hold slack, func, SS / TT / FF | >= 0 | +24.4 / +15.4 / +8.0 ps | sign-off slack |
+| Hold slack, shift, FF | >= 0 | +7.8 ps | sign-off slack |
 | Port budgets from the mean clock arrival | as specified | met | sign-off slack and sdc |
-| Port register skew, core_clk | <= 62 ps | 13.3 ps | sign-off clocks |
-| Clock-pin slew at TT | <= 60 ps | 26.7 ps | sign-off clocks |
-| core_clk insertion delay, offsets aside, SS / FF | <= 350 ps | 296.5 / 173.8 ps | own clock check |
-| Spread at flops, offsets aside, SS / FF | <= 80 ps | 37.6 / 21.2 ps | own clock check |
-| Memory clock offsets, SS / FF | plan 100 / 53 ps, within 15 | 91.1 to 101.7 / 41.8 to 56.4 ps | own clock check |
-| Insert-key offset, SS / FF | plan 50 / 27 ps, within 15 | 46.6 to 49.1 / 20.8 to 23.2 ps | own clock check |
-| Hold buffers | < 8% of cell area | 3.18% | own cell check |
-| SLVT cells | <= 32% | 1.28% | own cell check |
+| Port register skew, core_clk | <= 62 ps | 11.1 ps | sign-off clocks |
+| Clock-pin slew at TT | <= 60 ps | 28.3 ps | sign-off clocks |
+| core_clk insertion delay, offsets aside, SS / FF | <= 350 ps | 318.3 / 184.7 ps | own clock check |
+| Spread at flops, offsets aside, SS / FF | <= 80 ps | 30.9 / 24.7 ps | own clock check |
+| Memory clock offsets, SS / FF | plan 100 / 53 ps, within 15 | 94.1 to 99.8 / 47.0 to 51.9 ps | own clock check |
+| Insert-key offset, SS / FF | plan 50 / 27 ps, within 15 | 50.4 to 53.2 / 22.0 to 24.7 ps | own clock check |
+| Hold buffers | < 8% of cell area | 2.94% | own cell check |
+| SLVT cells | <= 32% | 1.11% | own cell check |
 | Outline | 2:1 | 228.96 x 114.48 um die, 220.32 x 110.16 um core | own layout check |
 | Utilization at the floorplan | 53% | 52.8% | own layout check |
 | Pin sides and order | south streams, west control | met | own layout check |
 | Signal layers | M1 to M7 | met | sign-off routing, own layout check |
-| Static IR drop at SS | <= 3% per rail | **3.90% VDD, 3.57% VSS** | sign-off ir (open) |
+| Static IR drop at SS | <= 3% per rail | 2.45% VDD, 2.50% VSS | sign-off ir |
 | DRC, LVS, routing, antennas | clean | clean (no antenna rules in the kit) | sign-off |
 | Paced MAC rate, workload run | 99.0 to 100.5 Gb/s | 100.21 Gb/s | sign-off bench |
 | Pop to first MAC beat | <= 7 cycles | met in every run | RTL assertion |
 | Cells | about 50,000 (limit 100,000) | 47,755 synthesized | sign-off size |
-| Power, workload at SS | none | 51.5 mW | sign-off power |
+| Power, workload at SS | none | 51.6 mW (44.2 mW memories) | sign-off power |
 | Coverage, lines / branches | >= 90% | 99.4% / 98.8% | sign-off coverage |
 | Mutants, all / control | 26 of 30 / 14 of 20 | 27 / 18 | sign-off mutants |
 | Equivalence, netlist to RTL | equal | equal | sign-off equiv and rtl, equivalence in CI |
@@ -62,27 +63,25 @@ area, is in `doc/skew_schedule.rst`.
 
 ## Open items
 
-The full sign-off of run 20 passed 27 checks and failed one, the static
-IR drop. These items stand in `signoff/pending`:
+The sign-off command gives SIGNOFF PASS on run 21, but the design is not
+signed off: the run was not made by `make signoff` from a clean checkout,
+and two of the project's own items are open. They stand in
+`signoff/pending`:
 
-- **IR drop** (sign-off `ir`): 3.90% on VDD and 3.57% on VSS against 3%,
-  with the worst point at the header memory. The three small memories each
-  draw 4.2 mW through the few M5 straps that cross their M4 supply pins,
-  under an M7 to M9 mesh of 21.6 um pitch. The grid has not been changed
-  yet.
 - **Netlist reset check** (own check): `scan_out[0]`, `[1]` and `[4]` are
   unknown after reset in the four-state netlist simulation, because those
   chains end on data flops that no reset clears. The RTL check passes. The
   chain stitch must end each chain on a flop with a reset.
 - **Shift-mode hold cut** (own item): the shift constraints cut hold from
   the air-domain launch registers to the synchronizer first stages and
-  `frame_time`, which are timed by one scan clock. The reason is written
-  beside the constraint, but no proof or testbench assertion backs it yet.
+  `frame_time`, which are timed by one scan clock there. The reason is
+  written beside the constraint, but no proof or testbench assertion backs
+  it yet.
 
 Sign-off also notes three mutants that no short run can reach (an air
 count above 2^20, a list ageing past 2^23 ticks, and a change of no
-specified behaviour) and two uncovered branches that look reachable only
-with two lists ending within a cycle in the builder. RTL freeze is not
+specified behaviour) and uncovered branches that look reachable only with
+two lists ending within a cycle in the builder. RTL freeze is not
 declared.
 
 ## Building and testing
