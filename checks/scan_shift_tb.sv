@@ -61,6 +61,10 @@ module scan_shift_tb;
     .scan_out        (scan_out)
   );
 
+  // With +xinject, the capture points whose hold the shift constraints cut
+  // are held unknown for the whole run (module written with the netlist)
+  scan_xinject u_xinject ();
+
   int length [CHAINS];
   int invert [CHAINS];
   int errors [CHAINS];
@@ -74,6 +78,11 @@ module scan_shift_tb;
     int failed;
 
     // Expected lengths and polarities, from the layout
+    if ($test$plusargs("xinject")) begin
+      if (u_xinject.POINTS < 1)
+        $fatal(1, "FAIL  no capture points to hold unknown");
+      $display("INFO  %0d capture points held unknown in shift", u_xinject.POINTS);
+    end
     longest = 0;
     for (int c = 0; c < CHAINS; c++) begin
       if (!$value$plusargs($sformatf("scan_length_%0d=%%d", c), length[c]) || length[c] < 1)

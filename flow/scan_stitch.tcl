@@ -21,6 +21,79 @@ foreach inst [scan_flops $block] {
   dict lappend by_clock [clock_root [$inst findITerm CLK]] [list [$inst getName] [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
 }
 
+# A chain ends on a flop that the reset clears, so that its scan output is
+# known after reset in functional use. Such a flop takes its D input from a
+# gate that the domain's reset drives: the output of a reset synchronizer,
+# through any buffers and inverters. The reset flop nearest the end of the
+# walk moves to the end.
+proc pass_through {master} {
+  return [regexp {^(BUF|HB|INV|CKINV|CKBUF)} $master]
+}
+
+set ::reset_nets [dict create]
+set pending {}
+foreach inst [$block getInsts] {
+  if {[regexp {^u_[a-z]+_reset\.u_stage2$} [string map {\\ {}} [$inst getName]]]} {
+    lappend pending [[$inst findITerm QN] getNet]
+  }
+}
+if {[llength $pending] != 3} {
+  utl::error FLW 934 "Found [llength $pending] reset synchronizers, not 3."
+}
+while {[llength $pending] > 0} {
+  set net [lindex $pending 0]
+  set pending [lrange $pending 1 end]
+  if {$net eq "NULL" || [dict exists $::reset_nets [$net getName]]} {
+    continue
+  }
+  dict set ::reset_nets [$net getName] 1
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {[$iterm isInputSignal] && [pass_through [[$inst getMaster] getName]]} {
+      foreach out [$inst getITerms] {
+        if {[$out isOutputSignal]} {
+          lappend pending [$out getNet]
+        }
+      }
+    }
+  }
+}
+
+proc reset_flop {name} {
+  set block [ord::get_db_block]
+  set net [[[$block findInst $name] findITerm D] getNet]
+  for {set depth 0} {$net ne "NULL" && $depth < 8} {incr depth} {
+    if {[dict exists $::reset_nets [$net getName]]} {
+      return 1
+    }
+    set driver [driver_of $net]
+    if {$driver eq "NULL"} {
+      return 0
+    }
+    set inst [$driver getInst]
+    if {![pass_through [[$inst getMaster] getName]]} {
+      foreach iterm [$inst getITerms] {
+        if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL" && [dict exists $::reset_nets [[$iterm getNet] getName]]} {
+          return 1
+        }
+      }
+      return 0
+    }
+    set net [[$inst findITerm A] getNet]
+  }
+  return 0
+}
+
+proc end_on_reset_flop {names} {
+  for {set i [expr {[llength $names] - 1}]} {$i >= 0} {incr i -1} {
+    if {[reset_flop [lindex $names $i]]} {
+      set flop [lindex $names $i]
+      return [concat [lreplace $names $i $i] [list $flop]]
+    }
+  }
+  utl::error FLW 933 "A scan chain from [lindex $names 0] has no flop with a reset to end on."
+}
+
 # Chain c takes the clock in place c of SCAN_CHAIN_CLOCKS
 set chain_clocks $::env(SCAN_CHAIN_CLOCKS)
 foreach clock [dict keys $by_clock] {
@@ -52,7 +125,7 @@ foreach clock [lsort -unique $chain_clocks] {
     foreach flop [lsort -integer -index 1 [lsort -real -index 2 $keyed]] {
       lappend names [lindex $flop 0]
     }
-    dict lappend chains $clock $names
+    dict lappend chains $clock [end_on_reset_flop $names]
   }
 }
 
