@@ -65,11 +65,17 @@ MEMORY_MODELS := $(foreach memory,$(MEMORIES),models/$(memory).v)
 # Scan shift
 # The netlist is written from the latest DEF, which also gives each chain's length and polarity. The reset
 # check on the netlist uses the same netlist.
+# The shift run with +xinject holds unknown the capture points whose hold the shift constraints cut: 27
+# synchronizer first stages (24 Gray bits, the valid flag, and the frame toggle with its valid flag) and the
+# functional inputs of the 24 frame_time flops. Every chain must still shift exactly.
 SCAN_DIR := $(CHECKS_DIR)/scan
+SCAN_XINJECT_STAGE1 := 27
+SCAN_XINJECT_FRAME_TIME := 24
 SCAN_NETLIST_RUN = SCAN_DEF=$(CHECKS_DEF) SCAN_NETLIST=$(1)/schio_fhs.v SCAN_CHAINS=$(1)/chains.f SCAN_EDIT=$(2) \
+  SCAN_XINJECT=$(1)/xinject.sv SCAN_XINJECT_STAGE1=$(SCAN_XINJECT_STAGE1) SCAN_XINJECT_FRAME_TIME=$(SCAN_XINJECT_FRAME_TIME) \
   $(CHECKS_OPENROAD) checks/scan_chains.tcl
-SCAN_SIM_RUN = $(CHECKS_POPPY) -nospecify -f $(CELL_MODELS)/models.f $(MEMORY_MODELS) $(1)/schio_fhs.v checks/scan_shift_tb.sv \
-  --top scan_shift_tb -f $(2)
+SCAN_SIM_RUN = $(CHECKS_POPPY) -nospecify -f $(CELL_MODELS)/models.f $(MEMORY_MODELS) $(1)/schio_fhs.v $(1)/xinject.sv \
+  checks/scan_shift_tb.sv --top scan_shift_tb -f $(2) $(3)
 
 define scan-netlist
 	@test -f "$(CHECKS_DEF)" || { echo "FAIL  no layout DEF in $(CHECKS_RESULTS)"; exit 1; }
@@ -83,13 +89,17 @@ scan-netlist:
 
 scan-check: $(CELL_MODELS)/models.f scan-netlist
 	$(call check-run,$(call SCAN_SIM_RUN,$(SCAN_DIR),$(SCAN_DIR)/chains.f),$(SCAN_DIR)/shift.log,SCAN SHIFT PASSED)
+	$(call check-run,$(call SCAN_SIM_RUN,$(SCAN_DIR),$(SCAN_DIR)/chains.f,+xinject),$(SCAN_DIR)/shift_xinject.log,SCAN SHIFT PASSED)
 
-# Cases: one scan flop, and one clock gate, whose scan enable is tied low
+# Cases: one scan flop, and one clock gate, whose scan enable is tied low; and one more point held unknown,
+# the scan input of an air-domain flop on chain 7
 scan-check-cases: $(CELL_MODELS)/models.f
 	$(call scan-netlist,$(SCAN_DIR)/bad_flop_enable,$(CURDIR)/tests/cases/scan_bad_flop_enable.tcl)
 	$(call check-case,$(call SCAN_SIM_RUN,$(SCAN_DIR)/bad_flop_enable,$(SCAN_DIR)/bad_flop_enable/chains.f),$(SCAN_DIR)/bad_flop_enable/shift.log,^FAIL  chain)
 	$(call scan-netlist,$(SCAN_DIR)/bad_gate_enable,$(CURDIR)/tests/cases/scan_bad_gate_enable.tcl)
 	$(call check-case,$(call SCAN_SIM_RUN,$(SCAN_DIR)/bad_gate_enable,$(SCAN_DIR)/bad_gate_enable/chains.f),$(SCAN_DIR)/bad_gate_enable/shift.log,^FAIL  chain)
+	$(call scan-netlist,$(SCAN_DIR)/xinject_on_chain,$(CURDIR)/tests/cases/scan_xinject_on_chain.tcl)
+	$(call check-case,$(call SCAN_SIM_RUN,$(SCAN_DIR)/xinject_on_chain,$(SCAN_DIR)/xinject_on_chain/chains.f,+xinject),$(SCAN_DIR)/xinject_on_chain/shift.log,^FAIL  chain 7)
 
 # Reset from an unknown start, on the RTL and on the layout's netlist
 RESET_DIR := $(CHECKS_DIR)/reset
