@@ -51,6 +51,8 @@ set_false_path -hold -from $reset_ports
 # In shift nothing uses what the first synchronizer stages and frame_time capture from the air domain: the
 # synchronizers are not scanned, and frame_time takes its scan input. The functional mode cuts hold on these
 # paths, so the flow never repairs it across the air tree and the core and cfg trees. Hold is cut here as well.
+# The shift check on the layout's netlist runs a second time with every one of these capture points held
+# unknown, and each chain must still shift exactly.
 set air_launch [get_cells {u_airtime.air_gray[*]* u_airtime.air_valid* u_airtime.frame_toggle* u_airtime.frame_hold[*]*}]
 set air_capture [get_cells {u_airtime.u_gray_sync.g_bit[*].u_stage1 u_airtime.u_valid_sync.g_bit[*].u_stage1 u_airtime.u_frame_sync.g_bit[*].u_stage1 u_airtime.frame_time[*]*}]
 set_false_path -hold -from $air_launch -to $air_capture

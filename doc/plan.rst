@@ -746,7 +746,18 @@ reset-synchronizer flops are not scanned, and no chain ends on a
 synchronizer's first stage. Clock gates take ``scan_en`` on their test enable.
 Flops are swapped for scan flops before placement and stitched by location
 after it. ``SDFHx1`` has only an inverted output, and the data invert at each
-flop of a chain.
+flop of a chain. Each chain ends on a flop that the reset clears, so that
+``scan_out`` is known after reset in functional use. The stitch finds one by
+tracing the flop's D input back to a reset synchronizer and moves the nearest
+such flop of the walk to the end of its chain.
+
+In shift, hold is cut from the air-domain launch registers to the first stage
+of each air-domain synchronizer and to the functional input of ``frame_time``,
+because all three clock ports then carry one scan clock. Nothing captured there
+reaches a chain, since the synchronizers are not scanned and every scan flop
+takes its scan input. The shift simulation runs a second time with those 51
+capture points held unknown (27 first stages and 24 ``frame_time`` inputs),
+and every chain must still shift exactly.
 
 The flow reads one SDC with ``scan_en`` left free, so that shift paths behind
 clock gates get hold repair. The sign-off modes hold it at 0 (``func``) and 1

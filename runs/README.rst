@@ -38,6 +38,7 @@ Run  Stage reached           Setup SS / FF ps   Hold SS / FF ps    Overflow  DRC
 19   GDS                     +139.7 / +369.4    +30.5 / +14.3      0         0    8,097      2:51     ``r18_net_names.rst``
 20   GDS, full sign-off      +119.2 / +402.3    +23.3 / +7.7       1         0    7,999      4:40     ``r20_core_resize.rst``
 21   GDS, full sign-off      +119.3 / +408.6    +26.2 / +6.3       1         0    7,982      4:50     ``r21_mesh_pitch.rst``
+22   GDS, full sign-off      +108.3 / +370.6    +27.4 / +10.3      1         0    7,980      3:20     ``r22_chain_ends.rst``
 ===  ======================  =================  =================  ========  ===  =========  =======  ==========================
 
 Runs 1 and 2 list their area from the design area that the flow reports,
