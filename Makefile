@@ -22,6 +22,9 @@ include tools/layout.mk
 # The project's own checks, whose rules stand in tools/checks.mk
 include tools/checks.mk
 
+# Proofs of the branches that coverage excludes
+include formal/formal.mk
+
 # Constraints and taps before routing, on the placed DEF that layout.mk names, else on the netlist
 EARLY_DESIGN ?= $(SYNTH_NETLIST)
 
@@ -32,7 +35,8 @@ early: $(EARLY_DESIGN)
 lock:
 	signoff run $(SIGNOFF_CONFIG) -j 8 --only lock,design --out build/signoff_lock
 
-# Continuous integration: sign-off of the lock, design, bench and mutants, the flow through
+# Continuous integration: sign-off of the lock, design, bench, coverage and mutants, the formal proofs
+# behind the coverage exclusions with their bad inputs, the flow through
 # placement with its legality and supply checks, equivalence of the placed netlist, early sign-off
 # of the placed layout, and the floorplan and scan targets
 CI_DIR := build/ci
@@ -40,18 +44,20 @@ CI_DIR := build/ci
 .PHONY: ci
 ci:
 	mkdir -p $(CI_DIR)
-	signoff run $(SIGNOFF_CONFIG) -j 8 --only lock,design,bench,mutants --out $(CI_DIR)/signoff
+	signoff run $(SIGNOFF_CONFIG) -j 8 --only lock,design,bench,coverage,mutants --out $(CI_DIR)/signoff
+	$(MAKE) formal formal-cases
 	$(MAKE) place
 	$(MAKE) equiv EQUIV_NETLIST=$(PNR_RESULTS)/3_place.v
 	signoff run $(SIGNOFF_CONFIG) -j 8 --early $(PNR_PLACED_DEF) --out $(CI_DIR)/early
 	$(MAKE) layout-check layout-check-cases
 
-# Full sign-off: the layout from a clean build to GDS, the sign-off command and the project's own
-# checks. Both run even when the first fails, and the target fails if either does.
+# Full sign-off: the layout from a clean build to GDS, the sign-off command, the project's own checks
+# and the formal proofs. All run even when one fails, and the target fails if any does.
 .PHONY: signoff
 signoff:
 	$(MAKE) gds
 	status=0; \
 	signoff run $(SIGNOFF_CONFIG) -j 8 --out build/signoff/schio_fhs || status=1; \
 	$(MAKE) -k own-checks || status=1; \
+	$(MAKE) formal || status=1; \
 	exit $$status

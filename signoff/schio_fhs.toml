@@ -98,3 +98,24 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in and the eight chains stitched after placement; the RTL ties scan_out low"
+
+# Walker branches that formal proofs show unreachable (doc/formal.rst)
+[[coverage.exclude]]
+module = "fhs_walker"
+text = ["left_now = head_pending ? list_count : list_count - 10'd1;"]
+reason = "unreachable: formal/fhs_walker.sby proves branch_not_covered_walker_88 (formal/fhs_walker_branches.sv) by k-induction under the rule walker_send_pop_room (a send pops only with bd_room high), which tb/fhs_tb_assumptions.sv asserts in every bench run and formal/fhs_release.sby proves on the window, walker and builder together"
+
+[[coverage.exclude]]
+module = "fhs_walker"
+text = ["last_now = head_pending ? list_count == 10'd1 : list_count == 10'd2;"]
+reason = "unreachable: formal/fhs_walker.sby proves branch_not_covered_walker_97 (formal/fhs_walker_branches.sv) by k-induction under the rule walker_send_pop_room (a send pops only with bd_room high), which tb/fhs_tb_assumptions.sv asserts in every bench run and formal/fhs_release.sby proves on the window, walker and builder together"
+
+[[coverage.exclude]]
+module = "fhs_walker"
+text = ["default: begin"]
+reason = "unreachable: formal/fhs_walker.sby proves branch_not_covered_walker_135 (formal/fhs_walker_branches.sv) by k-induction with no rule on the inputs, because every assignment of state is one of its three codes"
+
+[[coverage.exclude]]
+module = "fhs_walker"
+text = ["end else if (walk_start) begin"]
+reason = "unreachable: formal/fhs_walker.sby proves branch_not_covered_walker_166 (formal/fhs_walker_branches.sv) by k-induction with the lemma walker_head_pending_low, under the rule walker_send_pop_room (a send pops only with bd_room high), which tb/fhs_tb_assumptions.sv asserts in every bench run and formal/fhs_release.sby proves on the window, walker and builder together"

@@ -1,0 +1,149 @@
+Schio-FHS formal proofs
+=======================
+
+The walker (``fhs_walker``) can take a pop of a list to send while the
+builder's descriptor queue is nearly full. It then sets ``head_pending`` and
+reads the list's head later, once ``bd_room`` rises. The window never makes
+such a pop. It pops a list to send only when ``builder_pop_ok`` was high in
+the cycle before, and the builder raises that flag only while its descriptor
+queue is empty, so ``bd_room`` is always high at a send pop and
+``head_pending`` stays low. Three branches of the walker that test
+``head_pending`` cannot be reached, nor can the ``default`` arm of its state
+case, because ``state`` only ever takes three of its four codes. The
+testbench cannot cover these branches, so we prove them unreachable and
+exclude them from the coverage count of sign-off.
+
+Branches
+--------
+
+Each branch is turned into the full condition under which its line runs.
+That condition includes the conditions of the enclosing branches and the
+negated conditions of every earlier branch in the same if/else-if chain.
+The property is the negation of that condition, named after the file and
+line.
+
+========  ===========================  ==================================================  ================================
+Line      Branch                       Condition                                           Property
+========  ===========================  ==================================================  ================================
+88        ``head_pending ?`` true arm  ``word_ready && head_pending``                      ``branch_not_covered_walker_88``
+97        ``head_pending ?`` true arm  ``word_ready && head_pending``                      ``branch_not_covered_walker_97``
+135       ``default`` of the state     ``state == 2'd3``                                   ``branch_not_covered_walker_135``
+          case
+166       ``else if (walk_start)``     ``!(pop && state == STATE_IDLE) && walk_start``     ``branch_not_covered_walker_166``
+========  ===========================  ==================================================  ================================
+
+Outside the idle pop, ``walk_start`` reduces to ``fetch && head_pending``, so
+line 166 also needs ``head_pending`` high. The properties are in
+``formal/fhs_walker_branches.sv``, a checker that is bound into
+``fhs_walker``.
+
+Method
+------
+
+We follow the method of the paper Coverage Closure with Formal Property
+Checking. For a branch with condition C, the property B = not C is proven by
+temporal induction: B holds in the reset state, and B in one cycle implies B
+in the next. SymbiYosys runs this as k-induction (``mode prove``) with the
+smtbmc engine and Yices. The base case searches every trace from reset to
+the stated depth, and the induction step shows that no trace of that length
+in which B holds can be followed by a cycle in which it fails.
+
+The proofs start with reset asserted in the first cycle, as every testbench
+run does. The properties are checked in every later cycle, reset cycles
+included. The RTL's own assertions in the walker and the builder check the
+units' inputs, so they are left out of the proofs and run in simulation
+only.
+
+Line 166 is not inductive on its own. A state with ``head_pending`` high and
+``bd_room`` low satisfies B and can stay that way for any number of cycles,
+and then fail B when ``bd_room`` rises. The proof therefore carries the
+lemma ``walker_head_pending_low`` (``head_pending`` is low), which is
+inductive under the send rule below and implies B for lines 88, 97 and 166.
+Line 135 needs no rule, because every assignment of ``state_next`` is one of
+the three codes of ``state_t``.
+
+Send rule
+---------
+
+The walker proof assumes one rule on the walker's inputs,
+``walker_send_pop_room``. Outside reset, a pop with ``pop_drop`` low comes
+only with ``bd_room`` high (``!(pop && !pop_drop) || bd_room``).
+
+The surrounding RTL gives it as follows. A pop in cycle t + 1 needs
+``claim``, which is ``pop_plan`` of cycle t, and ``pop_drop`` is the
+``drop_now`` of that cycle. A plan without ``drop_now`` needs ``send_now``
+and so ``builder_pop_ok`` in cycle t. The builder registers that flag from
+``!bd_valid`` and ``split_idle`` (an empty queue and splitter) in cycle t - 1,
+so the queue is still empty in cycle t and holds at most one descriptor
+after it. ``bd_room`` in cycle t + 1 is registered from that count against
+the limit of four, so it is high.
+
+The rule is written once, in ``tb/fhs_tb_assumptions.sv``, as the module
+``fhs_walker_rules``, which is bound into every ``fhs_walker``. With
+``FORMAL`` defined it is an assumption, and without it an assertion. Every
+testbench run therefore checks it, in Verilator under sign-off and in the
+simulator. The flat netlist has no ``fhs_walker``, so the gate-level runs do
+not bind it.
+
+The rule is also proven as an assertion on a larger part of the design.
+``formal/fhs_release.sv`` joins the window, the walker and the builder as
+``schio_fhs`` does and leaves every other unit's outputs to free inputs. The
+header memory and the clock-gate cells are left open, so their outputs take
+any value. The registers behind clock gates (the builder's descriptor queue,
+frame queue, merge buffer and sequence counts) are cut to free values in
+every cycle. These changes can only add behaviour, so a proof on this model
+holds for the real units. The same run proves the four branch properties
+with no rule assumed.
+
+Reach checks
+------------
+
+An assumption that is too strong can make a proof pass on no behaviour at
+all. Each proof has a cover run (``reach``) that must reach a sent list's
+last descriptor (``walker_sends_list``) and a dropped list's drop report
+(``walker_reports_drops``) under the same assumptions.
+
+Results
+-------
+
+``make formal`` runs the four jobs below and passes only when each ends in
+PASS and its model still holds every named property. ``make formal-cases``
+runs the bad inputs, each of which must fail with a counterexample from reset
+on the property it plants. The output is in ``build/formal``.
+
+=====================  ======================  ==============  =====  ==========  ======
+Job                    Model                   Mode            Depth  Result      Time
+=====================  ======================  ==============  =====  ==========  ======
+``walker_prove``       Walker, send rule       k-induction     12     PASS        1 s
+``walker_reach``       Walker, send rule       cover           16     both hit    1 s
+``release_prove``      Window, walker,         k-induction     16     PASS        3 s
+                       builder
+``release_reach``      Window, walker,         cover           24     both hit    4 s
+                       builder
+=====================  ======================  ==============  =====  ==========  ======
+
+The induction step closes over two cycles in the walker proof and over
+three on the release path, which matches the chain from ``split_idle`` to
+``builder_pop_ok``, ``pop_plan`` and the pop. The covers are reached at steps
+3 and 5 in the walker and at steps 5 and 7 on the release path.
+
+==========================================  ===============================================  ==========================================
+Bad input                                   Planted fault                                    Expected failure
+==========================================  ===============================================  ==========================================
+Walker proof without the send rule          A send pop with ``bd_room`` low                  ``branch_not_covered_walker_88``, step 3
+``formal_walker_state_code.patch``          The report state steps to the fourth code        ``branch_not_covered_walker_135``, step 6
+``formal_window_send_without_room.patch``   The window sends without ``builder_pop_ok``      ``walker_send_pop_room``, step 13
+==========================================  ===============================================  ==========================================
+
+The patches are in ``tests/cases`` and are applied to a copy of the RTL under
+``build/formal/cases``. With the window patch, the testbench's workload run
+also stops on the send rule's assertion.
+
+Coverage exclusions
+-------------------
+
+``signoff/schio_fhs.toml`` lists the four branches under
+``[[coverage.exclude]]`` with module ``fhs_walker``, each with the proof and
+property that backs it. Any change to the walker, the window's pop condition
+or the builder's ``builder_pop_ok`` and ``bd_room`` must be followed by
+``make formal`` before the exclusions are trusted again.
