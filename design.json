@@ -62,7 +62,6 @@
       "tb/fhs_tb_pkg.sv",
       "tb/fhs_ref_model.sv",
       "tb/fhs_tb_iq.sv",
-      "tb/fhs_tb_assumptions.sv",
       "tb/schio_fhs_tb.sv"
     ],
     "inc": [],

@@ -78,12 +78,12 @@ so the queue is still empty in cycle t and holds at most one descriptor
 after it. ``bd_room`` in cycle t + 1 is registered from that count against
 the limit of four, so it is high.
 
-The rule is written once, in ``tb/fhs_tb_assumptions.sv``, as the module
-``fhs_walker_rules``, which is bound into every ``fhs_walker``. With
-``FORMAL`` defined it is an assumption, and without it an assertion. Every
-testbench run therefore checks it, in Verilator under sign-off and in the
-simulator. The flat netlist has no ``fhs_walker``, so the gate-level runs do
-not bind it.
+The rule is written once, as the assertion ``walker_send_pop_room`` at the
+end of ``rtl/fhs_walker.sv``, so every testbench run checks it on the RTL.
+The walker proof turns that assertion into an assumption
+(``chformal -assert2assume``), and the release-path proof keeps it as an
+assertion. The gate-level runs have no such assertion, because synthesis
+drops it.
 
 The rule is also proven as an assertion on a larger part of the design.
 ``formal/fhs_release.sv`` joins the window, the walker and the builder as

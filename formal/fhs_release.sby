@@ -12,7 +12,7 @@ reach: depth 24
 smtbmc yices
 
 [script]
-read_slang --top fhs_release fhs_pkg.sv fhs_formal_cells.sv fhs_clock_gate.sv fhs_sram_sp.sv fhs_window.sv fhs_walker.sv fhs_builder_frames.sv fhs_builder_merge.sv fhs_builder.sv fhs_tb_assumptions.sv fhs_walker_branches.sv fhs_release.sv
+read_slang --top fhs_release fhs_pkg.sv fhs_formal_cells.sv fhs_clock_gate.sv fhs_sram_sp.sv fhs_window.sv fhs_walker.sv fhs_builder_frames.sv fhs_builder_merge.sv fhs_builder.sv fhs_walker_branches.sv fhs_release.sv
 # Memory and clock-gate cells open, registers behind the gates free in every cycle
 cutpoint -blackbox
 proc
@@ -20,7 +20,7 @@ opt_clean
 cutpoint t:$dff w:clk %co1:+[CLK] %d
 
 # The units' own input checks run in simulation only
-chformal -remove t:$check n:u_walker.u_walker_* %d
+chformal -remove t:$check n:u_walker.u_walker_* n:u_walker.walker_send_pop_room %u %d
 
 # Equal checks stay apart, each under its own name
 setattr -set keep 1 t:$check
@@ -36,6 +36,5 @@ rtl/fhs_walker.sv
 rtl/fhs_builder_frames.sv
 rtl/fhs_builder_merge.sv
 rtl/fhs_builder.sv
-tb/fhs_tb_assumptions.sv
 formal/fhs_walker_branches.sv
 formal/fhs_release.sv

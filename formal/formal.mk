@@ -54,8 +54,7 @@ formal-cases:
 	$(call formal-case,.,formal/fhs_walker.sby,no_rule,$(FORMAL_DIR)/walker_no_rule,branch_not_covered_walker_88)
 	@rm -rf $(FORMAL_CASES)
 	@for name in state_code send_without_room; do \
-	  mkdir -p $(FORMAL_CASES)/$$name/tb && cp -r rtl formal $(FORMAL_CASES)/$$name && \
-	  cp tb/fhs_tb_assumptions.sv $(FORMAL_CASES)/$$name/tb || exit 1; \
+	  mkdir -p $(FORMAL_CASES)/$$name && cp -r rtl formal $(FORMAL_CASES)/$$name || exit 1; \
 	done
 	patch -s -d $(FORMAL_CASES)/state_code -p1 < tests/cases/formal_walker_state_code.patch
 	$(call formal-case,$(FORMAL_CASES)/state_code,formal/fhs_walker.sby,prove,walker_prove,branch_not_covered_walker_135)

@@ -227,4 +227,9 @@ module fhs_walker
   assert property (@(posedge clk) disable iff (rst) !word_ready || list_count != '0);
   assert property (@(posedge clk) disable iff (rst) !(word_ready && arrive) || walk_desc.deadline == pop_key);
 
+  // The window pops a list to send only when the builder's descriptor queue
+  // is empty, so bd_room is high at such a pop and head_pending stays low.
+  // The walker's formal proofs take this as an assumption.
+  walker_send_pop_room: assert property (@(posedge clk) disable iff (rst) !(pop && !pop_drop) || bd_room);
+
 endmodule

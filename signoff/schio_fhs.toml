@@ -103,12 +103,12 @@ reason = "scan flops are swapped in and the eight chains stitched after placemen
 [[coverage.exclude]]
 module = "fhs_walker"
 text = ["left_now = head_pending ? list_count : list_count - 10'd1;"]
-reason = "unreachable: formal/fhs_walker.sby proves branch_not_covered_walker_88 (formal/fhs_walker_branches.sv) by k-induction under the rule walker_send_pop_room (a send pops only with bd_room high), which tb/fhs_tb_assumptions.sv asserts in every bench run and formal/fhs_release.sby proves on the window, walker and builder together"
+reason = "unreachable: formal/fhs_walker.sby proves branch_not_covered_walker_88 (formal/fhs_walker_branches.sv) by k-induction under the rule walker_send_pop_room (a send pops only with bd_room high), which rtl/fhs_walker.sv asserts in every testbench run and formal/fhs_release.sby proves on the window, walker and builder together"
 
 [[coverage.exclude]]
 module = "fhs_walker"
 text = ["last_now = head_pending ? list_count == 10'd1 : list_count == 10'd2;"]
-reason = "unreachable: formal/fhs_walker.sby proves branch_not_covered_walker_97 (formal/fhs_walker_branches.sv) by k-induction under the rule walker_send_pop_room (a send pops only with bd_room high), which tb/fhs_tb_assumptions.sv asserts in every bench run and formal/fhs_release.sby proves on the window, walker and builder together"
+reason = "unreachable: formal/fhs_walker.sby proves branch_not_covered_walker_97 (formal/fhs_walker_branches.sv) by k-induction under the rule walker_send_pop_room (a send pops only with bd_room high), which rtl/fhs_walker.sv asserts in every testbench run and formal/fhs_release.sby proves on the window, walker and builder together"
 
 [[coverage.exclude]]
 module = "fhs_walker"
@@ -118,4 +118,4 @@ reason = "unreachable: formal/fhs_walker.sby proves branch_not_covered_walker_13
 [[coverage.exclude]]
 module = "fhs_walker"
 text = ["end else if (walk_start) begin"]
-reason = "unreachable: formal/fhs_walker.sby proves branch_not_covered_walker_166 (formal/fhs_walker_branches.sv) by k-induction with the lemma walker_head_pending_low, under the rule walker_send_pop_room (a send pops only with bd_room high), which tb/fhs_tb_assumptions.sv asserts in every bench run and formal/fhs_release.sby proves on the window, walker and builder together"
+reason = "unreachable: formal/fhs_walker.sby proves branch_not_covered_walker_166 (formal/fhs_walker_branches.sv) by k-induction with the lemma walker_head_pending_low, under the rule walker_send_pop_room (a send pops only with bd_room high), which rtl/fhs_walker.sv asserts in every testbench run and formal/fhs_release.sby proves on the window, walker and builder together"
