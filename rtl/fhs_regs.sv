@@ -437,7 +437,7 @@ module fhs_regs
   logic                 counter_answer;
   logic                 counter_done;
 
-  assign latch_hit = latch_valid && read_field == 2'd3 && latch_carrier == read_carrier;
+  assign latch_hit = latch_valid && core_ready && read_field == 2'd3 && latch_carrier == read_carrier;
   assign counter_answer = cnt_req && cnt_ack && core_ready;
   assign counter_done = read_pending && read_counter && (latch_hit || !core_ready || counter_answer);
 
