@@ -69,14 +69,14 @@
     "plusargs": [
       "+test=workload",
       "+test=random +seed=1",
-      "+test=core_reset +seed=2",
+      "+test=core_reset +seed=2 +next=latch_reset +next_seed=14",
       "+test=cfg_reset +seed=3",
       "+test=air_reset +seed=4",
       "+test=reset_sweep +seed=5",
       "+test=sorter_fill +seed=6",
-      "+test=short_frames +seed=7",
+      "+test=short_frames +seed=7 +next=list_chain +next_seed=13",
       "+test=intake_burst +seed=8",
-      "+test=drop_storm +seed=9",
+      "+test=drop_storm +seed=9 +next=counter_updates +next_seed=12",
       "+test=stall_cases +seed=10",
       "+test=registers +seed=11"
     ],

@@ -6,9 +6,13 @@ module schio_fhs_tb;
   import fhs_tb_pkg::*;
   import fhs_ref_pkg::*;
 
-  // Run options
+  // Run options. A run may name a second test (+next), which starts from its own seed
+  // once the first has finished, so that more tests fit in the runs sign-off allows.
   string        test_name = "workload";
   int           seed = 1;
+  string        next_test = "";
+  int           next_seed = 0;
+  bit           next_started = 1'b0;
   real          core_period = 1.241212;
   real          air_period = 2.034505;
   real          air_phase = 0.7;
@@ -450,6 +454,9 @@ module schio_fhs_tb;
   fhs_stream_frames last_record = null;
   longint           last_frame_end = 0;
   bit               check_back_to_back = 1'b0;
+  bit               check_list_chain = 1'b0;
+  bit               list_chain_started = 1'b0;
+  longint           list_chain_checked = 0;
   longint           back_to_back_checked = 0;
 
   // Pacing credit as we see it, and the line-rate record
@@ -552,6 +559,14 @@ module schio_fhs_tb;
       if (record.stream.epoch != model.epoch && frame_first_cycle > air_assert_cycle + 20)
         fail($sformatf("frame of carrier %0d from before the air reset started %0d cycles after it",
                        record.stream.carrier, frame_first_cycle - air_assert_cycle));
+      if (check_list_chain && list_chain_started && last_record != null && record != last_record) begin
+        list_chain_checked++;
+        if (frame_first_cycle != last_frame_end + 1)
+          fail($sformatf("%0d idle cycles between list carrier %0d slot %0d and list carrier %0d slot %0d",
+                         frame_first_cycle - last_frame_end - 1, last_record.stream.carrier,
+                         last_record.stream.list % 4, record.stream.carrier, record.stream.list % 4));
+      end
+      list_chain_started = check_list_chain;
       if (check_back_to_back && record == last_record) begin
         back_to_back_checked++;
         if (frame_first_cycle != last_frame_end + 1)
@@ -1132,6 +1147,14 @@ module schio_fhs_tb;
   task automatic finish_bench();
     if (finished)
       return;
+    if (next_test != "") begin
+      note($sformatf("test %s done, test %s follows with seed %0d", test_name, next_test, next_seed));
+      rng = new(next_seed);
+      test_name = next_test;
+      next_test = "";
+      next_started = 1'b1;
+      return;
+    end
     finished = 1'b1;
     model.check_must_send();
     $display("FIGURE cycles %0d", cycle);
@@ -1158,6 +1181,7 @@ module schio_fhs_tb;
     wait (clocks_running);
     #(watchdog_ns);
     fail($sformatf("watchdog: test %s still running at %0.0f ns", test_name, $realtime));
+    next_test = "";
     finish_bench();
   end
 
@@ -2337,6 +2361,351 @@ module schio_fhs_tb;
     endcase
   endfunction
 
+  // Stimulus settings and configuration at their defaults, for a test that follows another
+  // one in the same run
+  task automatic start_from_defaults();
+    mac_ready_percent = 100;
+    mac_hold = 1'b0;
+    mac_hold_at_last = 1'b0;
+    iq_ready_percent = 100;
+    iq_latency_min = 4;
+    iq_latency_max = 4;
+    desc_gap_percent = 0;
+    axil_ready_percent = 100;
+    check_back_to_back = 1'b0;
+    measure_rate = 1'b0;
+    policy_must_send = 1'b0;
+    policy_must_drop = 1'b0;
+    foreach (config_addresses[i])
+      write_reg(config_addresses[i], config_value_of(cfg_reset_values(), config_addresses[i]));
+    program_headers();
+  endtask
+
+  // Counter reads while the updates of one carrier arrive. Each word lies between the
+  // counts before the round and those with all of its frames added.
+  bit update_reads_on = 1'b0;
+  bit update_reads_done = 1'b1;
+
+  task automatic read_while_updating(int carrier, longint packets_low, longint drops_low, longint bytes_low,
+                                     int frames, int bytes_added);
+    logic [31:0] packets;
+    logic [31:0] drops;
+    logic [63:0] bytes;
+    update_reads_done = 1'b0;
+    while (update_reads_on) begin
+      read_counters(carrier, packets, drops, bytes);
+      if (packets < 32'(packets_low) || packets > 32'(packets_low + frames) ||
+          drops < 32'(drops_low) || drops > 32'(drops_low + frames) ||
+          bytes < 64'(bytes_low) || bytes > 64'(bytes_low + bytes_added))
+        fail($sformatf("carrier %0d counters read during updates: packets %0d drops %0d bytes %0d, outside %0d %0d %0d plus %0d frames of %0d bytes",
+                       carrier, packets, drops, bytes, packets_low, drops_low, bytes_low, frames, bytes_added));
+    end
+    update_reads_done = 1'b1;
+  endtask
+
+  // Three lists of one carrier end within a few cycles of each other. The MAC holds the
+  // last beat of the first frame of list X, so that X's second frame waits behind it and
+  // the frame of list Y queues, while list Z waits in the sorter. When the deadline of all
+  // three passes, X and Y end in the builder and Z is dropped by the walker, so the three
+  // counter updates meet in the update queue.
+  task automatic test_counter_updates();
+    int               deadline;
+    int               carrier;
+    int               frame_bytes;
+    longint           waited;
+    fhs_stream_frames list_x;
+    fhs_stream_frames list_y;
+    fhs_stream_frames list_z;
+    start_from_defaults();
+    write_reg(REG_WINDOW, 600);
+    // A 12-byte PRB makes one-beat payloads, so a cancelled frame is discarded in one cycle
+    write_reg(REG_PRB_BYTES, 12);
+    wait_cfg(20);
+    frame_bytes = header_bytes(model.cfg) + model.cfg.prb_bytes;
+
+    for (int round = 0; round < 8; round++) begin
+      carrier = 8 + 5 * round;
+      deadline = air_now() + 300 + 3 * round;
+      update_reads_on = 1'b1;
+      fork
+        read_while_updating(carrier, model.packets_sent[carrier], model.drops_expected(carrier),
+                            model.bytes_sent[carrier], 4, 4 * frame_bytes);
+      join_none
+
+      mac_hold_at_last = 1'b1;
+      send_desc(make_desc(carrier, 0, deadline, 1));
+      send_desc(make_desc(carrier, 0, deadline, 1));
+      send_desc(make_desc(carrier, 1, deadline, 1));
+      send_desc(make_desc(carrier, 2, deadline, 1));
+      wait_desc_sent();
+      list_x = model.open_list[carrier * 4];
+      list_y = model.open_list[carrier * 4 + 1];
+      list_z = model.open_list[carrier * 4 + 2];
+      waited = cycle;
+      while (!mac_hold && cycle - waited < 2000)
+        @(posedge core_clk);
+      if (!mac_hold)
+        fail($sformatf("counter updates, round %0d: the MAC hold at the last beat was never raised", round));
+
+      wait_air_until(deadline + NOW_TOLERANCE + 8);
+      wait_core(30);
+      mac_hold = 1'b0;
+      mac_hold_at_last = 1'b0;
+      update_reads_on = 1'b0;
+      wait_drained();
+      while (!update_reads_done)
+        @(posedge core_clk);
+
+      if (!list_x.frames[0].sent || list_x.frames[1].sent || list_y.frames[0].sent || list_z.frames[0].sent)
+        fail($sformatf("counter updates, round %0d: only the first frame of list X should have been sent", round));
+      check_carrier(carrier);
+    end
+    final_checks();
+  endtask
+
+  // Lists of whole frames, every window open and the credit never short. Each list follows
+  // the one before it on the MAC stream without an idle cycle.
+  task automatic test_list_chain();
+    int deadline;
+    int frames;
+    start_from_defaults();
+    write_reg(REG_RATE, 32'hFF_FFFF);
+    write_reg(REG_DEPTH, 32'hF_FFFF);
+    write_reg(REG_WINDOW, 6000);
+    // Two 48-byte PRBs a frame, nine beats
+    write_reg(REG_MTU, 112);
+    wait_cfg(20);
+    iq_latency_min = 1;
+    iq_latency_max = 4;
+    policy_must_send = 1'b1;
+    deadline = air_now() + 2500;
+    for (int i = 0; i < 60; i++) begin
+      frames = rng.range(1, 3);
+      for (int k = 0; k < rng.range(1, 2); k++)
+        send_desc(make_desc(i % 64, 3, deadline + i, frames * prb_per_frame(model.cfg)));
+    end
+    check_list_chain = 1'b1;
+    wait_drained();
+    check_list_chain = 1'b0;
+    note($sformatf("list chain: %0d list changes checked back to back", list_chain_checked));
+    if (list_chain_checked < 50)
+      fail($sformatf("testbench: only %0d list changes checked", list_chain_checked));
+    final_checks();
+  endtask
+
+  // One list on a carrier, sent in full, and its counters read back
+  task automatic count_one_list(int carrier, int slot);
+    fhs_stream_frames record;
+    policy_must_send = 1'b1;
+    send_desc(make_desc(carrier, slot, air_now() + 1200, rng.range(1, 6)));
+    wait_desc_sent();
+    record = model.open_list[carrier * 4 + slot];
+    if (record == null) begin
+      fail($sformatf("testbench: no list open on carrier %0d slot %0d", carrier, slot));
+      return;
+    end
+    while (!(record.next_send == record.frames.size() && !frame_open))
+      @(posedge core_clk);
+    wait_core(8);
+    check_carrier(carrier);
+  endtask
+
+  // Read driven outside the read process, with the core reset falling offset_ps from the
+  // cfg edge that takes the address. The latency counts cfg edges from that edge to the
+  // one that takes the response.
+  int cfg_period_ps = 0;
+
+  task automatic timed_read(input logic [11:0] address, input bit with_reset, input int offset_ps,
+                            output logic [1:0] resp, output logic [31:0] data, output int latency,
+                            output int actual_ps);
+    realtime start;
+    realtime handshake;
+    realtime fall;
+    bit      taken;
+    resp = RESP_NONE;
+    data = '0;
+    latency = 0;
+    @(posedge cfg_clk);
+    start = $realtime;
+    fork
+      begin
+        if (with_reset) begin
+          #((4 * cfg_period_ps + offset_ps) / 1000.0);
+          core_rst_n = 1'b0;
+          fall = $realtime;
+          model.core_reset();
+          #(core_period * 6 + 0.01);
+          core_rst_n = 1'b1;
+        end
+      end
+      begin
+        wait_cfg(3);
+        #(DRIVE_DELAY);
+        axil_araddr = address;
+        axil_arvalid = 1'b1;
+        axil_rready = 1'b1;
+        @(posedge cfg_clk);
+        handshake = $realtime;
+        taken = axil_arready === 1'b1;
+        #(DRIVE_DELAY);
+        axil_arvalid = 1'b0;
+        if (!taken)
+          fail($sformatf("timed read of 0x%03h: arready low at the handshake edge", address));
+        while (latency < 400) begin
+          @(posedge cfg_clk);
+          latency++;
+          if (axil_rvalid === 1'b1) begin
+            resp = axil_rresp;
+            data = axil_rdata;
+            break;
+          end
+        end
+        #(DRIVE_DELAY);
+        axil_rready = 1'b0;
+        if (resp === RESP_NONE)
+          fail($sformatf("timed read of 0x%03h got no response", address));
+      end
+    join
+    if ($rtoi((handshake - start) * 1000.0 + 0.5) != 4 * cfg_period_ps)
+      fail($sformatf("testbench: handshake %0.3f ns after the start edge, expected %0d ps", handshake - start,
+                     4 * cfg_period_ps));
+    actual_ps = with_reset ? $rtoi((fall - handshake) * 1000.0 + (fall >= handshake ? 0.5 : -0.5)) : 0;
+  endtask
+
+  // Latched high word and packet count read with the core reset falling at each offset from
+  // the address handshake. Where the packet read is refused at once the core was seen in
+  // reset as the read was taken up, and the high word must be refused the same way. Where
+  // the packet read went on to the core, the core was still seen ready at that edge.
+  task automatic test_latch_reset();
+    logic [31:0] data;
+    logic [31:0] packets_data;
+    logic [31:0] high_data;
+    logic [31:0] expected_high;
+    logic [1:0]  resp;
+    logic [1:0]  packets_resp;
+    logic [1:0]  high_resp;
+    longint      packets_before;
+    int          packets_latency;
+    int          high_latency;
+    int          at_once;
+    int          actual_ps;
+    int          offset_ps;
+    int          carrier;
+    int          slot;
+    logic [11:0] base;
+    int          outcomes[string];
+    string       outcome;
+    string       first_at[string];
+    string       last_at[string];
+    realtime     edge_time;
+    start_from_defaults();
+    carrier = rng.range(0, CARRIERS - 1);
+    base = REG_CNT + 12'(carrier * 16);
+    slot = 0;
+
+    // cfg period and the latency of a read answered at once
+    @(posedge cfg_clk);
+    edge_time = $realtime;
+    @(posedge cfg_clk);
+    cfg_period_ps = $rtoi(($realtime - edge_time) * 1000.0 + 0.5);
+    timed_read(REG_ID, 1'b0, 0, resp, data, at_once, actual_ps);
+    if (resp !== RESP_OKAY || data !== ID_VALUE)
+      fail($sformatf("timed read of ID: 0x%08h response %0d", data, resp));
+
+    // Both reads with the core running
+    count_one_list(carrier, slot);
+    timed_read(base, 1'b0, 0, resp, data, packets_latency, actual_ps);
+    if (resp !== RESP_OKAY || data !== 32'(model.packets_sent[carrier]))
+      fail($sformatf("packet count read 0x%08h response %0d, expected %0d", data, resp,
+                     model.packets_sent[carrier]));
+    read_reg(base + 12'd8, data);
+    timed_read(base + 12'd12, 1'b0, 0, resp, data, high_latency, actual_ps);
+    if (resp !== RESP_OKAY || data !== 32'(model.bytes_sent[carrier] >> 32))
+      fail($sformatf("latched high word read 0x%08h response %0d", data, resp));
+    note($sformatf("latch reset: carrier %0d, cfg period %0d ps, latency %0d cfg edges at once, %0d for the packet count, %0d for the latched high word",
+                   carrier, cfg_period_ps, at_once, packets_latency, high_latency));
+
+    // Sweep of the reset fall against the handshake, from 4.95 ns before it to 12.45 ns
+    // after it. The 50 ps phase keeps every fall clear of a clock edge.
+    for (offset_ps = -4950; offset_ps <= 12450; offset_ps += 200) begin
+      slot = (slot + 1) % 4;
+      count_one_list(carrier, slot);
+      packets_before = model.packets_sent[carrier];
+      timed_read(base, 1'b1, offset_ps, packets_resp, packets_data, packets_latency, actual_ps);
+      if (actual_ps != offset_ps)
+        fail($sformatf("testbench: reset fell %0d ps from the handshake, %0d ps asked", actual_ps, offset_ps));
+      wait_core_ready();
+
+      slot = (slot + 1) % 4;
+      count_one_list(carrier, slot);
+      read_reg(base + 12'd8, data);
+      if (data !== model.bytes_sent[carrier][31:0])
+        fail($sformatf("bytes low word %0d, expected %0d", data, model.bytes_sent[carrier][31:0]));
+      expected_high = 32'(model.bytes_sent[carrier] >> 32);
+      timed_read(base + 12'd12, 1'b1, offset_ps, high_resp, high_data, high_latency, actual_ps);
+      wait_core_ready();
+
+      if (packets_resp === RESP_OKAY && packets_data !== 32'(packets_before))
+        fail($sformatf("reset at %0d ps: packet count %0d, expected %0d", offset_ps, packets_data, packets_before));
+      if (packets_resp === RESP_SLVERR && packets_data !== 32'h0)
+        fail($sformatf("reset at %0d ps: packet read refused with data 0x%08h", offset_ps, packets_data));
+      if (high_resp === RESP_OKAY && high_data !== expected_high)
+        fail($sformatf("reset at %0d ps: latched high word 0x%08h, expected 0x%08h", offset_ps, high_data,
+                       expected_high));
+      if (high_resp === RESP_SLVERR && high_data !== 32'h0)
+        fail($sformatf("reset at %0d ps: latched high word refused with data 0x%08h", offset_ps, high_data));
+      if (!(packets_resp inside {RESP_OKAY, RESP_SLVERR}) || !(high_resp inside {RESP_OKAY, RESP_SLVERR}))
+        fail($sformatf("reset at %0d ps: responses %0d and %0d", offset_ps, packets_resp, high_resp));
+
+      if (packets_resp === RESP_SLVERR && packets_latency == at_once) begin
+        outcome = "both refused at once";
+        if (high_resp !== RESP_SLVERR || high_latency != at_once)
+          fail($sformatf("reset at %0d ps: packet read refused at once, latched high word response %0d after %0d edges",
+                         offset_ps, high_resp, high_latency));
+      end else if (high_latency == at_once) begin
+        outcome = packets_resp === RESP_OKAY ? "both answered" : "packet read cut in the core, high word answered";
+        if (high_resp !== RESP_OKAY)
+          fail($sformatf("reset at %0d ps: packet read taken up with the core ready, latched high word response %0d",
+                         offset_ps, high_resp));
+      end else begin
+        outcome = "high word answered late";
+        if (packets_resp === RESP_OKAY && high_latency <= packets_latency && high_resp !== RESP_OKAY)
+          fail($sformatf("reset at %0d ps: packet read answered after %0d edges, latched high word refused after %0d",
+                         offset_ps, packets_latency, high_latency));
+      end
+      outcomes[outcome]++;
+      if (!first_at.exists(outcome))
+        first_at[outcome] = $sformatf("%0.2f", offset_ps / 1000.0);
+      last_at[outcome] = $sformatf("%0.2f", offset_ps / 1000.0);
+    end
+    foreach (outcomes[what])
+      note($sformatf("latch reset: %s %0d times, from %s to %s ns", what, outcomes[what], first_at[what],
+                     last_at[what]));
+
+    // Latched high word read with the core held in reset
+    slot = (slot + 1) % 4;
+    count_one_list(carrier, slot);
+    read_reg(base + 12'd8, data);
+    // read_reg returns on a cfg falling edge, which is also a core rising edge, so the reset
+    // moves off it both ways
+    #(core_period * 0.3);
+    core_rst_n = 1'b0;
+    model.core_reset();
+    wait_cfg(6);
+    read_reg(base + 12'd12, data, RESP_SLVERR);
+    if (data !== 32'h0)
+      fail($sformatf("latched high word read in a core reset returned 0x%08h", data));
+    read_reg(base, data, RESP_SLVERR);
+    if (data !== 32'h0)
+      fail($sformatf("packet count read in a core reset returned 0x%08h", data));
+    #(core_period * 0.3);
+    core_rst_n = 1'b1;
+    wait_core_ready();
+    check_carrier(carrier);
+    check_drop_registers();
+    final_checks();
+  endtask
+
   //--------------------------------------------------------------------------
   // Run
   //--------------------------------------------------------------------------
@@ -2344,7 +2713,12 @@ module schio_fhs_tb;
   initial begin : main
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("seed=%d", seed));
+    void'($value$plusargs("next=%s", next_test));
+    void'($value$plusargs("next_seed=%d", next_seed));
     void'($value$plusargs("period_ns=%f", core_period));
+    run_tests.push_back(test_name);
+    if (next_test != "")
+      run_tests.push_back(next_test);
     rng = new(seed);
     model = new();
     air_phase = 0.05 + (rng.next() % 1900) / 1000.0;
@@ -2352,17 +2726,20 @@ module schio_fhs_tb;
                    core_period, air_phase));
     clocks_running = 1'b1;
     power_up();
-    if (!(test_name inside {"workload", "random", "core_reset", "cfg_reset", "air_reset", "reset_sweep",
-                            "sorter_fill", "short_frames", "intake_burst", "drop_storm", "stall_cases",
-                            "registers"})) begin
-      fail($sformatf("unknown test %s", test_name));
-      finish_bench();
-    end
+    foreach (run_tests[i])
+      if (!(run_tests[i] inside {"workload", "random", "core_reset", "cfg_reset", "air_reset", "reset_sweep",
+                                 "sorter_fill", "short_frames", "intake_burst", "drop_storm", "stall_cases",
+                                 "registers", "counter_updates", "list_chain", "latch_reset"})) begin
+        fail($sformatf("unknown test %s", run_tests[i]));
+        next_test = "";
+        finish_bench();
+      end
     test_started = 1'b1;
   end
 
   // One process a test keeps each compiled process small
-  bit test_started = 1'b0;
+  bit    test_started = 1'b0;
+  string run_tests[$];
 
   initial begin
     wait (test_started);
@@ -2456,6 +2833,36 @@ module schio_fhs_tb;
     wait (test_started);
     if (test_name == "registers") begin
       test_registers();
+      finish_bench();
+    end
+  end
+
+  initial begin
+    wait (test_started);
+    if (test_name != "counter_updates")
+      wait (next_started);
+    if (test_name == "counter_updates") begin
+      test_counter_updates();
+      finish_bench();
+    end
+  end
+
+  initial begin
+    wait (test_started);
+    if (test_name != "list_chain")
+      wait (next_started);
+    if (test_name == "list_chain") begin
+      test_list_chain();
+      finish_bench();
+    end
+  end
+
+  initial begin
+    wait (test_started);
+    if (test_name != "latch_reset")
+      wait (next_started);
+    if (test_name == "latch_reset") begin
+      test_latch_reset();
       finish_bench();
     end
   end
