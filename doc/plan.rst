@@ -787,3 +787,17 @@ and the expired bit, and costs about 220 cells. Within its accepted range
 3,520 up (48). It is set after the first synthesis to come nearest 50,000
 cells. If the design is still off that size at either end, the estimate is
 corrected, and the design is neither padded nor cut.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit eedf347. Its last two changes came from
+verification: the send rule that the walker's formal proofs assume became
+an assertion in the walker, and a latched ``bytes[63:32]`` read that meets
+a core reset now ends with SLVERR, as every other counter access does
+(``+test=latch_reset``). From here on an RTL change needs a reason from a
+sign-off report, a review row or a failing test, and the reason goes into
+the commit message. A change to the walker, the window's pop condition or
+the builder's ``builder_pop_ok`` and ``bd_room`` also means running the
+formal proofs again (Schio-FHS formal proofs), because the coverage
+exclusions rest on them.

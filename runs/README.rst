@@ -11,8 +11,8 @@ derated capacity at the end of global routing, and DRC the detailed
 router's violations. Cell area is that of the standard cells, taps and
 memories aside. All timing rests on the memories' typical-only views and
 is an estimate. The RTL changed while the runs were made and synthesis ran
-again, so runs 1 to 8, 9 to 12 and 13 to 19 each used a netlist of their
-own, all at SORT_DEPTH 48 (the last one of 47,762 cells).
+again, so runs 1 to 8, 9 to 12, 13 to 22 and 23 each used a netlist of
+their own, all at SORT_DEPTH 48 (the last one of 47,836 cells).
 
 ===  ======================  =================  =================  ========  ===  =========  =======  ==========================
 Run  Stage reached           Setup SS / FF ps   Hold SS / FF ps    Overflow  DRC  Cell um2   Time     Record
@@ -39,6 +39,7 @@ Run  Stage reached           Setup SS / FF ps   Hold SS / FF ps    Overflow  DRC
 20   GDS, full sign-off      +119.2 / +402.3    +23.3 / +7.7       1         0    7,999      4:40     ``r20_core_resize.rst``
 21   GDS, full sign-off      +119.3 / +408.6    +26.2 / +6.3       1         0    7,982      4:50     ``r21_mesh_pitch.rst``
 22   GDS, full sign-off      +108.3 / +370.6    +27.4 / +10.3      1         0    7,980      3:20     ``r22_chain_ends.rst``
+23   GDS, full sign-off      +114.8 / +422.1    +29.8 / +9.0       1         0    7,935      5:10     ``r23_latch_fix.rst``
 ===  ======================  =================  =================  ========  ===  =========  =======  ==========================
 
 Runs 1 and 2 list their area from the design area that the flow reports,
