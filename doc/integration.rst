@@ -8,9 +8,8 @@ west edge. Its ports, registers and their behaviour are specified in Schio-FHS
 interface. These notes give what the NIC's top level must provide and what it
 receives.
 
-The block is not signed off yet, and none of the views below has been
-produced. Figures that rest on the memories' typical-only views are
-estimates.
+The block is signed off (layout run 23). Figures that rest on the memories'
+typical-only views are estimates.
 
 Clocks
 ------
@@ -99,9 +98,13 @@ table gives the position of each pin.
 Signals inside the block use M1 to M7, and its supply mesh uses M8 and M9, so
 the top routes no signal across the block.
 
-Every output comes straight from a register and every input goes straight into
-one. The port budgets in Schio-FHS plan, section Ports and budgets, assume an
-input driven by ``BUFx4_ASAP7_75t_R`` and an output load of 5 fF.
+Every output comes from a register and every input goes straight into one.
+The four stream handshakes (``desc_tready``, ``plreq_valid``,
+``pldat_tready`` and ``mac_tvalid``) also pass one gate that holds them low
+while the core reset synchronizer's output is asserted, so they fall as soon
+as ``core_rst_n`` does. The port budgets in Schio-FHS plan, section Ports
+and budgets, assume an input driven by ``BUFx4_ASAP7_75t_R`` and an output
+load of 5 fF.
 
 Power
 -----
@@ -123,26 +126,85 @@ There are eight chains. Chains 0 to 5 hold ``core_clk`` flops, chain 6
 ``scan_en`` at 1, drive the 100 MHz shift clock on all three clock pins, and
 shift each chain from ``scan_in[i]`` to ``scan_out[i]``. The scan flops have
 an inverted output only, so a chain's output is its input inverted once per
-flop. The lengths of the chains are given here from the stitched netlist.
-Synchronizer flops are not scanned. ``scan_en`` must be 0 in functional use.
+flop. The table gives each chain's length and polarity, read from the
+stitched netlist of layout run 23. Each chain ends on a flop that the reset
+clears, so ``scan_out`` is known once the resets have been released in
+functional use. Synchronizer flops are not scanned. ``scan_en`` must be 0 in
+functional use.
+
+=====  ============  =====  ==================
+Chain  Clock         Flops  scan_out
+=====  ============  =====  ==================
+0      ``core_clk``  1808   equal to scan_in
+1      ``core_clk``  1809   inverted
+2      ``core_clk``  1809   inverted
+3      ``core_clk``  1808   equal to scan_in
+4      ``core_clk``  1809   inverted
+5      ``core_clk``  1809   inverted
+6      ``cfg_clk``   503    inverted
+7      ``air_clk``   78     equal to scan_in
+=====  ============  =====  ==================
+
+A full load takes 1809 shift cycles, or 18.1 us at 100 MHz.
 
 Hand-off views
 --------------
 
-All views are produced by make from a clean checkout. The paths will be given
-once the hand-off target exists.
+``make handoff`` writes the views into ``build/handoff`` from the final
+layout, and ``make handoff-check`` checks them. The target takes the layout
+as it stands and never runs the layout itself, so ``make gds`` must have
+finished first.
 
-==============  ================================================  =================
-View            Contents                                          Path
-==============  ================================================  =================
-GDS             Layout, macros merged                             ``build/...``
-LEF             Abstract with pins, obstructions and supply pins  ``build/...``
-Liberty         Timing model at SS and FF, one file a corner      ``build/...``
-Netlist         Final Verilog netlist with scan                   ``build/...``
-SPEF            Extracted parasitics                              ``build/...``
-SDC             Constraints of the ``func`` and ``shift`` modes   ``build/...``
-Pin table       Port, edge, layer and position of each pin        ``build/...``
-==============  ================================================  =================
+=========  ==================================================  ===============================
+View       Contents                                            Path in ``build/handoff``
+=========  ==================================================  ===============================
+GDS        Layout, macros merged                               ``schio_fhs.gds``
+DEF        Placed and routed layout with the supply grid       ``schio_fhs.def``
+LEF        Abstract with pins, supply pins and obstructions    ``schio_fhs.lef``
+Liberty    Timing model at SS (0.63 V, 100 C)                  ``schio_fhs_ss.lib``
+Liberty    Timing model at FF (0.77 V)                         ``schio_fhs_ff.lib``
+Netlist    Final Verilog netlist with scan                     ``schio_fhs.v``
+SPEF       Extracted parasitics, for both corners              ``schio_fhs.spef``
+SDC        Constraints of the ``func`` mode                    ``schio_fhs_func.sdc`` and
+                                                               ``schio_fhs_flow.sdc``
+SDC        Constraints of the ``shift`` mode                   ``schio_fhs_shift.sdc``
+Pin table  Port, edge, layer and position of each pin          ``schio_fhs_pins.csv``
+=========  ==================================================  ===============================
+
+The GDS, DEF, netlist and SPEF are copies of the layout's final results.
+The netlist holds every logic cell and scan flop but none of the taps,
+filler and decap cells, which stand in the DEF and GDS only, so it can be
+simulated and timed as it is.
+
+The LEF blocks every layer from M1 to M9 over the whole die, over the pins
+as well, since the top must route nothing across the block. Its pins are
+those of the DEF, ``VDD`` and ``VSS`` on the M9 straps included.
+
+Each Liberty model is written with its own corner alone, in the ``func``
+mode, from the extracted layout with propagated clocks. Its arcs start at
+the block's pins and hold no delay of an input driver, so the top's own
+drivers and loads give the rest. The models count the clock trees in
+(``min_clock_tree_path`` and ``max_clock_tree_path`` on each clock pin).
+Some figures read from the models of layout run 23, at the fastest slews
+and the least load:
+
+========================================  ========  ========
+Arc (ps)                                  SS        FF
+========================================  ========  ========
+``core_clk`` to ``mac_tvalid``            459.1     246.7
+``desc_tvalid`` setup to ``core_clk``     -56.7     -50.2
+``desc_tvalid`` hold to ``core_clk``      133.6     91.5
+========================================  ========  ========
+
+The SDC files are copies of the block's own constraints and are not
+complete on their own. ``schio_fhs_func.sdc`` reads ``schio_fhs_flow.sdc``
+from its own folder, so the two must be kept together. All of them source
+``/opt/signoff/sdc.tcl``, the helper of the sign-off command that sets the
+port budgets against the mean clock arrival at the registers (with
+``-reference_pin``). They can therefore be read only where that helper is
+installed, in OpenSTA or OpenROAD, and the helper takes the mean arrival
+only when ``::clock_tree_built`` is 1 before the file is read. Without it
+the budgets count from the clock edge at the pin.
 
 Known limits
 ------------
