@@ -19,6 +19,9 @@ synth: $(SYNTH_NETLIST)
 # Floorplan and placement, whose rules stand in tools/layout.mk
 include tools/layout.mk
 
+# Hand-off views of the final layout, whose rules stand in tools/handoff.mk
+include tools/handoff.mk
+
 # The project's own checks, whose rules stand in tools/checks.mk
 include tools/checks.mk
 
