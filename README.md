@@ -13,76 +13,85 @@ seven memory macros and about 48,000 cells.
 
 ![Routed layout](doc/layout.png)
 
-**Status: not signed off.** The installed sign-off command gives SIGNOFF
-PASS on the routed layout of run 21 (timing in both modes at every corner,
-IR drop, DRC, LVS, routing, equivalence, crossings, the testbench,
-gate-level simulation, coverage and mutants), but two of the project's own
-items are still open (see [Open items](#open-items)).
+**Status: signed off.** `make signoff`, run from a clean checkout of
+commit 428a43a, rebuilt the design from the RTL to GDS and gave SIGNOFF
+PASS from the installed sign-off command, with every check passed or not
+applicable, and every one of the project's own checks and formal proofs
+passed. The list of pending items (`signoff/pending`) is empty. The RTL is
+frozen at commit eedf347 (Schio-FHS plan, RTL freeze). The same checkout,
+brought to commit 7ee1ab7, then wrote the hand-off views (`make handoff`),
+which passed their check (`make handoff-check`). An excerpt of the run is in
+`runs/signoff_excerpt.txt`.
 
 ## Targets and results
 
-Figures are from layout run 21 (`runs/README.rst`), built from commit
-336b109, from the full sign-off of that layout (`runs/signoff.csv`,
-verdict SIGNOFF PASS, 28 checks passed, none failed) and from the
-project's own checks on it. The memories have typical-only timing and
-power views, so every timing, power and IR figure is an estimate.
+Figures are from layout run 23 (`runs/README.rst`). The clean checkout of
+commit 428a43a rebuilt that layout exactly (the same netlist and final DEF)
+and its `make signoff` made the figures below (`runs/signoff.csv`). The
+memories have typical-only timing and power views, so every timing, power
+and IR figure is an estimate.
 
 | Target (specification) | Limit | Result | Judged by |
 |---|---|---|---|
 | Clock, core_clk | 805.664 MHz | met | sign-off slack |
-| Setup slack, func, SS / TT / FF | >= 0 | +125.3 / +356.4 / +426.6 ps | sign-off slack |
-| Hold slack, func, SS / TT / FF | >= 0 | +24.4 / +15.4 / +8.0 ps | sign-off slack |
-| Hold slack, shift, FF | >= 0 | +7.8 ps | sign-off slack |
+| Setup slack, func, SS / TT / FF | >= 0 | +132.6 / +359.7 / +427.5 ps, TNS 0 | sign-off slack |
+| Hold slack, func, SS / TT / FF | >= 0 | +30.6 / +17.0 / +8.0 ps, TNS 0 | sign-off slack |
+| Setup slack, shift, SS / TT / FF | >= 0 | +975 / +1059 / +1108 ps, TNS 0 (reset ports, 1.24 ns bound) | sign-off slack |
+| Hold slack, shift, SS / TT / FF | >= 0 | +29.2 / +16.2 / +7.8 ps, TNS 0 | sign-off slack |
 | Port budgets from the mean clock arrival | as specified | met | sign-off slack and sdc |
-| Port register skew, core_clk | <= 62 ps | 11.1 ps | sign-off clocks |
-| Clock-pin slew at TT | <= 60 ps | 28.3 ps | sign-off clocks |
-| core_clk insertion delay, offsets aside, SS / FF | <= 350 ps | 318.3 / 184.7 ps | own clock check |
-| Spread at flops, offsets aside, SS / FF | <= 80 ps | 30.9 / 24.7 ps | own clock check |
-| Memory clock offsets, SS / FF | plan 100 / 53 ps, within 15 | 94.1 to 99.8 / 47.0 to 51.9 ps | own clock check |
-| Insert-key offset, SS / FF | plan 50 / 27 ps, within 15 | 50.4 to 53.2 / 22.0 to 24.7 ps | own clock check |
-| Hold buffers | < 8% of cell area | 2.94% | own cell check |
-| SLVT cells | <= 32% | 1.11% | own cell check |
+| Port register skew, core_clk, SS | <= 62 ps | 10.0 ps | sign-off clocks |
+| Clock-pin slew at TT | <= 60 ps | 29.8 ps | sign-off clocks |
+| core_clk insertion delay, offsets aside, SS / FF | <= 350 ps | 313.0 / 179.5 ps | own clock check |
+| Spread at flops, offsets aside, SS / FF | <= 80 ps | 23.3 / 20.7 ps | own clock check |
+| Memory clock offsets, SS / FF | plan 100 / 53 ps, within 15, at most 150 | 96.5 to 101.4 / 48.7 to 57.6 ps | own clock check |
+| Insert-key offset, SS / FF | plan 50 / 27 ps, within 15, at most 150 | 46.6 to 47.9 / 14.6 to 15.9 ps | own clock check |
+| Hold buffers | < 8% of cell area | 2.40% (2,403 cells, 190.2 um2) | own cell check |
+| SLVT cells | <= 32% | 0.76% (425 of 55,705) | own cell check |
 | Outline | 2:1 | 228.96 x 114.48 um die, 220.32 x 110.16 um core | own layout check |
 | Utilization at the floorplan | 53% | 52.8% | own layout check |
 | Pin sides and order | south streams, west control | met | own layout check |
 | Signal layers | M1 to M7 | met | sign-off routing, own layout check |
 | Static IR drop at SS | <= 3% per rail | 2.45% VDD, 2.50% VSS | sign-off ir |
-| DRC, LVS, routing, antennas | clean | clean (no antenna rules in the kit) | sign-off |
+| DRC, LVS, routing | clean | 0 router violations, 0 sign-off DRC markers judged, LVS and routing clean | sign-off |
 | Paced MAC rate, workload run | 99.0 to 100.5 Gb/s | 100.21 Gb/s | sign-off bench |
 | Pop to first MAC beat | <= 7 cycles | met in every run | RTL assertion |
-| Cells | about 50,000 (limit 100,000) | 47,755 synthesized | sign-off size |
-| Power, workload at SS | none | 51.6 mW (44.2 mW memories) | sign-off power |
-| Coverage, lines / branches | >= 90% | 99.4% / 98.8% | sign-off coverage |
-| Mutants, all / control | 26 of 30 / 14 of 20 | 27 / 18 | sign-off mutants |
+| Cells | about 50,000 (limit 100,000) | 47,829 synthesized (sign-off's count) | sign-off size |
+| Power, workload at SS | none | 51.5 mW (44.2 mW memories) | sign-off power |
+| Coverage, lines / branches | >= 90% | 100.0% / 99.8% (4 walker branches excluded by proof, 1 builder branch uncovered) | sign-off coverage |
+| Mutants, all / control | 26 of 30 / 14 of 20 | 28 / 18 | sign-off mutants |
 | Equivalence, netlist to RTL | equal | equal | sign-off equiv and rtl, equivalence in CI |
-| Scan shift through 8 chains | intact | passes | own scan check |
-| No control output unknown after reset | none | RTL passes, netlist **fails** (scan_out) | own reset check (open) |
+| Scan shift through 8 chains | intact | passes, also with the 51 hold-cut capture points held unknown | own scan check |
+| No control output unknown after reset | none | passes on the RTL and the layout's netlist | own reset check |
+| Hand-off views, ports and corners | consistent | passes (542 ports, FF below SS on 228 outputs) | own hand-off check |
 
 The skew schedule, with the paths each offset serves and the hold-buffer
-area, is in `doc/skew_schedule.rst`.
+area, is in `doc/skew_schedule.rst`. The formal proofs behind the coverage
+exclusions are described in `doc/formal.rst`.
 
-## Open items
+## Open items and known gaps
 
-The sign-off command gives SIGNOFF PASS on run 21, but the design is not
-signed off: the run was not made by `make signoff` from a clean checkout,
-and two of the project's own items are open. They stand in
-`signoff/pending`:
+Nothing is pending. These gaps remain and are written down where they
+apply:
 
-- **Netlist reset check** (own check): `scan_out[0]`, `[1]` and `[4]` are
-  unknown after reset in the four-state netlist simulation, because those
-  chains end on data flops that no reset clears. The RTL check passes. The
-  chain stitch must end each chain on a flop with a reset.
-- **Shift-mode hold cut** (own item): the shift constraints cut hold from
-  the air-domain launch registers to the synchronizer first stages and
-  `frame_time`, which are timed by one scan clock there. The reason is
-  written beside the constraint, but no proof or testbench assertion backs
-  it yet.
-
-Sign-off also notes three mutants that no short run can reach (an air
-count above 2^20, a list ageing past 2^23 ticks, and a change of no
-specified behaviour) and uncovered branches that look reachable only with
-two lists ending within a cycle in the builder. RTL freeze is not
-declared.
+- **One uncovered branch.** `rtl/fhs_builder.sv:482` (the counter
+  accounting holding while a second list ends and the previous update
+  waits) is not covered and not excluded. Reading the RTL, the counters'
+  queue drains faster than lists can end, so it looks unreachable, but that
+  rests on a rate argument across units and has no proof.
+- **Sampled DRC.** Sign-off's DRC deck ran its 258 rules on 56 of the die's
+  276 windows, as it does by default. It also counts 40,174 markers in 15
+  rules that stock blocks break too and that it does not judge.
+- **Surviving mutants.** Four mutants survive: the Gray synchronizer's reset
+  term (it differs only during a core reset after 2^20 air ticks), the
+  sorter's sweep (a list must age past 2^23 ticks), the latched high word
+  (the byte count must carry past 2^32 between two reads) and the list
+  table's `read_upper` on idle cycles (no observable effect was found). No
+  short run reaches the first three.
+- **Insert-key offset at FF** came out 12.4 ps under its plan, inside the
+  15 ps allowed.
+- The list tag is `deadline[11:0]`, the R8 byte-counter wrap is not reached
+  in a run, the bank-sharing tests rely on the design's bank rotation, and
+  the builder leaves idle beats between lists of frames under 6 beats.
 
 ## Building and testing
 
@@ -90,22 +99,32 @@ The test command, which CI runs through `.ci/run`, is:
 
     make ci
 
-It runs sign-off's lock, design, bench and mutant checks, the flow through
-placement (which stops on an illegal cell or macro and on an unconnected
-supply pin), equivalence of the placed netlist with the RTL, sign-off's
-early check of the placed layout (constraints that match nothing,
-unconstrained endpoints, taps) and the floorplan and scan check with its
-bad inputs.
+It runs sign-off's lock, design, bench, coverage and mutant checks, the
+formal proofs behind the coverage exclusions with their bad inputs, the flow
+through placement (which stops on an illegal cell or macro and on an
+unconnected supply pin), equivalence of the placed netlist with the RTL,
+sign-off's early check of the placed layout (constraints that match
+nothing, unconstrained endpoints, taps) and the floorplan and scan check
+with its bad inputs. It took about 20 minutes in a clean clone (commit
+428a43a).
 
-`make signoff` rebuilds the design from the RTL to GDS and runs the full
-sign-off and the project's own checks. Other targets: `make synth`,
-`make place`, `make route`, `make gds`, `make equiv`, `make own-checks`.
-The build folder `build/` may be a link to a cache folder; every stage is
-rebuilt when the content of its inputs changes.
+`make signoff` rebuilds the design from the RTL to GDS, then runs the full
+sign-off (`signoff run signoff/schio_fhs.toml`, both modes at SS, TT and
+FF), the project's own checks (`make own-checks`) and the formal proofs
+(`make formal`). All three run even when one fails, and the target fails if
+any does. From a clean checkout it took about 34 minutes on 8
+threads. Other targets: `make synth`, `make place`, `make route`,
+`make gds`, `make equiv`, `make own-checks`, `make own-checks-cases`,
+`make formal-cases`, `make layout-picture`, and `make handoff`,
+`make handoff-check` and `make handoff-check-cases` for the hand-off views
+(GDS, DEF, LEF, Liberty at SS and FF, netlist, SPEF, SDC and pin table in
+`build/handoff`, described in `doc/integration.rst`). The build folder `build/` may
+be a link to a cache folder, and every stage is rebuilt when the content of
+its inputs changes.
 
 The project needs the installed `signoff` command (sign-off, configured in
 `signoff/`), OpenROAD-flow-scripts with its ASAP7 platform (`FLOW_HOME`),
-OpenROAD, Yosys, Verilator and KLayout. The synthesis, layout, simulation
+OpenROAD, Yosys, SymbiYosys with Yices, Verilator and KLayout. The synthesis, layout, simulation
 and equivalence tools, their versions and which one runs each step are
 listed in [tools/README.rst](tools/README.rst).
 
@@ -119,8 +138,9 @@ listed in [tools/README.rst](tools/README.rst).
 | `constraints/` | SDC for the `func` and `shift` modes and for the flow |
 | `flow/` | Floorplan, pin table, power grid, scan, clock tree, routing and ECO scripts |
 | `checks/` | The project's own checks of what sign-off does not measure |
+| `formal/` | Formal proofs of the branches that coverage excludes |
 | `signoff/` | Sign-off configuration, locked limits and the pending list |
-| `doc/` | Plan, interface, review table, integration notes, skew schedule |
+| `doc/` | Plan, interface, review table, integration notes, formal proofs, skew schedule |
 | `runs/` | Table and records of the layout runs |
 | `tests/cases/` | Bad inputs that each own check must reject |
 | `tools/` | Tool-specific make includes, synthesis script and versions |
