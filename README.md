@@ -105,8 +105,8 @@ through placement (which stops on an illegal cell or macro and on an
 unconnected supply pin), equivalence of the placed netlist with the RTL,
 sign-off's early check of the placed layout (constraints that match
 nothing, unconstrained endpoints, taps) and the floorplan and scan check
-with its bad inputs. It took about 20 minutes in a clean clone (commit
-428a43a).
+with its bad inputs. It passed in clean clones of commits 428a43a and
+689ccd4, in about 15 minutes, with an empty HOME.
 
 `make signoff` rebuilds the design from the RTL to GDS, then runs the full
 sign-off (`signoff run signoff/schio_fhs.toml`, both modes at SS, TT and
