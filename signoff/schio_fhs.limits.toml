@@ -90,3 +90,8 @@ input_ns = [0.0, 0.90]
 figure = "bench_line_gbps"
 min = 99.0
 max = 100.5
+
+# outline at RTL freeze: the 2:1 die that 53% starting utilization gives the frozen netlist (228.96 x 114.48 um)
+[[goal]]
+figure = "die_area_um2"
+max = 26500
