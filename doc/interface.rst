@@ -49,8 +49,10 @@ domain stay low until then.
    Returns every register to its reset value, ends any AXI4-Lite
    transaction in progress without a response, and clears the frame-start
    capture count. The core keeps running with the reset values of the
-   configuration (see the register table). ``axil_awready``, ``axil_wready``
-   and ``axil_arready`` are low while the reset is asserted.
+   configuration (see the register table). ``PRB_PER_FRAME`` is recomputed
+   from them as after a write, so it reads 0 for up to 16 ``cfg_clk`` cycles
+   after the reset. ``axil_awready``, ``axil_wready`` and ``axil_arready``
+   are low while the reset is asserted.
 ``air_rst_n``
    Restarts the air-time count from 0 and makes the air time invalid in the
    core (see Air time). A frame-start pulse that arrives while the reset is
@@ -202,7 +204,8 @@ counter memory is cleared, and either:
 - the head is expired, or its deadline has passed (``d`` as above is 0 or
   at least 2^23). It is then dropped: its descriptors are walked and freed
   without any payload request or MAC beat, and each descriptor adds
-  ``ceil(PRB count / PRB_PER_FRAME)`` to the carrier's drop counter; or
+  ``ceil(PRB count / PRB_PER_FRAME)`` to the carrier's drop counter, or 1
+  while ``PRB_PER_FRAME`` is 0; or
 - its window is open (``d <= WINDOW``), the pacing credit is not negative,
   ``PRB_PER_FRAME`` is not 0, and the builder will be free within the
   pop-to-first-beat limit.

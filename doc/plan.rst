@@ -16,7 +16,7 @@ it shows at its ports and registers is specified in Schio-FHS interface, and
 this document does not repeat it. Here we describe how the block is built, and
 derive the sizes and margins that the build rests on.
 
-RTL freeze is not declared yet.
+The RTL is frozen at commit eedf347 (see RTL freeze at the end).
 
 None of the figures below was measured on a synthesized or placed design. They
 are derived from the kit's Liberty and LEF files and from the estimates given
