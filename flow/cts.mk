@@ -13,11 +13,18 @@ export LAYOUT_SDC = $(SDC_FILE)
 # alone, so repair keeps 10 ps in hand
 export HOLD_SLACK_MARGIN = 10
 
-# Scheduled offsets at the slow corner, in ps before the mean arrival at the
-# flops, from the skew plan that the clock check also reads
+# Repair on the built tree works on every path under this setup slack at
+# the slow corner. Without it the margin left at the end varied by 50 ps
+# between rebuilds that changed only the clock offsets.
+export SETUP_SLACK_MARGIN = 130
+
+# Scheduled offsets at the slow and fast corners, in ps before the mean
+# arrival at the flops, from the skew plan that the clock check also reads
 SKEW_PLAN = $(LAYOUT_DIR)/skew_plan.csv
-export CLOCK_OFFSET_MEMORIES = $(shell awk -F, '$$1 == "memories" {print $$3}' $(SKEW_PLAN))
-export CLOCK_OFFSET_INSERT_KEY = $(shell awk -F, '$$1 == "insert_key" {print $$3}' $(SKEW_PLAN))
+export CLOCK_OFFSET_MEMORIES := $(shell awk -F, '$$1 == "memories" {print $$3}' $(SKEW_PLAN))
+export CLOCK_OFFSET_INSERT_KEY := $(shell awk -F, '$$1 == "insert_key" {print $$3}' $(SKEW_PLAN))
+export CLOCK_OFFSET_MEMORIES_FAST := $(shell awk -F, '$$1 == "memories" {print $$4}' $(SKEW_PLAN))
+export CLOCK_OFFSET_INSERT_KEY_FAST := $(shell awk -F, '$$1 == "insert_key" {print $$4}' $(SKEW_PLAN))
 
 # Once routed and extracted, the memory feeds came out up to 9 ps later
 # against the flops than placed. The tree aims this much further early, and
@@ -28,6 +35,12 @@ export CLOCK_OFFSET_ALLOWANCE = 6
 # the east end of the bank row, so their feeds must cross the die ahead of
 # the tree. SLVT buffers make that possible.
 export CLOCK_OFFSET_BUFFER = BUFx16f_ASAP7_75t_SL
+
+# The insert-key registers sit inside the core logic, so their feed can
+# start from a tree net nearby. It is built of the tree's own buffers, and
+# a long feed of SLVT buffers does not scale with the tree between corners.
+export CLOCK_OFFSET_KEY_BUFFER = $(firstword $(CTS_BUF_LIST))
+export CLOCK_OFFSET_KEY_REACH = 40
 
 # Buffer for a port that placement or repair left without one
 export PORT_BUFFER_CELL = BUFx4_ASAP7_75t_R

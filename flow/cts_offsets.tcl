@@ -4,6 +4,7 @@ source [file join [file dirname [info script]] layout_common.tcl]
 
 set block [ord::get_db_block]
 set ::offset_scene [lindex $::env(CORNERS) 0]
+set ::offset_fast_scene [lindex $::env(CORNERS) 1]
 set ::offset_buffer_master [[ord::get_db] findMaster $::env(CLOCK_OFFSET_BUFFER)]
 
 # The feeds of the offsets start from a trunk buffer at the clock port, so
@@ -47,20 +48,36 @@ if {![llength $keys]} {
 utl::info FLW 955 "Insert key: [llength $keys] registers, from [[lindex $keys 0] getName]."
 dict set groups insert_key [lmap inst $keys {$inst findITerm CLK}]
 
-# Each group is hung at its offset from the mean arrival at the flops. The
-# memories aim a little further early, to allow for what routing takes off
-# them. The groups load the tree a little, so the mean is taken again and a
-# group that has moved by more than 5 ps is hung once more.
+# Each group is hung at its offset from the mean arrival at the flops, at
+# both corners. The memories aim a little further early, to allow for what
+# routing takes off them, and the allowance scales with the plan at the fast
+# corner. The groups load the tree a little, so the mean is taken again and
+# a group that has moved by more than 5 ps is hung once more.
 set allowance $::env(CLOCK_OFFSET_ALLOWANCE)
+set key_master [[ord::get_db] findMaster $::env(CLOCK_OFFSET_KEY_BUFFER)]
 for {set round 0} {$round < 2} {incr round} {
   set mean [flop_mean core_clk $::offset_scene]
-  utl::info FLW 951 [format "core_clk flops: mean arrival %.1f ps at %s." $mean $::offset_scene]
+  set mean_fast [flop_mean core_clk $::offset_fast_scene]
+  utl::info FLW 951 [format "core_clk flops: mean arrival %.1f ps at %s and %.1f ps at %s." \
+    $mean $::offset_scene $mean_fast $::offset_fast_scene]
   dict for {group iterms} $groups {
-    set aim [expr {[planned_offset $group] + ($group eq "insert_key" ? 0 : $allowance)}]
-    set target [expr {$mean - $aim}]
-    set reached [clock_arrival [sta::db_to_sta_pin [lindex $iterms 0]] core_clk $::offset_scene]
-    if {$reached eq "" || abs($reached - $target) > 5.0} {
-      hang_at_arrival $group $iterms $target
+    set plan [planned_offset $group]
+    set plan_fast [planned_offset $group fast]
+    set extra [expr {$group eq "insert_key" ? 0.0 : $allowance}]
+    set target [expr {$mean - $plan - $extra}]
+    set target_fast [expr {$mean_fast - $plan_fast - $extra * $plan_fast / $plan}]
+    set probe [sta::db_to_sta_pin [lindex $iterms 0]]
+    set reached [clock_arrival $probe core_clk $::offset_scene]
+    set reached_fast [clock_arrival $probe core_clk $::offset_fast_scene]
+    if {$reached eq "" || abs($reached - $target) > 5.0 || abs($reached_fast - $target_fast) > 5.0} {
+      if {$group eq "insert_key"} {
+        set offset_master $::offset_buffer_master
+        set ::offset_buffer_master $key_master
+        hang_at_arrival $group $iterms $target core_clk offset $target_fast $::env(CLOCK_OFFSET_KEY_REACH)
+        set ::offset_buffer_master $offset_master
+      } else {
+        hang_at_arrival $group $iterms $target core_clk offset $target_fast
+      }
     }
   }
 }

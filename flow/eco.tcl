@@ -25,22 +25,34 @@ report_clock_schedule $reports/6_1_eco_clock_before.rpt
 
 # Offsets that came out early by more than their plan are trimmed by moving
 # stages of their feed to a slower threshold flavour. Cells and wires stay.
-# The feeds are dont_touch against repair, which also bars the swap, so
-# each is released for its swap alone.
+# A swap moves the two corners by different amounts, so it is kept only
+# where it brings the worse of the two corners nearer its plan. The feeds
+# are dont_touch against repair, which also bars the swap, so each is
+# released for its swap alone.
 proc swap_kept {inst master} {
   $inst setDoNotTouch 0
   $inst swapMaster $master
   $inst setDoNotTouch 1
 }
 
-set scene [lindex $::env(CORNERS) 0]
-set mean [flop_mean core_clk $scene]
+# Achieved less planned offset at each corner, and the worse of the two
+proc offset_misses {group pins} {
+  set misses {}
+  foreach scene $::env(CORNERS) corner {slow fast} {
+    set offset [expr {$::eco_mean($scene) - [mean [lmap pin $pins {clock_arrival $pin core_clk $scene}]]}]
+    lappend misses [expr {$offset - [planned_offset $group $corner]}]
+  }
+  return [list {*}$misses [tcl::mathfunc::max {*}[lmap miss $misses {expr {abs($miss)}}]]]
+}
+
+foreach scene $::env(CORNERS) {
+  set ::eco_mean($scene) [flop_mean core_clk $scene]
+}
 set slower {_SL _L _L _R}
 set trim 3.0
 dict for {group pins} [offset_groups] {
-  set plan [planned_offset $group]
-  set before [expr {$mean - [mean [lmap pin $pins {clock_arrival $pin core_clk $scene}]]}]
-  set offset $before
+  set before [offset_misses $group $pins]
+  set misses $before
   set stages [list [$block findInst clock_offset_$group]]
   for {set stage 9} {$stage > 0} {incr stage -1} {
     set feed [$block findInst clock_feed_${group}_$stage]
@@ -49,23 +61,23 @@ dict for {group pins} [offset_groups] {
     }
   }
   foreach inst $stages {
-    while {$offset - $plan > $trim} {
+    while {[lindex $misses 0] > $trim} {
       set master [[$inst getMaster] getName]
       if {![regexp {^(.*)(_SL|_L)$} $master -> stem flavour]} {
         break
       }
-      set next [[ord::get_db] findMaster $stem[dict get $slower $flavour]]
-      swap_kept $inst $next
-      set trimmed [expr {$mean - [mean [lmap pin $pins {clock_arrival $pin core_clk $scene}]]}]
-      if {$trimmed - $plan < -$trim} {
+      swap_kept $inst [[ord::get_db] findMaster $stem[dict get $slower $flavour]]
+      set trimmed [offset_misses $group $pins]
+      if {[lindex $trimmed 2] >= [lindex $misses 2]} {
         swap_kept $inst [[ord::get_db] findMaster $master]
         break
       }
-      set offset $trimmed
+      set misses $trimmed
     }
   }
-  if {$offset != $before} {
-    utl::info FLW 963 [format "Offset %s trimmed from %.1f to %.1f ps (plan %s)." $group $before $offset $plan]
+  if {$misses ne $before} {
+    utl::info FLW 963 [format "Offset %s trimmed from %+.1f / %+.1f to %+.1f / %+.1f ps off its plan at %s." \
+      $group [lindex $before 0] [lindex $before 1] [lindex $misses 0] [lindex $misses 1] [join $::env(CORNERS) " / "]]
   }
 }
 

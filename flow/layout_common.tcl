@@ -178,8 +178,10 @@ proc offset_groups {} {
   return $groups
 }
 
-proc planned_offset {group} {
-  return [expr {$group eq "insert_key" ? $::env(CLOCK_OFFSET_INSERT_KEY) : $::env(CLOCK_OFFSET_MEMORIES)}]
+# Plan of an offset group at the slow corner, or at the fast one
+proc planned_offset {group {corner slow}} {
+  set name [expr {$group eq "insert_key" ? "CLOCK_OFFSET_INSERT_KEY" : "CLOCK_OFFSET_MEMORIES"}]
+  return $::env($name[expr {$corner eq "fast" ? "_FAST" : ""}])
 }
 
 # Mean arrival at the flops of a clock in one scene, offset groups left out
@@ -220,7 +222,7 @@ proc report_clock_schedule {file} {
   }
 
   set channel [open $file w]
-  foreach scene $::env(CORNERS) {
+  foreach scene $::env(CORNERS) corner {slow fast} {
     puts $channel "Scene $scene"
     foreach clock {core_clk cfg_clk air_clk} {
       set mids {}
@@ -243,8 +245,8 @@ proc report_clock_schedule {file} {
     dict for {group pins} $groups {
       set mids [lmap pin $pins {clock_arrival $pin core_clk $scene}]
       set arrival [mean $mids]
-      puts $channel [format "  offset %-14s pins %3d  arrival %6.1f  early by %6.1f ps (plan %d at the slow corner), spread %4.1f ps" \
-        $group [llength $pins] $arrival [expr {$flop_mean(core_clk) - $arrival}] [planned_offset $group] \
+      puts $channel [format "  offset %-14s pins %3d  arrival %6.1f  early by %6.1f ps (plan %d), spread %4.1f ps" \
+        $group [llength $pins] $arrival [expr {$flop_mean(core_clk) - $arrival}] [planned_offset $group $corner] \
         [expr {[tcl::mathfunc::max {*}$mids] - [tcl::mathfunc::min {*}$mids]}]]
     }
   }
@@ -315,10 +317,12 @@ proc build_feed {name kind source source_x source_y stages} {
 
 # Hangs a group of clock pins on a buffer of their own, fed from the tree net
 # and through the number of stages that bring them nearest the target
-# arrival at the first scene. Each try is timed on the placed wires and
-# corrects the estimate of the next. ::offset_candidates holds the nets that
-# may feed each clock's groups, each as {net arrival x y}.
-proc hang_at_arrival {name iterms target {clock core_clk} {kind offset}} {
+# arrival at the first scene, and at the second scene too where it has a
+# target there. Each try is timed on the placed wires and corrects the
+# estimate of the next. ::offset_candidates holds the nets that may feed
+# each clock's groups, each as {net arrival x y}, and reach (um) bounds how
+# far from the group a feed may start.
+proc hang_at_arrival {name iterms target {clock core_clk} {kind offset} {fast_target ""} {reach ""}} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
   set last [$block findInst "clock_${kind}_$name"]
@@ -352,6 +356,9 @@ proc hang_at_arrival {name iterms target {clock core_clk} {kind offset}} {
   foreach candidate [dict get $::offset_candidates $clock] {
     lassign $candidate net arrival source_x source_y
     set distance [expr {(abs($source_x - $x) + abs($source_y - $y)) / double($dbu)}]
+    if {$reach ne "" && $distance > $reach} {
+      continue
+    }
     for {set stages 1} {$stages <= 6} {incr stages} {
       if {$stages == 1 && $distance > 25.0} {
         continue
@@ -379,19 +386,28 @@ proc hang_at_arrival {name iterms target {clock core_clk} {kind offset}} {
     build_feed $name $kind $net $source_x $source_y $stages
     estimate_parasitics -placement
     set reached [clock_arrival $probe $clock $::offset_scene]
+    set miss [expr {abs($reached - $target)}]
+    set reached_fast ""
+    if {$fast_target ne ""} {
+      set reached_fast [clock_arrival $probe $clock $::offset_fast_scene]
+      set miss [expr {max($miss, abs($reached_fast - $fast_target))}]
+    }
     incr tries
     set correction [expr {($correction * ($tries - 1) + $reached - $guess) / $tries}]
-    if {![llength $best] || abs($reached - $target) < abs([lindex $best 0] - $target)} {
-      set best [list $reached $net $source_x $source_y $stages]
+    if {![llength $best] || $miss < [lindex $best 0]} {
+      set best [list $miss $reached $reached_fast $net $source_x $source_y $stages]
     }
-    if {abs($reached - $target) < 3.0} {
+    if {$miss < 3.0} {
       break
     }
   }
-  lassign $best reached net source_x source_y stages
+  lassign $best miss reached reached_fast net source_x source_y stages
   build_feed $name $kind $net $source_x $source_y $stages
   utl::info FLW 953 [format "%-14s from %-28s in %d stages: target %.1f ps, reached %.1f ps" \
     $name [$net getName] $stages $target $reached]
+  if {$fast_target ne ""} {
+    utl::info FLW 957 [format "%-14s at %s: target %.1f ps, reached %.1f ps" $name $::offset_fast_scene $fast_target $reached_fast]
+  }
 }
 
 # Worst slack, total negative slack and failing endpoints of setup (max) or
@@ -436,7 +452,7 @@ proc report_timing_summary {file} {
 
 # Setup and hold repair at both corners, with the flow's margins
 proc repair_setup_and_hold {} {
-  repair_timing -setup_margin 0 -hold_margin $::env(HOLD_SLACK_MARGIN) \
+  repair_timing -setup_margin $::env(SETUP_SLACK_MARGIN) -hold_margin $::env(HOLD_SLACK_MARGIN) \
     -repair_tns $::env(TNS_END_PERCENT) -verbose
 }
 

@@ -5,8 +5,11 @@ export PRE_GLOBAL_ROUTE_TCL = $(LAYOUT_DIR)/global_route_prepare.tcl
 export POST_GLOBAL_ROUTE_TCL = $(LAYOUT_DIR)/route_report.tcl
 
 # ECO on the extracted layout. Hold is repaired, to the repair's own margin,
-# wherever less than this is left, to keep room for flat timing at the top.
-export ECO_HOLD_TARGET = 6
+# wherever less than this is left. Flat timing at the top reads hold 4 to 6
+# ps worse than the block alone, and the fast-corner hold margin is what
+# every later ECO has to spend, so the ECO keeps the margin of the tree's
+# repair.
+export ECO_HOLD_TARGET = 10
 
 # Final report on the extracted layout
 export PRE_FINAL_REPORT_TCL = $(LAYOUT_DIR)/final_prepare.tcl
