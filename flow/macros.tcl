@@ -77,3 +77,24 @@ set east_x [format %.3f [expr {$core_x0 + 150.0}]]
 set count_y [on_m4_pitch [expr {$core_y1 - [height_of $count_mem]}]]
 place $count_mem $east_x $count_y MY
 place $header_mem $east_x [on_m4_pitch [expr {$count_y - $halo - [height_of $header_mem]}]] MY
+
+# Routing street under the bank row. The read data of banks 0 and 1 reach
+# the bank mux under banks 1 and 2, which abut, and pile up on M2 and M4
+# right below the row, where global routing ran one track short at the
+# corner of bank 2 by the east channel. Cells are kept out of a strip
+# below the keep-out, so that its tracks carry the bus alone.
+# The strip ends on the last row that the keep-out leaves whole, because
+# the row cut by the keep-out has end caps. It is soft, since the taps of
+# its rows stand in it.
+set street 2.16
+set first_bank [[lindex $banks 0] getBBox]
+set last_bank [[lindex $banks 3] getBBox]
+set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+set core_y0 [$core yMin]
+set street_top [expr {$core_y0 + (([$first_bank yMin] - round($halo * $dbu) - $core_y0) / $row_height) * $row_height}]
+set street_box [odb::dbBlockage_create $block [$first_bank xMin] [expr {$street_top - round($street * $dbu)}] \
+  [$last_bank xMax] $street_top]
+$street_box setSoft
+utl::info FLW 913 [format "Routing street under the bank row: x %.3f to %.3f, y %.3f to %.3f" \
+  [expr {[$first_bank xMin] / double($dbu)}] [expr {[$last_bank xMax] / double($dbu)}] \
+  [expr {($street_top - round($street * $dbu)) / double($dbu)}] [expr {$street_top / double($dbu)}]]
