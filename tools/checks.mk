@@ -13,10 +13,10 @@ CHECKS_POPPY = timeout $(CHECKS_TIMEOUT) poppy sim --threads $(CHECKS_THREADS) -
 CHECKS_DEF ?= $(firstword $(wildcard $(addprefix $(CHECKS_RESULTS)/,6_final.def 5_route.def 4_cts.def 3_place.def)))
 
 .PHONY: own-checks own-checks-cases scan-netlist scan-check scan-check-cases reset-check reset-check-netlist reset-check-cases \
-  clock-check clock-check-cases cell-check cell-check-cases skew-schedule skew-schedule-cases
+  clock-check clock-check-cases cell-check cell-check-cases skew-schedule skew-schedule-cases pin-skew pin-skew-cases
 
-own-checks: scan-check reset-check reset-check-netlist clock-check cell-check skew-schedule
-own-checks-cases: scan-check-cases reset-check-cases clock-check-cases cell-check-cases skew-schedule-cases
+own-checks: scan-check reset-check reset-check-netlist clock-check cell-check skew-schedule pin-skew
+own-checks-cases: scan-check-cases reset-check-cases clock-check-cases cell-check-cases skew-schedule-cases pin-skew-cases
 
 CHECK_LINES := ^(PASS|FAIL|INFO|NOTE)  |^      [^ ]|^[A-Z ]+ (PASSED|FAILED|WRITTEN)
 
@@ -188,3 +188,54 @@ skew-schedule:
 skew-schedule-cases:
 	@mkdir -p $(CHECKS_DIR)/bad_results
 	$(call check-case,$(call SKEW_RUN,6_final.def,tests/cases/skew_bad_results.tsv,tests/cases/skew_bad_results.tsv,tests/cases/skew_bad_results.tsv,$(CHECKS_DIR)/bad_results/skew_schedule.rst),$(CHECKS_DIR)/bad_results/skew_schedule.log,^FAIL  the schedule could not be written: no figure achieved_ps)
+
+# Skew between the core_clk and cfg_clk pins, func at both corners, one OpenROAD session each, side by side.
+# It needs the final DEF, which its SPEF was extracted from.
+PIN_SKEW_DIR := $(CHECKS_DIR)/pin_skew
+PIN_SKEW_CORNERS := SS FF
+PIN_SKEW_THREADS := 2
+PIN_SKEW_DEF ?= $(CHECKS_RESULTS)/6_final.def
+PIN_SKEW_SPEF_SS ?= $(CLOCK_SPEF_SS)
+PIN_SKEW_SPEF_FF ?= $(CLOCK_SPEF_FF)
+PIN_SKEW_RUN = PIN_SKEW_DEF=$(PIN_SKEW_DEF) PIN_SKEW_CORNER=$(1) PIN_SKEW_SPEF=$(2) PIN_SKEW_RESULTS=$(3).tsv \
+  PIN_SKEW_EDIT=$(4) PLATFORM_DIR=$(CHECKS_PLATFORM) \
+  timeout $(CHECKS_TIMEOUT) $(OPENROAD) -no_init -threads $(PIN_SKEW_THREADS) -exit checks/pin_skew.tcl
+
+# The block's figure each way is the smaller of the corners'
+define pin-skew-summary
+awk -F '\t' '$$1 == "skew" { value = ""; for (i = 3; i < NF; i += 2) if ($$i == "at_pins_ps") value = $$(i + 1); \
+    if (value == "") { print "FAIL  no at_pins_ps in " FILENAME ": " $$0; exit 1 } \
+    count[$$2]++; if (!($$2 in low) || value + 0 < low[$$2]) low[$$2] = value + 0 } \
+  END { if (count["later"] != $(words $(PIN_SKEW_CORNERS)) || count["earlier"] != $(words $(PIN_SKEW_CORNERS))) { \
+      print "FAIL  a corner gave no skew figure"; exit 1 } \
+    printf "INFO  cfg_clk may reach its pin up to %.1f ps later or %.1f ps earlier than core_clk\n", low["later"], low["earlier"] }' $(1)
+endef
+
+pin-skew:
+	@test -f "$(PIN_SKEW_DEF)" || { echo "FAIL  no final DEF $(PIN_SKEW_DEF)"; exit 1; }
+	@rm -rf $(PIN_SKEW_DIR)
+	@mkdir -p $(PIN_SKEW_DIR)
+	@echo "Pin skew of $(PIN_SKEW_DEF)"
+	@start=$$(date +%s); \
+	for corner in $(PIN_SKEW_CORNERS); do \
+	  spef=$$([ $$corner = SS ] && echo $(PIN_SKEW_SPEF_SS) || echo $(PIN_SKEW_SPEF_FF)); \
+	  ( $(call PIN_SKEW_RUN,$$corner,$$spef,$(PIN_SKEW_DIR)/func_$$corner,) > $(PIN_SKEW_DIR)/func_$$corner.log 2>&1; \
+	    echo $$? > $(PIN_SKEW_DIR)/func_$$corner.status ) & \
+	done; \
+	wait; \
+	failed=0; \
+	for corner in $(PIN_SKEW_CORNERS); do \
+	  grep -E "$(CHECK_LINES)" $(PIN_SKEW_DIR)/func_$$corner.log; \
+	  if [ "$$(cat $(PIN_SKEW_DIR)/func_$$corner.status)" != 0 ] || ! grep -q "^PIN SKEW PASSED$$" $(PIN_SKEW_DIR)/func_$$corner.log; then \
+	    echo "FAIL  $(PIN_SKEW_DIR)/func_$$corner.log ended with status $$(cat $(PIN_SKEW_DIR)/func_$$corner.status)"; failed=1; \
+	  fi; \
+	done; \
+	if [ $$failed = 0 ]; then $(call pin-skew-summary,$(PIN_SKEW_CORNERS:%=$(PIN_SKEW_DIR)/func_%.tsv)) || failed=1; fi; \
+	echo "INFO  both corners in $$(( $$(date +%s) - start )) s"; \
+	exit $$failed
+
+# Case: cfg_clk declared asynchronous to core_clk, which leaves no path between them to measure
+pin-skew-cases:
+	@test -f "$(PIN_SKEW_DEF)" || { echo "FAIL  no final DEF $(PIN_SKEW_DEF)"; exit 1; }
+	@mkdir -p $(PIN_SKEW_DIR)/async_clocks
+	$(call check-case,$(call PIN_SKEW_RUN,SS,$(PIN_SKEW_SPEF_SS),$(PIN_SKEW_DIR)/async_clocks/func_SS,$(CURDIR)/tests/cases/pin_skew_async_clocks.sdc),$(PIN_SKEW_DIR)/async_clocks/func_SS.log,^FAIL  the check could not run: no setup path from core_clk to cfg_clk)
