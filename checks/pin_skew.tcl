@@ -79,7 +79,11 @@ proc pin_edge {clock} {
     }
     lappend edge [tcl::mathfunc::min {*}$values]
   }
-  return $edge
+  set slew [get_property [sta::get_port_pin [get_ports $clock]] slew_max_rise]
+  if {![string is double -strict $slew]} {
+    error "no slew at port $clock ($slew)"
+  }
+  return [lappend edge $slew]
 }
 
 if {[catch {
@@ -160,11 +164,13 @@ if {[catch {
       lappend results [list path $name slack_ps [figure $slack] endpoint $endpoint startpoint $startpoint endpoints $endpoints]
     }
   }
-  lassign [pin_edge core_clk] core_early core_late
-  lassign [pin_edge cfg_clk] cfg_early cfg_late
-  puts "INFO  rising edge at the pins, early to late: core_clk [figure $core_early] to [figure $core_late] ps, cfg_clk [figure $cfg_early] to [figure $cfg_late] ps"
+  lassign [pin_edge core_clk] core_early core_late core_slew
+  lassign [pin_edge cfg_clk] cfg_early cfg_late cfg_slew
+  puts "INFO  rising edge at the pins, early to late: core_clk [figure $core_early] to [figure $core_late] ps,\
+    cfg_clk [figure $cfg_early] to [figure $cfg_late] ps, slew [figure $core_slew] and [figure $cfg_slew] ps"
   lappend results [list pins edges core_early_ps [figure $core_early] core_late_ps [figure $core_late] \
-                     cfg_early_ps [figure $cfg_early] cfg_late_ps [figure $cfg_late]]
+                     core_slew_ps [figure $core_slew] cfg_early_ps [figure $cfg_early] cfg_late_ps [figure $cfg_late] \
+                     cfg_slew_ps [figure $cfg_slew]]
 
   # Skew each way. A later cfg_clk eats the hold of core_clk to cfg_clk and the setup of cfg_clk to core_clk,
   # an earlier one the other two. The skew is applied as source latency on cfg_clk, which the derates leave as
