@@ -27,8 +27,96 @@ The block times paths between ``core_clk`` and ``cfg_clk`` as synchronous,
 with one core period between a ``core_clk`` edge and the next ``cfg_clk``
 edge. Any skew between the two pins comes straight off the slack of those
 paths, so the divider and its routing must keep the rising edges aligned at
-the pins. The skew that the block can take is its worst setup or hold slack on
-these paths, and will be given here from the routed database.
+the pins, within the limits below. A ``cfg_clk`` edge that comes late takes
+its skew from the hold slack of the paths from ``core_clk`` to ``cfg_clk``
+and from the setup slack of the paths back. An early one takes it from the
+other two. These are the worst slacks of layout run 23 in the ``func`` mode,
+timed on its final SPEF:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 8 9 9 52
+
+   * - Paths
+     - Check
+     - SS (ps)
+     - FF (ps)
+     - Worst endpoint at SS, at FF
+   * - ``core_clk`` to ``cfg_clk``, 118 endpoints
+     - setup
+     - 540.8
+     - 888.5
+     - ``u_regs.axil_rdata[0]$_SDFFE_PP0P_/D`` at both
+   * - ``core_clk`` to ``cfg_clk``
+     - hold
+     - 68.6
+     - 17.7
+     - ``u_regs.latch_high[3]$_DFFE_PP_/D``,
+       ``u_regs.latch_high[23]$_DFFE_PP_/D``
+   * - ``cfg_clk`` to ``core_clk``, 1379 endpoints
+     - setup
+     - 146.6
+     - 656.5
+     - ``u_window.credit[45]$_SDFF_PP0_/D``,
+       ``u_desc_store.u_desc_bank1.g_256x128.u_macro/addr_in[5]``
+   * - ``cfg_clk`` to ``core_clk``
+     - hold
+     - 66.9
+     - 33.0
+     - ``u_builder.u_frames.g_frame[3].entry[21]$_DFF_P_/D``,
+       ``u_window.headroom[4]$_SDFF_PP0_/D``
+
+The skew that the top level may allow between the pins follows from these
+slacks. Each limit counts the late edge at one pin against the early edge at
+the other, as the top level's own timing gives them:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 36 16 16 16 16
+
+   * - ``cfg_clk`` at its pin, at most
+     - SS
+     - FF
+     - SS, sign-off SPEF
+     - FF, sign-off SPEF
+   * - later than ``core_clk``
+     - 50.0 ps
+     - 9.8 ps
+     - 45.8 ps
+     - 6.5 ps
+   * - earlier than ``core_clk``
+     - 90.1 ps
+     - 42.8 ps
+     - 88.1 ps
+     - 43.4 ps
+
+So ``cfg_clk`` must reach its pin no more than 6.5 ps after ``core_clk`` and
+no more than 42.8 ps before it. FF sets both limits, and the extraction that
+sign-off makes gives 3.3 ps less on the late side than the layout's own SPEF.
+
+The late side is the narrow one because of the way the two trees were
+matched. The block's constraints drive every input with
+``BUFx4_ASAP7_75t_R``, and the ``core_clk`` pin carries more wire than the
+``cfg_clk`` pin, so in the block's own timing the ``core_clk`` edge reaches
+its pin 8 to 10 ps (FF) and 19 to 22 ps (SS) after the ``cfg_clk`` edge. The
+``cfg_clk`` tree was matched to the ``core_clk`` tree with these drivers in
+place. With the edges aligned at the pins, the ``cfg_clk`` flops therefore
+get theirs later than in the block's own timing. The limits above take that
+offset out, and they hold for pin slews near those of that driver (60.9 ps on
+``core_clk`` and 16.1 ps on ``cfg_clk`` at SS, 28.9 and 8.1 ps at FF).
+
+Counted as source latency on ``cfg_clk`` in the SDC instead, from the clock
+edges before the drivers, the same limits on the final SPEF are +68.5 and
++17.6 ps late (SS, FF) and -66.9 and -32.9 ps early. Timed again with each of
+these latencies, the slack that it eats comes out between 0.0 and 0.1 ps.
+
+``make pin-skew`` gives these figures from the final DEF and SPEF of the
+layout in ``CHECKS_RESULTS``, each corner in an OpenROAD session of its own
+with the corner's Liberty, the memories' views and the derates of the SDC. It
+is one of the own checks, so ``make signoff`` runs it. The sign-off columns
+come from the same target with ``PIN_SKEW_SPEF_SS`` and ``PIN_SKEW_SPEF_FF``
+set to the SPEF that sign-off extracted from run 23. The figures must be taken
+again whenever the layout changes.
 
 ``air_frame_start`` is a one-cycle pulse timed on ``air_clk``, with a budget
 of 900 ps.
