@@ -40,6 +40,10 @@ Run  Stage reached           Setup SS / FF ps   Hold SS / FF ps    Overflow  DRC
 21   GDS, full sign-off      +119.3 / +408.6    +26.2 / +6.3       1         0    7,982      4:50     ``r21_mesh_pitch.rst``
 22   GDS, full sign-off      +108.3 / +370.6    +27.4 / +10.3      1         0    7,980      3:20     ``r22_chain_ends.rst``
 23   GDS, full sign-off      +114.8 / +422.1    +29.8 / +9.0       1         0    7,935      5:10     ``r23_latch_fix.rst``
+24a  GDS, trial copy         +69.1 / +408.3     +39.4 / +12.7      0         0    8,019      -        ``r24_offsets_both_corners.rst``
+24b  GDS, trial copy         +103.0 / +360.0    +13.2 / +8.2       1         0    8,001      -        ``r24_offsets_both_corners.rst``
+24c  GDS, trial copy         +208.5 / +426.4    +28.5 / +7.6       0         0    7,962      4:51     ``r24_offsets_both_corners.rst``
+24   GDS, sign-off timing    +211.3 / +427.7    +30.5 / +11.8      0         0    8,056      3:57     ``r24_offsets_both_corners.rst``
 ===  ======================  =================  =================  ========  ===  =========  =======  ==========================
 
 Runs 1 and 2 list their area from the design area that the flow reports,
@@ -47,12 +51,8 @@ less 6,347.7 um2 of memories and 101.4 um2 of taps. Times are wall time on
 8 threads, from the first stage that the run changed, and runs 8 and 13
 include synthesis or placement. Run 10 changed nothing in the layout, and
 runs 16, 17 and 19 repeat the run before them after edits that change no
-cell. Sign-off of run 18 is the one that stands:
-
-==========================  ======================================
-Sign-off check (run 18)     Result
-==========================  ======================================
-slack                       passed, setup +149.6 ps, hold +14.0 ps
-electrical                  passed
-clocks                      passed, clock-pin slew 25.7 ps at TT
-==========================  ======================================
+cell. Trials 24a to 24c ran on copies of the flow, 24b on 6 threads and 24c
+on 4, and the times of 24a and 24b include the flow's slow start of each
+stage that run 24 removed. The full sign-off of each release and the commit
+it was run from are given in the README, with the figures in
+``runs/signoff.csv``.
