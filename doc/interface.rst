@@ -63,35 +63,35 @@ domain stay low until then.
 Ports
 -----
 
-===================  =====  ===========  ====================================
-Port                 Dir    Clock        Description
-===================  =====  ===========  ====================================
-``desc_tdata[95:0]`` in     core         Section descriptor (format below)
-``desc_tvalid``      in     core         AXI4-Stream valid
-``desc_tready``      out    core         AXI4-Stream ready, from a register
-``plreq_addr[17:0]`` out    core         Payload byte address in the IQ buffer
-``plreq_len[13:0]``  out    core         Payload length in bytes, at least 1
-``plreq_valid``      out    core         Request valid
-``plreq_ready``      in     core         Request accepted when both are high
-``pldat_tdata[127:0]`` in   core         Payload bytes in order
-``pldat_tlast``      in     core         Last beat of one request
-``pldat_tvalid``     in     core         AXI4-Stream valid
-``pldat_tready``     out    core         AXI4-Stream ready, from a register
-``mac_tdata[127:0]`` out    core         Frame bytes
-``mac_tkeep[15:0]``  out    core         Valid bytes, all ones except on the
-                                         last beat, where the low
-                                         ``len mod 16`` bits (16 if 0) are set
-``mac_tlast``        out    core         Last beat of a frame
-``mac_tvalid``       out    core         AXI4-Stream valid
-``mac_tready``       in     core         AXI4-Stream ready
-``axil_*``           both   cfg          AXI4-Lite slave, 12-bit byte
-                                         addresses, 32-bit data, no PROT
-``air_frame_start``  in     air          One-cycle pulse at each radio frame
-                                         start
-``scan_en``          in     --           Scan shift enable, 0 in functional use
-``scan_in[7:0]``     in     scan         Scan chain inputs
-``scan_out[7:0]``    out    scan         Scan chain outputs
-===================  =====  ===========  ====================================
+======================  =====  ===========  ====================================
+Port                    Dir    Clock        Description
+======================  =====  ===========  ====================================
+``desc_tdata[95:0]``    in     core         Section descriptor (format below)
+``desc_tvalid``         in     core         AXI4-Stream valid
+``desc_tready``         out    core         AXI4-Stream ready, from a register
+``plreq_addr[17:0]``    out    core         Payload byte address in the IQ buffer
+``plreq_len[13:0]``     out    core         Payload length in bytes, at least 1
+``plreq_valid``         out    core         Request valid
+``plreq_ready``         in     core         Request accepted when both are high
+``pldat_tdata[127:0]``  in     core         Payload bytes in order
+``pldat_tlast``         in     core         Last beat of one request
+``pldat_tvalid``        in     core         AXI4-Stream valid
+``pldat_tready``        out    core         AXI4-Stream ready, from a register
+``mac_tdata[127:0]``    out    core         Frame bytes
+``mac_tkeep[15:0]``     out    core         Valid bytes, all ones except on the
+                                            last beat, where the low
+                                            ``len mod 16`` bits (16 if 0) are set
+``mac_tlast``           out    core         Last beat of a frame
+``mac_tvalid``          out    core         AXI4-Stream valid
+``mac_tready``          in     core         AXI4-Stream ready
+``axil_*``              both   cfg          AXI4-Lite slave, 12-bit byte
+                                            addresses, 32-bit data, no PROT
+``air_frame_start``     in     air          One-cycle pulse at each radio frame
+                                            start
+``scan_en``             in     --           Scan shift enable, 0 in functional use
+``scan_in[7:0]``        in     scan         Scan chain inputs
+``scan_out[7:0]``       out    scan         Scan chain outputs
+======================  =====  ===========  ====================================
 
 Every output comes straight from a register. Every input goes straight
 into a register, so no path runs from an input to an output in one cycle.
@@ -101,22 +101,22 @@ The streams follow AXI4-Stream: once ``tvalid`` is high, the data hold until
 Descriptor format
 -----------------
 
-==============  =======  =========================================================
-Field           Bits     Meaning
-==============  =======  =========================================================
-carrier         5:0      Carrier (eAxC table index), 0 to 63
-symbol slot     7:6      Absolute symbol number modulo 4
-deadline        31:8     Air time by which the first byte of each frame of the
-                         section must have left, in air-time ticks
-frame ID        39:32    O-RAN frameId
-subframe ID     43:40    O-RAN subframeId
-slot ID         49:44    O-RAN slotId
-symbol ID       53:50    O-RAN symbolId (sent as 6 bits, upper two zero)
-section ID      65:54    O-RAN sectionId
-start PRB       74:66    First PRB of the section
-PRB count       83:75    Number of PRBs, 1 to 511
-payload address 95:84    Start of the section's IQ data, in 64-byte units
-==============  =======  =========================================================
+================  =======  =========================================================
+Field             Bits     Meaning
+================  =======  =========================================================
+carrier           5:0      Carrier (eAxC table index), 0 to 63
+symbol slot       7:6      Absolute symbol number modulo 4
+deadline          31:8     Air time by which the first byte of each frame of the
+                           section must have left, in air-time ticks
+frame ID          39:32    O-RAN frameId
+subframe ID       43:40    O-RAN subframeId
+slot ID           49:44    O-RAN slotId
+symbol ID         53:50    O-RAN symbolId (sent as 6 bits, upper two zero)
+section ID        65:54    O-RAN sectionId
+start PRB         74:66    First PRB of the section
+PRB count         83:75    Number of PRBs, 1 to 511
+payload address   95:84    Start of the section's IQ data, in 64-byte units
+================  =======  =========================================================
 
 Descriptors with the same carrier and symbol slot form one list. The
 descriptors of a list are sent in the order they were accepted. The list
