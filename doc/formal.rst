@@ -147,3 +147,53 @@ Coverage exclusions
 property that backs it. Any change to the walker, the window's pop condition
 or the builder's ``builder_pop_ok`` and ``bd_room`` must be followed by
 ``make formal`` before the exclusions are trusted again.
+
+Open branch in the builder
+--------------------------
+
+One branch of the builder is neither covered nor proven. Line 482 of
+``rtl/fhs_builder.sv`` is the implicit else of ``if (!account_stall)``, so it
+runs outside reset whenever ``account_stall`` is high. That is a list's last
+frame being accounted (``account_valid && account_last``) while the update of
+the list before it still waits (``upd_valid && !upd_ready``). A proof would
+name its property ``branch_not_covered_builder_482`` and state
+``!(!rst && account_stall)``.
+
+Reading the RTL, the stall needs a full update queue in the counters. A send
+pop needs ``builder_pop_ok``, which leaves at most one frame of the older list
+in the builder, so two list ends are accounted at least two cycles apart. The
+counters grant the builder every other cycle while ``used_next`` stays below
+eight, so an update that finds room waits one cycle at most. The queue fills
+only if updates are allocated faster than they drain. Every update comes from
+a pop, a pop is planned only with ``cnt_room`` high (six entries or fewer),
+pops come at least four cycles apart because the walker takes each list to
+its end first, and a drain takes four cycles plus one for each host read that
+takes the memory port before it.
+
+That argument spans the window, the walker, the builder and the counters. A
+proof of it needs three things that the walker's method does not give:
+
+- An inductive form of the rate argument. It must bound ``used`` by the lists
+  in flight and the drain in progress, and it needs lemmas on the counters'
+  own bookkeeping. A k-induction run on the four units to a depth of 12
+  cycles fails its induction step from a state that holds ``used`` at 8 with
+  three valid entries.
+- A rule on the host's counter requests (``cnt_req`` from the register
+  block), proven on the register block. A free request can take the port
+  every fourth cycle.
+- The builder's clock-gated registers as they behave, with ``scan_en`` low.
+  With the gates open and their registers cut, as in ``fhs_release.sby``, the
+  frame queue's ``list_last`` takes a new value in every cycle, so the model
+  ends a list with any frame. A latch model of the clock-gate cell keeps the
+  registers exact, but SymbiYosys then needs two steps a cycle, and the
+  12-cycle run above took 7.5 minutes.
+
+We also searched from reset for the stall, on copies of the RTL in which the
+clock gates became register enables and the counters' clear was cut to two
+words. These runs are not part of ``make formal``. With ``scan_en`` free the
+cover was reached eight cycles after the first pop, because a shift cycle
+loads every gated register of the frame queue at once. With ``scan_en`` low it
+was not reached up to step 26, and the run stopped at its 25-minute limit in
+step 27. That is far short of the tens of cycles that the queue needs to fill,
+so the search does not settle the branch either. It stays uncovered and is
+listed as a known gap.

@@ -75,9 +75,13 @@ apply:
 
 - **One uncovered branch.** `rtl/fhs_builder.sv:482` (the counter
   accounting holding while a second list ends and the previous update
-  waits) is not covered and not excluded. Reading the RTL, the counters'
-  queue drains faster than lists can end, so it looks unreachable, but that
-  rests on a rate argument across units and has no proof.
+  waits) is not covered and not excluded. Reading the RTL, it needs a full
+  counter update queue, and the queue appears to drain faster than pops
+  can fill it.
+  A proof needs that rate argument as an invariant over the window, walker,
+  builder and counters, a proven rule on the host's counter requests and
+  exact models of the builder's clock-gated registers. None of these exists
+  yet (Schio-FHS formal proofs, Open branch in the builder).
 - **Sampled DRC.** Sign-off's DRC deck ran its 258 rules on 56 of the die's
   276 windows, as it does by default. It also counts 40,174 markers in 15
   rules that stock blocks break too and that it does not judge.
