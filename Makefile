@@ -56,11 +56,22 @@ ci:
 
 # Full sign-off: the layout from a clean build to GDS, the sign-off command, the project's own checks
 # and the formal proofs. All run even when one fails, and the target fails if any does.
+SIGNOFF_FLAGS ?=
+
 .PHONY: signoff
 signoff:
 	$(MAKE) gds
 	status=0; \
-	signoff run $(SIGNOFF_CONFIG) -j 8 --out build/signoff/schio_fhs || status=1; \
+	signoff run $(SIGNOFF_CONFIG) -j 8 $(SIGNOFF_FLAGS) --out build/signoff/schio_fhs || status=1; \
 	$(MAKE) -k own-checks || status=1; \
 	$(MAKE) formal || status=1; \
+	exit $$status
+
+# Release: the full sign-off with the release bars, under which nothing may be open, then the hand-off
+# views and their check. Run it from a clean checkout.
+.PHONY: release
+release:
+	status=0; \
+	$(MAKE) signoff SIGNOFF_FLAGS=--release || status=1; \
+	$(MAKE) handoff handoff-check || status=1; \
 	exit $$status
