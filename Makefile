@@ -55,15 +55,18 @@ ci:
 	$(MAKE) layout-check layout-check-cases
 
 # Full sign-off: the layout from a clean build to GDS, the sign-off command, the project's own checks
-# and the formal proofs. All run even when one fails, and the target fails if any does.
+# and the formal proofs. All run even when one fails, and the target fails if any does. The pin skew
+# check reads the parasitics that sign-off extracted, so that its limits are sign-off's.
 SIGNOFF_FLAGS ?=
+SIGNOFF_DIR := build/signoff/schio_fhs
 
 .PHONY: signoff
 signoff:
 	$(MAKE) gds
 	status=0; \
-	signoff run $(SIGNOFF_CONFIG) -j 8 $(SIGNOFF_FLAGS) --out build/signoff/schio_fhs || status=1; \
-	$(MAKE) -k own-checks || status=1; \
+	signoff run $(SIGNOFF_CONFIG) -j 8 $(SIGNOFF_FLAGS) --out $(SIGNOFF_DIR) || status=1; \
+	$(MAKE) -k own-checks PIN_SKEW_SPEF_SS=$(SIGNOFF_DIR)/parasitics/SS.spef \
+	  PIN_SKEW_SPEF_FF=$(SIGNOFF_DIR)/parasitics/FF.spef || status=1; \
 	$(MAKE) formal || status=1; \
 	exit $$status
 
