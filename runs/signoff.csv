@@ -6,16 +6,16 @@ schio_fhs,bench_release_latency_cycles,17
 schio_fhs,bench_short_frame_gbps_0,99.981
 schio_fhs,bench_short_frame_gbps_1,100.014
 schio_fhs,bench_store_slots_used,1017
-schio_fhs,cell_area_um2,7934.76
+schio_fhs,cell_area_um2,8056.02
 schio_fhs,core_area_um2,24270.5
 schio_fhs,die_area_um2,26211.3
 schio_fhs,excepted_endpoints,177
 schio_fhs,exceptions,11
-schio_fhs,hold_slack_ns,0.007803
+schio_fhs,hold_slack_ns,0.01177
 schio_fhs,max_delays_ns,1.84121
 schio_fhs,period_ns,1.24121
-schio_fhs,power_mw,51.5201
-schio_fhs,setup_slack_ns,0.132601
+schio_fhs,power_mw,51.5232
+schio_fhs,setup_slack_ns,0.229032
 schio_fhs,synth_cells,47829
 schio_fhs,timed_endpoints,47966
-schio_fhs,wire_length_um,386451
+schio_fhs,wire_length_um,396876
