@@ -8,6 +8,8 @@ module schio_fhs_tb;
 
   // Run options. A run may name a second test (+next), which starts from its own seed
   // once the first has finished, so that more tests fit in the runs sign-off allows.
+  // +start=random powers up from the simulator's random start state with resets of the
+  // minimum length.
   string        test_name = "workload";
   int           seed = 1;
   string        next_test = "";
@@ -16,6 +18,8 @@ module schio_fhs_tb;
   real          core_period = 1.241212;
   real          air_period = 2.034505;
   real          air_phase = 0.7;
+  real          core_clock_start = 0.0;
+  real          air_clock_start = 0.0;
   real          watchdog_ns = 600000.0;
   fhs_rng       rng;
   fhs_ref_model model;
@@ -150,6 +154,8 @@ module schio_fhs_tb;
     bit cfg_phase;
     cfg_phase = 1'b0;
     wait (clocks_running);
+    if (core_clock_start > 0.0)
+      #(core_clock_start);
     forever begin
       #(core_period / 2.0);
       core_clk = 1'b1;
@@ -162,7 +168,7 @@ module schio_fhs_tb;
 
   initial begin : clock_air
     wait (clocks_running);
-    #(air_phase);
+    #(air_clock_start + air_phase);
     forever begin
       air_clk = 1'b1;
       #(air_period / 2.0);
@@ -214,18 +220,47 @@ module schio_fhs_tb;
   int     core_edges_after_release = 0;
   int     cfg_edges_after_release = 0;
 
-  // Asserted at a point within a cycle drawn from the run's seed
-  task automatic core_reset_pulse(int cycles);
-    #(core_period * rng.range(50, 950) / 1000.0);
+  // Traffic that each reset met as it was last asserted
+  bit    reset_met_frame[string];
+  string reset_traffic[string];
+
+  function automatic void record_traffic(string which);
+    int lists;
+    lists = 0;
+    foreach (model.active[i])
+      if (model.active[i].next_send < model.active[i].frames.size() && model.active[i].stream.epoch == model.epoch)
+        lists++;
+    reset_met_frame[which] = frame_open;
+    reset_traffic[which] = $sformatf("frame on the MAC stream %0d, payload requests outstanding %0d, lists with frames to send %0d, descriptor offered %0d",
+                                     frame_open, u_iq.queue.size(), lists, desc_pending);
+    note($sformatf("%s reset asserted: %s", which, reset_traffic[which]));
+  endfunction
+
+  task automatic expect_mid_traffic(string which, string where);
+    if (!reset_met_frame.exists(which) || !reset_met_frame[which])
+      fail($sformatf("testbench: %s, the %s reset met no frame on the MAC stream", where, which));
+  endtask
+
+  // Asserted at a point within a cycle drawn from the run's seed, or delay_ns from now
+  realtime reset_fall_at[string];
+  realtime reset_rise_at[string];
+
+  task automatic core_reset_pulse(int cycles, real delay_ns = -1.0);
+    #(delay_ns >= 0.0 ? delay_ns : core_period * rng.range(50, 950) / 1000.0);
     core_rst_n = 1'b0;
+    reset_fall_at["core"] = $realtime;
+    record_traffic("core");
     model.core_reset();
     #(core_period * cycles + 0.01);
     core_rst_n = 1'b1;
+    reset_rise_at["core"] = $realtime;
   endtask
 
-  task automatic cfg_reset_pulse(int cycles);
-    #(core_period * rng.range(50, 1950) / 1000.0);
+  task automatic cfg_reset_pulse(int cycles, real delay_ns = -1.0);
+    #(delay_ns >= 0.0 ? delay_ns : core_period * rng.range(50, 1950) / 1000.0);
     cfg_rst_n = 1'b0;
+    reset_fall_at["cfg"] = $realtime;
+    record_traffic("cfg");
     cfg_resets++;
     model.cfg_previous = model.cfg;
     model.cfg = cfg_reset_values();
@@ -233,17 +268,29 @@ module schio_fhs_tb;
     fs_count_expected = 0;
     #(2.0 * core_period * cycles + 0.01);
     cfg_rst_n = 1'b1;
+    reset_rise_at["cfg"] = $realtime;
     model.previous_cfg_until = cycle + 24;
   endtask
 
-  task automatic air_reset_pulse(int cycles);
-    #(air_period * rng.range(50, 950) / 1000.0);
+  task automatic air_reset_pulse(int cycles, real delay_ns = -1.0);
+    #(delay_ns >= 0.0 ? delay_ns : air_period * rng.range(50, 950) / 1000.0);
     air_rst_n = 1'b0;
+    reset_fall_at["air"] = $realtime;
+    record_traffic("air");
     air_assert_cycle = cycle;
     model.air_reset();
     fs_offset = -1;
     #(air_period * cycles + 0.01);
     air_rst_n = 1'b1;
+    reset_rise_at["air"] = $realtime;
+  endtask
+
+  task automatic reset_pulse(string which, real delay_ns = -1.0);
+    case (which)
+      "core": core_reset_pulse(4, delay_ns);
+      "cfg": cfg_reset_pulse(4, delay_ns);
+      default: air_reset_pulse(4, delay_ns);
+    endcase
   endtask
 
   // Outputs that must be low in a core reset and up to the third edge after its release,
@@ -1067,7 +1114,15 @@ module schio_fhs_tb;
   // Start-up and end of run
   //--------------------------------------------------------------------------
 
+  string start_state = "";
+
   task automatic power_up();
+    if (start_state == "random") begin
+      random_start();
+      wait_core_ready();
+      check_reset_values();
+      return;
+    end
     fork
       begin
         wait_core(4);
@@ -1095,6 +1150,58 @@ module schio_fhs_tb;
     join
     wait_core_ready();
     check_reset_values();
+  endtask
+
+  // From a random start state each reset is held for exactly 4 cycles of its own clock. All
+  // three fall at 10 ps, before any clock edge, because the RTL's assertions hold only once
+  // a reset has acted. The clocks start at times drawn from the seed, which sets the order
+  // in which the resets end.
+  task automatic random_start();
+    logic [209:0] start_outputs;
+    core_rst_n = 1'b1;
+    cfg_rst_n = 1'b1;
+    air_rst_n = 1'b1;
+    #0.005;
+
+    // Every output comes from a register, so before the first clock edge the outputs show
+    // the start state
+    start_outputs = {mac_tdata, mac_tkeep, mac_tlast, plreq_addr, plreq_len, axil_rdata};
+    if ($isunknown(start_outputs) || start_outputs == '0)
+      fail($sformatf("testbench: +start=random, but the outputs read 0x%0h before the first clock edge, not a random state",
+                     start_outputs));
+    note($sformatf("random start: mac_tdata 0x%032h plreq_addr 0x%05h axil_rdata 0x%08h", mac_tdata, plreq_addr,
+                   axil_rdata));
+    note($sformatf("random start: first core_clk edge at %0.3f ns, first air_clk edge at %0.3f ns",
+                   core_clock_start + core_period / 2.0, air_clock_start + air_phase));
+    #0.005;
+    core_rst_n = 1'b0;
+    cfg_rst_n = 1'b0;
+    air_rst_n = 1'b0;
+
+    fork
+      begin
+        @(posedge core_clk);
+        judge_core = 1'b1;
+        repeat (3) @(posedge core_clk);
+        #(core_period * rng.range(50, 950) / 1000.0);
+        core_rst_n = 1'b1;
+        note("random start: core reset released after 4 core_clk edges");
+      end
+      begin
+        @(posedge cfg_clk);
+        judge_cfg = 1'b1;
+        repeat (3) @(posedge cfg_clk);
+        #(core_period * rng.range(50, 1950) / 1000.0);
+        cfg_rst_n = 1'b1;
+        note("random start: cfg reset released after 4 cfg_clk edges");
+      end
+      begin
+        repeat (4) @(posedge air_clk);
+        #(air_period * rng.range(50, 950) / 1000.0);
+        air_rst_n = 1'b1;
+        note("random start: air reset released after 4 air_clk edges");
+      end
+    join
   endtask
 
   task automatic check_reset_values();
@@ -1404,6 +1511,7 @@ module schio_fhs_tb;
     note($sformatf("core reset with %0d lists open and a frame in progress", open_lists.size()));
     core_reset_pulse(rng.range(4, 8));
     release_cycle = cycle;
+    expect_mid_traffic("core", "core reset test");
     policy_must_send = 1'b1;
 
     // Counter and header-table access while the counter memory is cleared
@@ -1465,6 +1573,7 @@ module schio_fhs_tb;
         cfg_reset_pulse(rng.range(4, 8));
       end
     join
+    expect_mid_traffic("cfg", "cfg reset test");
 
     // Read offered from the first cfg cycle after the release, outside the read process
     axil_araddr = REG_ID;
@@ -1513,6 +1622,7 @@ module schio_fhs_tb;
         // The air domain leaves reset at the third air edge after the release, and a
         // pulse sampled at that edge is reported
         air_reset_pulse(rng.range(16, 24));
+        expect_mid_traffic("air", "air reset test");
         repeat (2) @(posedge air_clk);
         #(0.05);
         air_frame_start = 1'b1;
@@ -1569,6 +1679,8 @@ module schio_fhs_tb;
     final_checks();
   endtask
 
+  string reset_names[3] = '{"core", "cfg", "air"};
+
   // Minimum-length resets, alone and together, and in each cycle of a crossing transfer
   task automatic test_reset_sweep();
     int          count;
@@ -1595,11 +1707,14 @@ module schio_fhs_tb;
       wait_core(rng.range(300, 900));
       traffic_stop = 1'b1;
       flush_desc_fifo();
+      reset_met_frame.delete();
       fork
         core_reset_pulse(4);
         cfg_reset_pulse(4);
         air_reset_pulse(4);
       join
+      if (!(reset_met_frame["core"] || reset_met_frame["cfg"] || reset_met_frame["air"]))
+        fail($sformatf("testbench: reset sweep round %0d, the three resets met no frame on the MAC stream", round));
       wait_core_ready();
       model.forget_old_lists();
       fs_count_expected = 0;
@@ -1768,6 +1883,7 @@ module schio_fhs_tb;
           air_reset_pulse(4);
         end
       endcase
+      expect_mid_traffic(reset_names[which], "reset sweep, each reset alone");
       traffic_stop = 1'b1;
       wait_drained();
       if (which == 0)
@@ -2706,6 +2822,408 @@ module schio_fhs_tb;
     final_checks();
   endtask
 
+  // What each reset leaves to check: the configuration at its reset values, the core ready
+  // with its drop counts cleared, the lists of the old time base gone. The configuration is
+  // restored once the lists have drained.
+  task automatic recover_from_resets(bit core, bit cfg, bit air);
+    if (cfg) begin
+      check_config_registers();
+      expect_reg(REG_FS_COUNT, 0, "FS_COUNT after a cfg reset");
+    end
+    wait_core_ready();
+    if (air) begin
+      wait_core(2000);
+      model.forget_old_lists();
+    end
+    if (core)
+      check_drop_registers();
+    wait_drained();
+    if (cfg)
+      restore_config();
+  endtask
+
+  // Two resets at their minimum length in mid-traffic. The second is asserted at each offset
+  // from the first, so that the two come one after the other, overlap, or one lies inside
+  // the other, each pair in both orders.
+  task automatic test_reset_pairs();
+    string  pairs[3][2] = '{'{"core", "cfg"}, '{"core", "air"}, '{"cfg", "air"}};
+    string  relations[3] = '{"one after the other", "overlapping", "one inside the other"};
+    real    offsets[7] = '{-12.0, -6.0, -3.0, 0.0, 3.0, 6.0, 12.0};
+    int     seen[string];
+    string  relation;
+    string  first;
+    string  second;
+    string  key;
+    int     count;
+    longint waited;
+    start_from_defaults();
+    foreach (pairs[p]) begin
+      first = pairs[p][0];
+      second = pairs[p][1];
+      foreach (offsets[k]) begin
+        traffic_cursor = air_now();
+        policy_must_send = 1'b0;
+        traffic_stop = 1'b0;
+        fork
+          symbol_traffic(3, 4, 8, 1, 0, 2000);
+        join_none
+        waited = cycle;
+        while (frame_beats == 0 && cycle - waited < 5000)
+          @(posedge core_clk);
+
+        // The descriptor stream stops first, because a descriptor held across an air reset
+        // would carry a deadline of the old time base into the new one. Frames go on.
+        traffic_stop = 1'b1;
+        flush_desc_fifo();
+        wait_desc_sent();
+        while (frame_beats == 0 && cycle - waited < 5000)
+          @(posedge core_clk);
+
+        // A negative offset delays the first reset
+        reset_met_frame.delete();
+        fork
+          reset_pulse(first, offsets[k] < 0.0 ? -offsets[k] : -1.0);
+          reset_pulse(second, offsets[k] > 0.0 ? offsets[k] : -1.0);
+        join
+        if (!(reset_met_frame[first] || reset_met_frame[second]))
+          fail($sformatf("testbench: %s and %s resets %0.1f ns apart met no frame on the MAC stream", first, second,
+                         offsets[k]));
+
+        if (reset_rise_at[first] < reset_fall_at[second] || reset_rise_at[second] < reset_fall_at[first])
+          relation = relations[0];
+        else if ((reset_fall_at[first] <= reset_fall_at[second] && reset_rise_at[second] <= reset_rise_at[first]) ||
+                 (reset_fall_at[second] <= reset_fall_at[first] && reset_rise_at[first] <= reset_rise_at[second]))
+          relation = relations[2];
+        else
+          relation = relations[1];
+        key = $sformatf("%s and %s %s", first, second, relation);
+        seen[key] = seen.exists(key) ? seen[key] + 1 : 1;
+        note($sformatf("reset pairs: %s %0.3f to %0.3f ns, %s %0.3f to %0.3f ns, %s", first, reset_fall_at[first],
+                       reset_rise_at[first], second, reset_fall_at[second], reset_rise_at[second], relation));
+        recover_from_resets(first == "core", first == "cfg" || second == "cfg", second == "air");
+
+        // A frame start and a round of lists that must all be sent
+        frame_start_pulse(count);
+        check_frame_start(count);
+        traffic_cursor = air_now();
+        policy_must_send = 1'b1;
+        traffic_stop = 1'b0;
+        symbol_traffic(2, 4, 8, 1, 0, 2000);
+        wait_drained();
+        policy_must_send = 1'b0;
+      end
+      foreach (relations[r]) begin
+        key = $sformatf("%s and %s %s", first, second, relations[r]);
+        note($sformatf("reset pairs: %s %0d times", key, seen.exists(key) ? seen[key] : 0));
+        if (!seen.exists(key))
+          fail($sformatf("testbench: reset pairs never had %s", key));
+      end
+    end
+    final_checks();
+  endtask
+
+  // A list waits in the sorter while the reset meets a Gray transfer, and another list is
+  // sent after it. The air time that the core then reports must follow our count.
+  task automatic check_air_time(string where);
+    int          earliest;
+    logic [31:0] value;
+    earliest = air_now() - NOW_TOLERANCE;
+    read_reg(REG_AIR_TIME, value);
+    if (time_diff(value, earliest) > time_diff(air_now(), earliest))
+      fail($sformatf("%s: AIR_TIME %0d, our count %0d to %0d", where, value, earliest + NOW_TOLERANCE, air_now()));
+  endtask
+
+  // Air and core resets at each quarter of a core cycle over seven core cycles from an air
+  // edge, which spans a Gray sample from its launch until the core has taken it, then cfg
+  // resets at each cfg cycle across a frame-start capture
+  task automatic test_crossing_resets();
+    string       which;
+    int          carrier;
+    int          count;
+    int          second_count;
+    int          outcomes[string];
+    logic [31:0] count_value;
+    logic [31:0] time_value;
+    start_from_defaults();
+    write_reg(REG_WINDOW, 1000);
+    wait_cfg(4);
+
+    for (int pass = 0; pass < 2; pass++) begin
+      which = reset_names[2 - 2 * pass];
+      for (int step = 0; step < 28; step++) begin
+        carrier = (pass * 28 + step) % CARRIERS;
+        policy_must_drop = 1'b1;
+        send_desc(make_desc(carrier, 0, air_now() + 3000, 2));
+        policy_must_drop = 1'b0;
+        wait_desc_sent();
+        wait_core(INTAKE_LATENCY + 8);
+
+        // 13 ps keeps each fall off the clock edges
+        @(posedge air_clk);
+        reset_pulse(which, step * core_period / 4.0 + 0.013);
+        wait_core_ready();
+        check_air_time($sformatf("%s reset %0d quarter cycles after an air edge", which, step));
+        if (which == "air") begin
+          wait_core(200);
+          model.forget_old_lists();
+        end else begin
+          check_drop_registers();
+        end
+
+        policy_must_send = 1'b1;
+        send_desc(make_desc(carrier, 1, air_now() + 700, 2));
+        policy_must_send = 1'b0;
+        wait_drained();
+      end
+      check_counters_of(pass * 28, 28);
+    end
+
+    // cfg resets from three cfg cycles before a frame-start pulse to ten after it. A capture
+    // that reached the cfg side before the reset is cleared, one that arrives after the reset
+    // is reported, and none is reported twice.
+    for (int step = 0; step < 14; step++) begin
+      fork
+        begin
+          wait_cfg(3);
+          frame_start_pulse(count);
+        end
+        begin
+          wait_cfg(step);
+          cfg_reset_pulse(4);
+        end
+      join
+      wait_cfg(20);
+      read_reg(REG_FS_COUNT, count_value);
+      read_reg(REG_FS_TIME, time_value);
+      if (count_value == 0) begin
+        outcomes["cleared or lost"]++;
+        if (time_value !== 0)
+          fail($sformatf("cfg reset %0d cfg cycles into a capture: FS_COUNT 0 with FS_TIME %0d", step, time_value));
+      end else if (count_value == 1) begin
+        outcomes["reported after the reset"]++;
+        if (!capture_matches(count, time_value))
+          fail($sformatf("cfg reset %0d cfg cycles into a capture: FS_TIME %0d for a pulse at our count %0d", step,
+                         time_value, count));
+      end else begin
+        fail($sformatf("cfg reset %0d cfg cycles into a capture: FS_COUNT %0d", step, count_value));
+      end
+      fs_count_expected = count_value;
+      frame_start_pulse(second_count);
+      check_frame_start(second_count);
+    end
+    foreach (outcomes[what])
+      note($sformatf("crossing resets: capture %s %0d times", what, outcomes[what]));
+    if (outcomes.size() != 2)
+      fail("testbench: the cfg resets did not span a capture transfer");
+    restore_config();
+    final_checks();
+  endtask
+
+  // Write and read channels driven outside the server processes, offered from the release of
+  // a reset so that the first cfg edge after it sees them. Returns both responses.
+  task automatic first_cycle_access(input logic [11:0] write_address, input logic [31:0] write_value,
+                                    input logic [11:0] read_address, output logic [1:0] write_response,
+                                    output logic [1:0] read_response, output logic [31:0] read_value);
+    bit write_on;
+    bit read_on;
+    bit write_open;
+    bit read_open;
+    int waited;
+    write_on = write_address != 12'hFFF;
+    read_on = read_address != 12'hFFF;
+    write_response = RESP_NONE;
+    read_response = RESP_NONE;
+    read_value = '0;
+    if (write_on) begin
+      axil_awaddr = write_address;
+      axil_awvalid = 1'b1;
+      axil_wdata = write_value;
+      axil_wstrb = 4'hF;
+      axil_wvalid = 1'b1;
+      axil_bready = 1'b1;
+    end
+    if (read_on) begin
+      axil_araddr = read_address;
+      axil_arvalid = 1'b1;
+      axil_rready = 1'b1;
+    end
+    write_open = write_on;
+    read_open = read_on;
+    waited = 0;
+    while ((write_open || read_open) && waited < 400) begin
+      bit aw_taken;
+      bit w_taken;
+      bit ar_taken;
+      bit b_taken;
+      bit r_taken;
+      @(posedge cfg_clk);
+      waited++;
+      aw_taken = axil_awvalid && axil_awready === 1'b1;
+      w_taken = axil_wvalid && axil_wready === 1'b1;
+      ar_taken = axil_arvalid && axil_arready === 1'b1;
+      b_taken = write_open && axil_bvalid === 1'b1;
+      r_taken = read_open && axil_rvalid === 1'b1;
+      if (b_taken)
+        write_response = axil_bresp;
+      if (r_taken) begin
+        read_response = axil_rresp;
+        read_value = axil_rdata;
+      end
+      #(DRIVE_DELAY);
+      if (aw_taken)
+        axil_awvalid = 1'b0;
+      if (w_taken)
+        axil_wvalid = 1'b0;
+      if (ar_taken)
+        axil_arvalid = 1'b0;
+      if (b_taken) begin
+        axil_bready = 1'b0;
+        write_open = 1'b0;
+      end
+      if (r_taken) begin
+        axil_rready = 1'b0;
+        read_open = 1'b0;
+      end
+    end
+    if (write_open || read_open)
+      fail($sformatf("AXI4-Lite access in the first cycle after a reset got no response (write 0x%03h, read 0x%03h)",
+                     write_address, read_address));
+  endtask
+
+  // AXI4-Lite around the resets: a write and a read in the first cfg cycle after a cfg reset,
+  // header writes cut by a cfg reset and followed by one in the first cycle after it, header
+  // reads cut by either reset, and accesses to core state in the first cfg cycle after a
+  // core reset
+  task automatic test_axil_resets();
+    logic [31:0] data;
+    logic [31:0] value;
+    logic [1:0]  write_response;
+    logic [1:0]  read_response;
+    logic [1:0]  resp;
+    logic [27:0] old_entry;
+    logic [27:0] cut_entry;
+    logic [27:0] fresh_entry;
+    logic [11:0] header;
+    int          carrier;
+    int          outcomes[string];
+    start_from_defaults();
+    carrier = rng.range(0, CARRIERS - 1);
+    header = REG_HDR + 12'(carrier * 4);
+
+    // A configuration write and a read of another register
+    for (int round = 0; round < 4; round++) begin
+      value = rng.range(1000, 30000);
+      cfg_reset_pulse(4);
+      first_cycle_access(REG_WINDOW, value, round % 2 ? REG_RATE : REG_MTU, write_response, read_response, data);
+      if (write_response !== RESP_OKAY)
+        fail($sformatf("WINDOW write in the first cycle after a cfg reset: response %0d", write_response));
+      else
+        model_write(REG_WINDOW, value, 4'hF);
+      if (read_response !== RESP_OKAY || data !== (round % 2 ? model.cfg.rate : model.cfg.mtu))
+        fail($sformatf("read in the first cycle after a cfg reset: 0x%08h response %0d", data, read_response));
+      expect_reg(REG_WINDOW, value, "WINDOW written in the first cycle after a cfg reset");
+    end
+    restore_config();
+
+    // Header writes cut at each cfg cycle, then a write in the first cycle after the reset.
+    // Nothing of the cut write may land once the reset has been released.
+    for (int offset = 0; offset < 12; offset++) begin
+      old_entry = model.header[carrier];
+      cut_entry = {16'(old_entry[27:12] ^ 16'h2400), 12'(old_entry[11:0] ^ 12'h0C3)};
+      fresh_entry = {16'(old_entry[27:12] ^ 16'h0081), 12'(old_entry[11:0] ^ 12'h910)};
+      fork
+        begin
+          axil_write(header, {4'h0, cut_entry}, 4'hF, resp);
+          if (resp === RESP_OKAY)
+            outcomes["cut header write answered"]++;
+          else
+            outcomes["cut header write ended"]++;
+          if (resp !== RESP_OKAY && resp !== RESP_NONE)
+            fail($sformatf("header write cut by a cfg reset at %0d: response %0d", offset, resp));
+        end
+        begin
+          @(posedge cfg_clk);
+          repeat (offset) @(posedge cfg_clk);
+          cfg_reset_pulse(4);
+        end
+      join
+      first_cycle_access(header, {4'h0, fresh_entry}, 12'hFFF, write_response, read_response, data);
+      if (write_response !== RESP_OKAY)
+        fail($sformatf("header write in the first cycle after a cfg reset at %0d: response %0d", offset,
+                       write_response));
+      else
+        model.header[carrier] = fresh_entry;
+      read_reg(header, data);
+      wait_cfg(40);
+      read_reg(header, value);
+      if (data[27:0] !== model.header[carrier] || value[27:0] !== model.header[carrier])
+        fail($sformatf("header entry after a write cut at %0d and one in the first cycle: 0x%07h then 0x%07h, expected 0x%07h",
+                       offset, data[27:0], value[27:0], model.header[carrier]));
+      write_reg(header, {4'h0, old_entry});
+    end
+    restore_config();
+
+    // Header reads cut by a cfg reset and by a core reset at each cfg cycle
+    for (int pass = 0; pass < 2; pass++)
+      for (int offset = 0; offset < 12; offset++) begin
+        string which;
+        which = reset_names[1 - pass];
+        fork
+          begin
+            axil_read(header, data, resp);
+            if (resp === RESP_OKAY)
+              outcomes[{which, " reset, header read answered"}]++;
+            else
+              outcomes[{which, " reset, header read cut"}]++;
+            if (resp === RESP_OKAY && data[27:0] !== model.header[carrier])
+              fail($sformatf("header read cut by a %s reset at %0d returned 0x%07h, expected 0x%07h", which, offset,
+                             data[27:0], model.header[carrier]));
+            else if (resp !== RESP_OKAY && resp !== (pass == 0 ? RESP_NONE : RESP_SLVERR))
+              fail($sformatf("header read cut by a %s reset at %0d: response %0d", which, offset, resp));
+          end
+          begin
+            @(posedge cfg_clk);
+            repeat (offset) @(posedge cfg_clk);
+            if (pass == 0)
+              cfg_reset_pulse(4);
+            else
+              core_reset_pulse(4);
+          end
+        join
+        if (pass == 0)
+          wait_cfg(4);
+        else
+          wait_core_ready();
+      end
+    restore_config();
+
+    // Counter read, header read and header write taken at the first cfg edge from the third
+    // core edge after the release, where the core has left its reset but clears its counters
+    for (int kind = 0; kind < 3; kind++) begin
+      old_entry = model.header[carrier];
+      core_reset_pulse(4);
+      repeat (2) @(posedge core_clk);
+      #(DRIVE_DELAY);
+      case (kind)
+        0: first_cycle_access(12'hFFF, 0, REG_CNT + 12'(carrier * 16), write_response, read_response, data);
+        1: first_cycle_access(12'hFFF, 0, header, write_response, read_response, data);
+        default: first_cycle_access(header, {4'h0, ~old_entry}, 12'hFFF, write_response, read_response, data);
+      endcase
+      if (kind == 0 && (read_response !== RESP_SLVERR || data !== 32'h0))
+        fail($sformatf("counter read in the first cycle after a core reset: 0x%08h response %0d", data, read_response));
+      if (kind == 1 && (read_response !== RESP_SLVERR || data !== 32'h0))
+        fail($sformatf("header read in the first cycle after a core reset: 0x%08h response %0d", data, read_response));
+      if (kind == 2 && write_response !== RESP_SLVERR)
+        fail($sformatf("header write in the first cycle after a core reset: response %0d", write_response));
+      wait_core_ready();
+      expect_reg(header, {4'h0, model.header[carrier]}, "header entry after accesses refused after a core reset");
+    end
+    foreach (outcomes[what])
+      note($sformatf("axil resets: %s %0d times", what, outcomes[what]));
+    check_drop_registers();
+    final_checks();
+  endtask
+
   //--------------------------------------------------------------------------
   // Run
   //--------------------------------------------------------------------------
@@ -2716,12 +3234,17 @@ module schio_fhs_tb;
     void'($value$plusargs("next=%s", next_test));
     void'($value$plusargs("next_seed=%d", next_seed));
     void'($value$plusargs("period_ns=%f", core_period));
+    void'($value$plusargs("start=%s", start_state));
     run_tests.push_back(test_name);
     if (next_test != "")
       run_tests.push_back(next_test);
     rng = new(seed);
     model = new();
     air_phase = 0.05 + (rng.next() % 1900) / 1000.0;
+    if (start_state == "random") begin
+      core_clock_start = rng.range(0, 8000) / 1000.0;
+      air_clock_start = rng.range(0, 8000) / 1000.0;
+    end
     note($sformatf("test %s seed %0d, core period %0.6f ns, air phase %0.3f ns", test_name, seed,
                    core_period, air_phase));
     clocks_running = 1'b1;
@@ -2729,7 +3252,8 @@ module schio_fhs_tb;
     foreach (run_tests[i])
       if (!(run_tests[i] inside {"workload", "random", "core_reset", "cfg_reset", "air_reset", "reset_sweep",
                                  "sorter_fill", "short_frames", "intake_burst", "drop_storm", "stall_cases",
-                                 "registers", "counter_updates", "list_chain", "latch_reset"})) begin
+                                 "registers", "counter_updates", "list_chain", "latch_reset", "reset_pairs",
+                                 "crossing_resets", "axil_resets"})) begin
         fail($sformatf("unknown test %s", run_tests[i]));
         next_test = "";
         finish_bench();
@@ -2863,6 +3387,36 @@ module schio_fhs_tb;
       wait (next_started);
     if (test_name == "latch_reset") begin
       test_latch_reset();
+      finish_bench();
+    end
+  end
+
+  initial begin
+    wait (test_started);
+    if (test_name != "reset_pairs")
+      wait (next_started);
+    if (test_name == "reset_pairs") begin
+      test_reset_pairs();
+      finish_bench();
+    end
+  end
+
+  initial begin
+    wait (test_started);
+    if (test_name != "crossing_resets")
+      wait (next_started);
+    if (test_name == "crossing_resets") begin
+      test_crossing_resets();
+      finish_bench();
+    end
+  end
+
+  initial begin
+    wait (test_started);
+    if (test_name != "axil_resets")
+      wait (next_started);
+    if (test_name == "axil_resets") begin
+      test_axil_resets();
       finish_bench();
     end
   end
