@@ -56,6 +56,8 @@ package fhs_ref_pkg;
     longint    pop_bound;
     longint    first_cycle;
     longint    last_accept_cycle;
+    bit        old_base_dropped;
+    bit        may_drop_at_zero;
   endclass
 
   class fhs_ref_model;
@@ -83,6 +85,9 @@ package fhs_ref_pkg;
     longint packets_sent    [CARRIERS];
     longint bytes_sent      [CARRIERS];
     int     sequence_next   [CARRIERS];
+
+    // Lists that may have been dropped while PRB_PER_FRAME read 0
+    fhs_stream_frames zero_drop_lists[$];
 
     // Why the last descriptor could not be judged
     string  undecided_reason;
@@ -115,6 +120,7 @@ package fhs_ref_pkg;
         open_list[l] = null;
       active.delete();
       started_recent.delete();
+      zero_drop_lists.delete();
       drop_malformed = 0;
       drop_late = 0;
       drop_far = 0;
@@ -140,6 +146,9 @@ package fhs_ref_pkg;
       foreach (open_list[l])
         if (open_list[l] != null && open_list[l].stream.epoch != epoch)
           open_list[l] = null;
+      foreach (active[i])
+        if (active[i].stream.epoch != epoch)
+          active[i].old_base_dropped = 1;
     endfunction
 
     function int carrier_of_eaxc(int eaxc);
@@ -274,6 +283,8 @@ package fhs_ref_pkg;
       record.pop_bound = 0;
       record.first_cycle = 0;
       record.last_accept_cycle = 0;
+      record.old_base_dropped = 0;
+      record.may_drop_at_zero = 0;
       open_list[l] = record;
       active.push_back(record);
       return record;
@@ -652,6 +663,80 @@ package fhs_ref_pkg;
 
     function longint drops_expected(int c);
       return frames_accepted[c] - packets_sent[c];
+    endfunction
+
+    // Called in each core cycle in which PRB_PER_FRAME may read 0. A list that sent nothing may
+    // be dropped in this cycle if it is of an old time base and the air time may be valid
+    // again, or if its deadline may have passed in the core and it may not have been popped
+    // yet. Each of its descriptors dropped in such a cycle counts 1 or its frame count.
+    function void zero_per_frame_cycle(int now, bit air_running);
+      fhs_stream_frames record;
+      bit may_drop;
+      foreach (active[i]) begin
+        record = active[i];
+        if (record.started || record.may_drop_at_zero || record.next_send >= record.frames.size())
+          continue;
+        if (record.stream.epoch != epoch)
+          may_drop = air_running && !record.old_base_dropped;
+        else
+          may_drop = time_diff(now, record.stream.deadline) < TIME_HALF &&
+                     time_diff(now - NOW_TOLERANCE, record.stream.deadline) < CLOSE_MARGIN;
+        if (may_drop) begin
+          record.may_drop_at_zero = 1;
+          zero_drop_lists.push_back(record);
+        end
+      end
+    endfunction
+
+    // Drop counts of carrier c that the counter may show. Descriptors of a list that sent
+    // nothing and may have been dropped while PRB_PER_FRAME read 0 count 1 or their frame
+    // count each; every other frame not sent counts 1.
+    function void drops_possible(int c, ref bit totals[longint]);
+      bit     reached[longint];
+      bit     next[longint];
+      int     frames;
+      bit     unsent;
+      reached[0] = 1;
+      foreach (zero_drop_lists[i]) begin
+        if (zero_drop_lists[i].stream.carrier != c || zero_drop_lists[i].started)
+          continue;
+        foreach (zero_drop_lists[i].frames[j]) begin
+          fhs_frame f;
+          f = zero_drop_lists[i].frames[j];
+          if (f.index == 0) begin
+            frames = 0;
+            unsent = 1;
+          end
+          frames++;
+          unsent &= !f.sent;
+          if (unsent && frames > 1 && (j + 1 == zero_drop_lists[i].frames.size() ||
+                                       zero_drop_lists[i].frames[j + 1].index == 0)) begin
+            next = reached;
+            foreach (reached[saved])
+              next[saved + frames - 1] = 1;
+            reached = next;
+          end
+        end
+      end
+      totals.delete();
+      foreach (reached[saved])
+        totals[drops_expected(c) - saved] = 1;
+    endfunction
+
+    function bit drops_match(int c, longint value);
+      bit totals[longint];
+      drops_possible(c, totals);
+      return totals.exists(value);
+    endfunction
+
+    function string drops_text(int c);
+      bit    totals[longint];
+      string text;
+      drops_possible(c, totals);
+      text = "";
+      foreach (totals[value])
+        text = {text, text == "" ? "" : " or ", $sformatf("%0d", value)};
+      return text;
     endfunction
 
   endclass

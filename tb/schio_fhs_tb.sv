@@ -266,10 +266,12 @@ module schio_fhs_tb;
     model.cfg = cfg_reset_values();
     model.previous_cfg_until = cycle + 1000000;
     fs_count_expected = 0;
+    recompute_begin();
     #(2.0 * core_period * cycles + 0.01);
     cfg_rst_n = 1'b1;
     reset_rise_at["cfg"] = $realtime;
     model.previous_cfg_until = cycle + 24;
+    recompute_end(3);
   endtask
 
   task automatic air_reset_pulse(int cycles, real delay_ns = -1.0);
@@ -284,6 +286,28 @@ module schio_fhs_tb;
     air_rst_n = 1'b1;
     reset_rise_at["air"] = $realtime;
   endtask
+
+  // PRB_PER_FRAME may read 0 from a cfg reset, or from a write of MTU, PRB_BYTES or COMP, to
+  // 16 cfg cycles after the cfg domain leaves the reset or answers the write. The end is
+  // counted in core cycles from the release or the response, with one cycle added for a
+  // release between two edges.
+  int     recomputes_open = 0;
+  longint recompute_until = -1;
+
+  function automatic void recompute_begin();
+    recomputes_open++;
+  endfunction
+
+  function automatic void recompute_end(int edges);
+    recomputes_open--;
+    if (cycle + 2 * (edges + 16) + 1 > recompute_until)
+      recompute_until = cycle + 2 * (edges + 16) + 1;
+  endfunction
+
+  always @(posedge core_clk) begin : zero_per_frame_window
+    if (recomputes_open > 0 || cycle <= recompute_until)
+      model.zero_per_frame_cycle(air_now(), air_rst_n === 1'b1);
+  end
 
   task automatic reset_pulse(string which, real delay_ns = -1.0);
     case (which)
@@ -979,7 +1003,13 @@ module schio_fhs_tb;
   task automatic write_reg(input logic [11:0] address, input logic [31:0] data,
                            input logic [3:0] strobe = 4'hF, input logic [1:0] expected = RESP_OKAY);
     logic [1:0] resp;
+    bit         frame_size;
+    frame_size = address inside {REG_MTU, REG_PRB_BYTES, REG_COMP};
+    if (frame_size)
+      recompute_begin();
     axil_write(address, data, strobe, resp);
+    if (frame_size)
+      recompute_end(0);
     if (resp !== expected)
       fail($sformatf("write of 0x%08h to 0x%03h: response %0d, expected %0d", data, address, resp, expected));
     if (resp === RESP_OKAY)
@@ -1016,11 +1046,14 @@ module schio_fhs_tb;
     logic [31:0] drops;
     logic [63:0] bytes;
     read_counters(carrier, packets, drops, bytes);
-    if (packets !== 32'(model.packets_sent[carrier]) || drops !== 32'(model.drops_expected(carrier)) ||
+    if ($isunknown(drops) || packets !== 32'(model.packets_sent[carrier]) || !model.drops_match(carrier, drops) ||
         bytes !== 64'(model.bytes_sent[carrier]))
-      fail($sformatf("carrier %0d counters: packets %0d drops %0d bytes %0d, expected %0d %0d %0d",
+      fail($sformatf("carrier %0d counters: packets %0d drops %0d bytes %0d, expected %0d, %s, %0d",
                      carrier, packets, drops, bytes, model.packets_sent[carrier],
-                     model.drops_expected(carrier), model.bytes_sent[carrier]));
+                     model.drops_text(carrier), model.bytes_sent[carrier]));
+    else if (drops != 32'(model.drops_expected(carrier)))
+      note($sformatf("carrier %0d: %0d drops, %0d if every dropped descriptor had counted its frames (some were dropped while PRB_PER_FRAME may read 0)",
+                     carrier, drops, model.drops_expected(carrier)));
   endtask
 
   task automatic check_counters();
