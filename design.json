@@ -70,9 +70,9 @@
       "+test=workload",
       "+test=random +seed=1",
       "+test=core_reset +seed=2 +next=latch_reset +next_seed=14",
-      "+test=cfg_reset +seed=3",
-      "+test=air_reset +seed=4",
-      "+test=reset_sweep +seed=5",
+      "+test=cfg_reset +seed=3 +next=axil_resets +next_seed=15 +start=random +verilator+rand+reset+2 +verilator+seed+3",
+      "+test=air_reset +seed=4 +next=crossing_resets +next_seed=16 +start=random +verilator+rand+reset+2 +verilator+seed+4",
+      "+test=reset_sweep +seed=5 +next=reset_pairs +next_seed=17 +start=random +verilator+rand+reset+2 +verilator+seed+5",
       "+test=sorter_fill +seed=6",
       "+test=short_frames +seed=7 +next=list_chain +next_seed=13",
       "+test=intake_burst +seed=8",
