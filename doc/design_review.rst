@@ -66,7 +66,11 @@ runs are named by their plusarg.
        low. On return every sorter list is dropped and counted. The cfg side
        never sees a capture from an air reset.
      - ``+test=air_reset``, ``+test=reset_sweep`` (each cycle of a capture
-       transfer, random start states)
+       transfer), ``+test=crossing_resets`` (each quarter core cycle of a
+       Gray sample). The air_reset and reset_sweep runs power up from a random
+       state, which only their first reset meets. The simulation changes all
+       Gray bits at one edge, so a half-cleared word is not produced there and
+       rests on the 600 ps bound (S4)
    * - R6
      - ``mac_tready`` low for 20 ms, or ``RATE`` at 0. The head's key passes
        2^23 ticks and reads as 17 ms ahead. It leaves 34 ms late, and keys

@@ -244,8 +244,14 @@ domains.
      - 8.14 ns
 
 The tightest case is the air reset seen from the cfg side. The flag stays low
-for at least 8.14 ns after the toggle returns, against the 5.0 ns needed. The testbench holds each reset for exactly 4 cycles, alone and
-together, from a random state and in each cycle of a transfer between clocks.
+for at least 8.14 ns after the toggle returns, against the 5.0 ns needed.
+
+Where a test claims the minimum length, the testbench holds the reset for
+exactly 4 rising edges of its own clock, alone, in pairs or all three
+together. Three runs also power up from a random state with all three resets
+at that length. Other reset tests hold a reset longer (4 to 8 cycles, or 16 to
+24 air cycles). The reset table under Verification gives the test for each
+case and what stays uncovered.
 
 Ports and budgets
 -----------------
@@ -448,6 +454,8 @@ Dropped lists
    The walker frees a dropped list's slots without payload requests or MAC
    beats and adds ``ceil(PRB count / PRB_PER_FRAME)`` per descriptor to the
    carrier's drop counter, the number of frames the builder would have made.
+   While ``PRB_PER_FRAME`` reads 0, as in its recompute after a cfg reset,
+   each descriptor adds 1.
 
 Air time
    The core takes a Gray sample only if it equals the last value or the last
@@ -764,6 +772,169 @@ clock gates get hold repair. The sign-off modes hold it at 0 (``func``) and 1
 (``shift``) by case analysis. A shift simulation through every chain of the
 final netlist, and a short four-state simulation in which no control output is
 unknown after reset, cover what sign-off does not.
+
+Verification
+------------
+
+The testbench checks the block against a reference model written from
+Schio-FHS interface alone. Sign-off runs it in the twelve runs listed in
+``design.json``, named here by their plusargs. A run can chain a second test,
+which starts from its own seed when the first has finished
+(``+next=reset_pairs +next_seed=17``). With ``+start=random`` the run powers up
+from the simulator's random start state (Verilator's
+``+verilator+rand+reset+2``). All three resets then fall before the first
+clock edge and are each held for exactly 4 edges of their own clock, and the
+seed sets the order in which they end. The test fails if the outputs show no
+random state before the first edge.
+
+Resets
+~~~~~~
+
+A reset of the minimum length is held for exactly 4 rising edges of its own
+clock: 4.97 ns for ``core_rst_n``, 9.93 ns for ``cfg_rst_n`` and 8.14 ns for
+``air_rst_n``. Four runs cover the reset requirements:
+
+- ``+test=core_reset +seed=2 +next=latch_reset +next_seed=14``
+- ``+test=cfg_reset +seed=3 +next=axil_resets +next_seed=15 +start=random``
+- ``+test=air_reset +seed=4 +next=crossing_resets +next_seed=16 +start=random``
+- ``+test=reset_sweep +seed=5 +next=reset_pairs +next_seed=17 +start=random``
+
+In every run the testbench also checks that ``desc_tready``,
+``pldat_tready``, ``plreq_valid`` and ``mac_tvalid`` are low during a core
+reset and up to the third core edge after its release, that the AXI4-Lite
+ready outputs are low during a cfg reset and up to the third cfg edge, and
+that ``desc_tready`` is low during an air reset. A test that claims a reset
+in mid-traffic fails if no frame was on the MAC stream as the reset fell, or
+as one of them fell where two or three are asserted together.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 14 42 26
+
+   * - Requirement
+     - Test
+     - What the test does
+     - Partial or uncovered
+   * - Core reset alone, mid-traffic
+     - ``core_reset``, ``reset_sweep``
+     - A core reset of 4 to 8 cycles with a frame on the MAC stream, payload
+       requests outstanding and a descriptor offered, then new lists for
+       every list that was open. ``reset_sweep`` repeats it at 4 cycles.
+     -
+   * - cfg reset alone, mid-traffic
+     - ``cfg_reset``, ``reset_sweep``
+     - A cfg reset of 4 to 8 cycles during a counter read, with traffic
+       flowing. ``reset_sweep`` repeats it at 4 cycles.
+     -
+   * - Air reset alone, mid-traffic
+     - ``air_reset``, ``reset_sweep``
+     - An air reset of 16 to 24 air cycles, and one of 4 to 8, with the old
+       lists dropped and counted. ``reset_sweep`` repeats it at 4 cycles.
+     -
+   * - First cycle after a core reset, descriptor stream
+     - ``core_reset``
+     - A descriptor waits on the port through the reset and is offered at
+       the first edge after it. It must not be taken before the third edge
+       and is then judged by the model.
+     - The air time is invalid for a few cycles after a core reset, so the
+       descriptor cannot be taken in that first cycle.
+   * - First cycle after a core reset, payload, request and MAC streams
+     - every core reset
+     - The MAC holds ``mac_tready`` high, and the IQ buffer raises
+       ``plreq_ready`` at the first edge after the release. ``pldat_tready``,
+       ``plreq_valid`` and ``mac_tvalid`` must stay low up to the third edge.
+     - Payload data can only follow a request, and the IQ buffer is reset
+       with the core, so no payload beat is offered in that cycle. No
+       request or frame can follow before the 128-cycle counter clear ends.
+   * - First cycle after a core reset, AXI4-Lite access to core state
+     - ``axil_resets``, ``core_reset``
+     - A counter read, a header read and a header write taken at the first
+       cfg edge after the core leaves its reset end with SLVERR, and the
+       header entry keeps its value. ``core_reset`` repeats them during the
+       counter clear.
+     - The first access after the clear ends is not timed.
+   * - First cycle after a cfg reset, AXI4-Lite
+     - ``axil_resets``, ``cfg_reset``
+     - A write of ``WINDOW`` and a read of ``MTU`` or ``RATE`` offered for the
+       first edge after the release, four times, and a header write there
+       after a header write cut by the reset, at 12 offsets. ``cfg_reset``
+       reads ``ID`` there.
+     -
+   * - First cycle after an air reset, frame start
+     - ``air_reset``
+     - A pulse sampled at the third air edge after the release is reported
+       with its time, and one at the second edge is not.
+     -
+   * - Each reset alone at minimum length
+     - ``reset_sweep``, ``crossing_resets``, ``axil_resets``
+     - Each reset alone in mid-traffic, and the sweeps below.
+     -
+   * - All three together at minimum length
+     - ``reset_sweep``, runs with ``+start=random``
+     - All three at once in mid-traffic, three times. At power-up all three
+       from a random state, in three runs.
+     - No other combination of all three is tried.
+   * - Pairs at minimum length
+     - ``reset_pairs``
+     - Core and cfg, core and air, cfg and air in mid-traffic, the second
+       asserted 0, 3, 6 or 12 ns after the first, or 3, 6 or 12 ns before
+       it, seven times for each pair. The test fails unless each pair was
+       seen one after the other, overlapping and one inside the other. Each
+       pair is followed by a frame start and lists that must all be sent.
+     - Where each reset falls inside its cycle comes from the seed. Run
+       alone with ``+seed=18``, 20, 24 or 25, the test never has the cfg and
+       air pair one inside the other and fails on that check.
+   * - Random start state
+     - runs with ``+start=random``
+     - The first test of the run starts from random values in every
+       register and memory model.
+     - Only the power-up reset meets a random state. Later resets meet the
+       state that traffic left. Verilator's start state has no unknowns,
+       so X propagation is left to the four-state reset check (Test).
+   * - Each cycle of the Gray air-time crossing
+     - ``crossing_resets``
+     - Air resets, then core resets, at each quarter core cycle over seven
+       core cycles from an air edge (28 positions each), which spans a Gray
+       sample from its launch until the core takes it. A list waits in the
+       sorter, ``AIR_TIME`` must follow our count afterwards, and a new list
+       must be sent.
+     - The simulation has no delays, so all bits of a Gray word change at
+       one edge. Bits that resolve apart are bounded by the 600 ps maximum
+       delay (Crossings).
+   * - Each cycle of the frame-start toggle and held count
+     - ``reset_sweep``, ``crossing_resets``, ``air_reset``
+     - Air resets at each of 10 air cycles from a pulse: the capture is
+       either reported with its time or not at all, and nothing changes
+       later. cfg resets at each cfg cycle from 3 before a pulse to 10 after
+       it, where ``crossing_resets`` fails unless captures were both
+       cleared and reported.
+     - ``reset_sweep`` logs how many captures were lost and reported but
+       does not require both.
+   * - Each cycle of an AXI4-Lite access to core state, and its answer
+     - ``reset_sweep``, ``axil_resets``, ``latch_reset``
+     - cfg resets and core resets at each of 12 cfg cycles of a counter read
+       and of a header write. Header writes cut by a cfg reset and header
+       reads cut by a cfg or core reset at 12 cycles. A core reset of 6
+       cycles at 88 offsets 200 ps apart, from 4.95 ns before to 12.45 ns
+       after the handshake of a packet count read and of a latched high word
+       read. Each answer must be OKAY with the right data, SLVERR with data
+       0 (core reset) or none (cfg reset), and a cut write lands whole or
+       not at all.
+     - The sweeps step by cfg cycles, apart from ``latch_reset``.
+       ``reset_sweep`` and ``axil_resets`` log how many accesses were
+       answered and cut but do not require both.
+
+A dropped list adds 1 per descriptor while ``PRB_PER_FRAME`` reads 0, and
+the testbench cannot see when the walker drops a list. It therefore accepts
+1 or ``ceil(PRB count / PRB_PER_FRAME)`` for each descriptor of a list that
+sent nothing and may have been dropped while the value may read 0, and
+exactly the ceil figure for every other. The value may read 0 from the fall
+of a cfg reset, or the start of a write of ``MTU``, ``PRB_BYTES`` or
+``COMP``, to 16 cfg cycles after the cfg domain leaves the reset or the write
+is answered. A list of an old time base may be dropped from the release of
+the air reset until the test takes its lists as gone, 200 to 3,000 core
+cycles after the air time is valid again. A list of the current time base may
+be dropped from its deadline until 1,500 ticks after it.
 
 Size
 ----
