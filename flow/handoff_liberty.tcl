@@ -1,4 +1,4 @@
-# Timing model of the final layout at one corner
+# Timing model of the final layout in one mode at one corner
 
 foreach lib $::env(HANDOFF_LIBS) {
   read_liberty $lib
@@ -23,4 +23,4 @@ report_checks -path_delay min -to [get_ports mac_tvalid] -format full_clock_expa
 report_worst_slack -max
 report_worst_slack -min
 
-write_timing_model -library_name schio_fhs_$::env(HANDOFF_CORNER) -cell_name schio_fhs $::env(HANDOFF_LIBERTY)
+write_timing_model -library_name schio_fhs_$::env(HANDOFF_MODE)_$::env(HANDOFF_CORNER) -cell_name schio_fhs $::env(HANDOFF_LIBERTY)
