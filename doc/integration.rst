@@ -239,42 +239,133 @@ Hand-off views
 --------------
 
 ``make handoff`` writes the views into ``build/handoff`` from the final
-layout, and ``make handoff-check`` checks them. The target takes the layout
-as it stands and never runs the layout itself, so ``make gds`` must have
-finished first.
+layout and the sign-off run that judged it, and ``make handoff-check``
+checks them. The target takes the layout as it stands and never runs the
+layout itself, so ``make signoff`` must have finished first.
+``HANDOFF_LAYOUT`` and ``HANDOFF_SIGNOFF`` can name saved copies of the
+layout's results and of the sign-off run instead of
+``build/pnr/results/asap7/schio_fhs/base`` and ``build/signoff/schio_fhs``.
 
-=========  ==================================================  ===============================
-View       Contents                                            Path in ``build/handoff``
-=========  ==================================================  ===============================
-GDS        Layout, macros merged                               ``schio_fhs.gds``
-DEF        Placed and routed layout with the supply grid       ``schio_fhs.def``
-LEF        Abstract with pins, supply pins and obstructions    ``schio_fhs.lef``
-Liberty    Timing model at SS (0.63 V, 100 C)                  ``schio_fhs_ss.lib``
-Liberty    Timing model at FF (0.77 V)                         ``schio_fhs_ff.lib``
-Netlist    Final Verilog netlist with scan                     ``schio_fhs.v``
-SPEF       Extracted parasitics, for both corners              ``schio_fhs.spef``
-SDC        Constraints of the ``func`` mode                    ``schio_fhs_func.sdc`` and
-                                                               ``schio_fhs_flow.sdc``
-SDC        Constraints of the ``shift`` mode                   ``schio_fhs_shift.sdc``
-Pin table  Port, edge, layer and position of each pin          ``schio_fhs_pins.csv``
-=========  ==================================================  ===============================
+=========  =====================================================  ============================
+View       Contents                                               Path in ``build/handoff``
+=========  =====================================================  ============================
+GDS        Layout, macros merged                                  ``schio_fhs.gds``
+DEF        Placed and routed layout with the supply grid          ``schio_fhs.def``
+LEF        Abstract with pins, supply pins and obstructions       ``schio_fhs.lef``
+Liberty    Timing model of one mode at one corner                 ``schio_fhs_<mode>_<corner>.lib``
+SDC        Stand-alone constraints of one mode at one corner      ``schio_fhs_<mode>_<corner>.sdc``
+Netlist    Final Verilog netlist with scan                        ``schio_fhs.v``
+SPEF       The flow's extracted parasitics, for both corners      ``schio_fhs.spef``
+Pin table  Port, edge, layer and position of each pin             ``schio_fhs_pins.csv``
+=========  =====================================================  ============================
 
-The GDS, DEF, netlist and SPEF are copies of the layout's final results.
-The netlist holds every logic cell and scan flop but none of the taps,
-filler and decap cells, which stand in the DEF and GDS only, so it can be
+The modes are ``func`` and ``shift``, the corners ``ss`` (0.63 V, 100 C) and
+``ff`` (0.77 V), so there are four models and four constraint files. The
+GDS, DEF, netlist and SPEF are copies of the layout's final results. The
+netlist holds every logic cell and scan flop but none of the taps, filler
+and decap cells, which stand in the DEF and GDS only, so it can be
 simulated and timed as it is.
 
-The LEF blocks every layer from M1 to M9 over the whole die, over the pins
-as well, since the top must route nothing across the block. Its pins are
-those of the DEF, ``VDD`` and ``VSS`` on the M9 straps included.
+Which files to use
+~~~~~~~~~~~~~~~~~~
 
-Each Liberty model is written with its own corner alone, in the ``func``
-mode, from the extracted layout with propagated clocks. Its arcs start at
-the block's pins and hold no delay of an input driver, so the top's own
-drivers and loads give the rest. The models count the clock trees in
-(``min_clock_tree_path`` and ``max_clock_tree_path`` on each clock pin).
-Some figures read from the models of layout run 23, at the fastest slews
-and the least load:
+The top level times the block through the model of the mode and corner at
+hand, and the constraint file of the same mode and corner tells what the
+block was closed against.
+
+=====  ======  ==========================  ==========================  ======================
+Mode   Corner  Model                       Constraints                 Cell libraries
+=====  ======  ==========================  ==========================  ======================
+func   SS      ``schio_fhs_func_ss.lib``   ``schio_fhs_func_ss.sdc``   ASAP7 SS, 0.63 V
+func   FF      ``schio_fhs_func_ff.lib``   ``schio_fhs_func_ff.sdc``   ASAP7 FF, 0.77 V
+shift  SS      ``schio_fhs_shift_ss.lib``  ``schio_fhs_shift_ss.sdc``  ASAP7 SS, 0.63 V
+shift  FF      ``schio_fhs_shift_ff.lib``  ``schio_fhs_shift_ff.sdc``  ASAP7 FF, 0.77 V
+=====  ======  ==========================  ==========================  ======================
+
+With the models, the top's own constraints define its clocks and drive the
+block's pins. The models' arcs start at the block's pins and count the
+clock trees in, so the top's clock arrival at ``core_clk``, ``cfg_clk`` and
+``air_clk`` and its own wires give the rest. A top that times the block
+flat, from the netlist and parasitics, reads the block's constraint file
+for the mode and corner. Its exceptions and case analysis then apply with
+the block instance's path put in front of each name, and its port budgets
+show what each port of the top must meet.
+
+Constraints
+~~~~~~~~~~~
+
+The block's own constraints (``constraints/``) set the port budgets
+against the mean clock arrival at the registers, which the sign-off
+command's helper measures in the session that reads them, so they can be
+read only where that helper is installed. The hand-off files source
+nothing. ``flow/handoff_sdc.tcl`` reads the mode's constraints on the
+routed layout at one corner, with the parasitics that sign-off extracted
+from it, and writes every command out again as plain SDC. Names are written
+out in full, the comments come along (the reason of each exception among
+them), and each file says that it is generated and from what.
+
+Where a budget counts from the mean arrival, the file counts it from the
+register that sign-off takes as the reference (the one nearest the mean)
+and writes that register's arrival into the delay. A maximum input delay is
+the budget plus the late arrival, a maximum output delay the budget less
+it, and the minimum delays take the early arrival in the same way. The
+``desc`` inputs at SS, with their 560 ps budget and a late arrival of
+296.216 ps, get ``set_input_delay -clock core_clk -max 856.216``. Each
+file also propagates every clock, since the trees are built.
+
+The arrivals below were measured by ``make handoff`` on the layout of run
+23 (the rebuild from a clean checkout of commit 428a43a, whose DEF is run
+23's) with the parasitics of that rebuild's sign-off run. A new layout
+needs ``make handoff`` again after its own sign-off run.
+
+===========  ==============  ===================  ==============  ===================
+Clock        Mean, SS (ps)   Early / late, SS     Mean, FF (ps)   Early / late, FF
+===========  ==============  ===================  ==============  ===================
+core_clk     273.126         250.036 / 296.216    157.385         144.404 / 170.367
+cfg_clk      260.531         242.893 / 278.170    158.165         147.903 / 168.428
+air_clk      126.290         117.598 / 134.977    80.019          74.792 / 85.253
+scan_clk     271.546         248.468 / 294.625    156.881         144.185 / 169.576
+===========  ==============  ===================  ==============  ===================
+
+``make handoff-check`` reads each file in its own OpenROAD session, in
+which the helper's folder is covered by an empty file system and any
+``source`` in the file fails the check. The session times the hand-off DEF
+with sign-off's parasitics of the corner, and every endpoint's worst setup
+and hold slack must lie within 1 ps of that in the sign-off run's timing
+results. In the run above the largest difference was 0.0016 ps, over
+47,933 endpoints in each mode and corner. The worst port slacks of
+``func`` from that run, equal to sign-off's to 0.001 ps:
+
+=================  =======================  =======================
+Ports              Setup / hold, SS (ps)    Setup / hold, FF (ps)
+=================  =======================  =======================
+``desc_``          247.970 / 54.116         438.739 / 19.234
+``plreq_``         227.368 / 61.202         427.506 / 21.084
+``pldat_``         278.305 / 55.761         441.156 / 15.832
+``mac_``           257.773 / 70.543         479.563 / 24.697
+``axil_``          920.093 / 85.945         1147.484 / 33.835
+air_frame_start    929.270 / 75.572         1004.144 / 41.824
+``scan_``          339.577 / 30.771         517.710 / 8.023
+resets (recovery)  975.178                  1107.666
+=================  =======================  =======================
+
+Timing models
+~~~~~~~~~~~~~
+
+Each model is written in a session with its own corner alone, from the
+extracted layout with propagated clocks and the mode's constraints less
+``set_driving_cell``. Its arcs start at the block's pins and hold no delay
+of an input driver, so the top's own drivers and loads give the rest. The
+models count the clock trees in (``min_clock_tree_path`` and
+``max_clock_tree_path`` on each clock pin). In ``shift`` one shift clock
+drives all three clock pins, but a model relates every arc of a clock to
+that clock's first pin, so the shift models are written with a copy of the
+shift clock on each pin (``flow/handoff_shift_model.sed``). Their arcs then
+start at the pin that clocks the register, ``cfg_clk`` for chain 6 and
+``air_clk`` for chain 7. The port registers and their arcs are the same in
+both modes, and the ``func`` and ``shift`` models of run 23 differ by under
+0.001 ps. Some figures read from the models of layout run 23 by
+``make handoff-check``, at the fastest slews and the least load:
 
 ========================================  ========  ========
 Arc (ps)                                  SS        FF
@@ -284,15 +375,49 @@ Arc (ps)                                  SS        FF
 ``desc_tvalid`` hold to ``core_clk``      133.6     91.5
 ========================================  ========  ========
 
-The SDC files are copies of the block's own constraints and are not
-complete on their own. ``schio_fhs_func.sdc`` reads ``schio_fhs_flow.sdc``
-from its own folder, so the two must be kept together. All of them source
-``/opt/signoff/sdc.tcl``, the helper of the sign-off command that sets the
-port budgets against the mean clock arrival at the registers (with
-``-reference_pin``). They can therefore be read only where that helper is
-installed, in OpenSTA or OpenROAD, and the helper takes the mean arrival
-only when ``::clock_tree_built`` is 1 before the file is read. Without it
-the budgets count from the clock edge at the pin.
+LEF abstract
+~~~~~~~~~~~~
+
+The LEF blocks every layer from M1 to M9 over the whole die, since the top
+must route nothing across the block, except around the signal pins. On
+each pin's own layer the obstruction is cut back by the largest spacing
+that the technology LEF asks of that layer, because the obstruction counts
+as wide metal. On M4 and M5 that is the 0.072 um of the wide-metal entry of
+the spacing table. The cut runs on to the die edge, so each pin sits in a
+pocket 0.168 um wide and 0.156 um deep, and the top reaches it along the
+pin's own track from outside the die. The check fails a pin when an
+obstruction on its layer covers it or comes closer than that spacing to
+the pin or to its way out to the edge. Its pins are those of the DEF,
+``VDD`` and ``VSS`` on the M9 straps included.
+
+Limits of the views
+~~~~~~~~~~~~~~~~~~~
+
+- The figures in the constraint files belong to one layout. They are
+  measured with sign-off's extraction, while the SPEF view is the flow's
+  own, so timing the block with the SPEF view does not give sign-off's
+  slacks. The check times the files with sign-off's extraction only.
+- There are no views at TT, which sign-off also judges.
+- OpenSTA passes no clock edge through a clock gate whose test enable is
+  held at 1 while the gate's clock arcs carry their ``when`` condition, as
+  the kit's libraries have them. In ``shift`` the registers behind the
+  gates are then left without a clock. The check reads run-time copies of
+  the sequential libraries without that condition on the gate's clock arcs
+  (``flow/handoff_icg.awk``), and a top that times ``shift`` in OpenSTA needs
+  the same.
+- The models are checked for their pins, arcs and corners, but their
+  delays are not compared with sign-off's timing. They leave out exceptions
+  with ``-to`` or ``-through``, which bound paths between registers only.
+- Sign-off counts each maximum delay from the reference register's late
+  arrival and each minimum delay from its early one, and the files do the
+  same. Against a count from the mean itself that is pessimistic for the
+  inputs and optimistic for the outputs by half the spread between early
+  and late, 23.1 ps on ``core_clk`` at SS and 13.0 ps at FF in the run
+  above.
+- ``VDD`` and ``VSS`` stay under the M9 obstruction.
+- The abstract shows the pin alone inside its pocket. The block's own
+  wires on the neighbouring tracks there are not in it, which is safe
+  because the obstruction's spacing keeps the top's wires off those tracks.
 
 Known limits
 ------------

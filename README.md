@@ -62,7 +62,8 @@ and IR figure is an estimate.
 | Equivalence, netlist to RTL | equal | equal | sign-off equiv and rtl, equivalence in CI |
 | Scan shift through 8 chains | intact | passes, also with the 51 hold-cut capture points held unknown | own scan check |
 | No control output unknown after reset | none | passes on the RTL and the layout's netlist | own reset check |
-| Hand-off views, ports and corners | consistent | passes (542 ports, FF below SS on 228 outputs) | own hand-off check |
+| Hand-off views, ports and corners | consistent | passes (542 ports, FF below SS on 228 outputs in both modes, 540 signal pins clear on their layer) | own hand-off check |
+| Stand-alone hand-off constraints | sign-off's slacks within 1 ps | within 0.0016 ps at every endpoint, both modes at SS and FF | own hand-off check |
 
 The skew schedule, with the paths each offset serves and the hold-buffer
 area, is in `doc/skew_schedule.rst`. The formal proofs behind the coverage
@@ -121,8 +122,9 @@ threads. Other targets: `make synth`, `make place`, `make route`,
 `make gds`, `make equiv`, `make own-checks`, `make own-checks-cases`,
 `make formal-cases`, `make layout-picture`, and `make handoff`,
 `make handoff-check` and `make handoff-check-cases` for the hand-off views
-(GDS, DEF, LEF, Liberty at SS and FF, netlist, SPEF, SDC and pin table in
-`build/handoff`, described in `doc/integration.rst`). The build folder `build/` may
+(GDS, DEF, LEF, Liberty and stand-alone SDC for both modes at SS and FF,
+netlist, SPEF and pin table in `build/handoff`, described in
+`doc/integration.rst`, written after `make signoff`). The build folder `build/` may
 be a link to a cache folder, and every stage is rebuilt when the content of
 its inputs changes.
 
