@@ -1,5 +1,15 @@
 # Stand-alone constraints of one mode and corner, with the clock arrivals of the routed layout written in
 
+# Sign-off's parasitics fit only the DEF that it judged, and a SPEF of another layout is read with warnings alone
+package require json
+set channel [open $::env(HANDOFF_SIGNOFF_REPORT) r]
+set report [json::json2dict [read $channel]]
+close $channel
+set judged [dict values [dict filter [dict get $report inputs] key */6_final.def]]
+if {$judged ne [list [lindex [exec sha256sum $::env(HANDOFF_DEF)] 0]]} {
+  error "$::env(HANDOFF_SIGNOFF_REPORT) does not name $::env(HANDOFF_DEF) as the DEF it judged"
+}
+
 foreach lib $::env(HANDOFF_LIBS) {
   read_liberty $lib
 }
