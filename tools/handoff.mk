@@ -149,14 +149,14 @@ endef
 # layout with the parasitics that sign-off extracted from it, so that the figures are sign-off's own.
 define handoff-constraints
 $(HANDOFF_DIR)/schio_fhs_$(1)_$(2).sdc: flow/handoff_sdc.tcl constraints/schio_fhs_$(1).sdc constraints/schio_fhs_flow.sdc \
-  $(HANDOFF_FINAL).def $(HANDOFF_SIGNOFF)/parasitics/$(handoff_signoff_corner_$(2)).spef $(HANDOFF_WORK)/libraries_$(2).txt \
-  $(HANDOFF_FILES) $(HANDOFF_SOURCES)
+  $(HANDOFF_FINAL).def $(HANDOFF_SIGNOFF)/parasitics/$(handoff_signoff_corner_$(2)).spef $(HANDOFF_SIGNOFF)/report.json \
+  $(HANDOFF_WORK)/libraries_$(2).txt $(HANDOFF_FILES) $(HANDOFF_SOURCES)
 	@test -r "$(HANDOFF_HELPER)" || { echo "the sign-off helper $(HANDOFF_HELPER) is missing"; exit 1; }
 	@mkdir -p $$(@D)
 	$$(call handoff-session,$$(HANDOFF_OPENROAD),flow/handoff_sdc.tcl,$(HANDOFF_WORK)/sdc_$(1)_$(2).log,\
 	  HANDOFF_LIBS="$$$$(cat $(HANDOFF_WORK)/libraries_$(2).txt)" HANDOFF_DEF=$(HANDOFF_FINAL).def \
 	  HANDOFF_SPEF=$(abspath $(HANDOFF_SIGNOFF))/parasitics/$(handoff_signoff_corner_$(2)).spef \
-	  HANDOFF_MODE_SDC=constraints/schio_fhs_$(1).sdc HANDOFF_HELPER=$(HANDOFF_HELPER) HANDOFF_CORNER=$(2) HANDOFF_OUT=$$@)
+	  HANDOFF_SIGNOFF_REPORT=$(HANDOFF_SIGNOFF)/report.json HANDOFF_MODE_SDC=constraints/schio_fhs_$(1).sdc HANDOFF_HELPER=$(HANDOFF_HELPER) HANDOFF_CORNER=$(2) HANDOFF_OUT=$$@)
 	@grep "^handoff_sdc:" $(HANDOFF_WORK)/sdc_$(1)_$(2).log
 
 # Timing of the layout under the stand-alone file, in a mount namespace where the helper's folder is an empty
