@@ -245,6 +245,8 @@ layout itself, so ``make signoff`` must have finished first.
 ``HANDOFF_LAYOUT`` and ``HANDOFF_SIGNOFF`` can name saved copies of the
 layout's results and of the sign-off run instead of
 ``build/pnr/results/asap7/schio_fhs/base`` and ``build/signoff/schio_fhs``.
+The constraint files and the check stop unless that sign-off run judged
+exactly the DEF of that layout.
 
 =========  =====================================================  ============================
 View       Contents                                               Path in ``build/handoff``
