@@ -8,8 +8,9 @@ west edge. Its ports, registers and their behaviour are specified in Schio-FHS
 interface. These notes give what the NIC's top level must provide and what it
 receives.
 
-The block is signed off (layout run 23). Figures that rest on the memories'
-typical-only views are estimates.
+This is release 1.0 of the block, signed off on layout run 24. The README
+names the commit that it was built from and the run that made its figures.
+Figures that rest on the memories' typical-only views are estimates.
 
 Clocks
 ------
@@ -30,8 +31,8 @@ paths, so the divider and its routing must keep the rising edges aligned at
 the pins, within the limits below. A ``cfg_clk`` edge that comes late takes
 its skew from the hold slack of the paths from ``core_clk`` to ``cfg_clk``
 and from the setup slack of the paths back. An early one takes it from the
-other two. These are the worst slacks of layout run 23 in the ``func`` mode,
-timed on its final SPEF:
+other two. These are the worst slacks of layout run 24 in the ``func`` mode,
+timed with the parasitics that sign-off extracted from it:
 
 .. list-table::
    :header-rows: 1
@@ -44,78 +45,63 @@ timed on its final SPEF:
      - Worst endpoint at SS, at FF
    * - ``core_clk`` to ``cfg_clk``, 118 endpoints
      - setup
-     - 540.8
-     - 888.5
-     - ``u_regs.axil_rdata[0]$_SDFFE_PP0P_/D`` at both
+     - 571.7
+     - 905.9
+     - ``u_regs.axil_rdata[1]$_SDFFE_PP0P_/D`` at both
    * - ``core_clk`` to ``cfg_clk``
      - hold
-     - 68.6
-     - 17.7
-     - ``u_regs.latch_high[3]$_DFFE_PP_/D``,
-       ``u_regs.latch_high[23]$_DFFE_PP_/D``
+     - 86.1
+     - 26.6
+     - ``u_regs.read_error$_SDFFE_PP0P_/D``,
+       ``u_regs.latch_high[22]$_DFFE_PP_/D``
    * - ``cfg_clk`` to ``core_clk``, 1379 endpoints
      - setup
-     - 146.6
-     - 656.5
+     - 259.0
+     - 687.9
      - ``u_window.credit[45]$_SDFF_PP0_/D``,
-       ``u_desc_store.u_desc_bank1.g_256x128.u_macro/addr_in[5]``
+       ``u_desc_store.u_desc_bank1.g_256x128.u_macro/addr_in[0]``
    * - ``cfg_clk`` to ``core_clk``
      - hold
-     - 66.9
-     - 33.0
-     - ``u_builder.u_frames.g_frame[3].entry[21]$_DFF_P_/D``,
-       ``u_window.headroom[4]$_SDFF_PP0_/D``
+     - 58.0
+     - 28.2
+     - ``u_builder.u_frames.g_frame[2].entry[21]$_DFF_P_/D``,
+       ``u_window.headroom[18]$_SDFF_PP0_/D``
 
 The skew that the top level may allow between the pins follows from these
 slacks. Each limit counts the late edge at one pin against the early edge at
 the other, as the top level's own timing gives them:
 
-.. list-table::
-   :header-rows: 1
-   :widths: 36 16 16 16 16
+=====================================  ========  ========
+``cfg_clk`` at its pin, at most        SS        FF
+=====================================  ========  ========
+later than ``core_clk``                69.4 ps   19.3 ps
+earlier than ``core_clk``              79.1 ps   37.4 ps
+=====================================  ========  ========
 
-   * - ``cfg_clk`` at its pin, at most
-     - SS
-     - FF
-     - SS, sign-off SPEF
-     - FF, sign-off SPEF
-   * - later than ``core_clk``
-     - 50.0 ps
-     - 9.8 ps
-     - 45.8 ps
-     - 6.5 ps
-   * - earlier than ``core_clk``
-     - 90.1 ps
-     - 42.8 ps
-     - 88.1 ps
-     - 43.4 ps
+So ``cfg_clk`` must reach its pin no more than 19.3 ps after ``core_clk`` and
+no more than 37.4 ps before it. FF sets both limits.
 
-So ``cfg_clk`` must reach its pin no more than 6.5 ps after ``core_clk`` and
-no more than 42.8 ps before it. FF sets both limits, and the extraction that
-sign-off makes gives 3.3 ps less on the late side than the layout's own SPEF.
-
-The late side is the narrow one because of the way the two trees were
-matched. The block's constraints drive every input with
+The limits at the pins are smaller than the slacks because of the way the
+two trees were matched. The block's constraints drive every input with
 ``BUFx4_ASAP7_75t_R``, and the ``core_clk`` pin carries more wire than the
 ``cfg_clk`` pin, so in the block's own timing the ``core_clk`` edge reaches
-its pin 8 to 10 ps (FF) and 19 to 22 ps (SS) after the ``cfg_clk`` edge. The
+its pin 7 to 9 ps (FF) and 17 to 21 ps (SS) after the ``cfg_clk`` edge. The
 ``cfg_clk`` tree was matched to the ``core_clk`` tree with these drivers in
 place. With the edges aligned at the pins, the ``cfg_clk`` flops therefore
 get theirs later than in the block's own timing. The limits above take that
-offset out, and they hold for pin slews near those of that driver (60.9 ps on
-``core_clk`` and 16.1 ps on ``cfg_clk`` at SS, 28.9 and 8.1 ps at FF).
+offset out, and they hold for pin slews near those of that driver.
 
 Counted as source latency on ``cfg_clk`` in the SDC instead, from the clock
-edges before the drivers, the same limits on the final SPEF are +68.5 and
-+17.6 ps late (SS, FF) and -66.9 and -32.9 ps early. Timed again with each of
-these latencies, the slack that it eats comes out between 0.0 and 0.1 ps.
+edges before the drivers, the same limits are +86.0 and +26.5 ps late (SS,
+FF) and -57.9 and -28.2 ps early. Timed again with each of these latencies,
+the slack that it eats comes out between 0.0 and 0.1 ps.
 
-``make pin-skew`` gives these figures from the final DEF and SPEF of the
+``make pin-skew`` gives these figures from the final DEF and a SPEF of the
 layout in ``CHECKS_RESULTS``, each corner in an OpenROAD session of its own
-with the corner's Liberty, the memories' views and the derates of the SDC. It
-is one of the own checks, so ``make signoff`` runs it. The sign-off columns
-come from the same target with ``PIN_SKEW_SPEF_SS`` and ``PIN_SKEW_SPEF_FF``
-set to the SPEF that sign-off extracted from run 23. The figures must be taken
+with the corner's Liberty, the memories' views and the derates of the SDC.
+It is one of the own checks, and ``make signoff`` runs it with sign-off's
+extraction (``PIN_SKEW_SPEF_SS`` and ``PIN_SKEW_SPEF_FF``). The layout's
+own SPEF gives 2 ps more on the late side at FF. The figures must be taken
 again whenever the layout changes.
 
 ``air_frame_start`` is a one-cycle pulse timed on ``air_clk``, with a budget
@@ -203,8 +189,11 @@ so where the supply enters the straps matters.
 
 The static IR drop limit of 3% per rail (18.9 mV at 0.63 V, SS) holds for this
 level on its own. In a hierarchy the drops of the levels add, so the chip's
-limit must be divided between the block and the levels above it. The memories
-draw an estimated 41.4 mW in the block's analysis.
+limit must be divided between the block and the levels above it. In the
+block's own analysis (sign-off's power and drop checks of layout run 24) the
+block draws 51.5 mW, 44.2 mW of it in the memories, and drops 2.46% on
+``VDD`` and 2.50% on ``VSS``. These are estimates, since the memories' power
+is only what their views and the analysis's allowance state.
 
 Scan
 ----
@@ -215,7 +204,7 @@ There are eight chains. Chains 0 to 5 hold ``core_clk`` flops, chain 6
 shift each chain from ``scan_in[i]`` to ``scan_out[i]``. The scan flops have
 an inverted output only, so a chain's output is its input inverted once per
 flop. The table gives each chain's length and polarity, read from the
-stitched netlist of layout run 23. Each chain ends on a flop that the reset
+stitched netlist of layout run 24. Each chain ends on a flop that the reset
 clears, so ``scan_out`` is known once the resets have been released in
 functional use. Synchronizer flops are not scanned. ``scan_en`` must be 0 in
 functional use.
@@ -316,17 +305,16 @@ it, and the minimum delays take the early arrival in the same way. The
 file also propagates every clock, since the trees are built.
 
 The arrivals below were measured by ``make handoff`` on the layout of run
-23 (the rebuild from a clean checkout of commit 428a43a, whose DEF is run
-23's) with the parasitics of that rebuild's sign-off run. A new layout
-needs ``make handoff`` again after its own sign-off run.
+24 with the parasitics of its sign-off run. A new layout needs
+``make handoff`` again after its own sign-off run.
 
 ===========  ==============  ===================  ==============  ===================
 Clock        Mean, SS (ps)   Early / late, SS     Mean, FF (ps)   Early / late, FF
 ===========  ==============  ===================  ==============  ===================
-core_clk     273.126         250.036 / 296.216    157.385         144.404 / 170.367
-cfg_clk      260.531         242.893 / 278.170    158.165         147.903 / 168.428
-air_clk      126.290         117.598 / 134.977    80.019          74.792 / 85.253
-scan_clk     271.546         248.468 / 294.625    156.881         144.185 / 169.576
+core_clk     269.072         247.370 / 290.771    154.734         142.475 / 166.993
+cfg_clk      251.719         234.186 / 269.263    154.734         145.322 / 165.743
+air_clk      138.477         129.000 / 147.956    87.601          81.734 / 93.475
+scan_clk     267.394         246.550 / 288.238    154.266         142.514 / 166.018
 ===========  ==============  ===================  ==============  ===================
 
 ``make handoff-check`` reads each file in its own OpenROAD session, in
@@ -334,21 +322,21 @@ which the helper's folder is covered by an empty file system and any
 ``source`` in the file fails the check. The session times the hand-off DEF
 with sign-off's parasitics of the corner, and every endpoint's worst setup
 and hold slack must lie within 1 ps of that in the sign-off run's timing
-results. In the run above the largest difference was 0.0016 ps, over
-47,933 endpoints in each mode and corner. The worst port slacks of
-``func`` from that run, equal to sign-off's to 0.001 ps:
+results. On run 24 the largest difference was 0.0016 ps, over 47,933
+endpoints in each mode and corner. The worst port slacks of ``func`` from
+that run, equal to sign-off's to 0.001 ps:
 
 =================  =======================  =======================
 Ports              Setup / hold, SS (ps)    Setup / hold, FF (ps)
 =================  =======================  =======================
-``desc_``          247.970 / 54.116         438.739 / 19.234
-``plreq_``         227.368 / 61.202         427.506 / 21.084
-``pldat_``         278.305 / 55.761         441.156 / 15.832
-``mac_``           257.773 / 70.543         479.563 / 24.697
-``axil_``          920.093 / 85.945         1147.484 / 33.835
-air_frame_start    929.270 / 75.572         1004.144 / 41.824
-``scan_``          339.577 / 30.771         517.710 / 8.023
-resets (recovery)  975.178                  1107.666
+``desc_``          346.669 / 53.100         485.086 / 17.096
+``plreq_``         270.595 / 62.450         455.294 / 20.648
+``pldat_``         295.224 / 57.404         445.529 / 14.875
+``mac_``           273.486 / 79.273         488.866 / 30.017
+``axil_``          977.455 / 94.291         1149.804 / 39.975
+air_frame_start    886.871 / 109.818        984.451 / 56.640
+``scan_``          359.727 / 69.371         518.059 / 27.547
+resets (recovery)  976.034                  1111.611
 =================  =======================  =======================
 
 Timing models
@@ -365,16 +353,16 @@ that clock's first pin, so the shift models are written with a copy of the
 shift clock on each pin (``flow/handoff_shift_model.sed``). Their arcs then
 start at the pin that clocks the register, ``cfg_clk`` for chain 6 and
 ``air_clk`` for chain 7. The port registers and their arcs are the same in
-both modes, and the ``func`` and ``shift`` models of run 23 differ by under
-0.001 ps. Some figures read from the models of layout run 23 by
+both modes, and the ``func`` and ``shift`` models of run 24 differ by under
+0.001 ps. Some figures read from the models of layout run 24 by
 ``make handoff-check``, at the fastest slews and the least load:
 
 ========================================  ========  ========
 Arc (ps)                                  SS        FF
 ========================================  ========  ========
-``core_clk`` to ``mac_tvalid``            459.1     246.7
-``desc_tvalid`` setup to ``core_clk``     -56.7     -50.2
-``desc_tvalid`` hold to ``core_clk``      133.6     91.5
+``core_clk`` to ``mac_tvalid``            402.7     221.8
+``desc_tvalid`` setup to ``core_clk``     -50.3     -49.4
+``desc_tvalid`` hold to ``core_clk``      122.4     87.7
 ========================================  ========  ========
 
 LEF abstract
@@ -414,8 +402,7 @@ Limits of the views
   arrival and each minimum delay from its early one, and the files do the
   same. Against a count from the mean itself that is pessimistic for the
   inputs and optimistic for the outputs by half the spread between early
-  and late, 23.1 ps on ``core_clk`` at SS and 13.0 ps at FF in the run
-  above.
+  and late, 21.7 ps on ``core_clk`` at SS and 12.3 ps at FF in run 24.
 - ``VDD`` and ``VSS`` stay under the M9 obstruction.
 - The abstract shows the pin alone inside its pocket. The block's own
   wires on the neighbouring tracks there are not in it, which is safe
@@ -434,6 +421,9 @@ Known limits
   judged against that time.
 - When the air time has been invalid, after an air reset or a broken crossing,
   all lists waiting for release are dropped and counted.
+- While ``PRB_PER_FRAME`` reads 0, for up to 16 ``cfg_clk`` cycles after a cfg
+  reset or a write of ``MTU``, ``PRB_BYTES`` or ``COMP``, a dropped descriptor
+  adds 1 to its carrier's drop counter and not its number of frames.
 - The pacing bucket charges the frame and ``OVERHEAD`` bytes, not the MAC's
   padding. Frames shorter than 60 bytes, whose payload is under 26 bytes (24
   with ``udCompHdr``), are paced a little fast.

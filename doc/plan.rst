@@ -736,14 +736,15 @@ supply pins are M4 stripes across their full width, which the M5 straps
 cross.
 
 Static IR drop must stay within 3% per rail, 18.9 mV at 0.63 V, judged at SS
-where the other targets are set, with the activity of the workload run. To the
-2.2 mW that each memory's view draws at 805.664 MHz (15.4 mW for seven), the
-analysis adds 5 mW for each 256x128 memory and 2 mW for each other one
-(26 mW), which is conservative. The 41.4 mW of memory power is an estimate.
-The first routed layout, with the mesh at 21.6 um, dropped 3.90% at the
-header memory, whose 4.2 mW left the straps over it along M6 for up to
-10.8 um. At a 10.8 um mesh sign-off reads 2.45% on VDD and 2.50% on VSS
-(layout run 21, an estimate that rests on the memories' stated power).
+where the other targets are set, with the activity of the workload run. To
+what each memory's view draws in that run, the analysis adds 5 mW for each
+256x128 memory and 2 mW for each other one (26 mW in all), which is
+conservative. Sign-off's power analysis of layout run 24 gives 44.2 mW for
+the seven memories and 51.5 mW for the block, both estimates. The first
+routed layout, with the mesh at 21.6 um, dropped 3.90% at the header memory,
+whose 4.2 mW left the straps over it along M6 for up to 10.8 um. At a
+10.8 um mesh sign-off reads 2.46% on VDD and 2.50% on VSS (layout run 24,
+an estimate that rests on the memories' stated power).
 
 Test
 ----
