@@ -173,3 +173,16 @@ layout-check-cases: place
 	  fi; \
 	  echo "$$case: rejected as it must be"; grep "^FAIL" $(PNR_DIR)/layout_check_case.log; \
 	done
+
+# The synthesized netlist as a DEF without floorplan, for checks that read the netlist alone
+NETLIST_DEF := build/netlist/schio_fhs.def
+
+$(NETLIST_DEF): $(SYNTH_NETLIST) flow/netlist_def.tcl
+	@test -x "$(LAYPNR)" || { echo "laypnr is not on PATH"; exit 1; }
+	mkdir -p $(@D)
+	PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 NETLIST_FILE=$(SYNTH_NETLIST) NETLIST_DEF=$@ \
+	  $(LAYPNR) -no_init -no_splash -threads 4 -exit flow/netlist_def.tcl > $(@D)/netlist_def.log 2>&1 \
+	  || (tail -n 20 $(@D)/netlist_def.log; exit 1)
+
+.PHONY: netlist-def
+netlist-def: $(NETLIST_DEF)
