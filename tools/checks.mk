@@ -13,10 +13,12 @@ CHECKS_POPPY = timeout $(CHECKS_TIMEOUT) poppy sim --threads $(CHECKS_THREADS) -
 CHECKS_DEF ?= $(firstword $(wildcard $(addprefix $(CHECKS_RESULTS)/,6_final.def 5_route.def 4_cts.def 3_place.def)))
 
 .PHONY: own-checks own-checks-cases scan-netlist scan-check scan-check-cases reset-check reset-check-netlist reset-check-cases \
-  clock-check clock-check-cases cell-check cell-check-cases skew-schedule skew-schedule-cases pin-skew pin-skew-cases
+  clock-check clock-check-cases cell-check cell-check-cases skew-schedule skew-schedule-cases pin-skew pin-skew-cases \
+  queue-check queue-check-cases
 
-own-checks: scan-check reset-check reset-check-netlist clock-check cell-check skew-schedule pin-skew
-own-checks-cases: scan-check-cases reset-check-cases clock-check-cases cell-check-cases skew-schedule-cases pin-skew-cases
+own-checks: scan-check reset-check reset-check-netlist clock-check cell-check skew-schedule pin-skew queue-check
+own-checks-cases: scan-check-cases reset-check-cases clock-check-cases cell-check-cases skew-schedule-cases pin-skew-cases \
+  queue-check-cases
 
 CHECK_LINES := ^(PASS|FAIL|INFO|NOTE)  |^      [^ ]|^[A-Z ]+ (PASSED|FAILED|WRITTEN)
 
@@ -122,6 +124,27 @@ reset-check-cases: $(CELL_MODELS)/models.f
 	@cp -r rtl $(RESET_CASE)/rtl
 	patch -s -d $(RESET_CASE) -p1 < tests/cases/reset_bad_read_valid.patch
 	$(call check-case,$(call RESET_SIM_RUN,$(addprefix $(RESET_CASE)/,$(RTL_FILES)) $(wildcard models/*.v)),$(RESET_CASE)/reset.log,^FAIL  axil_rvalid unknown,RESET CHECK FAILED)
+
+# Descriptor write queue, with intake, list table and store on their own and a walker that reads one bank in
+# every cycle
+QUEUE_DIR := $(CHECKS_DIR)/queue
+QUEUE_UNITS := rtl/fhs_pkg.sv rtl/fhs_clock_gate.sv rtl/fhs_sram_sp.sv rtl/fhs_sram_2p.sv rtl/fhs_intake.sv \
+  rtl/fhs_list_table.sv rtl/fhs_desc_store.sv
+QUEUE_SIM_RUN = $(CHECKS_POPPY) $(1) $(wildcard models/*.v) checks/store_queue_tb.sv --top store_queue_tb
+
+queue-check:
+	@mkdir -p $(QUEUE_DIR)
+	$(call check-run,$(call QUEUE_SIM_RUN,$(QUEUE_UNITS)),$(QUEUE_DIR)/queue.log,STORE QUEUE PASSED)
+
+# Case: desc_tready without the queue room term, in a patched copy of the RTL
+QUEUE_CASE := $(QUEUE_DIR)/no_queue_room
+
+queue-check-cases:
+	@rm -rf $(QUEUE_CASE)
+	@mkdir -p $(QUEUE_CASE)
+	@cp -r rtl $(QUEUE_CASE)/rtl
+	patch -s -d $(QUEUE_CASE) -p1 < tests/cases/fault_intake_no_queue_room.patch
+	$(call check-case,$(call QUEUE_SIM_RUN,$(addprefix $(QUEUE_CASE)/,$(QUEUE_UNITS))),$(QUEUE_CASE)/queue.log,^FAIL  write queue: a push found all 16 entries held,STORE QUEUE FAILED)
 
 # Clock tree at both corners in both modes, one OpenROAD session each, side by side
 # ASAP7 has one set of extraction rules, so the final SPEF serves both corners unless a corner's own is given.
