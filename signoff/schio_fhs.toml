@@ -119,3 +119,49 @@ reason = "unreachable: formal/fhs_walker.sby proves branch_not_covered_walker_13
 module = "fhs_walker"
 text = ["end else if (walk_start) begin"]
 reason = "unreachable: formal/fhs_walker.sby proves branch_not_covered_walker_166 (formal/fhs_walker_branches.sv) by k-induction with the lemma walker_head_pending_low, under the rule walker_send_pop_room (a send pops only with bd_room high), which rtl/fhs_walker.sv asserts in every testbench run and formal/fhs_release.sby proves on the window, walker and builder together"
+
+# Faults of this block, each planted in a copy of the project
+
+# Descriptor write queue overflow: desc_tready without the queue room term (S1). No run of the
+# bench fills the queue past three entries, so this one is not caught (signoff/pending).
+[[fault]]
+name = "intake_no_queue_room"
+patch = "tests/cases/fault_intake_no_queue_room.patch"
+fails = "bench"
+
+# The same queue overflow, against a walker that holds one bank in every cycle
+[[fault]]
+name = "intake_no_queue_room_unit"
+patch = "tests/cases/fault_intake_no_queue_room.patch"
+command = "make queue-check"
+says = "FAIL  write queue: a push found all 16 entries held"
+
+# Gray bits of the air time skewed past the core sample window: the 600 ps bound removed (S4).
+# The slack check extracts and times the whole layout twice, 20 to 24 minutes a run on one
+# thread, so this fault runs only for a release.
+[[fault]]
+name = "gray_bus_unbounded"
+patch = "tests/cases/fault_gray_bus_unbounded.patch"
+fails = "slack:setup/func/SS"
+release = true
+
+# Metastable air time in the core: one stage of the Gray synchronizer removed. The build synthesizes
+# the faulty RTL and writes its netlist as a DEF, which the patch names in place of the routed one.
+[[fault]]
+name = "gray_sync_one_stage"
+patch = "tests/cases/fault_gray_sync_one_stage.patch"
+build = "make netlist-def SYNTH_THREADS=4"
+fails = "crossings:synchroniser/u_airtime.air_gray*"
+
+# First beat of a popped list 8 cycles after the pop: the pop permission allows one beat too many
+[[fault]]
+name = "builder_pop_beats"
+patch = "tests/cases/fault_builder_pop_beats.patch"
+fails = "bench:run/test=random,seed=1"
+
+# First beat of a popped list 8 cycles after the pop: the payload accept seen a cycle late. The
+# pop-to-first-beat assertion misses it, and short_frames fails on the idle cycle between lists.
+[[fault]]
+name = "frames_accept_late"
+patch = "tests/cases/fault_frames_accept_late.patch"
+fails = "bench:run/test=short_frames,seed=7,next=list_chain,next_seed=13"
