@@ -36,7 +36,8 @@ runs are named by their plusarg.
      - First request registered in cycle 1, beat 0 in cycle 6. Up to four
        requests outstanding. Stalls on ``mac_tready`` and ``plreq_ready`` are
        not counted.
-     - RTL assertion in every run, ``+test=short_frames`` (IQ latency 4, and
+     - RTL assertion in every run, for lists whose first frame starts at
+       its first decision, ``+test=short_frames`` (IQ latency 4, and
        1 to 4 at random), ``+test=workload`` for the line rate
    * - R3
      - Intake uses both list-memory ports at one descriptor a cycle, and a pop
@@ -136,7 +137,9 @@ runs are named by their plusarg.
      - serious
      - 16 entries, and ``desc_tready`` also needs queue room for each
        descriptor in flight and the next one.
-     - ``+test=stall_cases`` (24 appends while an expired list is walked), ``+test=intake_burst``
+     - ``+test=stall_cases`` (24 appends while an expired list is walked), ``+test=intake_burst``.
+       These queue at most 3 writes, so the room term is checked by the
+       store queue check, whose walker reads one bank in every cycle
    * - S2
      - A frame is found late in cycle 5, after its payload request has left.
        Its payload still arrives and would start the next frame.
@@ -160,7 +163,8 @@ runs are named by their plusarg.
      - serious
      - ``set_max_delay`` of 600 ps on the bus.
      - Sign-off timing on the extracted layout at SS and FF, and the
-       crossing check
+       crossing check. Without the bound, setup at SS fails (a planted
+       fault of release runs)
    * - S5
      - The walker counted one drop per descriptor of a dropped list and the
        builder one per frame, so drop counts depended on the path.

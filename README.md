@@ -13,11 +13,12 @@ seven memory macros and about 48,000 cells.
 
 ![Routed layout](doc/layout.png)
 
-**Status: signed off.** `make signoff`, run from a clean checkout of
+**Status: signed off at commit 428a43a, one item open since.** `make signoff`, run from a clean checkout of
 commit 428a43a, rebuilt the design from the RTL to GDS and gave SIGNOFF
 PASS from the installed sign-off command, with every check passed or not
 applicable, and every one of the project's own checks and formal proofs
-passed. The list of pending items (`signoff/pending`) is empty. The RTL is
+passed. The list of pending items (`signoff/pending`) was empty then. It now
+holds one planted fault that the bench does not catch (see the open items). The RTL is
 frozen at commit eedf347 (Schio-FHS plan, RTL freeze). The same checkout,
 brought to commit 7ee1ab7, then wrote the hand-off views (`make handoff`),
 which passed their check (`make handoff-check`). An excerpt of the run is in
@@ -54,7 +55,7 @@ and IR figure is an estimate.
 | Static IR drop at SS | <= 3% per rail | 2.45% VDD, 2.50% VSS | sign-off ir |
 | DRC, LVS, routing | clean | 0 router violations, 0 sign-off DRC markers judged, LVS and routing clean | sign-off |
 | Paced MAC rate, workload run | 99.0 to 100.5 Gb/s | 100.21 Gb/s | sign-off bench |
-| Pop to first MAC beat | <= 7 cycles | met in every run | RTL assertion |
+| Pop to first MAC beat | <= 7 cycles | no assertion failure in any run (the assertion checks part of the lists, see below) | RTL assertion |
 | Cells | about 50,000 (limit 100,000) | 47,829 synthesized (sign-off's count) | sign-off size |
 | Power, workload at SS | none | 51.5 mW (44.2 mW memories) | sign-off power |
 | Coverage, lines / branches | >= 90% | 100.0% / 99.8% (4 walker branches excluded by proof, 1 builder branch uncovered) | sign-off coverage |
@@ -71,8 +72,27 @@ exclusions are described in `doc/formal.rst`.
 
 ## Open items and known gaps
 
-Nothing is pending. These gaps remain and are written down where they
-apply:
+One row is pending, a planted fault that the bench does not catch. These
+gaps remain and are written down where they apply:
+
+- **Write queue room term not seen by the bench.** With `queue_room`
+  removed from `desc_tready` (fault `intake_no_queue_room`) every bench run
+  still passes. No run queues more than 3 of the 16 writes (counted in a
+copy of the store with a counter added), and by the
+  plan's rate argument traffic at the ports stays under 14, so the term
+  only matters for walker patterns that the block does not make. The store
+  queue check (`make queue-check`) drives the store's walker port directly
+  and catches it. The row stays in `signoff/pending`.
+- **Pop-to-first-beat assertion checks only part of the lists.** It clears
+  its flag at the first `decide` of a list's first frame, so a frame that
+  then waits for its payload starts unchecked. With the payload accept
+  seen a cycle late (fault `frames_accept_late`) the first beat comes 8
+  cycles after the pop and the assertion stays silent in every run. The
+  bench catches that fault only through the idle cycle it leaves between
+  lists in `short_frames`. In a copy of the builder with counters added
+  (not kept), the assertion checked 464 of 2,341 first frames over the
+  twelve runs, and the unchecked ones also reached their first push within
+  6 cycles. The RTL is frozen, so the assertion is as it was.
 
 - **One uncovered branch.** `rtl/fhs_builder.sv:482` (the counter
   accounting holding while a second list ends and the previous update
@@ -134,6 +154,36 @@ OpenROAD, Yosys, SymbiYosys with Yices, Verilator and KLayout. The synthesis, la
 and equivalence tools, their versions and which one runs each step are
 listed in [tools/README.rst](tools/README.rst).
 
+### Planted faults
+
+Sign-off's faults check plants each `[[fault]]` of `signoff/schio_fhs.toml`
+in a copy of the project and needs it to turn a passing item into a failing
+one. The patches are in `tests/cases/fault_*.patch`. The one-stage
+synchronizer needs a netlist of the faulty RTL, so its build synthesizes it
+and writes it as a DEF without floorplan (`make netlist-def`), and its patch
+names that DEF in place of the routed one. The routed layout is not rebuilt
+for any fault.
+
+| Fault | Hazard | Caught by | Time |
+|---|---|---|---|
+| `intake_no_queue_room` | write queue overflow (review S1) | not caught (pending) | 6.2 min |
+| `intake_no_queue_room_unit` | the same, walker holding one bank | `make queue-check` | 1 s |
+| `gray_bus_unbounded` | Gray bits skewed by more than 793 ps (S4) | slack, setup/func/SS (-135.6 ps) | 24 min, release only |
+| `gray_sync_one_stage` | metastable air time in the core | crossings, synchroniser/u_airtime.air_gray* | 2.7 min |
+| `builder_pop_beats` | first beat 8 cycles after the pop | bench, random run (pop-to-first-beat assertion) | 6.1 min |
+| `frames_accept_late` | first beat 8 cycles after the pop | bench, short_frames run (idle cycle between lists) | 6.1 min |
+
+Times are those of the faulty run on one thread, from
+`signoff run signoff/schio_fhs.toml -j 4 --only faults` on the saved layout
+of the main build. The clean runs that the faulty ones are compared with
+took 6.0 min (bench), 2.7 min (crossings) and 20 min (slack). The check
+took 12.3 min with `-D layout=... -D synth=...` pointing at that build and
+8.3 min on a build folder that holds only the final DEF, GDS and netlist.
+The timing fault runs only with `--release`, because its two slack runs
+would more than double a sign-off. Its row is from the first run, made
+before it was marked so. A release run, which is a whole sign-off, was not
+made.
+
 ## Repository
 
 | Folder | Contents |
@@ -148,5 +198,5 @@ listed in [tools/README.rst](tools/README.rst).
 | `signoff/` | Sign-off configuration, locked limits and the pending list |
 | `doc/` | Plan, interface, review table, integration notes, formal proofs, skew schedule |
 | `runs/` | Table and records of the layout runs |
-| `tests/cases/` | Bad inputs that each own check must reject |
+| `tests/cases/` | Bad inputs that each own check must reject, and the faults that sign-off plants |
 | `tools/` | Tool-specific make includes, synthesis script and versions |
