@@ -2340,6 +2340,62 @@ module schio_fhs_tb;
     final_checks();
   endtask
 
+  // S1: the write queue's worst case. The tails of 44 open lists are brought into one bank,
+  // then each list takes one append in turn at full rate while a long list is walked one
+  // descriptor a cycle, so every write of a round goes to the bank the walker reads every
+  // fourth cycle. 44 is the most lists that leave the sorter room for four descriptors in
+  // flight.
+  localparam int QUEUE_WORST_LISTS = 44;
+  localparam int QUEUE_WORST_ROUNDS = 4;
+  localparam int QUEUE_WORST_LONG = 300;
+
+  task automatic test_queue_worst();
+    int     deadline_x;
+    int     deadline_lists;
+    longint lost_before;
+    longint rounds_start;
+    program_headers();
+    write_reg(REG_WINDOW, 1000);
+    write_reg(REG_RATE, 32'hFF_FFFF);
+    mac_ready_percent = 100;
+
+    // Hold frame, then the long list popped behind it
+    deadline_x = air_now() + 1700;
+    deadline_lists = deadline_x + 1700;
+    mac_hold = 1'b1;
+    policy_must_send = 1'b0;
+    send_desc(make_desc(44, 0, air_now() + 400, 1));
+    policy_must_drop = 1'b1;
+    for (int i = 0; i < QUEUE_WORST_LONG; i++)
+      send_desc(make_desc(45, 0, deadline_x, 1));
+    policy_must_drop = 1'b0;
+
+    // New lists take their head banks in turn, so list j opened j-th with 4 - j mod 4
+    // descriptors has its tail in the head bank of list 0, whatever that bank is
+    policy_must_send = 1'b1;
+    for (int j = 0; j < QUEUE_WORST_LISTS; j++)
+      for (int k = 0; k < 4 - j % 4; k++)
+        send_desc(make_desc(j, 1, deadline_lists + 40 * j, 1));
+    wait_desc_sent();
+    wait_air_until(deadline_x + NOW_TOLERANCE + 4);
+
+    // One append to each list in turn, one a cycle
+    desc_gap_percent = 0;
+    for (int round = 0; round < QUEUE_WORST_ROUNDS; round++)
+      for (int j = 0; j < QUEUE_WORST_LISTS; j++)
+        send_desc(make_desc(j, 1, deadline_lists + 40 * j, 1));
+    lost_before = desc_lost_cycles;
+    rounds_start = cycle;
+    mac_hold = 1'b0;
+    wait_desc_sent();
+    $display("FIGURE queue_worst_cycles %0d", cycle - rounds_start);
+    note($sformatf("queue worst case: %0d appends in %0d cycles, %0d lost",
+                   QUEUE_WORST_ROUNDS * QUEUE_WORST_LISTS, cycle - rounds_start,
+                   desc_lost_cycles - lost_before));
+    policy_must_send = 1'b0;
+    final_checks();
+  endtask
+
   // Register access rules, counter reads beside updates, frame starts
   task automatic test_registers();
     logic [31:0] data;
@@ -3286,7 +3342,7 @@ module schio_fhs_tb;
       if (!(run_tests[i] inside {"workload", "random", "core_reset", "cfg_reset", "air_reset", "reset_sweep",
                                  "sorter_fill", "short_frames", "intake_burst", "drop_storm", "stall_cases",
                                  "registers", "counter_updates", "list_chain", "latch_reset", "reset_pairs",
-                                 "crossing_resets", "axil_resets"})) begin
+                                 "crossing_resets", "axil_resets", "queue_worst"})) begin
         fail($sformatf("unknown test %s", run_tests[i]));
         next_test = "";
         finish_bench();
@@ -3450,6 +3506,16 @@ module schio_fhs_tb;
       wait (next_started);
     if (test_name == "axil_resets") begin
       test_axil_resets();
+      finish_bench();
+    end
+  end
+
+  initial begin
+    wait (test_started);
+    if (test_name != "queue_worst")
+      wait (next_started);
+    if (test_name == "queue_worst") begin
+      test_queue_worst();
       finish_bench();
     end
   end
