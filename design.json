@@ -78,7 +78,7 @@
       "+test=intake_burst +seed=8",
       "+test=drop_storm +seed=9 +next=counter_updates +next_seed=12",
       "+test=stall_cases +seed=10",
-      "+test=registers +seed=11"
+      "+test=registers +seed=11 +next=queue_worst +next_seed=18"
     ],
     "seconds": 40
   },

@@ -2388,6 +2388,12 @@ module schio_fhs_tb;
     rounds_start = cycle;
     mac_hold = 1'b0;
     wait_desc_sent();
+
+    // In the rounds nothing is popped and the sorter and the banks keep room, so only the write
+    // queue's room can hold desc_tready low. With 44 lists the backlog reaches the room kept for
+    // the descriptors in flight, and the block must hold intake back at least once.
+    if (desc_lost_cycles == lost_before)
+      fail("queue worst case: desc_tready never fell for the write queue's room");
     $display("FIGURE queue_worst_cycles %0d", cycle - rounds_start);
     note($sformatf("queue worst case: %0d appends in %0d cycles, %0d lost",
                    QUEUE_WORST_ROUNDS * QUEUE_WORST_LISTS, cycle - rounds_start,
