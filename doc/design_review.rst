@@ -137,9 +137,10 @@ runs are named by their plusarg.
      - serious
      - 16 entries, and ``desc_tready`` also needs queue room for each
        descriptor in flight and the next one.
-     - ``+test=stall_cases`` (24 appends while an expired list is walked), ``+test=intake_burst``.
-       These queue at most 3 writes, so the room term is checked by the
-       store queue check, whose walker reads one bank in every cycle
+     - ``+test=queue_worst`` (44 lists with their tails in one bank take four
+       rounds of appends while a long list is walked, and intake must be held
+       back for queue room), ``+test=stall_cases``, ``+test=intake_burst``, and
+       the store queue check, whose walker reads one bank in every cycle
    * - S2
      - A frame is found late in cycle 5, after its payload request has left.
        Its payload still arrives and would start the next frame.

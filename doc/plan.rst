@@ -401,10 +401,15 @@ Write queue
    those 24 cycles, so 6 wait, 7 counting the cycle in which a write enters
    the queue. The next 24 writes go to bank 1 while bank 0 drains, and the
    backlog does not build up from one round to the next. The same pattern
-   peaks at 9 entries with 32 lists and 13 with 48. The queue also keeps room
-   for each descriptor in flight and the next one (5 with four in flight).
-   Sixteen entries hold 9 + 5 = 14 at the planned depth, so intake runs at
-   full rate in this case. At a depth of 48 it loses a few cycles a round.
+   peaks at 9 entries with 32 lists. The queue also keeps room for each
+   descriptor in flight and the next one (5 with four in flight). Sixteen
+   entries hold 9 + 5 = 14 at the planned depth, so intake runs at full rate
+   in this case. At a depth of 48 the sorter keeps room for the four
+   descriptors in flight, so at most 44 lists take appends at full rate. The
+   pattern then peaks at 12 entries, and intake loses 2 cycles over four
+   rounds of 44 appends (``+test=queue_worst``). Without the room term the
+   queue still peaks at 12, so the term never decides whether a write is
+   lost at the ports, only when intake is held back.
    Whatever the pattern, ``desc_tready`` keeps the queue from overflowing.
    Short lists whose heads sit in one bank can make the walker read that bank
    more often than every fourth cycle. A queued write then waits longer, and
