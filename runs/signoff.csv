@@ -2,6 +2,7 @@ name,figure,value
 schio_fhs,bench_cycles,45913
 schio_fhs,bench_intake_rate,0.9662
 schio_fhs,bench_line_gbps,100.212
+schio_fhs,bench_queue_worst_cycles,179
 schio_fhs,bench_release_latency_cycles,17
 schio_fhs,bench_short_frame_gbps_0,99.981
 schio_fhs,bench_short_frame_gbps_1,100.014
