@@ -978,3 +978,12 @@ the commit message. A change to the walker, the window's pop condition or
 the builder's ``builder_pop_ok`` and ``bd_room`` also means running the
 formal proofs again (Schio-FHS formal proofs), because the coverage
 exclusions rest on them.
+
+Since the freeze the RTL has not changed. Two points that the interface
+left open were written into it as the RTL behaves, once the reset tests
+met them: a cfg reset starts the recompute of ``PRB_PER_FRAME`` as a write
+does, and a dropped descriptor counts 1 while that value reads 0. The
+pop-to-first-beat assertion in the builder checks only lists whose first
+frame starts at its first decision (see the README's open items). Widening
+it is an RTL change and waits for the next one that has a reason of its
+own.
