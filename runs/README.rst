@@ -43,7 +43,8 @@ Run  Stage reached           Setup SS / FF ps   Hold SS / FF ps    Overflow  DRC
 24a  GDS, trial copy         +69.1 / +408.3     +39.4 / +12.7      0         0    8,019      -        ``r24_offsets_both_corners.rst``
 24b  GDS, trial copy         +103.0 / +360.0    +13.2 / +8.2       1         0    8,001      -        ``r24_offsets_both_corners.rst``
 24c  GDS, trial copy         +208.5 / +426.4    +28.5 / +7.6       0         0    7,962      4:51     ``r24_offsets_both_corners.rst``
-24   GDS, sign-off timing    +211.3 / +427.7    +30.5 / +11.8      0         0    8,056      3:57     ``r24_offsets_both_corners.rst``
+24   GDS, full sign-off      +211.3 / +427.7    +30.5 / +11.8      0         0    8,056      3:57     ``r24_offsets_both_corners.rst``
+25   release, clean clone    +211.3 / +427.7    +30.5 / +11.8      0         0    8,056      58:00    ``r25_release_1_0.rst``
 ===  ======================  =================  =================  ========  ===  =========  =======  ==========================
 
 Runs 1 and 2 list their area from the design area that the flow reports,
@@ -53,6 +54,8 @@ include synthesis or placement. Run 10 changed nothing in the layout, and
 runs 16, 17 and 19 repeat the run before them after edits that change no
 cell. Trials 24a to 24c ran on copies of the flow, 24b on 6 threads and 24c
 on 4, and the times of 24a and 24b include the flow's slow start of each
-stage that run 24 removed. The full sign-off of each release and the commit
+stage that run 24 removed. Run 25 is ``make release`` from a clean clone
+of commit bc67f58, which rebuilt run 24's netlist and DEF exactly, and its
+time counts everything from synthesis to the hand-off check. The full sign-off of each release and the commit
 it was run from are given in the README, with the figures in
 ``runs/signoff.csv``.

@@ -13,76 +13,84 @@ seven memory macros and about 48,000 cells.
 
 ![Routed layout](doc/layout.png)
 
-**Status: signed off at commit 428a43a, one item open since.** `make signoff`, run from a clean checkout of
-commit 428a43a, rebuilt the design from the RTL to GDS and gave SIGNOFF
-PASS from the installed sign-off command, with every check passed or not
-applicable, and every one of the project's own checks and formal proofs
-passed. The list of pending items (`signoff/pending`) was empty then. It now
-holds one planted fault that the bench does not catch (see the open items). The RTL is
-frozen at commit eedf347 (Schio-FHS plan, RTL freeze). The same checkout,
-brought to commit 7ee1ab7, then wrote the hand-off views (`make handoff`),
-which passed their check (`make handoff-check`). An excerpt of the run is in
-`runs/signoff_excerpt.txt`.
+**Status: release 1.0, signed off.** `make release`, run from a clean
+checkout of commit bc67f58, rebuilt the design from the RTL to GDS,
+gave SIGNOFF PASS from the installed sign-off command with the release bars
+(`signoff run signoff/schio_fhs.toml --release`, 30 checks passed, frozen,
+antenna, rebuilt and levels not applicable), passed every one of the
+project's own checks and formal proofs, and wrote the hand-off views, which
+passed their check. The list of pending items (`signoff/pending`) is empty.
+The RTL is frozen at commit eedf347 (Schio-FHS plan, RTL freeze). An excerpt
+of the run is in `runs/signoff_excerpt.txt`.
 
 ## Targets and results
 
-Figures are from layout run 23 (`runs/README.rst`). The clean checkout of
-commit 428a43a rebuilt that layout exactly (the same netlist and final DEF)
-and its `make signoff` made the figures below (`runs/signoff.csv`). The
-memories have typical-only timing and power views, so every timing, power
-and IR figure is an estimate.
+Figures are from layout run 24 (`runs/README.rst`), as the release run of
+commit bc67f58 rebuilt and judged it (`runs/signoff.csv`). The memories
+have typical-only timing and power views, so every timing, power and IR
+figure is an estimate.
 
 | Target (specification) | Limit | Result | Judged by |
 |---|---|---|---|
 | Clock, core_clk | 805.664 MHz | met | sign-off slack |
-| Setup slack, func, SS / TT / FF | >= 0 | +132.6 / +359.7 / +427.5 ps, TNS 0 | sign-off slack |
-| Hold slack, func, SS / TT / FF | >= 0 | +30.6 / +17.0 / +8.0 ps, TNS 0 | sign-off slack |
-| Setup slack, shift, SS / TT / FF | >= 0 | +975 / +1059 / +1108 ps, TNS 0 (reset ports, 1.24 ns bound) | sign-off slack |
-| Hold slack, shift, SS / TT / FF | >= 0 | +29.2 / +16.2 / +7.8 ps, TNS 0 | sign-off slack |
+| Setup slack, func, SS / TT / FF | >= 0 | +229.0 / +389.5 / +445.5 ps, TNS 0 | sign-off slack |
+| Hold slack, func, SS / TT / FF | >= 0 | +30.5 / +20.0 / +11.8 ps, TNS 0 | sign-off slack |
+| Setup slack, shift, SS / TT / FF | >= 0 | +976 / +1063 / +1112 ps, TNS 0 (reset ports, 1.24 ns bound) | sign-off slack |
+| Hold slack, shift, SS / TT / FF | >= 0 | +30.5 / +20.0 / +11.8 ps, TNS 0 | sign-off slack |
 | Port budgets from the mean clock arrival | as specified | met | sign-off slack and sdc |
-| Port register skew, core_clk, SS | <= 62 ps | 10.0 ps | sign-off clocks |
-| Clock-pin slew at TT | <= 60 ps | 29.8 ps | sign-off clocks |
-| core_clk insertion delay, offsets aside, SS / FF | <= 350 ps | 313.0 / 179.5 ps | own clock check |
-| Spread at flops, offsets aside, SS / FF | <= 80 ps | 23.3 / 20.7 ps | own clock check |
-| Memory clock offsets, SS / FF | plan 100 / 53 ps, within 15, at most 150 | 96.5 to 101.4 / 48.7 to 57.6 ps | own clock check |
-| Insert-key offset, SS / FF | plan 50 / 27 ps, within 15, at most 150 | 46.6 to 47.9 / 14.6 to 15.9 ps | own clock check |
-| Hold buffers | < 8% of cell area | 2.40% (2,403 cells, 190.2 um2) | own cell check |
-| SLVT cells | <= 32% | 0.76% (425 of 55,705) | own cell check |
-| Outline | 2:1 | 228.96 x 114.48 um die, 220.32 x 110.16 um core | own layout check |
+| Port register skew, core_clk, SS | <= 62 ps | 17.1 ps | sign-off clocks |
+| Clock-pin slew at TT | <= 60 ps | 32.8 ps | sign-off clocks |
+| core_clk insertion delay, offsets aside, SS / FF | <= 350 ps | 311.8 / 179.4 ps | own clock check |
+| Spread at flops, offsets aside, SS / FF | <= 80 ps | core_clk 31.6 / 19.1, cfg_clk 9.2 / 9.9, air_clk 0.5 / 1.6 ps | own clock check |
+| Memory clock offsets, SS / FF | plan 100 / 53 ps, within 15, at most 150 | 95.3 to 101.3 / 47.9 to 53.8 ps | own clock check |
+| Insert-key offset, SS / FF | plan 50 / 27 ps, within 15, at most 150 | 45.5 to 48.2 / 25.2 to 27.8 ps | own clock check |
+| Hold buffers | < 8% of cell area | 3.31% (3,819 cells, 266.7 um2) | own cell check |
+| SLVT cells | <= 32% | 1.74% (995 of 57,267) | own cell check |
+| Outline | 2:1, die at most 26,500 um2 | 228.96 x 114.48 um die (26,211 um2), 220.32 x 110.16 um core | sign-off goals, own layout check |
 | Utilization at the floorplan | 53% | 52.8% | own layout check |
 | Pin sides and order | south streams, west control | met | own layout check |
 | Signal layers | M1 to M7 | met | sign-off routing, own layout check |
-| Static IR drop at SS | <= 3% per rail | 2.45% VDD, 2.50% VSS | sign-off ir |
+| Global routing | no overflow | 0 gcell edges over | flow |
+| Static IR drop at SS | <= 3% per rail | 2.46% VDD, 2.50% VSS | sign-off ir |
 | DRC, LVS, routing | clean | 0 router violations, 0 sign-off DRC markers judged, LVS and routing clean | sign-off |
 | Paced MAC rate, workload run | 99.0 to 100.5 Gb/s | 100.21 Gb/s | sign-off bench |
 | Pop to first MAC beat | <= 7 cycles | no assertion failure in any run (the assertion checks part of the lists, see below) | RTL assertion |
-| Cells | about 50,000 (limit 100,000) | 47,829 synthesized (sign-off's count) | sign-off size |
+| Cells | about 50,000 (limit 100,000) | 47,829 synthesized (sign-off's count), 57,267 placed | sign-off size |
 | Power, workload at SS | none | 51.5 mW (44.2 mW memories) | sign-off power |
 | Coverage, lines / branches | >= 90% | 100.0% / 99.8% (4 walker branches excluded by proof, 1 builder branch uncovered) | sign-off coverage |
-| Mutants, all / control | 26 of 30 / 14 of 20 | 28 / 18 | sign-off mutants |
+| Mutants, all / control | 26 of 30 / 14 of 20 | 28 / 19 | sign-off mutants |
+| Block faults | each caught | 6 of 6 caught (the timing fault in release runs only) | sign-off faults |
 | Equivalence, netlist to RTL | equal | equal | sign-off equiv and rtl, equivalence in CI |
 | Scan shift through 8 chains | intact | passes, also with the 51 hold-cut capture points held unknown | own scan check |
 | No control output unknown after reset | none | passes on the RTL and the layout's netlist | own reset check |
-| Hand-off views, ports and corners | consistent | passes (542 ports, FF below SS on 228 outputs in both modes, 540 signal pins clear on their layer) | own hand-off check |
-| Stand-alone hand-off constraints | sign-off's slacks within 1 ps | within 0.0016 ps at every endpoint, both modes at SS and FF | own hand-off check |
+| core_clk / cfg_clk pin skew the top may allow | none | cfg_clk at most 19.3 ps later or 37.4 ps earlier | own pin skew check |
+| Hand-off views | stand alone, consistent | passes: 4 constraint files read without the helper, every endpoint within 0.002 ps of sign-off, 540 pins reachable, 4 models | own hand-off check |
 
 The skew schedule, with the paths each offset serves and the hold-buffer
 area, is in `doc/skew_schedule.rst`. The formal proofs behind the coverage
-exclusions are described in `doc/formal.rst`.
+exclusions are described in `doc/formal.rst`. What the top level needs,
+with the hand-off views and the pin skew limits, is in
+`doc/integration.rst`.
+
+## Releases
+
+| Release | Commit | Contents |
+|---|---|---|
+| 1.0 | bc67f58 | Layout run 24 from the RTL frozen at eedf347. GDS, DEF, LEF abstract, Liberty models and stand-alone SDC of the `func` and `shift` modes at SS and FF, netlist, SPEF and pin table, written by `make handoff` into `build/handoff`. Signed off by `make release` (record in `runs/r25_release_1_0.rst`). |
 
 ## Open items and known gaps
 
-One row is pending, a planted fault that the bench does not catch. These
-gaps remain and are written down where they apply:
+Nothing is pending. These gaps remain and are written down where they apply:
 
-- **Write queue room term not seen by the bench.** With `queue_room`
-  removed from `desc_tready` (fault `intake_no_queue_room`) every bench run
-  still passes. No run queues more than 3 of the 16 writes (counted in a
-copy of the store with a counter added), and by the
-  plan's rate argument traffic at the ports stays under 14, so the term
-  only matters for walker patterns that the block does not make. The store
-  queue check (`make queue-check`) drives the store's walker port directly
-  and catches it. The row stays in `signoff/pending`.
+- **Write queue room term.** Without `queue_room` in `desc_tready` (fault
+  `intake_no_queue_room`) no write is lost at the ports: in the worst case
+  that the ports allow (44 lists with their tails in one bank, appended at
+  full rate while a long list is walked) the queue peaks at 12 of its 16
+  entries either way. `+test=queue_worst` catches the fault only because
+  intake must then be held back for queue room at least once (2 cycles of
+  179 on the RTL, none without the term). The store queue check
+  (`make queue-check`) drives the store's walker port directly and sees
+  the overflow itself.
 - **Pop-to-first-beat assertion checks only part of the lists.** It clears
   its flag at the first `decide` of a list's first frame, so a frame that
   then waits for its payload starts unchecked. With the payload accept
@@ -98,22 +106,34 @@ copy of the store with a counter added), and by the
   accounting holding while a second list ends and the previous update
   waits) is not covered and not excluded. Reading the RTL, it needs a full
   counter update queue, and the queue appears to drain faster than pops
-  can fill it.
-  A proof needs that rate argument as an invariant over the window, walker,
-  builder and counters, a proven rule on the host's counter requests and
-  exact models of the builder's clock-gated registers. None of these exists
-  yet (Schio-FHS formal proofs, Open branch in the builder).
+  can fill it. A proof needs that rate argument as an invariant over the
+  window, walker, builder and counters, a proven rule on the host's counter
+  requests and exact models of the builder's clock-gated registers. None of
+  these exists yet (Schio-FHS formal proofs, Open branch in the builder).
+  The release proof cuts the builder's clock-gated registers free, which
+  keeps its proofs sound but lets its covers reach states that the design
+  cannot.
 - **Sampled DRC.** Sign-off's DRC deck ran its 258 rules on 56 of the die's
-  276 windows, as it does by default. It also counts 40,174 markers in 15
+  276 windows, as it does by default. It also counts 40,111 markers in 14
   rules that stock blocks break too and that it does not judge.
-- **Surviving mutants.** Four mutants survive: the Gray synchronizer's reset
-  term (it differs only during a core reset after 2^20 air ticks), the
-  sorter's sweep (a list must age past 2^23 ticks), the latched high word
-  (the byte count must carry past 2^32 between two reads) and the list
+- **Surviving mutants.** Three mutants survive: the Gray synchronizer's
+  reset term (it differs only during a core reset after 2^20 air ticks),
+  the sorter's sweep (a list must age past 2^23 ticks) and the list
   table's `read_upper` on idle cycles (no observable effect was found). No
-  short run reaches the first three.
-- **Insert-key offset at FF** came out 12.4 ps under its plan, inside the
-  15 ps allowed.
+  short run reaches the first two. Mutant 106 (the latched high word) is
+  now caught, but only because it moves the stimulus of
+  `+test=crossing_resets` so that the test's own check fails, not by a
+  functional check.
+- **Reset tests.** `+test=reset_pairs` reaches all three relations of each
+  pair of resets at its seed (17), but not at seeds 18, 20, 24 and 25. The
+  bench cannot see the cycle in which a list is dropped, so around a
+  `PRB_PER_FRAME` recompute a drop may count either 1 or its frames, and
+  reading the RTL a cfg reset in the middle of counting a multi-frame
+  dropped descriptor could count a value between the two (no run hit it).
+  The table of reset tests is in Schio-FHS plan, Verification.
+- **Pin skew between core_clk and cfg_clk.** The top level must keep
+  `cfg_clk` within 19.3 ps late and 37.4 ps early of `core_clk` at the pins
+  (FF), which is the block's tightest interface figure.
 - The list tag is `deadline[11:0]`, the R8 byte-counter wrap is not reached
   in a run, the bank-sharing tests rely on the design's bank rotation, and
   the builder leaves idle beats between lists of frames under 6 beats.
@@ -131,16 +151,23 @@ unconnected supply pin), equivalence of the placed netlist with the RTL,
 sign-off's early check of the placed layout (constraints that match
 nothing, unconstrained endpoints, taps) and the floorplan and scan check
 with its bad inputs. It passed in clean clones of commits 428a43a and
-689ccd4, in about 15 minutes, with an empty HOME.
+689ccd4, in about 15 minutes, with an empty HOME. For this release its
+steps that the changes touch (the bench with its new tests, coverage and
+mutants, placement with the street under the bank row, equivalence of the
+placed netlist, the early check and the layout check with its bad inputs)
+ran on the working build, not as one CI run.
 
 `make signoff` rebuilds the design from the RTL to GDS, then runs the full
 sign-off (`signoff run signoff/schio_fhs.toml`, both modes at SS, TT and
-FF), the project's own checks (`make own-checks`) and the formal proofs
-(`make formal`). All three run even when one fails, and the target fails if
-any does. From a clean checkout it took about 34 minutes on 8
-threads. Other targets: `make synth`, `make place`, `make route`,
+FF, with the block's own faults planted in copies), the project's own
+checks (`make own-checks`, the pin skew check with sign-off's extraction)
+and the formal proofs (`make formal`). All three run even when one fails,
+and the target fails if any does. `make release` runs the same with the
+release bars (`--release`, under which nothing may be open), then writes
+the hand-off views and checks them, and fails if any step does. From a
+clean checkout it took 58 minutes on 8 threads. Other targets: `make synth`, `make place`, `make route`,
 `make gds`, `make equiv`, `make own-checks`, `make own-checks-cases`,
-`make formal-cases`, `make layout-picture`, and `make handoff`,
+`make formal-cases`, `make pin-skew`, `make layout-picture`, and `make handoff`,
 `make handoff-check` and `make handoff-check-cases` for the hand-off views
 (GDS, DEF, LEF, Liberty and stand-alone SDC for both modes at SS and FF,
 netlist, SPEF and pin table in `build/handoff`, described in
@@ -166,7 +193,7 @@ for any fault.
 
 | Fault | Hazard | Caught by | Time |
 |---|---|---|---|
-| `intake_no_queue_room` | write queue overflow (review S1) | not caught (pending) | 6.2 min |
+| `intake_no_queue_room` | write queue overflow (review S1) | bench, registers run (`queue_worst` sees intake never held back) | 6.2 min |
 | `intake_no_queue_room_unit` | the same, walker holding one bank | `make queue-check` | 1 s |
 | `gray_bus_unbounded` | Gray bits skewed by more than 793 ps (S4) | slack, setup/func/SS (-135.6 ps) | 24 min, release only |
 | `gray_sync_one_stage` | metastable air time in the core | crossings, synchroniser/u_airtime.air_gray* | 2.7 min |
@@ -176,13 +203,10 @@ for any fault.
 Times are those of the faulty run on one thread, from
 `signoff run signoff/schio_fhs.toml -j 4 --only faults` on the saved layout
 of the main build. The clean runs that the faulty ones are compared with
-took 6.0 min (bench), 2.7 min (crossings) and 20 min (slack). The check
-took 12.3 min with `-D layout=... -D synth=...` pointing at that build and
-8.3 min on a build folder that holds only the final DEF, GDS and netlist.
-The timing fault runs only with `--release`, because its two slack runs
-would more than double a sign-off. Its row is from the first run, made
-before it was marked so. A release run, which is a whole sign-off, was not
-made.
+took 6.0 min (bench), 2.7 min (crossings) and 20 min (slack). The timing
+fault runs only with `--release`, because its two slack runs would more
+than double a sign-off. In the release run of commit bc67f58 the faults
+check caught all six in 17 minutes on 8 threads (`runs/r25_release_1_0.rst`).
 
 ## Repository
 
@@ -198,5 +222,5 @@ made.
 | `signoff/` | Sign-off configuration, locked limits and the pending list |
 | `doc/` | Plan, interface, review table, integration notes, formal proofs, skew schedule |
 | `runs/` | Table and records of the layout runs |
-| `tests/cases/` | Bad inputs that each own check must reject, and the faults that sign-off plants |
+| `tests/cases/` | Bad inputs that each own check must reject |
 | `tools/` | Tool-specific make includes, synthesis script and versions |
