@@ -150,12 +150,8 @@ through placement (which stops on an illegal cell or macro and on an
 unconnected supply pin), equivalence of the placed netlist with the RTL,
 sign-off's early check of the placed layout (constraints that match
 nothing, unconstrained endpoints, taps) and the floorplan and scan check
-with its bad inputs. It passed in clean clones of commits 428a43a and
-689ccd4, in about 15 minutes, with an empty HOME. For this release its
-steps that the changes touch (the bench with its new tests, coverage and
-mutants, placement with the street under the bank row, equivalence of the
-placed netlist, the early check and the layout check with its bad inputs)
-ran on the working build, not as one CI run.
+with its bad inputs. It passed in a clean clone of commit 9e81829, the
+release with its records, in 14 minutes with an empty HOME.
 
 `make signoff` rebuilds the design from the RTL to GDS, then runs the full
 sign-off (`signoff run signoff/schio_fhs.toml`, both modes at SS, TT and
