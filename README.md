@@ -101,7 +101,6 @@ Nothing is pending. These gaps remain and are written down where they apply:
   (not kept), the assertion checked 464 of 2,341 first frames over the
   twelve runs, and the unchecked ones also reached their first push within
   6 cycles. The RTL is frozen, so the assertion is as it was.
-
 - **One uncovered branch.** `rtl/fhs_builder.sv:482` (the counter
   accounting holding while a second list ends and the previous update
   waits) is not covered and not excluded. Reading the RTL, it needs a full
