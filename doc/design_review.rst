@@ -4,7 +4,9 @@ Schio-FHS design review
 Before design work the plan was reviewed against the requirements alone, by
 working concrete cases through it (Schio-FHS plan review). Its findings are
 R1 to R13. A second review of the plan, after those fixes, found S1 to S5.
-Each row gives the failing case, the fix now in Schio-FHS plan and Schio-FHS
+Release 1.1, which lets the frame size change between lists, was reviewed
+against the RTL of release 1.0 before its RTL was written. Its rows are F1
+onwards. Each row gives the failing case, the fix now in Schio-FHS plan and Schio-FHS
 interface, and the testbench run or layout check that covers it. Testbench
 runs are named by their plusarg.
 
@@ -172,3 +174,19 @@ runs are named by their plusarg.
      - minor
      - The walker counts ``ceil(PRB count / PRB_PER_FRAME)`` per descriptor.
      - ``+test=stall_cases`` and ``+test=drop_storm``
+   * - F1
+     - A distributed unit writes ``PRB_BYTES`` while a 273-PRB section is in
+       the splitter. ``PRB_PER_FRAME`` reads 0 for up to 16 ``cfg_clk``
+       cycles, so the splitter ends the section in one frame of 273 PRBs
+       (13,138 bytes, against MTU + 18 = 1,518). The new ``PRB_BYTES`` and
+       ``COMP`` also enter the byte counts, header length and payload
+       alignment of frames already being built, and a list dropped meanwhile
+       counts one frame a descriptor.
+     - serious
+     - The frame size is taken only at a list boundary. Writes wait as a
+       pending change, pops wait while it is pending, and the four values
+       change together once no list is in flight (Schio-FHS interface,
+       Frame size changes).
+     - ``+test=size_changes`` (writes at random cycles during multi-frame
+       lists and drops, every frame checked against the reference model);
+       release 1.0's behaviour planted as a fault that this run catches

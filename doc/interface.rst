@@ -49,10 +49,12 @@ domain stay low until then.
    Returns every register to its reset value, ends any AXI4-Lite
    transaction in progress without a response, and clears the frame-start
    capture count. The core keeps running with the reset values of the
-   configuration (see the register table). ``PRB_PER_FRAME`` is recomputed
-   from them as after a write, so it reads 0 for up to 16 ``cfg_clk`` cycles
-   after the reset. ``axil_awready``, ``axil_wready`` and ``axil_arready``
-   are low while the reset is asserted.
+   configuration (see the register table), except for the frame size
+   (``MTU``, ``PRB_BYTES``, ``COMP``). Its reset values become a pending
+   change, which the datapath takes at the next list boundary like a write
+   (see Frame size changes). A change that was pending at the reset is
+   replaced by the reset values. ``axil_awready``, ``axil_wready`` and
+   ``axil_arready`` are low while the reset is asserted.
 ``air_rst_n``
    Restarts the air-time count from 0 and makes the air time invalid in the
    core (see Air time). A frame-start pulse that arrives while the reset is
@@ -211,7 +213,9 @@ counter memory is cleared, and either:
   pop-to-first-beat limit.
 
 A pop also waits while a write of the head list is still in the intake
-pipeline or the write queue, and while the counter update queue is full.
+pipeline or the write queue, while the counter update queue is full, and
+while a frame size change is pending or ``PRB_PER_FRAME`` is being
+recomputed (see Frame size changes).
 
 Pacing
 ------
@@ -235,14 +239,13 @@ PRBs starting at PRB ``start PRB + k * PRB_PER_FRAME``. Its payload is
 ``(payload address * 64 + k * PRB_PER_FRAME * PRB_BYTES) mod 2^18``.
 
 ``PRB_PER_FRAME`` is ``min(255, floor((MTU - H + 18) / PRB_BYTES))``, where
-H is the header length below (34, or 36 with ``COMP.enable``). It is
-recomputed after each write of ``MTU``, ``PRB_BYTES`` or ``COMP`` and can be
-read in ``STATUS``. It reads 0 while it is being recomputed (at most 16
-``cfg_clk`` cycles), when ``PRB_BYTES`` is 0, and when ``MTU`` is shorter than
-the header after the EtherType. A value of 0 stops all releases other than
-drops. The configuration should be changed only while no list is pending.
-A change made while frames are in flight may apply from the middle of a
-list.
+H is the header length below (34, or 36 with ``COMP.enable``), and can be
+read in ``STATUS``. It is 0 when ``PRB_BYTES`` is 0 and when ``MTU`` is
+shorter than the header after the EtherType. A value of 0 stops all
+releases other than drops. ``MTU``, ``PRB_BYTES``, ``COMP`` and
+``PRB_PER_FRAME`` are the frame size, which changes only between lists
+(see Frame size changes), so every frame is built with one frame size and
+is at most MTU + 18 bytes of it.
 
 Frame layout:
 
@@ -279,6 +282,64 @@ A frame goes out with no idle beat between its first and last beats. The
 header and payload are merged byte-aligned: with a 34-byte header the first
 payload byte is byte 2 of the third beat. Frames are sent back to back
 when the next frame is ready.
+
+Frame size changes
+------------------
+
+A write of ``MTU``, ``PRB_BYTES`` or ``COMP`` does not reach the datapath at
+once. It makes a pending change, and lists are popped no more. The lists
+that were popped before go on with the frame size they started with: their
+frames are built, sent or dropped as late, and the descriptors of dropped
+lists are counted, all with the old values. Once no list is between its pop
+and the MAC output, the three registers take their written values
+together, ``PRB_PER_FRAME`` is recomputed from them, and pops resume.
+
+A list counts as in flight from its pop until the last beat of its last
+frame has left the MAC output register, its late frames have been dropped
+(with any payload read and discarded), and a dropped list's descriptors
+have all been walked and counted. A list popped in the first ``core_clk``
+cycle after the write response is asserted still takes the old values.
+Later pops take the new ones. For example, with ``MTU`` = 1500,
+``PRB_BYTES`` = 48 and a 273-PRB section in flight, a write of
+``PRB_BYTES`` = 28 leaves that section's frames at 30 PRBs of 48 bytes
+(frames of 1,474 bytes), and the first list popped after the change gets 53
+PRBs of 28 bytes a frame (1,518 bytes, exactly MTU + 18).
+
+The host sees the change as follows:
+
+- A read of ``MTU``, ``PRB_BYTES`` or ``COMP`` returns the value last
+  written, pending or not.
+- ``STATUS[2]`` is high from the first ``cfg_clk`` cycle after the write's
+  response until pops resume. ``STATUS[15:8]`` shows the ``PRB_PER_FRAME``
+  in force, and 0 while it is being recomputed.
+- A second write while a change is pending joins it: the datapath takes the
+  latest value of each register. A write that comes after the registers
+  have taken their values, while ``PRB_PER_FRAME`` is still being
+  recomputed, makes a new change, which follows as soon as the
+  recomputation ends.
+- Pops resume at most 20 ``cfg_clk`` cycles after the lists popped before
+  the first write have left (as defined above), and at most 32 ``cfg_clk``
+  cycles after the last write of the three registers, whichever is later.
+  Drops cannot put a change off, because a dropped list is popped like
+  any other. Writes put it off only while they come less than 32
+  ``cfg_clk`` cycles apart.
+
+The resets act on a change as follows:
+
+- ``cfg_rst_n`` replaces any pending change with the reset values, which
+  the datapath then takes at the next list boundary. Until then it keeps
+  the frame size in force.
+- ``core_rst_n`` ends every list in flight (see Clocks and resets), so a
+  pending change is taken while the core is in reset.
+- ``air_rst_n`` has no effect on a change. Pops are held while the air time
+  is invalid in any case.
+
+After power-up, with all three resets asserted together, the reset values
+are in force and ``PRB_PER_FRAME`` is computed within 16 ``cfg_clk``
+cycles of the release of ``cfg_rst_n``.
+
+Release 1.0 applied a write at once, also to the frames being built, and
+read ``PRB_PER_FRAME`` as 0 for 16 ``cfg_clk`` cycles after each write.
 
 Lateness
 --------
@@ -345,7 +406,8 @@ Offset   Name              Acc   Reset         Fields
 =======  ================  ====  ============  ===================================================
 0x000    ID                RO    0x46485301    Block identifier
 0x004    STATUS            RO    --            [0] air time valid, [1] core ready (out of reset
-                                               and counters cleared), [15:8] PRB_PER_FRAME
+                                               and counters cleared), [2] frame size change
+                                               pending, [15:8] PRB_PER_FRAME in force
 0x008    AIR_TIME          RO    --            [23:0] core air time
 0x010    WINDOW            RW    0x008000      [23:0] W, ticks before the deadline at which a
                                                list may be released
@@ -354,10 +416,13 @@ Offset   Name              Acc   Reset         Fields
 0x018    DEPTH             RW    0x01000       [19:0] bucket depth, bytes
 0x01C    OVERHEAD          RW    24            [7:0] bytes charged per frame besides its length
 0x020    MTU               RW    1500          [13:0] bytes after the VLAN tag's EtherType,
-                                               FCS excluded; frame length is at most MTU + 18
-0x024    PRB_BYTES         RW    48            [7:0] payload bytes per PRB, 1 to 255
+                                               FCS excluded; frame length is at most MTU + 18.
+                                               Frame size, taken between lists
+0x024    PRB_BYTES         RW    48            [7:0] payload bytes per PRB, 1 to 255.
+                                               Frame size, taken between lists
 0x028    COMP              RW    0             [0] enable: udCompHdr and reserved byte present,
-                                               [15:8] ud_comp_hdr
+                                               [15:8] ud_comp_hdr. Frame size, taken between
+                                               lists
 0x030    MAC_DA_LO         RW    0             [31:0] destination MAC bits 31:0
 0x034    MAC_DA_HI         RW    0             [15:0] destination MAC bits 47:32
 0x038    MAC_SA_LO         RW    0             [31:0] source MAC bits 31:0
@@ -422,6 +487,16 @@ header access
 cfg reset during an access           The access ends with no response. The core
                                      finishes or drops its half, and nothing is
                                      written after the reset is released
+Frame size write and lists in        The lists in flight finish with the old
+flight                               frame size. No list is popped until the
+                                     change has been taken
+Second frame size write while a      It joins the pending change. The datapath
+change is pending                    takes the latest value of each register
+cfg reset while a change is          The reset values replace the pending
+pending                              change and are taken at the next list
+                                     boundary
+Core reset while a change is         The change is taken while the core is in
+pending                              reset
 Air reset during a frame-start       The capture is either reported with its
 capture transfer                     correct time, or not at all. One already
                                      crossing may still be reported up to 3
