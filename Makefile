@@ -28,6 +28,9 @@ include tools/checks.mk
 # Proofs of the branches that coverage excludes
 include formal/formal.mk
 
+# Release 1.1, the ECO on the routed layout of release 1.0
+include eco/eco.mk
+
 # Constraints and taps before routing, on the placed DEF that layout.mk names, else on the netlist
 EARLY_DESIGN ?= $(SYNTH_NETLIST)
 

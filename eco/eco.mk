@@ -1,0 +1,24 @@
+# Release 1.1, made as an ECO on the routed layout of release 1.0
+
+# The RTL and bench of release 1.1 are the 1.0 files with the patches in eco/ applied, in a copy. The copy is
+# patched afresh whenever a source or a patch changes, and a file whose content stays the same keeps its date,
+# so that synthesis and the ECO are not redone for nothing.
+ECO_DIR := build/eco
+ECO_SRC := $(ECO_DIR)/src
+ECO_PATCHES := $(sort $(wildcard eco/*.patch))
+ECO_RTL_FILES := $(patsubst rtl/%,$(ECO_SRC)/rtl/%,$(RTL_FILES))
+
+.PHONY: eco-src
+
+eco-src: $(ECO_SRC)/patched
+
+$(ECO_SRC)/patched: $(RTL_FILES) $(wildcard tb/*.sv) $(ECO_PATCHES)
+	rm -rf $(ECO_DIR)/patching
+	mkdir -p $(ECO_DIR)/patching $(ECO_SRC)
+	cp -r rtl tb $(ECO_DIR)/patching/
+	for patch in $(ECO_PATCHES); do \
+	  patch -d $(ECO_DIR)/patching -p1 --no-backup-if-mismatch -s < $$patch || { echo "FAIL  $$patch does not apply"; exit 1; }; \
+	done
+	rsync -r --checksum --delete $(ECO_DIR)/patching/rtl $(ECO_DIR)/patching/tb $(ECO_SRC)/
+	rm -rf $(ECO_DIR)/patching
+	md5sum $(ECO_PATCHES) > $@
