@@ -184,9 +184,93 @@ runs are named by their plusarg.
        counts one frame a descriptor.
      - serious
      - The frame size is taken only at a list boundary. Writes wait as a
-       pending change, pops wait while it is pending, and the four values
-       change together once no list is in flight (Schio-FHS interface,
-       Frame size changes).
+       pending change and pops wait while it is pending. Once no list is in
+       flight the three registers change together, and ``PRB_PER_FRAME`` is
+       recomputed before pops resume (Schio-FHS interface, Frame size
+       changes).
      - ``+test=size_changes`` (writes at random cycles during multi-frame
        lists and drops, every frame checked against the reference model);
        release 1.0's behaviour planted as a fault that this run catches
+   * - F2
+     - Carrier 0 has symbol 5 (48-byte PRBs) and symbol 6 (28-byte PRBs)
+       waiting in the sorter when the host writes ``PRB_BYTES`` = 28. Symbol
+       5 is popped after the change and its 48-byte data go out as 28-byte
+       PRBs. The host cannot see pops, so the switch depends on timing.
+     - serious
+     - The frame size is bound at the pop, and the interface says so with
+       the host's procedure: write after the last old-format list is popped
+       and before the first new-format window opens. Binding at list open
+       would need a frame-size tag in the list table and the sorter, which
+       is beyond an ECO of release 1.0.
+     - Interface text. ``+test=size_changes`` checks each list against the
+       frame size in force at its pop
+   * - F3
+     - The host moves to 9-bit BFP by writing ``PRB_BYTES`` = 28 and then
+       ``COMP`` = 0x9101 0.5 us later. The first write is taken alone and
+       lists popped between the writes go out with 28-byte PRBs and no
+       udCompHdr.
+     - serious
+     - ``FRAME_SIZE`` (0x02C) holds ``MTU``, ``PRB_BYTES`` and ``COMP`` in
+       one word, so a write of it is one change. It has no clock gate of its
+       own and adds no clock tree cell.
+     - ``+test=size_changes`` writes ``FRAME_SIZE`` as well as the single
+       registers
+   * - F4
+     - A ``COMP`` write is answered at the cfg edge at which a pending
+       ``PRB_BYTES`` change is taken. The change copies the old ``COMP``,
+       the pending flag clears, and frames go out without udCompHdr while
+       ``COMP`` reads back the new value.
+     - serious
+     - A write answered at the edge of the change, or later, makes a new
+       change. In the RTL the write's set of the pending flag wins over the
+       clear.
+     - ``+test=size_changes`` (writes at every cfg cycle offset of a
+       change)
+   * - F5
+     - A pop planned before the write is made in the first core cycle after
+       the response. That list keeps the old values, so the change waits for
+       it, but the bound promised pops 32 cfg cycles after the write.
+     - serious
+     - The 20-cycle bound counts from the lists in flight at the first
+       write, the one popped in the first core cycle after the response
+       included.
+     - ``+test=size_changes`` measures every wait against both bounds
+   * - F6
+     - A cfg reset holds the frame-size change, and with it every pop, for
+       as long as it is asserted. Release 1.0 stopped only sends. The text
+       did not say so.
+     - minor
+     - Stated: no pop while the cfg reset is asserted, drops included, and
+       pops resume within 20 cfg cycles after the release and the lists in
+       flight leaving.
+     - ``+test=cfg_reset`` and ``+test=size_changes`` (cfg reset while a
+       change is pending)
+   * - F7
+     - Row F1 said the four values change together, the interface that the
+       three registers change and ``PRB_PER_FRAME`` follows.
+     - minor
+     - One wording in both.
+     - Documents
+   * - F8
+     - Release 1.0 text in the plan and integration notes still said that
+       ``PRB_PER_FRAME`` reads 0 after a write and that a dropped
+       descriptor then counts 1.
+     - minor
+     - Rewritten for release 1.1, with release 1.0's behaviour named as
+       such.
+     - Documents
+   * - F9
+     - A list whose deadline passes near a write may be dropped with either
+       frame size, and the bench cannot see the pop at the ports.
+     - minor
+     - The bench reads the window's pop, so each list's frame size is known
+       exactly.
+     - ``+test=size_changes``, exact drop counts
+   * - F10
+     - Release 1.0: the pacing charge takes ``frame_length[13:0]``, while an
+       ``MTU`` of up to 16,383 allows frames of 16,401 bytes. With ``MTU`` =
+       16,382 and ``PRB_BYTES`` = 167 each frame is charged 16,384 bytes too
+       little.
+     - minor
+     - No RTL change. The interface limits ``MTU`` to 16,365.
+     - Interface and integration notes (known limits)

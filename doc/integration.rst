@@ -421,9 +421,17 @@ Known limits
   judged against that time.
 - When the air time has been invalid, after an air reset or a broken crossing,
   all lists waiting for release are dropped and counted.
-- While ``PRB_PER_FRAME`` reads 0, for up to 16 ``cfg_clk`` cycles after a cfg
-  reset or a write of ``MTU``, ``PRB_BYTES`` or ``COMP``, a dropped descriptor
-  adds 1 to its carrier's drop counter and not its number of frames.
+- While ``PRB_PER_FRAME`` reads 0 a dropped descriptor adds 1 to its
+  carrier's drop counter and not its number of frames. In release 1.1 that
+  happens only with ``PRB_BYTES`` at 0 or an ``MTU`` shorter than the header,
+  since no list is popped while the value is recomputed. In release 1.0 it
+  also happened for up to 16 ``cfg_clk`` cycles after a cfg reset or a write
+  of ``MTU``, ``PRB_BYTES`` or ``COMP``.
+- The frame size is bound to a list at its pop (Schio-FHS interface, Frame
+  size changes). Lists already waiting in the sorter when the host writes a
+  new frame size are sent with it.
+- ``MTU`` must be at most 16,365. The pacing charge counts a frame's length
+  in 14 bits, so a longer frame is charged 16,384 bytes too little.
 - The pacing bucket charges the frame and ``OVERHEAD`` bytes, not the MAC's
   padding. Frames shorter than 60 bytes, whose payload is under 26 bytes (24
   with ``udCompHdr``), are paced a little fast.

@@ -226,7 +226,9 @@ its length on the MAC stream plus ``OVERHEAD`` bytes from the bucket, in
 the cycle its first beat is loaded into the MAC output register. Dropped
 frames take nothing. The credit may go negative by up to one list's
 bytes. With the default ``RATE`` the long-run rate on the MAC stream,
-counting ``OVERHEAD`` bytes a frame, is 100 Gb/s.
+counting ``OVERHEAD`` bytes a frame, is 100 Gb/s. The charge counts a
+frame's length in 14 bits, so ``MTU`` must be at most 16,365 (frames of at
+most 16,383 bytes). A longer frame is charged 16,384 bytes too little.
 
 Frames
 ------
@@ -286,8 +288,9 @@ when the next frame is ready.
 Frame size changes
 ------------------
 
-A write of ``MTU``, ``PRB_BYTES`` or ``COMP`` does not reach the datapath at
-once. It makes a pending change, and lists are popped no more. The lists
+A write of ``MTU``, ``PRB_BYTES``, ``COMP`` or ``FRAME_SIZE`` does not reach
+the datapath at once. It makes a pending change, and lists are popped no
+more. The lists
 that were popped before go on with the frame size they started with: their
 frames are built, sent or dropped as late, and the descriptors of dropped
 lists are counted, all with the old values. Once no list is between its pop
@@ -299,7 +302,18 @@ frame has left the MAC output register, its late frames have been dropped
 (with any payload read and discarded), and a dropped list's descriptors
 have all been walked and counted. A list popped in the first ``core_clk``
 cycle after the write response is asserted still takes the old values.
-Later pops take the new ones. For example, with ``MTU`` = 1500,
+Later pops take the new ones.
+
+The frame size is bound to a list at its pop, not when the list is
+opened. Lists that wait in the sorter when the write is made are sent with
+the new frame size. To move from one format to another between two
+symbols, the host writes the new frame size after the last list of the old
+format has been popped (its packets counter has moved, or its window has
+opened and the list is in flight) and before the window of the first list
+of the new format opens. ``FRAME_SIZE`` holds all three registers in one
+word, so that a format that changes more than one of them is one change:
+three separate writes are up to three changes, and lists popped between
+them are sent with a mix of old and new values. For example, with ``MTU`` = 1500,
 ``PRB_BYTES`` = 48 and a 273-PRB section in flight, a write of
 ``PRB_BYTES`` = 28 leaves that section's frames at 30 PRBs of 48 bytes
 (frames of 1,474 bytes), and the first list popped after the change gets 53
@@ -309,26 +323,29 @@ The host sees the change as follows:
 
 - A read of ``MTU``, ``PRB_BYTES`` or ``COMP`` returns the value last
   written, pending or not.
-- ``STATUS[2]`` is high from the first ``cfg_clk`` cycle after the write's
-  response until pops resume. ``STATUS[15:8]`` shows the ``PRB_PER_FRAME``
+- ``STATUS[2]`` is high from the edge at which the write's response is
+  asserted until pops resume. ``STATUS[15:8]`` shows the ``PRB_PER_FRAME``
   in force, and 0 while it is being recomputed.
 - A second write while a change is pending joins it: the datapath takes the
-  latest value of each register. A write that comes after the registers
-  have taken their values, while ``PRB_PER_FRAME`` is still being
-  recomputed, makes a new change, which follows as soon as the
-  recomputation ends.
-- Pops resume at most 20 ``cfg_clk`` cycles after the lists popped before
-  the first write have left (as defined above), and at most 32 ``cfg_clk``
-  cycles after the last write of the three registers, whichever is later.
-  Drops cannot put a change off, because a dropped list is popped like
-  any other. Writes put it off only while they come less than 32
-  ``cfg_clk`` cycles apart.
+  latest value of each register. A write whose response is asserted at the
+  edge at which the registers take their values, or later while
+  ``PRB_PER_FRAME`` is still being recomputed, makes a new change, which
+  follows as soon as the recomputation ends.
+- Pops resume at most 20 ``cfg_clk`` cycles after the lists in flight at
+  the first write have left (those popped before it and the one that may be
+  popped in the first ``core_clk`` cycle after its response), and at most
+  32 ``cfg_clk`` cycles after the last write of the frame size, whichever
+  is later. Drops cannot put a change off, because a dropped list is
+  popped like any other. Writes put it off only while they come less than
+  32 ``cfg_clk`` cycles apart.
 
 The resets act on a change as follows:
 
 - ``cfg_rst_n`` replaces any pending change with the reset values, which
   the datapath then takes at the next list boundary. Until then it keeps
-  the frame size in force.
+  the frame size in force. No list is popped while the reset is asserted,
+  drops included, and pops resume at most 20 ``cfg_clk`` cycles after the
+  later of the reset's release and the lists in flight leaving.
 - ``core_rst_n`` ends every list in flight (see Clocks and resets), so a
   pending change is taken while the core is in reset.
 - ``air_rst_n`` has no effect on a change. Pops are held while the air time
@@ -423,6 +440,9 @@ Offset   Name              Acc   Reset         Fields
 0x028    COMP              RW    0             [0] enable: udCompHdr and reserved byte present,
                                                [15:8] ud_comp_hdr. Frame size, taken between
                                                lists
+0x02C    FRAME_SIZE        RW    0x003005DC    [13:0] MTU, [15] COMP enable, [23:16] PRB_BYTES,
+                                               [31:24] COMP ud_comp_hdr, written as one change;
+                                               reads what the three registers read
 0x030    MAC_DA_LO         RW    0             [31:0] destination MAC bits 31:0
 0x034    MAC_DA_HI         RW    0             [15:0] destination MAC bits 47:32
 0x038    MAC_SA_LO         RW    0             [31:0] source MAC bits 31:0

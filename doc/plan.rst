@@ -348,7 +348,8 @@ builder's descriptor queue. The builder splits each descriptor into
 eAxC ID from the header memory, sends one payload request per frame and merges
 the returned payload behind the 34-byte header (36 with ``udCompHdr``) onto the
 MAC stream. ``PRB_PER_FRAME`` is computed in the register block after each
-write of ``MTU``, ``PRB_BYTES`` or ``COMP``, and the datapath needs no divider.
+change of the frame size, and the datapath needs no divider. From release
+1.1 a change is taken only between lists (see Release 1.1 below).
 The builder keeps up to four payload requests outstanding, so that no idle
 beat appears inside or between frames.
 
@@ -459,8 +460,10 @@ Dropped lists
    The walker frees a dropped list's slots without payload requests or MAC
    beats and adds ``ceil(PRB count / PRB_PER_FRAME)`` per descriptor to the
    carrier's drop counter, the number of frames the builder would have made.
-   While ``PRB_PER_FRAME`` reads 0, as in its recompute after a cfg reset,
-   each descriptor adds 1.
+   While ``PRB_PER_FRAME`` reads 0 each descriptor adds 1. In release 1.1
+   that needs ``PRB_BYTES`` at 0 or an ``MTU`` shorter than the header,
+   because no list is popped during a recompute. In release 1.0 it also
+   happened during the recompute after a write or a cfg reset.
 
 Air time
    The core takes a Gray sample only if it equals the last value or the last
