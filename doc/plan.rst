@@ -990,3 +990,42 @@ pop-to-first-beat assertion in the builder checks only lists whose first
 frame starts at its first decision (see the README's open items). Widening
 it is an RTL change and waits for the next one that has a reason of its
 own.
+
+Release 1.1
+-----------
+
+Release 1.1 changes the RTL after the freeze for one reason, review row F1:
+a write of ``MTU``, ``PRB_BYTES`` or ``COMP`` under traffic broke the frames
+of the list in flight. The frame size is now taken between lists
+(Schio-FHS interface, Frame size changes). Release 1.0 stays as it was
+signed off: ``rtl/`` and the layout scripts still build it, and 1.1 is an
+ECO on its routed layout. The RTL change is the patch ``eco/rtl.patch``,
+which ``make eco-src`` applies to a copy under ``build/eco/src``.
+
+The change keeps every register that the datapath reads (``mtu``,
+``cfg_prb_bytes``, ``cfg_comp_en``, ``cfg_comp_hdr`` and
+``cfg_prb_per_frame``) with its name, clock gate and loads. It adds
+registers and next-state logic:
+
+=============================  ==================================================
+Unit                           Change
+=============================  ==================================================
+``fhs_regs``                   Written copies of the three registers (31 flops on
+                               the ungated ``cfg_clk``), a pending flag, the
+                               ``FRAME_SIZE`` word. The three clock gates of the
+                               frame size open on the apply instead of the write,
+                               and the divider starts on the apply. Reads return
+                               the written copies, ``STATUS[2]`` the hold
+``fhs_window``                 No pop is planned while ``frame_size_hold`` is
+                               high. A new flop ``list_idle`` tells the registers
+                               that no list is between a pop and the MAC output
+``fhs_builder``                A new flop ``builder_idle``: no descriptor, frame,
+                               payload or beat of a list left
+=============================  ==================================================
+
+The apply is ``frame_size_pending && list_idle``, taken at a ``cfg_clk``
+edge. ``list_idle`` is registered from ``!pop_plan && !claim`` and the
+walker's and builder's idle flops, so a pop planned in the cycle before the
+write still counts as in flight. The hold (pending or divider busy) is a
+``cfg_clk`` path into the window's pop condition, timed as any other
+cfg-to-core path.

@@ -1,6 +1,6 @@
 # Release 1.1, made as an ECO on the routed layout of release 1.0
 
-# The RTL and bench of release 1.1 are the 1.0 files with the patches in eco/ applied, in a copy. The copy is
+# The RTL, bench and proofs of release 1.1 are the 1.0 files with the patches in eco/ applied, in a copy. The copy is
 # patched afresh whenever a source or a patch changes, and a file whose content stays the same keeps its date,
 # so that synthesis and the ECO are not redone for nothing.
 ECO_DIR := build/eco
@@ -12,13 +12,27 @@ ECO_RTL_FILES := $(patsubst rtl/%,$(ECO_SRC)/rtl/%,$(RTL_FILES))
 
 eco-src: $(ECO_SRC)/patched
 
-$(ECO_SRC)/patched: $(RTL_FILES) $(wildcard tb/*.sv) $(ECO_PATCHES)
+$(ECO_SRC)/patched: $(RTL_FILES) $(wildcard tb/*.sv formal/*) $(ECO_PATCHES)
 	rm -rf $(ECO_DIR)/patching
 	mkdir -p $(ECO_DIR)/patching $(ECO_SRC)
-	cp -r rtl tb $(ECO_DIR)/patching/
+	cp -r rtl tb formal $(ECO_DIR)/patching/
 	for patch in $(ECO_PATCHES); do \
 	  patch -d $(ECO_DIR)/patching -p1 --no-backup-if-mismatch -s < $$patch || { echo "FAIL  $$patch does not apply"; exit 1; }; \
 	done
-	rsync -r --checksum --delete $(ECO_DIR)/patching/rtl $(ECO_DIR)/patching/tb $(ECO_SRC)/
+	rsync -r --checksum --delete $(ECO_DIR)/patching/rtl $(ECO_DIR)/patching/tb $(ECO_DIR)/patching/formal $(ECO_SRC)/
 	rm -rf $(ECO_DIR)/patching
 	md5sum $(ECO_PATCHES) > $@
+
+# Proofs of the walker's unreachable branches on the 1.1 RTL, run in the copy. The window's new hold input is
+# free in the proof of the release path.
+ECO_FORMAL_DIR := proofs
+
+.PHONY: eco-formal
+
+eco-formal: eco-src
+	rm -rf $(ECO_SRC)/$(ECO_FORMAL_DIR)
+	mkdir -p $(ECO_SRC)/$(ECO_FORMAL_DIR)
+	$(call formal-run,$(ECO_SRC),formal/fhs_walker.sby,prove,$(ECO_FORMAL_DIR)/walker_prove,$(FORMAL_PROPERTIES))
+	$(call formal-run,$(ECO_SRC),formal/fhs_walker.sby,reach,$(ECO_FORMAL_DIR)/walker_reach,$(FORMAL_COVERS))
+	$(call formal-run,$(ECO_SRC),formal/fhs_release.sby,prove,$(ECO_FORMAL_DIR)/release_prove,$(FORMAL_PROPERTIES))
+	$(call formal-run,$(ECO_SRC),formal/fhs_release.sby,reach,$(ECO_FORMAL_DIR)/release_reach,$(FORMAL_COVERS))
