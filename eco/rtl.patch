@@ -24,6 +24,31 @@
    // Checks
  
    // The walker sends the popped list's first descriptor in the next cycle
+@@ -557,6 +567,7 @@
+   // Pop to first beat: at most 7 cycles, not counting cycles held by mac_tready or plreq_ready.
+   // Each list parity has its own count, started at every pop that can open a list of that parity.
+   // A first push in cycle S reaches mac_tdata after the unheld cycles from the pop to S - 1 plus one.
++  // The wait ends at the list's first start, or at its first frame's drop, which leaves no first beat.
+   logic                  held;
+   logic [1:0]            first_wait;
+   logic [1:0][3:0]       first_cycles;
+@@ -575,13 +586,13 @@
+           first_cycles[p] <= first_cycles[p] + 4'd1;
+         if (popped && bd_valid && bd_first && arriving_parity == 1'(p))
+           first_wait[p] <= 1'b1;
+-        else if (decide && head_parity == 1'(p))
++        else if ((start || drop) && head_parity == 1'(p))
+           first_wait[p] <= 1'b0;
+       end
+     end
+   end
+ 
+-  assert property (@(posedge clk) disable iff (rst)
+-                   !(start && first_wait[head_parity]) || first_cycles[head_parity] <= 4'd6);
++  pop_to_first_beat: assert property (@(posedge clk) disable iff (rst)
++                                      !(start && first_wait[head_parity]) || first_cycles[head_parity] <= 4'd6);
+ 
+ endmodule
 --- a/rtl/fhs_regs.sv
 +++ b/rtl/fhs_regs.sv
 @@ -1,8 +1,9 @@
