@@ -31,6 +31,9 @@ include formal/formal.mk
 # Release 1.1, the ECO on the routed layout of release 1.0
 include eco/eco.mk
 
+# Single testbench runs of release 1.1 in the simulator, whose rules stand in tools/bench.mk
+include tools/bench.mk
+
 # Constraints and taps before routing, on the placed DEF that layout.mk names, else on the netlist
 EARLY_DESIGN ?= $(SYNTH_NETLIST)
 
