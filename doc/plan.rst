@@ -945,6 +945,205 @@ the air reset until the test takes its lists as gone, 200 to 3,000 core
 cycles after the air time is valid again. A list of the current time base may
 be dropped from its deadline until 1,500 ticks after it.
 
+Release 1.1
+~~~~~~~~~~~
+
+Release 1.1 takes a write of ``MTU``, ``PRB_BYTES`` or ``COMP`` only
+between lists (Schio-FHS interface, Frame size changes). Its testbench is
+the one above with ``eco/tb.patch`` applied, and ``make eco-src`` builds both
+into ``build/eco/src``. The twelve runs in ``eco/design.json`` are those of
+release 1.0 with a second test chained to two runs that had none:
+
+- ``+test=intake_burst +seed=8 +next=size_changes +next_seed=19``
+- ``+test=stall_cases +seed=10 +next=size_resets +next_seed=20``
+
+The reference model no longer splits a descriptor into frames at intake. A
+list keeps its descriptors and is split with the frame size that it takes
+at its pop. A write of one of the three registers gives its size to the
+lists popped after the first cycle in which its ``bvalid`` is high, and a
+cfg reset gives the reset values to the lists popped after the cycle that
+follows its first cfg edge.
+
+No port shows a pop, so the testbench works two ways. Sign-off runs it from
+the ports alone, because its mutant and gate-level checks build it on a flat
+netlist and its design check refuses a reference inside the design. A list
+then takes one of the sizes that were in force between its last descriptor
+and its first payload request, and its requests and frames decide which. A
+list that sent nothing may have been dropped with any of those sizes, so
+its carrier's drop counter may show any of the frame counts they give. Our
+own runs (``make eco-bench-check``, see ``tools/``) take
+``tb/fhs_tb_pops.sv`` as the top, which reads ``u_window.pop``, ``pop_list``
+and ``pop_drop`` inside the RTL. With the pops the model knows each list's
+size and the list that each descriptor joins, and every drop count is
+compared exactly, where release 1.0 accepted either count for a list that
+may have been dropped while ``PRB_PER_FRAME`` read 0.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 64 18
+
+   * - Check
+     - What it requires
+     - Runs
+   * - Frames
+     - Every frame, byte for byte, as built with its list's size. A frame
+       longer than MTU + 18 of that size, and one whose numPrbu is not what
+       that size gives, also fail with a message of their own.
+     - all
+   * - ``STATUS``
+     - Bit 2 high in a read whose address is taken from the cycle after the
+       first response of a change, while a list popped before the change
+       still has frames to send before its deadline. ``PRB_PER_FRAME`` is
+       the value in force before the change, that of a size written since,
+       or 0. Once the change has been taken, bit 2 is low and
+       ``PRB_PER_FRAME`` is that of the size last written. Bits 31:16 and
+       7:3 are 0.
+     - all
+   * - Read back
+     - ``MTU``, ``PRB_BYTES`` and ``COMP`` read the value last written,
+       pending or not, and the reset values right after a cfg reset.
+     - all
+   * - Lists in flight
+     - No list is popped after a change while a list popped before it still
+       has frames to send before its deadline, and no such list sends a
+       beat after that pop.
+     - own
+   * - Wait
+     - Pops resume at most 20 cfg cycles after the lists in flight have
+       left and at most 32 after the last response, whichever is later. The
+       first pop may follow up to 4 core cycles later. ``STATUS`` bit 2 is
+       low past that bound.
+     - own, a missing pop in ``size_changes`` only
+   * - Pop to first beat
+     - At most 7 cycles for every list popped to send (below).
+     - own
+
+The wait is judged where the bound is known and a list was ready at least
+4 cycles before the pop that ended the change. Every other change is counted
+by its reason in the run's log: a list in flight was dropped or reached its
+deadline (its end cannot be seen at the ports), a cfg or core reset took
+part, or no list could surely be popped, because the list at the head of
+the sorter still had a descriptor in intake, its window was not open, or
+``PRB_PER_FRAME`` was 0. Where a list was ready past the bound and no pop
+came, the run fails.
+
+``size_changes`` writes the three registers at random cycles, one to three
+writes at a time so that later ones find a change pending, 30% of them with
+some byte strobes off, and sets ``COMP.enable`` both ways. At most three
+lists of one to three descriptors of 1 to 120 PRBs are in flight. For its
+first 16,000 cycles every list must be sent. For the next 16,000 the MAC
+stalls at times on the first frame of a list past that list's deadline, so
+that its other frames are dropped as late while a second list passes its
+deadline in the sorter and is dropped at its pop, and every eighth write
+step sets ``PRB_BYTES`` to 0 or ``MTU`` below the header and one PRB for 100
+to 600 cycles. The test fails if it had no write within 64 cycles of the one
+before, no ``PRB_PER_FRAME`` of 0, no list that sent nothing or no frame
+dropped as late. ``size_resets`` holds a list in flight on a MAC stall with
+a ``PRB_BYTES`` write pending and gives a cfg reset, then does the same with
+an ``MTU`` write and a core reset. The list in flight keeps the size it was
+popped with, the next list takes the reset values and not the written ones,
+and after the core reset no change is pending and the next list takes the
+written ``MTU``.
+
+Pop to first beat
+^^^^^^^^^^^^^^^^^
+
+For every list popped to send, the testbench counts the cycles from the pop
+to the first beat of the list's first frame on ``mac_tdata``, less the
+cycles from the pop to the one before that beat in which ``mac_tready`` was
+low with ``mac_tvalid`` high or ``plreq_valid`` was high with ``plreq_ready``
+low. The limit is 7. We found no other cycle that had to be left out. Two
+kinds of list have no first beat and are counted apart: a list whose every
+frame was dropped as late (lateness follows the list's deadline, so once a
+frame is late the rest are too), and a list that a core reset ended. A run
+fails if its measured lists and these two do not add up to its pops to
+send. The RTL assertion in the builder counts from the pop to the cycle that
+loads the first beat, so its limit of 6 is the same bound.
+
+``make eco-bench-check`` (Poppy, four states) gave:
+
+==========================================  ========  =====  ==========  ==========
+Run                                         Measured  Worst  All frames  Core reset
+                                                             late
+==========================================  ========  =====  ==========  ==========
+``workload``                                416       7      0           0
+``random``                                  341       7      0           0
+``core_reset``, ``latch_reset``             308       7      0           1
+``cfg_reset``, ``axil_resets``              288       7      0           0
+``air_reset``, ``crossing_resets``          302       7      0           0
+``reset_sweep``, ``reset_pairs``            491       7      0           20
+``sorter_fill``                             345       7      0           0
+``short_frames``, ``list_chain``            96        7      0           0
+``intake_burst``, ``size_changes``          140       7      1           0
+``drop_storm``, ``counter_updates``         11        7      9           0
+``stall_cases``, ``size_resets``            106       7      4           1
+``registers``, ``queue_worst``              67        7      1           0
+==========================================  ========  =====  ==========  ==========
+
+All 2,911 lists met the limit, and every run had lists at exactly 7. In the
+same runs ``size_changes`` judged 10 of its 49 changes against the wait
+bound, with a least slack of 4 core cycles. Over 204 further seeds of
+``size_changes`` alone (Verilator), 3,348 of 10,171 changes were judged and
+the least slack was 1 core cycle, in 20 seeds. In the case we traced (seed
+19), a write was answered while ``PRB_PER_FRAME`` was being recomputed for
+the change before it, so it waited for a second recomputation.
+
+Sign-off of the 1.1 bench
+^^^^^^^^^^^^^^^^^^^^^^^^^
+
+``signoff/schio_fhs_1_1.faults.toml`` holds the faults of release 1.1 for
+its sign-off configuration. Both builds run ``make eco-src``, because a fault
+reaches the 1.1 RTL only through the patched copy.
+
+=========================  =========================================  ===============================================
+Fault                      Hazard                                     Caught by
+=========================  =========================================  ===============================================
+``size_applied_at_once``   Release 1.0's behaviour: a write taken     bench, ``intake_burst``, ``size_changes`` run
+                           without waiting for the lists in flight    (a payload byte of a list whose size changed
+                           (a patch of ``eco/rtl.patch``)             under it)
+``frames_accept_late``     First beat 8 cycles after the pop          ``make eco-bench-run`` of ``short_frames``,
+                                                                      with the pop-to-first-beat message
+=========================  =========================================  ===============================================
+
+With ``signoff run signoff/schio_fhs_1_1.toml -j 4``, where
+``signoff/schio_fhs_1_1.toml`` is the release 1.0 configuration with
+``eco/design.json`` and these faults, and with the RTL change of
+``eco/rtl.patch`` under review:
+
+==============================  ==========================================================
+Check                           Result
+==============================  ==========================================================
+design                          Pass
+bench                           All 12 runs pass, 29.4 s of Verilator time in all
+coverage                        Lines 100% (1,290), branches 581 of 582, the one left the
+                                builder branch that release 1.0 leaves uncovered
+mutants                         27 of 30 and 19 of 20 caught
+faults                          Both caught, in 7.2 minutes
+==============================  ==========================================================
+
+The mutants that survive are the three of release 1.0 (the Gray
+synchronizer's reset term, the sorter's sweep and the list table's
+``read_upper``) and one in the new logic, ``!pop_plan`` stuck at 1 in the
+window's ``list_idle``. That one cannot change an output. A pop is planned
+only while no change is pending and ``PRB_PER_FRAME`` is not being
+recomputed, and both flags change only at cfg edges, so in the core cycle
+after a planned pop, which is the one that a cfg edge can sample, the
+registers see no pending change to take. The mutant passed all twelve runs
+and 16 seeds of ``size_changes`` with the pops read.
+
+These points remain open:
+
+- The pops are seen only in our own runs of the RTL. Sign-off's bench and
+  mutant runs, and its gate-level runs once release 1.1 has a layout, do
+  without the pop-to-first-beat check, the check on lists popped while a
+  change waits and the wait bound, and there a list dropped near a change
+  may count any of the frame counts of its possible sizes.
+- ``size_applied_at_once`` edits the draft of ``eco/rtl.patch`` and has to be
+  made again when that patch changes.
+- The wait bound is judged for about a third of the changes. The end of a
+  dropped list's walk and of a frame dropped as late without a payload
+  request cannot be seen at the ports.
+
 Size
 ----
 
