@@ -945,8 +945,8 @@ the air reset until the test takes its lists as gone, 200 to 3,000 core
 cycles after the air time is valid again. A list of the current time base may
 be dropped from its deadline until 1,500 ticks after it.
 
-Release 1.1
-~~~~~~~~~~~
+Release 1.1 testbench
+~~~~~~~~~~~~~~~~~~~~~
 
 Release 1.1 takes a write of ``MTU``, ``PRB_BYTES`` or ``COMP`` only
 between lists (Schio-FHS interface, Frame size changes). Its testbench is

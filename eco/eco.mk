@@ -36,3 +36,12 @@ eco-formal: eco-src
 	$(call formal-run,$(ECO_SRC),formal/fhs_walker.sby,reach,$(ECO_FORMAL_DIR)/walker_reach,$(FORMAL_COVERS))
 	$(call formal-run,$(ECO_SRC),formal/fhs_release.sby,prove,$(ECO_FORMAL_DIR)/release_prove,$(FORMAL_PROPERTIES))
 	$(call formal-run,$(ECO_SRC),formal/fhs_release.sby,reach,$(ECO_FORMAL_DIR)/release_reach,$(FORMAL_COVERS))
+
+# Synthesis of the 1.1 RTL with the same script and settings as release 1.0. Its netlist is the 1.1 files.synth.
+ECO_SYNTH_DIR := $(ECO_DIR)/synth
+ECO_SYNTH_NETLIST := $(ECO_SYNTH_DIR)/schio_fhs.v
+
+.PHONY: eco-synth
+
+eco-synth: eco-src
+	$(MAKE) --no-print-directory synth RTL_FILES="$(ECO_RTL_FILES)" SYNTH_DIR=$(ECO_SYNTH_DIR)
