@@ -111,6 +111,27 @@ source [file join $eco_dir .. flow global_route_prepare.tcl]
 global_route -start_incremental
 source $::env(ECO_NETLIST_HOOK)
 
+# A new cell may take the name of a 1.0 cell that the netlist removed, since
+# the two syntheses number their gates alike. Such a cell is renamed, so that
+# every name of the start stands for the start's own cell.
+set renamed 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $start_insts $name]} {
+    continue
+  }
+  lassign [dict get $start_insts $name] master location
+  if {[[$inst getMaster] getName] ne $master || [$inst getLocation] ne $location} {
+    set new_name "eco_$name"
+    while {[$block findInst $new_name] ne "NULL"} {
+      set new_name "eco_$new_name"
+    }
+    $inst rename $new_name
+    incr renamed
+  }
+}
+utl::info FLW 1006 "$renamed new cells renamed off the names of removed 1.0 cells."
+
 # A case in tests/cases may change the layout once the new netlist is in
 if {[info exists ::env(ECO_EDIT)] && $::env(ECO_EDIT) ne ""} {
   source $::env(ECO_EDIT)
