@@ -28,8 +28,15 @@ include tools/checks.mk
 # Proofs of the branches that coverage excludes
 include formal/formal.mk
 
-# Release 1.1, the ECO on the routed layout of release 1.0
+# Release 1.1: the patched RTL and its synthesis, then the ECO on the 1.0 layout, whose rules stand in
+# tools/eco.mk
 include eco/eco.mk
+include tools/eco.mk
+
+# Release 1.1 to GDS from a clean checkout: the 1.0 layout to its own GDS, then the ECO on it
+.PHONY: gds-1.1
+gds-1.1: gds
+	$(MAKE) eco-gds
 
 # Single testbench runs of release 1.1 in the simulator, whose rules stand in tools/bench.mk
 include tools/bench.mk
@@ -44,16 +51,22 @@ early: $(EARLY_DESIGN)
 lock:
 	signoff run $(SIGNOFF_CONFIG) -j 8 --only lock,design --out build/signoff_lock
 
-# Continuous integration: sign-off of the lock, design, bench, coverage and mutants, the formal proofs
+# Continuous integration: sign-off of the lock, design and bench of release 1.0, and of the lock, design,
+# bench, coverage and mutants of release 1.1 with its own bench runs and proofs, the formal proofs
 # behind the coverage exclusions with their bad inputs, the flow through
 # placement with its legality and supply checks, equivalence of the placed netlist, early sign-off
-# of the placed layout, and the floorplan and scan targets
+# of the placed layout, and the floorplan and scan targets. Release 1.0's RTL and bench no longer
+# change, so its coverage and mutants are left to its release record.
 CI_DIR := build/ci
+SIGNOFF_CONFIG_1_1 := signoff/schio_fhs_1_1.toml
 
 .PHONY: ci
 ci:
 	mkdir -p $(CI_DIR)
-	signoff run $(SIGNOFF_CONFIG) -j 8 --only lock,design,bench,coverage,mutants --out $(CI_DIR)/signoff
+	signoff run $(SIGNOFF_CONFIG) -j 8 --only lock,design,bench --out $(CI_DIR)/signoff
+	$(MAKE) eco-src
+	signoff run $(SIGNOFF_CONFIG_1_1) -j 8 --only lock,design,bench,coverage,mutants --out $(CI_DIR)/signoff_1_1
+	$(MAKE) eco-bench-check eco-formal
 	$(MAKE) formal formal-cases
 	$(MAKE) place
 	$(MAKE) equiv EQUIV_NETLIST=$(PNR_RESULTS)/3_place.v

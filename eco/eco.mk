@@ -45,3 +45,30 @@ ECO_SYNTH_NETLIST := $(ECO_SYNTH_DIR)/schio_fhs.v
 
 eco-synth: eco-src
 	$(MAKE) --no-print-directory synth RTL_FILES="$(ECO_RTL_FILES)" SYNTH_DIR=$(ECO_SYNTH_DIR)
+
+ECO_NETLIST := $(ECO_SYNTH_NETLIST)
+
+# The layout ECO writes a flow variant of its own beside the 1.0 results. A scan link whose inverters
+# come out odd once a register is gone gets this inverter in the netlist that the layout takes on.
+ECO_VARIANT := eco_1_1
+ECO_SCAN_DIR := $(ECO_DIR)/scan
+ECO_SCAN_INVERTER := INVx2_ASAP7_75t_R
+
+# The 1.1 RTL in the order of the 1.0 list, and its sorter depth, for the equivalence target
+eco_rtl_files = $(ECO_RTL_FILES)
+eco_sort_depth = $$(sed -n 's/^ *parameter int SORT_DEPTH = \([0-9]*\).*/\1/p' $(ECO_SRC)/rtl/schio_fhs.sv)
+
+# The frozen table of the 1.1 sign-off configuration lists the cells that the ECO removed and the registers
+# it added. It is written from the ECO's size report, and the check fails when the committed file differs.
+ECO_FROZEN := signoff/schio_fhs_1_1.frozen.toml
+
+.PHONY: eco-frozen eco-frozen-check
+
+eco-frozen: eco-layout
+	python3 eco/frozen_except.py $(ECO_REPORTS)/6_1_eco_size.rpt $(ECO_FROZEN)
+
+eco-frozen-check: eco-layout
+	python3 eco/frozen_except.py $(ECO_REPORTS)/6_1_eco_size.rpt $(ECO_DIR)/frozen.toml
+	@cmp -s $(ECO_DIR)/frozen.toml $(ECO_FROZEN) || { echo "FAIL  $(ECO_FROZEN) is not the last ECO's: run make eco-frozen"; \
+	  diff $(ECO_FROZEN) $(ECO_DIR)/frozen.toml | head -n 10; exit 1; }
+	@echo "PASS  $(ECO_FROZEN) lists the last ECO's removed cells and new registers"
