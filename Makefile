@@ -73,14 +73,30 @@ ci:
 	signoff run $(SIGNOFF_CONFIG) -j 8 --early $(PNR_PLACED_DEF) --out $(CI_DIR)/early
 	$(MAKE) layout-check layout-check-cases
 
-# Full sign-off: the layout from a clean build to GDS, the sign-off command, the project's own checks
-# and the formal proofs. All run even when one fails, and the target fails if any does. The pin skew
-# check reads the parasitics that sign-off extracted, so that its limits are sign-off's.
+# Full sign-off of release 1.1: the 1.0 layout from a clean build to GDS, which must equal the released
+# one, the ECO on it to its own GDS, the sign-off command with the 1.1 configuration, the project's own
+# checks on the ECO's layout, the formal proofs, the bench runs that read the pops and the equivalence of
+# the ECO's netlist. All run even when one fails, and the target fails if any does. The pin skew check
+# reads the parasitics that sign-off extracted, so that its limits are sign-off's.
 SIGNOFF_FLAGS ?=
 SIGNOFF_DIR := build/signoff/schio_fhs
+SIGNOFF_DIR_1_1 := build/signoff/schio_fhs-1.1
+ECO_CHECKS = CHECKS_RESULTS=$(ECO_RESULTS) CHECKS_DIR=$(ECO_DIR)/checks RTL_FILES="$(ECO_RTL_FILES)" \
+  PIN_SKEW_SPEF_SS=$(SIGNOFF_DIR_1_1)/parasitics/SS.spef PIN_SKEW_SPEF_FF=$(SIGNOFF_DIR_1_1)/parasitics/FF.spef
 
-.PHONY: signoff
+.PHONY: signoff signoff-1.0
+
 signoff:
+	$(MAKE) gds-1.1
+	status=0; \
+	$(MAKE) eco-start-check eco-frozen-check || status=1; \
+	signoff run $(SIGNOFF_CONFIG_1_1) -j 8 $(SIGNOFF_FLAGS) --out $(SIGNOFF_DIR_1_1) || status=1; \
+	$(MAKE) -k own-checks $(ECO_CHECKS) || status=1; \
+	$(MAKE) -k eco-formal eco-bench-check eco-equiv || status=1; \
+	exit $$status
+
+# Release 1.0's own sign-off, on the 1.0 layout
+signoff-1.0:
 	$(MAKE) gds
 	status=0; \
 	signoff run $(SIGNOFF_CONFIG) -j 8 $(SIGNOFF_FLAGS) --out $(SIGNOFF_DIR) || status=1; \
@@ -90,10 +106,15 @@ signoff:
 	exit $$status
 
 # Release: the full sign-off with the release bars, under which nothing may be open, then the hand-off
-# views and their check. Run it from a clean checkout.
+# views of release 1.1, their check, and their timing models against those of 1.0. Run it from a clean
+# checkout. Release 1.0 is made by this target at its own commit.
+ECO_HANDOFF = HANDOFF_LAYOUT=$(ECO_RESULTS) HANDOFF_SIGNOFF=$(SIGNOFF_DIR_1_1) HANDOFF_DIR=$(ECO_HANDOFF_DIR) \
+  HANDOFF_WORK=$(ECO_DIR)/handoff_work
+
 .PHONY: release
 release:
 	status=0; \
 	$(MAKE) signoff SIGNOFF_FLAGS=--release || status=1; \
-	$(MAKE) handoff handoff-check || status=1; \
+	$(MAKE) handoff handoff-check $(ECO_HANDOFF) || status=1; \
+	$(MAKE) eco-model-changes || status=1; \
 	exit $$status

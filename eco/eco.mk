@@ -72,3 +72,27 @@ eco-frozen-check: eco-layout
 	@cmp -s $(ECO_DIR)/frozen.toml $(ECO_FROZEN) || { echo "FAIL  $(ECO_FROZEN) is not the last ECO's: run make eco-frozen"; \
 	  diff $(ECO_FROZEN) $(ECO_DIR)/frozen.toml | head -n 10; exit 1; }
 	@echo "PASS  $(ECO_FROZEN) lists the last ECO's removed cells and new registers"
+
+# The start of the ECO is the 1.0 layout rebuilt from this checkout. Its final DEF must be the released one,
+# whose MD5 sum the release record of 1.0 gives.
+.PHONY: eco-start-check
+
+eco-start-check: final
+	@md5sum -c --status eco/start.md5 || { echo "FAIL  the rebuilt 1.0 DEF is not the released one:"; \
+	  md5sum $(PNR_RESULTS)/6_final.def; cat eco/start.md5; exit 1; }
+	@echo "PASS  the rebuilt 1.0 DEF is the released one ($$(cut -c1-8 eco/start.md5))"
+
+# Timing models of the 1.1 hand-off against those of 1.0, arc by arc, for the integration notes
+ECO_HANDOFF_DIR := build/handoff_1_1
+ECO_MODEL_CHANGES := $(ECO_HANDOFF_DIR)/model_changes
+
+.PHONY: eco-model-changes
+
+eco-model-changes:
+	$(MAKE) --no-print-directory $(foreach set,$(HANDOFF_SETS),$(HANDOFF_DIR)/schio_fhs_$(set).lib)
+	mkdir -p $(ECO_MODEL_CHANGES)
+	@for set in $(HANDOFF_SETS); do \
+	  python3 flow/handoff_model_diff.py $(HANDOFF_DIR)/schio_fhs_$$set.lib $(ECO_HANDOFF_DIR)/schio_fhs_$$set.lib 1.0 \
+	    > $(ECO_MODEL_CHANGES)/$$set.txt || exit 1; \
+	  echo "$$set: $$(head -n 1 $(ECO_MODEL_CHANGES)/$$set.txt)"; \
+	done
