@@ -1228,3 +1228,45 @@ walker's and builder's idle flops, so a pop planned in the cycle before the
 write still counts as in flight. The hold (pending or divider busy) is a
 ``cfg_clk`` path into the window's pop condition, timed as any other
 cfg-to-core path.
+
+Layout ECO
+~~~~~~~~~~
+
+The patched copy is synthesized by the 1.0 script, and the new netlist is
+brought into a copy of the routed 1.0 database (``6_final.odb`` of the
+rebuilt 1.0 layout, whose DEF must equal the released one) rather than laid
+out again. Everything of 1.0 that still serves keeps its cell, place and
+wires.
+
+The netlist and the layout are paired by register name. Synthesis appends
+the cell kind to a register's name, and that changes with its reset or
+enable, so registers are paired without it. The 1.1 ``u_regs.mtu[0]``, which
+has lost its reset, is the 1.0 ``u_regs.mtu[0]`` in the same place. The
+fan-in of each register, memory input and output port whose function
+changed is rebuilt from the new netlist, and 1.0 gates that then drive
+nothing are removed. The new cells go into free sites near their loads with
+every 1.0 cell locked. The two syntheses number their gates alike, so a new
+gate that comes with the name of a removed 1.0 gate is renamed ``eco_NAME``.
+
+The clock tree gains no cell and no level. Each new register goes onto an
+existing leaf net of its own clock, the one behind the same clock gate or
+the ungated one as in the netlist, choosing the leaf with a register pin
+nearest to it. Only nets that clocked registers in 1.0 count as leaves, and
+the offset groups do not. The ECO reports each new register's clock
+arrival against the mean of its clock's flops.
+
+Each new flop becomes a scan flop and joins a chain of its own clock at the
+link where it adds the least wire, with its scan enable from the nearest net
+of the ``scan_en`` tree. No port is added. A link into ``scan_out`` is never
+chosen, so every chain still ends on the reset-cleared flop of 1.0, and a
+new synchronizer stage would stay out of the chains as in 1.0. Only the
+touched nets are routed again. On the extracted layout, slew and
+capacitance are repaired where a new net breaks a limit, and setup and hold
+as the 1.0 ECO does, where they miss.
+
+Sign-off judges the result with ``signoff/schio_fhs_1_1.toml``, whose
+``[frozen]`` table holds the ports, pins, pin order, outline, placement and
+clock tree of the 1.0 ``6_final.def``. Its exceptions, the removed 1.0 cells
+and the new registers, are written from the ECO's size report into
+``signoff/schio_fhs_1_1.frozen.toml``, and ``make eco-frozen-check`` fails
+when the committed list is not the last ECO's.
