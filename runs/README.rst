@@ -45,6 +45,7 @@ Run  Stage reached           Setup SS / FF ps   Hold SS / FF ps    Overflow  DRC
 24c  GDS, trial copy         +208.5 / +426.4    +28.5 / +7.6       0         0    7,962      4:51     ``r24_offsets_both_corners.rst``
 24   GDS, full sign-off      +211.3 / +427.7    +30.5 / +11.8      0         0    8,056      3:57     ``r24_offsets_both_corners.rst``
 25   release, clean clone    +211.3 / +427.7    +30.5 / +11.8      0         0    8,056      58:00    ``r25_release_1_0.rst``
+26   1.1 ECO, part sign-off  +174.5 / +427.4    +30.5 / +11.8      -         0    8,076      1:25     ``r26_eco_1_1.rst``
 ===  ======================  =================  =================  ========  ===  =========  =======  ==========================
 
 Runs 1 and 2 list their area from the design area that the flow reports,
@@ -56,6 +57,9 @@ cell. Trials 24a to 24c ran on copies of the flow, 24b on 6 threads and 24c
 on 4, and the times of 24a and 24b include the flow's slow start of each
 stage that run 24 removed. Run 25 is ``make release`` from a clean clone
 of commit bc67f58, which rebuilt run 24's netlist and DEF exactly, and its
-time counts everything from synthesis to the hand-off check. The full sign-off of each release and the commit
+time counts everything from synthesis to the hand-off check. Run 26 is the
+ECO of release 1.1 on run 24's database, with its own netlist of 48,281
+cells. Its time counts the ECO, the final report and the GDS, and its
+global routing was incremental, so no overflow was read. The full sign-off of each release and the commit
 it was run from are given in the README, with the figures in
 ``runs/signoff.csv``.
