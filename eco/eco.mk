@@ -96,3 +96,9 @@ eco-model-changes:
 	    > $(ECO_MODEL_CHANGES)/$$set.txt || exit 1; \
 	  echo "$$set: $$(head -n 1 $(ECO_MODEL_CHANGES)/$$set.txt)"; \
 	done
+
+# The 1.1 netlist as a DEF without floorplan, for a planted fault that the netlist alone shows
+.PHONY: eco-netlist-def
+
+eco-netlist-def: eco-src
+	$(MAKE) --no-print-directory netlist-def RTL_FILES="$(ECO_RTL_FILES)" SYNTH_DIR=$(ECO_SYNTH_DIR) SYNTH_THREADS=4

@@ -18,3 +18,44 @@ patch = "tests/cases/fault_frames_accept_late.patch"
 build = "make eco-src"
 command = "make eco-bench-run BENCH_RUN='+test=short_frames +seed=7'"
 says = "ERROR pop to first beat:"
+
+# The faults of release 1.0, planted in release 1.1. A patch of rtl/ reaches the 1.1 copy through
+# make eco-src, whose patches still apply on top of it.
+
+# Descriptor write queue overflow: desc_tready without the queue room term (S1)
+[[fault]]
+name = "intake_no_queue_room"
+patch = "tests/cases/fault_intake_no_queue_room.patch"
+build = "make eco-src"
+fails = "bench"
+
+# The same queue overflow, against a walker that holds one bank in every cycle. The intake, list
+# table and store are the same in both releases.
+[[fault]]
+name = "intake_no_queue_room_unit"
+patch = "tests/cases/fault_intake_no_queue_room.patch"
+command = "make queue-check"
+says = "FAIL  write queue: a push found all 16 entries held"
+
+# Gray bits of the air time skewed past the core sample window: the 600 ps bound removed (S4). The slack
+# check extracts and times the whole layout twice, so this fault runs only for a release.
+[[fault]]
+name = "gray_bus_unbounded"
+patch = "tests/cases/fault_gray_bus_unbounded.patch"
+fails = "slack:setup/func/SS"
+release = true
+
+# Metastable air time in the core: one stage of the Gray synchronizer removed. The build synthesizes
+# the faulty 1.1 copy and writes its netlist as a DEF, which the patch names in place of the ECO's.
+[[fault]]
+name = "gray_sync_one_stage"
+patch = "tests/cases/fault_gray_sync_one_stage_1_1.patch"
+build = "make eco-netlist-def"
+fails = "crossings:synchroniser/u_airtime.air_gray*"
+
+# First beat of a popped list 8 cycles after the pop: the pop permission allows one beat too many
+[[fault]]
+name = "builder_pop_beats"
+patch = "tests/cases/fault_builder_pop_beats.patch"
+build = "make eco-src"
+fails = "bench:run/test=random,seed=1"
