@@ -26,7 +26,8 @@ eco-bench-run: eco-src
 	  grep -m 5 -E "ERROR|^BENCH (PASS|FAIL)" $(ECO_BENCH_LOG); \
 	  grep -q "^BENCH PASS" $(ECO_BENCH_LOG) && [ $$status -eq 0 ]
 
-# Every run of eco/design.json, one after the other, with the pop-to-first-beat figures of each
+# Every run of eco/design.json, one after the other, with the pop-to-first-beat and frame size
+# change figures of each
 eco-bench-check: eco-src
 	rm -rf $(ECO_BENCH_RUNS)
 	mkdir -p $(ECO_BENCH_RUNS)
@@ -38,7 +39,57 @@ eco-bench-check: eco-src
 	  $(call eco_bench_sim,$$args) > $$log 2>&1; code=$$?; \
 	  if grep -q "^BENCH PASS" $$log && [ $$code -eq 0 ]; then verdict=PASS; else verdict=FAIL; status=1; fi; \
 	  echo "$$verdict  $$args"; \
-	  grep -h -E "pop to first beat: [0-9]+ lists|frame size changes: [0-9]+," $$log | sed 's/^\[[^]]*\] /      /'; \
+	  grep -h -E "pop to first beat: [0-9]+ lists|frame size changes: [0-9]+,|bound set by|around an apply|taken at the edge" $$log \
+	    | sed 's/^\[[^]]*\] /      /'; \
 	  grep -m 3 -E "ERROR|Error" $$log; \
 	done < $(ECO_BENCH_RUNS)/runs.txt; \
+	exit $$status
+
+# Further seeds of single tests, in both ways: Poppy with the pops read, and the bench alone in
+# Verilator, built as sign-off builds it and judged from the ports. Each test of ECO_SEED_TESTS
+# runs with +seed=N for every N of ECO_SEEDS, and the figures of the Poppy runs are summed.
+ECO_SEED_TESTS ?= size_changes size_resets
+ECO_SEEDS ?= $(shell seq 101 130)
+ECO_SEED_RUNS = $(ECO_DIR)/bench_seeds
+ECO_VERILATED = $(ECO_SEED_RUNS)/verilator/bench
+
+$(ECO_VERILATED): $(ECO_SRC)/patched $(wildcard models/*.v)
+	rm -rf $(@D)
+	mkdir -p $(@D)
+	verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT -Wno-MODDUP \
+	  -Wno-TIMESCALEMOD -Wno-ZERODLY --x-initial unique --x-assign unique -j 4 --Mdir $(@D) \
+	  --top-module schio_fhs_tb -o bench $(wildcard models/*.v) $(ECO_RTL_FILES) \
+	  $(filter-out %/fhs_tb_pops.sv,$(ECO_BENCH_FILES)) > $(ECO_SEED_RUNS)/verilator.log 2>&1 \
+	  || (tail -n 20 $(ECO_SEED_RUNS)/verilator.log; exit 1)
+
+.PHONY: eco-bench-seeds
+
+eco-bench-seeds: eco-src $(ECO_VERILATED)
+	rm -f $(ECO_SEED_RUNS)/*.pops.log $(ECO_SEED_RUNS)/*.ports.log
+	@echo "Poppy with the pops, Verilator from the ports"
+	@status=0; \
+	for test in $(ECO_SEED_TESTS); do for seed in $(ECO_SEEDS); do \
+	  args="+test=$$test +seed=$$seed"; \
+	  pops=$(ECO_SEED_RUNS)/$$test.$$seed.pops.log; ports=$(ECO_SEED_RUNS)/$$test.$$seed.ports.log; \
+	  $(call eco_bench_sim,$$args) > $$pops 2>&1; code=$$?; \
+	  if grep -q "^BENCH PASS" $$pops && [ $$code -eq 0 ]; then way1=PASS; else way1=FAIL; status=1; fi; \
+	  timeout $(BENCH_TIMEOUT) $(ECO_VERILATED) +verilator+seed+$$seed $$args +period_ns=$(BENCH_PERIOD_NS) > $$ports 2>&1; code=$$?; \
+	  if grep -q "^BENCH PASS" $$ports && [ $$code -eq 0 ]; then way2=PASS; else way2=FAIL; status=1; fi; \
+	  echo "$$way1 $$way2  $$args"; \
+	  grep -h -m 1 "ERROR" $$pops $$ports | sed 's/^/      /'; \
+	done; done; \
+	for test in $(ECO_SEED_TESTS); do \
+	  echo "$$test, Poppy runs:"; \
+	  grep -h -o -E "pop to first beat: [0-9]+ lists measured, worst -?[0-9]+" $(ECO_SEED_RUNS)/$$test.*.pops.log \
+	    | awk '{ lists += $$5; if ($$9 > worst) worst = $$9 } \
+	           END { printf "      pop to first beat: %d lists measured, worst %d cycles\n", lists, worst }'; \
+	  grep -h -o -E "frame size changes: [0-9]+, [0-9a-z]+" $(ECO_SEED_RUNS)/$$test.*.pops.log \
+	    | awk '{ changes += $$4; judged += $$5 } \
+	           END { printf "      frame size changes: %d, %d judged against the bound on the wait\n", changes, judged }'; \
+	  grep -h -o -E "bound set by [a-z ]+: [0-9]+, least slack -?[0-9]+" $(ECO_SEED_RUNS)/$$test.*.pops.log \
+	    | sed 's/bound set by \(.*\): \([0-9]*\), least slack \(.*\)/\2 \3 \1/' \
+	    | awk '{ by = $$3; for (i = 4; i <= NF; i++) by = by " " $$i; count[by] += $$1; \
+	             if (!(by in least) || $$2 < least[by]) least[by] = $$2 } \
+	           END { for (by in count) printf "      bound set by %s: %d changes, least slack %d cycles\n", by, count[by], least[by] }'; \
+	done; \
 	exit $$status
