@@ -20,3 +20,24 @@ schio_fhs,setup_slack_ns,0.229032
 schio_fhs,synth_cells,47829
 schio_fhs,timed_endpoints,47966
 schio_fhs,wire_length_um,396876
+schio_fhs-1.1,bench_cycles,44059
+schio_fhs-1.1,bench_intake_rate,0.9662
+schio_fhs-1.1,bench_line_gbps,100.233
+schio_fhs-1.1,bench_queue_worst_cycles,179
+schio_fhs-1.1,bench_release_latency_cycles,17
+schio_fhs-1.1,bench_short_frame_gbps_0,99.981
+schio_fhs-1.1,bench_short_frame_gbps_1,99.942
+schio_fhs-1.1,bench_store_slots_used,1017
+schio_fhs-1.1,cell_area_um2,8089.32
+schio_fhs-1.1,core_area_um2,24270.5
+schio_fhs-1.1,die_area_um2,26211.3
+schio_fhs-1.1,excepted_endpoints,177
+schio_fhs-1.1,exceptions,11
+schio_fhs-1.1,hold_slack_ns,0.01177
+schio_fhs-1.1,max_delays_ns,1.84121
+schio_fhs-1.1,period_ns,1.24121
+schio_fhs-1.1,power_mw,51.5472
+schio_fhs-1.1,setup_slack_ns,0.169415
+schio_fhs-1.1,synth_cells,47880
+schio_fhs-1.1,timed_endpoints,48102
+schio_fhs-1.1,wire_length_um,401191
