@@ -93,3 +93,34 @@ eco-bench-seeds: eco-src $(ECO_VERILATED)
 	           END { for (by in count) printf "      bound set by %s: %d changes, least slack %d cycles\n", by, count[by], least[by] }'; \
 	done; \
 	exit $$status
+
+# The bench's checks of the frame size change on bad inputs: each patch in tests/cases edits
+# eco/rtl.patch, is planted in a copy of the sources, and its run with the pops read must fail
+# with the message given, which a run that cannot start never prints
+ECO_CASES = $(ECO_DIR)/bench_cases
+
+eco_case_sim = timeout $(BENCH_TIMEOUT) poppy sim --threads 4 --build-threads 4 --timescale 1ns/1ps \
+  $(patsubst $(ECO_SRC)/%,$(ECO_CASES)/$(1)/src/%,$(ECO_RTL_FILES) $(ECO_BENCH_FILES)) $(wildcard models/*.v) \
+  --top fhs_tb_pops $(2) +period_ns=$(BENCH_PERIOD_NS)
+
+# A case: $(1) patch name, $(2) run, $(3) message of the failure
+define eco-bench-case
+	rm -rf $(ECO_CASES)/$(1)
+	mkdir -p $(ECO_CASES)/$(1)/src
+	cp -r rtl tb $(ECO_CASES)/$(1)/src/
+	patch -s -o - eco/rtl.patch < tests/cases/$(1).patch > $(ECO_CASES)/$(1)/rtl.patch
+	patch -d $(ECO_CASES)/$(1)/src -p1 -s < $(ECO_CASES)/$(1)/rtl.patch
+	patch -d $(ECO_CASES)/$(1)/src -p1 -s < eco/tb.patch
+	$(call eco_case_sim,$(1),$(2)) > $(ECO_CASES)/$(1)/run.log 2>&1; \
+	  if grep -q "^BENCH PASS" $(ECO_CASES)/$(1)/run.log; then echo "$(1): passed, but must fail"; exit 1; fi; \
+	  grep -m 1 -E "$(3)" $(ECO_CASES)/$(1)/run.log || { echo "$(1): no failure of the kind expected"; exit 1; }; \
+	  echo "$(1): rejected as it must be"
+endef
+
+.PHONY: eco-bench-cases
+
+eco-bench-cases:
+	$(call eco-bench-case,size_write_at_apply_lost,+test=size_changes +seed=19,ERROR STATUS PRB_PER_FRAME [0-9]+ with no change pending)
+	$(call eco-bench-case,size_claimed_pop_idle,+test=size_changes +seed=19,ERROR STATUS .* change pending low)
+	$(call eco-bench-case,size_status_after_response,+test=size_changes +seed=19,ERROR STATUS .* change pending low)
+	$(call eco-bench-case,size_cfg_reset_no_hold,+test=size_resets +seed=20,ERROR .* during the cfg reset that took effect)
