@@ -243,8 +243,10 @@ runs are named by their plusarg.
      - Stated: no pop while the cfg reset is asserted, drops included, and
        pops resume within 20 cfg cycles after the release and the lists in
        flight leaving.
-     - ``+test=cfg_reset`` and ``+test=size_changes`` (cfg reset while a
-       change is pending)
+     - ``+test=size_resets`` (a cfg reset with a change pending, and a
+       cfg reset of 200 cycles while a list leaves, one passes its deadline
+       and one waits). The release 1.1 RTL misses the 20-cycle bound after
+       the long reset (Schio-FHS plan, Release 1.1 testbench)
    * - F7
      - Row F1 said the four values change together, the interface that the
        three registers change and ``PRB_PER_FRAME`` follows.

@@ -948,21 +948,24 @@ be dropped from its deadline until 1,500 ticks after it.
 Release 1.1 testbench
 ~~~~~~~~~~~~~~~~~~~~~
 
-Release 1.1 takes a write of ``MTU``, ``PRB_BYTES`` or ``COMP`` only
-between lists (Schio-FHS interface, Frame size changes). Its testbench is
-the one above with ``eco/tb.patch`` applied, and ``make eco-src`` builds both
-into ``build/eco/src``. The twelve runs in ``eco/design.json`` are those of
-release 1.0 with a second test chained to two runs that had none:
+Release 1.1 takes a write of ``MTU``, ``PRB_BYTES``, ``COMP`` or
+``FRAME_SIZE`` only between lists (Schio-FHS interface, Frame size changes).
+Its testbench is the one above with ``eco/tb.patch`` applied, and
+``make eco-src`` builds both into ``build/eco/src``. The twelve runs in
+``eco/design.json`` are those of release 1.0 with a second test chained to two
+runs that had none:
 
 - ``+test=intake_burst +seed=8 +next=size_changes +next_seed=19``
 - ``+test=stall_cases +seed=10 +next=size_resets +next_seed=20``
 
 The reference model no longer splits a descriptor into frames at intake. A
 list keeps its descriptors and is split with the frame size that it takes
-at its pop. A write of one of the three registers gives its size to the
-lists popped after the first cycle in which its ``bvalid`` is high, and a
-cfg reset gives the reset values to the lists popped after the cycle that
-follows its first cfg edge.
+at its pop. A write gives its size to the lists popped after the first core
+cycle in which its ``bvalid`` is high, so a list popped in the core cycle
+right after the edge that asserts the response keeps the old size. A
+``FRAME_SIZE`` write is one write of all three registers. A cfg reset gives
+the reset values to the lists popped after the cycle that follows its first
+cfg edge.
 
 No port shows a pop, so the testbench works two ways. Sign-off runs it from
 the ports alone, because its mutant and gate-level checks build it on a flat
@@ -971,12 +974,16 @@ then takes one of the sizes that were in force between its last descriptor
 and its first payload request, and its requests and frames decide which. A
 list that sent nothing may have been dropped with any of those sizes, so
 its carrier's drop counter may show any of the frame counts they give. Our
-own runs (``make eco-bench-check``, see ``tools/``) take
-``tb/fhs_tb_pops.sv`` as the top, which reads ``u_window.pop``, ``pop_list``
-and ``pop_drop`` inside the RTL. With the pops the model knows each list's
-size and the list that each descriptor joins, and every drop count is
-compared exactly, where release 1.0 accepted either count for a list that
-may have been dropped while ``PRB_PER_FRAME`` read 0.
+own runs (``make eco-bench-check`` and ``make eco-bench-seeds``, see
+``tools/``) take ``tb/fhs_tb_pops.sv`` as the top. It reads
+``u_window.pop``, ``pop_list`` and ``pop_drop``, and at each cfg edge the
+register block's ``frame_size_written``, ``frame_size_apply``,
+``divide_busy`` and ``frame_size_pending``, which place every write against
+the apply of a change. With the pops the model knows each list's size and
+the list that each descriptor joins, and every drop count is compared
+exactly. The RTL assertion ``pop_to_first_beat`` in the builder checks every
+list popped to send, so sign-off's runs check pop to first beat too, through
+the assertion rather than the bench's own count.
 
 .. list-table::
    :header-rows: 1
@@ -991,59 +998,94 @@ may have been dropped while ``PRB_PER_FRAME`` read 0.
        that size gives, also fail with a message of their own.
      - all
    * - ``STATUS``
-     - Bit 2 high in a read whose address is taken from the cycle after the
-       first response of a change, while a list popped before the change
-       still has frames to send before its deadline. ``PRB_PER_FRAME`` is
-       the value in force before the change, that of a size written since,
-       or 0. Once the change has been taken, bit 2 is low and
+     - Bit 2 high in a read whose address is taken at or after the edge
+       that asserts the first response of a change, while a list popped
+       before the change is surely in flight, and low in a read taken
+       before that edge once the change before has ended. ``PRB_PER_FRAME``
+       is the value in force before the change, that of a size written
+       since, or 0. Once the change has been taken, bit 2 is low and
        ``PRB_PER_FRAME`` is that of the size last written. Bits 31:16 and
        7:3 are 0.
      - all
    * - Read back
-     - ``MTU``, ``PRB_BYTES`` and ``COMP`` read the value last written,
-       pending or not, and the reset values right after a cfg reset.
+     - ``MTU``, ``PRB_BYTES``, ``COMP`` and ``FRAME_SIZE`` read the value
+       last written, pending or not, and the reset values right after a cfg
+       reset. No write leaves ``MTU`` above 16,365.
      - all
    * - Lists in flight
      - No list is popped after a change while a list popped before it still
        has frames to send before its deadline, and no such list sends a
        beat after that pop.
      - own
+   * - cfg reset
+     - No list is popped, drops included, from the second core cycle after
+       the reset's first cfg edge until its release.
+     - own
    * - Wait
      - Pops resume at most 20 cfg cycles after the lists in flight have
-       left and at most 32 after the last response, whichever is later. The
-       first pop may follow up to 4 core cycles later. ``STATUS`` bit 2 is
-       low past that bound.
-     - own, a missing pop in ``size_changes`` only
+       left and at most 32 after the last response, whichever is later. A
+       cfg reset replaces the writes before it, and pops resume at most 20
+       cfg cycles after the later of its release and the lists in flight
+       leaving. The first pop may follow up to 4 core cycles later.
+       ``STATUS`` bit 2 is low past that bound.
+     - own, a missing pop in ``size_changes`` and ``size_resets`` only
+   * - Edges
+     - ``size_changes`` fails without a ``STATUS`` read at the edge of a
+       first response and one at the cfg edge before it. In our own runs it
+       also fails without a write answered at every cfg cycle from 2 before
+       an apply to 17 after it, and without a judged change whose lists in
+       flight include one popped in the first core cycle after the response.
+     - ``size_changes``
    * - Pop to first beat
      - At most 7 cycles for every list popped to send (below).
-     - own
+     - own, and the RTL assertion in all
 
 The wait is judged where the bound is known and a list was ready at least
 4 cycles before the pop that ended the change. Every other change is counted
-by its reason in the run's log: a list in flight was dropped or reached its
-deadline (its end cannot be seen at the ports), a cfg or core reset took
-part, or no list could surely be popped, because the list at the head of
-the sorter still had a descriptor in intake, its window was not open, or
-``PRB_PER_FRAME`` was 0. Where a list was ready past the bound and no pop
-came, the run fails.
+by its reason in the run's log: a list in flight was dropped, reached its
+deadline or was cut by an air reset (its end cannot be seen at the ports), a
+core reset took part, or no list could surely be popped, because the list at
+the head of the sorter still had a descriptor in intake, its window was not
+open, or ``PRB_PER_FRAME`` was 0. A list more than 1,500 ticks past its
+deadline, whose frame is not the one on the MAC, no longer counts as in
+flight. Where a list was ready past the bound and no pop came, the run fails.
 
-``size_changes`` writes the three registers at random cycles, one to three
-writes at a time so that later ones find a change pending, 30% of them with
-some byte strobes off, and sets ``COMP.enable`` both ways. At most three
-lists of one to three descriptors of 1 to 120 PRBs are in flight. For its
-first 16,000 cycles every list must be sent. For the next 16,000 the MAC
-stalls at times on the first frame of a list past that list's deadline, so
-that its other frames are dropped as late while a second list passes its
-deadline in the sorter and is dropped at its pop, and every eighth write
-step sets ``PRB_BYTES`` to 0 or ``MTU`` below the header and one PRB for 100
-to 600 cycles. The test fails if it had no write within 64 cycles of the one
-before, no ``PRB_PER_FRAME`` of 0, no list that sent nothing or no frame
-dropped as late. ``size_resets`` holds a list in flight on a MAC stall with
-a ``PRB_BYTES`` write pending and gives a cfg reset, then does the same with
-an ``MTU`` write and a core reset. The list in flight keeps the size it was
-popped with, the next list takes the reset values and not the written ones,
-and after the core reset no change is pending and the next list takes the
-written ``MTU``.
+``size_changes`` writes the three registers and ``FRAME_SIZE`` at random
+cycles, one to three writes at a time so that later ones find a change
+pending, 30% of them with some byte strobes off, and sets ``COMP.enable``
+both ways. At most three lists of one to three descriptors of 1 to 120 PRBs
+are in flight. For its first 16,000 cycles every list must be sent. For the
+next 16,000 the MAC stalls at times on the first frame of a list past that
+list's deadline, so that its other frames are dropped as late while a second
+list passes its deadline in the sorter and is dropped at its pop, and every
+eighth write step sets ``PRB_BYTES`` to 0 or ``MTU`` below the header and one
+PRB, through a single register or ``FRAME_SIZE``, for 100 to 600 cycles. The
+test fails if it had no write within 64 cycles of the one before, no
+``PRB_PER_FRAME`` of 0, no list that sent nothing or no frame dropped as
+late.
+
+Two sweeps at full speed follow, for review rows F4 and F5. In the first, a
+list's last beat waits at the MAC with a ``FRAME_SIZE`` write pending. The
+MAC lets it go, and a second write follows from 6 cfg cycles before to 22
+after, one step a round, so that its response falls in every cfg cycle from
+4 before the apply to 24 after it. The next list must be built with the
+second size. In the second, a list stalls in its last frame with 16 beats
+left while two lists wait in the sorter with their windows open. The MAC
+lets it go from 14 core cycles before a ``FRAME_SIZE`` write to 8 after, so
+that the next list is popped in each core cycle around the write's response,
+once in the first core cycle after it, and that list then counts as in
+flight for the 20-cycle bound. A ``STATUS`` read is taken 4 or 2 core cycles
+before the response edge, at it, or 2 after it.
+
+``size_resets`` holds a list in flight on a MAC stall with a ``PRB_BYTES``
+write pending and gives a cfg reset, then does the same with an ``MTU``
+write and a core reset. The list in flight keeps the size it was popped
+with, the next list takes the reset values and not the written ones, and
+after the core reset no change is pending and the next list takes the
+written ``MTU``. Last, it gives a cfg reset of 200 cfg cycles while a list
+leaves the MAC, a second list passes its deadline in the sorter and a third
+waits with its window open. The second must not be dropped before the
+release, and pops must resume within 20 cfg cycles of it (review row F6).
 
 Pop to first beat
 ^^^^^^^^^^^^^^^^^
@@ -1058,35 +1100,88 @@ frame was dropped as late (lateness follows the list's deadline, so once a
 frame is late the rest are too), and a list that a core reset ended. A run
 fails if its measured lists and these two do not add up to its pops to
 send. The RTL assertion in the builder counts from the pop to the cycle that
-loads the first beat, so its limit of 6 is the same bound.
+loads the first beat, so its limit of 6 is the same bound. Its wait ends at
+the list's first start, or at the drop of a late first frame, so it now
+checks every list, where release 1.0's ended at the first decision.
 
-``make eco-bench-check`` (Poppy, four states) gave:
+``make eco-bench-check`` (the simulator, four states) at commit 2cb0ce1 gave:
 
 ==========================================  ========  =====  ==========  ==========
 Run                                         Measured  Worst  All frames  Core reset
                                                              late
 ==========================================  ========  =====  ==========  ==========
 ``workload``                                416       7      0           0
-``random``                                  341       7      0           0
-``core_reset``, ``latch_reset``             308       7      0           1
+``random``                                  243       7      5           0
+``core_reset``, ``latch_reset``             292       7      0           2
 ``cfg_reset``, ``axil_resets``              288       7      0           0
-``air_reset``, ``crossing_resets``          302       7      0           0
-``reset_sweep``, ``reset_pairs``            491       7      0           20
+``air_reset``, ``crossing_resets``          303       7      0           1
+``reset_sweep``, ``reset_pairs``            493       7      0           19
 ``sorter_fill``                             345       7      0           0
 ``short_frames``, ``list_chain``            96        7      0           0
-``intake_burst``, ``size_changes``          140       7      1           0
+``intake_burst``, ``size_changes``          253       7      2           0
 ``drop_storm``, ``counter_updates``         11        7      9           0
-``stall_cases``, ``size_resets``            106       7      4           1
+``stall_cases``, ``size_resets``            108       7      4           1
 ``registers``, ``queue_worst``              67        7      1           0
 ==========================================  ========  =====  ==========  ==========
 
-All 2,911 lists met the limit, and every run had lists at exactly 7. In the
-same runs ``size_changes`` judged 10 of its 49 changes against the wait
-bound, with a least slack of 4 core cycles. Over 204 further seeds of
-``size_changes`` alone (Verilator), 3,348 of 10,171 changes were judged and
-the least slack was 1 core cycle, in 20 seeds. In the case we traced (seed
-19), a write was answered while ``PRB_PER_FRAME`` was being recomputed for
-the change before it, so it waited for a second recomputation.
+All 2,915 lists met the limit, and every run had lists at exactly 7. Eleven
+runs passed. ``stall_cases``, ``size_resets`` fails on the wait after the
+long cfg reset (below). The wait was judged as follows:
+
+==============================  =======  ==============================  =============
+Run                             Judged   Bound set by                    Least slack
+==============================  =======  ==============================  =============
+``size_changes`` (seed 19)      43 / 99  lists in flight leaving (23)    4 core cycles
+                                         last write (20)                 7 core cycles
+``size_resets`` (seed 20)       2 / 6    lists in flight leaving (1)     5 core cycles
+                                         release of the cfg reset (1)    -27 core cycles
+==============================  =======  ==============================  =============
+
+In ``size_changes`` writes were answered 1 to 27 times in every cfg cycle
+from 4 before an apply to 23 after it, and one list was popped in the first
+core cycle after a response, in a change that was judged. ``make
+eco-bench-seeds`` ran seeds 101 to 130 of both tests both ways. Verilator
+from the ports passed all 60 runs. With the pops, all 30 runs of
+``size_changes`` passed: 6,635 lists met the pop-to-first-beat limit (worst
+7), and 1,245 of 3,052 changes were judged, with a least slack of 1 core
+cycle against the last write (696 changes) and 3 against the lists leaving
+(549). All 30 runs of ``size_resets`` failed on the long cfg reset alone,
+missing its bound by 26 or 27 core cycles, while the 30 changes after the
+short cfg reset were judged with a least slack of 5; their 150 lists met the
+pop-to-first-beat limit (worst 6).
+
+The miss is in the RTL. While a cfg reset is asserted with no list in
+flight, ``fhs_regs`` applies the change at every cfg edge, because the
+apply takes ``rst`` in place of an idle divider, and each apply starts the
+divider. The reset also keeps ``frame_size_pending`` set, so after the
+release the pending flag is still high. Once the divider has finished, the
+change is applied and divided a second time, and pops resume about 33 cfg
+cycles after the release instead of at most 20. In ``size_resets`` run alone
+with seed 20 (``make eco-bench-run BENCH_RUN='+test=size_resets +seed=20'``)
+the reset was released in cycle 4,948 and the list past its deadline was
+popped as a drop in cycle 5,014, 26 cycles past its bound of 4,988. A copy
+of the bench that printed the register block's flags (not kept) showed
+``PRB_PER_FRAME`` computed in cycle 4,982 and cleared again by the second
+apply, and the power-up reset running the same way, so that
+``PRB_PER_FRAME`` reads its value about 17 cfg cycles after the release and
+0 again for the next 16. Where the lists in flight leave after the release,
+as in the short cfg reset, a single recompute follows and the bound is met.
+The failing run stays in as a listed miss until the RTL is changed.
+
+Each new check was seen to fail on a bad input. ``make eco-bench-cases``
+plants the four edits of ``eco/rtl.patch`` in ``tests/cases/size_*.patch``
+one at a time and needs each run to fail with its own message:
+
+=================================  ==================================  ===============================================
+Bad input                          Run                                 Failure
+=================================  ==================================  ===============================================
+``size_write_at_apply_lost``       ``size_changes``, seed 19           ``PRB_PER_FRAME`` after the change is that of
+                                                                       the size before the lost write
+``size_claimed_pop_idle``          ``size_changes``, seed 19           ``STATUS[2]`` low while a list is in flight
+``size_status_after_response``     ``size_changes``, seed 19           ``STATUS[2]`` low in the read taken at the
+                                                                       response edge
+``size_cfg_reset_no_hold``         ``size_resets``, seed 20            A list popped as a drop in the long cfg reset
+=================================  ==================================  ===============================================
 
 Sign-off of the 1.1 bench
 ^^^^^^^^^^^^^^^^^^^^^^^^^
@@ -1102,45 +1197,67 @@ Fault                      Hazard                                     Caught by
                            without waiting for the lists in flight    (a payload byte of a list whose size changed
                            (a patch of ``eco/rtl.patch``)             under it)
 ``frames_accept_late``     First beat 8 cycles after the pop          ``make eco-bench-run`` of ``short_frames``,
-                                                                      with the pop-to-first-beat message
+                                                                      where the bench's pop-to-first-beat message
+                                                                      and the RTL assertion both fail
 =========================  =========================================  ===============================================
 
-With ``signoff run signoff/schio_fhs_1_1.toml -j 4``, where
-``signoff/schio_fhs_1_1.toml`` is the release 1.0 configuration with
-``eco/design.json`` and these faults, and with the RTL change of
-``eco/rtl.patch`` under review:
+With ``signoff run signoff/schio_fhs_1_1.toml -j 4 --only ...``, each group
+with its own ``--out``, where ``signoff/schio_fhs_1_1.toml`` is the release
+1.0 configuration with ``eco/design.json`` and these faults, at commit
+2cb0ce1:
 
 ==============================  ==========================================================
 Check                           Result
 ==============================  ==========================================================
 design                          Pass
-bench                           All 12 runs pass, 29.4 s of Verilator time in all
-coverage                        Lines 100% (1,290), branches 581 of 582, the one left the
+bench                           All 12 runs pass, 27.3 s of Verilator time in all
+coverage                        Lines 100% (1,296), branches 583 of 584, the one left the
                                 builder branch that release 1.0 leaves uncovered
 mutants                         27 of 30 and 19 of 20 caught
-faults                          Both caught, in 7.2 minutes
+faults                          Both caught, in 6.5 minutes
 ==============================  ==========================================================
+
+``tb/`` and ``rtl/`` are unchanged, and the release 1.0 bench on release
+1.0 (``signoff run signoff/schio_fhs.toml -j 4 --only bench``) passed all
+twelve runs at the same commit.
 
 The mutants that survive are the three of release 1.0 (the Gray
 synchronizer's reset term, the sorter's sweep and the list table's
 ``read_upper``) and one in the new logic, ``!pop_plan`` stuck at 1 in the
 window's ``list_idle``. That one cannot change an output. A pop is planned
 only while no change is pending and ``PRB_PER_FRAME`` is not being
-recomputed, and both flags change only at cfg edges, so in the core cycle
-after a planned pop, which is the one that a cfg edge can sample, the
-registers see no pending change to take. The mutant passed all twelve runs
-and 16 seeds of ``size_changes`` with the pops read.
+recomputed, so a planned pop in the core cycle before edge E means that no
+change was pending before E. The mutant lets ``list_idle`` read high in the
+core cycle after E only. If E is a cfg edge, the registers next sample
+``list_idle`` two core cycles later, when the claim holds it low in either
+design. If E is not a cfg edge, the next cfg edge does sample that cycle,
+but the pending flag changes only at cfg edges and is still low there, so
+no change can be taken. The mutant passed all twelve runs of this bench,
+the sweep of pops around a response included. Of the new logic the draw
+took two other mutants, ``frame_size_pending`` and ``divide_load`` stuck at
+0, and both were caught.
 
 These points remain open:
 
+- After a cfg reset with no list in flight, pops resume about 33 cfg cycles
+  after the release, not 20 (the miss above). The ``stall_cases``,
+  ``size_resets`` run fails in ``make eco-bench-check`` until the RTL is
+  changed. Sign-off's runs, which do not read the pops, pass.
 - The pops are seen only in our own runs of the RTL. Sign-off's bench and
   mutant runs, and its gate-level runs once release 1.1 has a layout, do
-  without the pop-to-first-beat check, the check on lists popped while a
-  change waits and the wait bound, and there a list dropped near a change
-  may count any of the frame counts of its possible sizes.
-- ``size_applied_at_once`` edits the draft of ``eco/rtl.patch`` and has to be
-  made again when that patch changes.
-- The wait bound is judged for about a third of the changes. The end of a
+  without the bench's pop-to-first-beat count, the check on lists popped
+  while a change waits, the hold in a cfg reset and the wait bounds. There
+  the RTL assertion still checks pop to first beat for every list, and a
+  list dropped near a change may count any of the frame counts of its
+  possible sizes. The apply reads of ``tb/fhs_tb_pops.sv`` name registers
+  of ``fhs_regs`` and have to follow any change of them.
+- The check of pops in a cfg reset starts in the second core cycle after
+  the reset's first cfg edge, as for a write. The interface allows no pop
+  while the reset is asserted, and a pop planned before that edge can come
+  up to three core cycles after the reset falls. No test aims at that case.
+- ``size_applied_at_once`` edits ``eco/rtl.patch`` and has to be made again
+  when that patch changes.
+- The wait bound is judged for about 40% of the changes. The end of a
   dropped list's walk and of a frame dropped as late without a payload
   request cannot be seen at the ports.
 
