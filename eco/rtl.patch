@@ -95,7 +95,7 @@
    assign write_header = write_word[9:6] == 4'b1000;
  
    always_comb begin
-@@ -173,18 +182,87 @@
+@@ -173,18 +182,91 @@
      end
    end
  
@@ -144,12 +144,16 @@
 +    end
 +  end
 +
-+  // In reset the divider may hold anything, so the change goes ahead as soon as the core is idle
-+  assign frame_size_apply = frame_size_pending && list_idle && (rst || !divide_busy);
++  // In reset the reset values are applied at every edge while the core is idle, whatever the divider holds,
++  // and the change stays pending only while a list is in flight. The divider then starts once more at the last
++  // edge of the reset, and not again after it.
++  assign frame_size_apply = list_idle && (rst || (frame_size_pending && !divide_busy));
 +
 +  // A write in the cycle of the apply wins, so its value makes a change of its own after this one
 +  always_ff @(posedge clk) begin
-+    if (rst || frame_size_written) begin
++    if (rst) begin
++      frame_size_pending <= !list_idle;
++    end else if (frame_size_written) begin
 +      frame_size_pending <= 1'b1;
 +    end else if (frame_size_apply) begin
 +      frame_size_pending <= 1'b0;
@@ -185,7 +189,7 @@
        .test_en (scan_en),
        .gclk    (config_clk[r])
      );
-@@ -223,33 +301,16 @@
+@@ -223,33 +305,16 @@
    end
  
    always_ff @(posedge config_clk[MTU]) begin
@@ -223,7 +227,7 @@
    end
  
    always_ff @(posedge config_clk[MAC_DA_LO]) begin
-@@ -295,8 +356,8 @@
+@@ -295,8 +360,8 @@
    assign cfg_mac_da = {mac_da_high, mac_da_low};
    assign cfg_mac_sa = {mac_sa_high, mac_sa_low};
  
@@ -234,7 +238,7 @@
    logic        divide_load;
    logic [3:0]  divide_steps;
    logic [7:0]  divide_remainder;
-@@ -305,16 +366,15 @@
+@@ -305,16 +370,15 @@
    logic [8:0]  divide_trial;
    logic        divide_fits;
    logic [13:0] quotient_next;
@@ -253,7 +257,7 @@
        divide_load <= 1'b1;
        divide_steps <= '0;
        cfg_prb_per_frame <= '0;
-@@ -405,7 +465,7 @@
+@@ -405,7 +469,7 @@
      local_data = '0;
      case (read_word)
        ID_OFFSET[11:2]: local_data = BLOCK_ID;
@@ -262,7 +266,7 @@
        AIR_TIME_OFFSET[11:2]: local_data = 32'(air_time);
        FS_TIME_OFFSET[11:2]: local_data = 32'(frame_start_time);
        FS_COUNT_OFFSET[11:2]: local_data = frame_start_count;
-@@ -417,9 +477,10 @@
+@@ -417,9 +481,10 @@
        CONFIG_OFFSET[RATE][11:2]: local_data = 32'(cfg_rate);
        CONFIG_OFFSET[DEPTH][11:2]: local_data = 32'(cfg_depth);
        CONFIG_OFFSET[OVERHEAD][11:2]: local_data = 32'(cfg_overhead);
@@ -276,7 +280,7 @@
        CONFIG_OFFSET[MAC_DA_LO][11:2]: local_data = mac_da_low;
        CONFIG_OFFSET[MAC_DA_HI][11:2]: local_data = 32'(mac_da_high);
        CONFIG_OFFSET[MAC_SA_LO][11:2]: local_data = mac_sa_low;
-@@ -569,7 +630,7 @@
+@@ -569,7 +634,7 @@
          end
        end else begin
          write_response_valid <= 1'b1;
