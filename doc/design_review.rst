@@ -245,8 +245,9 @@ runs are named by their plusarg.
        flight leaving.
      - ``+test=size_resets`` (a cfg reset with a change pending, and a
        cfg reset of 200 cycles while a list leaves, one passes its deadline
-       and one waits). The release 1.1 RTL misses the 20-cycle bound after
-       the long reset (Schio-FHS plan, Release 1.1 testbench)
+       and one waits). The first 1.1 RTL missed the 20-cycle bound after
+       the long reset by 27 core cycles, because it divided twice; the
+       corrected RTL meets it (Schio-FHS plan, Release 1.1 testbench)
    * - F7
      - Row F1 said the four values change together, the interface that the
        three registers change and ``PRB_PER_FRAME`` follows.

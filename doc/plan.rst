@@ -1124,9 +1124,9 @@ Run                                         Measured  Worst  All frames  Core re
 ``registers``, ``queue_worst``              67        7      1           0
 ==========================================  ========  =====  ==========  ==========
 
-All 2,915 lists met the limit, and every run had lists at exactly 7. Eleven
-runs passed. ``stall_cases``, ``size_resets`` fails on the wait after the
-long cfg reset (below). The wait was judged as follows:
+All 2,915 lists met the limit, and every run had lists at exactly 7. All
+twelve runs pass on the corrected RTL (commit d3e68ec). The wait was judged
+as follows:
 
 ==============================  =======  ==============================  =============
 Run                             Judged   Bound set by                    Least slack
@@ -1134,7 +1134,7 @@ Run                             Judged   Bound set by                    Least s
 ``size_changes`` (seed 19)      43 / 99  lists in flight leaving (23)    4 core cycles
                                          last write (20)                 7 core cycles
 ``size_resets`` (seed 20)       2 / 6    lists in flight leaving (1)     5 core cycles
-                                         release of the cfg reset (1)    -27 core cycles
+                                         release of the cfg reset (1)    5 core cycles
 ==============================  =======  ==============================  =============
 
 In ``size_changes`` writes were answered 1 to 27 times in every cfg cycle
@@ -1145,28 +1145,23 @@ from the ports passed all 60 runs. With the pops, all 30 runs of
 ``size_changes`` passed: 6,635 lists met the pop-to-first-beat limit (worst
 7), and 1,245 of 3,052 changes were judged, with a least slack of 1 core
 cycle against the last write (696 changes) and 3 against the lists leaving
-(549). All 30 runs of ``size_resets`` failed on the long cfg reset alone,
-missing its bound by 26 or 27 core cycles, while the 30 changes after the
-short cfg reset were judged with a least slack of 5; their 150 lists met the
-pop-to-first-beat limit (worst 6).
+(549). On the first 1.1 RTL all 30 runs of ``size_resets`` failed on the long
+cfg reset alone, missing its bound by 26 or 27 core cycles, while the 30
+changes after the short cfg reset were judged with a least slack of 5;
+their 150 lists met the pop-to-first-beat limit (worst 6).
 
-The miss is in the RTL. While a cfg reset is asserted with no list in
-flight, ``fhs_regs`` applies the change at every cfg edge, because the
-apply takes ``rst`` in place of an idle divider, and each apply starts the
-divider. The reset also keeps ``frame_size_pending`` set, so after the
-release the pending flag is still high. Once the divider has finished, the
-change is applied and divided a second time, and pops resume about 33 cfg
-cycles after the release instead of at most 20. In ``size_resets`` run alone
-with seed 20 (``make eco-bench-run BENCH_RUN='+test=size_resets +seed=20'``)
-the reset was released in cycle 4,948 and the list past its deadline was
-popped as a drop in cycle 5,014, 26 cycles past its bound of 4,988. A copy
-of the bench that printed the register block's flags (not kept) showed
-``PRB_PER_FRAME`` computed in cycle 4,982 and cleared again by the second
-apply, and the power-up reset running the same way, so that
-``PRB_PER_FRAME`` reads its value about 17 cfg cycles after the release and
-0 again for the next 16. Where the lists in flight leave after the release,
-as in the short cfg reset, a single recompute follows and the bound is met.
-The failing run stays in as a listed miss until the RTL is changed.
+That miss was in the RTL. While a cfg reset was asserted with no list in
+flight, ``fhs_regs`` applied the change at every cfg edge and each apply
+started the divider, but the reset also kept ``frame_size_pending`` set.
+After the release the change was applied and divided a second time, and
+pops resumed about 33 cfg cycles after the release instead of at most 20.
+In ``size_resets`` with seed 20 the reset was released in cycle 4,948 and
+the list past its deadline was popped as a drop in cycle 5,014, 26 cycles
+past its bound of 4,988. The corrected RTL keeps the change pending in a
+reset only while a list is in flight, so the last apply is at the reset's
+last edge, and ``size_resets`` with seed 20 now meets the bound with 5 core
+cycles to spare. The extra seeds 101 to 130 were not run again on the
+corrected RTL.
 
 Each new check was seen to fail on a bad input. ``make eco-bench-cases``
 plants the four edits of ``eco/rtl.patch`` in ``tests/cases/size_*.patch``
@@ -1239,10 +1234,9 @@ took two other mutants, ``frame_size_pending`` and ``divide_load`` stuck at
 
 These points remain open:
 
-- After a cfg reset with no list in flight, pops resume about 33 cfg cycles
-  after the release, not 20 (the miss above). The ``stall_cases``,
-  ``size_resets`` run fails in ``make eco-bench-check`` until the RTL is
-  changed. Sign-off's runs, which do not read the pops, pass.
+- ``make eco-bench-seeds`` (seeds 101 to 130) ran on the first 1.1 RTL
+  only, where ``size_resets`` failed on the bound that the correction
+  mended. It was not run again on the corrected RTL.
 - The pops are seen only in our own runs of the RTL. Sign-off's bench and
   mutant runs, and its gate-level runs once release 1.1 has a layout, do
   without the bench's pop-to-first-beat count, the check on lists popped
@@ -1339,8 +1333,12 @@ Unit                           Change
                                payload or beat of a list left
 =============================  ==================================================
 
-The apply is ``frame_size_pending && list_idle``, taken at a ``cfg_clk``
-edge. ``list_idle`` is registered from ``!pop_plan && !claim`` and the
+Out of reset the apply is ``frame_size_pending && list_idle`` with the
+divider idle, taken at a ``cfg_clk`` edge. In a cfg reset the reset values
+are applied at every edge while ``list_idle`` is high, and the change stays
+pending only while a list is in flight, so the divider starts for the last
+time at the reset's last edge and ``PRB_PER_FRAME`` is ready about 15 cfg
+cycles after the release. ``list_idle`` is registered from ``!pop_plan && !claim`` and the
 walker's and builder's idle flops, so a pop planned in the cycle before the
 write still counts as in flight. The hold (pending or divider busy) is a
 ``cfg_clk`` path into the window's pop condition, timed as any other
