@@ -197,3 +197,15 @@ was not reached up to step 26, and the run stopped at its 25-minute limit in
 step 27. That is far short of the tens of cycles that the queue needs to fill,
 so the search does not settle the branch either. It stays uncovered and is
 listed as a known gap.
+
+Release 1.1
+-----------
+
+Release 1.1 changes the window, whose pop condition the release proof
+reads: no pop is planned while ``frame_size_hold`` is high. ``make
+eco-formal`` runs the four proofs on the patched copy under
+``build/eco/src``. ``eco/formal.patch`` gives the release proof's wrapper the
+new hold as a free input and connects ``builder_idle`` and ``list_idle``,
+so every value of the hold is covered. The walker is the same in both
+releases. All four runs pass on the 1.1 RTL, and the coverage exclusions
+stand for it as they do for 1.0.

@@ -8,9 +8,39 @@ west edge. Its ports, registers and their behaviour are specified in Schio-FHS
 interface. These notes give what the NIC's top level must provide and what it
 receives.
 
-This is release 1.0 of the block, signed off on layout run 24. The README
-names the commit that it was built from and the run that made its figures.
-Figures that rest on the memories' typical-only views are estimates.
+This is release 1.1 of the block: the layout of release 1.0 (run 24) with
+an ECO (run 27, corrected RTL). The README names the commit of each release
+and the run that made its figures. Figures that rest on the memories'
+typical-only views are estimates.
+
+Changes in release 1.1
+----------------------
+
+=========================  ===================================================
+Item                       Release 1.1 against 1.0
+=========================  ===================================================
+Frame size                 ``MTU``, ``PRB_BYTES`` and ``COMP`` are taken
+                           between lists. Pops wait while a change is
+                           pending (Schio-FHS interface, Frame size changes)
+Registers                  ``FRAME_SIZE`` (0x02C) writes all three as one
+                           change. ``STATUS[2]`` shows a pending change, and
+                           reads of the three return the value written
+cfg reset                  Holds every pop while asserted. The reset values
+                           of the frame size are taken at the next list
+                           boundary, not at once
+Pins, pin order, LEF       Unchanged: the ECO keeps every port, pin shape
+                           and the outline, which sign-off's frozen check
+                           compares with the released DEF
+Clock tree                 No cell or level added. 34 new registers sit on
+                           existing leaf nets of their own clocks
+Scan                       34 new flops in chains 2 and 6, no new port
+Timing models              @@MODELS@@
+=========================  ===================================================
+
+A driver written for 1.0 that changes the frame size only while no list is
+pending works unchanged. One that changes two or three of the registers
+should write ``FRAME_SIZE`` instead, so that no list is popped between the
+writes, and can poll ``STATUS[2]`` to see the change taken.
 
 Clocks
 ------
