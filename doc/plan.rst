@@ -1160,8 +1160,11 @@ the list past its deadline was popped as a drop in cycle 5,014, 26 cycles
 past its bound of 4,988. The corrected RTL keeps the change pending in a
 reset only while a list is in flight, so the last apply is at the reset's
 last edge, and ``size_resets`` with seed 20 now meets the bound with 5 core
-cycles to spare. The extra seeds 101 to 130 were not run again on the
-corrected RTL.
+cycles to spare. ``make eco-bench-seeds`` on the corrected RTL passed all
+120 runs of seeds 101 to 130 (both tests, both ways). With the pops,
+``size_resets`` judged 30 changes against the release of a cfg reset with a
+least slack of 5 core cycles, and ``size_changes`` gave the figures above
+again (6,635 lists, worst 7; least slack 1 and 3 core cycles).
 
 Each new check was seen to fail on a bad input. ``make eco-bench-cases``
 plants the four edits of ``eco/rtl.patch`` in ``tests/cases/size_*.patch``
@@ -1234,9 +1237,6 @@ took two other mutants, ``frame_size_pending`` and ``divide_load`` stuck at
 
 These points remain open:
 
-- ``make eco-bench-seeds`` (seeds 101 to 130) ran on the first 1.1 RTL
-  only, where ``size_resets`` failed on the bound that the correction
-  mended. It was not run again on the corrected RTL.
 - The pops are seen only in our own runs of the RTL. Sign-off's bench and
   mutant runs, and its gate-level runs once release 1.1 has a layout, do
   without the bench's pop-to-first-beat count, the check on lists popped

@@ -104,8 +104,8 @@ Nothing is pending. These gaps remain and are written down where they apply:
   project's own RTL runs (`make eco-bench-check`, in CI and `make signoff`).
   Pop to first beat is checked in every sign-off run by the RTL assertion.
   The wait bound is judged for about 40% of changes, because the end of a
-  dropped list cannot be seen at the ports. The extra seeds
-  (`make eco-bench-seeds`) @@SEEDS@@
+  dropped list cannot be seen at the ports. The extra seeds 101 to 130
+  (`make eco-bench-seeds`, 120 runs) pass on the corrected RTL.
 - **One uncovered branch.** `fhs_builder.sv:483` of the 1.1 RTL (482 in
   1.0; the counter accounting holding while a second list ends and the
   previous update waits) is not covered and not excluded. A proof needs a
