@@ -495,6 +495,11 @@ if {$misses > 0 || $limits > 0 || $bare > 0} {
     }
   }
   global_route -start_incremental
+
+  # Sign-off's extraction gave the new nets up to 6% more slew than this
+  # session's (0.3396 ns against the 0.32 ns limit on 10 pins, run 28), so the
+  # repair keeps a margin of its own.
+  set ::env(SLEW_MARGIN) 15
   repair_design_helper
   source $::env(ECO_REPAIR_HOOK)
   buffer_bare_ports

@@ -28,7 +28,7 @@ schio_fhs-1.1,bench_release_latency_cycles,17
 schio_fhs-1.1,bench_short_frame_gbps_0,99.981
 schio_fhs-1.1,bench_short_frame_gbps_1,99.942
 schio_fhs-1.1,bench_store_slots_used,1017
-schio_fhs-1.1,cell_area_um2,8089.32
+schio_fhs-1.1,cell_area_um2,8092
 schio_fhs-1.1,core_area_um2,24270.5
 schio_fhs-1.1,die_area_um2,26211.3
 schio_fhs-1.1,excepted_endpoints,177
@@ -37,7 +37,7 @@ schio_fhs-1.1,hold_slack_ns,0.01177
 schio_fhs-1.1,max_delays_ns,1.84121
 schio_fhs-1.1,period_ns,1.24121
 schio_fhs-1.1,power_mw,51.5472
-schio_fhs-1.1,setup_slack_ns,0.158042
+schio_fhs-1.1,setup_slack_ns,0.169425
 schio_fhs-1.1,synth_cells,47880
 schio_fhs-1.1,timed_endpoints,48102
-schio_fhs-1.1,wire_length_um,401191
+schio_fhs-1.1,wire_length_um,401222
