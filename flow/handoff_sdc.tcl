@@ -5,7 +5,8 @@ package require json
 set channel [open $::env(HANDOFF_SIGNOFF_REPORT) r]
 set report [json::json2dict [read $channel]]
 close $channel
-set judged [dict values [dict filter [dict get $report inputs] key */6_final.def]]
+# A run of an ECO also names the start's 6_final.def, so the layout's own folder picks the one judged
+set judged [dict values [dict filter [dict get $report inputs] key */[file tail [file dirname $::env(HANDOFF_DEF)]]/6_final.def]]
 if {$judged ne [list [lindex [exec sha256sum $::env(HANDOFF_DEF)] 0]]} {
   error "$::env(HANDOFF_SIGNOFF_REPORT) does not name $::env(HANDOFF_DEF) as the DEF it judged"
 }
