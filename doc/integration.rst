@@ -9,7 +9,8 @@ interface. These notes give what the NIC's top level must provide and what it
 receives.
 
 This is release 1.1 of the block: the layout of release 1.0 (run 24) with
-an ECO (run 27, corrected RTL). The README names the commit of each release
+an ECO (runs 27 and 28, corrected RTL). It is not signed off yet: the
+README says what its last release run left open. The README names the commit of each release
 and the run that made its figures. Figures that rest on the memories'
 typical-only views are estimates.
 
@@ -34,7 +35,12 @@ Pins, pin order, LEF       Unchanged: the ECO keeps every port, pin shape
 Clock tree                 No cell or level added. 34 new registers sit on
                            existing leaf nets of their own clocks
 Scan                       34 new flops in chains 2 and 6, no new port
-Timing models              @@MODELS@@
+Timing models              The same pins and arcs (2,135 in each model). Of
+                           them 140 to 237 moved by 1 ps or more, most by
+                           under 8 ps. The minimum-period arcs grew by 72 ps
+                           (``core_clk``) and 175 ps (``cfg_clk``), as the
+                           worst internal paths lost slack. ``make release``
+                           writes the list (``eco-model-changes``)
 =========================  ===================================================
 
 A driver written for 1.0 that changes the frame size only while no list is
@@ -109,7 +115,10 @@ earlier than ``core_clk``              79.1 ps   37.4 ps
 =====================================  ========  ========
 
 So ``cfg_clk`` must reach its pin no more than 19.3 ps after ``core_clk`` and
-no more than 37.4 ps before it. FF sets both limits.
+no more than 37.4 ps before it. FF sets both limits. On release 1.1 (run
+28) the limits are 74.3 ps later and 79.7 ps earlier at SS, 19.2 ps later
+and 28.0 ps earlier at FF, so the top must keep ``cfg_clk`` within 19.2 ps
+late and 28.0 ps early.
 
 The limits at the pins are smaller than the slacks because of the way the
 two trees were matched. The block's constraints drive every input with
@@ -336,7 +345,9 @@ file also propagates every clock, since the trees are built.
 
 The arrivals below were measured by ``make handoff`` on the layout of run
 24 with the parasitics of its sign-off run. A new layout needs
-``make handoff`` again after its own sign-off run.
+``make handoff`` again after its own sign-off run. Release 1.1's files are
+written the same way into ``build/handoff_1_1``, and their figures were not
+copied into this section.
 
 ===========  ==============  ===================  ==============  ===================
 Clock        Mean, SS (ps)   Early / late, SS     Mean, FF (ps)   Early / late, FF
