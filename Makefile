@@ -66,7 +66,7 @@ ci:
 	signoff run $(SIGNOFF_CONFIG) -j 8 --only lock,design,bench --out $(CI_DIR)/signoff
 	$(MAKE) eco-src
 	signoff run $(SIGNOFF_CONFIG_1_1) -j 8 --only lock,design,bench,coverage,mutants --out $(CI_DIR)/signoff_1_1
-	$(MAKE) eco-bench-check eco-formal
+	$(MAKE) eco-bench-check eco-formal eco-model-changes-cases
 	$(MAKE) formal formal-cases
 	$(MAKE) place
 	$(MAKE) equiv EQUIV_NETLIST=$(PNR_RESULTS)/3_place.v

@@ -97,6 +97,33 @@ eco-model-changes:
 	  echo "$$set: $$(head -n 1 $(ECO_MODEL_CHANGES)/$$set.txt)"; \
 	done
 
+# Bad inputs of the model comparison: a move of the first of two timing groups must be reported,
+# and a table outside any pin must stop it
+MODEL_CASES := build/eco/model_cases
+
+.PHONY: eco-model-changes-cases
+
+eco-model-changes-cases:
+	rm -rf $(MODEL_CASES)
+	mkdir -p $(MODEL_CASES)
+	sed -f tests/cases/model_diff_first_group.sed tests/cases/model_diff_base.lib > $(MODEL_CASES)/first_group.lib
+	sed -f tests/cases/model_diff_table_outside_pin.sed tests/cases/model_diff_base.lib > $(MODEL_CASES)/outside_pin.lib
+	@python3 flow/handoff_model_diff.py tests/cases/model_diff_base.lib tests/cases/model_diff_base.lib 1.0 \
+	  > $(MODEL_CASES)/same.txt || { echo "FAIL  a model against itself did not compare"; exit 1; }
+	@grep -q '^INFO  arcs: 2 old, 2 new, 0 gone, 0 added, 0 moved' $(MODEL_CASES)/same.txt \
+	  || { echo "FAIL  a model against itself: $$(head -n 1 $(MODEL_CASES)/same.txt)"; exit 1; }
+	@python3 flow/handoff_model_diff.py tests/cases/model_diff_base.lib $(MODEL_CASES)/first_group.lib 1.0 \
+	  > $(MODEL_CASES)/first_group.txt || { echo "FAIL  model_diff_first_group.sed did not compare"; exit 1; }
+	@test "$$(grep -c '^moved' $(MODEL_CASES)/first_group.txt)" -eq 1 \
+	  && grep -q "^moved	q	clk	rising_edge	1'b1	1	cell_rise	400.0	450.0	+50.0	440.0	490.0	+50.0$$" $(MODEL_CASES)/first_group.txt \
+	  || { echo "FAIL  model_diff_first_group.sed: the first group's move is not reported alone"; cat $(MODEL_CASES)/first_group.txt; exit 1; }
+	@echo "PASS  model_diff_first_group.sed: the first group's +50 ps is reported"
+	@if python3 flow/handoff_model_diff.py tests/cases/model_diff_base.lib $(MODEL_CASES)/outside_pin.lib 1.0 \
+	  > $(MODEL_CASES)/outside_pin.txt 2>&1; then echo "FAIL  model_diff_table_outside_pin.sed was compared"; exit 1; fi
+	@grep -q 'a table outside any pin' $(MODEL_CASES)/outside_pin.txt \
+	  || { echo "FAIL  model_diff_table_outside_pin.sed stopped for another reason"; cat $(MODEL_CASES)/outside_pin.txt; exit 1; }
+	@echo "PASS  model_diff_table_outside_pin.sed: rejected as it must be"
+
 # The 1.1 netlist as a DEF without floorplan, for a planted fault that the netlist alone shows
 .PHONY: eco-netlist-def
 

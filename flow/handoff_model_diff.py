@@ -1,5 +1,12 @@
 #!/usr/bin/env python3
-"""Arcs of two Liberty timing models of schio_fhs that differ, as a table for the integration notes."""
+"""Arcs of two Liberty timing models of schio_fhs that differ, as a table for the integration notes.
+
+An arc is one table of one timing group. A pin can hold several groups with the same related pin
+and timing type (write_timing_model gives each clocked output two, the first with an sdf_cond),
+so a group is named by its pin, related pin, timing type, sdf_cond and its place among the groups
+that share all four. The two models' tables can have other index points, so each table is compared
+by its least and its largest value (the fastest slew and least load, and the slowest and largest).
+"""
 
 import re
 import sys
@@ -13,9 +20,22 @@ def read_arcs(path):
     pin = None
     related = ""
     kind = ""
+    condition = ""
+    group = None
+    seen = {}
     table = None
     values = []
     in_values = False
+
+    def name_group():
+        # The group's key is set once its related pin, type and condition have been read
+        nonlocal group
+        if group is None:
+            head = (pin, related, kind, condition)
+            seen[head] = seen.get(head, 0) + 1
+            group = head + (str(seen[head]),)
+        return group
+
     with open(path) as model:
         for line in model:
             text = line.strip()
@@ -26,10 +46,17 @@ def read_arcs(path):
             found = re.match(r'pin\("([^"]+)"\)', text)
             if found:
                 pin = found.group(1)
+                group = None
                 continue
             if text.startswith("timing()"):
                 related = ""
                 kind = ""
+                condition = ""
+                group = None
+                continue
+            found = re.match(r'sdf_cond : "([^"]*)"', text)
+            if found:
+                condition = found.group(1)
                 continue
             found = re.match(r'related_pin : "([^"]+)"', text)
             if found:
@@ -53,7 +80,10 @@ def read_arcs(path):
                         sys.exit(f"FAIL  {path}: a table outside any pin, or without values")
                     if scale is None:
                         sys.exit(f"FAIL  {path}: a table before the time unit")
-                    arcs[(pin, related, kind, table)] = max(values) * scale
+                    key = name_group() + (table,)
+                    if key in arcs:
+                        sys.exit(f"FAIL  {path}: table {table} twice in one timing group of {pin}")
+                    arcs[key] = (min(values) * scale, max(values) * scale)
                     table = None
                     in_values = False
     if not arcs:
@@ -72,9 +102,9 @@ def main():
     added = sorted(set(new) - set(old))
     moved = []
     for key in sorted(set(old) & set(new)):
-        change = new[key] - old[key]
-        if abs(change) >= threshold:
-            moved.append((key, old[key], new[key], change))
+        changes = [after - before for before, after in zip(old[key], new[key])]
+        if max(abs(change) for change in changes) >= threshold:
+            moved.append((key, old[key], new[key], changes))
 
     print(f"INFO  arcs: {len(old)} old, {len(new)} new, {len(gone)} gone, {len(added)} added, "
           f"{len(moved)} moved by {threshold:.1f} ps or more (times in ps)")
@@ -82,8 +112,10 @@ def main():
         print("gone\t" + "\t".join(key))
     for key in added:
         print("added\t" + "\t".join(key))
-    for key, before, after, change in sorted(moved, key=lambda row: -abs(row[3])):
-        print("moved\t" + "\t".join(key) + f"\t{before:.1f}\t{after:.1f}\t{change:+.1f}")
+    print("#\tpin\trelated\ttype\tsdf_cond\tgroup\ttable\tleast old\tleast new\tchange\tlargest old\tlargest new\tchange")
+    for key, before, after, changes in sorted(moved, key=lambda row: -max(abs(change) for change in row[3])):
+        print("moved\t" + "\t".join(key) + f"\t{before[0]:.1f}\t{after[0]:.1f}\t{changes[0]:+.1f}"
+              f"\t{before[1]:.1f}\t{after[1]:.1f}\t{changes[1]:+.1f}")
 
 
 if __name__ == "__main__":
