@@ -8,11 +8,13 @@ west edge. Its ports, registers and their behaviour are specified in Schio-FHS
 interface. These notes give what the NIC's top level must provide and what it
 receives.
 
-This is release 1.1 of the block: the layout of release 1.0 (run 24) with
-an ECO (runs 27 and 28, corrected RTL). It is not signed off yet: the
-README says what its last release run left open. The README names the commit of each release
-and the run that made its figures. Figures that rest on the memories'
-typical-only views are estimates.
+This is release 1.1 of the block: the layout of release 1.0 (layout run 24)
+with a functional ECO, signed off by ``make release`` from a clean clone of
+commit 611c4e2 (run 29, SIGNOFF PASS). Figures of release 1.1 below are
+from run 29, which also rebuilt the 1.0 layout and wrote its views, so the
+figures of 1.0 given beside them are from the same run unless they name
+run 24. The README names the commit of each release. Figures that rest on
+the memories' typical-only views are estimates.
 
 Changes in release 1.1
 ----------------------
@@ -34,13 +36,20 @@ Pins, pin order, LEF       Unchanged: the ECO keeps every port, pin shape
                            compares with the released DEF
 Clock tree                 No cell or level added. 34 new registers sit on
                            existing leaf nets of their own clocks
-Scan                       34 new flops in chains 2 and 6, no new port
-Timing models              The same pins and arcs (2,135 in each model). Of
-                           them 140 to 237 moved by 1 ps or more, most by
-                           under 8 ps. The minimum-period arcs grew by 72 ps
-                           (``core_clk``) and 175 ps (``cfg_clk``), as the
-                           worst internal paths lost slack. ``make release``
-                           writes the list (``eco-model-changes``)
+Scan                       34 new flops, no new port: 32 in chain 6 (503 to
+                           535 flops), one each in chains 2 and 3 (1809 to
+                           1810 and 1808 to 1809), which turns the polarity
+                           of both chains (table under Scan)
+Timing models              The same pins and arcs (3,047 tables in each
+                           model). Of them 304 (SS) and 165 (FF) moved by
+                           1 ps or more, nearly all by under 8 ps. The
+                           minimum-period arcs grew by 72 ps (``core_clk``)
+                           and 175 ps (``cfg_clk``) at SS, as the worst
+                           internal paths lost slack. The faster of the two
+                           clock-to-output groups of ``mac_tvalid`` grew by
+                           61 to 83 ps at SS and 28 to 32 ps at FF (see
+                           Timing models below). ``make release`` writes the
+                           list (``eco-model-changes``)
 =========================  ===================================================
 
 A driver written for 1.0 that changes the frame size only while no list is
@@ -67,8 +76,8 @@ paths, so the divider and its routing must keep the rising edges aligned at
 the pins, within the limits below. A ``cfg_clk`` edge that comes late takes
 its skew from the hold slack of the paths from ``core_clk`` to ``cfg_clk``
 and from the setup slack of the paths back. An early one takes it from the
-other two. These are the worst slacks of layout run 24 in the ``func`` mode,
-timed with the parasitics that sign-off extracted from it:
+other two. These are the worst slacks of release 1.1 (run 29) in the
+``func`` mode, timed with the parasitics that sign-off extracted from it:
 
 .. list-table::
    :header-rows: 1
@@ -79,29 +88,35 @@ timed with the parasitics that sign-off extracted from it:
      - SS (ps)
      - FF (ps)
      - Worst endpoint at SS, at FF
-   * - ``core_clk`` to ``cfg_clk``, 118 endpoints
+   * - ``core_clk`` to ``cfg_clk``, 135 endpoints
      - setup
-     - 571.7
-     - 905.9
-     - ``u_regs.axil_rdata[1]$_SDFFE_PP0P_/D`` at both
+     - 479.6
+     - 853.1
+     - ``u_regs.axil_rdata[9]$_SDFFE_PP0P_/D`` at both
    * - ``core_clk`` to ``cfg_clk``
      - hold
-     - 86.1
-     - 26.6
-     - ``u_regs.read_error$_SDFFE_PP0P_/D``,
+     - 91.0
+     - 26.5
+     - ``u_regs.hdr_req$_SDFFE_PP0P_/D``,
        ``u_regs.latch_high[22]$_DFFE_PP_/D``
-   * - ``cfg_clk`` to ``core_clk``, 1379 endpoints
+   * - ``cfg_clk`` to ``core_clk``, 1380 endpoints
      - setup
-     - 259.0
-     - 687.9
-     - ``u_window.credit[45]$_SDFF_PP0_/D``,
+     - 217.3
+     - 685.5
+     - ``u_window.list_idle$_SDFF_PP1_/D``,
        ``u_desc_store.u_desc_bank1.g_256x128.u_macro/addr_in[0]``
    * - ``cfg_clk`` to ``core_clk``
      - hold
-     - 58.0
-     - 28.2
+     - 58.6
+     - 18.8
      - ``u_builder.u_frames.g_frame[2].entry[21]$_DFF_P_/D``,
-       ``u_window.headroom[18]$_SDFF_PP0_/D``
+       ``u_builder.u_merge.carry[20]$_DFFE_PP_/D``
+
+Against release 1.0 (layout run 24: setup 571.7 / 905.9 and 259.0 / 687.9
+ps, hold 86.1 / 26.6 and 58.0 / 28.2 ps), the hold of ``cfg_clk`` to
+``core_clk`` at FF fell most, from 28.2 to 18.8 ps, now on a path from
+``u_regs.cfg_comp_hdr[4]`` into the builder's merge. That figure sets the
+early limit below.
 
 The skew that the top level may allow between the pins follows from these
 slacks. Each limit counts the late edge at one pin against the early edge at
@@ -110,30 +125,31 @@ the other, as the top level's own timing gives them:
 =====================================  ========  ========
 ``cfg_clk`` at its pin, at most        SS        FF
 =====================================  ========  ========
-later than ``core_clk``                69.4 ps   19.3 ps
-earlier than ``core_clk``              79.1 ps   37.4 ps
+later than ``core_clk``                74.3 ps   19.2 ps
+earlier than ``core_clk``              79.7 ps   28.0 ps
 =====================================  ========  ========
 
-So ``cfg_clk`` must reach its pin no more than 19.3 ps after ``core_clk`` and
-no more than 37.4 ps before it. FF sets both limits. On release 1.1 (run
-28) the limits are 74.3 ps later and 79.7 ps earlier at SS, 19.2 ps later
-and 28.0 ps earlier at FF, so the top must keep ``cfg_clk`` within 19.2 ps
-late and 28.0 ps early.
+So ``cfg_clk`` must reach its pin no more than 19.2 ps after ``core_clk`` and
+no more than 28.0 ps before it. FF sets both limits. Release 1.0 (layout run
+24) allowed 19.3 ps later and 37.4 ps earlier, so a top built for 1.0 must
+check the early limit again.
 
 The limits at the pins are smaller than the slacks because of the way the
 two trees were matched. The block's constraints drive every input with
 ``BUFx4_ASAP7_75t_R``, and the ``core_clk`` pin carries more wire than the
 ``cfg_clk`` pin, so in the block's own timing the ``core_clk`` edge reaches
-its pin 7 to 9 ps (FF) and 17 to 21 ps (SS) after the ``cfg_clk`` edge. The
+its pin 7 to 9 ps (FF) and 17 to 21 ps (SS) after the ``cfg_clk`` edge
+(run 29: ``core_clk`` 9.0 to 10.6 ps and ``cfg_clk`` 1.4 to 1.8 ps after
+the edge at FF, 20.0 to 23.7 ps and 2.5 to 3.4 ps at SS). The
 ``cfg_clk`` tree was matched to the ``core_clk`` tree with these drivers in
 place. With the edges aligned at the pins, the ``cfg_clk`` flops therefore
 get theirs later than in the block's own timing. The limits above take that
 offset out, and they hold for pin slews near those of that driver.
 
 Counted as source latency on ``cfg_clk`` in the SDC instead, from the clock
-edges before the drivers, the same limits are +86.0 and +26.5 ps late (SS,
-FF) and -57.9 and -28.2 ps early. Timed again with each of these latencies,
-the slack that it eats comes out between 0.0 and 0.1 ps.
+edges before the drivers, the same limits are +90.9 and +26.4 ps late (SS,
+FF) and -58.5 and -18.8 ps early (run 29). Timed again with each of these
+latencies, the slack that it eats comes out between 0.0 and 0.1 ps.
 
 ``make pin-skew`` gives these figures from the final DEF and a SPEF of the
 layout in ``CHECKS_RESULTS``, each corner in an OpenROAD session of its own
@@ -229,9 +245,10 @@ so where the supply enters the straps matters.
 The static IR drop limit of 3% per rail (18.9 mV at 0.63 V, SS) holds for this
 level on its own. In a hierarchy the drops of the levels add, so the chip's
 limit must be divided between the block and the levels above it. In the
-block's own analysis (sign-off's power and drop checks of layout run 24) the
-block draws 51.5 mW, 44.2 mW of it in the memories, and drops 2.46% on
-``VDD`` and 2.50% on ``VSS``. These are estimates, since the memories' power
+block's own analysis (sign-off's power and drop checks of release 1.1, run
+29, the same as 1.0's in layout run 24 to the figures given) the block draws
+51.5 mW, 44.2 mW of it in the memories, and drops 2.46% on ``VDD`` and
+2.50% on ``VSS``. These are estimates, since the memories' power
 is only what their views and the analysis's allowance state.
 
 Scan
@@ -242,26 +259,27 @@ There are eight chains. Chains 0 to 5 hold ``core_clk`` flops, chain 6
 ``scan_en`` at 1, drive the 100 MHz shift clock on all three clock pins, and
 shift each chain from ``scan_in[i]`` to ``scan_out[i]``. The scan flops have
 an inverted output only, so a chain's output is its input inverted once per
-flop. The table gives each chain's length and polarity, read from the
-stitched netlist of layout run 24. Each chain ends on a flop that the reset
+flop. The table gives each chain's length and polarity in release 1.1,
+read from the ECO's netlist in run 29 (own scan check), with release 1.0's
+where they differ. Each chain ends on a flop that the reset
 clears, so ``scan_out`` is known once the resets have been released in
 functional use. Synchronizer flops are not scanned. ``scan_en`` must be 0 in
 functional use.
 
-=====  ============  =====  ==================
+=====  ============  =====  =======================================
 Chain  Clock         Flops  scan_out
-=====  ============  =====  ==================
+=====  ============  =====  =======================================
 0      ``core_clk``  1808   equal to scan_in
 1      ``core_clk``  1809   inverted
-2      ``core_clk``  1809   inverted
-3      ``core_clk``  1808   equal to scan_in
+2      ``core_clk``  1810   equal to scan_in (1.0: 1809, inverted)
+3      ``core_clk``  1809   inverted (1.0: 1808, equal to scan_in)
 4      ``core_clk``  1809   inverted
 5      ``core_clk``  1809   inverted
-6      ``cfg_clk``   503    inverted
+6      ``cfg_clk``   535    inverted (1.0: 503)
 7      ``air_clk``   78     equal to scan_in
-=====  ============  =====  ==================
+=====  ============  =====  =======================================
 
-A full load takes 1809 shift cycles, or 18.1 us at 100 MHz.
+A full load takes 1810 shift cycles, or 18.1 us at 100 MHz.
 
 Hand-off views
 --------------
@@ -274,7 +292,11 @@ layout itself, so ``make signoff`` must have finished first.
 layout's results and of the sign-off run instead of
 ``build/pnr/results/asap7/schio_fhs/base`` and ``build/signoff/schio_fhs``.
 The constraint files and the check stop unless that sign-off run judged
-exactly the DEF of that layout.
+exactly the DEF of that layout. For release 1.1, ``make release`` writes
+the views into ``build/handoff_1_1`` from the ECO's layout
+(``build/pnr/results/asap7/schio_fhs/eco_1_1``) and the 1.1 sign-off run
+(``build/signoff/schio_fhs-1.1``), and the 1.0 models it compares them
+with into ``build/handoff``.
 
 =========  =====================================================  ============================
 View       Contents                                               Path in ``build/handoff``
@@ -340,22 +362,22 @@ and writes that register's arrival into the delay. A maximum input delay is
 the budget plus the late arrival, a maximum output delay the budget less
 it, and the minimum delays take the early arrival in the same way. The
 ``desc`` inputs at SS, with their 560 ps budget and a late arrival of
-296.216 ps, get ``set_input_delay -clock core_clk -max 856.216``. Each
+290.186 ps, get ``set_input_delay -clock core_clk -max 850.186`` in release
+1.1 (run 29). Each
 file also propagates every clock, since the trees are built.
 
-The arrivals below were measured by ``make handoff`` on the layout of run
-24 with the parasitics of its sign-off run. A new layout needs
-``make handoff`` again after its own sign-off run. Release 1.1's files are
-written the same way into ``build/handoff_1_1``, and their figures were not
-copied into this section.
+The arrivals below were measured by ``make release`` (run 29) on the
+ECO's layout with the parasitics of its sign-off run, and written into
+``build/handoff_1_1``. A new layout needs ``make handoff`` again after its
+own sign-off run.
 
 ===========  ==============  ===================  ==============  ===================
 Clock        Mean, SS (ps)   Early / late, SS     Mean, FF (ps)   Early / late, FF
 ===========  ==============  ===================  ==============  ===================
-core_clk     269.072         247.370 / 290.771    154.734         142.475 / 166.993
-cfg_clk      251.719         234.186 / 269.263    154.734         145.322 / 165.743
-air_clk      138.477         129.000 / 147.956    87.601          81.734 / 93.475
-scan_clk     267.394         246.550 / 288.238    154.266         142.514 / 166.018
+core_clk     269.200         248.214 / 290.186    154.804         142.068 / 167.541
+cfg_clk      252.562         236.413 / 268.712    155.317         145.417 / 165.911
+air_clk      138.515         129.036 / 147.996    87.624          81.756 / 93.499
+scan_clk     267.512         246.635 / 288.389    154.361         142.664 / 166.058
 ===========  ==============  ===================  ==============  ===================
 
 ``make handoff-check`` reads each file in its own OpenROAD session, in
@@ -363,21 +385,21 @@ which the helper's folder is covered by an empty file system and any
 ``source`` in the file fails the check. The session times the hand-off DEF
 with sign-off's parasitics of the corner, and every endpoint's worst setup
 and hold slack must lie within 1 ps of that in the sign-off run's timing
-results. On run 24 the largest difference was 0.0016 ps, over 47,933
+results. In run 29 the largest difference was 0.0016 ps, over 48,069
 endpoints in each mode and corner. The worst port slacks of ``func`` from
 that run, equal to sign-off's to 0.001 ps:
 
 =================  =======================  =======================
 Ports              Setup / hold, SS (ps)    Setup / hold, FF (ps)
 =================  =======================  =======================
-``desc_``          346.669 / 53.100         485.086 / 17.096
-``plreq_``         270.595 / 62.450         455.294 / 20.648
-``pldat_``         295.224 / 57.404         445.529 / 14.875
-``mac_``           273.486 / 79.273         488.866 / 30.017
-``axil_``          977.455 / 94.291         1149.804 / 39.975
-air_frame_start    886.871 / 109.818        984.451 / 56.640
-``scan_``          359.727 / 69.371         518.059 / 27.547
-resets (recovery)  976.034                  1111.611
+``desc_``          344.553 / 53.932         484.901 / 16.684
+``plreq_``         271.191 / 63.282         454.751 / 20.235
+``pldat_``         295.832 / 58.236         446.366 / 14.462
+``mac_``           272.586 / 80.101         486.954 / 29.550
+``axil_``          978.381 / 95.695         1150.213 / 39.547
+air_frame_start    886.699 / 109.980        984.335 / 56.749
+``scan_``          357.537 / 70.197         517.780 / 27.134
+resets (recovery)  976.297                  1111.725
 =================  =======================  =======================
 
 Timing models
@@ -394,17 +416,35 @@ that clock's first pin, so the shift models are written with a copy of the
 shift clock on each pin (``flow/handoff_shift_model.sed``). Their arcs then
 start at the pin that clocks the register, ``cfg_clk`` for chain 6 and
 ``air_clk`` for chain 7. The port registers and their arcs are the same in
-both modes, and the ``func`` and ``shift`` models of run 24 differ by under
-0.001 ps. Some figures read from the models of layout run 24 by
-``make handoff-check``, at the fastest slews and the least load:
+both modes, and the ``func`` and ``shift`` models of layout run 24 differed
+by under 0.001 ps. Some figures read from the models of release 1.1 by
+``make handoff-check`` in run 29, at the fastest slews and the least load,
+with release 1.0's models of the same run beside them:
 
-========================================  ========  ========
-Arc (ps)                                  SS        FF
-========================================  ========  ========
-``core_clk`` to ``mac_tvalid``            402.7     221.8
-``desc_tvalid`` setup to ``core_clk``     -50.3     -49.4
-``desc_tvalid`` hold to ``core_clk``      122.4     87.7
-========================================  ========  ========
+==============================================  ===============  ===============
+Arc (ps)                                        SS, 1.1 (1.0)    FF, 1.1 (1.0)
+==============================================  ===============  ===============
+``core_clk`` to ``mac_tvalid``, faster group    463.7 (402.7)    250.3 (221.8)
+``core_clk`` to ``mac_tvalid``, slower group    515.1 (510.0)    285.6 (283.9)
+``desc_tvalid`` setup to ``core_clk``           -50.3 (-50.3)    -49.4 (-49.4)
+``desc_tvalid`` hold to ``core_clk``            122.4 (122.4)    87.7 (87.7)
+==============================================  ===============  ===============
+
+Each clocked output has two timing groups to its clock pin: the first,
+with ``sdf_cond : "1'b1"``, holds the smaller delays, and a top's timer
+takes the smaller for hold and the larger for setup. The 1.0 figures of
+``desc_tvalid`` are those that ``make eco-model-changes`` found unchanged
+to 1 ps in run 29 (and that the check read from layout run 24's models).
+
+``mac_tvalid`` is the one output whose faster group moved by more than
+8 ps: its port gate reads the register ``u_builder.u_merge.mac_tvalid``,
+whose output the ECO also gives to the new ``builder_idle`` logic, one
+load more (6 against 5). In sign-off's timing of run 29 the port's hold
+slack is then 223.8 ps at SS and 104.3 ps at FF, both from that register,
+and its setup slack 396.5 and 547.8 ps, from the core reset synchronizer's
+second stage, whose path the slower group carries. Against the 1.0 model,
+a top gains 61 ps (SS) and 28 ps (FF) of hold on the ``mac_tvalid`` path
+into the MAC and loses up to 5.2 ps (SS) of setup on it.
 
 LEF abstract
 ~~~~~~~~~~~~
@@ -443,7 +483,8 @@ Limits of the views
   arrival and each minimum delay from its early one, and the files do the
   same. Against a count from the mean itself that is pessimistic for the
   inputs and optimistic for the outputs by half the spread between early
-  and late, 21.7 ps on ``core_clk`` at SS and 12.3 ps at FF in run 24.
+  and late, 21.0 ps on ``core_clk`` at SS and 12.7 ps at FF in run 29
+  (21.7 and 12.3 ps in layout run 24).
 - ``VDD`` and ``VSS`` stay under the M9 obstruction.
 - The abstract shows the pin alone inside its pocket. The block's own
   wires on the neighbouring tracks there are not in it, which is safe

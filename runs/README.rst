@@ -48,6 +48,7 @@ Run  Stage reached           Setup SS / FF ps   Hold SS / FF ps    Overflow  DRC
 26   1.1 ECO, part sign-off  +174.5 / +427.4    +30.5 / +11.8      -         0    8,076      1:25     ``r26_eco_1_1.rst``
 27   1.1 ECO, part sign-off  +154.1 / +427.3    +30.5 / +11.8      -         0    8,089      1:14     ``r27_eco_1_1_final.rst``
 28   1.1 release, clean      +158.0 / +446.4    +30.5 / +11.8      -         0    8,090      60:00    ``r28_release_1_1.rst``
+29   1.1 release, clean      +169.4 / +446.4    +30.5 / +11.8      -         0    8,092      67:17    ``r29_release_1_1.rst``
 ===  ======================  =================  =================  ========  ===  =========  =======  ==========================
 
 Runs 1 and 2 list their area from the design area that the flow reports,
@@ -65,6 +66,9 @@ cells. Its time counts the ECO, the final report and the GDS, and its
 global routing was incremental, so no overflow was read. Run 27 is the same
 ECO with the final 1.1 netlist (47,887 cells). Run 28 is ``make release`` of
 45a4687 from a clean clone, with the ECO of the corrected RTL, and gives
-sign-off's setup figures; it failed electrical on 10 pins and the hand-off. The full sign-off of each release and the commit
+sign-off's setup figures; it failed electrical on 10 pins and the hand-off.
+Run 29 is ``make release`` of 611c4e2 from a clean clone, with the slew
+repair margin and the hand-off fixes, and gives SIGNOFF PASS; its time
+counts everything from synthesis to the model comparison. The full sign-off of each release and the commit
 it was run from are given in the README, with the figures in
 ``runs/signoff.csv``.

@@ -52,7 +52,7 @@ only nets that clocked registers in the start count as leaves, and the
 size report gives each new register's arrival against its clock's mean.
 
 Hold repair was the second surprise. With the flow's margin of 10 ps,
-laypnr's repair pads also ends that meet the margin narrowly. On the
+the router's repair pads also ends that meet the margin narrowly. On the
 corrected layout it found one end under the margin and put in 329 hold
 buffers. In the earlier run the 336 buffers that it put in went to 333
 different ends, one each, nearly all scan inputs that the ECO had not

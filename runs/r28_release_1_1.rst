@@ -82,4 +82,4 @@ Frozen                                 pass, 57 removed cells and 34 new
 
 The scan, reset, clock, cell, store-queue and pin skew checks, the four
 proofs on the 1.1 copy, all twelve bench runs with the pops and the
-equivalence of the ECO netlist (eqcheck: equivalent) passed.
+equivalence of the ECO netlist (equivalent) passed.

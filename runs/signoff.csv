@@ -36,8 +36,8 @@ schio_fhs-1.1,exceptions,11
 schio_fhs-1.1,hold_slack_ns,0.01177
 schio_fhs-1.1,max_delays_ns,1.84121
 schio_fhs-1.1,period_ns,1.24121
-schio_fhs-1.1,power_mw,51.5472
+schio_fhs-1.1,power_mw,51.5466
 schio_fhs-1.1,setup_slack_ns,0.169425
-schio_fhs-1.1,synth_cells,47880
+schio_fhs-1.1,synth_cells,47979
 schio_fhs-1.1,timed_endpoints,48102
 schio_fhs-1.1,wire_length_um,401222

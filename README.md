@@ -13,7 +13,11 @@ seven memory macros and about 48,000 cells.
 
 ![Routed layout](doc/layout.png)
 
-**Status: release 1.1, not yet signed off.** `make release` of commit 45a4687 from a clean clone (run 28) passed 30 sign-off checks, every own check, proof and own bench run and the ECO netlist's equivalence, but failed sign-off's electrical check on 10 slew pins of the ECO and stopped in the hand-off. Both causes are fixed (commits 372d258, 1ca5881): on the fixed ECO the electrical, slack, frozen, routing, clocks and placement checks pass and the hand-off views pass their check, but a whole `make release` of the fixed commit has not been run, so release 1.1 is not signed off yet.** Release 1.1 takes a new frame size
+**Status: release 1.1 signed off.** `make release` of commit 611c4e2 from a
+clean clone (run 29) gave `SIGNOFF PASS schio_fhs-1.1: 31 passed; not
+applicable: antenna, rebuilt, levels`, with sign-off's frozen check judged
+against the rebuilt 1.0 layout, and every own check, proof, own bench run,
+the ECO netlist's equivalence and the hand-off check passed. Release 1.1 takes a new frame size
 (`MTU`, `PRB_BYTES`, `COMP`, or the new `FRAME_SIZE` word) between lists
 instead of at once, so that a frame size written under traffic no longer
 breaks the frames in flight (Schio-FHS interface, Frame size changes). It is
@@ -26,9 +30,9 @@ in `runs/signoff_excerpt.txt`.
 
 ## Targets and results
 
-Figures are from the release run of commit 45a4687 (run 28), with the fixes of 372d258 and 1ca5881 checked in part (`runs/r28_release_1_1.rst`),
-which rebuilt layout run 24 and the ECO of run 27 with the corrected RTL
-(`runs/README.rst`, `runs/signoff.csv`). The memories have typical-only
+Figures are from the release run of commit 611c4e2 (run 29,
+`runs/r29_release_1_1.rst`), which rebuilt layout run 24 and ran the ECO
+of the 1.1 RTL (`runs/README.rst`, `runs/signoff.csv`). The memories have typical-only
 timing and power views, so every timing, power and IR figure is an
 estimate. Release 1.0's figures are in its record
 (`runs/r25_release_1_0.rst`).
@@ -36,7 +40,7 @@ estimate. Release 1.0's figures are in its record
 | Target (specification) | Limit | Result | Judged by |
 |---|---|---|---|
 | Clock, core_clk | 805.664 MHz | met | sign-off slack |
-| Setup slack, func, SS / TT / FF | >= 0 | +158.0 / +390.0 / +446.4 ps (run 28); +169.4 ps at SS on the fixed ECO, TNS 0 | sign-off slack |
+| Setup slack, func, SS / TT / FF | >= 0 | +169.4 / +390.0 / +446.4 ps, TNS 0 | sign-off slack |
 | Hold slack, func, SS / TT / FF | >= 0 | +30.5 / +20.0 / +11.8 ps, TNS 0 | sign-off slack |
 | Setup slack, shift, SS / TT / FF | >= 0 | +976.3 / +1062.8 / +1111.7 ps, TNS 0 (reset ports, 1.24 ns bound) | sign-off slack |
 | Hold slack, shift, SS / TT / FF | >= 0 | +30.5 / +20.0 / +11.8 ps, TNS 0 | sign-off slack |
@@ -48,27 +52,27 @@ estimate. Release 1.0's figures are in its record
 | Memory clock offsets, SS / FF | plan 100 / 53 ps, within 15, at most 150 | 95.4 to 101.3 / 48.0 to 53.9 ps | own clock check |
 | Insert-key offset, SS / FF | plan 50 / 27 ps, within 15, at most 150 | 45.6 to 48.3 / 25.3 to 27.9 ps | own clock check |
 | Hold buffers | < 8% of cell area | 3.30% (3,820 cells, 266.7 um2) | own cell check |
-| SLVT cells | <= 32% | 1.73% (997 of 57,621) | own cell check |
+| SLVT cells | <= 32% | 1.73% (998 of 57,629) | own cell check |
 | Outline | 2:1, die at most 26,500 um2 | 228.96 x 114.48 um die (26,211 um2), 220.32 x 110.16 um core, as 1.0 | sign-off goals and frozen |
-| Pins, pin order, placement, clock tree of 1.0 | unchanged but for the ECO's listed cells | met: 411 cells added, 57 removed, 0 resized or moved, 823 nets rerouted (run 28); 419 added on the fixed ECO | sign-off frozen |
+| Pins, pin order, placement, clock tree of 1.0 | unchanged but for the ECO's listed cells | met: 419 cells added, 57 removed, 0 resized or moved, 831 nets rerouted | sign-off frozen |
 | Pin sides and order | south streams, west control | met, as 1.0 | sign-off frozen, own layout check (1.0) |
 | Signal layers | M1 to M7 | met | sign-off routing |
 | Routing | clean | 0 router violations after the ECO's routing | ECO stage |
 | Static IR drop at SS | <= 3% per rail | 2.5% (15.75 mV) | sign-off ir |
-| DRC, LVS, routing | clean | 0 sign-off DRC markers judged, LVS and routing clean; electrical failed in run 28 (10 pins at 0.3396 ns against 0.32 ns at SS) and passes on the fixed ECO | sign-off |
+| DRC, LVS, routing | clean | 0 sign-off DRC markers judged (56 of 276 windows), LVS, routing and electrical clean (worst slew 0.2617 ns against 0.32 ns at SS) | sign-off |
 | Paced MAC rate, workload run | 99.0 to 100.5 Gb/s | 100.23 Gb/s | sign-off bench |
 | Pop to first MAC beat | <= 7 cycles | every list (2,915 over the twelve runs), worst 7; the RTL assertion `pop_to_first_beat` in every sign-off run | RTL assertion, own bench runs |
 | Frame size taken between lists, wait bounds | as specified | met in all twelve own runs (`make eco-bench-check`) | own bench runs |
-| Cells | about 50,000 (limit 100,000) | 47,979 synthesized (sign-off's count), 57,621 placed | sign-off size |
+| Cells | about 50,000 (limit 100,000) | 47,979 synthesized (sign-off's count), 57,629 placed | sign-off size |
 | Power, workload at SS | none | 51.5 mW (44.2 mW memories) | sign-off power |
 | Coverage, lines / branches | >= 90% | 100.0% / 99.8% (4 walker branches excluded by proof, `fhs_builder.sv:483` uncovered) | sign-off coverage |
 | Mutants, all / control | 26 of 30 / 14 of 20 | 27 / 19 | sign-off mutants |
-| Block faults | each caught | 7 of 7 caught in run 28 (the timing fault in release runs only) | sign-off faults |
+| Block faults | each caught | 7 of 7 caught (the timing fault in release runs only) | sign-off faults |
 | Equivalence, netlist to RTL | equal | equal: ECO netlist to the 1.1 synthesis and to the 1.1 RTL (sign-off), and to the RTL by equivalence (`make eco-equiv`) | sign-off equiv and rtl, own |
 | Scan shift through 8 chains | intact | passes with the 34 new flops stitched in, also with the 51 hold-cut capture points held unknown | own scan check |
 | No control output unknown after reset | none | passes on the 1.1 RTL and the ECO's netlist | own reset check |
 | core_clk / cfg_clk pin skew the top may allow | none | cfg_clk at most 19.2 ps later or 28.0 ps earlier (FF) | own pin skew check |
-| Hand-off views | stand alone, consistent | stopped in run 28 (two judged DEFs); on the fixed ECO passes: 4 constraint files, every endpoint within 0.0016 ps of sign-off, 540 pins, 4 models | own hand-off check |
+| Hand-off views | stand alone, consistent | pass: 4 constraint files, every endpoint within 0.0016 ps of sign-off, 540 pins, 4 models; 3,047 model tables as in 1.0, 304 (SS) and 165 (FF) moved by 1 ps or more | own hand-off check |
 
 The skew schedule, with the paths each offset serves and the hold-buffer
 area, is in `doc/skew_schedule.rst` (release 1.1's layout). The formal
@@ -81,14 +85,15 @@ what changed in 1.1, is in `doc/integration.rst`.
 | Release | Commit | Contents |
 |---|---|---|
 | 1.0 | bc67f58 | Layout run 24 from the RTL frozen at eedf347. GDS, DEF, LEF abstract, Liberty models and stand-alone SDC of the `func` and `shift` modes at SS and FF, netlist, SPEF and pin table. Signed off by `make release` at that commit (record in `runs/r25_release_1_0.rst`). |
-| 1.1 | 45a4687 (run 28), with the fixes of 372d258 and 1ca5881 checked in part | Frame size taken between lists, `FRAME_SIZE` at 0x02C and `STATUS[2]`, the pop-to-first-beat assertion widened to every list. An ECO on the rebuilt 1.0 layout (run 27 with the corrected RTL): 411 cells added, 57 removed, 0 resized or moved, 823 nets rerouted (run 28); 419 added on the fixed ECO. The same views, written by `make release` into `build/handoff_1_1`, with their timing models compared to 1.0's. Record in `runs/r28_release_1_1.rst`. |
+| 1.1 | 611c4e2 | Frame size taken between lists, `FRAME_SIZE` at 0x02C and `STATUS[2]`, the pop-to-first-beat assertion widened to every list. An ECO on the rebuilt 1.0 layout: 419 cells added, 57 removed, 0 resized or moved, 831 nets rerouted (sign-off's frozen figures). The same views, written by `make release` into `build/handoff_1_1`, with their timing models compared to 1.0's. Signed off by `make release` at that commit (record in `runs/r29_release_1_1.rst`; the failed release run 28 of 45a4687 in `runs/r28_release_1_1.rst`). |
 
 Release 1.1 is built from `rtl/` and `eco/*.patch`. The 1.0 RTL and
 scripts are kept in this repository, so `make gds` here rebuilds the 1.0
 layout, and `make signoff` checks that its final DEF has the released MD5
 sum (`eco/start.md5`, the sum in release 1.0's record) before the ECO
 starts from it. Release 1.0 itself is made by `make release` at its own
-commit.
+commit; `make gds` in a clean clone of bc67f58 rebuilt its layout with the
+released MD5 sum in the session of run 29 (`runs/r29_release_1_1.rst`).
 
 ## Open items and known gaps
 
@@ -125,13 +130,21 @@ Nothing is pending. These gaps remain and are written down where they apply:
   registers carry a synthesis suffix that names a reset or enable they no
   longer have, and it mends kept gates with 102 `INVxp33` and 20 tie cells
   that a fresh synthesis would not have. Equivalence proves them. Setup
-  slack at SS fell from +229.0 ps (1.0) to +158.0 ps in run 28 (+169.4 ps on the fixed ECO), on a path from
-  `mac_tvalid`, which the new `builder_idle` logic also loads.
+  slack at SS fell from +229.0 ps (1.0) to +169.4 ps, on a path from
+  `mac_tvalid`, which the new `builder_idle` logic also loads. That load
+  also makes the faster clock-to-output group of `mac_tvalid` in the timing
+  models 61 to 83 ps longer at SS (integration notes, Timing models).
+- **Model comparison of the release run.** `make eco-model-changes` at
+  611c4e2 kept one of the two timing groups of each clocked output, so run
+  29's own list read 2,135 arcs and missed the `mac_tvalid` move. The
+  comparison of commit 2f1bf6b reads all 3,047 tables; its figures in the
+  record and the integration notes come from running it on run 29's views,
+  not from a release run.
 - **Reset tests.** `+test=reset_pairs` reaches all three relations of each
   pair of resets at its seed (17) but not at seeds 18, 20, 24 and 25. A pop
   planned just before a cfg reset's first edge can come up to three core
   cycles after the reset falls, and no test aims at that case.
-- **Pin skew between core_clk and cfg_clk.** The top level must keep `cfg_clk` within 19.2 ps late and 28.0 ps early of `core_clk` at the pins (FF, run 28; 1.0 allowed 37.4 ps early), the block's tightest interface figure.
+- **Pin skew between core_clk and cfg_clk.** The top level must keep `cfg_clk` within 19.2 ps late and 28.0 ps early of `core_clk` at the pins (FF; 1.0 allowed 37.4 ps early), the block's tightest interface figure.
 - `MTU` must be at most 16,365 (review row F10), the list tag is
   `deadline[11:0]`, the R8 byte-counter wrap is not reached in a run, the
   bank-sharing tests rely on the design's bank rotation, and the builder
@@ -146,12 +159,13 @@ The test command, which CI runs through `.ci/run`, is:
 
 It runs sign-off's lock, design and bench checks of release 1.0 and its
 lock, design, bench, coverage and mutant checks of release 1.1, the 1.1
-bench runs that read the pops (`make eco-bench-check`) and its proofs
-(`make eco-formal`), the formal proofs behind the coverage exclusions with
+bench runs that read the pops (`make eco-bench-check`), its proofs
+(`make eco-formal`), the timing model comparison's bad inputs
+(`make eco-model-changes-cases`), the formal proofs behind the coverage exclusions with
 their bad inputs, the flow through placement (which stops on an illegal
 cell or macro and on an unconnected supply pin), equivalence of the placed
 netlist with the RTL, sign-off's early check of the placed layout and the
-floorplan and scan check with its bad inputs. It passed in a clean clone of commit 21c1c25 in 18 minutes with an empty HOME.
+floorplan and scan check with its bad inputs. It passed in a clean clone of commit 611c4e2 in 17 minutes with an empty HOME.
 
 `make signoff` rebuilds release 1.0 from the RTL to GDS, checks that its
 final DEF is the released one, runs the ECO to the 1.1 GDS
@@ -162,11 +176,12 @@ the project's own checks on the ECO's layout, the proofs, the own bench
 runs and the equivalence of the ECO's netlist. All run even when one fails,
 and the target fails if any does. `make release` runs the same with the
 release bars (`--release`), then writes the 1.1 hand-off views, checks them
-and compares their timing models with 1.0's. From a clean checkout it took 60 minutes on 8 threads (run 28). `make signoff-1.0`
+and compares their timing models with 1.0's. From a clean checkout it took 67 minutes on 8 threads (run 29). `make signoff-1.0`
 signs off the 1.0 layout alone. Other targets: `make synth`, `make place`,
 `make route`, `make gds`, `make eco-src`, `make eco-synth`, `make eco-gds`,
 `make eco-frozen`, `make eco-bench-run`, `make eco-bench-seeds`,
-`make eco-bench-cases`, `make eco-layout-cases`, `make equiv`,
+`make eco-bench-cases`, `make eco-layout-cases`, `make eco-model-changes`,
+`make eco-model-changes-cases`, `make equiv`,
 `make own-checks`, `make own-checks-cases`, `make formal-cases`,
 `make pin-skew`, `make layout-picture`, and `make handoff`,
 `make handoff-check` and `make handoff-check-cases`. The build folder
