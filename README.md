@@ -165,7 +165,7 @@ bench runs that read the pops (`make eco-bench-check`), its proofs
 their bad inputs, the flow through placement (which stops on an illegal
 cell or macro and on an unconnected supply pin), equivalence of the placed
 netlist with the RTL, sign-off's early check of the placed layout and the
-floorplan and scan check with its bad inputs. It passed in a clean clone of commit 611c4e2 in 17 minutes with an empty HOME.
+floorplan and scan check with its bad inputs. It passed in a clean clone of commit 2cf7806 in 16 minutes with an empty HOME.
 
 `make signoff` rebuilds release 1.0 from the RTL to GDS, checks that its
 final DEF is the released one, runs the ECO to the 1.1 GDS
