@@ -110,12 +110,12 @@ the same 2,135 arcs in each model as in 1.0's, none gone or added, and 236
 or more, the largest the minimum periods at SS: ``cfg_clk`` 1323.5 to
 1498.4 ps (+174.9) and ``core_clk`` 1030.0 to 1102.0 ps (+71.9).
 
-Reading the ``mac_tvalid`` figures of the hand-off check (clock-to-output
-463.7 ps at SS against 402.7 ps in layout run 24's model) against that list
-showed that the comparison kept only the last of the two timing groups
-that each clocked output has. The comparison of commit 2f1bf6b names each
-group and compares each table by its least and largest value. Run by hand
-on this run's 1.0 and 1.1 models (``build/handoff`` and
+The ``mac_tvalid`` figures of the hand-off check (clock-to-output 463.7 ps
+at SS against 402.7 ps in layout run 24's model) are missing from that
+list: the comparison kept only the last of the two timing groups that each
+clocked output has. The comparison of commit 2f1bf6b names each
+group and compares each table by its least and largest value. Run outside
+``make release`` on this run's 1.0 and 1.1 models (``build/handoff`` and
 ``build/handoff_1_1``), it reads 3,047 tables in each model, none gone or
 added, and 304 (func SS), 165 (func FF), 305 (shift SS) and 165 (shift FF)
 moved by 1 ps or more. Beyond the minimum periods (and ``cfg_clk`` at FF,
@@ -142,7 +142,7 @@ planted only at a release). It wrote 21 figures of release 1.1 to
 Release 1.0 from its own commit
 -------------------------------
 
-In the same session ``make gds`` in a clean clone checked out at bc67f58
+Alongside this run, ``make gds`` in a clean clone checked out at bc67f58
 (release 1.0) rebuilt the 1.0 layout from synthesis in 5 minutes 46
 seconds on 8 threads, and its ``6_final.def`` has the released MD5 sum
 ``40aaef7d0e2c966969ab813cb26741aa``. Sign-off was not run again on that

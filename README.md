@@ -93,7 +93,7 @@ layout, and `make signoff` checks that its final DEF has the released MD5
 sum (`eco/start.md5`, the sum in release 1.0's record) before the ECO
 starts from it. Release 1.0 itself is made by `make release` at its own
 commit; `make gds` in a clean clone of bc67f58 rebuilt its layout with the
-released MD5 sum in the session of run 29 (`runs/r29_release_1_1.rst`).
+released MD5 sum alongside run 29 (`runs/r29_release_1_1.rst`).
 
 ## Open items and known gaps
 
