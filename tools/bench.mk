@@ -1,6 +1,6 @@
-# Testbench runs of release 1.1 in Poppy
+# Testbench runs in Poppy
 
-# The runs take the RTL of the patched copy with tb/fhs_tb_pops.sv as the top, which reads the
+# The runs take the RTL and the patched bench copy with tb/fhs_tb_pops.sv as the top, which reads the
 # pops inside the design. The reference model then knows each list's frame size exactly, and the
 # bench times every list from its pop to its first beat. Sign-off's runs leave that file out.
 # +start=random takes its random start state from Poppy's two-state mode, seeded as the run's
@@ -9,84 +9,84 @@
 BENCH_RUN ?= +test=workload
 BENCH_PERIOD_NS := 1.241212
 BENCH_TIMEOUT ?= 600
-ECO_BENCH_FILES = $(addprefix $(ECO_SRC)/tb/,fhs_tb_pkg.sv fhs_ref_model.sv fhs_tb_iq.sv schio_fhs_tb.sv fhs_tb_pops.sv)
-ECO_BENCH_LOG = $(ECO_DIR)/bench_run.log
-ECO_BENCH_RUNS = $(ECO_DIR)/bench_runs
+BENCH_FILES = $(addprefix $(BENCH_SRC)/tb/,fhs_tb_pkg.sv fhs_ref_model.sv fhs_tb_iq.sv schio_fhs_tb.sv fhs_tb_pops.sv)
+BENCH_LOG = $(BENCH_DIR)/bench_run.log
+BENCH_RUNS = $(BENCH_DIR)/bench_runs
 
-eco_bench_sim = timeout $(BENCH_TIMEOUT) poppy sim --threads 4 --build-threads 4 --timescale 1ns/1ps \
-  $(ECO_RTL_FILES) $(ECO_BENCH_FILES) $(wildcard models/*.v) --top fhs_tb_pops \
+bench_sim = timeout $(BENCH_TIMEOUT) poppy sim --threads 4 --build-threads 4 --timescale 1ns/1ps \
+  $(RTL_FILES) $(BENCH_FILES) $(wildcard models/*.v) --top fhs_tb_pops \
   $$(echo "$(1)" | sed -n 's/.*+start=random.*+verilator+seed+\([0-9]*\).*/--two-state=random:\1 --two-state-module schio_fhs/p') \
   $(1) +period_ns=$(BENCH_PERIOD_NS)
 
-.PHONY: eco-bench-run eco-bench-check
+.PHONY: bench-run bench-check
 
 # One run, for a planted fault that must fail with a message of its own
-eco-bench-run: eco-src
-	$(call eco_bench_sim,$(BENCH_RUN)) > $(ECO_BENCH_LOG) 2>&1; status=$$?; \
-	  grep -m 5 -E "ERROR|^BENCH (PASS|FAIL)" $(ECO_BENCH_LOG); \
-	  grep -q "^BENCH PASS" $(ECO_BENCH_LOG) && [ $$status -eq 0 ]
+bench-run: bench-src
+	$(call bench_sim,$(BENCH_RUN)) > $(BENCH_LOG) 2>&1; status=$$?; \
+	  grep -m 5 -E "ERROR|^BENCH (PASS|FAIL)" $(BENCH_LOG); \
+	  grep -q "^BENCH PASS" $(BENCH_LOG) && [ $$status -eq 0 ]
 
-# Every run of eco/design.json, one after the other, with the pop-to-first-beat and frame size
+# Every run of design.json, one after the other, with the pop-to-first-beat and frame size
 # change figures of each
-eco-bench-check: eco-src
-	rm -rf $(ECO_BENCH_RUNS)
-	mkdir -p $(ECO_BENCH_RUNS)
-	python3 -c "import json; print('\n'.join(json.load(open('eco/design.json'))['bench']['plusargs']))" \
-	  > $(ECO_BENCH_RUNS)/runs.txt
+bench-check: bench-src
+	rm -rf $(BENCH_RUNS)
+	mkdir -p $(BENCH_RUNS)
+	python3 -c "import json; print('\n'.join(json.load(open('design.json'))['bench']['plusargs']))" \
+	  > $(BENCH_RUNS)/runs.txt
 	@status=0; run=0; \
 	while read -r args; do \
-	  run=$$((run + 1)); log=$(ECO_BENCH_RUNS)/run$$run.log; \
-	  $(call eco_bench_sim,$$args) > $$log 2>&1; code=$$?; \
+	  run=$$((run + 1)); log=$(BENCH_RUNS)/run$$run.log; \
+	  $(call bench_sim,$$args) > $$log 2>&1; code=$$?; \
 	  if grep -q "^BENCH PASS" $$log && [ $$code -eq 0 ]; then verdict=PASS; else verdict=FAIL; status=1; fi; \
 	  echo "$$verdict  $$args"; \
 	  grep -h -E "pop to first beat: [0-9]+ lists|frame size changes: [0-9]+,|bound set by|around an apply|taken at the edge" $$log \
 	    | sed 's/^\[[^]]*\] /      /'; \
 	  grep -m 3 -E "ERROR|Error" $$log; \
-	done < $(ECO_BENCH_RUNS)/runs.txt; \
+	done < $(BENCH_RUNS)/runs.txt; \
 	exit $$status
 
 # Further seeds of single tests, in both ways: Poppy with the pops read, and the bench alone in
-# Verilator, built as sign-off builds it and judged from the ports. Each test of ECO_SEED_TESTS
-# runs with +seed=N for every N of ECO_SEEDS, and the figures of the Poppy runs are summed.
-ECO_SEED_TESTS ?= size_changes size_resets
-ECO_SEEDS ?= $(shell seq 101 130)
-ECO_SEED_RUNS = $(ECO_DIR)/bench_seeds
-ECO_VERILATED = $(ECO_SEED_RUNS)/verilator/bench
+# Verilator, built as sign-off builds it and judged from the ports. Each test of BENCH_SEED_TESTS
+# runs with +seed=N for every N of BENCH_SEEDS, and the figures of the Poppy runs are summed.
+BENCH_SEED_TESTS ?= size_changes size_resets
+BENCH_SEEDS ?= $(shell seq 101 130)
+BENCH_SEED_RUNS = $(BENCH_DIR)/bench_seeds
+BENCH_VERILATED = $(BENCH_SEED_RUNS)/verilator/bench
 
-$(ECO_VERILATED): $(ECO_SRC)/patched $(wildcard models/*.v)
+$(BENCH_VERILATED): $(BENCH_SRC)/patched $(RTL_FILES) $(wildcard models/*.v)
 	rm -rf $(@D)
 	mkdir -p $(@D)
 	verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT -Wno-MODDUP \
 	  -Wno-TIMESCALEMOD -Wno-ZERODLY --x-initial unique --x-assign unique -j 4 --Mdir $(@D) \
-	  --top-module schio_fhs_tb -o bench $(wildcard models/*.v) $(ECO_RTL_FILES) \
-	  $(filter-out %/fhs_tb_pops.sv,$(ECO_BENCH_FILES)) > $(ECO_SEED_RUNS)/verilator.log 2>&1 \
-	  || (tail -n 20 $(ECO_SEED_RUNS)/verilator.log; exit 1)
+	  --top-module schio_fhs_tb -o bench $(wildcard models/*.v) $(RTL_FILES) \
+	  $(filter-out %/fhs_tb_pops.sv,$(BENCH_FILES)) > $(BENCH_SEED_RUNS)/verilator.log 2>&1 \
+	  || (tail -n 20 $(BENCH_SEED_RUNS)/verilator.log; exit 1)
 
-.PHONY: eco-bench-seeds
+.PHONY: bench-seeds
 
-eco-bench-seeds: eco-src $(ECO_VERILATED)
-	rm -f $(ECO_SEED_RUNS)/*.pops.log $(ECO_SEED_RUNS)/*.ports.log
+bench-seeds: bench-src $(BENCH_VERILATED)
+	rm -f $(BENCH_SEED_RUNS)/*.pops.log $(BENCH_SEED_RUNS)/*.ports.log
 	@echo "Poppy with the pops, Verilator from the ports"
 	@status=0; \
-	for test in $(ECO_SEED_TESTS); do for seed in $(ECO_SEEDS); do \
+	for test in $(BENCH_SEED_TESTS); do for seed in $(BENCH_SEEDS); do \
 	  args="+test=$$test +seed=$$seed"; \
-	  pops=$(ECO_SEED_RUNS)/$$test.$$seed.pops.log; ports=$(ECO_SEED_RUNS)/$$test.$$seed.ports.log; \
-	  $(call eco_bench_sim,$$args) > $$pops 2>&1; code=$$?; \
+	  pops=$(BENCH_SEED_RUNS)/$$test.$$seed.pops.log; ports=$(BENCH_SEED_RUNS)/$$test.$$seed.ports.log; \
+	  $(call bench_sim,$$args) > $$pops 2>&1; code=$$?; \
 	  if grep -q "^BENCH PASS" $$pops && [ $$code -eq 0 ]; then way1=PASS; else way1=FAIL; status=1; fi; \
-	  timeout $(BENCH_TIMEOUT) $(ECO_VERILATED) +verilator+seed+$$seed $$args +period_ns=$(BENCH_PERIOD_NS) > $$ports 2>&1; code=$$?; \
+	  timeout $(BENCH_TIMEOUT) $(BENCH_VERILATED) +verilator+seed+$$seed $$args +period_ns=$(BENCH_PERIOD_NS) > $$ports 2>&1; code=$$?; \
 	  if grep -q "^BENCH PASS" $$ports && [ $$code -eq 0 ]; then way2=PASS; else way2=FAIL; status=1; fi; \
 	  echo "$$way1 $$way2  $$args"; \
 	  grep -h -m 1 "ERROR" $$pops $$ports | sed 's/^/      /'; \
 	done; done; \
-	for test in $(ECO_SEED_TESTS); do \
+	for test in $(BENCH_SEED_TESTS); do \
 	  echo "$$test, Poppy runs:"; \
-	  grep -h -o -E "pop to first beat: [0-9]+ lists measured, worst -?[0-9]+" $(ECO_SEED_RUNS)/$$test.*.pops.log \
+	  grep -h -o -E "pop to first beat: [0-9]+ lists measured, worst -?[0-9]+" $(BENCH_SEED_RUNS)/$$test.*.pops.log \
 	    | awk '{ lists += $$5; if ($$9 > worst) worst = $$9 } \
 	           END { printf "      pop to first beat: %d lists measured, worst %d cycles\n", lists, worst }'; \
-	  grep -h -o -E "frame size changes: [0-9]+, [0-9a-z]+" $(ECO_SEED_RUNS)/$$test.*.pops.log \
+	  grep -h -o -E "frame size changes: [0-9]+, [0-9a-z]+" $(BENCH_SEED_RUNS)/$$test.*.pops.log \
 	    | awk '{ changes += $$4; judged += $$5 } \
 	           END { printf "      frame size changes: %d, %d judged against the bound on the wait\n", changes, judged }'; \
-	  grep -h -o -E "bound set by [a-z ]+: [0-9]+, least slack -?[0-9]+" $(ECO_SEED_RUNS)/$$test.*.pops.log \
+	  grep -h -o -E "bound set by [a-z ]+: [0-9]+, least slack -?[0-9]+" $(BENCH_SEED_RUNS)/$$test.*.pops.log \
 	    | sed 's/bound set by \(.*\): \([0-9]*\), least slack \(.*\)/\2 \3 \1/' \
 	    | awk '{ by = $$3; for (i = 4; i <= NF; i++) by = by " " $$i; count[by] += $$1; \
 	             if (!(by in least) || $$2 < least[by]) least[by] = $$2 } \
@@ -94,33 +94,32 @@ eco-bench-seeds: eco-src $(ECO_VERILATED)
 	done; \
 	exit $$status
 
-# The bench's checks of the frame size change on bad inputs: each patch in tests/cases edits
-# eco/rtl.patch, is planted in a copy of the sources, and its run with the pops read must fail
+# The bench's checks of the frame size change on bad inputs: each patch in tests/cases edits the
+# RTL, is planted in a copy of the sources, and its run with the pops read must fail
 # with the message given, which a run that cannot start never prints
-ECO_CASES = $(ECO_DIR)/bench_cases
+BENCH_CASES = $(BENCH_DIR)/bench_cases
 
-eco_case_sim = timeout $(BENCH_TIMEOUT) poppy sim --threads 4 --build-threads 4 --timescale 1ns/1ps \
-  $(patsubst $(ECO_SRC)/%,$(ECO_CASES)/$(1)/src/%,$(ECO_RTL_FILES) $(ECO_BENCH_FILES)) $(wildcard models/*.v) \
+bench_case_sim = timeout $(BENCH_TIMEOUT) poppy sim --threads 4 --build-threads 4 --timescale 1ns/1ps \
+  $(addprefix $(BENCH_CASES)/$(1)/src/,$(RTL_FILES)) $(patsubst $(BENCH_SRC)/%,$(BENCH_CASES)/$(1)/src/%,$(BENCH_FILES)) $(wildcard models/*.v) \
   --top fhs_tb_pops $(2) +period_ns=$(BENCH_PERIOD_NS)
 
 # A case: $(1) patch name, $(2) run, $(3) message of the failure
-define eco-bench-case
-	rm -rf $(ECO_CASES)/$(1)
-	mkdir -p $(ECO_CASES)/$(1)/src
-	cp -r rtl tb $(ECO_CASES)/$(1)/src/
-	patch -s -o - eco/rtl.patch < tests/cases/$(1).patch > $(ECO_CASES)/$(1)/rtl.patch
-	patch -d $(ECO_CASES)/$(1)/src -p1 -s < $(ECO_CASES)/$(1)/rtl.patch
-	patch -d $(ECO_CASES)/$(1)/src -p1 -s < eco/tb.patch
-	$(call eco_case_sim,$(1),$(2)) > $(ECO_CASES)/$(1)/run.log 2>&1; \
-	  if grep -q "^BENCH PASS" $(ECO_CASES)/$(1)/run.log; then echo "$(1): passed, but must fail"; exit 1; fi; \
-	  grep -m 1 -E "$(3)" $(ECO_CASES)/$(1)/run.log || { echo "$(1): no failure of the kind expected"; exit 1; }; \
+define bench-case
+	rm -rf $(BENCH_CASES)/$(1)
+	mkdir -p $(BENCH_CASES)/$(1)/src
+	cp -r rtl tb $(BENCH_CASES)/$(1)/src/
+	patch -d $(BENCH_CASES)/$(1)/src -p1 -s < tests/cases/$(1).patch
+	patch -d $(BENCH_CASES)/$(1)/src -p1 -s < eco/tb.patch
+	$(call bench_case_sim,$(1),$(2)) > $(BENCH_CASES)/$(1)/run.log 2>&1; \
+	  if grep -q "^BENCH PASS" $(BENCH_CASES)/$(1)/run.log; then echo "$(1): passed, but must fail"; exit 1; fi; \
+	  grep -m 1 -E "$(3)" $(BENCH_CASES)/$(1)/run.log || { echo "$(1): no failure of the kind expected"; exit 1; }; \
 	  echo "$(1): rejected as it must be"
 endef
 
-.PHONY: eco-bench-cases
+.PHONY: bench-cases
 
-eco-bench-cases:
-	$(call eco-bench-case,size_write_at_apply_lost,+test=size_changes +seed=19,ERROR STATUS PRB_PER_FRAME [0-9]+ with no change pending)
-	$(call eco-bench-case,size_claimed_pop_idle,+test=size_changes +seed=19,ERROR STATUS .* change pending low)
-	$(call eco-bench-case,size_status_after_response,+test=size_changes +seed=19,ERROR STATUS .* change pending low)
-	$(call eco-bench-case,size_cfg_reset_no_hold,+test=size_resets +seed=20,ERROR .* during the cfg reset that took effect)
+bench-cases:
+	$(call bench-case,size_write_at_apply_lost,+test=size_changes +seed=19,ERROR STATUS PRB_PER_FRAME [0-9]+ with no change pending)
+	$(call bench-case,size_claimed_pop_idle,+test=size_changes +seed=19,ERROR STATUS .* change pending low)
+	$(call bench-case,size_status_after_response,+test=size_changes +seed=19,ERROR STATUS .* change pending low)
+	$(call bench-case,size_cfg_reset_no_hold,+test=size_resets +seed=20,ERROR .* during the cfg reset that took effect)
