@@ -59,10 +59,10 @@
   "bench": {
     "top": "schio_fhs_tb",
     "files": [
-      "tb/fhs_tb_pkg.sv",
-      "tb/fhs_ref_model.sv",
-      "tb/fhs_tb_iq.sv",
-      "tb/schio_fhs_tb.sv"
+      "build/src/tb/fhs_tb_pkg.sv",
+      "build/src/tb/fhs_ref_model.sv",
+      "build/src/tb/fhs_tb_iq.sv",
+      "build/src/tb/schio_fhs_tb.sv"
     ],
     "inc": [],
     "data": [],
@@ -75,15 +75,15 @@
       "+test=reset_sweep +seed=5 +next=reset_pairs +next_seed=17 +start=random +verilator+rand+reset+2 +verilator+seed+5",
       "+test=sorter_fill +seed=6",
       "+test=short_frames +seed=7 +next=list_chain +next_seed=13",
-      "+test=intake_burst +seed=8",
+      "+test=intake_burst +seed=8 +next=size_changes +next_seed=19",
       "+test=drop_storm +seed=9 +next=counter_updates +next_seed=12",
-      "+test=stall_cases +seed=10",
+      "+test=stall_cases +seed=10 +next=size_resets +next_seed=20",
       "+test=registers +seed=11 +next=queue_worst +next_seed=18"
     ],
     "seconds": 40
   },
   "spec": "doc/interface.rst",
-  "model": "tb/fhs_ref_model.sv",
+  "model": "build/src/tb/fhs_ref_model.sv",
   "macros": [
     "fakeram_256x128",
     "fakeregfile_128x64",

@@ -34,6 +34,7 @@ module fhs_builder
 
   // To the window
   output logic                  builder_pop_ok,
+  output logic                  builder_idle,
   output logic                  debit_valid,
   output logic [13:0]           debit_bytes,
 
@@ -194,6 +195,7 @@ module fhs_builder
     .BITS  (28)
   ) u_header_mem (
     .clk   (clk),
+    .test_en (scan_en),
     .ce    (header_ce),
     .we    (header_we),
     .addr  (header_addr),
@@ -538,6 +540,15 @@ module fhs_builder
                         && (old_beats <= pop_beats || (old_beats == pop_beats + 11'd1 && mac_tvalid && mac_tready));
   end
 
+  // Nothing of a list left: no descriptor, frame, payload or beat of the MAC stream
+  always_ff @(posedge clk) begin
+    if (rst)
+      builder_idle <= 1'b1;
+    else
+      builder_idle <= !pop && !popped && !bd_valid && !list_open && split_idle && frame_count == 3'd0
+                      && output_state == OUTPUT_IDLE && !mac_tvalid && beat_room;
+  end
+
   // Checks
 
   // The walker sends the popped list's first descriptor in the next cycle
@@ -557,6 +568,7 @@ module fhs_builder
   // Pop to first beat: at most 7 cycles, not counting cycles held by mac_tready or plreq_ready.
   // Each list parity has its own count, started at every pop that can open a list of that parity.
   // A first push in cycle S reaches mac_tdata after the unheld cycles from the pop to S - 1 plus one.
+  // The wait ends at the list's first start, or at its first frame's drop, which leaves no first beat.
   logic                  held;
   logic [1:0]            first_wait;
   logic [1:0][3:0]       first_cycles;
@@ -575,13 +587,13 @@ module fhs_builder
           first_cycles[p] <= first_cycles[p] + 4'd1;
         if (popped && bd_valid && bd_first && arriving_parity == 1'(p))
           first_wait[p] <= 1'b1;
-        else if (decide && head_parity == 1'(p))
+        else if ((start || drop) && head_parity == 1'(p))
           first_wait[p] <= 1'b0;
       end
     end
   end
 
-  assert property (@(posedge clk) disable iff (rst)
-                   !(start && first_wait[head_parity]) || first_cycles[head_parity] <= 4'd6);
+  pop_to_first_beat: assert property (@(posedge clk) disable iff (rst)
+                                      !(start && first_wait[head_parity]) || first_cycles[head_parity] <= 4'd6);
 
 endmodule

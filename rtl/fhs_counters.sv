@@ -8,6 +8,7 @@ module fhs_counters
 (
   input  logic                 clk,
   input  logic                 rst,
+  input  logic                 scan_en,
   output logic                 core_ready,
   output logic                 cnt_room,
 
@@ -325,6 +326,7 @@ module fhs_counters
     .BITS  (64)
   ) u_count_mem (
     .clk   (clk),
+    .test_en (scan_en),
     .ce    (memory_enable),
     .we    (memory_write),
     .addr  (memory_address),

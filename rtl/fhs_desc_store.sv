@@ -292,6 +292,7 @@ module fhs_desc_store
     .BITS  (128)
   ) u_desc_bank0 (
     .clk   (clk),
+    .test_en (scan_en),
     .ce    (bank_enable[0]),
     .we    (bank_write[0]),
     .addr  (bank_address[0]),
@@ -304,6 +305,7 @@ module fhs_desc_store
     .BITS  (128)
   ) u_desc_bank1 (
     .clk   (clk),
+    .test_en (scan_en),
     .ce    (bank_enable[1]),
     .we    (bank_write[1]),
     .addr  (bank_address[1]),
@@ -316,6 +318,7 @@ module fhs_desc_store
     .BITS  (128)
   ) u_desc_bank2 (
     .clk   (clk),
+    .test_en (scan_en),
     .ce    (bank_enable[2]),
     .we    (bank_write[2]),
     .addr  (bank_address[2]),
@@ -328,6 +331,7 @@ module fhs_desc_store
     .BITS  (128)
   ) u_desc_bank3 (
     .clk   (clk),
+    .test_en (scan_en),
     .ce    (bank_enable[3]),
     .we    (bank_write[3]),
     .addr  (bank_address[3]),

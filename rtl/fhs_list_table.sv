@@ -4,6 +4,7 @@ module fhs_list_table
 (
   input  logic              clk,
   input  logic              rst,
+  input  logic              scan_en,
 
   // Pop
   input  logic              pop,
@@ -58,6 +59,7 @@ module fhs_list_table
     .BITS  (64)
   ) u_list_mem (
     .clk   (clk),
+    .test_en (scan_en),
     .ren   (read_enable),
     .raddr (read_address),
     .rdata (read_data),

@@ -1,8 +1,9 @@
 // AXI4-Lite register block in the cfg_clk domain, with one write and one read in progress at a time.
 // We answer local registers in the cycle after the address (and the write data) are in. Counter and header-table
 // accesses go to the core by a four-phase request and acknowledge, and end at once with SLVERR while the core is
-// in reset or still clearing its counters. PRB_PER_FRAME is divided out one bit a cycle after every write of MTU,
-// PRB_BYTES or COMP, and reads 0 until the new value is ready.
+// in reset or still clearing its counters. Writes of MTU, PRB_BYTES, COMP and FRAME_SIZE wait as a pending frame
+// size, which the datapath takes at a list boundary: pops are held, and once the core reports no list in flight the
+// three registers load together and PRB_PER_FRAME is divided out one bit a cycle before pops resume.
 module fhs_regs
   import fhs_pkg::*;
 (
@@ -54,6 +55,9 @@ module fhs_regs
   input  logic [31:0]          drop_collision_count,
   input  logic [31:0]          drop_malformed_count,
 
+  input  logic                 list_idle,
+  output logic                 frame_size_hold,
+
   input  logic                 core_ready,
   output logic                 cnt_req,
   output logic [CARRIER_W-1:0] cnt_carrier,
@@ -80,6 +84,9 @@ module fhs_regs
   localparam logic [11:0] DROP_FAR_OFFSET = 12'h064;
   localparam logic [11:0] DROP_COLLISION_OFFSET = 12'h068;
   localparam logic [11:0] DROP_MALFORMED_OFFSET = 12'h06C;
+
+  // MTU, PRB_BYTES and COMP in one word, for a change of more than one of them at once
+  localparam logic [11:0] FRAME_SIZE_OFFSET = 12'h02C;
 
   // Configuration registers
   localparam int CONFIG_REGS = 12;
@@ -162,9 +169,11 @@ module fhs_regs
   // Write decode
   logic                   write_pending;
   logic [CONFIG_REGS-1:0] write_config;
+  logic                   write_frame_size;
   logic                   write_header;
 
   assign write_pending = write_address_held && write_data_held && !write_response_valid;
+  assign write_frame_size = write_pending && write_word == FRAME_SIZE_OFFSET[11:2];
   assign write_header = write_word[9:6] == 4'b1000;
 
   always_comb begin
@@ -173,18 +182,91 @@ module fhs_regs
     end
   end
 
-  // Configuration registers, each behind its own clock gate. A gate also opens in reset to load the reset value.
+  // Frame size as written by the host, and the change that waits for a list boundary. A cfg reset is a change
+  // to the reset values like any other, so the datapath never sees the frame size move under a list.
+  logic        frame_size_written;
+  logic        frame_size_pending;
+  logic        frame_size_apply;
+  logic        divide_busy;
+  logic [13:0] mtu_written;
+  logic [7:0]  prb_bytes_written;
+  logic        comp_en_written;
+  logic [7:0]  comp_hdr_written;
+  logic [31:0] frame_size_word;
+  logic [31:0] frame_size_merged;
+
+  assign frame_size_written = write_config[MTU] || write_config[PRB_BYTES] || write_config[COMP] || write_frame_size;
+  assign frame_size_word = {comp_hdr_written, prb_bytes_written, comp_en_written, 1'b0, mtu_written};
+  assign frame_size_merged = merge_bytes(frame_size_word, write_data, write_strobe);
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      mtu_written <= 14'd1500;
+      prb_bytes_written <= 8'd48;
+      comp_en_written <= 1'b0;
+      comp_hdr_written <= '0;
+    end else if (write_frame_size) begin
+      mtu_written <= frame_size_merged[13:0];
+      comp_en_written <= frame_size_merged[15];
+      prb_bytes_written <= frame_size_merged[23:16];
+      comp_hdr_written <= frame_size_merged[31:24];
+    end else begin
+      if (write_config[MTU]) begin
+        mtu_written <= 14'(merge_bytes(32'(mtu_written), write_data, write_strobe));
+      end
+      if (write_config[PRB_BYTES]) begin
+        prb_bytes_written <= 8'(merge_bytes(32'(prb_bytes_written), write_data, write_strobe));
+      end
+      if (write_config[COMP] && write_strobe[0]) begin
+        comp_en_written <= write_data[0];
+      end
+      if (write_config[COMP] && write_strobe[1]) begin
+        comp_hdr_written <= write_data[15:8];
+      end
+    end
+  end
+
+  // In reset the reset values are applied at every edge while the core is idle, whatever the divider holds,
+  // and the change stays pending only while a list is in flight. The divider then starts once more at the last
+  // edge of the reset, and not again after it.
+  assign frame_size_apply = list_idle && (rst || (frame_size_pending && !divide_busy));
+
+  // A write in the cycle of the apply wins, so its value makes a change of its own after this one
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      frame_size_pending <= !list_idle;
+    end else if (frame_size_written) begin
+      frame_size_pending <= 1'b1;
+    end else if (frame_size_apply) begin
+      frame_size_pending <= 1'b0;
+    end
+  end
+
+  assign frame_size_hold = frame_size_pending || divide_busy;
+
+  // Configuration registers, each behind its own clock gate. A gate also opens in reset to load the reset value,
+  // but for the frame size, whose gates open only when a change is applied.
   logic [CONFIG_REGS-1:0] config_clk;
+  logic [CONFIG_REGS-1:0] config_load;
   logic [13:0]            mtu;
   logic [31:0]            mac_da_low;
   logic [15:0]            mac_da_high;
   logic [31:0]            mac_sa_low;
   logic [15:0]            mac_sa_high;
 
+  always_comb begin
+    for (int r = 0; r < CONFIG_REGS; r++) begin
+      config_load[r] = rst || write_config[r];
+    end
+    config_load[MTU] = frame_size_apply;
+    config_load[PRB_BYTES] = frame_size_apply;
+    config_load[COMP] = frame_size_apply;
+  end
+
   for (genvar r = 0; r < CONFIG_REGS; r++) begin : g_config_gate
     fhs_clock_gate u_gate (
       .clk     (clk),
-      .enable  (rst || write_config[r]),
+      .enable  (config_load[r]),
       .test_en (scan_en),
       .gclk    (config_clk[r])
     );
@@ -223,33 +305,16 @@ module fhs_regs
   end
 
   always_ff @(posedge config_clk[MTU]) begin
-    if (rst) begin
-      mtu <= 14'd1500;
-    end else begin
-      mtu <= 14'(merge_bytes(32'(mtu), write_data, write_strobe));
-    end
+    mtu <= mtu_written;
   end
 
   always_ff @(posedge config_clk[PRB_BYTES]) begin
-    if (rst) begin
-      cfg_prb_bytes <= 8'd48;
-    end else begin
-      cfg_prb_bytes <= 8'(merge_bytes(32'(cfg_prb_bytes), write_data, write_strobe));
-    end
+    cfg_prb_bytes <= prb_bytes_written;
   end
 
   always_ff @(posedge config_clk[COMP]) begin
-    if (rst) begin
-      cfg_comp_en <= 1'b0;
-      cfg_comp_hdr <= '0;
-    end else begin
-      if (write_strobe[0]) begin
-        cfg_comp_en <= write_data[0];
-      end
-      if (write_strobe[1]) begin
-        cfg_comp_hdr <= write_data[15:8];
-      end
-    end
+    cfg_comp_en <= comp_en_written;
+    cfg_comp_hdr <= comp_hdr_written;
   end
 
   always_ff @(posedge config_clk[MAC_DA_LO]) begin
@@ -295,8 +360,8 @@ module fhs_regs
   assign cfg_mac_da = {mac_da_high, mac_da_low};
   assign cfg_mac_sa = {mac_sa_high, mac_sa_low};
 
-  // PRB_PER_FRAME divider. The dividend MTU + 18 - H shifts out of the quotient register as the quotient bits
-  // shift in, and a quotient above 255 saturates.
+  // PRB_PER_FRAME divider, started by each change. The dividend MTU + 18 - H shifts out of the quotient register
+  // as the quotient bits shift in, and a quotient above 255 saturates.
   logic        divide_load;
   logic [3:0]  divide_steps;
   logic [7:0]  divide_remainder;
@@ -305,16 +370,15 @@ module fhs_regs
   logic [8:0]  divide_trial;
   logic        divide_fits;
   logic [13:0] quotient_next;
-  logic        frame_size_written;
 
-  assign frame_size_written = write_config[MTU] || write_config[PRB_BYTES] || write_config[COMP];
+  assign divide_busy = divide_load || divide_steps != '0;
   assign dividend = {1'b0, mtu} - (cfg_comp_en ? 15'd18 : 15'd16);
   assign divide_trial = {divide_remainder, divide_quotient[13]};
   assign divide_fits = divide_trial >= {1'b0, cfg_prb_bytes};
   assign quotient_next = {divide_quotient[12:0], divide_fits};
 
   always_ff @(posedge clk) begin
-    if (rst || frame_size_written) begin
+    if (frame_size_apply) begin
       divide_load <= 1'b1;
       divide_steps <= '0;
       cfg_prb_per_frame <= '0;
@@ -405,7 +469,7 @@ module fhs_regs
     local_data = '0;
     case (read_word)
       ID_OFFSET[11:2]: local_data = BLOCK_ID;
-      STATUS_OFFSET[11:2]: local_data = {16'd0, cfg_prb_per_frame, 6'd0, core_ready, air_time_valid};
+      STATUS_OFFSET[11:2]: local_data = {16'd0, cfg_prb_per_frame, 5'd0, frame_size_hold, core_ready, air_time_valid};
       AIR_TIME_OFFSET[11:2]: local_data = 32'(air_time);
       FS_TIME_OFFSET[11:2]: local_data = 32'(frame_start_time);
       FS_COUNT_OFFSET[11:2]: local_data = frame_start_count;
@@ -417,9 +481,10 @@ module fhs_regs
       CONFIG_OFFSET[RATE][11:2]: local_data = 32'(cfg_rate);
       CONFIG_OFFSET[DEPTH][11:2]: local_data = 32'(cfg_depth);
       CONFIG_OFFSET[OVERHEAD][11:2]: local_data = 32'(cfg_overhead);
-      CONFIG_OFFSET[MTU][11:2]: local_data = 32'(mtu);
-      CONFIG_OFFSET[PRB_BYTES][11:2]: local_data = 32'(cfg_prb_bytes);
-      CONFIG_OFFSET[COMP][11:2]: local_data = {16'd0, cfg_comp_hdr, 7'd0, cfg_comp_en};
+      CONFIG_OFFSET[MTU][11:2]: local_data = 32'(mtu_written);
+      CONFIG_OFFSET[PRB_BYTES][11:2]: local_data = 32'(prb_bytes_written);
+      CONFIG_OFFSET[COMP][11:2]: local_data = {16'd0, comp_hdr_written, 7'd0, comp_en_written};
+      FRAME_SIZE_OFFSET[11:2]: local_data = frame_size_word;
       CONFIG_OFFSET[MAC_DA_LO][11:2]: local_data = mac_da_low;
       CONFIG_OFFSET[MAC_DA_HI][11:2]: local_data = 32'(mac_da_high);
       CONFIG_OFFSET[MAC_SA_LO][11:2]: local_data = mac_sa_low;
@@ -569,7 +634,7 @@ module fhs_regs
         end
       end else begin
         write_response_valid <= 1'b1;
-        write_error <= !(|write_config);
+        write_error <= !(|write_config || write_frame_size);
       end
     end
   end

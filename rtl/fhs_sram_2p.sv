@@ -1,10 +1,13 @@
-// Two-port memory macro, one read and one masked write port on one clock
+// Two-port memory macro, one read and one masked write port on one clock. Each port's clock is gated by its
+// enable, so that a port sees a clock edge only in a cycle that uses it; the test enable opens both gates in
+// scan shift.
 module fhs_sram_2p #(
   parameter int WORDS = 128,
   parameter int BITS = 64,
   localparam int ADDR_W = $clog2(WORDS)
 ) (
   input  logic              clk,
+  input  logic              test_en,
   input  logic              ren,
   input  logic [ADDR_W-1:0] raddr,
   output logic [BITS-1:0]   rdata,
@@ -14,13 +17,30 @@ module fhs_sram_2p #(
   input  logic [BITS-1:0]   wmask
 );
 
+  logic read_clk;
+  logic write_clk;
+
+  fhs_clock_gate u_read_gate (
+    .clk     (clk),
+    .enable  (ren),
+    .test_en (test_en),
+    .gclk    (read_clk)
+  );
+
+  fhs_clock_gate u_write_gate (
+    .clk     (clk),
+    .enable  (wen),
+    .test_en (test_en),
+    .gclk    (write_clk)
+  );
+
   if (WORDS == 128 && BITS == 64) begin : g_128x64
     fakeregfile_128x64 u_macro (
-      .rclk      (clk),
+      .rclk      (read_clk),
       .ren_in    (ren),
       .raddr_in  (raddr),
       .rdata_out (rdata),
-      .wclk      (clk),
+      .wclk      (write_clk),
       .wen_in    (wen),
       .waddr_in  (waddr),
       .wdata_in  (wdata),

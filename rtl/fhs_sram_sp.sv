@@ -1,10 +1,12 @@
-// Single-port memory macro, selected by size
+// Single-port memory macro, selected by size. Its clock is gated by the chip enable, so that the macro
+// sees a clock edge only in a cycle that reads or writes it; the test enable opens the gate in scan shift.
 module fhs_sram_sp #(
   parameter int WORDS = 256,
   parameter int BITS = 128,
   localparam int ADDR_W = $clog2(WORDS)
 ) (
   input  logic              clk,
+  input  logic              test_en,
   input  logic              ce,
   input  logic              we,
   input  logic [ADDR_W-1:0] addr,
@@ -12,9 +14,18 @@ module fhs_sram_sp #(
   output logic [BITS-1:0]   rdata
 );
 
+  logic gclk;
+
+  fhs_clock_gate u_clock_gate (
+    .clk     (clk),
+    .enable  (ce),
+    .test_en (test_en),
+    .gclk    (gclk)
+  );
+
   if (WORDS == 256 && BITS == 128) begin : g_256x128
     fakeram_256x128 u_macro (
-      .clk     (clk),
+      .clk     (gclk),
       .ce_in   (ce),
       .we_in   (we),
       .addr_in (addr),
@@ -23,7 +34,7 @@ module fhs_sram_sp #(
     );
   end else if (WORDS == 128 && BITS == 64) begin : g_128x64
     fakeram7_128x64 u_macro (
-      .clk     (clk),
+      .clk     (gclk),
       .ce_in   (ce),
       .we_in   (we),
       .addr_in (addr),
@@ -32,7 +43,7 @@ module fhs_sram_sp #(
     );
   end else if (WORDS == 64 && BITS == 28) begin : g_64x28
     fakeram7_64x28 u_macro (
-      .clk     (clk),
+      .clk     (gclk),
       .ce_in   (ce),
       .we_in   (we),
       .addr_in (addr),

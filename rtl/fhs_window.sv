@@ -2,7 +2,8 @@
 // We decide one cycle ahead from registered inputs and raise pop_plan, so intake can
 // leave the list table's read port free, then pop in the next cycle unless an insert
 // has put another list at the head. An expired or passed head is popped as a drop
-// without credit, any other head when its window is open and the credit is not negative.
+// without credit, any other head when its window is open and the credit is not negative. No pop is planned
+// while a frame size change waits, and list_idle tells the registers when no list is left in flight.
 module fhs_window
   import fhs_pkg::*;
 (
@@ -17,6 +18,7 @@ module fhs_window
   input  logic [19:0]       cfg_depth,
   input  logic [7:0]        cfg_overhead,
   input  logic [7:0]        cfg_prb_per_frame,
+  input  logic              frame_size_hold,
   input  logic              core_ready,
 
   // Sorter head
@@ -30,6 +32,7 @@ module fhs_window
   input  logic              list_busy,
   input  logic              walker_idle,
   input  logic              builder_pop_ok,
+  input  logic              builder_idle,
   input  logic              cnt_room,
   input  logic              debit_valid,
   input  logic [13:0]       debit_bytes,
@@ -40,7 +43,8 @@ module fhs_window
   output logic [PTR_W-1:0]  pop_ptr,
   output logic [LIST_W-1:0] pop_list,
   output logic [TIME_W-1:0] pop_key,
-  output logic              pop_drop
+  output logic              pop_drop,
+  output logic              list_idle
 );
 
   // Credit in bytes with 16 fraction bits. It reaches down to minus one list's
@@ -95,6 +99,7 @@ module fhs_window
                  && walker_idle
                  && cnt_room
                  && !list_busy
+                 && !frame_size_hold
                  && !claim;
 
   assign pop_plan = eligible && (drop_now || send_now);
@@ -113,6 +118,15 @@ module fhs_window
       pop_list <= head_list;
       pop_key <= head_key;
       pop_drop <= drop_now;
+    end
+  end
+
+  // No list between a pop and the MAC output. A planned pop counts, since it is claimed in the next cycle.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      list_idle <= 1'b1;
+    end else begin
+      list_idle <= !pop_plan && !claim && walker_idle && builder_idle;
     end
   end
 

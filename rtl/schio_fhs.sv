@@ -173,6 +173,9 @@ module schio_fhs
   logic                    list_busy;
   logic                    walker_idle;
   logic                    builder_pop_ok;
+  logic                    builder_idle;
+  logic                    list_idle;
+  logic                    frame_size_hold;
   logic                    cnt_room;
   logic                    debit_valid;
   logic [13:0]             debit_bytes;
@@ -278,6 +281,7 @@ module schio_fhs
   fhs_list_table u_list_table (
     .clk         (core_clk),
     .rst         (core_rst),
+    .scan_en     (scan_en),
     .pop         (pop),
     .pop_list    (pop_list),
     .read_valid  (list_read_valid),
@@ -380,6 +384,7 @@ module schio_fhs
     .cfg_depth         (cfg_depth),
     .cfg_overhead      (cfg_overhead),
     .cfg_prb_per_frame (cfg_prb_per_frame),
+    .frame_size_hold   (frame_size_hold),
     .core_ready        (core_ready),
     .head_valid        (sort_head_valid),
     .head_key          (sort_head_key),
@@ -389,6 +394,7 @@ module schio_fhs
     .list_busy         (list_busy),
     .walker_idle       (walker_idle),
     .builder_pop_ok    (builder_pop_ok),
+    .builder_idle      (builder_idle),
     .cnt_room          (cnt_room),
     .debit_valid       (debit_valid),
     .debit_bytes       (debit_bytes),
@@ -397,7 +403,8 @@ module schio_fhs
     .pop_ptr           (pop_ptr),
     .pop_list          (pop_list),
     .pop_key           (pop_key),
-    .pop_drop          (pop_drop)
+    .pop_drop          (pop_drop),
+    .list_idle         (list_idle)
   );
 
   // Packet builder, with the header table
@@ -422,6 +429,7 @@ module schio_fhs
     .bd_last           (bd_last),
     .bd_room           (bd_room),
     .builder_pop_ok    (builder_pop_ok),
+    .builder_idle      (builder_idle),
     .debit_valid       (debit_valid),
     .debit_bytes       (debit_bytes),
     .upd_valid         (bupd_valid),
@@ -455,6 +463,7 @@ module schio_fhs
   fhs_counters u_counters (
     .clk           (core_clk),
     .rst           (core_rst),
+    .scan_en       (scan_en),
     .core_ready    (core_ready),
     .cnt_room      (cnt_room),
     .wupd_valid    (wupd_valid),
@@ -516,6 +525,8 @@ module schio_fhs
     .drop_far_count       (drop_far_count),
     .drop_collision_count (drop_collision_count),
     .drop_malformed_count (drop_malformed_count),
+    .list_idle            (list_idle),
+    .frame_size_hold      (frame_size_hold),
     .core_ready           (core_ready),
     .cnt_req              (cnt_req),
     .cnt_carrier          (cnt_carrier),

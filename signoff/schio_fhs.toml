@@ -1,18 +1,31 @@
-include = "signoff/schio_fhs.limits.toml"
+include = ["signoff/schio_fhs.limits.toml", "signoff/schio_fhs.faults.toml"]
+name = "schio_fhs-2.0"
 design = "design.json"
 
 # cfg_clk is core_clk divided by two outside the block, with rising edges aligned
 related_clocks = [["core_clk", "cfg_clk"]]
 
-# A run can judge a saved copy of a layout with -D layout=FOLDER -D synth=FILE
+# A run can judge a saved copy of a layout with -D layout=FOLDER -D synth=FILE -D start=FILE
 [vars]
 layout = "build/pnr/results/asap7/schio_fhs/base"
 synth = "build/synth/schio_fhs.v"
+start = "build/releases/1.1/tree/build/pnr/results/asap7/schio_fhs/eco_1_1/6_final.def"
 
 [files]
 synth = "$synth"
 def = "$layout/6_final.def"
 gds = "$layout/6_final.gds"
+
+# Release 2.0 is a new layout that the top level puts in place of release 1.1 unchanged: the same die,
+# ports, pin shapes and pin order as 1.1's final DEF, which make gds-1.1 rebuilds
+[frozen]
+start = "$start"
+keep = ["ports", "pins", "pin_order", "outline"]
+
+# Workload power at the slow corner, 20% below release 1.1's 51.5 mW (run 29)
+[[goal]]
+figure = "power_mw"
+max = 41.2
 
 # Memories, with the project's own behavioural models
 [[macro]]
@@ -119,49 +132,3 @@ reason = "unreachable: formal/fhs_walker.sby proves branch_not_covered_walker_13
 module = "fhs_walker"
 text = ["end else if (walk_start) begin"]
 reason = "unreachable: formal/fhs_walker.sby proves branch_not_covered_walker_166 (formal/fhs_walker_branches.sv) by k-induction with the lemma walker_head_pending_low, under the rule walker_send_pop_room (a send pops only with bd_room high), which rtl/fhs_walker.sv asserts in every testbench run and formal/fhs_release.sby proves on the window, walker and builder together"
-
-# Faults of this block, each planted in a copy of the project
-
-# Descriptor write queue overflow: desc_tready without the queue room term (S1). No run of the
-# bench fills the queue past three entries, so this one is not caught (signoff/pending).
-[[fault]]
-name = "intake_no_queue_room"
-patch = "tests/cases/fault_intake_no_queue_room.patch"
-fails = "bench"
-
-# The same queue overflow, against a walker that holds one bank in every cycle
-[[fault]]
-name = "intake_no_queue_room_unit"
-patch = "tests/cases/fault_intake_no_queue_room.patch"
-command = "make queue-check"
-says = "FAIL  write queue: a push found all 16 entries held"
-
-# Gray bits of the air time skewed past the core sample window: the 600 ps bound removed (S4).
-# The slack check extracts and times the whole layout twice, 20 to 24 minutes a run on one
-# thread, so this fault runs only for a release.
-[[fault]]
-name = "gray_bus_unbounded"
-patch = "tests/cases/fault_gray_bus_unbounded.patch"
-fails = "slack:setup/func/SS"
-release = true
-
-# Metastable air time in the core: one stage of the Gray synchronizer removed. The build synthesizes
-# the faulty RTL and writes its netlist as a DEF, which the patch names in place of the routed one.
-[[fault]]
-name = "gray_sync_one_stage"
-patch = "tests/cases/fault_gray_sync_one_stage.patch"
-build = "make netlist-def SYNTH_THREADS=4"
-fails = "crossings:synchroniser/u_airtime.air_gray*"
-
-# First beat of a popped list 8 cycles after the pop: the pop permission allows one beat too many
-[[fault]]
-name = "builder_pop_beats"
-patch = "tests/cases/fault_builder_pop_beats.patch"
-fails = "bench:run/test=random,seed=1"
-
-# First beat of a popped list 8 cycles after the pop: the payload accept seen a cycle late. The
-# pop-to-first-beat assertion misses it, and short_frames fails on the idle cycle between lists.
-[[fault]]
-name = "frames_accept_late"
-patch = "tests/cases/fault_frames_accept_late.patch"
-fails = "bench:run/test=short_frames,seed=7,next=list_chain,next_seed=13"

@@ -1,12 +1,17 @@
-# Faults of release 1.1, each planted in a copy of the project. Both builds patch the copy of the
-# RTL and bench again, since the faults reach the 1.1 RTL only through it.
+# Faults of this block, each planted in a copy of the project
 
-# Release 1.0's behaviour: a frame size write taken without waiting for the lists in flight. The
-# patch edits the RTL change in eco/rtl.patch, so it must be made again for each new version of it.
+# A memory clock gate that opens a cycle late (release 2.0's clock gating)
+[[fault]]
+name = "memory_gate_late"
+patch = "tests/cases/fault_memory_gate_late.patch"
+build = "make bench-src"
+fails = "bench"
+
+# Release 1.0's behaviour: a frame size write taken without waiting for the lists in flight
 [[fault]]
 name = "size_applied_at_once"
 patch = "tests/cases/fault_size_applied_at_once.patch"
-build = "make eco-src"
+build = "make bench-src"
 fails = "bench:run/test=intake_burst,seed=8,next=size_changes,next_seed=19"
 
 # First beat of a popped list 8 cycles after the pop: the payload accept seen a cycle late. The
@@ -15,22 +20,18 @@ fails = "bench:run/test=intake_burst,seed=8,next=size_changes,next_seed=19"
 [[fault]]
 name = "frames_accept_late"
 patch = "tests/cases/fault_frames_accept_late.patch"
-build = "make eco-src"
-command = "make eco-bench-run BENCH_RUN='+test=short_frames +seed=7'"
+build = "make bench-src"
+command = "make bench-run BENCH_RUN='+test=short_frames +seed=7'"
 says = "ERROR pop to first beat:"
-
-# The faults of release 1.0, planted in release 1.1. A patch of rtl/ reaches the 1.1 copy through
-# make eco-src, whose patches still apply on top of it.
 
 # Descriptor write queue overflow: desc_tready without the queue room term (S1)
 [[fault]]
 name = "intake_no_queue_room"
 patch = "tests/cases/fault_intake_no_queue_room.patch"
-build = "make eco-src"
+build = "make bench-src"
 fails = "bench"
 
-# The same queue overflow, against a walker that holds one bank in every cycle. The intake, list
-# table and store are the same in both releases.
+# The same queue overflow, against a walker that holds one bank in every cycle
 [[fault]]
 name = "intake_no_queue_room_unit"
 patch = "tests/cases/fault_intake_no_queue_room.patch"
@@ -46,16 +47,16 @@ fails = "slack:setup/func/SS"
 release = true
 
 # Metastable air time in the core: one stage of the Gray synchronizer removed. The build synthesizes
-# the faulty 1.1 copy and writes its netlist as a DEF, which the patch names in place of the ECO's.
+# the faulty copy and writes its netlist as a DEF, which the patch names in place of the layout's.
 [[fault]]
 name = "gray_sync_one_stage"
-patch = "tests/cases/fault_gray_sync_one_stage_1_1.patch"
-build = "make eco-netlist-def"
+patch = "tests/cases/fault_gray_sync_one_stage.patch"
+build = "make bench-src netlist-def SYNTH_THREADS=4"
 fails = "crossings:synchroniser/u_airtime.air_gray*"
 
 # First beat of a popped list 8 cycles after the pop: the pop permission allows one beat too many
 [[fault]]
 name = "builder_pop_beats"
 patch = "tests/cases/fault_builder_pop_beats.patch"
-build = "make eco-src"
+build = "make bench-src"
 fails = "bench:run/test=random,seed=1"

@@ -1,0 +1,120 @@
+# Earlier releases, rebuilt from this checkout's files
+#
+# Each release is this checkout copied to build/releases/RELEASE/tree, with releases/RELEASE.patch applied
+# and every file checked against releases/RELEASE.md5 (releases/write_patches.sh writes both from git).
+# The copy then runs its own targets. A file whose content stays the same keeps its date, so that the
+# copy's flow redoes only what changed.
+RELEASE_DIR := build/releases
+RELEASES := 1.0 1.1
+
+# Final DEF of each release, as its release record gives it (runs/r25_release_1_0.rst and
+# runs/r29_release_1_1.rst)
+RELEASE_DEF_1.0 := build/pnr/results/asap7/schio_fhs/base/6_final.def
+RELEASE_DEF_MD5_1.0 := 40aaef7d0e2c966969ab813cb26741aa
+RELEASE_DEF_1.1 := build/pnr/results/asap7/schio_fhs/eco_1_1/6_final.def
+RELEASE_DEF_MD5_1.1 := f01bb2f2be437d38f9c673f738858b77
+
+release_tree = $(RELEASE_DIR)/$(1)/tree
+
+# Tracked files where git can list them, else every file of the checkout but the build folder
+release_files = { git ls-files 2>/dev/null || find . -path ./build -prune -o -path ./.git -prune -o -type f -print \
+  | sed 's|^\./||'; }
+
+.PHONY: $(addprefix release-tree-,$(RELEASES))
+
+$(addprefix release-tree-,$(RELEASES)): release-tree-%:
+	@rm -rf $(RELEASE_DIR)/$*/stage
+	@mkdir -p $(RELEASE_DIR)/$*/stage $(call release_tree,$*)
+	@$(release_files) | grep -v -E '^(releases/|\.ci/|README\.md$$|runs/.*\.rst$$|doc/layout\.png$$)' \
+	  | rsync -a --files-from=- ./ $(RELEASE_DIR)/$*/stage/
+	@patch -d $(RELEASE_DIR)/$*/stage -p1 -s --no-backup-if-mismatch < releases/$*.patch \
+	  || { echo "FAIL  releases/$*.patch does not apply to this checkout"; exit 1; }
+	@cd $(RELEASE_DIR)/$*/stage && find . -type f | sed 's|^\./||' | sort > ../files.txt
+	@grep -v '^#' releases/$*.md5 | cut -c35- | sort | cmp -s - $(RELEASE_DIR)/$*/files.txt \
+	  || { echo "FAIL  the patched copy does not hold the files of release $*:"; \
+	       grep -v '^#' releases/$*.md5 | cut -c35- | sort | diff - $(RELEASE_DIR)/$*/files.txt | head -n 10; exit 1; }
+	@cd $(RELEASE_DIR)/$*/stage && grep -v '^#' $(CURDIR)/releases/$*.md5 | md5sum -c --quiet \
+	  || { echo "FAIL  the patched copy differs from release $*"; exit 1; }
+	@rsync -r --checksum --delete --exclude /build $(RELEASE_DIR)/$*/stage/ $(call release_tree,$*)/
+	@rm -rf $(RELEASE_DIR)/$*/stage
+	@echo "PASS  $(call release_tree,$*) holds the files of release $* ($$(wc -l < $(RELEASE_DIR)/$*/files.txt) files)"
+
+# The layout of each release to GDS, by its own targets, and its final DEF against the released one
+.PHONY: gds-1.0 gds-1.1
+
+gds-1.0: release-tree-1.0
+	$(MAKE) -C $(call release_tree,1.0) gds
+	@$(call release-def-check,1.0)
+
+gds-1.1: release-tree-1.1
+	$(MAKE) -C $(call release_tree,1.1) gds-1.1 eco-start-check
+	@$(call release-def-check,1.1)
+
+define release-def-check
+	echo "$(RELEASE_DEF_MD5_$(1))  $(RELEASE_DEF_$(1))" | (cd $(call release_tree,$(1)) && md5sum -c --status) \
+	  || { echo "FAIL  release $(1): the rebuilt DEF is not the released one"; exit 1; }; \
+	echo "PASS  release $(1): the rebuilt DEF is the released one ($(RELEASE_DEF_MD5_$(1)))"
+endef
+
+# Quick checks of each release's RTL and bench, by sign-off with its own configuration
+.PHONY: ci-1.0 ci-1.1
+
+ci-1.0: release-tree-1.0
+	cd $(call release_tree,1.0) && signoff run signoff/schio_fhs.toml -j 8 --only design,bench --out build/ci/signoff
+
+ci-1.1: release-tree-1.1
+	$(MAKE) -C $(call release_tree,1.1) eco-src
+	cd $(call release_tree,1.1) && signoff run signoff/schio_fhs_1_1.toml -j 8 --only design,bench --out build/ci/signoff_1_1
+
+# Hand-off timing models of release 1.1, written in its copy from the parasitics and report of a sign-off
+# timing run of its own layout
+RELEASE_1.1_SIGNOFF := build/signoff/schio_fhs-1.1
+RELEASE_1.1_HANDOFF := build/handoff_1_1
+RELEASE_1.1_MODELS = $(foreach set,$(HANDOFF_SETS),$(RELEASE_1.1_HANDOFF)/schio_fhs_$(set).lib)
+
+.PHONY: handoff-1.1 model-changes model-changes-cases
+
+handoff-1.1: gds-1.1
+	cd $(call release_tree,1.1) && signoff run signoff/schio_fhs_1_1.toml -j 8 --only slack --out $(RELEASE_1.1_SIGNOFF) \
+	  > $(CURDIR)/$(RELEASE_DIR)/1.1/slack.log 2>&1; tail -n 1 $(CURDIR)/$(RELEASE_DIR)/1.1/slack.log
+	test -s $(call release_tree,1.1)/$(RELEASE_1.1_SIGNOFF)/parasitics/SS.spef
+	$(MAKE) -C $(call release_tree,1.1) --no-print-directory $(RELEASE_1.1_MODELS) \
+	  HANDOFF_LAYOUT=$(RELEASE_DEF_1.1:%/6_final.def=%) HANDOFF_SIGNOFF=$(RELEASE_1.1_SIGNOFF) \
+	  HANDOFF_DIR=$(RELEASE_1.1_HANDOFF) HANDOFF_WORK=build/eco/handoff_work
+
+# Timing models of this hand-off against those of release 1.1, table by table, for the integration notes
+MODEL_CHANGES := $(HANDOFF_DIR)/model_changes
+
+model-changes: handoff-1.1
+	$(MAKE) --no-print-directory $(foreach set,$(HANDOFF_SETS),$(HANDOFF_DIR)/schio_fhs_$(set).lib)
+	mkdir -p $(MODEL_CHANGES)
+	@for set in $(HANDOFF_SETS); do \
+	  python3 flow/handoff_model_diff.py $(call release_tree,1.1)/$(RELEASE_1.1_HANDOFF)/schio_fhs_$$set.lib \
+	    $(HANDOFF_DIR)/schio_fhs_$$set.lib 1.1 > $(MODEL_CHANGES)/$$set.txt || exit 1; \
+	  echo "$$set: $$(head -n 1 $(MODEL_CHANGES)/$$set.txt)"; \
+	done
+
+# Bad inputs of the model comparison: a move of the first of two timing groups must be reported,
+# and a table outside any pin must stop it
+MODEL_CASES := build/model_cases
+
+model-changes-cases:
+	rm -rf $(MODEL_CASES)
+	mkdir -p $(MODEL_CASES)
+	sed -f tests/cases/model_diff_first_group.sed tests/cases/model_diff_base.lib > $(MODEL_CASES)/first_group.lib
+	sed -f tests/cases/model_diff_table_outside_pin.sed tests/cases/model_diff_base.lib > $(MODEL_CASES)/outside_pin.lib
+	@python3 flow/handoff_model_diff.py tests/cases/model_diff_base.lib tests/cases/model_diff_base.lib 1.0 \
+	  > $(MODEL_CASES)/same.txt || { echo "FAIL  a model against itself did not compare"; exit 1; }
+	@grep -q '^INFO  arcs: 2 old, 2 new, 0 gone, 0 added, 0 moved' $(MODEL_CASES)/same.txt \
+	  || { echo "FAIL  a model against itself: $$(head -n 1 $(MODEL_CASES)/same.txt)"; exit 1; }
+	@python3 flow/handoff_model_diff.py tests/cases/model_diff_base.lib $(MODEL_CASES)/first_group.lib 1.0 \
+	  > $(MODEL_CASES)/first_group.txt || { echo "FAIL  model_diff_first_group.sed did not compare"; exit 1; }
+	@test "$$(grep -c '^moved' $(MODEL_CASES)/first_group.txt)" -eq 1 \
+	  && grep -q "^moved	q	clk	rising_edge	1'b1	1	cell_rise	400.0	450.0	+50.0	440.0	490.0	+50.0$$" $(MODEL_CASES)/first_group.txt \
+	  || { echo "FAIL  model_diff_first_group.sed: the first group's move is not reported alone"; cat $(MODEL_CASES)/first_group.txt; exit 1; }
+	@echo "PASS  model_diff_first_group.sed: the first group's +50 ps is reported"
+	@if python3 flow/handoff_model_diff.py tests/cases/model_diff_base.lib $(MODEL_CASES)/outside_pin.lib 1.0 \
+	  > $(MODEL_CASES)/outside_pin.txt 2>&1; then echo "FAIL  model_diff_table_outside_pin.sed was compared"; exit 1; fi
+	@grep -q 'a table outside any pin' $(MODEL_CASES)/outside_pin.txt \
+	  || { echo "FAIL  model_diff_table_outside_pin.sed stopped for another reason"; cat $(MODEL_CASES)/outside_pin.txt; exit 1; }
+	@echo "PASS  model_diff_table_outside_pin.sed: rejected as it must be"
