@@ -14,7 +14,7 @@ CHECKS_DEF ?= $(firstword $(wildcard $(addprefix $(CHECKS_RESULTS)/,6_final.def 
 
 .PHONY: own-checks own-checks-cases scan-netlist scan-check scan-check-cases reset-check reset-check-netlist reset-check-cases \
   clock-check clock-check-cases cell-check cell-check-cases skew-schedule skew-schedule-cases pin-skew pin-skew-cases \
-  queue-check queue-check-cases
+  queue-check queue-check-cases cfg-reset-pop-check cfg-reset-pop-check-cases
 
 own-checks: scan-check reset-check reset-check-netlist clock-check cell-check skew-schedule pin-skew queue-check
 own-checks-cases: scan-check-cases reset-check-cases clock-check-cases cell-check-cases skew-schedule-cases pin-skew-cases \
@@ -145,6 +145,25 @@ queue-check-cases:
 	@cp -r rtl $(QUEUE_CASE)/rtl
 	patch -s -d $(QUEUE_CASE) -p1 < tests/cases/fault_intake_no_queue_room.patch
 	$(call check-case,$(call QUEUE_SIM_RUN,$(addprefix $(QUEUE_CASE)/,$(QUEUE_UNITS))),$(QUEUE_CASE)/queue.log,^FAIL  write queue: a push found all 16 entries held,STORE QUEUE FAILED)
+
+# A cfg reset that falls at each core cycle around a pop. It is not part of own-checks: release 1.1's RTL fails it in
+# phase 1 at offsets 4 and 5, where a list is popped at the cfg edge at which the reset restarts PRB_PER_FRAME.
+POP_RESET_DIR := $(CHECKS_DIR)/cfg_reset_pop
+POP_RESET_SIM_RUN = $(CHECKS_POPPY) $(1) $(wildcard models/*.v) checks/cfg_reset_pop_tb.sv --top cfg_reset_pop_tb
+
+cfg-reset-pop-check:
+	@mkdir -p $(POP_RESET_DIR)
+	$(call check-run,$(call POP_RESET_SIM_RUN,$(RTL_FILES)),$(POP_RESET_DIR)/rtl.log,CFG RESET POP PASSED)
+
+# Case: the mutant with !pop_plan stuck at 1 in the window's list_idle, which must fail in phase 0 as well
+POP_RESET_CASE := $(POP_RESET_DIR)/list_idle_without_plan
+
+cfg-reset-pop-check-cases:
+	@rm -rf $(POP_RESET_CASE)
+	@mkdir -p $(POP_RESET_CASE)
+	@cp -r rtl $(POP_RESET_CASE)/rtl
+	patch -s -d $(POP_RESET_CASE) -p1 < tests/cases/mutant_list_idle_without_plan.patch
+	$(call check-case,$(call POP_RESET_SIM_RUN,$(addprefix $(POP_RESET_CASE)/,$(RTL_FILES))),$(POP_RESET_CASE)/run.log,^FAIL  phase 0 offset,CFG RESET POP FAILED)
 
 # Clock tree at both corners in both modes, one OpenROAD session each, side by side
 # ASAP7 has one set of extraction rules, so the final SPEF serves both corners unless a corner's own is given.
