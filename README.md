@@ -122,10 +122,23 @@ Nothing is pending. These gaps remain and are written down where they apply:
   rules that stock blocks break too.
 - **Surviving mutants.** The three of 1.0 (the Gray synchronizer's reset
   term, the sorter's sweep, the list table's `read_upper` on idle cycles)
-  and one of 1.1: `!pop_plan` stuck at 1 in `list_idle`. That term only
-  differs in a core cycle that no `cfg_clk` edge samples while a change is
-  pending, so no test can see it. Mutant 106 of 1.0 is caught only through
-  a test's own stimulus check.
+  and one of 1.1: `!pop_plan` stuck at 1 in `list_idle`. That mutant does
+  change the MAC stream, when a cfg reset falls in the two core cycles
+  after a pop is planned at a `cfg_clk` edge: `make
+  cfg-reset-pop-check-cases` shows it failing in phase 0, where the RTL
+  passes. Sign-off's bench has no reset at that moment and `tb/` is locked,
+  so sign-off still counts it as surviving. Mutant 106 of 1.0 is caught
+  only through a test's own stimulus check.
+- **Frame size restarted under a list in a cfg reset (RTL fault).** In a
+  cfg reset the registers apply the frame size at every `cfg_clk` edge at
+  which `list_idle` is high, and at that edge `list_idle` does not yet show
+  a pop planned in the core cycle before it. A cfg reset that falls in the
+  `cfg_clk` cycle at whose closing edge a pop is claimed therefore restarts
+  `PRB_PER_FRAME` under the popped list, whose sections then leave as
+  single frames: a 100-PRB section as one 4,834-byte frame with `MTU` 1500
+  (Schio-FHS interface, Frames). `make cfg-reset-pop-check` fails on it in
+  phase 1 at offsets 4 and 5 and stays out of `own-checks` until the RTL is
+  corrected.
 - **ECO side effects.** The layout step keeps 1.0 register names, so 52
   registers carry a synthesis suffix that names a reset or enable they no
   longer have, and it mends kept gates with 102 `INVxp33` and 20 tie cells
