@@ -51,6 +51,38 @@ include tools/bench.mk
 # Releases 1.0 and 1.1, rebuilt in patched copies of this checkout
 include releases/releases.mk
 
+# Power by class, memory and register group, from the power report of a sign-off run
+POWER_SIGNOFF ?= $(SIGNOFF_DIR)
+POWER_DIR := build/power
+POWER_CASES := power_instances_unparsed:power/instances.tsv power_activity_unparsed:activity/activity.tcl \
+  power_lib_no_clock_energy:power/macro0.lib
+
+.PHONY: power-breakdown power-breakdown-cases
+
+power-breakdown:
+	mkdir -p $(POWER_DIR)
+	python3 flow/power_breakdown.py $(POWER_SIGNOFF) > $(POWER_DIR)/breakdown.txt
+	cat $(POWER_DIR)/breakdown.txt
+
+# The small run in tests/cases must pass, and each edit of it must fail with its own message
+power-breakdown-cases:
+	rm -rf $(POWER_DIR)/cases
+	mkdir -p $(POWER_DIR)/cases
+	python3 flow/power_breakdown.py tests/cases/power_run > $(POWER_DIR)/cases/power_run.txt
+	@for case in $(POWER_CASES); do \
+	  name=$${case%%:*}; file=$${case#*:}; run=$(POWER_DIR)/cases/$$name; \
+	  cp -r tests/cases/power_run $$run; \
+	  sed -i -f tests/cases/$$name.sed $$run/$$file; \
+	  if cmp -s tests/cases/power_run/$$file $$run/$$file; then echo "FAIL  $$name does not change $$file"; exit 1; fi; \
+	  if python3 flow/power_breakdown.py $$run > $$run.log 2>&1; then echo "FAIL  $$name: passed, but must fail"; exit 1; fi; \
+	  case $$name in \
+	    *unparsed) message="$$file:[0-9]*: unparsed line";; \
+	    *) message="no clock pin energy";; \
+	  esac; \
+	  if ! grep -q "^FAIL  .*$$message" $$run.log; then echo "FAIL  $$name failed for another reason:"; cat $$run.log; exit 1; fi; \
+	  echo "PASS  $$name: $$(cat $$run.log)"; \
+	done
+
 # Constraints and taps before routing, on the placed DEF that layout.mk names, else on the netlist
 EARLY_DESIGN ?= $(SYNTH_NETLIST)
 
@@ -62,16 +94,17 @@ lock: bench-src
 	signoff run $(SIGNOFF_CONFIG) -j 8 --only lock,design --out build/signoff_lock
 
 # Continuous integration: sign-off of the lock, design, bench, coverage and mutants, the own bench runs that
-# read the pops, the formal proofs with their bad inputs, the model comparison's bad inputs, the flow through
-# placement with its legality and supply checks, equivalence of the placed netlist, early sign-off of the
-# placed layout, the floorplan and scan targets, and the quick checks of releases 1.0 and 1.1
+# read the pops, the formal proofs with their bad inputs, the model comparison's and the power breakdown's bad
+# inputs, the flow through placement with its legality and supply checks, equivalence of the placed netlist,
+# early sign-off of the placed layout, the floorplan and scan targets, and the quick checks of releases 1.0
+# and 1.1
 CI_DIR := build/ci
 
 .PHONY: ci
 ci: bench-src
 	mkdir -p $(CI_DIR)
 	signoff run $(SIGNOFF_CONFIG) -j 8 --only lock,design,bench,coverage,mutants --out $(CI_DIR)/signoff
-	$(MAKE) bench-check model-changes-cases
+	$(MAKE) bench-check model-changes-cases power-breakdown-cases
 	$(MAKE) formal formal-cases
 	$(MAKE) place
 	$(MAKE) equiv EQUIV_NETLIST=$(PNR_RESULTS)/3_place.v
