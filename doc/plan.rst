@@ -1385,3 +1385,474 @@ clock tree of the 1.0 ``6_final.def``. Its exceptions, the removed 1.0 cells
 and the new registers, are written from the ECO's size report into
 ``signoff/schio_fhs_1_1.frozen.toml``, and ``make eco-frozen-check`` fails
 when the committed list is not the last ECO's.
+
+Release 2.0: power
+------------------
+
+Release 1.1 draws 51.5 mW on the workload at SS. Release 2.0 must draw at
+most 41.2 mW, 20% less, with the same function cycle for cycle and every
+other target of the specification still met. The figures below come from
+sign-off's power check of release 1.1 (run 29), broken down by
+``make power-breakdown`` with ``POWER_SIGNOFF`` set to that run's sign-off
+folder. The script reads the run's power of each instance, the workload's
+activity at each pin and the memory views, and stops on any line it cannot
+read (its bad inputs run in ``make ci``). The workload lasts 54,722 ns at the 1.241 ns core period. All figures
+rest on the memories' typical-only views and are estimates.
+
+Where the power goes
+~~~~~~~~~~~~~~~~~~~~
+
+The specification charges 5 mW for each ``fakeram_256x128`` and 2 mW for
+each other memory on top of what its view draws. That fixed 26 mW is half
+of the block, and no change to the design can reduce it. The next largest
+item is the memories' clock pins. The views charge 1.345 pJ for each
+rising and each falling edge at a clock pin, whether or not the memory is
+enabled. At the full core rate that is 2.166 mW for each of the eight
+clock pins.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 16 18 16
+
+   * - Class
+     - Cells
+     - mW
+     - Share
+   * - Memories, fixed by the specification
+     - 7
+     - 26.000
+     - 50.4%
+   * - Memory views, clock pins (8 pins)
+     - 7
+     - 17.327
+     - 33.6%
+   * - Memory views, other pins
+     -
+     - 0.003
+     - 0.0%
+   * - Memory views, leakage
+     -
+     - 0.902
+     - 1.8%
+   * - Flops
+     - 11,527
+     - 4.193
+     - 8.1%
+   * - Clock tree buffers
+     - 642
+     - 2.386
+     - 4.6%
+   * - Integrated clock gates
+     - 109
+     - 0.024
+     - 0.0%
+   * - Hold buffers
+     - 3,820
+     - 0.097
+     - 0.2%
+   * - Other buffers and inverters
+     - 11,603
+     - 0.343
+     - 0.7%
+   * - Other logic
+     - 29,822
+     - 0.270
+     - 0.5%
+   * - Tie, tap, decap and fill
+     - 73,689
+     - 0.000
+     - 0.0%
+   * - Block
+     - 131,219
+     - 51.547
+     - 100%
+
+The clock tree counts the cells named ``clkbuf_*``, ``clock_*`` and
+``cts*``, which are the tree builder's buffers and the memory and
+insert-key feeds. Hold buffers are the cells named ``hold*``. The classes
+add up to sign-off's figure, and sign-off's groups are sums of them.
+Its clock group (2.41 mW) is the clock tree with the gates, sequential
+(4.19 mW) is the flops, combinational (0.71 mW) is the hold buffers, the
+other buffers and the other logic, and macro (44.23 mW) is the four memory
+rows.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 22 12 14 12 18
+
+   * - Memory
+     - Macro
+     - Fixed
+     - Clock pins
+     - Leakage
+     - Enable duty
+   * - ``u_desc_bank0``
+     - ``fakeram_256x128``
+     - 5.0
+     - 2.166
+     - 0.129
+     - ``ce_in`` 0.67%
+   * - ``u_desc_bank1``
+     - ``fakeram_256x128``
+     - 5.0
+     - 2.166
+     - 0.129
+     - ``ce_in`` 0.69%
+   * - ``u_desc_bank2``
+     - ``fakeram_256x128``
+     - 5.0
+     - 2.166
+     - 0.129
+     - ``ce_in`` 0.68%
+   * - ``u_desc_bank3``
+     - ``fakeram_256x128``
+     - 5.0
+     - 2.166
+     - 0.129
+     - ``ce_in`` 0.72%
+   * - ``u_list_mem``
+     - ``fakeregfile_128x64``
+     - 2.0
+     - 4.332
+     - 0.129
+     - ``ren_in`` 2.32%, ``wen_in`` 1.37%
+   * - ``u_count_mem``
+     - ``fakeram7_128x64``
+     - 2.0
+     - 2.166
+     - 0.129
+     - ``ce_in`` 4.96%
+   * - ``u_header_mem``
+     - ``fakeram7_64x28``
+     - 2.0
+     - 2.166
+     - 0.129
+     - ``ce_in`` 1.09%
+
+Power is in mW. Each view draws under 1 uW on its other pins. The duty is
+the fraction of the workload in which the enable is high, which is the
+fraction of cycles in which the memory reads or writes. The memories are
+idle in 95% to 99% of cycles and pay for all of them.
+
+Measures
+~~~~~~~~
+
+We looked at four measures and estimated each from the same run.
+
+Gating each memory's clock by its enable (a)
+   A clock gate lets an edge reach the memory only in a cycle whose enable
+   is high. A clock pin then draws its 2.166 mW times the enable's duty.
+   Together the eight gates save 17.06 mW (see Memory clock gates). A gate
+   costs about 0.23 uW, the mean of the 93 gates on ``core_clk`` in run 29
+   that open in under 5% of cycles, and the eight add 0.002 mW. The block
+   then draws about 34.5 mW, 6.7 mW under the goal. Gating each memory's
+   feed as well (its offset buffer and feed buffers, 0.284 mW in all) would
+   save at most 0.28 mW more. The goal needs 10.35 mW of the 17.33 mW that
+   the clock pins draw. It still holds while the memories are enabled in up
+   to 40% of cycles on average.
+
+Gating registers that hold (b)
+   5,110 flops run on ungated clocks (4,695 on ``core_clk``, 335 on
+   ``cfg_clk``, 80 on ``air_clk``) and draw 3.99 mW, nearly all of it at the
+   clock pin. A ``core_clk`` flop whose data and output never toggle draws
+   0.779 uW. From the toggles of each flop's D and Q pins we bound the
+   cycles in which a register group loads a new value. With a perfect gate
+   on each group the saving would lie between 3.09 and 3.47 mW, less about
+   0.23 uW for each gate. The 2,915 flops that synthesis maps with an
+   enable would give 1.89 to 2.02 mW. Where a gate took over a whole leaf
+   of the tree, up to 0.39 uW a flop of the tree's power (1.86 mW over its
+   4,792 sinks on ``core_clk``) would come on top, 1.8 mW if every
+   ``core_clk`` flop were gated.
+
+Sizing and threshold voltage on paths with margin (c)
+   Release 1.1 has +169.4 ps of setup slack at SS. Its standard cells leak
+   0.217 mW in all (0.078 mW RVT, 0.058 mW LVT, 0.081 mW SLVT), and the
+   memory views leak a fixed 0.902 mW. Hold buffers, other buffers and
+   logic draw 0.71 mW. Even with no standard-cell leakage at all and a
+   third of that 0.71 mW gone, the gain stays under 0.5 mW.
+
+Hold buffers (d)
+   The 3,820 hold buffers draw 0.097 mW, 0.2% of the block. Hold needs
+   them, and removing all of them would still save under 0.1 mW.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 16 28 22 14 12
+
+   * - Measure
+     - Saving (mW)
+     - Timing
+     - Clock tree
+     - Area
+     - Release 2.0
+   * - \(a)
+     - 17.06
+     - Each enable meets setup at its gate, which sees the clock early.
+       About 180 ps are left on the worst (estimate)
+     - Eight gates in the memory feeds, each memory's offset kept
+     - 8 ``ICGx1``, 2.1 um2
+     - Taken
+   * - \(b)
+     - 1.9 to 3.5, up to 5.3 with the tree (upper bounds)
+     - An enable per gated group, each timed to its gate
+     - Gated leaves under most ``core_clk`` flops
+     - One gate a group
+     - Reserve
+   * - \(c)
+     - Under 0.5
+     - Takes from the 169 ps margin
+     - None
+     - Smaller cells
+     - Not taken
+   * - \(d)
+     - Under 0.1
+     - Hold would fail
+     - None
+     - 266.7 um2 freed
+     - Not taken
+
+Release 2.0 takes (a). It alone reaches the goal with 6.7 mW to spare, it
+is already in the RTL, and it costs eight gates. Measure (b) would change
+the registers of the intake, the descriptor store, the counters and the
+builder after the freeze, with their equivalence, scan and tests, for a
+fifth to a third of what (a) saves. It stays the reserve in case sign-off's
+measurement of 2.0 misses the goal. Measures (c) and (d) are too small to
+be worth their risk.
+
+Memory clock gates
+~~~~~~~~~~~~~~~~~~
+
+The RTL of 2.0 gates each memory port's clock by its enable in
+``fhs_sram_sp`` and ``fhs_sram_2p``, with ``scan_en`` on each gate's test
+enable, so that the memories see each edge in scan shift. The behavioural
+models act only on an edge whose enable is high and keep their read data
+otherwise. An edge that the gate stops therefore changes nothing.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 14 14 16 16
+
+   * - Clock pin
+     - Enable
+     - Duty
+     - Now (mW)
+     - Saving (mW)
+   * - ``u_desc_bank0.g_256x128.u_macro/clk``
+     - ``ce_in``
+     - 0.67%
+     - 2.166
+     - 2.151
+   * - ``u_desc_bank1.g_256x128.u_macro/clk``
+     - ``ce_in``
+     - 0.69%
+     - 2.166
+     - 2.151
+   * - ``u_desc_bank2.g_256x128.u_macro/clk``
+     - ``ce_in``
+     - 0.68%
+     - 2.166
+     - 2.151
+   * - ``u_desc_bank3.g_256x128.u_macro/clk``
+     - ``ce_in``
+     - 0.72%
+     - 2.166
+     - 2.150
+   * - ``u_list_mem.g_128x64.u_macro/rclk``
+     - ``ren_in``
+     - 2.32%
+     - 2.166
+     - 2.116
+   * - ``u_list_mem.g_128x64.u_macro/wclk``
+     - ``wen_in``
+     - 1.37%
+     - 2.166
+     - 2.136
+   * - ``u_count_mem.g_128x64.u_macro/clk``
+     - ``ce_in``
+     - 4.96%
+     - 2.166
+     - 2.058
+   * - ``u_header_mem.g_64x28.u_macro/clk``
+     - ``ce_in``
+     - 1.09%
+     - 2.166
+     - 2.142
+   * - All eight
+     -
+     -
+     - 17.327
+     - 17.056
+
+These savings hold for the fakeram views, which charge every clock edge.
+A real memory whose chip enable already stops its array spends far less on
+an idle edge, namely the charge of its clock pin and its internal clock
+buffer. The pin is 25 fF in the view, which is 8.0 uW at 0.63 V and the
+full core rate, as the offset buffers' switching power in run 29 also
+shows. The eight pins would then save about 0.06 mW. If each memory's
+internal clock buffer drew ten times its pin, an assumption that the view
+can neither confirm nor rule out, that would add about 0.6 mW, and gating
+the feeds at most 0.28 mW. Real memories would save under a tenth of the
+views' 17 mW.
+
+Each gate must see its enable before the clock edge, and the gate sees the
+clock earlier than the memory pin. An ``ICGx1`` driving the 25 fF pin
+directly would rise in about 330 ps at SS (the kit's Liberty), past the
+320 ps slew limit. At least the offset buffer therefore follows each
+gate, and the gate leads the memory pin by its own delay (40 to 60 ps into
+a buffer) and the buffer's (25 to 36 ps). If it heads the whole feed, with up to
+three SLVT buffers more, it leads by about 130 to 180 ps. Its setup at SS
+is 64 to 80 ps, against the memory's 55 ps. These delays are the kit's
+Liberty figures for 20 to 40 ps of clock slew and the loads of the feed.
+Run 29's setup slack at the memory pins at SS is the starting point.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 36 30 20
+
+   * - Enable
+     - Logic in the 2.0 RTL
+     - Latest start in run 29 (SS)
+     - Slack (ps)
+   * - Banks, ``ce_in``
+     - ``walk_read`` of the walker, or a write queued for the bank
+       (``bank_count``)
+     - ``u_list_table.read_upper``
+     - 384.0 to 401.5
+   * - List memory, ``ren_in``
+     - ``pop`` or intake's read
+     - ``u_window.claim``
+     - 488.3
+   * - List memory, ``wen_in``
+     - Intake's ``c2_new`` or ``c2_append``
+     - ``u_intake.c2_new``
+     - 623.3
+   * - Header memory, ``ce_in``
+     - ``pop`` or a host access
+     - ``u_window.claim``
+     - 509.2
+   * - Counter memory, ``ce_in``
+     - State of the update machine, host or drain start
+     - ``u_counters.head[1]``
+     - 549.8
+
+Every enable starts at registers but one. The bank enables come from the
+walker's ``walk_start`` and ``walk_follow``, and in the cycle after a pop
+``walk_follow`` depends on the list's count (``more`` tests
+``list_count != 1``), which comes straight from the list memory's read
+data. That path starts at the list memory's early clock pin, and at TT and
+FF it is the worst path into the bank enables (from ``rdata_out[48]``). The
+next pointer read from a bank goes only into the next bank's address, and
+the bank of a follow is ``last_bank + 1``, a register. Neither reaches an
+enable. The header enable also takes ``hdr_req`` from the registers, a
+``cfg_clk`` path of one core period. With the gate heading the feed, the
+bank enables keep about 384 - 180 - 25 = 180 ps (estimate), and the other
+enables keep more. Hold at a gate is easier than at its memory pin, because
+the gate sees the clock earlier.
+
+The layout has to keep each memory pin 100 ps (SS) and 53 ps (FF) early
+behind its gate, since the hold margin of the 805 memory inputs rests on
+that offset. The offset step therefore hangs the gate, with the buffer
+behind it, in place of the memory pin. The two gates of the list memory
+share its feed, which stays ungated. The project's clock check and skew
+schedule have to follow a memory pin's tree through its gate.
+
+These tests cover the measure:
+
+- Sign-off's bench and the project's own bench runs on the 2.0 RTL, with
+  the gates and the memory models.
+- The fault ``memory_gate_late``, a gate that opens a cycle after its
+  enable, which sign-off's bench must catch.
+- Sign-off's slack check, which times the enable of each gate against the
+  gate's setup and hold at each corner, as it does for the 109 gates of
+  release 1.1.
+- Sign-off's power check of the 2.0 layout against the 41.2 mW goal, to
+  compare with the estimate of 34.5 mW.
+
+We have not run these on release 2.0 yet. A side-by-side run of the 1.1
+and 2.0 RTL on the same stimulus, comparing all outputs in each cycle,
+would show directly that the function is the same cycle for cycle. It is
+not written.
+
+Registers that hold
+~~~~~~~~~~~~~~~~~~~
+
+These are the register groups on ungated clocks with most to gain. The load
+column bounds the fraction of cycles in which the group takes a new value,
+from that of its busiest bit up to the sum over its bits. An enable can be
+high in a cycle that loads an unchanged value. The real duty of a group's
+enable may therefore be higher and the saving lower.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 36 10 10 10 16 18
+
+   * - Group
+     - Flops
+     - Enable
+     - mW
+     - Load
+     - Saving (mW)
+   * - ``u_desc_store.g_bank[*].free_map``
+     - 1,024
+     - no
+     - 0.781
+     - 0.04% to 7.0%
+     - 0.726 to 0.781
+   * - ``u_counters.entry_bytes``
+     - 256
+     - yes
+     - 0.192
+     - 0.08% to 4.6%
+     - 0.183 to 0.192
+   * - ``u_intake.open``
+     - 256
+     - yes
+     - 0.188
+     - 0.01% to 1.9%
+     - 0.184 to 0.188
+   * - ``u_counters.entry_drops``
+     - 160
+     - yes
+     - 0.123
+     - 0
+     - 0.123
+   * - ``u_counters.entry_packets``
+     - 160
+     - yes
+     - 0.122
+     - 0.07% to 1.1%
+     - 0.121 to 0.122
+   * - ``u_builder.u_merge.skid_data``
+     - 128
+     - yes
+     - 0.099
+     - 0
+     - 0.099
+   * - ``u_desc_store.g_bank[*].prefetch``
+     - 128
+     - yes
+     - 0.090
+     - 0.10% to 9.6%
+     - 0.081 to 0.090
+   * - ``u_intake.c1_desc`` and ``c2_desc``
+     - 192
+     - no
+     - 0.139
+     - 1.4% to 35%
+     - 0.091 to 0.137
+   * - All 273 groups
+     - 5,110
+     -
+     - 3.870
+     -
+     - 3.09 to 3.47
+
+Enable means that synthesis maps the group's flops with an enable, which a
+gate could take over without a new signal. The free-slot maps have none,
+because each row is written in each cycle from its set and clear decodes.
+A gate for each group of 16 rows, opened by that group's half of the
+decode, would serve them. The drop counters and the merge's skid buffer
+never took a new value in the workload, and their figures hold for this
+workload only. The synthesis names of 52 registers of release 1.1 still
+carry the enable or reset of 1.0, so the enable column is close but not
+exact.
