@@ -22,9 +22,16 @@ export SETUP_SLACK_MARGIN = 130
 # arrival at the flops, from the skew plan that the clock check also reads
 SKEW_PLAN = $(LAYOUT_DIR)/skew_plan.csv
 export CLOCK_OFFSET_MEMORIES := $(shell awk -F, '$$1 == "memories" {print $$3}' $(SKEW_PLAN))
+export CLOCK_OFFSET_MEMORIES_EAST := $(shell awk -F, '$$1 == "memories_east" {print $$3}' $(SKEW_PLAN))
 export CLOCK_OFFSET_INSERT_KEY := $(shell awk -F, '$$1 == "insert_key" {print $$3}' $(SKEW_PLAN))
 export CLOCK_OFFSET_MEMORIES_FAST := $(shell awk -F, '$$1 == "memories" {print $$4}' $(SKEW_PLAN))
+export CLOCK_OFFSET_MEMORIES_EAST_FAST := $(shell awk -F, '$$1 == "memories_east" {print $$4}' $(SKEW_PLAN))
 export CLOCK_OFFSET_INSERT_KEY_FAST := $(shell awk -F, '$$1 == "insert_key" {print $$4}' $(SKEW_PLAN))
+
+# The memories of the plan's memories_east row. A memory's clock gate adds
+# about 60 ps to its feed, so that the feeds that cross the die from the
+# clock port no longer reach the 100 ps of the others.
+export CLOCK_OFFSET_EAST_GROUPS = u_desc_bank2 u_desc_bank3 u_count_mem u_header_mem
 
 # Once routed and extracted, the memory feeds came out up to 9 ps later
 # against the flops than placed. The tree aims this much further early, and
@@ -41,6 +48,10 @@ export CLOCK_OFFSET_BUFFER = BUFx16f_ASAP7_75t_SL
 # a long feed of SLVT buffers does not scale with the tree between corners.
 export CLOCK_OFFSET_KEY_BUFFER = $(firstword $(CTS_BUF_LIST))
 export CLOCK_OFFSET_KEY_REACH = 40
+
+# Clock gate of a memory, which drives the memory's clock pin (25 fF) and
+# stands in its offset feed
+export CLOCK_GATE_MEMORY_CELL = ICGx5_ASAP7_75t_SL
 
 # Buffer for a port that placement or repair left without one
 export PORT_BUFFER_CELL = BUFx4_ASAP7_75t_R

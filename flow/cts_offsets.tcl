@@ -36,10 +36,19 @@ set ::offset_candidates [dict create core_clk $tree_nets]
 # Offset groups: each memory with its own buffer, on the pins that left the
 # tree, and the insert-key register of the sorter
 set groups [dict create]
+set probes [dict create]
 foreach pin $::memory_clock_pins {
-  lassign $pin inst_name pin_name
+  lassign $pin inst_name pin_name gate_name
   set name [lindex [split $inst_name .] 1]
-  dict lappend groups $name [[$block findInst $inst_name] findITerm $pin_name]
+  set memory_iterm [[$block findInst $inst_name] findITerm $pin_name]
+  if {$gate_name eq ""} {
+    dict lappend groups $name $memory_iterm
+  } else {
+    dict lappend groups $name [[$block findInst $gate_name] findITerm CLK]
+    if {![dict exists $probes $name]} {
+      dict set probes $name $memory_iterm
+    }
+  }
 }
 set keys [insert_key_registers]
 if {![llength $keys]} {
@@ -66,7 +75,8 @@ for {set round 0} {$round < 2} {incr round} {
     set extra [expr {$group eq "insert_key" ? 0.0 : $allowance}]
     set target [expr {$mean - $plan - $extra}]
     set target_fast [expr {$mean_fast - $plan_fast - $extra * $plan_fast / $plan}]
-    set probe [sta::db_to_sta_pin [lindex $iterms 0]]
+    set probe_iterm [expr {[dict exists $probes $group] ? [dict get $probes $group] : ""}]
+    set probe [sta::db_to_sta_pin [expr {$probe_iterm eq "" ? [lindex $iterms 0] : $probe_iterm}]]
     set reached [clock_arrival $probe core_clk $::offset_scene]
     set reached_fast [clock_arrival $probe core_clk $::offset_fast_scene]
     if {$reached eq "" || abs($reached - $target) > 5.0 || abs($reached_fast - $target_fast) > 5.0} {
@@ -76,7 +86,7 @@ for {set round 0} {$round < 2} {incr round} {
         hang_at_arrival $group $iterms $target core_clk offset $target_fast $::env(CLOCK_OFFSET_KEY_REACH)
         set ::offset_buffer_master $offset_master
       } else {
-        hang_at_arrival $group $iterms $target core_clk offset $target_fast
+        hang_at_arrival $group $iterms $target core_clk offset $target_fast "" $probe_iterm
       }
     }
   }

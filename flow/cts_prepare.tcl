@@ -8,13 +8,26 @@ set_wire_rc -clock -layer M5
 
 # The memories' clock pins leave their net while the tree is built and are
 # put back with their offsets afterwards. Left on, they would join the tree
-# as sinks and be balanced to the flops.
+# as sinks and be balanced to the flops. A memory clock behind a clock gate
+# keeps its gate, and the gate's clock input leaves the tree instead. The
+# RTL's gate is the smallest, whose output took 170 ps and a 380 ps slew
+# into a memory's clock pin at the slow corner, so it is sized up.
 set ::memory_clock_pins {}
+set gates 0
+set gate_master [[ord::get_db] findMaster $::env(CLOCK_GATE_MEMORY_CELL)]
 foreach iterm [memory_clock_iterms] {
-  lappend ::memory_clock_pins [list [[$iterm getInst] getName] [[$iterm getMTerm] getName] [[$iterm getNet] getName]]
-  $iterm disconnect
+  set gate [clock_gate_of $iterm]
+  if {$gate eq "NULL"} {
+    lappend ::memory_clock_pins [list [[$iterm getInst] getName] [[$iterm getMTerm] getName] ""]
+    $iterm disconnect
+  } else {
+    lappend ::memory_clock_pins [list [[$iterm getInst] getName] [[$iterm getMTerm] getName] [$gate getName]]
+    [$gate findITerm CLK] disconnect
+    $gate swapMaster $gate_master
+    incr gates
+  }
 }
-utl::info FLW 941 "Took [llength $::memory_clock_pins] memory clock pins off their nets for the tree."
+utl::info FLW 941 "Took [llength $::memory_clock_pins] memory clock pins off the tree, $gates of them behind their clock gates."
 
 # Port buffers stay as placed, with their nets. Repair may otherwise fold
 # one into the logic behind it, and every switching port must meet a buffer

@@ -160,7 +160,27 @@ proc memory_clock_iterms {} {
   return $found
 }
 
-# Offset groups: the clock pins behind each clock_offset_* buffer, by name
+# Clock gate whose output drives a pin, or NULL
+proc clock_gate_of {iterm} {
+  set net [$iterm getNet]
+  if {$net eq "NULL"} {
+    return "NULL"
+  }
+  foreach driver [$net getITerms] {
+    if {[$driver isOutputSignal] && [is_clock_gate_master [[$driver getInst] getMaster]]} {
+      return [$driver getInst]
+    }
+  }
+  return "NULL"
+}
+
+proc is_clock_gate_master {master} {
+  return [string match "ICG*" [$master getName]]
+}
+
+# Offset groups: the clock pins behind each clock_offset_* buffer, by name.
+# A memory's clock gate stands between its buffer and its pins, so the pins
+# behind a gate count in its place.
 proc offset_groups {} {
   set groups [dict create]
   foreach inst [[ord::get_db_block] getInsts] {
@@ -169,7 +189,17 @@ proc offset_groups {} {
     }
     set pins {}
     foreach iterm [[output_net $inst] getITerms] {
-      if {[$iterm isInputSignal]} {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set sink [$iterm getInst]
+      if {[is_clock_gate_master [$sink getMaster]]} {
+        foreach gated [[output_net $sink] getITerms] {
+          if {[$gated isInputSignal]} {
+            lappend pins [sta::db_to_sta_pin $gated]
+          }
+        }
+      } else {
         lappend pins [sta::db_to_sta_pin $iterm]
       }
     }
@@ -180,7 +210,13 @@ proc offset_groups {} {
 
 # Plan of an offset group at the slow corner, or at the fast one
 proc planned_offset {group {corner slow}} {
-  set name [expr {$group eq "insert_key" ? "CLOCK_OFFSET_INSERT_KEY" : "CLOCK_OFFSET_MEMORIES"}]
+  if {$group eq "insert_key"} {
+    set name CLOCK_OFFSET_INSERT_KEY
+  } elseif {$group in $::env(CLOCK_OFFSET_EAST_GROUPS)} {
+    set name CLOCK_OFFSET_MEMORIES_EAST
+  } else {
+    set name CLOCK_OFFSET_MEMORIES
+  }
   return $::env($name[expr {$corner eq "fast" ? "_FAST" : ""}])
 }
 
@@ -318,11 +354,12 @@ proc build_feed {name kind source source_x source_y stages} {
 # Hangs a group of clock pins on a buffer of their own, fed from the tree net
 # and through the number of stages that bring them nearest the target
 # arrival at the first scene, and at the second scene too where it has a
-# target there. Each try is timed on the placed wires and corrects the
+# target there. The arrival is read at the first pin, or at probe_iterm,
+# which for a gated memory clock is the memory's pin behind its gate. Each try is timed on the placed wires and corrects the
 # estimate of the next. ::offset_candidates holds the nets that may feed
 # each clock's groups, each as {net arrival x y}, and reach (um) bounds how
 # far from the group a feed may start.
-proc hang_at_arrival {name iterms target {clock core_clk} {kind offset} {fast_target ""} {reach ""}} {
+proc hang_at_arrival {name iterms target {clock core_clk} {kind offset} {fast_target ""} {reach ""} {probe_iterm ""}} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
   set last [$block findInst "clock_${kind}_$name"]
@@ -348,7 +385,7 @@ proc hang_at_arrival {name iterms target {clock core_clk} {kind offset} {fast_ta
     }
   }
   lassign [$last getLocation] x y
-  set probe [sta::db_to_sta_pin [lindex $iterms 0]]
+  set probe [sta::db_to_sta_pin [expr {$probe_iterm eq "" ? [lindex $iterms 0] : $probe_iterm}]]
 
   # A stage's delay and the wire's, which grows with the square of a
   # stage's length, are first guesses
