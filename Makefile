@@ -82,6 +82,10 @@ power-breakdown-cases:
 	  if ! grep -q "^FAIL  .*$$message" $$run.log; then echo "FAIL  $$name failed for another reason:"; cat $$run.log; exit 1; fi; \
 	  echo "PASS  $$name: $$(cat $$run.log)"; \
 	done
+# The block against release 1.1, cycle for cycle in every bench run, with the simulator's command lines in
+# tools/lockstep.mk
+include tools/lockstep.mk
+include checks/lockstep.mk
 
 # Constraints and taps before routing, on the placed DEF that layout.mk names, else on the netlist
 EARLY_DESIGN ?= $(SYNTH_NETLIST)
