@@ -207,6 +207,86 @@ OpenROAD, Yosys, SymbiYosys with Yices, Verilator, KLayout and `patch`. The
 synthesis, layout, simulation and equivalence tools, their versions and
 which one runs each step are listed in [tools/README.rst](tools/README.rst).
 
+### Release 1.1 in lockstep
+
+Release 2.0 adds clock gates to the memory clocks and changes nothing else,
+so its ports must behave exactly as release 1.1's, cycle for cycle.
+`make lockstep` checks this in each of the twelve bench runs of
+`design.json`. It rebuilds release 1.1's RTL in its tree
+(`make release-tree-1.1`), copies it to `build/lockstep` with every module
+and the package renamed with the prefix `r11_`, and runs the locked
+testbench, with `fhs_tb_pops` as usual, inside `checks/lockstep_tb.sv`.
+That top places `r11_schio_fhs` beside the block and drives it from the
+block's own input ports. Both releases use the memory and cell models of
+`models/`, which must equal those of release 1.1, and the renamed copy
+must name no module of the block.
+
+The 18 output ports are compared bit by bit at every rising edge of
+`core_clk`, `cfg_clk` and `air_clk`, with the values that the edge samples,
+and between edges, where any difference that lasts 1 ps counts. X and Z
+are taken as values, so a bit that is X in one release and 0 in the other
+is a mismatch, while X in both is not. The first mismatch ends the run with
+one line for each port that differs:
+
+    LOCKSTEP MISMATCH axil_rdata at 13078.882 ns (settled, after core_clk edge 10531): 2.0 32'h1, 1.1 32'h0
+
+A run passes only with exit status 0, the bench's `BENCH PASS` and the
+closing `LOCKSTEP PASS` line, which counts the edges compared. A compile
+error, a crash, a time-out (`LOCKSTEP_TIMEOUT`, 600 s) or a release tree
+that cannot be rebuilt therefore fails it. `make lockstep-cases` plants each
+`tests/cases/lockstep_*.patch` in a copy of `rtl/`, and its run must end
+with a `LOCKSTEP MISMATCH` line. Both targets are part of `make ci`.
+
+The three runs with `+start=random` start both releases in the simulator's
+two-state mode from the run's seed. The simulator draws each register's
+start value from its hierarchical path, so the two releases would start
+from different states. At 1 ps, before any clock edge, the testbench
+therefore sets every variable of release 1.1 to the value of its twin in
+the block: 1,321 variables by force and release, and 31 memories and
+register arrays whole. `checks/lockstep_state.py` writes that copy from
+the header of a VCD dump of the elaborated testbench, and it stops if a
+variable of release 1.1 has no twin or if the block has one outside its new
+clock gates. A variable with a continuous driver is evaluated afresh in
+release 1.1 once released, so it still differs where the block holds its
+drawn value. In run 4 that is `u_sorter.probe_ahead`, a select past the
+end of `ahead` that holds until the core reset clears `sweep_index`. The
+run lists such variables and the outputs decide. These three runs have no X, so the X
+rule applies to the other nine.
+
+All twelve runs passed in `make lockstep` at commit 15d426a, whose RTL is
+that of 4db0afd, on 4 threads in 81 s. The bench's own figures in each run
+equal those of `make bench-check`, so release 1.1 beside the block does not
+disturb it.
+
+| Run | Tests | core_clk / cfg_clk / air_clk edges compared | Time |
+|---|---|---|---|
+| 1 | `workload` | 44,060 / 22,030 / 26,904 | 6 s |
+| 2 | `random` | 52,620 / 26,310 / 32,131 | 7 s |
+| 3 | `core_reset`, `latch_reset` | 67,298 / 33,649 / 41,093 | 7 s |
+| 4 | `cfg_reset`, `axil_resets`, random start | 42,527 / 21,264 / 25,969 | 5 s |
+| 5 | `air_reset`, `crossing_resets`, random start | 83,675 / 41,838 / 51,094 | 9 s |
+| 6 | `reset_sweep`, `reset_pairs`, random start | 105,839 / 52,920 / 64,629 | 9 s |
+| 7 | `sorter_fill` | 38,086 / 19,043 / 23,256 | 6 s |
+| 8 | `short_frames`, `list_chain` | 19,580 / 9,790 / 11,955 | 4 s |
+| 9 | `intake_burst`, `size_changes` | 66,042 / 33,021 / 40,326 | 8 s |
+| 10 | `drop_storm`, `counter_updates` | 50,408 / 25,204 / 30,780 | 7 s |
+| 11 | `stall_cases`, `size_resets` | 42,544 / 21,272 / 25,978 | 6 s |
+| 12 | `registers`, `queue_worst` | 32,868 / 16,434 / 20,070 | 6 s |
+| All | | 645,547 / 322,775 / 394,185 | 80 s |
+
+| Case in `tests/cases` | Difference planted in the block | Rejected by (run 10) |
+|---|---|---|
+| `lockstep_counter_high_word.patch` | Bit 0 of carrier 23's byte counter high word inverted where the latch answers it | `LOCKSTEP MISMATCH axil_rdata at 13078.882 ns`; the bench itself fails 3.7 ns later |
+| `lockstep_rdata_after_response.patch` | `axil_rdata[31]` set once a counter response of carrier 23 is taken, while `axil_rvalid` is low | `LOCKSTEP MISMATCH axil_rdata at 13029.202 ns`; the bench alone passes runs 10 and 12 |
+
+The comparison sees the ports only, in the stimulus of these twelve runs.
+A difference inside the block that no run carries to a port, such as a
+memory word written on a gated clock and never read back, passes, and so
+would a difference that lasts less than 1 ps between edges. Sign-off's
+Verilator runs of the bench do not compare the releases. A variable that
+the dump left out would keep its own drawn value in release 1.1, which can
+only cause a false mismatch.
+
 ### Planted faults
 
 Sign-off's faults check plants each `[[fault]]` of
