@@ -109,6 +109,7 @@ ci: bench-src
 	mkdir -p $(CI_DIR)
 	signoff run $(SIGNOFF_CONFIG) -j 8 --only lock,design,bench,coverage,mutants --out $(CI_DIR)/signoff
 	$(MAKE) bench-check model-changes-cases power-breakdown-cases
+	$(MAKE) lockstep lockstep-cases
 	$(MAKE) formal formal-cases
 	$(MAKE) place
 	$(MAKE) equiv EQUIV_NETLIST=$(PNR_RESULTS)/3_place.v

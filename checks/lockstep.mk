@@ -5,12 +5,13 @@ LOCKSTEP_TREE = $(call release_tree,1.1)
 LOCKSTEP_OLD_RTL := $(LOCKSTEP_DIR)/rtl_1_1
 LOCKSTEP_START := $(LOCKSTEP_DIR)/lockstep_start_state.sv
 LOCKSTEP_RUNS := $(LOCKSTEP_DIR)/runs
+LOCKSTEP_CASES := $(LOCKSTEP_DIR)/cases
 LOCKSTEP_BENCH = $(addprefix $(BENCH_SRC)/tb/,fhs_tb_pkg.sv fhs_ref_model.sv fhs_tb_iq.sv schio_fhs_tb.sv fhs_tb_pops.sv)
 
 # Sources of a run: $(1) the block's RTL files, $(2) the start-state copy
 lockstep_sources = $(1) $$(cat $(LOCKSTEP_DIR)/rtl_1_1.f) $(LOCKSTEP_BENCH) checks/lockstep_tb.sv $(2)
 
-.PHONY: lockstep-src lockstep
+.PHONY: lockstep-src lockstep lockstep-cases
 
 # Release 1.1's RTL, from its rebuilt tree, with every module and package renamed r11_. The copy must name
 # no module of the block, which it would otherwise take in place of its own. Both releases share the memory
@@ -69,3 +70,24 @@ lockstep: lockstep-src
 	  grep -h -m 5 -E "LOCKSTEP MISMATCH|ERROR|error:" $$log | sed 's/^/      /'; \
 	done < $(LOCKSTEP_RUNS)/runs.txt; \
 	exit $$status
+
+# A planted difference: each patch in tests/cases edits the block's RTL in a copy, and its run must fail
+# with the comparison's own message, which a run that cannot start never prints
+# $(1) patch name, $(2) run
+define lockstep-case
+	rm -rf $(LOCKSTEP_CASES)/$(1)
+	mkdir -p $(LOCKSTEP_CASES)/$(1)
+	cp -r rtl $(LOCKSTEP_CASES)/$(1)/
+	patch -d $(LOCKSTEP_CASES)/$(1) -p1 -s < tests/cases/$(1).patch
+	@$(call lockstep_sim,$(call lockstep_sources,$(addprefix $(LOCKSTEP_CASES)/$(1)/,$(RTL_FILES)),$(LOCKSTEP_START)),$(2)) \
+	  > $(LOCKSTEP_CASES)/$(1)/run.log 2>&1; code=$$?; \
+	  if [ $$code -eq 0 ] && grep -q "^LOCKSTEP PASS" $(LOCKSTEP_CASES)/$(1)/run.log; then \
+	    echo "$(1): passed, but must fail"; exit 1; fi; \
+	  grep -m 1 "LOCKSTEP MISMATCH" $(LOCKSTEP_CASES)/$(1)/run.log \
+	    || { echo "$(1): no mismatch reported (status $$code)"; tail -n 5 $(LOCKSTEP_CASES)/$(1)/run.log; exit 1; }; \
+	  echo "$(1): rejected as it must be (status $$code)"
+endef
+
+lockstep-cases: lockstep-src
+	$(call lockstep-case,lockstep_counter_high_word,+test=drop_storm +seed=9 +next=counter_updates +next_seed=12)
+	$(call lockstep-case,lockstep_rdata_after_response,+test=drop_storm +seed=9 +next=counter_updates +next_seed=12)
