@@ -98,10 +98,10 @@ lock: bench-src
 	signoff run $(SIGNOFF_CONFIG) -j 8 --only lock,design --out build/signoff_lock
 
 # Continuous integration: sign-off of the lock, design, bench, coverage and mutants, the own bench runs that
-# read the pops, the formal proofs with their bad inputs, the model comparison's and the power breakdown's bad
-# inputs, the flow through placement with its legality and supply checks, equivalence of the placed netlist,
-# early sign-off of the placed layout, the floorplan and scan targets, and the quick checks of releases 1.0
-# and 1.1
+# read the pops, the comparison with release 1.1 and its planted differences, the formal proofs with their
+# bad inputs, the bad inputs of the model comparison and the power breakdown, the flow through placement
+# with its legality and supply checks, equivalence of the placed netlist, early sign-off of the placed
+# layout, the floorplan and scan targets, and the quick checks of releases 1.0 and 1.1
 CI_DIR := build/ci
 
 .PHONY: ci
