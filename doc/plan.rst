@@ -1695,14 +1695,14 @@ the feeds at most 0.28 mW. Real memories would save under a tenth of the
 views' 17 mW.
 
 Each gate must see its enable before the clock edge, and the gate sees the
-clock earlier than the memory pin. An ``ICGx1`` driving the 25 fF pin
-directly would rise in about 330 ps at SS (the kit's Liberty), past the
-320 ps slew limit. At least the offset buffer therefore follows each
-gate, and the gate leads the memory pin by its own delay (40 to 60 ps into
-a buffer) and the buffer's (25 to 36 ps). If it heads the whole feed, with up to
-three SLVT buffers more, it leads by about 130 to 180 ps. Its setup at SS
-is 64 to 80 ps, against the memory's 55 ps. These delays are the kit's
-Liberty figures for 20 to 40 ps of clock slew and the loads of the feed.
+clock earlier than the memory pin. The RTL instantiates the kit's smallest
+gate, ``ICGx1``. In the first layout trial it drove the memory's 25 fF clock
+pin with a 380 ps slew at SS (the limit is 320 ps) and took 170 ps, so the
+clock tree step now swaps each memory's gate to ``ICGx5`` in SLVT
+(``CLOCK_GATE_MEMORY_CELL``). The gate stands last in the memory's feed:
+port, trunk buffer, one to three feed buffers, the offset buffer, then the
+gate, whose output is the memory's clock net. The gate leads the memory
+pin by its own delay, about 60 ps at SS, and its setup is 40 to 50 ps.
 Run 29's setup slack at the memory pins at SS is the starting point.
 
 .. list-table::
@@ -1744,34 +1744,45 @@ FF it is the worst path into the bank enables (from ``rdata_out[48]``). The
 next pointer read from a bank goes only into the next bank's address, and
 the bank of a follow is ``last_bank + 1``, a register. Neither reaches an
 enable. The header enable also takes ``hdr_req`` from the registers, a
-``cfg_clk`` path of one core period. With the gate heading the feed, the
-bank enables keep about 384 - 180 - 25 = 180 ps (estimate), and the other
-enables keep more. Hold at a gate is easier than at its memory pin, because
-the gate sees the clock earlier.
+``cfg_clk`` path of one core period. With the gate about 60 ps ahead of its
+memory and a setup 10 ps shorter than the memory's, the bank enables lose
+about 50 ps of run 29's 384 ps. Hold at a gate is easier than at its memory
+pin, because the gate sees the clock earlier.
 
-The layout has to keep each memory pin 100 ps (SS) and 53 ps (FF) early
-behind its gate, since the hold margin of the 805 memory inputs rests on
-that offset. The offset step therefore hangs the gate, with the buffer
-behind it, in place of the memory pin. The two gates of the list memory
-share its feed, which stays ungated. The project's clock check and skew
-schedule have to follow a memory pin's tree through its gate.
+The hold margin of the 805 memory inputs rests on the memories' offsets,
+so the clock tree step hangs each gate, with its memory behind it, on the
+memory's own feed in place of the memory pin, and reads the arrival at
+the memory pin. The two gates of the list memory share its feed, which
+stays ungated. The gate's delay is new in the feed. The four memories at
+the east end of the bank row (banks 2 and 3, the counter and header
+memories) lie 110 to 170 um from the clock port on the west edge, and with
+the gate their feeds reached only 70 to 85 ps early at SS and 26 to 43 ps
+at FF in the second layout trial, against 100 and 53 ps. The skew plan
+(``flow/skew_plan.csv``) therefore gives them a row of their own,
+``memories_east``, at 80 ps (SS) and 37 ps (FF), and the west memories keep
+100 and 53 ps. In the third trial every memory came within 10.5 ps of its
+plan at both corners, setup at SS read +192.9 ps in the flow, and hold
+buffers took 3.46% of the cell area (3.30% in release 1.1). The later
+memory clock costs the east memories' read paths 20 ps and their inputs'
+hold 15 to 20 ps, which the hold repair meets. The project's clock check
+and skew schedule follow a memory pin's tree through its gate.
 
 These tests cover the measure:
 
-- Sign-off's bench and the project's own bench runs on the 2.0 RTL, with
-  the gates and the memory models.
+- Sign-off's bench, coverage, mutants and gate-level runs, and the
+  project's own bench runs, on the 2.0 RTL with the gates and the memory
+  models.
+- ``make lockstep``, which runs release 1.1's RTL beside the block in each
+  of the twelve bench runs and compares every output at every clock edge,
+  and its planted differences (``make lockstep-cases``).
 - The fault ``memory_gate_late``, a gate that opens a cycle after its
   enable, which sign-off's bench must catch.
 - Sign-off's slack check, which times the enable of each gate against the
   gate's setup and hold at each corner, as it does for the 109 gates of
   release 1.1.
-- Sign-off's power check of the 2.0 layout against the 41.2 mW goal, to
-  compare with the estimate of 34.5 mW.
-
-We have not run these on release 2.0 yet. A side-by-side run of the 1.1
-and 2.0 RTL on the same stimulus, comparing all outputs in each cycle,
-would show directly that the function is the same cycle for cycle. It is
-not written.
+- The project's clock check against the skew plan, at SS and FF.
+- Sign-off's power check of the 2.0 layout against the 41.2 mW goal. Its
+  first run, on the third layout trial without spare cells, read 34.35 mW.
 
 Registers that hold
 ~~~~~~~~~~~~~~~~~~~
