@@ -58,6 +58,14 @@ export TNS_END_PERCENT = 100
 export POST_RESIZE_TCL = $(LAYOUT_DIR)/place_repair.tcl
 export POST_DETAIL_PLACE_TCL = $(LAYOUT_DIR)/place_write.tcl
 
+# Spare cells for metal-only changes, added once the cells have a global
+# place: one group at the centre of each tile of a 14 by 7 grid over the
+# core, where that point lies on a row. Every input is tied low.
+export POST_GLOBAL_PLACE_TCL = $(LAYOUT_DIR)/spares.tcl
+export SPARE_TILES = 14 7
+export SPARE_GROUP = NAND2x1_ASAP7_75t_R NOR2x1_ASAP7_75t_R AOI22x1_ASAP7_75t_R OAI22x1_ASAP7_75t_R INVx1_ASAP7_75t_R BUFx2_ASAP7_75t_R DFFHQNx1_ASAP7_75t_R DFFHQNx1_ASAP7_75t_R
+export SPARE_TIE_CELL = TIELOx1_ASAP7_75t_R L
+
 # Clock tree, routing and finishing. Each stage group has its own file, so that
 # a change there restarts the flow at that group and not at the floorplan.
 include $(LAYOUT_DIR)/cts.mk
