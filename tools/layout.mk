@@ -40,6 +40,7 @@ PNR_STAGE_INPUTS := \
   flow/scan_common.tcl:$(PNR_RESULTS)/3_1_place_gp_skip_io.odb \
   flow/scan_swap.tcl:$(PNR_RESULTS)/3_1_place_gp_skip_io.odb \
   flow/scan_stitch.tcl:$(PNR_RESULTS)/3_1_place_gp_skip_io.odb \
+  flow/spares.tcl:$(PNR_RESULTS)/3_3_place_gp.odb \
   flow/place_repair.tcl:$(PNR_RESULTS)/3_4_place_resized.odb \
   flow/place_write.tcl:$(PNR_RESULTS)/3_5_place_dp.odb \
   flow/cts.mk:$(PNR_RESULTS)/4_1_cts.odb \
