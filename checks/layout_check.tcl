@@ -1,4 +1,4 @@
-# Floorplan and scan targets of the schio_fhs layout, run in OpenROAD
+# Floorplan, scan and spare cell targets of the schio_fhs layout, run in OpenROAD
 
 set root [file dirname [file dirname [file normalize [info script]]]]
 set failures 0
@@ -355,6 +355,162 @@ if {[catch {
   }
   check {$signal_high == 0} "M8 and M9 carry supply wires only"
 
+  # Spare cells: a whole group in each tile whose centre can hold one, and
+  # none elsewhere. The rows are cut round the macros, so a group is placed
+  # only where its span lies on one row at the tile's centre.
+  lassign [setting SPARE_TILES] columns rows
+  set group [setting SPARE_GROUP]
+  set group_width [[[ord::get_db] findMaster [lindex [setting SPARE_TIE_CELL] 0]] getWidth]
+  foreach name $group {
+    set group_width [expr {$group_width + [[[ord::get_db] findMaster $name] getWidth]}]
+  }
+  set tile_width [expr {[$core dx] / double($columns)}]
+  set tile_height [expr {[$core dy] / double($rows)}]
+  set expected [dict create]
+  for {set row 0} {$row < $rows} {incr row} {
+    for {set column 0} {$column < $columns} {incr column} {
+      set x [expr {round([$core xMin] + ($column + 0.5) * $tile_width)}]
+      set y [expr {round([$core yMin] + ($row + 0.5) * $tile_height)}]
+      foreach site_row [$block getRows] {
+        set box [$site_row getBBox]
+        if {[$box yMin] <= $y && $y < [$box yMax]
+            && [$box xMin] <= $x - $group_width / 2 && $x + $group_width / 2 <= [$box xMax]} {
+          dict set expected "${column}_$row" 1
+        }
+      }
+    }
+  }
+
+  set spares [dict create]
+  set standard 0
+  foreach inst $cells {
+    set master [[$inst getMaster] getName]
+    if {![string match "TAPCELL*" $master]} {
+      incr standard
+    }
+    if {[string match "spare_*" [$inst getName]] && ![string match "TIE*" $master]} {
+      dict set spares [$inst getName] $inst
+    }
+  }
+  set groups [dict size $expected]
+  set share [expr {100.0 * [dict size $spares] / $standard}]
+  check {[dict size $spares] == $groups * [llength $group] && $share >= 0.9 && $share <= 1.1} \
+    [format "%d spare cells, %d groups of %d, %.2f%% of %d standard cells (0.9%% to 1.1%%)" \
+      [dict size $spares] $groups [llength $group] $share $standard]
+
+  set by_master [dict create]
+  set by_tile [dict create]
+  foreach inst [dict values $spares] {
+    dict lappend by_master [[$inst getMaster] getName] $inst
+    set box [$inst getBBox]
+    set column [expr {int((([$box xMin] + [$box xMax]) / 2 - [$core xMin]) / $tile_width)}]
+    set row [expr {int((([$box yMin] + [$box yMax]) / 2 - [$core yMin]) / $tile_height)}]
+    dict incr by_tile "${column}_$row"
+  }
+  set wrong_masters {}
+  foreach name [lsort -unique $group] {
+    set number [expr {[dict exists $by_master $name] ? [llength [dict get $by_master $name]] : 0}]
+    if {$number != $groups * [llength [lsearch -all -exact $group $name]]} {
+      lappend wrong_masters "$name $number"
+    }
+  }
+  check {[llength $wrong_masters] == 0 && [dict size $by_master] == [llength [lsort -unique $group]]} \
+    "every group holds [join $group {, }] ([expr {[llength $wrong_masters] ? [join $wrong_masters {, }] : "as set"}])"
+
+  set wrong_tiles {}
+  for {set row 0} {$row < $rows} {incr row} {
+    for {set column 0} {$column < $columns} {incr column} {
+      set tile "${column}_$row"
+      set number [expr {[dict exists $by_tile $tile] ? [dict get $by_tile $tile] : 0}]
+      if {$number != ([dict exists $expected $tile] ? [llength $group] : 0)} {
+        lappend wrong_tiles "$tile holds $number"
+      }
+    }
+  }
+  check {[llength $wrong_tiles] == 0} \
+    "spare groups in $groups of [expr {$columns * $rows}] tiles, none elsewhere ([expr {[llength $wrong_tiles] ? [join [lrange $wrong_tiles 0 5] {, }] : "as expected"}])"
+
+  # Spread: the farthest that a point on a row lies from a spare of each
+  # master, sampled on a 2.7 um grid (Manhattan distance)
+  set step [expr {round(2.7 * [$block getDbUnitsPerMicron])}]
+  set places [dict create]
+  dict for {name insts} $by_master {
+    dict set places $name [lmap inst $insts {
+      set box [$inst getBBox]
+      list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+    }]
+  }
+  set farthest 0
+  set farthest_at ""
+  foreach site_row [$block getRows] {
+    set box [$site_row getBBox]
+    if {([$box yMin] - [$core yMin]) % $step != 0} {
+      continue
+    }
+    for {set x [$box xMin]} {$x < [$box xMax]} {incr x $step} {
+      foreach name [dict keys $places] {
+        set nearest ""
+        foreach place [dict get $places $name] {
+          set distance [expr {abs([lindex $place 0] - $x) + abs([lindex $place 1] - [$box yMin])}]
+          if {$nearest eq "" || $distance < $nearest} {
+            set nearest $distance
+          }
+        }
+        if {$nearest ne "" && $nearest > $farthest} {
+          set farthest $nearest
+          set farthest_at [format "%s at (%.1f, %.1f)" $name [um $x] [um [$box yMin]]]
+        }
+      }
+    }
+  }
+  set reach 30.0
+  check {[dict size $places] > 0 && [um $farthest] <= $reach} \
+    [format "every point on a row within %.0f um of a spare of each master (farthest %.1f um, %s)" $reach [um $farthest] $farthest_at]
+
+  set core_mid_x [expr {([$core xMin] + [$core xMax]) / 2}]
+  set core_mid_y [expr {([$core yMin] + [$core yMax]) / 2}]
+  set quadrants [dict create south-west 0 south-east 0 north-west 0 north-east 0]
+  foreach inst [dict values $spares] {
+    lassign [$inst getLocation] x y
+    dict incr quadrants "[expr {$y < $core_mid_y ? "south" : "north"}]-[expr {$x < $core_mid_x ? "west" : "east"}]"
+  }
+  puts "INFO  spare cells by quadrant: [join [lmap {quadrant number} $quadrants {list $quadrant $number}] {, }]"
+
+  # Ties: each input of a spare on the net of a spare tie cell, which holds
+  # nothing but spares, and no output in use
+  set untied {}
+  set used {}
+  foreach {name inst} $spares {
+    foreach iterm [$inst getITerms] {
+      if {[[$iterm getMTerm] getSigType] in {POWER GROUND}} {
+        continue
+      }
+      set net [$iterm getNet]
+      set pin "$name/[[$iterm getMTerm] getName]"
+      if {[$iterm isInputSignal]} {
+        set ties 0
+        set others 0
+        if {$net ne "NULL"} {
+          foreach member [$net getITerms] {
+            set owner [$member getInst]
+            if {[string match "TIE*" [[$owner getMaster] getName]] && [string match "spare_*" [$owner getName]]} {
+              incr ties
+            } elseif {![dict exists $spares [$owner getName]]} {
+              incr others
+            }
+          }
+        }
+        if {$net eq "NULL" || $ties != 1 || $others > 0 || [llength [$net getBTerms]] > 0} {
+          lappend untied $pin
+        }
+      } elseif {$net ne "NULL" && ([llength [$net getITerms]] > 1 || [llength [$net getBTerms]] > 0)} {
+        lappend used $pin
+      }
+    }
+  }
+  check {[llength $untied] == 0} "every spare input on a spare tie cell ([llength $untied] are not[expr {[llength $untied] ? ": [join [lrange $untied 0 4] {, }]" : ""}])"
+  check {[llength $used] == 0} "no spare output in use ([llength $used][expr {[llength $used] ? ": [join [lrange $used 0 4] {, }]" : ""}])"
+
   # Scan chains
   set scan_flops [dict create]
   set plain_flops {}
@@ -406,9 +562,15 @@ if {[catch {
     }
   }
 
+  # A spare flop whose clock is still on its tie is no flop of the design
   set unexplained 0
+  set idle_spares 0
   foreach inst $plain_flops {
     set name [$inst getName]
+    if {[dict exists $spares $name] && "$name/CLK" ni $untied} {
+      incr idle_spares
+      continue
+    }
     set asynchronous [expr {[$inst findITerm SETN] ne "NULL" || [$inst findITerm RESETN] ne "NULL"}]
     if {!$asynchronous && ![dict exists $first_stages $name] && ![dict exists $second_stages $name]} {
       incr unexplained
@@ -417,7 +579,7 @@ if {[catch {
       }
     }
   }
-  check {$unexplained == 0} "every flop is scanned but synchronizers and reset synchronizers ([llength $plain_flops] not scanned)"
+  check {$unexplained == 0} "every flop is scanned but synchronizers, reset synchronizers and idle spares ([llength $plain_flops] not scanned, $idle_spares of them spares)"
 
   set previous [dict create]
   set wrong_enable 0
