@@ -151,14 +151,15 @@ layout-picture: gds
 	  $(OPENROAD) -no_init -exit flow/layout_picture.tcl > $(PNR_DIR)/layout_picture.log 2>&1 \
 	  || (tail -n 20 $(PNR_DIR)/layout_picture.log; exit 1)
 
-# Floorplan and scan targets on the placed layout, and the bad inputs in tests/cases that the
+# Floorplan, scan and spare cell targets on the placed layout, and the bad inputs in tests/cases that the
 # check must reject, each for a reason other than being unable to run
 PNR_FLOORPLAN_DEF := $(PNR_RESULTS)/2_floorplan.def
 LAYOUT_CHECK = LAYOUT_FLOORPLAN_DEF=$(PNR_FLOORPLAN_DEF) LAYOUT_DEF=$(PNR_PLACED_DEF) \
   PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 $(OPENROAD) -no_init -exit checks/layout_check.tcl
 LAYOUT_CHECK_CASES := LAYOUT_EDIT=tests/cases/layout_bad_placement.tcl \
   LAYOUT_CONFIG=tests/cases/layout_bad_settings.mk \
-  LAYOUT_PINS=tests/cases/layout_bad_pins.csv
+  LAYOUT_PINS=tests/cases/layout_bad_pins.csv \
+  LAYOUT_EDIT=tests/cases/layout_bad_spares.tcl
 
 layout-check: place
 	$(LAYOUT_CHECK) > $(PNR_DIR)/layout_check.log 2>&1; status=$$?; \
