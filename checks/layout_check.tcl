@@ -511,11 +511,16 @@ if {[catch {
   check {[llength $untied] == 0} "every spare input on a spare tie cell ([llength $untied] are not[expr {[llength $untied] ? ": [join [lrange $untied 0 4] {, }]" : ""}])"
   check {[llength $used] == 0} "no spare output in use ([llength $used][expr {[llength $used] ? ": [join [lrange $used 0 4] {, }]" : ""}])"
 
-  # Scan chains
+  # Scan chains. A spare flop whose clock is still on its tie is no flop of
+  # the design and stays out of them.
   set scan_flops [dict create]
   set plain_flops {}
+  set idle_spares 0
   foreach inst $cells {
-    if {[string match "SDFH*" [[$inst getMaster] getName]]} {
+    set name [$inst getName]
+    if {[is_flop $inst] && [dict exists $spares $name] && "$name/CLK" ni $untied} {
+      incr idle_spares
+    } elseif {[string match "SDFH*" [[$inst getMaster] getName]]} {
       dict set scan_flops [$inst getName] $inst
     } elseif {[is_flop $inst]} {
       lappend plain_flops $inst
@@ -562,15 +567,9 @@ if {[catch {
     }
   }
 
-  # A spare flop whose clock is still on its tie is no flop of the design
   set unexplained 0
-  set idle_spares 0
   foreach inst $plain_flops {
     set name [$inst getName]
-    if {[dict exists $spares $name] && "$name/CLK" ni $untied} {
-      incr idle_spares
-      continue
-    }
     set asynchronous [expr {[$inst findITerm SETN] ne "NULL" || [$inst findITerm RESETN] ne "NULL"}]
     if {!$asynchronous && ![dict exists $first_stages $name] && ![dict exists $second_stages $name]} {
       incr unexplained
@@ -579,7 +578,7 @@ if {[catch {
       }
     }
   }
-  check {$unexplained == 0} "every flop is scanned but synchronizers, reset synchronizers and idle spares ([llength $plain_flops] not scanned, $idle_spares of them spares)"
+  check {$unexplained == 0} "every flop is scanned but synchronizers and reset synchronizers ([llength $plain_flops] not scanned, $idle_spares idle spares left out)"
 
   set previous [dict create]
   set wrong_enable 0

@@ -63,7 +63,7 @@ export POST_DETAIL_PLACE_TCL = $(LAYOUT_DIR)/place_write.tcl
 # core, where that point lies on a row. Every input is tied low.
 export POST_GLOBAL_PLACE_TCL = $(LAYOUT_DIR)/spares.tcl
 export SPARE_TILES = 14 7
-export SPARE_GROUP = NAND2x1_ASAP7_75t_R NOR2x1_ASAP7_75t_R AOI22x1_ASAP7_75t_R OAI22x1_ASAP7_75t_R INVx1_ASAP7_75t_R BUFx2_ASAP7_75t_R DFFHQNx1_ASAP7_75t_R DFFHQNx1_ASAP7_75t_R
+export SPARE_GROUP = NAND2x1_ASAP7_75t_R NOR2x1_ASAP7_75t_R AOI22x1_ASAP7_75t_R OAI22x1_ASAP7_75t_R INVx1_ASAP7_75t_R BUFx2_ASAP7_75t_R SDFHx1_ASAP7_75t_R SDFHx1_ASAP7_75t_R
 export SPARE_TIE_CELL = TIELOx1_ASAP7_75t_R L
 
 # Clock tree, routing and finishing. Each stage group has its own file, so that
