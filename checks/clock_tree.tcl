@@ -167,8 +167,27 @@ if {[catch {
   }
   set_propagated_clock [all_clocks]
 
-  # Clock sinks: register clock pins, and the memories' clock pins
-  set sinks [all_registers -edge_triggered -clock_pins]
+  # Clock sinks: register clock pins, and the memories' clock pins. A spare
+  # flop whose clock pin is still on its tie cell is no sink.
+  set sinks {}
+  set idle_spares 0
+  foreach pin [all_registers -edge_triggered -clock_pins] {
+    set iterm [sta::sta_to_db_pin $pin]
+    set driver ""
+    if {[$iterm getNet] ne "NULL"} {
+      foreach member [[$iterm getNet] getITerms] {
+        if {[$member isOutputSignal]} {
+          set driver [[[$member getInst] getMaster] getName]
+        }
+      }
+    }
+    if {[string match "spare_*" [[$iterm getInst] getName]] && [string match "TIE*" $driver]} {
+      incr idle_spares
+      continue
+    }
+    lappend sinks $pin
+  }
+  puts "INFO  $idle_spares spare flops with their clock pin tied, left out"
   foreach inst [$block getInsts] {
     if {[[$inst getMaster] isBlock]} {
       foreach iterm [$inst getITerms] {
