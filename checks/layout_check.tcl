@@ -381,12 +381,16 @@ if {[catch {
     }
   }
 
+  # Standard cells with a signal pin, so that taps, fill and decap stay out
   set spares [dict create]
   set standard 0
   foreach inst $cells {
     set master [[$inst getMaster] getName]
-    if {![string match "TAPCELL*" $master]} {
-      incr standard
+    foreach mterm [[$inst getMaster] getMTerms] {
+      if {[$mterm getSigType] ni {POWER GROUND}} {
+        incr standard
+        break
+      }
     }
     if {[string match "spare_*" [$inst getName]] && ![string match "TIE*" $master]} {
       dict set spares [$inst getName] $inst
