@@ -754,6 +754,82 @@ whose 4.2 mW left the straps over it along M6 for up to 10.8 um. At a
 10.8 um mesh sign-off reads 2.46% on VDD and 2.50% on VSS (layout run 24,
 an estimate that rests on the memories' stated power).
 
+Spare cells
+-----------
+
+Release 2.0 has new base layers, so they carry spare cells for later changes
+that touch only the metal layers. We aim at about 1% of the cells. The 1.1
+layout had 57,629 standard cells, so about 575 spares.
+
+The core is divided into 14 by 7 square tiles of 15.74 um (220.32 / 14 =
+110.16 / 7), and each tile takes one group of spares at its centre. A group
+and its tie cell are 5.02 um long and are laid side by side on the row at the
+centre. The rows are cut round the macros and their keep-outs, so a tile whose
+centre falls on a bank, the list memory or the counter and header memories
+gets no group. That leaves 69 of the 98 tiles, among them the five tiles of
+each bank channel. Each group holds:
+
+==============  ========  =====  =============================================
+Cell            In group  Total  Serves
+==============  ========  =====  =============================================
+``NAND2x1``     1         69     a NAND, or an AND or OR with the inverter
+``NOR2x1``      1         69     a NOR, or an OR or AND with the inverter
+``AOI22x1``     1         69     an and-or term, or a 2:1 mux
+``OAI22x1``     1         69     an or-and term, or a 2:1 mux
+``INVx1``       1         69     inversion
+``BUFx2``       1         69     a buffer or a short delay
+``SDFHx1``      2         138    a register, on a scan chain if needed
+``TIELOx1``     1         69     the tie of the group
+==============  ========  =====  =============================================
+
+That gives 552 spares and 69 tie cells, 93.6 um2 in all. All are RVT, so
+they leak least while idle.
+
+The flow adds the groups after global placement and before timing repair.
+Detailed placement then moves them to legal sites near their tile's centre
+together with the rest of the logic. Every input of a group is tied low by
+its tie cell, the flops' clock, data, scan input and scan enable included,
+and every output is left open. The gates, the tie cell and the tie net are
+``dont_touch``, so that repair neither resizes nor buffers them. Repair
+notes the 69 tie nets as held on every run, and that is expected. The spare
+flops are not ``dont_touch``, because the tree builder stops on a
+``dont_touch`` flop. Nothing else in the flow changes them, since they lie
+on no timed path.
+
+The spare flops are scan flops, the same cell as the design's. Release 1.1
+put each new register on a chain, and a spare ``SDFHx1`` can be linked into
+a chain by metal alone (``SI`` from one flop's ``QN``, ``QN`` to the next
+flop's ``SI`` and ``SE`` from a nearby ``scan_en`` net). With its clock
+tied low a spare flop draws no clock power and holds an unknown value. When
+a change takes one into use, its ``CLK`` goes from the tie to a leaf net of
+its clock tree near it. The tree was not balanced for that pin, so the
+flop's arrival must be timed after the change. A spare flop has only
+``QN`` and no reset pin, so a reset needs a spare gate in front of ``D``,
+as for every register of the design.
+
+A change that takes a spare clears ``dont_touch`` on the spare and on its
+tie net first, since the database refuses a connection to a ``dont_touch``
+net. It also renames the spare (``eco_`` in front), so that the checks count
+it as logic of the design. ``reports/3_spares.rpt`` of the layout lists the
+count by cell and the legal place of every spare after detailed placement.
+
+The layout check judges the spares on the placed layout:
+
+- the count is the number of tiles with a group times the group, and lies
+  between 0.9% and 1.1% of the standard cells,
+- every group holds the cells of ``SPARE_GROUP``,
+- each of those tiles holds exactly one group and no other tile holds a spare,
+- every point on a row lies within 30 um (Manhattan) of a spare of each
+  cell, about two tile pitches,
+- every spare input is on the net of a spare tie cell that holds nothing
+  else, and no spare output is in use.
+
+A spare flop whose clock is still tied is left out of the scan rules of the
+layout check and out of the clock sinks of the clock check. In layout run 30
+the check passed with 552 spares, 1.03% of 53,537 standard cells placed, and
+the farthest point 25.2 um from an ``SDFHx1``. The final layout of that run
+has 58,269 standard cells, so the spares are 0.95% there.
+
 Test
 ----
 

@@ -49,6 +49,8 @@ Run  Stage reached           Setup SS / FF ps   Hold SS / FF ps    Overflow  DRC
 27   1.1 ECO, part sign-off  +154.1 / +427.3    +30.5 / +11.8      -         0    8,089      1:14     ``r27_eco_1_1_final.rst``
 28   1.1 release, clean      +158.0 / +446.4    +30.5 / +11.8      -         0    8,090      60:00    ``r28_release_1_1.rst``
 29   1.1 release, clean      +169.4 / +446.4    +30.5 / +11.8      -         0    8,092      67:17    ``r29_release_1_1.rst``
+30a  final, no spares        +184.9 / +441.3    +30.2 / +11.8      2         0    8,129      4:51     ``r30_spare_cells.rst``
+30   final, spare cells      +241.9 / +404.1    +37.5 / +13.5      6         0    8,242      5:15     ``r30_spare_cells.rst``
 ===  ======================  =================  =================  ========  ===  =========  =======  ==========================
 
 Runs 1 and 2 list their area from the design area that the flow reports,
@@ -69,6 +71,9 @@ ECO with the final 1.1 netlist (47,887 cells). Run 28 is ``make release`` of
 sign-off's setup figures; it failed electrical on 10 pins and the hand-off.
 Run 29 is ``make release`` of 611c4e2 from a clean clone, with the slew
 repair margin and the hand-off fixes, and gives SIGNOFF PASS; its time
-counts everything from synthesis to the model comparison. The full sign-off of each release and the commit
+counts everything from synthesis to the model comparison. Runs 30a and 30
+lay out the release 2.0 RTL (48,151 cells) on 4 threads from the
+floorplan, 30a without the spare cells, and their times count the flow from
+the floorplan to the final report. The full sign-off of each release and the commit
 it was run from are given in the README, with the figures in
 ``runs/signoff.csv``.
