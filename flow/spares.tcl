@@ -18,6 +18,9 @@ foreach name $::env(SPARE_GROUP) {
 }
 lassign $::env(SPARE_TIE_CELL) tie_name tie_pin
 set tie_master [$db findMaster $tie_name]
+if {$tie_master eq "NULL"} {
+  utl::error FLW 964 "No spare tie cell $tie_name."
+}
 incr group_width [$tie_master getWidth]
 
 # Tiles over the core
@@ -28,10 +31,10 @@ set tile_height [expr {[$core dy] / double($rows)}]
 # The rows are already cut round the macros and their keep-outs, so a group
 # whose span lies inside one row is clear of them. A tile whose centre falls
 # outside every row gets no group.
-proc row_at {x_lo x_hi y} {
+proc row_at {left right y} {
   foreach row [[ord::get_db_block] getRows] {
     set box [$row getBBox]
-    if {[$box yMin] <= $y && $y < [$box yMax] && [$box xMin] <= $x_lo && $x_hi <= [$box xMax]} {
+    if {[$box yMin] <= $y && $y < [$box yMax] && [$box xMin] <= $left && $right <= [$box xMax]} {
       return $row
     }
   }
