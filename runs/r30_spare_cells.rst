@@ -71,7 +71,8 @@ placement. The spares add 93.6 um2. In run 30 the layout check and its four
 bad inputs, the clock, cell and scan checks, the reset check on the netlist
 and the equivalence of ``3_place.v`` passed. Sign-off's placement, structure
 and electrical checks passed on the final layout (``--only
-structure,placement,electrical``) with no entry for the spares.
+structure,placement,electrical``) with no entry for the spares, and early
+sign-off of ``3_place.def`` passed its five checks as in ``make ci``.
 
 Not checked here: the GDS, DRC, LVS and the other sign-off checks, and a
 metal-only change that takes a spare. ``dont_touch`` is not written to the
