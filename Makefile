@@ -57,7 +57,7 @@ POWER_DIR := build/power
 POWER_CASES := power_instances_unparsed:power/instances.tsv power_activity_unparsed:activity/activity.tcl \
   power_lib_no_clock_energy:power/macro0.lib
 
-.PHONY: power-breakdown power-breakdown-cases
+.PHONY: power-breakdown power-breakdown-cases power-gate-check power-gate-check-cases
 
 power-breakdown:
 	mkdir -p $(POWER_DIR)
@@ -82,6 +82,29 @@ power-breakdown-cases:
 	  if ! grep -q "^FAIL  .*$$message" $$run.log; then echo "FAIL  $$name failed for another reason:"; cat $$run.log; exit 1; fi; \
 	  echo "PASS  $$name: $$(cat $$run.log)"; \
 	done
+# Every memory clock pin of a sign-off run toggles only in the cycles of its enable. The small run of
+# tests/cases, whose clock pin toggles in every cycle, must fail, and with its pin gated it must pass.
+power-gate-check:
+	mkdir -p $(POWER_DIR)
+	@python3 flow/power_breakdown.py --gated $(POWER_SIGNOFF) > $(POWER_DIR)/gated.txt; status=$$?; \
+	  grep -E "^(PASS|FAIL)  " $(POWER_DIR)/gated.txt; \
+	  if [ $$status -ne 0 ] || ! grep -q "^PASS  every memory clock pin is gated by its enable$$" $(POWER_DIR)/gated.txt; then \
+	    tail -n 3 $(POWER_DIR)/gated.txt; echo "FAIL  power-gate-check ended with status $$status"; exit 1; fi
+
+power-gate-check-cases:
+	rm -rf $(POWER_DIR)/gate_cases
+	mkdir -p $(POWER_DIR)/gate_cases
+	@if python3 flow/power_breakdown.py --gated tests/cases/power_run > $(POWER_DIR)/gate_cases/ungated.txt 2>&1; then \
+	  echo "FAIL  the ungated small run passed, but must fail"; exit 1; fi
+	@grep -q "^FAIL  1 memory clock pins run in cycles whose enable is low" $(POWER_DIR)/gate_cases/ungated.txt \
+	  || { echo "FAIL  the ungated small run failed for another reason"; tail -n 3 $(POWER_DIR)/gate_cases/ungated.txt; exit 1; }
+	@echo "PASS  the ungated small run is rejected"
+	cp -r tests/cases/power_run $(POWER_DIR)/gate_cases/gated
+	sed -i -f tests/cases/power_gated.sed $(POWER_DIR)/gate_cases/gated/activity/activity.tcl
+	@python3 flow/power_breakdown.py --gated $(POWER_DIR)/gate_cases/gated > $(POWER_DIR)/gate_cases/gated.txt \
+	  || { echo "FAIL  the gated small run failed"; tail -n 3 $(POWER_DIR)/gate_cases/gated.txt; exit 1; }
+	@echo "PASS  the gated small run passes"
+
 # The block against release 1.1, cycle for cycle in every bench run, with the simulator's command lines in
 # tools/lockstep.mk
 include tools/lockstep.mk
@@ -108,7 +131,7 @@ CI_DIR := build/ci
 ci: bench-src
 	mkdir -p $(CI_DIR)
 	signoff run $(SIGNOFF_CONFIG) -j 8 --only lock,design,bench,coverage,mutants --out $(CI_DIR)/signoff
-	$(MAKE) bench-check model-changes-cases power-breakdown-cases
+	$(MAKE) bench-check model-changes-cases power-breakdown-cases power-gate-check-cases
 	$(MAKE) lockstep lockstep-cases
 	$(MAKE) formal formal-cases
 	$(MAKE) place
@@ -135,7 +158,7 @@ signoff: bench-src
 	status=0; \
 	signoff run $(SIGNOFF_CONFIG) -j 8 $(SIGNOFF_FLAGS) --out $(SIGNOFF_DIR) || status=1; \
 	$(MAKE) -k own-checks $(OWN_CHECKS) || status=1; \
-	$(MAKE) -k formal bench-check final-equiv || status=1; \
+	$(MAKE) -k formal bench-check final-equiv power-gate-check POWER_SIGNOFF=$(SIGNOFF_DIR) || status=1; \
 	exit $$status
 
 # Release: the full sign-off with the release bars, under which nothing may be open, then the hand-off

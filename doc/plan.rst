@@ -1663,10 +1663,11 @@ Hold buffers (d)
      - Release 2.0
    * - \(a)
      - 17.06
-     - Each enable meets setup at its gate, which sees the clock early.
-       About 180 ps are left on the worst (estimate)
-     - Eight gates in the memory feeds, each memory's offset kept
-     - 8 ``ICGx1``, 2.1 um2
+     - Each enable meets setup at its gate, which sees the clock about
+       60 ps before its memory
+     - Eight gates last in the memory feeds; the four east memories
+       re-planned 25 and 21 ps later (SS, FF)
+     - 8 ``ICGx5`` (SLVT), 2.6 um2
      - Taken
    * - \(b)
      - 1.9 to 3.5, up to 5.3 with the tree (upper bounds)
@@ -1835,10 +1836,11 @@ memories) lie 110 to 170 um from the clock port on the west edge, and with
 the gate their feeds reached only 70 to 85 ps early at SS and 26 to 43 ps
 at FF in the second layout trial, against 100 and 53 ps. The skew plan
 (``flow/skew_plan.csv``) therefore gives them a row of their own,
-``memories_east``, at 80 ps (SS) and 37 ps (FF), and the west memories keep
-100 and 53 ps. In the third trial every memory came within 10.5 ps of its
-plan at both corners, setup at SS read +192.9 ps in the flow, and hold
-buffers took 3.46% of the cell area (3.30% in release 1.1). The later
+``memories_east``, and the west memories keep 100 and 53 ps. At first that
+row read 80 ps (SS) and 37 ps (FF), and the third trial came within
+10.5 ps of it, but with the spare cells in (run 32) the counter memory's
+feed reached only 67.8 and 25.9 ps. The row now reads 75 and 32 ps, the
+middle of what the four feeds reach at each corner. The later
 memory clock costs the east memories' read paths 20 ps and their inputs'
 hold 15 to 20 ps, which the hold repair meets. The project's clock check
 and skew schedule follow a memory pin's tree through its gate.

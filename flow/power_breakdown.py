@@ -26,6 +26,10 @@ class InputError(Exception):
     pass
 
 
+# Edges a cycle that a gated clock pin may show beyond its enable's duty
+GATED_SLACK = 0.002
+
+
 def number(text, where):
     try:
         value = float(text)
@@ -219,9 +223,13 @@ def mw(watts, digits=3):
 
 
 def main():
-    if len(sys.argv) != 2:
-        sys.exit("usage: power_breakdown.py SIGNOFF_RUN_FOLDER")
-    run = sys.argv[1]
+    arguments = sys.argv[1:]
+    gated = arguments[:1] == ["--gated"]
+    if gated:
+        arguments = arguments[1:]
+    if len(arguments) != 1:
+        sys.exit("usage: power_breakdown.py [--gated] SIGNOFF_RUN_FOLDER")
+    run = arguments[0]
     instances_path = os.path.join(run, "power", "instances.tsv")
     activity_path = os.path.join(run, "activity", "activity.tcl")
     for path in (instances_path, activity_path):
@@ -336,6 +344,23 @@ def main():
         rows.append([f"  feed of {unit}", "", "", "", mw(feed), "", ""])
     rows.append(["all clock pins", "", "", "", "", "", mw(saved)])
     rows.append(["all feeds", "", "", "", mw(feeds), "", ""])
+    # With --gated, each memory clock pin must toggle only in the cycles whose enable is high: a gate
+    # held open would cost 2.2 mW, which the power goal's margin can hide
+    if gated:
+        failed = 0
+        for memory in memories:
+            for clock_pin, rate, pin_power, enable, duty in memory["pins"]:
+                edges = rate / core_rate
+                verdict = "PASS" if edges <= duty + GATED_SLACK else "FAIL"
+                failed += verdict == "FAIL"
+                print(f"{verdict}  {memory['name']}/{clock_pin}: {edges:.4f} edges a cycle, "
+                      f"{enable} high in {duty:.4f} of the workload")
+        if failed:
+            print(f"FAIL  {failed} memory clock pins run in cycles whose enable is low")
+            sys.exit(1)
+        print("PASS  every memory clock pin is gated by its enable")
+        return
+
     table("Memory clock pins gated by their enables (mW)",
           ["clock pin", "enable", "duty", "edges/cycle", "now", "gated", "saving"], rows,
           "Gated: the pin sees an edge only in cycles whose enable is high. Feed: the offset buffer and "

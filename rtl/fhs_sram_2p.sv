@@ -34,6 +34,10 @@ module fhs_sram_2p #(
     .gclk    (write_clk)
   );
 
+  // Each gate passes an edge only in a cycle that uses its port, or whose enable is still unknown
+  assert property (@(posedge read_clk) disable iff (test_en) ren !== 1'b0);
+  assert property (@(posedge write_clk) disable iff (test_en) wen !== 1'b0);
+
   if (WORDS == 128 && BITS == 64) begin : g_128x64
     fakeregfile_128x64 u_macro (
       .rclk      (read_clk),

@@ -23,6 +23,10 @@ module fhs_sram_sp #(
     .gclk    (gclk)
   );
 
+  // The gate passes an edge only in a cycle that accesses the memory. An enable still unknown before
+  // the reset passes, since its edge is unknown too.
+  assert property (@(posedge gclk) disable iff (test_en) ce !== 1'b0);
+
   if (WORDS == 256 && BITS == 128) begin : g_256x128
     fakeram_256x128 u_macro (
       .clk     (gclk),

@@ -7,6 +7,20 @@ patch = "tests/cases/fault_memory_gate_late.patch"
 build = "make bench-src"
 fails = "bench"
 
+# A memory clock gate held open: the memories clocked in every cycle, which the gates' assertions catch
+[[fault]]
+name = "memory_gate_open"
+patch = "tests/cases/fault_memory_gate_open.patch"
+build = "make bench-src"
+fails = "bench"
+
+# The list memory's read gate a cycle late (the two-port memory's gates)
+[[fault]]
+name = "memory_read_gate_late"
+patch = "tests/cases/fault_memory_read_gate_late.patch"
+build = "make bench-src"
+fails = "bench"
+
 # Release 1.0's behaviour: a frame size write taken without waiting for the lists in flight
 [[fault]]
 name = "size_applied_at_once"
