@@ -123,3 +123,96 @@ bench-cases:
 	$(call bench-case,size_claimed_pop_idle,+test=size_changes +seed=19,ERROR STATUS .* change pending low)
 	$(call bench-case,size_status_after_response,+test=size_changes +seed=19,ERROR STATUS .* change pending low)
 	$(call bench-case,size_cfg_reset_no_hold,+test=size_resets +seed=20,ERROR .* during the cfg reset that took effect)
+
+# Memory clock gates of release 2.0 against the memory models. Each case runs on a copy of the RTL and the
+# patched bench with patches of tests/cases applied, and a run passes only with exit status 0 and BENCH PASS.
+MEMORY_CASES = $(BENCH_DIR)/memory_cases
+
+# $(1) folder, $(2) patch names
+define memory-case-copy
+	rm -rf $(1)
+	mkdir -p $(1)
+	cp -r rtl $(BENCH_SRC)/tb $(1)/
+	$(foreach patch,$(2),patch -d $(1) -p1 -s < tests/cases/$(patch).patch &&) true
+endef
+
+# $(1) folder, $(2) run, $(3) further sources
+memory_case_sim = timeout $(BENCH_TIMEOUT) poppy sim --threads 4 --build-threads 4 --timescale 1ns/1ps \
+  $(addprefix $(1)/,$(RTL_FILES)) $(patsubst $(BENCH_SRC)/%,$(1)/%,$(BENCH_FILES)) $(wildcard models/*.v) $(3) \
+  --top fhs_tb_pops \
+  $$(echo "$(2)" | sed -n 's/.*+start=random.*+verilator+seed+\([0-9]*\).*/--two-state=random:\1 --two-state-module schio_fhs/p') \
+  $(2) +period_ns=$(BENCH_PERIOD_NS)
+
+memory_case_passed = grep -q "^BENCH PASS" $(1) && [ $$code -eq 0 ]
+
+$(MEMORY_CASES)/runs.txt: design.json
+	mkdir -p $(@D)
+	python3 -c "import json; print('\n'.join(json.load(open('design.json'))['bench']['plusargs']))" > $@
+
+.PHONY: memory-read-check memory-gating-compare list-collision-check
+
+# Read data that a macro holds for one cycle only: every run must pass, and data valid only in the
+# second cycle must fail
+memory-read-check: bench-src $(MEMORY_CASES)/runs.txt
+	$(call memory-case-copy,$(MEMORY_CASES)/one_cycle,memory_read_one_cycle)
+	$(call memory-case-copy,$(MEMORY_CASES)/second_cycle,memory_read_second_cycle)
+	@status=0; run=0; \
+	while read -r args; do \
+	  run=$$((run + 1)); log=$(MEMORY_CASES)/one_cycle/run$$run.log; \
+	  $(call memory_case_sim,$(MEMORY_CASES)/one_cycle,$$args) > $$log 2>&1; code=$$?; \
+	  if $(call memory_case_passed,$$log); then echo "PASS  read data for one cycle: $$args"; \
+	  else echo "FAIL  read data for one cycle: $$args"; grep -m 3 -E "ERROR|Error" $$log; status=1; fi; \
+	done < $(MEMORY_CASES)/runs.txt; \
+	log=$(MEMORY_CASES)/second_cycle/run.log; \
+	$(call memory_case_sim,$(MEMORY_CASES)/second_cycle,+test=workload) > $$log 2>&1; code=$$?; \
+	if $(call memory_case_passed,$$log) || ! grep -q -E "ERROR" $$log; then \
+	  echo "FAIL  read data valid only in the second cycle passed the workload run"; status=1; \
+	else echo "PASS  read data valid only in the second cycle rejected: $$(grep -m 1 ERROR $$log)"; fi; \
+	if [ $$status -eq 0 ]; then echo "MEMORY READ CHECK PASSED"; else echo "MEMORY READ CHECK FAILED"; fi; \
+	exit $$status
+
+# Ports of the gated RTL and of the RTL with release 1.1's memory wrappers, cycle for cycle in every run of
+# design.json. A gate that opens a cycle late must change the workload run's ports.
+memory-gating-compare: bench-src $(MEMORY_CASES)/runs.txt
+	$(call memory-case-copy,$(MEMORY_CASES)/gated,)
+	$(call memory-case-copy,$(MEMORY_CASES)/ungated,memory_clocks_ungated)
+	$(call memory-case-copy,$(MEMORY_CASES)/gate_late,fault_memory_gate_late)
+	@status=0; run=0; \
+	while read -r args; do \
+	  run=$$((run + 1)); \
+	  for way in gated ungated; do \
+	    log=$(MEMORY_CASES)/$$way/run$$run.log; \
+	    $(call memory_case_sim,$(MEMORY_CASES)/$$way,$$args +trace=$(MEMORY_CASES)/$$way/run$$run.trace,tests/cases/port_trace.sv) \
+	      > $$log 2>&1; code=$$?; \
+	    if ! $(call memory_case_passed,$$log); then echo "FAIL  $$way run failed: $$args"; grep -m 3 -E "ERROR|Error" $$log; status=1; fi; \
+	  done; \
+	  lines=$$(wc -l < $(MEMORY_CASES)/gated/run$$run.trace); \
+	  if [ $$lines -gt 0 ] && cmp -s $(MEMORY_CASES)/gated/run$$run.trace $(MEMORY_CASES)/ungated/run$$run.trace; then \
+	    echo "PASS  ports equal in all $$lines samples: $$args"; \
+	  else echo "FAIL  ports differ: $$args"; cmp $(MEMORY_CASES)/gated/run$$run.trace $(MEMORY_CASES)/ungated/run$$run.trace; status=1; fi; \
+	done < $(MEMORY_CASES)/runs.txt; \
+	log=$(MEMORY_CASES)/gate_late/run.log; \
+	$(call memory_case_sim,$(MEMORY_CASES)/gate_late,+test=workload +trace=$(MEMORY_CASES)/gate_late/run1.trace,tests/cases/port_trace.sv) \
+	  > $$log 2>&1; \
+	if [ -s $(MEMORY_CASES)/gate_late/run1.trace ] && ! cmp -s $(MEMORY_CASES)/gated/run1.trace $(MEMORY_CASES)/gate_late/run1.trace; then \
+	  echo "PASS  a gate that opens a cycle late changes the ports: $$(cmp $(MEMORY_CASES)/gated/run1.trace $(MEMORY_CASES)/gate_late/run1.trace)"; \
+	else echo "FAIL  a gate that opens a cycle late leaves the ports unchanged"; status=1; fi; \
+	if [ $$status -eq 0 ]; then echo "MEMORY GATING COMPARE PASSED"; else echo "MEMORY GATING COMPARE FAILED"; fi; \
+	exit $$status
+
+# The list-table word read while the other half of it is written at the same edge, with a register file that
+# returns noise on such a read. The case must first pass with the project's model. It is not part of any
+# suite: the RTL fails it, because it takes the unwritten half of such a read as valid.
+list-collision-check: bench-src
+	$(call memory-case-copy,$(MEMORY_CASES)/halves,list_halves_test)
+	$(call memory-case-copy,$(MEMORY_CASES)/collision,list_halves_test list_row_collision)
+	@status=0; \
+	for way in halves collision; do \
+	  log=$(MEMORY_CASES)/$$way/run.log; \
+	  $(call memory_case_sim,$(MEMORY_CASES)/$$way,+test=list_halves +seed=1) > $$log 2>&1; code=$$?; \
+	  grep -h "^NOTE  reads of a row" $$log; \
+	  if $(call memory_case_passed,$$log); then echo "PASS  list_halves, $$way"; \
+	  else echo "FAIL  list_halves, $$way"; grep -m 3 -E "ERROR|Error" $$log; status=1; fi; \
+	done; \
+	if [ $$status -eq 0 ]; then echo "LIST COLLISION CHECK PASSED"; else echo "LIST COLLISION CHECK FAILED"; fi; \
+	exit $$status
