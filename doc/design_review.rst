@@ -277,3 +277,194 @@ runs are named by their plusarg.
      - minor
      - No RTL change. The interface limits ``MTU`` to 16,365.
      - Interface and integration notes (known limits)
+
+Release 2.0
+-----------
+
+Release 2.0 gates the clock of each memory port by its enable (Schio-FHS
+plan, Release 2.0: power). We reviewed the gated memory wrappers against
+the RTL that uses the memories, the clock tree of layout trial 3 with the
+east memories re-planned at 80 / 37 ps, the ``func`` and ``shift``
+constraints and the power estimate, looking for faults at mode changes,
+resets, scan shift, the gate enables, hold at FF and the skew schedule.
+Trial 3 was timed from its final DEF and SPEF in OpenROAD at SS and FF in
+both modes, and the bench ran on copies of the RTL with other memory
+models (``make memory-read-check``, ``make memory-gating-compare`` and
+``make list-collision-check``). The twelve runs of ``design.json`` also
+ran in Verilator as sign-off builds the bench, and the own clock, scan and
+reset checks ran on trial 3. Sign-off's run on trial 3 was read, not
+repeated. It passes every check but ``record``, which has no row for 2.0
+yet, with 34.35 mW of workload power, +202.2 ps of setup slack at SS and
++12.2 ps of hold slack at FF.
+
+The three serious findings are P1 to P3. None of them is a fault of the
+gates themselves. P1 and P2 concern what the release's figure shows, and
+P3 is a dependence on the two-port memory that release 1.1 already had,
+now with a clock of its own on each port.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 37 8 28 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - P1
+     - The saving is the memory views' charge for idle edges. The views
+       charge 1.345 pJ at every clock edge whatever the enable, and the
+       gates remove that charge in the 95% to 99% of cycles in which a
+       memory is idle. Sign-off's run on trial 3 gives 34.35 mW against
+       51.5 mW for release 1.1, and each memory's clock pin now draws its
+       duty times 2.166 mW (0.108 mW for the counter memory at 4.96%). A
+       memory whose chip enable already stops its array would save 0.06 to
+       0.9 mW by the plan's own estimate, so in silicon the block stays
+       near 50 mW. The duties are those of the workload run alone.
+     - serious
+     - Open. The release text and the integration notes must say that the
+       goal is met against the views' charge per edge and that a real
+       memory would save under a tenth of it. Measure (b) of the plan is
+       the one that saves power in silicon.
+     - A power run on run-time copies of the four memory views in which
+       the clock-pin energy holds only while the enable is high, and the
+       25 fF pin alone is charged otherwise, on the 1.1 layout and on
+       trial 3. Not run
+   * - P2
+     - No check sees a memory clock gate that stays open. With the counter
+       memory's gate enable held high, all twelve runs of ``design.json``
+       pass, since the ports cannot change. An open pin costs 2.06 to
+       2.15 mW and the goal has 6.85 mW of headroom on trial 3, so up to
+       three of the eight pins can stay open and sign-off still passes.
+       The fault ``memory_gate_late`` covers a gate that opens late, on
+       the single-port memories only.
+     - serious
+     - Open. Add a fault with one gate's enable tied high, and a check
+       that fails on it. A check on sign-off's power report can compare
+       each memory's clock power with its enable's duty in the workload
+       times 2.166 mW a pin, within 10%.
+     - The new fault and check, once written
+   * - P3
+     - Two lists share a list-table word (slots 0 and 1, or 2 and 3, of a
+       carrier). When intake reads one open list while the descriptor two
+       ahead writes the other, or a pop reads one while intake writes the
+       other, the read and the masked write meet at one row and one edge.
+       The design takes the unwritten half of that read as valid, and its
+       forwarding covers the same list only. The model returns the old
+       word, which a register file need not do on a read and write
+       collision. In 2.0 the read and write clocks come from two gates,
+       0.7 ps apart at SS on trial 3. The runs of ``design.json`` reach
+       such a read 10 times, never for an open list. The new test
+       ``list_halves`` appends to lists (40, 0), (41, 0), (40, 1) and
+       (41, 1) in turn, one descriptor a cycle. It passes with the model,
+       and with a register file that returns noise on a collision 22 of
+       its 44 appends read a wrong tag and are dropped as collisions
+       (``DROP_COLLISION`` reads 0x16).
+     - serious
+     - Open. Read the macro's collision behaviour from its data sheet. If
+       it may corrupt the row, intake must forward the other half of the
+       word as well and the pop must not meet a write of its word, which
+       is an RTL change.
+     - ``make list-collision-check``, which fails on the 2.0 RTL and stays
+       out of every suite until this is resolved. The pop side is not
+       exercised
+   * - P4
+     - The plan keeps every memory pin 100 / 53 ps early behind its gate,
+       because the hold of the memory inputs rests on that offset. Trial 3
+       has the east memories at 80 / 37 ps and the counter memory at 70.1
+       / 26.6 ps, 10 ps short of its plan within the 15 ps tolerance. Hold
+       at the memory inputs keeps +28.2 ps at FF (header memory,
+       ``wd_in[4]`` from ``u_regs.hdr_wdata[4]``), and the skew schedule
+       still describes release 1.1. The east list is kept twice, as a
+       pattern of the skew plan and as ``CLOCK_OFFSET_EAST_GROUPS`` of the
+       clock tree settings.
+     - minor
+     - Plan and skew schedule written for 2.0 with the east row and its
+       reason, and the east list read from the skew plan alone.
+     - Own clock check (passes on trial 3), sign-off hold at FF
+   * - P5
+     - ``scan_en`` reaches the eight new gates, 109 others and every scan
+       flop, and is timed in no mode, being held by case analysis in both
+       and given no budget in the flow's constraints. A slow tree could
+       still change a gate's test enable after the capture edge of a scan
+       test.
+     - minor
+     - A budget on ``scan_en`` against the shift clock in a mode that
+       leaves it free.
+     - Sign-off slack in that mode
+   * - P6
+     - The list memory's read and write gates have no planted fault.
+       Either one opening a cycle late fails all twelve runs, so the fault
+       would cost nothing.
+     - minor
+     - Both added beside ``memory_gate_late``.
+     - Sign-off faults
+   * - P7
+     - In shift the test enable opens every memory, which then takes the
+       enables and addresses that the chains present at each shift edge. A
+       scan test therefore overwrites the header table, as it did in 1.1
+       with the clocks ungated. The interface says only that no reset
+       initialises the table.
+     - minor
+     - Integration notes: the host writes the header table again after a
+       scan test.
+     - Documents
+   * - P8
+     - The plan charges each gate 0.23 uW, the mean of ``ICGx1`` gates.
+       The layout uses ``ICGx5`` SLVT gates, which draw 0.97 to 1.40 uW
+       each on trial 3 (0.33 uW of it leakage), 8.5 uW for all eight.
+     - minor
+     - Plan figure corrected. The total is negligible.
+     - Sign-off power, instance report
+
+These concerns were settled by runs and came out clean.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - Concern
+     - Run
+     - Result
+   * - Read data used after the cycle of its read, which a macro with a
+       stopped clock might not hold
+     - ``make memory-read-check``
+     - All twelve runs pass with read data valid only in the cycle after a
+       read. Data valid only in the second cycle fails the workload run
+       (assertion at ``fhs_desc_store.sv:429``). The design never relies
+       on held read data
+   * - Same ports cycle for cycle as release 1.1
+     - ``make memory-gating-compare``
+     - Every output port equal at every clock edge in all twelve runs
+       (29,370 to 158,759 samples a run), the core, cfg and air reset runs
+       and the random starts included. A gate that opens a cycle late
+       changes the workload run's ports at its 1,984th sample
+   * - An enable that comes from a memory's own read data
+     - Timing paths on trial 3 from every memory output to every gate
+     - Only the list memory reaches the bank gates, through the walker's
+       follow from the list count. No memory reaches its own gate
+   * - Gate enable against the early gate clock, and hold at the gates
+     - Timing on trial 3, func at SS and FF
+     - Worst setup +330.7 ps at SS (bank 1, from
+       ``u_regs.cfg_prb_per_frame[1]``), where the plan estimated about
+       180 ps. The follow from the list count has +435.7 ps at SS and
+       +661.9 ps at FF. Worst hold at a gate +158.2 ps at FF
+   * - Glitches on a gated clock
+     - Reading the kit's gate and the constraints
+     - The gate latches its enable and test enable while the clock is low,
+       so neither can cut or add a pulse, and no exception touches them
+   * - Hold at the memory inputs at FF, in func and in shift
+     - Timing on trial 3, shift with run-time library copies in which the
+       gates pass the clock
+     - East memories +28.2 (header), +38.8 (counter), +43.2 and +55.6 ps
+       (banks 2 and 3), west ones +31.5 to +58.2 ps, the same in both
+       modes
+   * - Memory reads and the walker's pointer from bank to bank
+     - Timing on trial 3, func at SS and FF
+     - Read paths to flops at least +364.2 ps setup at SS and +76.7 ps
+       hold. Memory to memory at least +442.2 ps setup at SS and +154.1 ps
+       hold at FF
+   * - Resets and random starts with gated clocks
+     - The twelve runs in the simulator and in Verilator, own reset check
+       on the RTL and on trial 3's netlist, own scan check on trial 3
+     - All pass. The eight chains shift 1,873 to 3,604 bits each
