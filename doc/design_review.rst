@@ -339,11 +339,14 @@ now with a clock of its own on each port.
        The fault ``memory_gate_late`` covers a gate that opens late, on
        the single-port memories only.
      - serious
-     - Open. Add a fault with one gate's enable tied high, and a check
-       that fails on it. A check on sign-off's power report can compare
-       each memory's clock power with its enable's duty in the workload
-       times 2.166 mW a pin, within 10%.
-     - The new fault and check, once written
+     - Each gate now asserts that its edge comes with its enable
+       (``fhs_sram_sp``, ``fhs_sram_2p``), and ``make power-gate-check``
+       fails when a memory clock pin in sign-off's power run toggles in
+       more cycles than its enable is high.
+     - Fault ``memory_gate_open`` (every single-port gate held open),
+       caught by the bench through the assertion;
+       ``make power-gate-check`` in ``make signoff``, with its bad input in
+       ``make power-gate-check-cases``
    * - P3
      - Two lists share a list-table word (slots 0 and 1, or 2 and 3, of a
        carrier). When intake reads one open list while the descriptor two
@@ -380,7 +383,8 @@ now with a clock of its own on each port.
        clock tree settings.
      - minor
      - Plan and skew schedule written for 2.0 with the east row and its
-       reason, and the east list read from the skew plan alone.
+       reason. The row now reads 75 / 32 ps (run 33). The east list is
+       still kept in both places.
      - Own clock check (passes on trial 3), sign-off hold at FF
    * - P5
      - ``scan_en`` reaches the eight new gates, 109 others and every scan
@@ -397,7 +401,8 @@ now with a clock of its own on each port.
        Either one opening a cycle late fails all twelve runs, so the fault
        would cost nothing.
      - minor
-     - Both added beside ``memory_gate_late``.
+     - ``memory_read_gate_late`` added beside ``memory_gate_late``. The
+       write gate has none.
      - Sign-off faults
    * - P7
      - In shift the test enable opens every memory, which then takes the
@@ -414,7 +419,8 @@ now with a clock of its own on each port.
        The layout uses ``ICGx5`` SLVT gates, which draw 0.97 to 1.40 uW
        each on trial 3 (0.33 uW of it leakage), 8.5 uW for all eight.
      - minor
-     - Plan figure corrected. The total is negligible.
+     - The plan's table names the ``ICGx5`` gates. The total is
+       negligible.
      - Sign-off power, instance report
 
 These concerns were settled by runs and came out clean.

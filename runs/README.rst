@@ -51,6 +51,11 @@ Run  Stage reached           Setup SS / FF ps   Hold SS / FF ps    Overflow  DRC
 29   1.1 release, clean      +169.4 / +446.4    +30.5 / +11.8      -         0    8,092      67:17    ``r29_release_1_1.rst``
 30a  final, no spares        +184.9 / +441.3    +30.2 / +11.8      2         0    8,129      4:51     ``r30_spare_cells.rst``
 30   final, spare cells      +241.9 / +404.1    +37.5 / +13.5      6         0    8,242      5:15     ``r30_spare_cells.rst``
+31a  gates, ICGx1             +242.8 / +393.2    +31.9 / +12.3      -         0    -          -        ``r31_gated_memory_clocks.rst``
+31b  gates, ICGx5             +163.8 / +432.9    +30.9 / +11.9      -         0    -          -        ``r31_gated_memory_clocks.rst``
+31c  east memories 80 / 37    +192.9 / +432.8    +28.4 / +6.0       -         0    8,093      -        ``r31_gated_memory_clocks.rst``
+32   spares, gates            +197.5 / +378.4    +30.2 / +10.0      1         0    8,126      7:30     ``r32_release_2_0_layout.rst``
+33   east memories 75 / 32    +244.1 / +406.9    +27.4 / +9.7       1         0    8,234      4:40     ``r32_release_2_0_layout.rst``
 ===  ======================  =================  =================  ========  ===  =========  =======  ==========================
 
 Runs 1 and 2 list their area from the design area that the flow reports,
@@ -74,6 +79,13 @@ repair margin and the hand-off fixes, and gives SIGNOFF PASS; its time
 counts everything from synthesis to the model comparison. Runs 30a and 30
 lay out the release 2.0 RTL (48,151 cells) on 4 threads from the
 floorplan, 30a without the spare cells, and their times count the flow from
-the floorplan to the final report. The full sign-off of each release and the commit
+the floorplan to the final report. Their clock tree step predates the memory
+clock gates' handling, so their memories were clocked in every cycle. Runs
+31a to 31c lay out the 2.0 RTL without spare cells from the clock tree step,
+and their slacks are the flow's before the ECO stage (``6_1_eco_before.rpt``).
+Runs 32 and 33 are the release 2.0 layout with spare cells and gated memory
+clocks, 32 from the floorplan and 33 from the clock tree step, both on 8
+threads, with the slacks before the ECO stage, which then mended the hold
+at FF. The full sign-off of each release and the commit
 it was run from are given in the README, with the figures in
 ``runs/signoff.csv``.

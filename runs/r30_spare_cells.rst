@@ -8,7 +8,12 @@ placement. It puts one group of eight spares and a tie cell at the centre of
 each tile of a 14 by 7 grid over the core, wherever the group fits on one
 row. The spare cells section of the plan gives the sizes and the rules.
 
-Both runs used the 2.0 RTL of this branch (48,151 cells synthesized) and
+These runs came before the clock tree step kept the memories' clock gates
+(run 31), so their memories were clocked in every cycle and their final
+netlists are not equivalent to the RTL. Their figures stand for the spare
+cells only.
+
+Both runs used the 2.0 RTL (48,151 cells synthesized) and
 ran ``make final NUM_CORES=4`` from the floorplan. Run 30a is the same flow
 with ``POST_GLOBAL_PLACE_TCL=`` on the command line and ``PNR_DIR`` in a
 folder of its own, so it has no spares. The placement log of run 30 reads::
