@@ -110,6 +110,7 @@ module store_queue_tb;
   fhs_list_table u_list_table (
     .clk         (clk),
     .rst         (rst),
+    .scan_en     (1'b0),
     .pop         (1'b0),
     .pop_list    ('0),
     .read_valid  (list_read_valid),

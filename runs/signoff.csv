@@ -41,3 +41,24 @@ schio_fhs-1.1,setup_slack_ns,0.169425
 schio_fhs-1.1,synth_cells,47979
 schio_fhs-1.1,timed_endpoints,48102
 schio_fhs-1.1,wire_length_um,401222
+schio_fhs-2.0,bench_cycles,44059
+schio_fhs-2.0,bench_intake_rate,0.9662
+schio_fhs-2.0,bench_line_gbps,100.233
+schio_fhs-2.0,bench_queue_worst_cycles,179
+schio_fhs-2.0,bench_release_latency_cycles,17
+schio_fhs-2.0,bench_short_frame_gbps_0,99.981
+schio_fhs-2.0,bench_short_frame_gbps_1,99.942
+schio_fhs-2.0,bench_store_slots_used,1017
+schio_fhs-2.0,cell_area_um2,8233.73
+schio_fhs-2.0,core_area_um2,24270.5
+schio_fhs-2.0,die_area_um2,26211.3
+schio_fhs-2.0,excepted_endpoints,177
+schio_fhs-2.0,exceptions,11
+schio_fhs-2.0,hold_slack_ns,0.012569
+schio_fhs-2.0,max_delays_ns,1.84121
+schio_fhs-2.0,period_ns,1.24121
+schio_fhs-2.0,power_mw,34.501
+schio_fhs-2.0,setup_slack_ns,0.25453
+schio_fhs-2.0,synth_cells,48144
+schio_fhs-2.0,timed_endpoints,48118
+schio_fhs-2.0,wire_length_um,405151
