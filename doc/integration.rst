@@ -8,13 +8,55 @@ west edge. Its ports, registers and their behaviour are specified in Schio-FHS
 interface. These notes give what the NIC's top level must provide and what it
 receives.
 
-This is release 1.1 of the block: the layout of release 1.0 (layout run 24)
-with a functional ECO, signed off by ``make release`` from a clean clone of
-commit 611c4e2 (run 29, SIGNOFF PASS). Figures of release 1.1 below are
-from run 29, which also rebuilt the 1.0 layout and wrote its views, so the
-figures of 1.0 given beside them are from the same run unless they name
-run 24. The README names the commit of each release. Figures that rest on
+This is release 2.0 of the block: a new layout of the 1.1 function, cycle
+for cycle, with each memory's clock gated by its enable, which cuts the
+workload power from 51.5 to 34.5 mW at SS. It drops in for release 1.1: the
+die, ports, pin shapes and pin order are 1.1's, which sign-off's frozen
+check compares with 1.1's final DEF. Figures of release 2.0 below are from
+sign-off's record run of layout run 33 and from the release run 34, which
+rebuilt the same layout (the README names the commit of each release).
+Figures of release 1.1 are from its release run 29. Figures that rest on
 the memories' typical-only views are estimates.
+
+Changes in release 2.0
+----------------------
+
+=========================  ===================================================
+Item                       Release 2.0 against 1.1
+=========================  ===================================================
+Function                   Unchanged. The ports of the 1.1 and 2.0 RTL are
+                           equal at every clock edge in all twelve bench
+                           runs (``make lockstep``)
+Memory clocks              Each memory port is clocked only in a cycle that
+                           reads or writes it. In scan shift (``scan_en``
+                           high) every memory is clocked, as in 1.1, and
+                           takes whatever the chains present, so a scan test
+                           overwrites the header table and the counters: the
+                           host must write the header table again after a
+                           scan test
+Pins, pin order, LEF       The same ports, pin shapes, pin order and outline
+                           (sign-off frozen, 0 changes of each). The LEF
+                           abstract has the same pins and size
+Layout                     New: new placement, clock tree and routing, and
+                           552 spare cells (six gates and two scan flops in
+                           each of 69 groups, inputs tied low) for later
+                           metal-only changes
+Clock tree                 core_clk insertion 297.8 / 167.1 ps (SS / FF,
+                           1.1: 312.0 / 179.6). The four memories at the
+                           east end of the bank row are clocked 75 / 32 ps
+                           before the flops, the others 100 / 53 ps as in 1.1
+Clock pin skew limits      ``cfg_clk`` may reach its pin at most 25.1 ps
+                           later or 37.4 ps earlier than ``core_clk`` (FF;
+                           1.1: 19.2 and 28.0 ps), table under Clocks
+Power                      34.5 mW on the workload at SS (1.1: 51.5 mW),
+                           27.2 mW of it in the memories (1.1: 44.2 mW),
+                           table under Power
+Scan                       The same eight chains and ports. Chains 0 to 5
+                           hold 1,809 flops each and invert, chain 6 holds
+                           535 and chain 7 78 (table under Scan). The spare
+                           flops are in no chain
+Timing models              MODELS
+=========================  ===================================================
 
 Changes in release 1.1
 ----------------------
@@ -76,7 +118,7 @@ paths, so the divider and its routing must keep the rising edges aligned at
 the pins, within the limits below. A ``cfg_clk`` edge that comes late takes
 its skew from the hold slack of the paths from ``core_clk`` to ``cfg_clk``
 and from the setup slack of the paths back. An early one takes it from the
-other two. These are the worst slacks of release 1.1 (run 29) in the
+other two. These are the worst slacks of release 2.0 (run 33) in the
 ``func`` mode, timed with the parasitics that sign-off extracted from it:
 
 .. list-table::
@@ -90,33 +132,33 @@ other two. These are the worst slacks of release 1.1 (run 29) in the
      - Worst endpoint at SS, at FF
    * - ``core_clk`` to ``cfg_clk``, 135 endpoints
      - setup
-     - 479.6
-     - 853.1
-     - ``u_regs.axil_rdata[9]$_SDFFE_PP0P_/D`` at both
+     - 457.0
+     - 857.2
+     - ``u_regs.axil_rdata[18]$_SDFFE_PP0P_/D``,
+       ``u_regs.axil_rdata[1]$_SDFFE_PP0P_/D``
    * - ``core_clk`` to ``cfg_clk``
      - hold
-     - 91.0
-     - 26.5
-     - ``u_regs.hdr_req$_SDFFE_PP0P_/D``,
-       ``u_regs.latch_high[22]$_DFFE_PP_/D``
-   * - ``cfg_clk`` to ``core_clk``, 1380 endpoints
+     - 107.7
+     - 32.6
+     - ``u_regs.axil_rdata[8]$_SDFFE_PP0P_/D``,
+       ``u_regs.axil_rdata[2]$_SDFFE_PP0P_/D``
+   * - ``cfg_clk`` to ``core_clk``, 1386 endpoints
      - setup
-     - 217.3
-     - 685.5
-     - ``u_window.list_idle$_SDFF_PP1_/D``,
-       ``u_desc_store.u_desc_bank1.g_256x128.u_macro/addr_in[0]``
+     - 277.2
+     - 662.5
+     - ``u_window.clamped[18]$_SDFF_PP0_/D``,
+       ``u_desc_store.u_desc_bank0.g_256x128.u_macro/addr_in[7]``
    * - ``cfg_clk`` to ``core_clk``
      - hold
-     - 58.6
-     - 18.8
-     - ``u_builder.u_frames.g_frame[2].entry[21]$_DFF_P_/D``,
-       ``u_builder.u_merge.carry[20]$_DFFE_PP_/D``
+     - 59.1
+     - 27.9
+     - ``u_builder.u_frames.g_frame[1].entry[18]$_DFF_P_/D``,
+       ``u_builder.u_header_mem.g_64x28.u_macro/wd_in[13]``
 
-Against release 1.0 (layout run 24: setup 571.7 / 905.9 and 259.0 / 687.9
-ps, hold 86.1 / 26.6 and 58.0 / 28.2 ps), the hold of ``cfg_clk`` to
-``core_clk`` at FF fell most, from 28.2 to 18.8 ps, now on a path from
-``u_regs.cfg_comp_hdr[4]`` into the builder's merge. That figure sets the
-early limit below.
+Against release 1.1 (run 29: setup 479.6 / 853.1 and 217.3 / 685.5 ps,
+hold 91.0 / 26.5 and 58.6 / 18.8 ps), both hold figures at FF grew, and the
+tightest path from ``cfg_clk`` now ends at the header memory's write data,
+whose clock comes 32 ps before the flops' in place of 53 ps.
 
 The skew that the top level may allow between the pins follows from these
 slacks. Each limit counts the late edge at one pin against the early edge at
@@ -125,30 +167,30 @@ the other, as the top level's own timing gives them:
 =====================================  ========  ========
 ``cfg_clk`` at its pin, at most        SS        FF
 =====================================  ========  ========
-later than ``core_clk``                74.3 ps   19.2 ps
-earlier than ``core_clk``              79.7 ps   28.0 ps
+later than ``core_clk``                89.8 ps   25.1 ps
+earlier than ``core_clk``              81.7 ps   37.4 ps
 =====================================  ========  ========
 
-So ``cfg_clk`` must reach its pin no more than 19.2 ps after ``core_clk`` and
-no more than 28.0 ps before it. FF sets both limits. Release 1.0 (layout run
-24) allowed 19.3 ps later and 37.4 ps earlier, so a top built for 1.0 must
-check the early limit again.
+So ``cfg_clk`` must reach its pin no more than 25.1 ps after ``core_clk`` and
+no more than 37.4 ps before it. FF sets both limits. Release 1.1 allowed
+19.2 ps later and 28.0 ps earlier, so a top built for 1.1 meets 2.0's
+limits.
 
 The limits at the pins are smaller than the slacks because of the way the
 two trees were matched. The block's constraints drive every input with
 ``BUFx4_ASAP7_75t_R``, and the ``core_clk`` pin carries more wire than the
 ``cfg_clk`` pin, so in the block's own timing the ``core_clk`` edge reaches
-its pin 7 to 9 ps (FF) and 17 to 21 ps (SS) after the ``cfg_clk`` edge
-(run 29: ``core_clk`` 9.0 to 10.6 ps and ``cfg_clk`` 1.4 to 1.8 ps after
-the edge at FF, 20.0 to 23.7 ps and 2.5 to 3.4 ps at SS). The
+its pin 8 to 9 ps (FF) and 19 to 22 ps (SS) after the ``cfg_clk`` edge
+(run 33: ``core_clk`` 9.3 to 11.0 ps and ``cfg_clk`` 1.4 to 1.9 ps after
+the edge at FF, 21.5 to 25.3 ps and 2.6 to 3.6 ps at SS). The
 ``cfg_clk`` tree was matched to the ``core_clk`` tree with these drivers in
 place. With the edges aligned at the pins, the ``cfg_clk`` flops therefore
 get theirs later than in the block's own timing. The limits above take that
 offset out, and they hold for pin slews near those of that driver.
 
 Counted as source latency on ``cfg_clk`` in the SDC instead, from the clock
-edges before the drivers, the same limits are +90.9 and +26.4 ps late (SS,
-FF) and -58.5 and -18.8 ps early (run 29). Timed again with each of these
+edges before the drivers, the same limits are +107.7 and +32.6 ps late (SS,
+FF) and -59.1 and -27.9 ps early (run 33). Timed again with each of these
 latencies, the slack that it eats comes out between 0.0 and 0.1 ps.
 
 ``make pin-skew`` gives these figures from the final DEF and a SPEF of the
@@ -245,11 +287,32 @@ so where the supply enters the straps matters.
 The static IR drop limit of 3% per rail (18.9 mV at 0.63 V, SS) holds for this
 level on its own. In a hierarchy the drops of the levels add, so the chip's
 limit must be divided between the block and the levels above it. In the
-block's own analysis (sign-off's power and drop checks of release 1.1, run
-29, the same as 1.0's in layout run 24 to the figures given) the block draws
-51.5 mW, 44.2 mW of it in the memories, and drops 2.46% on ``VDD`` and
-2.50% on ``VSS``. These are estimates, since the memories' power
-is only what their views and the analysis's allowance state.
+block's own analysis (sign-off's power and drop checks of release 2.0, run
+33) the block draws 34.5 mW on the workload at SS, 27.2 mW of it in the
+memories, and drops 1.26% (7.96 mV), where release 1.1 drew 51.5 mW and
+dropped 2.5%. These are estimates, since the memories' power is only what
+their views and the specification's fixed figures state.
+
+=================================  ===============  ===============
+Power at SS, workload (mW)         Release 1.1      Release 2.0
+=================================  ===============  ===============
+Memories, fixed figures            26.000           26.000
+Memory clock pins                  17.327           0.271
+Memory views, other pins, leakage  0.905            0.906
+Flops                              4.193            4.201
+Clock tree and gates               2.410            2.441
+Other cells                        0.710            0.682
+Block                              51.547           34.501
+=================================  ===============  ===============
+
+The memory clock pins are what release 2.0 saves: the views charge
+1.345 pJ for every edge at a clock pin, and each pin now sees an edge only
+in the 0.7% to 5% of the workload's cycles in which its memory is accessed.
+A memory whose chip enable already stops its array would charge far less
+for an idle edge, so on silicon the saving would be a small part of this
+figure (Schio-FHS plan, Release 2.0: power). The figure also holds for this
+workload only: a traffic mix that accesses the memories more often draws
+more, up to release 1.1's figure with every memory accessed in every cycle.
 
 Scan
 ----
@@ -259,27 +322,29 @@ There are eight chains. Chains 0 to 5 hold ``core_clk`` flops, chain 6
 ``scan_en`` at 1, drive the 100 MHz shift clock on all three clock pins, and
 shift each chain from ``scan_in[i]`` to ``scan_out[i]``. The scan flops have
 an inverted output only, so a chain's output is its input inverted once per
-flop. The table gives each chain's length and polarity in release 1.1,
-read from the ECO's netlist in run 29 (own scan check), with release 1.0's
-where they differ. Each chain ends on a flop that the reset
-clears, so ``scan_out`` is known once the resets have been released in
-functional use. Synchronizer flops are not scanned. ``scan_en`` must be 0 in
-functional use.
+flop. The table gives each chain's length and polarity in release 2.0, read
+from the final netlist of run 33 (own scan check). Each chain ends on a
+flop that the reset clears, so ``scan_out`` is known once the resets have
+been released in functional use. Synchronizer flops and the 138 spare flops
+are not scanned. ``scan_en`` must be 0 in functional use. In shift the
+memories' clock gates are open, and the memories take the enables,
+addresses and data that the chains present at each shift edge, so their
+contents are lost.
 
 =====  ============  =====  =======================================
 Chain  Clock         Flops  scan_out
 =====  ============  =====  =======================================
-0      ``core_clk``  1808   equal to scan_in
+0      ``core_clk``  1809   inverted
 1      ``core_clk``  1809   inverted
-2      ``core_clk``  1810   equal to scan_in (1.0: 1809, inverted)
-3      ``core_clk``  1809   inverted (1.0: 1808, equal to scan_in)
+2      ``core_clk``  1809   inverted
+3      ``core_clk``  1809   inverted
 4      ``core_clk``  1809   inverted
 5      ``core_clk``  1809   inverted
-6      ``cfg_clk``   535    inverted (1.0: 503)
+6      ``cfg_clk``   535    inverted
 7      ``air_clk``   78     equal to scan_in
 =====  ============  =====  =======================================
 
-A full load takes 1810 shift cycles, or 18.1 us at 100 MHz.
+A full load takes 1809 shift cycles, or 18.1 us at 100 MHz.
 
 Hand-off views
 --------------
@@ -290,13 +355,12 @@ checks them. The target takes the layout as it stands and never runs the
 layout itself, so ``make signoff`` must have finished first.
 ``HANDOFF_LAYOUT`` and ``HANDOFF_SIGNOFF`` can name saved copies of the
 layout's results and of the sign-off run instead of
-``build/pnr/results/asap7/schio_fhs/base`` and ``build/signoff/schio_fhs``.
-The constraint files and the check stop unless that sign-off run judged
-exactly the DEF of that layout. For release 1.1, ``make release`` writes
-the views into ``build/handoff_1_1`` from the ECO's layout
-(``build/pnr/results/asap7/schio_fhs/eco_1_1``) and the 1.1 sign-off run
-(``build/signoff/schio_fhs-1.1``), and the 1.0 models it compares them
-with into ``build/handoff``.
+``build/pnr/results/asap7/schio_fhs/base`` and
+``build/signoff/schio_fhs-2.0``. The constraint files and the check stop
+unless that sign-off run judged exactly the DEF of that layout. ``make
+release`` writes the views of release 2.0 into ``build/handoff``, and the
+views of release 1.1, whose models it compares them with, in the rebuilt
+1.1 tree (``build/releases/1.1/tree/build/handoff_1_1``).
 
 =========  =====================================================  ============================
 View       Contents                                               Path in ``build/handoff``

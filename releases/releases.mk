@@ -84,13 +84,14 @@ handoff-1.1: gds-1.1
 
 # Timing models of this hand-off against those of release 1.1, table by table, for the integration notes
 MODEL_CHANGES := $(HANDOFF_DIR)/model_changes
+MODEL_THRESHOLD_PS := 1.0
 
 model-changes: handoff-1.1
 	$(MAKE) --no-print-directory $(foreach set,$(HANDOFF_SETS),$(HANDOFF_DIR)/schio_fhs_$(set).lib)
 	mkdir -p $(MODEL_CHANGES)
 	@for set in $(HANDOFF_SETS); do \
 	  python3 flow/handoff_model_diff.py $(call release_tree,1.1)/$(RELEASE_1.1_HANDOFF)/schio_fhs_$$set.lib \
-	    $(HANDOFF_DIR)/schio_fhs_$$set.lib 1.1 > $(MODEL_CHANGES)/$$set.txt || exit 1; \
+	    $(HANDOFF_DIR)/schio_fhs_$$set.lib $(MODEL_THRESHOLD_PS) > $(MODEL_CHANGES)/$$set.txt || exit 1; \
 	  echo "$$set: $$(head -n 1 $(MODEL_CHANGES)/$$set.txt)"; \
 	done
 

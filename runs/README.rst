@@ -55,7 +55,7 @@ Run  Stage reached           Setup SS / FF ps   Hold SS / FF ps    Overflow  DRC
 31b  gates, ICGx5             +163.8 / +432.9    +30.9 / +11.9      -         0    -          -        ``r31_gated_memory_clocks.rst``
 31c  east memories 80 / 37    +192.9 / +432.8    +28.4 / +6.0       -         0    8,093      -        ``r31_gated_memory_clocks.rst``
 32   spares, gates            +197.5 / +378.4    +30.2 / +10.0      1         0    8,126      7:30     ``r32_release_2_0_layout.rst``
-33   east memories 75 / 32    +244.1 / +406.9    +27.4 / +9.7       1         0    8,234      4:40     ``r32_release_2_0_layout.rst``
+33   east memories 75 / 32    +244.1 / +406.9    +27.4 / +9.7       4         0    8,234      4:40     ``r32_release_2_0_layout.rst``
 ===  ======================  =================  =================  ========  ===  =========  =======  ==========================
 
 Runs 1 and 2 list their area from the design area that the flow reports,
