@@ -93,13 +93,16 @@ scan-check: $(CELL_MODELS)/models.f scan-netlist
 	$(call check-run,$(call SCAN_SIM_RUN,$(SCAN_DIR),$(SCAN_DIR)/chains.f),$(SCAN_DIR)/shift.log,SCAN SHIFT PASSED)
 	$(call check-run,$(call SCAN_SIM_RUN,$(SCAN_DIR),$(SCAN_DIR)/chains.f,+xinject),$(SCAN_DIR)/shift_xinject.log,SCAN SHIFT PASSED)
 
-# Cases: one scan flop, and one clock gate, whose scan enable is tied low; and one more point held unknown,
+# Cases: one scan flop, one clock gate and the counter memory's clock gate, whose scan enable is tied low;
+# and one more point held unknown,
 # the scan input of an air-domain flop on chain 7
 scan-check-cases: $(CELL_MODELS)/models.f
 	$(call scan-netlist,$(SCAN_DIR)/bad_flop_enable,$(CURDIR)/tests/cases/scan_bad_flop_enable.tcl)
 	$(call check-case,$(call SCAN_SIM_RUN,$(SCAN_DIR)/bad_flop_enable,$(SCAN_DIR)/bad_flop_enable/chains.f),$(SCAN_DIR)/bad_flop_enable/shift.log,^FAIL  chain)
 	$(call scan-netlist,$(SCAN_DIR)/bad_gate_enable,$(CURDIR)/tests/cases/scan_bad_gate_enable.tcl)
 	$(call check-case,$(call SCAN_SIM_RUN,$(SCAN_DIR)/bad_gate_enable,$(SCAN_DIR)/bad_gate_enable/chains.f),$(SCAN_DIR)/bad_gate_enable/shift.log,^FAIL  chain)
+	$(call scan-netlist,$(SCAN_DIR)/bad_memory_gate_enable,$(CURDIR)/tests/cases/scan_bad_memory_gate_enable.tcl)
+	$(call check-case,$(call SCAN_SIM_RUN,$(SCAN_DIR)/bad_memory_gate_enable,$(SCAN_DIR)/bad_memory_gate_enable/chains.f),$(SCAN_DIR)/bad_memory_gate_enable/shift.log,^FAIL  memory clock u_counters.u_count_mem clk)
 	$(call scan-netlist,$(SCAN_DIR)/xinject_on_chain,$(CURDIR)/tests/cases/scan_xinject_on_chain.tcl)
 	$(call check-case,$(call SCAN_SIM_RUN,$(SCAN_DIR)/xinject_on_chain,$(SCAN_DIR)/xinject_on_chain/chains.f,+xinject),$(SCAN_DIR)/xinject_on_chain/shift.log,^FAIL  chain 7)
 
