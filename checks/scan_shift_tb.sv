@@ -65,6 +65,24 @@ module scan_shift_tb;
   // are held unknown for the whole run (module written with the netlist)
   scan_xinject u_xinject ();
 
+  // The test enable holds every memory's clock gate open in shift, so each
+  // memory clock pin must see each shift edge
+  localparam int MEMORY_CLOCKS = 8;
+  localparam string MEMORY_CLOCK_NAMES [MEMORY_CLOCKS] = '{
+    "u_desc_store.u_desc_bank0 clk", "u_desc_store.u_desc_bank1 clk", "u_desc_store.u_desc_bank2 clk",
+    "u_desc_store.u_desc_bank3 clk", "u_list_table.u_list_mem rclk", "u_list_table.u_list_mem wclk",
+    "u_counters.u_count_mem clk", "u_builder.u_header_mem clk"};
+  int memory_edges [MEMORY_CLOCKS] = '{default: 0};
+
+  always @(posedge dut.\u_desc_store.u_desc_bank0.g_256x128.u_macro .clk) memory_edges[0]++;
+  always @(posedge dut.\u_desc_store.u_desc_bank1.g_256x128.u_macro .clk) memory_edges[1]++;
+  always @(posedge dut.\u_desc_store.u_desc_bank2.g_256x128.u_macro .clk) memory_edges[2]++;
+  always @(posedge dut.\u_desc_store.u_desc_bank3.g_256x128.u_macro .clk) memory_edges[3]++;
+  always @(posedge dut.\u_list_table.u_list_mem.g_128x64.u_macro .rclk) memory_edges[4]++;
+  always @(posedge dut.\u_list_table.u_list_mem.g_128x64.u_macro .wclk) memory_edges[5]++;
+  always @(posedge dut.\u_counters.u_count_mem.g_128x64.u_macro .clk) memory_edges[6]++;
+  always @(posedge dut.\u_builder.u_header_mem.g_64x28.u_macro .clk) memory_edges[7]++;
+
   int length [CHAINS];
   int invert [CHAINS];
   int errors [CHAINS];
@@ -124,10 +142,18 @@ module scan_shift_tb;
         failed++;
       end
     end
+    for (int m = 0; m < MEMORY_CLOCKS; m++) begin
+      if (memory_edges[m] >= cycles - 1) begin
+        $display("PASS  memory clock %s: %0d edges in %0d shift cycles", MEMORY_CLOCK_NAMES[m], memory_edges[m], cycles);
+      end else begin
+        $display("FAIL  memory clock %s: %0d edges in %0d shift cycles", MEMORY_CLOCK_NAMES[m], memory_edges[m], cycles);
+        failed++;
+      end
+    end
     if (failed == 0)
       $display("SCAN SHIFT PASSED");
     else
-      $error("SCAN SHIFT FAILED, %0d chains", failed);
+      $error("SCAN SHIFT FAILED, %0d chains or memory clocks", failed);
     $finish;
   end
 

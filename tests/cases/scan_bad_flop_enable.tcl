@@ -1,8 +1,8 @@
-# Placed layout with the scan enable of one scan flop tied low
+# Placed layout with the scan enable of one scan flop of a chain (not a spare) tied low
 
 set flop ""
 foreach inst [$block getInsts] {
-  if {[string match "SDFH*" [[$inst getMaster] getName]]} {
+  if {[string match "SDFH*" [[$inst getMaster] getName]] && ![string match "spare_*" [$inst getName]]} {
     set flop $inst
     break
   }
