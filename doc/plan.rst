@@ -1707,60 +1707,71 @@ otherwise. An edge that the gate stops therefore changes nothing.
 
 .. list-table::
    :header-rows: 1
-   :widths: 40 14 14 16 16
+   :widths: 36 12 12 14 14 12
 
    * - Clock pin
      - Enable
      - Duty
      - Now (mW)
      - Saving (mW)
+     - Real macro (mW)
    * - ``u_desc_bank0.g_256x128.u_macro/clk``
      - ``ce_in``
      - 0.67%
      - 2.166
      - 2.151
+     - 0.0079
    * - ``u_desc_bank1.g_256x128.u_macro/clk``
      - ``ce_in``
      - 0.69%
      - 2.166
      - 2.151
+     - 0.0079
    * - ``u_desc_bank2.g_256x128.u_macro/clk``
      - ``ce_in``
      - 0.68%
      - 2.166
      - 2.151
+     - 0.0079
    * - ``u_desc_bank3.g_256x128.u_macro/clk``
      - ``ce_in``
      - 0.72%
      - 2.166
      - 2.150
+     - 0.0079
    * - ``u_list_mem.g_128x64.u_macro/rclk``
      - ``ren_in``
      - 2.32%
      - 2.166
      - 2.116
+     - 0.0078
    * - ``u_list_mem.g_128x64.u_macro/wclk``
      - ``wen_in``
      - 1.37%
      - 2.166
      - 2.136
+     - 0.0079
    * - ``u_count_mem.g_128x64.u_macro/clk``
      - ``ce_in``
      - 4.96%
      - 2.166
      - 2.058
+     - 0.0076
    * - ``u_header_mem.g_64x28.u_macro/clk``
      - ``ce_in``
      - 1.09%
      - 2.166
      - 2.142
+     - 0.0079
    * - All eight
      -
      -
      - 17.327
      - 17.056
+     - 0.063
 
-These savings hold for the fakeram views, which charge every clock edge.
+The last column is what a real memory would save at its clock pin alone
+(25 fF, below). These savings hold for the fakeram views, which charge every clock edge.
 A real memory whose chip enable already stops its array spends far less on
 an idle edge, namely the charge of its clock pin and its internal clock
 buffer. The pin is 25 fF in the view, which is 8.0 uW at 0.63 V and the
