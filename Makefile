@@ -105,6 +105,37 @@ power-gate-check-cases:
 	  || { echo "FAIL  the gated small run failed"; tail -n 3 $(POWER_DIR)/gate_cases/gated.txt; exit 1; }
 	@echo "PASS  the gated small run passes"
 
+# Further draws of sign-off's DRC on the final layout, each in a folder of its own, and the windows that the
+# release run's draw and these cover together. Sign-off cuts the die into 23 by 12 windows (its 276) and
+# checks 56 of them in a run; a window file that maps to no window stops the count.
+DRC_SEEDS ?= 22 6 16 2 11 14 15 20 4 27 18 13 12
+DRC_WINDOWS = python3 checks/drc_windows.py 228.96 114.48 23 12
+
+.PHONY: drc-seeds drc-windows drc-windows-cases
+
+drc-seeds: bench-src
+	status=0; \
+	for seed in $(DRC_SEEDS); do \
+	  signoff run $(SIGNOFF_CONFIG) -j 4 --only drc --seed $$seed --out build/signoff/drc_seed$$seed \
+	    > build/signoff/drc_seed$$seed.log 2>&1 || status=1; \
+	  tail -n 1 build/signoff/drc_seed$$seed.log; \
+	done; \
+	$(MAKE) --no-print-directory drc-windows || status=1; \
+	exit $$status
+
+drc-windows:
+	$(DRC_WINDOWS) $(SIGNOFF_DIR)/drc $(foreach seed,$(DRC_SEEDS),build/signoff/drc_seed$(seed)/drc)
+
+# A folder with no window files must stop the count
+drc-windows-cases:
+	rm -rf build/drc_cases
+	mkdir -p build/drc_cases/empty/drc
+	@if $(DRC_WINDOWS) build/drc_cases/empty/drc > build/drc_cases/empty.log 2>&1; then \
+	  echo "FAIL  an empty DRC folder was counted"; exit 1; fi
+	@grep -q "^FAIL  build/drc_cases/empty/drc: no window files" build/drc_cases/empty.log \
+	  || { echo "FAIL  the empty folder failed for another reason"; cat build/drc_cases/empty.log; exit 1; }
+	@echo "PASS  an empty DRC folder is rejected"
+
 # The block against release 1.1, cycle for cycle in every bench run, with the simulator's command lines in
 # tools/lockstep.mk
 include tools/lockstep.mk
@@ -131,7 +162,7 @@ CI_DIR := build/ci
 ci: bench-src
 	mkdir -p $(CI_DIR)
 	signoff run $(SIGNOFF_CONFIG) -j 8 --only lock,design,bench,coverage,mutants --out $(CI_DIR)/signoff
-	$(MAKE) bench-check model-changes-cases power-breakdown-cases power-gate-check-cases
+	$(MAKE) bench-check model-changes-cases power-breakdown-cases power-gate-check-cases drc-windows-cases
 	$(MAKE) lockstep lockstep-cases
 	$(MAKE) formal formal-cases
 	$(MAKE) place

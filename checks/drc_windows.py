@@ -1,0 +1,82 @@
+#!/usr/bin/env python3
+"""Windows of the die that sign-off's DRC runs checked, from the window GDS files they leave.
+
+usage: drc_windows.py DIE_WIDTH_UM DIE_HEIGHT_UM COLUMNS ROWS DRC_FOLDER...
+
+Each DRC_FOLDER is the drc folder of one sign-off run. A window file holds the die clipped to one window
+and a margin, so the bounding box of its clipped layers gives the window. Prints each run's windows, the
+union and a map of the die (# checked, . not), and fails on a folder with no window files, a window file
+whose layers give no box or a box of the wrong size, or a run that does not name its verdict on the drc
+check.
+"""
+import glob
+import json
+import os
+import re
+import sys
+
+import klayout.db as db
+
+# Clipped layers reach this far past the window on each side
+MARGIN_UM = 1.5
+
+
+def fail(message):
+    print(f"FAIL  {message}")
+    sys.exit(1)
+
+
+def window_of(path, pitch_x, pitch_y, columns, rows):
+    layout = db.Layout()
+    layout.read(path)
+    top = layout.top_cell()
+    box = db.DBox()
+    for index in layout.layer_indexes():
+        if layout.get_info(index).layer == 235:
+            continue
+        bounds = top.dbbox_per_layer(index)
+        if bounds.empty() or bounds.width() > pitch_x + MARGIN_UM or bounds.height() > pitch_y + MARGIN_UM:
+            continue
+        box += bounds
+    if box.empty():
+        fail(f"{path}: no clipped layer gives the window")
+    if box.width() < pitch_x * 0.5 or box.height() < pitch_y * 0.5:
+        fail(f"{path}: box {box} is smaller than a window")
+    column = int(box.center().x // pitch_x)
+    row = int(box.center().y // pitch_y)
+    if not (0 <= column < columns and 0 <= row < rows):
+        fail(f"{path}: box {box} lies outside the die")
+    return column, row
+
+
+def main():
+    if len(sys.argv) < 6:
+        sys.exit(__doc__)
+    width, height = float(sys.argv[1]), float(sys.argv[2])
+    columns, rows = int(sys.argv[3]), int(sys.argv[4])
+    pitch_x, pitch_y = width / columns, height / rows
+    union = set()
+    for folder in sys.argv[5:]:
+        files = sorted(glob.glob(os.path.join(folder, "window*.gds")),
+                       key=lambda name: int(re.findall(r"\d+", os.path.basename(name))[0]))
+        if not files:
+            fail(f"{folder}: no window files")
+        windows = [window_of(path, pitch_x, pitch_y, columns, rows) for path in files]
+        if len(set(windows)) != len(windows):
+            fail(f"{folder}: two window files give the same window")
+        report = os.path.join(os.path.dirname(os.path.normpath(folder)), "report.json")
+        try:
+            verdict = json.load(open(report))["checks"]["drc"]["status"]
+        except (OSError, ValueError, KeyError, TypeError):
+            fail(f"{folder}: no verdict of the drc check in {report}")
+        new = set(windows) - union
+        union |= set(windows)
+        print(f"INFO  {folder}: {len(windows)} windows, {len(new)} new, drc {verdict}: "
+              + " ".join(f"{column},{row}" for column, row in sorted(windows)))
+    print(f"INFO  {len(union)} of {columns * rows} windows checked")
+    for row in reversed(range(rows)):
+        print("      " + "".join("#" if (column, row) in union else "." for column in range(columns)))
+
+
+if __name__ == "__main__":
+    main()
