@@ -22,6 +22,7 @@ bench_sim = timeout $(BENCH_TIMEOUT) poppy sim --threads 4 --build-threads 4 --t
 
 # One run, for a planted fault that must fail with a message of its own
 bench-run: bench-src
+	mkdir -p $(BENCH_DIR)
 	$(call bench_sim,$(BENCH_RUN)) > $(BENCH_LOG) 2>&1; status=$$?; \
 	  grep -m 5 -E "ERROR|^BENCH (PASS|FAIL)" $(BENCH_LOG); \
 	  grep -q "^BENCH PASS" $(BENCH_LOG) && [ $$status -eq 0 ]
