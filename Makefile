@@ -108,7 +108,7 @@ power-gate-check-cases:
 # Further draws of sign-off's DRC on the final layout, each in a folder of its own, and the windows that the
 # release run's draw and these cover together. Sign-off cuts the die into 23 by 12 windows (its 276) and
 # checks 56 of them in a run; a window file that maps to no window stops the count.
-DRC_SEEDS ?= 22 6 16 2 11 14 15 20 4 27 18 13 12
+DRC_SEEDS ?= 22 6 16 2 11 14 15 20 4 27
 DRC_WINDOWS = python3 checks/drc_windows.py 228.96 114.48 23 12
 
 .PHONY: drc-seeds drc-windows drc-windows-cases

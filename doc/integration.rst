@@ -55,7 +55,11 @@ Scan                       The same eight chains and ports. Chains 0 to 5
                            hold 1,809 flops each and invert, chain 6 holds
                            535 and chain 7 78 (table under Scan). The spare
                            flops are in no chain
-Timing models              MODELS
+Timing models              The same pins and arcs (3,047 tables in each
+                           model), with new figures: 2,725 (SS) and 2,715
+                           (FF) tables moved by 1.1 ps or more, 256 and 77
+                           by 50 ps or more. The top level must time with
+                           the 2.0 models (see Timing models below)
 =========================  ===================================================
 
 Changes in release 1.1
@@ -426,22 +430,22 @@ and writes that register's arrival into the delay. A maximum input delay is
 the budget plus the late arrival, a maximum output delay the budget less
 it, and the minimum delays take the early arrival in the same way. The
 ``desc`` inputs at SS, with their 560 ps budget and a late arrival of
-290.186 ps, get ``set_input_delay -clock core_clk -max 850.186`` in release
-1.1 (run 29). Each
+272.601 ps, get ``set_input_delay -clock core_clk -max 832.601`` in release
+2.0 (run 34). Each
 file also propagates every clock, since the trees are built.
 
-The arrivals below were measured by ``make release`` (run 29) on the
-ECO's layout with the parasitics of its sign-off run, and written into
-``build/handoff_1_1``. A new layout needs ``make handoff`` again after its
+The arrivals below were measured by ``make release`` (run 34) on the
+layout of release 2.0 with the parasitics of its sign-off run, and written
+into ``build/handoff``. A new layout needs ``make handoff`` again after its
 own sign-off run.
 
 ===========  ==============  ===================  ==============  ===================
 Clock        Mean, SS (ps)   Early / late, SS     Mean, FF (ps)   Early / late, FF
 ===========  ==============  ===================  ==============  ===================
-core_clk     269.200         248.214 / 290.186    154.804         142.068 / 167.541
-cfg_clk      252.562         236.413 / 268.712    155.317         145.417 / 165.911
-air_clk      138.515         129.036 / 147.996    87.624          81.756 / 93.499
-scan_clk     267.512         246.635 / 288.389    154.361         142.664 / 166.058
+core_clk     252.516         232.432 / 272.601    144.120         132.317 / 155.923
+cfg_clk      261.684         244.072 / 279.309    161.550         151.334 / 171.764
+air_clk      141.325         131.717 / 150.932    86.230          80.492 / 91.946
+scan_clk     252.175         232.759 / 271.590    144.536         133.854 / 155.220
 ===========  ==============  ===================  ==============  ===================
 
 ``make handoff-check`` reads each file in its own OpenROAD session, in
@@ -449,21 +453,21 @@ which the helper's folder is covered by an empty file system and any
 ``source`` in the file fails the check. The session times the hand-off DEF
 with sign-off's parasitics of the corner, and every endpoint's worst setup
 and hold slack must lie within 1 ps of that in the sign-off run's timing
-results. In run 29 the largest difference was 0.0016 ps, over 48,069
+results. In run 34 the largest difference was 0.0015 ps, over 48,085
 endpoints in each mode and corner. The worst port slacks of ``func`` from
 that run, equal to sign-off's to 0.001 ps:
 
 =================  =======================  =======================
 Ports              Setup / hold, SS (ps)    Setup / hold, FF (ps)
 =================  =======================  =======================
-``desc_``          344.553 / 53.932         484.901 / 16.684
-``plreq_``         271.191 / 63.282         454.751 / 20.235
-``pldat_``         295.832 / 58.236         446.366 / 14.462
-``mac_``           272.586 / 80.101         486.954 / 29.550
-``axil_``          978.381 / 95.695         1150.213 / 39.547
-air_frame_start    886.699 / 109.980        984.335 / 56.749
-``scan_``          357.537 / 70.197         517.780 / 27.134
-resets (recovery)  976.297                  1111.725
+``desc_``          331.458 / 65.410         460.470 / 25.572
+``plreq_``         269.387 / 76.932         447.168 / 28.543
+``pldat_``         307.234 / 66.249         425.261 / 20.911
+``mac_``           308.423 / 88.115         489.911 / 34.212
+``axil_``          908.849 / 96.030         1139.793 / 48.609
+air_frame_start    895.942 / 116.327        985.034 / 57.719
+``scan_``          408.092 / 68.853         539.782 / 27.426
+resets (recovery)  917.552                  1080.570
 =================  =======================  =======================
 
 Timing models
@@ -481,37 +485,54 @@ shift clock on each pin (``flow/handoff_shift_model.sed``). Their arcs then
 start at the pin that clocks the register, ``cfg_clk`` for chain 6 and
 ``air_clk`` for chain 7. The port registers and their arcs are the same in
 both modes, and the ``func`` and ``shift`` models of layout run 24 differed
-by under 0.001 ps. Some figures read from the models of release 1.1 by
-``make handoff-check`` in run 29, at the fastest slews and the least load,
-with release 1.0's models of the same run beside them:
+by under 0.001 ps. Some figures read from the models of release 2.0 by
+``make handoff-check`` in run 34, at the fastest slews and the least load,
+with release 1.1's of run 29 beside them:
 
 ==============================================  ===============  ===============
-Arc (ps)                                        SS, 1.1 (1.0)    FF, 1.1 (1.0)
+Arc (ps)                                        SS, 2.0 (1.1)    FF, 2.0 (1.1)
 ==============================================  ===============  ===============
-``core_clk`` to ``mac_tvalid``, faster group    463.7 (402.7)    250.3 (221.8)
-``core_clk`` to ``mac_tvalid``, slower group    515.1 (510.0)    285.6 (283.9)
-``desc_tvalid`` setup to ``core_clk``           -50.3 (-50.3)    -49.4 (-49.4)
-``desc_tvalid`` hold to ``core_clk``            122.4 (122.4)    87.7 (87.7)
+``core_clk`` to ``mac_tvalid``, faster group    408.1 (463.7)    221.7 (250.3)
+``desc_tvalid`` setup to ``core_clk``           -21.8 (-50.3)    -32.6 (-49.4)
+``desc_tvalid`` hold to ``core_clk``            91.1 (122.4)     70.2 (87.7)
 ==============================================  ===============  ===============
 
 Each clocked output has two timing groups to its clock pin: the first,
 with ``sdf_cond : "1'b1"``, holds the smaller delays, and a top's timer
-takes the smaller for hold and the larger for setup. The 1.0 figures of
-``desc_tvalid`` are those that ``make eco-model-changes`` found unchanged
-to 1 ps in run 29 (and that the check read from layout run 24's models).
+takes the smaller for hold and the larger for setup.
 
-``mac_tvalid`` is the one output whose faster group moved by more than
-8 ps: its port gate reads the register ``u_builder.u_merge.mac_tvalid``,
-whose output the ECO also gives to the new ``builder_idle`` logic, one
-load more (6 against 5). In sign-off's timing of run 29 the port's hold
-slack is then 223.8 ps at SS and 104.3 ps at FF, both from that register,
-and its setup slack 396.5 and 547.8 ps, from the core reset synchronizer's
-second stage, whose path the slower group carries. Against the 1.0 model,
-a top gains 61 ps (SS) and 28 ps (FF) of hold on the ``mac_tvalid`` path
-into the MAC and loses up to 5.2 ps (SS) of setup on it.
+``make model-changes`` compares each model of release 2.0 with the model
+of release 1.1 of the same mode and corner, table by table, with the
+release's own views of 1.1 written in its rebuilt tree. In run 34 the
+models held the same 540 pins and the same 3,047 tables as 1.1's. A new
+layout moves nearly all of them: 2,725 tables moved by 1.1 ps or more at SS
+and 2,715 at FF (``func``; ``shift`` alike), 256 and 77 of them by 50 ps or
+more. (That run's threshold was 1.1 ps; the target now takes 1.0 ps.) The
+changes that matter most to the top level, at SS (FF in parentheses):
+
+- The minimum-period arcs fell with the block's own worst paths:
+  ``core_clk`` from 1102.0 to 997.2 ps (662.6 to 610.9), ``cfg_clk`` from
+  1498.4 to 1328.5 ps (709.0 to 644.8), ``air_clk`` from 1046.3 to
+  981.9 ps (514.6 to 488.3).
+- Clock-to-output delays moved by -192.8 to +160.6 ps (-75.5 to
+  +55.3), the largest on ``scan_out[6]`` (earlier) and ``axil_bvalid``
+  (later). The faster group of ``mac_tvalid`` is 55.7 ps (28.6 ps) shorter,
+  so a top that met hold on that path with 1.1's model must time it again.
+- Setup constraints moved by -132.7 to +130.9 ps (-70.8 to +48.6), hold
+  constraints by -120.2 to +62.7 ps (-52.3 to +25.9), the largest on
+  ``cfg_rst_n`` and ``axil_rready``.
+
+The port budgets of the specification hold in both releases, so a top that
+kept to the budgets closes with either. One that relied on slack beyond the
+budgets must run its timing again with the 2.0 models; ``build/handoff/
+model_changes/`` lists every table.
 
 LEF abstract
 ~~~~~~~~~~~~
+
+The LEF and the pin table of release 2.0 are byte for byte those of
+release 1.1 (run 34 against run 29), so the top's floorplan and routing
+need no change.
 
 The LEF blocks every layer from M1 to M9 over the whole die, since the top
 must route nothing across the block, except around the signal pins. On
@@ -547,8 +568,8 @@ Limits of the views
   arrival and each minimum delay from its early one, and the files do the
   same. Against a count from the mean itself that is pessimistic for the
   inputs and optimistic for the outputs by half the spread between early
-  and late, 21.0 ps on ``core_clk`` at SS and 12.7 ps at FF in run 29
-  (21.7 and 12.3 ps in layout run 24).
+  and late, 20.1 ps on ``core_clk`` at SS and 11.8 ps at FF in run 34
+  (21.0 and 12.7 ps in release 1.1, run 29).
 - ``VDD`` and ``VSS`` stay under the M9 obstruction.
 - The abstract shows the pin alone inside its pocket. The block's own
   wires on the neighbouring tracks there are not in it, which is safe
