@@ -754,6 +754,19 @@ whose 4.2 mW left the straps over it along M6 for up to 10.8 um. At a
 10.8 um mesh sign-off reads 2.46% on VDD and 2.50% on VSS (layout run 24,
 an estimate that rests on the memories' stated power).
 
+Result
+~~~~~~
+
+Layout run 33, which the release runs rebuilt exactly, draws 34.50 mW on
+the workload at SS (sign-off's power check), against 51.55 mW for release
+1.1 and the goal of 41.2 mW. The memory clock pins fell from 17.33 to
+0.27 mW, 17.06 mW as estimated, and each pin toggled in exactly its
+enable's share of the cycles (``make power-gate-check``). Everything else
+moved by under 0.1 mW: the new tree and the spare cells added 0.03 mW to
+the clock tree and gates and 0.01 mW to the flops, and the hold buffers and
+other logic drew 0.03 mW less. Measure (b) stays in reserve, and the saving
+holds for the memories' views only (review row P1).
+
 Spare cells
 -----------
 

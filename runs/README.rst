@@ -56,6 +56,8 @@ Run  Stage reached           Setup SS / FF ps   Hold SS / FF ps    Overflow  DRC
 31c  east memories 80 / 37    +192.9 / +432.8    +28.4 / +6.0       -         0    8,093      -        ``r31_gated_memory_clocks.rst``
 32   spares, gates            +197.5 / +378.4    +30.2 / +10.0      1         0    8,126      7:30     ``r32_release_2_0_layout.rst``
 33   east memories 75 / 32    +244.1 / +406.9    +27.4 / +9.7       4         0    8,234      4:40     ``r32_release_2_0_layout.rst``
+34   2.0 release, clean      +254.5 / +425.3    +32.2 / +12.6      4         0    8,234      100:54   ``r34_release_2_0.rst``
+35   2.0 release, clean      +254.5 / +425.3    +32.2 / +12.6      4         0    8,234      RUN35T   ``r34_release_2_0.rst``
 ===  ======================  =================  =================  ========  ===  =========  =======  ==========================
 
 Runs 1 and 2 list their area from the design area that the flow reports,
@@ -86,6 +88,9 @@ and their slacks are the flow's before the ECO stage (``6_1_eco_before.rpt``).
 Runs 32 and 33 are the release 2.0 layout with spare cells and gated memory
 clocks, 32 from the floorplan and 33 from the clock tree step, both on 8
 threads, with the slacks before the ECO stage, which then mended the hold
-at FF. The full sign-off of each release and the commit
+at FF. Runs 34 and 35 are ``make release`` of commits 5501f41 and 15131bc
+from a clean clone, which rebuilt run 33's DEF exactly; their slacks are
+sign-off's, and their times count everything from synthesis to the model
+comparison. The full sign-off of each release and the commit
 it was run from are given in the README, with the figures in
 ``runs/signoff.csv``.
