@@ -13,8 +13,8 @@ for cycle, with each memory's clock gated by its enable, which cuts the
 workload power from 51.5 to 34.5 mW at SS. It drops in for release 1.1: the
 die, ports, pin shapes and pin order are 1.1's, which sign-off's frozen
 check compares with 1.1's final DEF. Figures of release 2.0 below are from
-sign-off's record run of layout run 33 and from the release run 34, which
-rebuilt the same layout (the README names the commit of each release).
+sign-off's record run of layout run 33 and from the release runs 34 and
+35, which rebuilt the same layout (the README names the commit of each release).
 Figures of release 1.1 are from its release run 29. Figures that rest on
 the memories' typical-only views are estimates.
 
@@ -56,9 +56,9 @@ Scan                       The same eight chains and ports. Chains 0 to 5
                            535 and chain 7 78 (table under Scan). The spare
                            flops are in no chain
 Timing models              The same pins and arcs (3,047 tables in each
-                           model), with new figures: 2,725 (SS) and 2,715
-                           (FF) tables moved by 1.1 ps or more, 256 and 77
-                           by 50 ps or more. The top level must time with
+                           model), with new figures: 2,756 (SS) and 2,742
+                           (FF) tables moved by 1 ps or more, 256 and 77
+                           by 50 ps or more (run 35). The top level must time with
                            the 2.0 models (see Timing models below)
 =========================  ===================================================
 
@@ -503,12 +503,12 @@ takes the smaller for hold and the larger for setup.
 
 ``make model-changes`` compares each model of release 2.0 with the model
 of release 1.1 of the same mode and corner, table by table, with the
-release's own views of 1.1 written in its rebuilt tree. In run 34 the
+release's own views of 1.1 written in its rebuilt tree. In run 35 the
 models held the same 540 pins and the same 3,047 tables as 1.1's. A new
-layout moves nearly all of them: 2,725 tables moved by 1.1 ps or more at SS
-and 2,715 at FF (``func``; ``shift`` alike), 256 and 77 of them by 50 ps or
-more. (That run's threshold was 1.1 ps; the target now takes 1.0 ps.) The
-changes that matter most to the top level, at SS (FF in parentheses):
+layout moves nearly all of them: 2,756 tables moved by 1 ps or more at SS
+and 2,742 at FF (``func``; ``shift`` alike), 256 and 77 of them by 50 ps or
+more. The changes that matter most to the top level, at SS (FF in
+parentheses):
 
 - The minimum-period arcs fell with the block's own worst paths:
   ``core_clk`` from 1102.0 to 997.2 ps (662.6 to 610.9), ``cfg_clk`` from

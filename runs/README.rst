@@ -57,7 +57,7 @@ Run  Stage reached           Setup SS / FF ps   Hold SS / FF ps    Overflow  DRC
 32   spares, gates            +197.5 / +378.4    +30.2 / +10.0      1         0    8,126      7:30     ``r32_release_2_0_layout.rst``
 33   east memories 75 / 32    +244.1 / +406.9    +27.4 / +9.7       4         0    8,234      4:40     ``r32_release_2_0_layout.rst``
 34   2.0 release, clean      +254.5 / +425.3    +32.2 / +12.6      4         0    8,234      100:54   ``r34_release_2_0.rst``
-35   2.0 release, clean      +254.5 / +425.3    +32.2 / +12.6      4         0    8,234      RUN35T   ``r34_release_2_0.rst``
+35   2.0 release, clean      +254.5 / +425.3    +32.2 / +12.6      4         0    8,234      83:51    ``r34_release_2_0.rst``
 ===  ======================  =================  =================  ========  ===  =========  =======  ==========================
 
 Runs 1 and 2 list their area from the design area that the flow reports,

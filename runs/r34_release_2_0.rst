@@ -66,7 +66,30 @@ included.
 Run 35
 ------
 
-RUN35
+Run 35 rebuilt the same DEF (MD5 4099fd5f) and release 1.1's, and signed
+off::
+
+   PASS  faults       10 of 10 items passed, 1965 s
+   PASS  record       23 of 23 items passed, 0 s
+   SIGNOFF PASS schio_fhs-2.0: 31 passed; not applicable: antenna, rebuilt, levels
+
+Every fault was caught, ``frames_accept_late`` by the message of the own
+bench run and the three of the memory gates by the bench. The own checks
+passed as in run 34, the scan check with each memory clock pin at 3,682 of
+3,682 shift edges, and the pin skew check gave the same limits (25.1 ps
+later, 37.4 ps earlier, FF). The four proofs, the twelve own bench runs
+(2,915 lists, pop to first beat at most 7 cycles), the final netlist's
+equivalence and the memory clock gating of sign-off's power run passed.
+The hand-off check passed again (every endpoint within 0.0015 ps of
+sign-off's), and the model comparison, now at 1.0 ps, found the same pins
+and tables as 1.1's with 2,756 (SS) and 2,742 (FF) tables moved by 1.0 ps or
+more in each mode, 256 and 77 of them by 50 ps or more::
+
+   func_ss: INFO  arcs: 3047 old, 3047 new, 0 gone, 0 added, 2756 moved by 1.0 ps or more (times in ps)
+   func_ff: INFO  arcs: 3047 old, 3047 new, 0 gone, 0 added, 2742 moved by 1.0 ps or more (times in ps)
+
+The LEF abstract equals 1.1's byte for byte. The run took 84 minutes
+(5,031 s) on 8 threads, with other work on the machine.
 
 Figures
 -------

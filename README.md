@@ -13,151 +13,214 @@ seven memory macros and about 48,000 cells.
 
 ![Routed layout](doc/layout.png)
 
-**Status: release 1.1 signed off.** `make release` of commit 611c4e2 from a
-clean clone (run 29) gave `SIGNOFF PASS schio_fhs-1.1: 31 passed; not
-applicable: antenna, rebuilt, levels`, with sign-off's frozen check judged
-against the rebuilt 1.0 layout, and every own check, proof, own bench run,
-the ECO netlist's equivalence and the hand-off check passed. Release 1.1 takes a new frame size
-(`MTU`, `PRB_BYTES`, `COMP`, or the new `FRAME_SIZE` word) between lists
-instead of at once, so that a frame size written under traffic no longer
-breaks the frames in flight (Schio-FHS interface, Frame size changes). It is
-a functional ECO on the routed layout of release 1.0: `rtl/` and the layout
-scripts still build the signed-off 1.0 layout, the RTL change is the patch
-`eco/rtl.patch`, and a scripted stage brings the new logic into that layout
-with every 1.0 cell locked (Schio-FHS plan, Release 1.1). The list of
-pending items (`signoff/pending`) is empty. An excerpt of the release run is
-in `runs/signoff_excerpt.txt`.
+**Status: release 2.0 signed off.** `make release` of commit 15131bc from
+a clean clone (run 35) gave `SIGNOFF PASS schio_fhs-2.0: 31 passed; not
+applicable: antenna, rebuilt, levels`, with the power goal met and
+sign-off's frozen check judged against release 1.1's final DEF, and every
+own check, proof, own bench run, the final netlist's equivalence and the
+hand-off check passed. Release 2.0 draws 34.5 mW on the workload at SS
+against release 1.1's 51.5 mW, 33% less (its goal is at most 41.2 mW),
+with the same function as 1.1 cycle for cycle. It gates each memory port's
+clock by its enable and is a new layout from its RTL, with 552 spare cells,
+on the die, ports, pins and pin order of release 1.1, which sign-off's
+frozen check compares with 1.1's final DEF. The saving is what the
+memories' views charge for idle clock edges, and a real memory whose chip
+enable already stops its array would save much less (Open items). The
+release runs are recorded in `runs/r34_release_2_0.rst` (run 35 signed
+off; run 34 failed one fault item), with an excerpt of run 35's sign-off in
+`runs/signoff_excerpt.txt`. The list of pending items
+(`signoff/pending`) is empty.
 
 ## Targets and results
 
-Figures are from the release run of commit 611c4e2 (run 29,
-`runs/r29_release_1_1.rst`), which rebuilt layout run 24 and ran the ECO
-of the 1.1 RTL (`runs/README.rst`, `runs/signoff.csv`). The memories have typical-only
-timing and power views, so every timing, power and IR figure is an
-estimate. Release 1.0's figures are in its record
-(`runs/r25_release_1_0.rst`).
+Figures are from sign-off's record run of layout run 33 and the project's
+own checks on it (`runs/r32_release_2_0_layout.rst`); release runs 34 and
+35 rebuilt that layout from clean clones, DEF for DEF, and gave the same
+figures (`runs/r34_release_2_0.rst`). The memories have typical-only timing and
+power views, so every timing, power and IR figure is an estimate. The
+figures of releases 1.0 and 1.1 are in their records
+(`runs/r25_release_1_0.rst`, `runs/r29_release_1_1.rst`).
 
 | Target (specification) | Limit | Result | Judged by |
 |---|---|---|---|
 | Clock, core_clk | 805.664 MHz | met | sign-off slack |
-| Setup slack, func, SS / TT / FF | >= 0 | +169.4 / +390.0 / +446.4 ps, TNS 0 | sign-off slack |
-| Hold slack, func, SS / TT / FF | >= 0 | +30.5 / +20.0 / +11.8 ps, TNS 0 | sign-off slack |
-| Setup slack, shift, SS / TT / FF | >= 0 | +976.3 / +1062.8 / +1111.7 ps, TNS 0 (reset ports, 1.24 ns bound) | sign-off slack |
-| Hold slack, shift, SS / TT / FF | >= 0 | +30.5 / +20.0 / +11.8 ps, TNS 0 | sign-off slack |
+| Setup slack, func, SS / TT / FF | >= 0 | +254.5 / +385.3 / +425.3 ps, TNS 0 | sign-off slack |
+| Hold slack, func, SS / TT / FF | >= 0 | +32.2 / +20.7 / +12.6 ps, TNS 0 | sign-off slack |
+| Setup slack, shift, SS / TT / FF | >= 0 | +917.6 / +1020.6 / +1080.6 ps, TNS 0 (reset ports, 1.24 ns bound) | sign-off slack |
+| Hold slack, shift, SS / TT / FF | >= 0 | +32.2 / +20.7 / +12.6 ps, TNS 0 | sign-off slack |
 | Port budgets from the mean clock arrival | as specified | met | sign-off slack and sdc |
-| Port register skew, core_clk, SS | <= 62 ps | 17.3 ps | sign-off clocks |
-| Clock-pin slew at TT | <= 60 ps | 32.8 ps | sign-off clocks |
-| core_clk insertion delay, offsets aside, SS / FF | <= 350 ps | 312.0 / 179.6 ps | own clock check |
-| Spread at flops, offsets aside, SS / FF | <= 80 ps | core_clk 31.6 / 19.2, cfg_clk 10.4 / 11.0, air_clk 0.5 / 1.6 ps | own clock check |
-| Memory clock offsets, SS / FF | plan 100 / 53 ps, within 15, at most 150 | 95.4 to 101.3 / 48.0 to 53.9 ps | own clock check |
-| Insert-key offset, SS / FF | plan 50 / 27 ps, within 15, at most 150 | 45.6 to 48.3 / 25.3 to 27.9 ps | own clock check |
-| Hold buffers | < 8% of cell area | 3.30% (3,820 cells, 266.7 um2) | own cell check |
-| SLVT cells | <= 32% | 1.73% (998 of 57,629) | own cell check |
-| Outline | 2:1, die at most 26,500 um2 | 228.96 x 114.48 um die (26,211 um2), 220.32 x 110.16 um core, as 1.0 | sign-off goals and frozen |
-| Pins, pin order, placement, clock tree of 1.0 | unchanged but for the ECO's listed cells | met: 419 cells added, 57 removed, 0 resized or moved, 831 nets rerouted | sign-off frozen |
-| Pin sides and order | south streams, west control | met, as 1.0 | sign-off frozen, own layout check (1.0) |
+| Port register skew, core_clk, SS | <= 62 ps | 11.6 ps | sign-off clocks |
+| Clock-pin slew at TT | <= 60 ps | 29.3 ps | sign-off clocks |
+| core_clk insertion delay, offsets aside, SS / FF | <= 350 ps | 297.8 / 167.1 ps | own clock check |
+| Spread at flops, offsets aside, SS / FF | <= 80 ps | core_clk 45.7 / 24.8, cfg_clk 13.8 / 9.1, air_clk 1.9 / 2.0 ps | own clock check |
+| Memory clock offsets, west (banks 0 and 1, list memory), SS / FF | plan 100 / 53 ps, within 15, at most 150 | 94.3 to 101.8 / 47.8 to 50.7 ps | own clock check |
+| Memory clock offsets, east (banks 2 and 3, counter and header memories), SS / FF | plan 75 / 32 ps, within 15, at most 150 | 67.3 to 77.5 / 25.3 to 34.2 ps | own clock check |
+| Insert-key offset, SS / FF | plan 50 / 27 ps, within 15, at most 150 | 44.1 to 46.6 / 24.1 to 26.6 ps | own clock check |
+| Hold buffers | < 8% of cell area | 3.48% (4,034 cells, 286.7 um2) | own cell check |
+| SLVT cells | <= 32% | 1.53% (892 of 58,278) | own cell check |
+| Outline | 2:1, die at most 26,500 um2 | 228.96 x 114.48 um die (26,211 um2), 220.32 x 110.16 um core, as 1.1 | sign-off goals and frozen |
+| Ports, pins, pin order, outline of 1.1 | unchanged | 0 changes of each against 1.1's final DEF | sign-off frozen |
 | Signal layers | M1 to M7 | met | sign-off routing |
-| Routing | clean | 0 router violations after the ECO's routing | ECO stage |
-| Static IR drop at SS | <= 3% per rail | 2.5% (15.75 mV) | sign-off ir |
-| DRC, LVS, routing | clean | 0 sign-off DRC markers judged (56 of 276 windows), LVS, routing and electrical clean (worst slew 0.2617 ns against 0.32 ns at SS) | sign-off |
+| Routing | clean | 0 router violations | sign-off routing |
+| Static IR drop at SS | <= 3% per rail | 1.26% (7.96 mV) | sign-off ir |
+| DRC, LVS, routing | clean | 0 sign-off DRC markers judged in every draw (DRC coverage below), LVS, routing and electrical clean (worst slew 0.2497 ns against 0.32 ns at SS) | sign-off |
 | Paced MAC rate, workload run | 99.0 to 100.5 Gb/s | 100.23 Gb/s | sign-off bench |
-| Pop to first MAC beat | <= 7 cycles | every list (2,915 over the twelve runs), worst 7; the RTL assertion `pop_to_first_beat` in every sign-off run | RTL assertion, own bench runs |
-| Frame size taken between lists, wait bounds | as specified | met in all twelve own runs (`make eco-bench-check`) | own bench runs |
-| Cells | about 50,000 (limit 100,000) | 47,979 synthesized (sign-off's count), 57,629 placed | sign-off size |
-| Power, workload at SS | none | 51.5 mW (44.2 mW memories) | sign-off power |
+| Pop to first MAC beat | <= 7 cycles | every list in the twelve own bench runs, worst 7; the RTL assertion `pop_to_first_beat` in every sign-off run | RTL assertion, own bench runs |
+| Same ports as release 1.1, cycle for cycle | equal | equal in all twelve bench runs (`make lockstep`) | own lockstep runs |
+| Cells | about 50,000 (limit 100,000) | 48,144 synthesized (sign-off's count), 58,278 placed, 552 of them spare | sign-off size |
+| Power, workload at SS | at most 41.2 mW (release 2.0 goal) | 34.5 mW (27.2 mW memories), against 51.5 mW in release 1.1 | sign-off power and goals |
+| Memory clocks gated | each pin only in cycles of its enable | 0.0067 to 0.0496 edges a cycle, each equal to its enable's duty | own power check |
 | Coverage, lines / branches | >= 90% | 100.0% / 99.8% (4 walker branches excluded by proof, `fhs_builder.sv:483` uncovered) | sign-off coverage |
 | Mutants, all / control | 26 of 30 / 14 of 20 | 27 / 19 | sign-off mutants |
-| Block faults | each caught | 7 of 7 caught (the timing fault in release runs only) | sign-off faults |
-| Equivalence, netlist to RTL | equal | equal: ECO netlist to the 1.1 synthesis and to the 1.1 RTL (sign-off), and to the RTL by equivalence (`make eco-equiv`) | sign-off equiv and rtl, own |
-| Scan shift through 8 chains | intact | passes with the 34 new flops stitched in, also with the 51 hold-cut capture points held unknown | own scan check |
-| No control output unknown after reset | none | passes on the 1.1 RTL and the ECO's netlist | own reset check |
-| core_clk / cfg_clk pin skew the top may allow | none | cfg_clk at most 19.2 ps later or 28.0 ps earlier (FF) | own pin skew check |
-| Hand-off views | stand alone, consistent | pass: 4 constraint files, every endpoint within 0.0016 ps of sign-off, 540 pins, 4 models; 3,047 model tables as in 1.0, 304 (SS) and 165 (FF) moved by 1 ps or more | own hand-off check |
+| Block faults | each caught | 10 of 10 caught (the timing fault in release runs only) | sign-off faults |
+| Equivalence, netlist to RTL | equal | equal: final netlist to the synthesis and to the RTL (sign-off), and to the RTL by equivalence (`make final-equiv`) | sign-off equiv and rtl, own |
+| Scan shift through 8 chains | intact | passes (six chains of 1,809 flops, 535 and 78), also with the 51 hold-cut capture points held unknown | own scan check |
+| No control output unknown after reset | none | passes on the RTL and the final netlist | own reset check |
+| core_clk / cfg_clk pin skew the top may allow | none | cfg_clk at most 25.1 ps later or 37.4 ps earlier (FF) | own pin skew check |
+| Hand-off views | stand alone, consistent | pass (runs 34 and 35): 4 constraint files, every endpoint within 0.0015 ps of sign-off, 540 pins, 4 models of the same 3,047 tables as 1.1's (2,756 at SS and 2,742 at FF moved by 1 ps or more, run 35), LEF and pin table equal to 1.1's | own hand-off check |
 
 The skew schedule, with the paths each offset serves and the hold-buffer
-area, is in `doc/skew_schedule.rst` (release 1.1's layout). The formal
-proofs behind the coverage exclusions are described in `doc/formal.rst`.
-What the top level needs, with the hand-off views, the pin skew limits and
-what changed in 1.1, is in `doc/integration.rst`.
+area, is in `doc/skew_schedule.rst` (run 33). Where the power goes and what
+each measure saved is in the power section of the plan, and what the top
+level needs, with the hand-off views, the pin skew limits and what changed
+in 2.0, in `doc/integration.rst`. The formal proofs behind the coverage
+exclusions are described in `doc/formal.rst`.
+
+### Power
+
+| Power at SS, workload (mW) | Release 1.1 (run 29) | Release 2.0 (run 33) | Plan's estimate |
+|---|---|---|---|
+| Memories, fixed figures | 26.000 | 26.000 | 26.000 |
+| Memory clock pins | 17.327 | 0.271 | 0.271 |
+| Memory views, other pins and leakage | 0.905 | 0.906 | 0.905 |
+| Flops | 4.193 | 4.201 | 4.193 |
+| Clock tree and gates | 2.410 | 2.441 | 2.412 |
+| Other cells | 0.710 | 0.682 | 0.710 |
+| Block | 51.547 | 34.501 | 34.49 |
+
+The only measure taken, gating each memory's clock by its enable, saved
+17.06 mW at the clock pins, as estimated (`make power-breakdown`). Each
+pin now toggles in 0.7% to 5.0% of the workload's cycles, exactly its
+enable's duty (`make power-gate-check`). The 552 spare cells and the new
+tree moved the rest by under 0.1 mW.
+
+### DRC coverage
+
+Sign-off's DRC cuts the die into 276 windows of about 10 um (23 by 12) and
+runs the deck on 56 of them in a run, drawn from the run's seed. Beside the
+release run's own draw, ten further draws ran on layout run 33, whose GDS
+has the same content as the release's (`make drc-seeds`, seeds 22, 6, 16,
+2, 11, 14, 15, 20, 4 and 27, each with its own `--out`, 17 to 20 minutes a
+draw on 4 threads). Every draw passed with 0 judged markers (40,122 to
+42,083 markers in the rules that stock blocks break too, not judged).
+`make drc-windows` maps each draw's window files to the die: together they
+checked 198 of the 276 windows (`runs/drc_coverage.txt`):
+
+    ...##..##...##...######
+    ...###.##..###...######
+    #####..##...##...######
+    #####..##..###.########
+    #####.###...##.########
+    ######.##..###########.
+    #####..##...##..#####..
+    #####..##..###.####....
+    #####..##...##.######..
+    #########.############.
+    ..###################..
+    ..###################..
+
+(`#` checked, `.` not; north at the top, the clock and register pins on
+the west edge.) The seeds were chosen from 27 draws whose windows were read
+before their deck ran: those draws reached 209 windows in all, so the
+sampler draws the windows over the memories (the columns of dots) rarely
+or never. The 78 windows left are not checked, and the die is not covered.
 
 ## Releases
 
 | Release | Commit | Contents |
 |---|---|---|
 | 1.0 | bc67f58 | Layout run 24 from the RTL frozen at eedf347. GDS, DEF, LEF abstract, Liberty models and stand-alone SDC of the `func` and `shift` modes at SS and FF, netlist, SPEF and pin table. Signed off by `make release` at that commit (record in `runs/r25_release_1_0.rst`). |
-| 1.1 | 611c4e2 | Frame size taken between lists, `FRAME_SIZE` at 0x02C and `STATUS[2]`, the pop-to-first-beat assertion widened to every list. An ECO on the rebuilt 1.0 layout: 419 cells added, 57 removed, 0 resized or moved, 831 nets rerouted (sign-off's frozen figures). The same views, written by `make release` into `build/handoff_1_1`, with their timing models compared to 1.0's. Signed off by `make release` at that commit (record in `runs/r29_release_1_1.rst`; the failed release run 28 of 45a4687 in `runs/r28_release_1_1.rst`). |
+| 1.1 | 611c4e2 | Frame size taken between lists, `FRAME_SIZE` at 0x02C and `STATUS[2]`, the pop-to-first-beat assertion widened to every list. An ECO on the rebuilt 1.0 layout: 419 cells added, 57 removed, 0 resized or moved, 831 nets rerouted (sign-off's frozen figures). Signed off by `make release` at that commit (record in `runs/r29_release_1_1.rst`). |
+| 2.0 | 15131bc | Memory clocks gated by their enables: 34.5 mW on the workload at SS against 51.5 mW. A new layout from the 2.0 RTL with 552 spare cells, on 1.1's die, ports, pins and pin order. The same views, written by `make release` into `build/handoff`, with their timing models compared to 1.1's. Signed off by `make release` at that commit (record in `runs/r34_release_2_0.rst`). |
 
-Release 1.1 is built from `rtl/` and `eco/*.patch`. The 1.0 RTL and
-scripts are kept in this repository, so `make gds` here rebuilds the 1.0
-layout, and `make signoff` checks that its final DEF has the released MD5
-sum (`eco/start.md5`, the sum in release 1.0's record) before the ECO
-starts from it. Release 1.0 itself is made by `make release` at its own
-commit; `make gds` in a clean clone of bc67f58 rebuilt its layout with the
-released MD5 sum alongside run 29 (`runs/r29_release_1_1.rst`).
+`rtl/` holds the RTL of release 2.0, and the repository builds release 2.0.
+Releases 1.0 and 1.1 are rebuilt from this checkout's files:
+`releases/1.0.patch` and `releases/1.1.patch` take a copy of the checkout
+to the files of commits bc67f58 and 611c4e2, and `releases/*.md5` list
+every file that the copy must then hold, with its sum
+(`releases/write_patches.sh` writes both from git, and must run whenever a
+file that they cover changes). `make gds-1.0` and `make gds-1.1` build each
+copy in `build/releases` with its own targets and check its final DEF
+against the released MD5 sum; `make ci-1.0` and `make ci-1.1` run the
+design and bench checks of each. `make signoff` builds release 1.1, whose
+final DEF is the start of the frozen check.
 
 ## Open items and known gaps
 
 Nothing is pending. These gaps remain and are written down where they apply:
 
-- **Frame size bound at the pop.** Lists waiting in the sorter when the host
-  writes a new frame size are sent with it. The interface gives the host's
-  procedure (review row F2); binding at list open would need a tag in the
-  list table and the sorter.
+- **The saving holds for the memories' views.** The views charge 1.345 pJ
+  for every clock edge whether the memory is enabled or not, and the gates
+  remove that charge. A memory whose chip enable already stops its array
+  would save about 0.06 to 0.9 mW (Schio-FHS plan, Release 2.0: power;
+  review row P1), so on silicon the block would stay near 50 mW. No power
+  run with views that charge only enabled edges was made. The figure also
+  holds for the workload run alone.
+- **Frame size restarted under a list in a cfg reset (RTL fault, kept from
+  1.1).** In a cfg reset the registers apply the frame size at every
+  `cfg_clk` edge at which `list_idle` is high, and at that edge `list_idle`
+  does not yet show a pop planned in the core cycle before it. A cfg reset
+  that falls in the `cfg_clk` cycle at whose closing edge a pop is claimed
+  therefore restarts `PRB_PER_FRAME` under the popped list, whose sections
+  then leave as single frames: a 100-PRB section as one 4,834-byte frame
+  with `MTU` 1500 (Schio-FHS interface, Frames). Release 2.0 keeps 1.1's
+  function cycle for cycle, so it has the fault too. `make
+  cfg-reset-pop-check` fails on it in phase 1 at offsets 4 and 5; it is a
+  listed miss, outside `own-checks` and CI, until the RTL is corrected in a
+  release of its own.
+- **List table read beside a write of the same word (review row P3).** Two
+  lists share a list-table word, and a read of one half in the edge that
+  writes the other half returns the old word in the model. The design
+  relies on that; a register file may not. `make list-collision-check`
+  fails with a model that returns noise on such a collision (22 of 44
+  appends dropped) and is a listed miss until the macro's behaviour is
+  known.
+- **DRC coverage.** Sign-off's DRC draws 56 windows of the die's 276 in a
+  run. The release run and ten further draws checked 198 of them, all clean; the 78
+  others, most of them over the memories, which no probed draw reached, were
+  not checked (see DRC coverage).
+- **Surviving mutants.** The three of 1.0 (the Gray synchronizer's reset
+  term, the sorter's sweep, the list table's `read_upper` on idle cycles)
+  and `!pop_plan` stuck at 1 in `list_idle`. The README of release 1.1
+  said no test could see the last one. That was wrong: it changes the MAC
+  stream when a cfg reset falls in the two core cycles after a pop is
+  planned at a `cfg_clk` edge, and `make cfg-reset-pop-check-cases` shows
+  it failing in phase 0 at offsets 5 and 6, where the RTL passes. The same
+  test fails on the RTL itself in phase 1 (the fault above), so it cannot
+  stand in the suite, and sign-off's locked bench has no reset at that
+  moment, so sign-off still counts the mutant as surviving. No proof was
+  written, since the mutant is observable. Mutant 106 of 1.0 is caught only
+  through a test's own stimulus check.
 - **Pops seen only in own runs.** Sign-off's bench, mutant and gate-level
   runs see the ports alone, so the checks on lists popped while a change
   waits, the hold in a cfg reset and the wait bounds run only in the
-  project's own RTL runs (`make eco-bench-check`, in CI and `make signoff`).
+  project's own RTL runs (`make bench-check`, in CI and `make signoff`).
   Pop to first beat is checked in every sign-off run by the RTL assertion.
-  The wait bound is judged for about 40% of changes, because the end of a
-  dropped list cannot be seen at the ports. The extra seeds 101 to 130
-  (`make eco-bench-seeds`, 120 runs) pass on the corrected RTL.
-- **One uncovered branch.** `fhs_builder.sv:483` of the 1.1 RTL (482 in
-  1.0; the counter accounting holding while a second list ends and the
-  previous update waits) is not covered and not excluded. A proof needs a
-  rate invariant over the window, walker, builder and counters, a rule on
-  the host's counter requests and exact models of the builder's clock-gated
-  registers (Schio-FHS formal proofs, Open branch in the builder).
-- **Sampled DRC.** Sign-off's DRC deck ran on 56 of the die's 276 windows,
-  as it does by default, and does not judge about 40,000 markers in 14
-  rules that stock blocks break too.
-- **Surviving mutants.** The three of 1.0 (the Gray synchronizer's reset
-  term, the sorter's sweep, the list table's `read_upper` on idle cycles)
-  and one of 1.1: `!pop_plan` stuck at 1 in `list_idle`. That mutant does
-  change the MAC stream, when a cfg reset falls in the two core cycles
-  after a pop is planned at a `cfg_clk` edge: `make
-  cfg-reset-pop-check-cases` shows it failing in phase 0, where the RTL
-  passes. Sign-off's bench has no reset at that moment and `tb/` is locked,
-  so sign-off still counts it as surviving. Mutant 106 of 1.0 is caught
-  only through a test's own stimulus check.
-- **Frame size restarted under a list in a cfg reset (RTL fault).** In a
-  cfg reset the registers apply the frame size at every `cfg_clk` edge at
-  which `list_idle` is high, and at that edge `list_idle` does not yet show
-  a pop planned in the core cycle before it. A cfg reset that falls in the
-  `cfg_clk` cycle at whose closing edge a pop is claimed therefore restarts
-  `PRB_PER_FRAME` under the popped list, whose sections then leave as
-  single frames: a 100-PRB section as one 4,834-byte frame with `MTU` 1500
-  (Schio-FHS interface, Frames). `make cfg-reset-pop-check` fails on it in
-  phase 1 at offsets 4 and 5 and stays out of `own-checks` until the RTL is
-  corrected.
-- **ECO side effects.** The layout step keeps 1.0 register names, so 52
-  registers carry a synthesis suffix that names a reset or enable they no
-  longer have, and it mends kept gates with 102 `INVxp33` and 20 tie cells
-  that a fresh synthesis would not have. Equivalence proves them. Setup
-  slack at SS fell from +229.0 ps (1.0) to +169.4 ps, on a path from
-  `mac_tvalid`, which the new `builder_idle` logic also loads. That load
-  also makes the faster clock-to-output group of `mac_tvalid` in the timing
-  models 61 to 83 ps longer at SS (integration notes, Timing models).
-- **Model comparison of the release run.** `make eco-model-changes` at
-  611c4e2 kept one of the two timing groups of each clocked output, so run
-  29's own list read 2,135 arcs and missed the `mac_tvalid` move. The
-  comparison of commit 2f1bf6b reads all 3,047 tables; its figures in the
-  record and the integration notes come from running it on run 29's views,
-  not from a release run.
+- **One uncovered branch.** `fhs_builder.sv:483` (the counter accounting
+  holding while a second list ends and the previous update waits) is not
+  covered and not excluded (Schio-FHS formal proofs, Open branch in the
+  builder).
+- **Scan.** `scan_en` is held by case analysis in both modes and timed in
+  neither (review row P5). In shift every memory is clocked and takes what
+  the chains present, so a scan test overwrites the header table and the
+  counters (integration notes, Scan).
+- **Spare cells.** 552 spares in 69 groups, inputs tied low; no metal-only
+  change was tried on them. A spare flop has no reset and only `QN`, and
+  its clock pin sits on no balanced leaf (Schio-FHS plan, Spare cells).
+- **The east memories' offsets** are kept in two places, the skew plan's
+  pattern and `CLOCK_OFFSET_EAST_GROUPS` of the clock tree settings.
 - **Reset tests.** `+test=reset_pairs` reaches all three relations of each
-  pair of resets at its seed (17) but not at seeds 18, 20, 24 and 25. A pop
-  planned just before a cfg reset's first edge can come up to three core
-  cycles after the reset falls, and no test aims at that case.
-- **Pin skew between core_clk and cfg_clk.** The top level must keep `cfg_clk` within 19.2 ps late and 28.0 ps early of `core_clk` at the pins (FF; 1.0 allowed 37.4 ps early), the block's tightest interface figure.
+  pair of resets at its seed (17) but not at seeds 18, 20, 24 and 25.
 - `MTU` must be at most 16,365 (review row F10), the list tag is
   `deadline[11:0]`, the R8 byte-counter wrap is not reached in a run, the
   bank-sharing tests rely on the design's bank rotation, and the builder
@@ -170,42 +233,45 @@ The test command, which CI runs through `.ci/run`, is:
 
     make ci
 
-It runs sign-off's lock, design and bench checks of release 1.0 and its
-lock, design, bench, coverage and mutant checks of release 1.1, the 1.1
-bench runs that read the pops (`make eco-bench-check`), its proofs
-(`make eco-formal`), the timing model comparison's bad inputs
-(`make eco-model-changes-cases`), the formal proofs behind the coverage exclusions with
-their bad inputs, the flow through placement (which stops on an illegal
-cell or macro and on an unconnected supply pin), equivalence of the placed
-netlist with the RTL, sign-off's early check of the placed layout and the
-floorplan and scan check with its bad inputs. It passed in a clean clone of commit 2cf7806 in 16 minutes with an empty HOME.
+It runs sign-off's lock, design, bench, coverage and mutant checks, the own
+bench runs that read the pops (`make bench-check`), the comparison with
+release 1.1 and its planted differences (`make lockstep lockstep-cases`),
+the bad inputs of the timing model comparison and the power checks, the
+formal proofs behind the coverage exclusions with their bad inputs, the
+flow through placement (which stops on an illegal cell or macro and on an
+unconnected supply pin), equivalence of the placed netlist with the RTL,
+sign-off's early check of the placed layout, the floorplan, spare cell and
+scan check with its bad inputs, and the design and bench checks of
+releases 1.0 and 1.1 in their rebuilt copies. It passed in a clean clone of commit 6953d53 in 22 minutes (1,338 s) with
+an empty HOME.
 
-`make signoff` rebuilds release 1.0 from the RTL to GDS, checks that its
-final DEF is the released one, runs the ECO to the 1.1 GDS
-(`make gds-1.1`), checks that the frozen exceptions are the ECO's, runs
-the full sign-off of release 1.1 (`signoff run signoff/schio_fhs_1_1.toml`,
-both modes at SS, TT and FF, with the block's faults planted in copies),
-the project's own checks on the ECO's layout, the proofs, the own bench
-runs and the equivalence of the ECO's netlist. All run even when one fails,
-and the target fails if any does. `make release` runs the same with the
-release bars (`--release`), then writes the 1.1 hand-off views, checks them
-and compares their timing models with 1.0's. From a clean checkout it took 67 minutes on 8 threads (run 29). `make signoff-1.0`
-signs off the 1.0 layout alone. Other targets: `make synth`, `make place`,
-`make route`, `make gds`, `make eco-src`, `make eco-synth`, `make eco-gds`,
-`make eco-frozen`, `make eco-bench-run`, `make eco-bench-seeds`,
-`make eco-bench-cases`, `make eco-layout-cases`, `make eco-model-changes`,
-`make eco-model-changes-cases`, `make equiv`,
-`make own-checks`, `make own-checks-cases`, `make formal-cases`,
-`make pin-skew`, `make layout-picture`, and `make handoff`,
-`make handoff-check` and `make handoff-check-cases`. The build folder
-`build/` may be a link to a cache folder, and every stage is rebuilt when
-the content of its inputs changes.
+`make signoff` lays out release 2.0 from the RTL to GDS, rebuilds release
+1.1 to its released DEF (`make gds-1.1`, the start of the frozen check),
+runs the full sign-off (`signoff run signoff/schio_fhs.toml`, both modes at
+SS, TT and FF, with the block's faults planted in copies), the project's
+own checks on the layout, the proofs, the own bench runs, the equivalence
+of the final netlist (`make final-equiv`) and the check that sign-off's
+power run shows every memory clock gated (`make power-gate-check`). All run
+even when one fails, and the target fails if any does. `make release` runs
+the same with the release bars (`--release`), then writes the hand-off
+views, checks them and compares their timing models with release 1.1's
+(`make model-changes`). From a clean checkout it took 84 minutes on 8
+threads (run 35). Other targets: `make synth`, `make place`,
+`make route`, `make gds`, `make equiv`, `make own-checks`,
+`make own-checks-cases`, `make formal-cases`, `make pin-skew`,
+`make power-breakdown`, `make bench-run`, `make bench-seeds`,
+`make bench-cases`, `make memory-read-check`, `make memory-gating-compare`,
+`make layout-picture`, `make handoff`, `make handoff-check`,
+`make handoff-check-cases`, `make gds-1.0`, `make gds-1.1` and
+`make handoff-1.1`. The build folder `build/` may be a link to a cache
+folder, and every stage is rebuilt when the content of its inputs changes.
 
 The project needs the installed `signoff` command (sign-off, configured in
 `signoff/`), OpenROAD-flow-scripts with its ASAP7 platform (`FLOW_HOME`),
-OpenROAD, Yosys, SymbiYosys with Yices, Verilator, KLayout and `patch`. The
-synthesis, layout, simulation and equivalence tools, their versions and
-which one runs each step are listed in [tools/README.rst](tools/README.rst).
+OpenROAD, Yosys, SymbiYosys with Yices, Verilator, KLayout, git (for
+`releases/write_patches.sh` only) and `patch`. The synthesis, layout,
+simulation and equivalence tools, their versions and which one runs each
+step are listed in [tools/README.rst](tools/README.rst).
 
 ### Release 1.1 in lockstep
 
@@ -290,16 +356,17 @@ only cause a false mismatch.
 ### Planted faults
 
 Sign-off's faults check plants each `[[fault]]` of
-`signoff/schio_fhs_1_1.faults.toml` in a copy of the project and needs it
-to turn a passing item into a failing one. The patches are in
-`tests/cases/fault_*.patch`. A patch of `rtl/` reaches release 1.1 through
-`make eco-src`, and `size_applied_at_once` patches `eco/rtl.patch` itself.
-The routed layout is not rebuilt for any fault.
+`signoff/schio_fhs.faults.toml` in a copy of the project and needs it to
+turn a passing item into a failing one. The patches are in
+`tests/cases/fault_*.patch`. The routed layout is not rebuilt for any fault.
 
 | Fault | Hazard | Caught by |
 |---|---|---|
-| `size_applied_at_once` | release 1.0's behaviour: a frame size taken under the lists in flight (F1) | bench, `size_changes` run (a payload byte) |
-| `frames_accept_late` | first beat 8 cycles after the pop | own bench run, the pop-to-first-beat check's message (the RTL assertion also fails) |
+| `memory_gate_late` | a memory clock gate that opens a cycle after its enable | bench |
+| `memory_gate_open` | every single-port memory gate held open, which the power goal's margin hides | bench, through the gates' assertions |
+| `memory_read_gate_late` | the list memory's read gate a cycle late | bench |
+| `size_applied_at_once` | release 1.0's behaviour: a frame size taken under the lists in flight (F1) | bench, `size_changes` run |
+| `frames_accept_late` | first beat 8 cycles after the pop | own bench run, the pop-to-first-beat check's message |
 | `intake_no_queue_room` | write queue overflow (review S1) | bench, `queue_worst` run |
 | `intake_no_queue_room_unit` | the same, walker holding one bank | `make queue-check` |
 | `gray_bus_unbounded` | Gray bits skewed by more than 793 ps (S4) | slack, setup/func/SS, release runs only |
@@ -310,16 +377,17 @@ The routed layout is not rebuilt for any fault.
 
 | Folder | Contents |
 |---|---|
-| `rtl/` | SystemVerilog RTL, one module per file, top `schio_fhs` |
+| `rtl/` | SystemVerilog RTL of release 2.0, one module per file, top `schio_fhs` |
 | `models/` | Behavioural models of the four memory macros and three kit cells |
-| `tb/` | Self-checking testbench and reference model of release 1.0 |
-| `eco/` | Release 1.1: the RTL, bench and proof patches, the ECO's layout scripts, the start's MD5 sum |
+| `tb/` | Self-checking testbench and reference model of release 1.0, locked |
+| `eco/` | `tb.patch`, the testbench change of release 1.1, locked |
 | `constraints/` | SDC for the `func` and `shift` modes and for the flow |
-| `flow/` | Floorplan, pin table, power grid, scan, clock tree, routing and ECO scripts |
-| `checks/` | The project's own checks of what sign-off does not measure |
+| `flow/` | Floorplan, pin table, power grid, scan, spare cells, clock tree, routing, ECO and hand-off scripts |
+| `checks/` | The project's own checks of what sign-off does not measure, and the lockstep testbench |
 | `formal/` | Formal proofs of the branches that coverage excludes |
-| `signoff/` | Sign-off configuration, locked limits and the pending list |
+| `releases/` | Patches and file lists that rebuild releases 1.0 and 1.1 from this checkout |
+| `signoff/` | Sign-off configuration, faults, locked limits and the pending list |
 | `doc/` | Plan, interface, review table, integration notes, formal proofs, skew schedule |
-| `runs/` | Table and records of the layout runs |
-| `tests/cases/` | Bad inputs that each own check must reject |
+| `runs/` | Table and records of the layout runs, sign-off figures and excerpt |
+| `tests/cases/` | Bad inputs that each own check must reject, and test patches |
 | `tools/` | Tool-specific make includes, synthesis script and versions |
