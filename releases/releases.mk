@@ -1,6 +1,7 @@
 # Earlier releases, rebuilt from this checkout's files
 #
-# Each release is this checkout copied to build/releases/RELEASE/tree, with releases/RELEASE.patch applied
+# Each release is this checkout copied to build/releases/RELEASE/tree, with releases/RELEASE.patch and
+# tools/release_RELEASE.patch applied
 # and every file checked against releases/RELEASE.md5 (releases/write_patches.sh writes both from git).
 # The copy then runs its own targets. A file whose content stays the same keeps its date, so that the
 # copy's flow redoes only what changed.
@@ -25,10 +26,12 @@ release_files = { git ls-files 2>/dev/null || find . -path ./build -prune -o -pa
 $(addprefix release-tree-,$(RELEASES)): release-tree-%:
 	@rm -rf $(RELEASE_DIR)/$*/stage
 	@mkdir -p $(RELEASE_DIR)/$*/stage $(call release_tree,$*)
-	@$(release_files) | grep -v -E '^(releases/|\.ci/|README\.md$$|runs/.*\.rst$$|doc/layout\.png$$)' \
+	@$(release_files) | grep -v -E '^(releases/|\.ci/|README\.md$$|runs/.*\.(rst|txt)$$|doc/layout\.png$$|tools/release_.*\.patch$$)' \
 	  | rsync -a --files-from=- ./ $(RELEASE_DIR)/$*/stage/
-	@patch -d $(RELEASE_DIR)/$*/stage -p1 -s --no-backup-if-mismatch < releases/$*.patch \
-	  || { echo "FAIL  releases/$*.patch does not apply to this checkout"; exit 1; }
+	@for patch in releases/$*.patch tools/release_$*.patch; do \
+	  patch -d $(RELEASE_DIR)/$*/stage -p1 -s --no-backup-if-mismatch < $$patch \
+	    || { echo "FAIL  $$patch does not apply to this checkout"; exit 1; }; \
+	done
 	@cd $(RELEASE_DIR)/$*/stage && find . -type f | sed 's|^\./||' | sort > ../files.txt
 	@grep -v '^#' releases/$*.md5 | cut -c35- | sort | cmp -s - $(RELEASE_DIR)/$*/files.txt \
 	  || { echo "FAIL  the patched copy does not hold the files of release $*:"; \
