@@ -145,8 +145,9 @@ or never. The 78 windows left are not checked, and the die is not covered.
 
 `rtl/` holds the RTL of release 2.0, and the repository builds release 2.0.
 Releases 1.0 and 1.1 are rebuilt from this checkout's files:
-`releases/1.0.patch` and `releases/1.1.patch` take a copy of the checkout
-to the files of commits bc67f58 and 611c4e2, and `releases/*.md5` list
+`releases/1.0.patch` and `releases/1.1.patch`, with `tools/release_1.0.patch`
+and `tools/release_1.1.patch` for `tools/`, take a copy of the checkout to
+the files of commits bc67f58 and 611c4e2, and `releases/*.md5` list
 every file that the copy must then hold, with its sum
 (`releases/write_patches.sh` writes both from git, and must run whenever a
 file that they cover changes). `make gds-1.0` and `make gds-1.1` build each
