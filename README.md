@@ -154,7 +154,10 @@ file that they cover changes). `make gds-1.0` and `make gds-1.1` build each
 copy in `build/releases` with its own targets and check its final DEF
 against the released MD5 sum; `make ci-1.0` and `make ci-1.1` run the
 design and bench checks of each. `make signoff` builds release 1.1, whose
-final DEF is the start of the frozen check.
+final DEF is the start of the frozen check. Release runs 34 and 35 rebuilt
+1.1's DEF (f01bb2f2) and its 1.0 start (40aaef7d) that way, and `make
+gds-1.0` rebuilt 1.0's DEF from its own commit's files in 306 s, after run
+34.
 
 ## Open items and known gaps
 
