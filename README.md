@@ -246,8 +246,8 @@ flow through placement (which stops on an illegal cell or macro and on an
 unconnected supply pin), equivalence of the placed netlist with the RTL,
 sign-off's early check of the placed layout, the floorplan, spare cell and
 scan check with its bad inputs, and the design and bench checks of
-releases 1.0 and 1.1 in their rebuilt copies. It passed in a clean clone of commit 6953d53 in 22 minutes (1,338 s) with
-an empty HOME.
+releases 1.0 and 1.1 in their rebuilt copies. It passed in a clean clone of commit 52a3651 in 18 minutes (1,072 s) with
+an empty HOME, and of 6953d53 in 22 minutes.
 
 `make signoff` lays out release 2.0 from the RTL to GDS, rebuilds release
 1.1 to its released DEF (`make gds-1.1`, the start of the frozen check),
