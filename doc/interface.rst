@@ -346,6 +346,14 @@ The resets act on a change as follows:
   the frame size in force. No list is popped while the reset is asserted,
   drops included, and pops resume at most 20 ``cfg_clk`` cycles after the
   later of the reset's release and the lists in flight leaving.
+- A list popped in the cycles around a cfg reset is a list in flight like
+  any other, the one claimed at the first ``cfg_clk`` edge of the reset
+  included (the pop was decided in the ``core_clk`` cycle before that
+  edge, before the reset reached the registers). It is built with the
+  frame size that was in force at its pop, and the reset values are taken
+  at the next list boundary, after it has left, as they are after a write.
+  This holds whichever ``core_clk`` cycle of the ``cfg_clk`` cycle the
+  reset's assertion falls in, and for a dropped list as for a sent one.
 - ``core_rst_n`` ends every list in flight (see Clocks and resets), so a
   pending change is taken while the core is in reset.
 - ``air_rst_n`` has no effect on a change. Pops are held while the air time
@@ -357,6 +365,11 @@ cycles of the release of ``cfg_rst_n``.
 
 Release 1.0 applied a write at once, also to the frames being built, and
 read ``PRB_PER_FRAME`` as 0 for 16 ``cfg_clk`` cycles after each write.
+Releases 1.1 and 2.0 took the reset values at once when the reset's first
+``cfg_clk`` edge was also the edge at which a pop was claimed, and the
+popped list was then built while ``PRB_PER_FRAME`` was recomputed: a
+100-PRB section left as one 4,834-byte frame at ``MTU`` 1500. Release 2.1
+keeps the frame size in force for that list.
 
 Lateness
 --------
@@ -515,6 +528,9 @@ change is pending                    takes the latest value of each register
 cfg reset while a change is          The reset values replace the pending
 pending                              change and are taken at the next list
                                      boundary
+cfg reset at a pop                   The popped list keeps the frame size in
+                                     force at its pop. The reset values are
+                                     taken after it has left
 Core reset while a change is         The change is taken while the core is in
 pending                              reset
 Air reset during a frame-start       The capture is either reported with its
