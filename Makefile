@@ -8,7 +8,12 @@ RTL_FILES := rtl/fhs_pkg.sv $(sort $(filter-out rtl/fhs_pkg.sv,$(wildcard rtl/*.
 MEMORIES := fakeram_256x128 fakeregfile_128x64 fakeram7_128x64 fakeram7_64x28
 
 SIGNOFF_CONFIG := signoff/schio_fhs.toml
-SIGNOFF_DIR := build/signoff/schio_fhs-2.0
+SIGNOFF_DIR := build/signoff/schio_fhs-2.1
+
+# The layout of release 2.1 is the ECO's, on the 2.0 layout that make gds-2.0 rebuilds. The own checks and the
+# hand-off views read it.
+CHECKS_RESULTS = $(ECO_RESULTS)
+HANDOFF_LAYOUT = $(ECO_RESULTS)
 
 .PHONY: synth equiv early lock floorplan place bench-src
 
@@ -50,6 +55,36 @@ include tools/bench.mk
 
 # Releases 1.0 and 1.1, rebuilt in patched copies of this checkout
 include releases/releases.mk
+
+# Release 2.1: the metal-only ECO on the spare cells of the 2.0 layout, whose rules stand in tools/spare_eco.mk
+include tools/spare_eco.mk
+
+# Release 2.1 to GDS from a clean checkout: the 2.1 netlist, release 2.0 rebuilt to its released DEF, then
+# the ECO on it to its own GDS
+.PHONY: gds-2.1
+gds-2.1: synth gds-2.0
+	$(MAKE) eco-gds
+
+# Bad patches: each must stop the ECO with its message, run in the variant eco_case on the same start,
+# and a run that writes 6_1_fill.odb fails the target
+ECO_CASES := tests/cases/eco_patch_load_elsewhere.tcl:FLW-1107 tests/cases/eco_patch_not_pop_plan.tcl:FLW-1104 \
+  tests/cases/eco_patch_no_spare_left.tcl:FLW-1105
+ECO_CASE_RESULTS := $(PNR_DIR)/results/asap7/schio_fhs/eco_case
+ECO_CASE_LOGS := $(PNR_DIR)/logs/asap7/schio_fhs/eco_case
+
+.PHONY: eco-layout-cases
+eco-layout-cases: eco-layout
+	@for case in $(ECO_CASES); do \
+	  file=$${case%%:*}; line=$${case##*:}; \
+	  rm -rf $(ECO_CASE_RESULTS) $(ECO_CASE_LOGS); mkdir -p $(ECO_CASE_RESULTS); \
+	  cp $(ECO_RESULTS)/6_0_start.odb $(ECO_RESULTS)/6_0_start.sdc $(ECO_CASE_RESULTS)/; \
+	  $(ECO_MAKE) FLOW_VARIANT=eco_case ECO_PATCH=$(CURDIR)/$$file \
+	    run RUN_SCRIPT=$(CURDIR)/eco/spare_eco.tcl RUN_LOG_NAME_STEM=6_1_eco > /dev/null; \
+	  if [ -f $(ECO_CASE_RESULTS)/6_1_fill.odb ]; then echo "$$file: passed, but must fail"; exit 1; fi; \
+	  if ! grep -q "$$line" $(ECO_CASE_LOGS)/6_1_eco.log; then \
+	    echo "$$file: failed without $$line"; tail -n 5 $(ECO_CASE_LOGS)/6_1_eco.log; exit 1; fi; \
+	  echo "$$file: rejected as it must be"; grep -E "$$line" $(ECO_CASE_LOGS)/6_1_eco.log; \
+	done
 
 # Power by class, memory and register group, from the power report of a sign-off run
 POWER_SIGNOFF ?= $(SIGNOFF_DIR)
@@ -181,8 +216,8 @@ OWN_CHECKS = PIN_SKEW_SPEF_SS=$(SIGNOFF_DIR)/parasitics/SS.spef PIN_SKEW_SPEF_FF
 
 .PHONY: signoff final-equiv
 
-final-equiv: final
-	$(MAKE) equiv EQUIV_NETLIST=$(PNR_RESULTS)/6_final.v
+final-equiv: eco-final
+	$(MAKE) equiv EQUIV_NETLIST=$(ECO_RESULTS)/6_final.v
 
 signoff: bench-src
 	$(MAKE) gds gds-1.1
