@@ -142,11 +142,14 @@ gds: final
 $(PNR_FINAL_DEF): final
 $(PNR_FINAL_GDS): gds
 
-# Picture of the placed layout, drawn by OpenROAD from the DEF
+# Picture of the placed layout, drawn by OpenROAD from the DEF of LAYOUT_PICTURE_LAYOUT, which the Makefile
+# sets to the release's layout
 LAYOUT_PICTURE ?= doc/layout.png
+LAYOUT_PICTURE_LAYOUT ?= gds
+LAYOUT_PICTURE_DEF ?= $(PNR_FINAL_DEF)
 
-layout-picture: gds
-	QT_QPA_PLATFORM=offscreen LAYOUT_DEF=$(abspath $(PNR_FINAL_DEF)) LAYOUT_PICTURE=$(abspath $(LAYOUT_PICTURE)) \
+layout-picture: $(LAYOUT_PICTURE_LAYOUT)
+	QT_QPA_PLATFORM=offscreen LAYOUT_DEF=$(abspath $(LAYOUT_PICTURE_DEF)) LAYOUT_PICTURE=$(abspath $(LAYOUT_PICTURE)) \
 	  PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 \
 	  $(OPENROAD) -no_init -exit flow/layout_picture.tcl > $(PNR_DIR)/layout_picture.log 2>&1 \
 	  || (tail -n 20 $(PNR_DIR)/layout_picture.log; exit 1)

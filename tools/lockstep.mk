@@ -8,7 +8,7 @@ LOCKSTEP_TIMEOUT ?= 600
 
 lockstep_sim = timeout $(LOCKSTEP_TIMEOUT) poppy sim --threads 4 --build-threads 4 --timescale 1ns/1ps \
   $(1) $(wildcard models/*.v) --top lockstep_tb \
-  $$(echo "$(2)" | sed -n 's/.*+start=random.*+verilator+seed+\([0-9]*\).*/--two-state=random:\1 --two-state-module schio_fhs --two-state-module r11_schio_fhs/p') \
+  $$(echo "$(2)" | sed -n 's/.*+start=random.*+verilator+seed+\([0-9]*\).*/--two-state=random:\1 --two-state-module schio_fhs --two-state-module r20_schio_fhs/p') \
   $(2) +period_ns=$(BENCH_PERIOD_NS)
 
 # The elaborated hierarchy as the header of a VCD dump, $(2), with every word of the memories. The run
