@@ -14,6 +14,8 @@ SIGNOFF_DIR := build/signoff/schio_fhs-2.1
 # hand-off views read it.
 CHECKS_RESULTS = $(ECO_RESULTS)
 HANDOFF_LAYOUT = $(ECO_RESULTS)
+LAYOUT_PICTURE_LAYOUT = eco-gds
+LAYOUT_PICTURE_DEF = $(ECO_FINAL_DEF)
 
 .PHONY: synth equiv early lock floorplan place bench-src
 
@@ -161,7 +163,35 @@ drc-seeds: bench-src
 drc-windows:
 	$(DRC_WINDOWS) $(SIGNOFF_DIR)/drc $(foreach seed,$(DRC_SEEDS),build/signoff/drc_seed$(seed)/drc)
 
-# A folder with no window files must stop the count
+# The windows that the nets rerouted by the ECO cross, from its final DEF and spare report. The release run's
+# draw and the draws of ECO_DRC_SEEDS, each in a folder of its own, must check every one of them.
+ECO_DRC_SEEDS ?= 22 6
+ECO_WINDOWS := build/eco_windows/windows.txt
+NET_WINDOWS = python3 checks/net_windows.py $(ECO_FINAL_DEF) 228.96 114.48 23 12
+
+.PHONY: eco-windows drc-eco-seeds drc-eco-windows
+
+eco-windows: eco-final
+	mkdir -p $(dir $(ECO_WINDOWS))
+	$(NET_WINDOWS) $(ECO_REPORTS)/6_1_eco_spares.rpt > $(ECO_WINDOWS) || { cat $(ECO_WINDOWS); exit 1; }
+	cat $(ECO_WINDOWS)
+
+drc-eco-seeds: bench-src
+	status=0; \
+	for seed in $(ECO_DRC_SEEDS); do \
+	  signoff run $(SIGNOFF_CONFIG) -j 4 --only drc --seed $$seed --out build/signoff/drc_eco_seed$$seed \
+	    > build/signoff/drc_eco_seed$$seed.log 2>&1 || status=1; \
+	  tail -n 1 build/signoff/drc_eco_seed$$seed.log; \
+	done; \
+	$(MAKE) --no-print-directory drc-eco-windows || status=1; \
+	exit $$status
+
+drc-eco-windows: eco-windows
+	python3 checks/drc_windows.py --need $(ECO_WINDOWS) 228.96 114.48 23 12 \
+	  $(SIGNOFF_DIR)/drc $(foreach seed,$(ECO_DRC_SEEDS),build/signoff/drc_eco_seed$(seed)/drc)
+
+# A folder with no window files must stop the count, as must a needed window that no run checked and a
+# rerouted net that the DEF lacks
 drc-windows-cases:
 	rm -rf build/drc_cases
 	mkdir -p build/drc_cases/empty/drc
@@ -170,6 +200,21 @@ drc-windows-cases:
 	@grep -q "^FAIL  build/drc_cases/empty/drc: no window files" build/drc_cases/empty.log \
 	  || { echo "FAIL  the empty folder failed for another reason"; cat build/drc_cases/empty.log; exit 1; }
 	@echo "PASS  an empty DRC folder is rejected"
+	python3 tests/cases/drc_window_run.py build/drc_cases/one
+	python3 checks/net_windows.py tests/cases/net_windows_case.def 228.96 114.48 23 12 tests/cases/net_windows_routed.txt \
+	  > build/drc_cases/need.txt
+	@grep -q "^WINDOWS 0,0 1,0 1,1$$" build/drc_cases/need.txt \
+	  || { echo "FAIL  the case net's windows are not 0,0 1,0 1,1"; cat build/drc_cases/need.txt; exit 1; }
+	@if python3 checks/drc_windows.py --need build/drc_cases/need.txt 228.96 114.48 23 12 build/drc_cases/one/drc \
+	  > build/drc_cases/need.log 2>&1; then echo "FAIL  a needed window that no run checked was passed"; exit 1; fi
+	@grep -q "^FAIL  2 of 3 needed windows unchecked: 1,0 1,1$$" build/drc_cases/need.log \
+	  || { echo "FAIL  the unchecked windows failed for another reason"; cat build/drc_cases/need.log; exit 1; }
+	@echo "PASS  needed windows that no run checked are rejected"
+	@if python3 checks/net_windows.py tests/cases/net_windows_case.def 228.96 114.48 23 12 tests/cases/net_windows_missing.txt \
+	  > build/drc_cases/missing.log 2>&1; then echo "FAIL  a rerouted net that the DEF lacks was passed"; exit 1; fi
+	@grep -q "^FAIL  tests/cases/net_windows_case.def: net missing_net has no routed point$$" build/drc_cases/missing.log \
+	  || { echo "FAIL  the missing net failed for another reason"; cat build/drc_cases/missing.log; exit 1; }
+	@echo "PASS  a rerouted net that the DEF lacks is rejected"
 
 # The block against release 1.1, cycle for cycle in every bench run, with the simulator's command lines in
 # tools/lockstep.mk
@@ -206,11 +251,11 @@ ci: bench-src
 	$(MAKE) layout-check layout-check-cases
 	$(MAKE) ci-1.0 ci-1.1
 
-# Full sign-off: the layout to GDS, release 1.1 rebuilt to GDS as the start that the frozen check compares
-# with, the sign-off command, the project's own checks on the layout, the formal proofs, the bench runs that
-# read the pops and the equivalence of the final netlist. All run even when one fails, and the target fails
-# if any does. The pin skew check reads the parasitics that sign-off extracted, so that its limits are
-# sign-off's.
+# Full sign-off: release 2.0 rebuilt to GDS, which is also the start that the frozen check compares with, the
+# ECO on it to GDS, the sign-off command, the project's own checks on the layout, the formal proofs, the
+# bench runs that read the pops and the equivalence of the final netlist. All run even when one fails, and
+# the target fails if any does. The pin skew check reads the parasitics that sign-off extracted, so that its
+# limits are sign-off's.
 SIGNOFF_FLAGS ?=
 OWN_CHECKS = PIN_SKEW_SPEF_SS=$(SIGNOFF_DIR)/parasitics/SS.spef PIN_SKEW_SPEF_FF=$(SIGNOFF_DIR)/parasitics/FF.spef
 
@@ -220,7 +265,7 @@ final-equiv: eco-final
 	$(MAKE) equiv EQUIV_NETLIST=$(ECO_RESULTS)/6_final.v
 
 signoff: bench-src
-	$(MAKE) gds gds-1.1
+	$(MAKE) gds-2.1
 	status=0; \
 	signoff run $(SIGNOFF_CONFIG) -j 8 $(SIGNOFF_FLAGS) --out $(SIGNOFF_DIR) || status=1; \
 	$(MAKE) -k own-checks $(OWN_CHECKS) || status=1; \

@@ -1,13 +1,14 @@
 #!/usr/bin/env python3
 """Windows of the die that sign-off's DRC runs checked, from the window GDS files they leave.
 
-usage: drc_windows.py DIE_WIDTH_UM DIE_HEIGHT_UM COLUMNS ROWS DRC_FOLDER...
+usage: drc_windows.py [--need FILE] DIE_WIDTH_UM DIE_HEIGHT_UM COLUMNS ROWS DRC_FOLDER...
 
 Each DRC_FOLDER is the drc folder of one sign-off run. A window file holds the die clipped to one window
 and a margin, so the bounding box of its clipped layers gives the window. Prints each run's windows, the
 union and a map of the die (# checked, . not), and fails on a folder with no window files, a window file
 whose layers give no box or a box of the wrong size, or a run that does not name its verdict on the drc
-check.
+check. With --need, FILE holds a line 'WINDOWS C,R ...' (checks/net_windows.py writes it), and the count
+fails unless the runs together checked each of those windows.
 """
 import glob
 import json
@@ -49,9 +50,32 @@ def window_of(path, pitch_x, pitch_y, columns, rows):
     return column, row
 
 
+def read_need(path):
+    need = None
+    for line in open(path):
+        if line.startswith("WINDOWS "):
+            need = set()
+            for pair in line.split()[1:]:
+                match = re.fullmatch(r"(\d+),(\d+)", pair)
+                if not match:
+                    fail(f"{path}: unparsed window {pair}")
+                need.add((int(match.group(1)), int(match.group(2))))
+    if not need:
+        fail(f"{path}: no WINDOWS line")
+    return need
+
+
 def main():
-    if len(sys.argv) < 6:
+    arguments = sys.argv[1:]
+    need = None
+    if arguments[:1] == ["--need"]:
+        if len(arguments) < 2:
+            sys.exit(__doc__)
+        need = read_need(arguments[1])
+        arguments = arguments[2:]
+    if len(arguments) < 5:
         sys.exit(__doc__)
+    sys.argv = [sys.argv[0]] + arguments
     width, height = float(sys.argv[1]), float(sys.argv[2])
     columns, rows = int(sys.argv[3]), int(sys.argv[4])
     pitch_x, pitch_y = width / columns, height / rows
@@ -75,7 +99,13 @@ def main():
               + " ".join(f"{column},{row}" for column, row in sorted(windows)))
     print(f"INFO  {len(union)} of {columns * rows} windows checked")
     for row in reversed(range(rows)):
-        print("      " + "".join("#" if (column, row) in union else "." for column in range(columns)))
+        print("      " + "".join(("#" if (column, row) in union else ".") if need is None or (column, row) not in need
+                                 else ("+" if (column, row) in union else "!") for column in range(columns)))
+    if need is not None:
+        missing = sorted(need - union)
+        if missing:
+            fail(f"{len(missing)} of {len(need)} needed windows unchecked: " + " ".join(f"{c},{r}" for c, r in missing))
+        print(f"PASS  all {len(need)} needed windows checked (+ on the map)")
 
 
 if __name__ == "__main__":

@@ -1,42 +1,41 @@
-# Release 2.0 against release 1.1, cycle for cycle, on every bench run
+# Release 2.1 against release 2.0, cycle for cycle, on every bench run of release 2.0
 
 LOCKSTEP_DIR := build/lockstep
-LOCKSTEP_TREE = $(call release_tree,1.1)
-LOCKSTEP_OLD_RTL := $(LOCKSTEP_DIR)/rtl_1_1
+LOCKSTEP_TREE = $(call release_tree,2.0)
+LOCKSTEP_OLD_RTL := $(LOCKSTEP_DIR)/rtl_2_0
 LOCKSTEP_START := $(LOCKSTEP_DIR)/lockstep_start_state.sv
 LOCKSTEP_RUNS := $(LOCKSTEP_DIR)/runs
 LOCKSTEP_CASES := $(LOCKSTEP_DIR)/cases
 LOCKSTEP_BENCH = $(addprefix $(BENCH_SRC)/tb/,fhs_tb_pkg.sv fhs_ref_model.sv fhs_tb_iq.sv schio_fhs_tb.sv fhs_tb_pops.sv)
 
 # Sources of a run: $(1) the block's RTL files, $(2) the start-state copy
-lockstep_sources = $(1) $$(cat $(LOCKSTEP_DIR)/rtl_1_1.f) $(LOCKSTEP_BENCH) checks/lockstep_tb.sv $(2)
+lockstep_sources = $(1) $$(cat $(LOCKSTEP_DIR)/rtl_2_0.f) $(LOCKSTEP_BENCH) checks/lockstep_tb.sv $(2)
 
 .PHONY: lockstep-src lockstep lockstep-cases
 
-# Release 1.1's RTL, from its rebuilt tree, with every module and package renamed r11_. The copy must name
+# Release 2.0's RTL, from its rebuilt tree, with every module and package renamed r20_. The copy must name
 # no module of the block, which it would otherwise take in place of its own. Both releases share the memory
-# and cell models of models/, so these must be the ones that release 1.1 holds.
+# and cell models of models/, so these must be the ones that release 2.0 holds.
 lockstep-src: bench-src
-	$(MAKE) --no-print-directory release-tree-1.1
-	$(MAKE) --no-print-directory -C $(LOCKSTEP_TREE) eco-src
+	$(MAKE) --no-print-directory release-tree-2.0
 	@diff -r -q models $(LOCKSTEP_TREE)/models \
-	  || { echo "FAIL  the memory and cell models differ from those of release 1.1"; exit 1; }
+	  || { echo "FAIL  the memory and cell models differ from those of release 2.0"; exit 1; }
 	rm -rf $(LOCKSTEP_OLD_RTL)
 	mkdir -p $(LOCKSTEP_OLD_RTL)
-	@source=$(LOCKSTEP_TREE)/build/eco/src/rtl; \
+	@source=$(LOCKSTEP_TREE)/rtl; \
 	  names=$$(sed -n -E 's/^\s*(module|package|interface)\s+([A-Za-z_][A-Za-z0-9_]*).*/\2/p' $$source/*.sv | sort -u); \
-	  [ -n "$$names" ] || { echo "FAIL  no RTL of release 1.1 in $$source"; exit 1; }; \
-	  script=$$(for name in $$names; do printf 's/\\<%s\\>/r11_%s/g;' $$name $$name; done); \
-	  for file in $$source/*.sv; do sed "$$script" $$file > $(LOCKSTEP_OLD_RTL)/r11_$$(basename $$file); done; \
+	  [ -n "$$names" ] || { echo "FAIL  no RTL of release 2.0 in $$source"; exit 1; }; \
+	  script=$$(for name in $$names; do printf 's/\\<%s\\>/r20_%s/g;' $$name $$name; done); \
+	  for file in $$source/*.sv; do sed "$$script" $$file > $(LOCKSTEP_OLD_RTL)/r20_$$(basename $$file); done; \
 	  { grep -l -E '^\s*package\s' $(LOCKSTEP_OLD_RTL)/*.sv; grep -L -E '^\s*package\s' $(LOCKSTEP_OLD_RTL)/*.sv; } \
-	    > $(LOCKSTEP_DIR)/rtl_1_1.f; \
-	  grep -q -E '^module r11_schio_fhs\b' $(LOCKSTEP_OLD_RTL)/*.sv \
-	    || { echo "FAIL  the renamed copy has no module r11_schio_fhs"; exit 1; }; \
+	    > $(LOCKSTEP_DIR)/rtl_2_0.f; \
+	  grep -q -E '^module r20_schio_fhs\b' $(LOCKSTEP_OLD_RTL)/*.sv \
+	    || { echo "FAIL  the renamed copy has no module r20_schio_fhs"; exit 1; }; \
 	  for name in $$(sed -n -E 's/^\s*(module|package|interface)\s+([A-Za-z_][A-Za-z0-9_]*).*/\2/p' $(RTL_FILES)); do \
 	    ! grep -q -w $$name $(LOCKSTEP_OLD_RTL)/*.sv \
-	      || { echo "FAIL  the renamed copy of release 1.1 still names $$name of the block"; exit 1; }; \
+	      || { echo "FAIL  the renamed copy of release 2.0 still names $$name of the block"; exit 1; }; \
 	  done; \
-	  echo "INFO  release 1.1: $$(wc -l < $(LOCKSTEP_DIR)/rtl_1_1.f) files, $$(echo $$names | wc -w) modules and packages renamed r11_"
+	  echo "INFO  release 2.0: $$(wc -l < $(LOCKSTEP_DIR)/rtl_2_0.f) files, $$(echo $$names | wc -w) modules and packages renamed r20_"
 	rm -rf $(LOCKSTEP_DIR)/stub
 	mkdir -p $(LOCKSTEP_DIR)/stub
 	python3 checks/lockstep_state.py --out $(LOCKSTEP_DIR)/stub/lockstep_start_state.sv
@@ -48,15 +47,16 @@ lockstep-src: bench-src
 	  fi
 	python3 checks/lockstep_state.py --vcd $(LOCKSTEP_DIR)/hierarchy.vcd --out $(LOCKSTEP_START)
 
-# Every run of design.json, with the block and release 1.1 on the same inputs. A run passes only with
+# Every run of release 2.0's design.json, with the block and release 2.0 on the same inputs. The runs that
+# 2.1 adds put cfg resets at pops, where the two differ by design. A run passes only with
 # exit status 0, the bench's BENCH PASS and the comparison's LOCKSTEP PASS, so a compile error, a crash
 # or the time-out fails it.
 lockstep: lockstep-src
 	rm -rf $(LOCKSTEP_RUNS)
 	mkdir -p $(LOCKSTEP_RUNS)
-	python3 -c "import json; print('\n'.join(json.load(open('design.json'))['bench']['plusargs']))" \
+	python3 -c "import json; print('\n'.join(json.load(open('$(LOCKSTEP_TREE)/design.json'))['bench']['plusargs']))" \
 	  > $(LOCKSTEP_RUNS)/runs.txt
-	@test -s $(LOCKSTEP_RUNS)/runs.txt || { echo "FAIL  design.json lists no bench runs"; exit 1; }
+	@test -s $(LOCKSTEP_RUNS)/runs.txt || { echo "FAIL  the design.json of release 2.0 lists no bench runs"; exit 1; }
 	@status=0; run=0; \
 	while read -r args; do \
 	  run=$$((run + 1)); log=$(LOCKSTEP_RUNS)/run$$run.log; \

@@ -62,7 +62,7 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--vcd", help="dump of the elaborated testbench; without it the copy is empty")
     parser.add_argument("--new-root", default="lockstep_tb.pops.bench.dut")
-    parser.add_argument("--old-root", default="lockstep_tb.release_1_1")
+    parser.add_argument("--old-root", default="lockstep_tb.release_2_0")
     parser.add_argument("--extra", default=r"(^|\.)(u_clock_gate\.|u_read_gate\.|u_write_gate\.|read_clk$|write_clk$|gclk$)",
                         help="regular expression on the paths that only the new design has")
     parser.add_argument("--out", required=True)

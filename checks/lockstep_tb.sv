@@ -1,4 +1,4 @@
-// Release 1.1 beside the block in the locked testbench, on the same inputs, with every output compared
+// Release 2.0 beside the block in the locked testbench, on the same inputs, with every output compared
 `timescale 1ns/1ps
 
 module lockstep_tb;
@@ -8,7 +8,7 @@ module lockstep_tb;
 
   fhs_tb_pops pops ();
 
-  // Release 1.1, its modules renamed with the prefix r11_
+  // Release 2.0, its modules renamed with the prefix r20_
   logic         old_desc_tready;
   logic [17:0]  old_plreq_addr;
   logic [13:0]  old_plreq_len;
@@ -28,7 +28,7 @@ module lockstep_tb;
   logic         old_axil_rvalid;
   logic [7:0]   old_scan_out;
 
-  r11_schio_fhs release_1_1 (
+  r20_schio_fhs release_2_0 (
     .core_clk        (pops.bench.dut.core_clk),
     .cfg_clk         (pops.bench.dut.cfg_clk),
     .air_clk         (pops.bench.dut.air_clk),
@@ -115,10 +115,10 @@ module lockstep_tb;
 
   // Random start
   // The simulator draws each register's start value from its path, so the two releases would start
-  // apart. After the first time step and before any clock edge, every variable of release 1.1 takes the
+  // apart. After the first time step and before any clock edge, every variable of release 2.0 takes the
   // value of its twin in the block. The copy is generated from the elaborated hierarchy, which a run
   // with +lockstep_hierarchy dumps before it ends at time 0. A variable with a continuous driver is
-  // evaluated afresh in release 1.1 once released, so it can still differ where the block kept its drawn
+  // evaluated afresh in release 2.0 once released, so it can still differ where the block kept its drawn
   // value, and those are listed.
   lockstep_start_state start_state ();
 
@@ -136,14 +136,14 @@ module lockstep_tb;
     #(SETTLE);
     if (random_start) begin
       if (start_state.VARIABLES == 0 || clock_seen) begin
-        $error("LOCKSTEP FAIL the start state of release 1.1 could not be copied (%0d variables, clock edge seen %0d)",
+        $error("LOCKSTEP FAIL the start state of release 2.0 could not be copied (%0d variables, clock edge seen %0d)",
                start_state.VARIABLES, clock_seen);
         $finish;
       end
       start_state.copy();
       #(SETTLE);
       differing = start_state.differing();
-      $display("LOCKSTEP NOTE start state: %0d variables and %0d memories of release 1.1 copied from the block, %0d differ after the copy",
+      $display("LOCKSTEP NOTE start state: %0d variables and %0d memories of release 2.0 copied from the block, %0d differ after the copy",
                start_state.VARIABLES, start_state.MEMORIES, differing);
     end
     comparing = 1'b1;
@@ -165,7 +165,7 @@ module lockstep_tb;
   task automatic report_port(string where, string port, int width, logic [127:0] new_value,
                              logic [127:0] old_value);
     if (new_value !== old_value)
-      $error("LOCKSTEP MISMATCH %s at %0.3f ns (%s): 2.0 %s, 1.1 %s", port, $realtime, where,
+      $error("LOCKSTEP MISMATCH %s at %0.3f ns (%s): 2.1 %s, 2.0 %s", port, $realtime, where,
              value_text(new_value, width), value_text(old_value, width));
   endtask
 
@@ -225,10 +225,10 @@ module lockstep_tb;
     if (hierarchy_only)
       $display("LOCKSTEP NOTE hierarchy dumped at time 0, nothing compared");
     else if (mismatches == 0 && core_edges > 0 && cfg_edges > 0 && air_edges > 0)
-      $display("LOCKSTEP PASS release 2.0 against 1.1: %0d outputs equal at %0d core_clk, %0d cfg_clk and %0d air_clk rising edges (%0d compared cycles) and between them",
+      $display("LOCKSTEP PASS release 2.1 against 2.0: %0d outputs equal at %0d core_clk, %0d cfg_clk and %0d air_clk rising edges (%0d compared cycles) and between them",
                OUTPUT_PORTS, core_edges, cfg_edges, air_edges, core_edges + cfg_edges + air_edges);
     else
-      $display("LOCKSTEP FAIL release 2.0 against 1.1: %0d mismatches, %0d core_clk, %0d cfg_clk and %0d air_clk rising edges compared",
+      $display("LOCKSTEP FAIL release 2.1 against 2.0: %0d mismatches, %0d core_clk, %0d cfg_clk and %0d air_clk rising edges compared",
                mismatches, core_edges, cfg_edges, air_edges);
   end
 
