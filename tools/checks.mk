@@ -13,11 +13,13 @@ CHECKS_POPPY = timeout $(CHECKS_TIMEOUT) poppy sim --threads $(CHECKS_THREADS) -
 CHECKS_DEF ?= $(firstword $(wildcard $(addprefix $(CHECKS_RESULTS)/,6_final.def 5_route.def 4_cts.def 3_place.def)))
 
 .PHONY: own-checks own-checks-cases scan-netlist scan-check scan-check-cases reset-check reset-check-netlist reset-check-cases \
-  clock-check clock-check-cases cell-check cell-check-cases skew-schedule skew-schedule-cases pin-skew pin-skew-cases \
+  clock-check clock-check-cases skew-paths skew-paths-cases cell-check cell-check-cases skew-schedule skew-schedule-cases \
+  pin-skew pin-skew-cases \
   queue-check queue-check-cases cfg-reset-pop-check cfg-reset-pop-check-cases
 
-own-checks: scan-check reset-check reset-check-netlist clock-check cell-check skew-schedule pin-skew queue-check
-own-checks-cases: scan-check-cases reset-check-cases clock-check-cases cell-check-cases skew-schedule-cases pin-skew-cases \
+own-checks: scan-check reset-check reset-check-netlist clock-check skew-paths cell-check skew-schedule pin-skew queue-check
+own-checks-cases: scan-check-cases reset-check-cases clock-check-cases skew-paths-cases cell-check-cases skew-schedule-cases \
+  pin-skew-cases \
   queue-check-cases
 
 CHECK_LINES := ^(PASS|FAIL|INFO|NOTE)  |^      [^ ]|^[A-Z ]+ (PASSED|FAILED|WRITTEN)
@@ -205,6 +207,25 @@ clock-check-cases:
 	@mkdir -p $(CLOCK_DIR)/bad_plan
 	$(call check-case,$(call CLOCK_RUN,func,SS,$(CLOCK_DIR)/bad_plan/func_SS,tests/cases/clock_bad_plan.csv,$(CLOCK_SPEF_SS)),$(CLOCK_DIR)/bad_plan/func_SS.log,^FAIL  offset insert_key matches 0 clock pins,CLOCK TREE FAILED)
 
+# Setup and hold paths at the offsets' pins, func at SS, in OpenROAD on 4 threads. The offsets are taken from the
+# mean flop arrival of the clock check's func_SS results, so it reads the same parasitics and runs after it.
+SKEW_PATHS_DIR := $(CHECKS_DIR)/skew_paths
+SKEW_PATHS_RUN = PATHS_DEF=$(CHECKS_DEF) PATHS_SPEF=$(CLOCK_SPEF_SS) PATHS_CLOCK=$(CLOCK_DIR)/func_SS.tsv SKEW_PLAN=$(2) \
+  PATHS_RESULTS=$(1)/func_SS.tsv $(CHECKS_OPENROAD) checks/skew_paths.tcl
+
+skew-paths:
+	@test -f "$(CHECKS_DEF)" || { echo "FAIL  no layout DEF in $(CHECKS_RESULTS)"; exit 1; }
+	@rm -rf $(SKEW_PATHS_DIR)
+	@mkdir -p $(SKEW_PATHS_DIR)
+	@echo "Offset paths of $(CHECKS_DEF)"
+	$(call check-run,$(call SKEW_PATHS_RUN,$(SKEW_PATHS_DIR),flow/skew_plan.csv),$(SKEW_PATHS_DIR)/func_SS.log,SKEW PATHS WRITTEN)
+
+# Case: the clock check's bad plan, whose insert-key row names a register that the design does not have
+skew-paths-cases:
+	@test -f "$(CHECKS_DEF)" || { echo "FAIL  no layout DEF in $(CHECKS_RESULTS)"; exit 1; }
+	@mkdir -p $(SKEW_PATHS_DIR)/bad_plan
+	$(call check-case,$(call SKEW_PATHS_RUN,$(SKEW_PATHS_DIR)/bad_plan,tests/cases/clock_bad_plan.csv),$(SKEW_PATHS_DIR)/bad_plan/func_SS.log,^FAIL  the check could not run: offset insert_key matches 0 clock pins)
+
 # Hold buffers and threshold flavours
 CELL_DIR := $(CHECKS_DIR)/cell_mix
 CELL_RUN = CELL_DEF=$(CHECKS_DEF) CELL_RESULTS=$(1)/cell_mix.tsv CELL_EDIT=$(2) $(CHECKS_OPENROAD) checks/cell_mix.tcl
@@ -221,18 +242,20 @@ cell-check-cases:
 	@mkdir -p $(CELL_DIR)/bad_mix
 	$(call check-case,$(call CELL_RUN,$(CELL_DIR)/bad_mix,$(CURDIR)/tests/cases/cell_bad_mix.tcl),$(CELL_DIR)/bad_mix/cell_mix.log,^FAIL  hold buffers,^FAIL  SLVT cells)
 
-# Skew schedule, written from the results of the clock tree and cell checks on the routed layout
+# Skew schedule, written from the results of the clock tree, offset path and cell checks on the routed layout
 SKEW_SCHEDULE ?= doc/skew_schedule.rst
 SKEW_RUN = SKEW_PLAN=flow/skew_plan.csv SKEW_DATABASE=$(1) SKEW_CLOCK_SS=$(2) SKEW_CLOCK_FF=$(3) SKEW_CELLS=$(4) \
-  SKEW_SCHEDULE=$(5) timeout $(CHECKS_TIMEOUT) tclsh checks/skew_schedule.tcl
+  SKEW_PATHS=$(6) SKEW_SCHEDULE=$(5) timeout $(CHECKS_TIMEOUT) tclsh checks/skew_schedule.tcl
 
 skew-schedule:
-	$(call check-run,$(call SKEW_RUN,$(CHECKS_DEF),$(CLOCK_DIR)/func_SS.tsv,$(CLOCK_DIR)/func_FF.tsv,$(CELL_DIR)/cell_mix.tsv,$(SKEW_SCHEDULE)),$(CHECKS_DIR)/skew_schedule.log,SKEW SCHEDULE WRITTEN)
+	$(call check-run,$(call SKEW_RUN,$(CHECKS_DEF),$(CLOCK_DIR)/func_SS.tsv,$(CLOCK_DIR)/func_FF.tsv,$(CELL_DIR)/cell_mix.tsv,$(SKEW_SCHEDULE),$(SKEW_PATHS_DIR)/func_SS.tsv),$(CHECKS_DIR)/skew_schedule.log,SKEW SCHEDULE WRITTEN)
 
-# Case: results of a routed layout that lack a figure of one offset
+# Cases: clock results of a routed layout that lack a figure of one offset, and path results whose figure
+# for one offset does not read as a number
 skew-schedule-cases:
-	@mkdir -p $(CHECKS_DIR)/bad_results
-	$(call check-case,$(call SKEW_RUN,6_final.def,tests/cases/skew_bad_results.tsv,tests/cases/skew_bad_results.tsv,tests/cases/skew_bad_results.tsv,$(CHECKS_DIR)/bad_results/skew_schedule.rst),$(CHECKS_DIR)/bad_results/skew_schedule.log,^FAIL  the schedule could not be written: no figure achieved_ps)
+	@mkdir -p $(CHECKS_DIR)/bad_results $(CHECKS_DIR)/bad_paths
+	$(call check-case,$(call SKEW_RUN,6_final.def,tests/cases/skew_bad_results.tsv,tests/cases/skew_bad_results.tsv,tests/cases/skew_bad_results.tsv,$(CHECKS_DIR)/bad_results/skew_schedule.rst,tests/cases/skew_bad_paths.tsv),$(CHECKS_DIR)/bad_results/skew_schedule.log,^FAIL  the schedule could not be written: no figure achieved_ps)
+	$(call check-case,$(call SKEW_RUN,6_final.def,tests/cases/skew_bad_paths.tsv,tests/cases/skew_bad_paths.tsv,tests/cases/skew_bad_paths.tsv,$(CHECKS_DIR)/bad_paths/skew_schedule.rst,tests/cases/skew_bad_paths.tsv),$(CHECKS_DIR)/bad_paths/skew_schedule.log,^FAIL  the schedule could not be written: no figure without_ps for launch memories)
 
 # Skew between the core_clk and cfg_clk pins, func at both corners, one OpenROAD session each, side by side.
 # It needs the final DEF, which its SPEF was extracted from.
