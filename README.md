@@ -80,7 +80,13 @@ figures of releases 1.0 and 1.1 are in their records
 | Hand-off views | stand alone, consistent | pass (runs 34 and 35): 4 constraint files, every endpoint within 0.0015 ps of sign-off, 540 pins, 4 models of the same 3,047 tables as 1.1's (2,756 at SS and 2,742 at FF moved by 1 ps or more, run 35), LEF and pin table equal to 1.1's | own hand-off check |
 
 The skew schedule, with the paths each offset serves and the hold-buffer
-area, is in `doc/skew_schedule.rst` (run 33). Where the power goes and what
+area, is in `doc/skew_schedule.rst` (layout run 33). For each offset it
+counts the setup and hold endpoints at its pins and gives the worst setup
+path launched and captured there, with that path's slack once the offset
+is taken out. The west memories' worst read has 337.6 ps at SS, and would
+have 235.8 ps without their offset, while the worst path into them has
+296.8 ps and would have 398.7 ps. The insert key's worst fan-out path has
+279.9 ps, and 235.6 ps without its offset (`make skew-paths`). Where the power goes and what
 each measure saved is in the power section of the plan, and what the top
 level needs, with the hand-off views, the pin skew limits and what changed
 in 2.0, in `doc/integration.rst`. The formal proofs behind the coverage
