@@ -474,3 +474,204 @@ These concerns were settled by runs and came out clean.
      - The twelve runs in the simulator and in Verilator, own reset check
        on the RTL and on trial 3's netlist, own scan check on trial 3
      - All pass. The eight chains shift 1,873 to 3,604 bits each
+
+Release 2.1
+-----------
+
+Release 2.1 keeps the frame size in force for a list popped at a cfg
+reset (Schio-FHS interface, Frame size changes). The registers take
+``list_free = list_idle && !pop_plan`` in place of ``list_idle``, and the
+change is to be made on the 2.0 layout as a metal-only patch: spare
+``INVx1`` ``spare_09_1_4`` turns ``_011105_`` (the QN of
+``u_window.list_idle``) back into ``list_idle``, and spare ``NAND2x1``
+``spare_09_1_0`` combines it with ``net26`` (``!pop_plan``, from
+``rebuffer26`` at x 66 um) to drive the B pins of ``_054973_`` and
+``_084289_`` at x 153 um. We read the interface change, the RTL fix
+against ``fhs_regs``, ``fhs_window``, ``fhs_reset_sync`` and the top, and
+the patch against the 2.0 final DEF and netlist. We ran the cfg reset
+check and the twelve bench runs on the fixed RTL, the lockstep runs
+against release 1.1, the cfg reset testbench on the 2.0 routed netlist
+with and without the patch, and OpenROAD timing of the patched path.
+
+The patched path was timed on the 2.0 final DEF with sign-off's
+extraction of run 33. The four nets that the patch touches (``net26``,
+``_011105_`` and the two new ones) were added to that SPEF at the
+platform's signal wire RC (32.3 ohm and 0.173 fF per um), with the
+patch's connections made in the session. No routed or extracted form of
+the patch exists yet, so every 2.1 timing figure below is an estimate.
+
+Row Q1 is the fault that the release corrects. Q2 and Q3 are serious.
+Q2 is the timing of the metal-only form, and Q3 keeps the release checks
+from running at all.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 37 8 28 22
+
+   * - ID
+     - Finding
+     - Severity
+     - Disposition
+     - Test or run
+   * - Q1
+     - A cfg reset falls in the ``cfg_clk`` cycle whose closing edge
+       claims a pop. At that edge ``list_idle`` does not yet show the pop
+       planned in the core cycle before it, so the registers take the
+       reset values and restart ``PRB_PER_FRAME`` under the popped list.
+       Its 100-PRB section leaves as one 4,834-byte frame in place of
+       frames of 1,474, 1,474, 1,474 and 514 bytes.
+     - serious
+     - Fixed by the new term ``!pop_plan`` in ``list_free``.
+     - ``make cfg-reset-pop-check``: 2.0 RTL fails in phase 1 at offsets
+       4 and 5 (4 faults), 2.1 RTL passes. The same testbench on the 2.0
+       routed netlist fails at the same offsets, and passes with the
+       patch made in a copy of the netlist (zero delay, 30 s)
+   * - Q2
+     - The patch puts ``pop_plan``, which reaches ``net26`` about 1,030 ps
+       after the core clock edge at SS (clock tree included), in front of the six-stage apply logic
+       of the cfg registers. The worst ``core_clk`` to ``cfg_clk`` setup
+       at SS falls from +457.0 ps to +13.2 ps with an 89 um wire of its
+       own from ``rebuffer26``, and to +28.3 ps where the new pin joins
+       ``net26``'s existing route at ``_084299_`` (x 114 um, a 41 um
+       branch). The path runs from ``u_sorter.data[0][2]`` through
+       ``_058557_``, ``rebuffer26``, the NAND2 and ``_054973_`` to
+       ``u_regs.cfg_prb_per_frame[3]``. With the flow's own SPEF the same
+       estimate gives -8.1 and +8.3 ps. The added wire also costs the
+       existing ``net26`` paths 12 to 14 ps (``claim`` +346.0 to +332.3 ps).
+       A spare ``BUFx2`` on the wire makes the path slower, not faster.
+     - serious
+     - ECO: route and extract the patch and take sign-off's slack before
+       it is committed. Connect the NAND2 to ``net26``'s trunk near x
+       114 um rather than by a wire from the driver. No spare-cell repair
+       was found. If the routed path misses, the fix needs a form that
+       keeps the crossing registered, which is an RTL change and not a
+       metal-only one. ``make pin-skew`` must then run on the patched
+       layout, since this path now sets the SS limit for an early
+       ``cfg_clk`` (about 36 ps at the pins by this estimate, against
+       81.7 ps, not run)
+     - Review timing in OpenROAD on the 2.0 final DEF, func at SS,
+       sign-off's SPEF with the patched nets estimated. Under
+       placement-estimated parasitics throughout: -25.7 ps without a
+       buffer, -108.4 ps with ``spare_04_1_5`` and -65.8 ps with
+       ``spare_07_1_5`` on the wire
+   * - Q3
+     - Commit 3c62768 changes ``doc/interface.rst``, which the release
+       copies cover, without new patches. ``make release-tree-1.1`` stops
+       with ``FAIL  the patched copy differs from release 1.1``
+       (``doc/interface.rst: FAILED``), and ``make release-tree-1.0``
+       with ``FAIL  releases/1.0.patch does not apply to this checkout``.
+       ``make lockstep``, ``make ci-1.0``, ``make ci-1.1`` and
+       ``make gds-1.1`` therefore fail, and with them ``make ci`` and
+       ``make signoff``. With the RTL fix applied, both patches also fail
+       on the RTL files that it changes.
+     - serious
+     - Run ``releases/write_patches.sh`` for the interface change in a
+       commit of its own, and again in the commit that lands the 2.1
+       RTL. Run ``make ci`` after each.
+     - ``make release-tree-1.0``, ``make release-tree-1.1`` on the clean
+       checkout of 3c62768
+   * - Q4
+     - The lockstep argument shows less than it seems to. With the fix,
+       all twelve lockstep runs still equal release 1.1 on every port
+       (645,547 ``core_clk`` edges), so no bench run puts a cfg reset's
+       first edge on a pop claim, and the equality says nothing about the
+       new term. That the term changes nothing outside a cfg reset
+       follows from the window instead: ``eligible`` holds
+       ``!frame_size_hold``, so no pop is planned in any state while a
+       change is pending, and the fix's assertion restates this. We read
+       that, and did not prove it. With the 2.1 RTL
+       ``checks/lockstep_state.py`` also stops with ``FAIL  1 variables
+       of lockstep_tb.pops.bench.dut have no twin, first
+       u_regs.list_free``.
+     - minor
+     - Bench: the start-state script must accept ``list_free``, which
+       holds no state. The README's "same ports as release 1.1, cycle
+       for cycle" must name the cfg reset at a pop as the one difference.
+     - ``make lockstep`` on the fixed RTL, with the release tree and
+       start state built from the 2.0 files (a review workaround): twelve
+       passes in 83 s
+   * - Q5
+     - The only run that sees the new term is outside every suite.
+       ``tools/checks.mk`` keeps ``cfg-reset-pop-check`` out of
+       ``own-checks`` because release 1.1 failed it. Sign-off's bench
+       never resets at a pop, so a mutant that drops the term, which is
+       the 2.0 RTL, survives it as ``!pop_plan`` in ``list_idle`` does.
+     - minor
+     - Bench: add ``cfg-reset-pop-check`` to ``own-checks`` and CI, and
+       its cases to ``own-checks-cases``. The case still rejects the
+       ``list_idle`` mutant on the 2.1 RTL.
+     - ``make cfg-reset-pop-check-cases`` on 2.1: the mutant fails in
+       phase 0 at offsets 5 and 6
+   * - Q6
+     - The resets paragraph still says that no list is popped while the
+       reset is asserted. The new bullet describes such a pop: the list
+       claimed at the reset's first ``cfg_clk`` edge, which comes up to two
+       core cycles after ``cfg_rst_n`` falls.
+     - minor
+     - Interface: no list is popped after the reset's first ``cfg_clk``
+       edge.
+     - Document
+   * - Q7
+     - The new bullet says the popped list keeps its frame size when it
+       is dropped as well. The testbench only sends lists. The walker
+       reads ``PRB_PER_FRAME`` while it counts a dropped list's frames,
+       so 2.0 would count one drop per descriptor there. Neither that nor
+       the 20-cycle bound on the resume after such a list is measured.
+     - minor
+     - Bench: a dropped list in ``cfg_reset_pop_tb`` (a deadline that
+       passes while the list waits), checked by its drop count and the
+       resume time.
+     - Not run
+
+These concerns were settled by runs or by reading, and came out clean.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - Concern
+     - Run
+     - Result
+   * - Bench runs with the fix and its assertion
+     - ``make bench-check`` on the 2.1 RTL
+     - All twelve runs pass, with the assertion compiled in
+   * - Hold at FF on the new path, in both modes
+     - Review timing at FF, func and shift, patched nets estimated
+     - From ``pop_plan`` to the cfg registers +144.5 ps (``u_window.distance[23]``
+       to ``u_regs.frame_size_pending``). The ``list_idle`` paths grow
+       from +34.1 to +58.5 ps and the scan input on ``_011105_`` has
+       +40.4 ps. The worst ``core_clk`` to ``cfg_clk`` hold stays
+       +32.6 ps. Shift gives the same figures
+   * - Setup at FF
+     - Review timing at FF, func
+     - +621.2 ps on the new path
+   * - Resets and phases
+     - ``make cfg-reset-pop-check`` on 2.1, reading the RTL
+     - The reset falls at each of 24 core cycles around a pop in both
+       phases, and every list keeps 30-PRB frames. After the reset's
+       first edge ``frame_size_hold`` is high at every edge in reset, so
+       the term acts at that edge alone. Every input of ``pop_plan`` is a
+       core or cfg register, so no reset or air signal reaches the cfg
+       registers through it. A core reset at the claim edge cancels the
+       claim and delays the apply by one ``cfg_clk`` cycle
+   * - Scan shift and capture
+     - Reading ``fhs_regs`` and the shift timing above
+     - In shift the test enable opens the frame-size gates and every cfg
+       flop takes its scan input, so ``pop_plan`` toggling with the
+       chains changes nothing. Capture hold on the new path is timed
+       above
+   * - Spares left for later changes
+     - ``runs/spare_cells.txt`` without the two cells used
+     - Group 09_1 keeps its NOR2, AOI22, OAI22, BUFx2, both SDFHx1 and
+       its tie cell. The nearest free NAND2 is ``spare_10_1_0`` (15.3 um)
+       and the nearest INV is ``spare_08_1_4`` (15.5 um), 68 of each left
+
+Equivalence of the patched netlist with the 2.1 RTL was tried and not
+reached. eqcheck, with the 2.0 synthesis stages as hints, ended
+INCONCLUSIVE after 1,614 s of its 1,800 s budget, so the patch's logic
+rests on the gate-level run of row Q1 and on reading the netlist, where
+``_011105_`` drives only the two AOI21 pins and one scan input. Not run:
+a routed and extracted patch, sign-off on it, ``make pin-skew`` on it,
+the bench in Verilator with the 2.1 RTL, sign-off's mutants, a proof of
+the assertion, and a reset asserted within the setup window of a
+``cfg_clk`` edge, which 2.1 handles as 2.0 did.
