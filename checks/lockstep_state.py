@@ -63,7 +63,7 @@ def main():
     parser.add_argument("--vcd", help="dump of the elaborated testbench; without it the copy is empty")
     parser.add_argument("--new-root", default="lockstep_tb.pops.bench.dut")
     parser.add_argument("--old-root", default="lockstep_tb.release_2_0")
-    parser.add_argument("--extra", default=r"(^|\.)(u_clock_gate\.|u_read_gate\.|u_write_gate\.|read_clk$|write_clk$|gclk$)",
+    parser.add_argument("--extra", default=r"(^|\.)u_regs\.(list_free|pop_plan)$",
                         help="regular expression on the paths that only the new design has")
     parser.add_argument("--out", required=True)
     args = parser.parse_args()

@@ -343,9 +343,10 @@ The resets act on a change as follows:
 
 - ``cfg_rst_n`` replaces any pending change with the reset values, which
   the datapath then takes at the next list boundary. Until then it keeps
-  the frame size in force. No list is popped while the reset is asserted,
-  drops included, and pops resume at most 20 ``cfg_clk`` cycles after the
-  later of the reset's release and the lists in flight leaving.
+  the frame size in force. No list is popped after the reset's first
+  ``cfg_clk`` edge while it is asserted, drops included, and pops resume at
+  most 20 ``cfg_clk`` cycles after the later of the reset's release and the
+  lists in flight leaving.
 - A list popped in the cycles around a cfg reset is a list in flight like
   any other, the one claimed at the first ``cfg_clk`` edge of the reset
   included (the pop was decided in the ``core_clk`` cycle before that

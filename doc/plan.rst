@@ -1969,3 +1969,107 @@ never took a new value in the workload, and their figures hold for this
 workload only. The synthesis names of 52 registers of release 1.1 still
 carry the enable or reset of 1.0, so the enable column is close but not
 exact.
+
+Release 2.1: cfg reset at a pop
+-------------------------------
+
+Release 2.1 fixes one fault of the function, kept from release 1.1, and makes
+the fix in the metal layers of release 2.0 alone. Every cell of 2.0 keeps its
+master and its place, the top level sees the same die, ports and pins, and
+only wires change.
+
+The fault
+~~~~~~~~~
+
+In a cfg reset the registers take the reset values of the frame size at every
+``cfg_clk`` edge at which ``list_idle`` is high. ``list_idle`` is a core
+register, so at a cfg edge it does not yet show a pop planned in the core
+cycle before that edge, which the core claims at that very edge. When a cfg
+reset reaches the registers in the ``cfg_clk`` cycle at whose closing edge a
+pop is claimed, the registers restart ``PRB_PER_FRAME`` under the popped list.
+Its sections then leave as single frames, so a 100-PRB section leaves as one
+4,834-byte frame at ``MTU`` 1500, which the MAC drops as oversize. The
+specification now states what a cfg reset does to a list popped around it
+(Schio-FHS interface, Frame size changes): the list keeps the frame size in
+force at its pop, and the reset values are taken at the next list boundary.
+
+``make cfg-reset-pop-check`` puts a cfg reset at each core cycle from 0 to 23
+after a descriptor is taken, with the descriptor at a cfg edge (phase 0) or
+one core cycle later (phase 1). Release 2.0 fails it in phase 1 at offsets 4
+and 5. The same missing term is why the mutant with ``!pop_plan`` stuck at 1
+in ``list_idle`` survived sign-off's mutants: with it, a pop planned in the
+core cycle after a cfg edge is missed in phase 0 instead.
+
+The fix
+~~~~~~~
+
+The registers take ``list_free = list_idle && !pop_plan`` where they took
+``list_idle``, in the frame-size apply and in the reset value of the pending
+flag. ``pop_plan`` is the window's decision in the core cycle before the cfg
+edge, which is exactly what ``list_idle`` does not yet show. A popped list
+then leaves the change pending, as a write does, and the reset values follow
+once it has left.
+
+Outside a cfg reset the new term changes nothing. A pending change raises
+``frame_size_hold``, which holds every pop plan low in the core from the edge
+that sets the flag, so ``pop_plan`` is low whenever the apply could act. The
+RTL asserts this at every ``cfg_clk`` edge out of reset, in every bench run.
+``make lockstep`` runs the 2.0 and 2.1 RTL side by side on the twelve bench
+runs of release 2.0 and compares every output at every edge.
+
+The new path runs from core registers through the window's decision to the
+cfg registers of the frame size. A core edge launches it one core period
+before the cfg edge that captures it, so it has 1.241 ns, like ``list_idle``
+itself. No exception covers it.
+
+Metal-only form
+~~~~~~~~~~~~~~~
+
+In the 2.0 netlist, ``list_idle``'s flop has only ``QN``, and its one
+functional load net (``_011105_``) feeds the two gates of the apply and of the
+pending flag's reset value. The fix replaces ``!list_idle`` on both with
+``!(list_idle && !pop_plan)``. ``!pop_plan`` is already a net
+(``net26``, the ``INVx8`` after the window's decision), so two spares make
+the term: an ``INVx1`` takes ``list_idle`` from ``QN``, and a ``NAND2x1``
+makes the term from it and ``net26``. The scan link from ``QN`` stays as it
+is.
+
+``eco/patch_2_1.tcl`` writes the change in these terms, with the names of
+the 2.0 netlist, and ``eco/spare_eco.tcl`` applies it to the routed 2.0
+database. For each gate it takes the free spare of its master nearest the
+median of the pins it joins, moves the loads, reroutes only the nets whose
+pins changed, and checks that no cell was added, moved or resized and that
+the clock tree is unchanged. No tool computes the patch from the RTL, so the
+patch is proved instead: sign-off's equivalence compares the ECO netlist with
+the resynthesized 2.1 RTL and with the RTL itself.
+
+=====================  ==========================================================
+Item                   ECO on the 2.0 layout
+=====================  ==========================================================
+Spares used            ``spare_08_1_4`` (``INVx1``, 137.3, 25.8 um) drives
+                       ``eco_list_idle``; ``spare_09_1_0`` (``NAND2x1``, 152.3,
+                       25.5 um) drives ``eco_list_busy`` to ``_054973_/B`` and
+                       ``_084289_/B``. Each lies about 10 um from its target
+Spares left            550: 68 ``INVx1``, 68 ``NAND2x1``, 69 each of ``NOR2x1``,
+                       ``AOI22x1``, ``OAI22x1``, ``BUFx2``, 138 ``SDFHx1``
+Nets rerouted          6: ``_011105_``, ``net26``, the two new nets and the two
+                       groups' tie nets. No other wire changed
+Longest new wire       ``net26`` from x 114 um, where it already ran, to the
+                       ``NAND2x1`` at x 152 um
+=====================  ==========================================================
+
+No spare flop is used and no cell is left without a load, so none had to be
+tied as a new spare. Group ``09_1`` keeps its ``NOR2x1``, ``AOI22x1``,
+``OAI22x1``, ``INVx1``, ``BUFx2`` and both flops, and group ``08_1`` all but
+its inverter, so a later change near the registers still has a full set.
+
+Timing
+~~~~~~
+
+The new path is the block's worst setup path at SS. In the flow's timing
+after the ECO it has +15.0 ps, and in sign-off's +38.7 ps, from
+``u_sorter.data[0][2]`` through the window's decision, the ``NAND2x1`` and
+the apply to ``u_regs.cfg_prb_per_frame[3]``. Of its 1.13 ns, 0.40 ns lie in
+the registers' logic after the new gate and 0.06 ns in the long wire and the
+gate, so spares and rerouting cannot buy much back. Hold on it is +50.5 ps at
+FF.

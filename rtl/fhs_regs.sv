@@ -56,6 +56,7 @@ module fhs_regs
   input  logic [31:0]          drop_malformed_count,
 
   input  logic                 list_idle,
+  input  logic                 pop_plan,
   output logic                 frame_size_hold,
 
   input  logic                 core_ready,
@@ -226,15 +227,26 @@ module fhs_regs
     end
   end
 
+  // No list is in flight at this edge. list_idle is registered in the core and does not yet show a pop planned
+  // in the core cycle before this edge, which the core claims at this edge: pop_plan, the window's decision
+  // in that cycle, closes the gap. Outside a cfg reset no pop is planned while a change is pending (the
+  // assertion below), so the term acts only in reset, where the reset values would otherwise be applied under
+  // the list claimed at the reset's first edge (make cfg-reset-pop-check, phase 1, offsets 4 and 5).
+  logic list_free;
+  assign list_free = list_idle && !pop_plan;
+
   // In reset the reset values are applied at every edge while the core is idle, whatever the divider holds,
   // and the change stays pending only while a list is in flight. The divider then starts once more at the last
   // edge of the reset, and not again after it.
-  assign frame_size_apply = list_idle && (rst || (frame_size_pending && !divide_busy));
+  assign frame_size_apply = list_free && (rst || (frame_size_pending && !divide_busy));
+
+  // frame_size_hold holds every pop plan low in the core from the edge that sets frame_size_pending
+  assert property (@(posedge clk) disable iff (rst) !frame_size_pending || !pop_plan);
 
   // A write in the cycle of the apply wins, so its value makes a change of its own after this one
   always_ff @(posedge clk) begin
     if (rst) begin
-      frame_size_pending <= !list_idle;
+      frame_size_pending <= !list_free;
     end else if (frame_size_written) begin
       frame_size_pending <= 1'b1;
     end else if (frame_size_apply) begin

@@ -526,6 +526,7 @@ module schio_fhs
     .drop_collision_count (drop_collision_count),
     .drop_malformed_count (drop_malformed_count),
     .list_idle            (list_idle),
+    .pop_plan             (pop_plan),
     .frame_size_hold      (frame_size_hold),
     .core_ready           (core_ready),
     .cnt_req              (cnt_req),
