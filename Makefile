@@ -165,7 +165,7 @@ drc-windows:
 
 # The windows that the nets rerouted by the ECO cross, from its final DEF and spare report. The release run's
 # draw and the draws of ECO_DRC_SEEDS, each in a folder of its own, must check every one of them.
-ECO_DRC_SEEDS ?= 22 6
+ECO_DRC_SEEDS ?= 38 42 44 46
 ECO_WINDOWS := build/eco_windows/windows.txt
 NET_WINDOWS = python3 checks/net_windows.py $(ECO_FINAL_DEF) 228.96 114.48 23 12
 

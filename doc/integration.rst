@@ -318,6 +318,26 @@ figure (Schio-FHS plan, Release 2.0: power). The figure also holds for this
 workload only: a traffic mix that accesses the memories more often draws
 more, up to release 1.1's figure with every memory accessed in every cycle.
 
+Memory macros
+-------------
+
+The block is laid out with the kit's fakeram views, which stand in for real
+macros. A real macro put in their place must behave as the models in
+``models/`` do where the design relies on it:
+
+- The list table (``fakeregfile_128x64``, one read and one write port) reads
+  one 32-bit half of a word at the same edge at which its write port writes
+  the other half under the write mask. The read must return the unwritten
+  half intact, as the old word. A macro that corrupts or returns unknown data
+  for the whole word during a masked write of the same address breaks the
+  list chains (Schio-FHS design review, row P3; ``make list-collision-check``
+  fails with such a model, and is listed as a miss in the README).
+- Read data is used only in the cycle after the read, so a macro need not
+  hold it while its clock is stopped.
+- Each memory's clock is gated by its enable in the block. A macro whose
+  chip enable already stops its array gains nothing from the gate, and
+  loses nothing by it.
+
 Scan
 ----
 
