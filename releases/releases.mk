@@ -6,14 +6,20 @@
 # The copy then runs its own targets. A file whose content stays the same keeps its date, so that the
 # copy's flow redoes only what changed.
 RELEASE_DIR := build/releases
-RELEASES := 1.0 1.1
+RELEASES := 1.0 1.1 2.0
 
-# Final DEF of each release, as its release record gives it (runs/r25_release_1_0.rst and
-# runs/r29_release_1_1.rst)
+# Final DEF of each release, as its release record gives it (runs/r25_release_1_0.rst,
+# runs/r29_release_1_1.rst and runs/r34_release_2_0.rst)
 RELEASE_DEF_1.0 := build/pnr/results/asap7/schio_fhs/base/6_final.def
 RELEASE_DEF_MD5_1.0 := 40aaef7d0e2c966969ab813cb26741aa
 RELEASE_DEF_1.1 := build/pnr/results/asap7/schio_fhs/eco_1_1/6_final.def
 RELEASE_DEF_MD5_1.1 := f01bb2f2be437d38f9c673f738858b77
+RELEASE_DEF_2.0 := build/pnr/results/asap7/schio_fhs/base/6_final.def
+RELEASE_DEF_MD5_2.0 := 4099fd5fd24627de561a80bd10fc0f66
+
+# Threads of the layout, synthesis and sign-off runs in the copies, fixed so that a rebuild repeats
+RELEASE_THREADS := 4
+RELEASE_FLOW_THREADS := NUM_CORES=$(RELEASE_THREADS) SYNTH_THREADS=$(RELEASE_THREADS)
 
 release_tree = $(RELEASE_DIR)/$(1)/tree
 
@@ -43,15 +49,19 @@ $(addprefix release-tree-,$(RELEASES)): release-tree-%:
 	@echo "PASS  $(call release_tree,$*) holds the files of release $* ($$(wc -l < $(RELEASE_DIR)/$*/files.txt) files)"
 
 # The layout of each release to GDS, by its own targets, and its final DEF against the released one
-.PHONY: gds-1.0 gds-1.1
+.PHONY: $(addprefix gds-,$(RELEASES))
 
 gds-1.0: release-tree-1.0
-	$(MAKE) -C $(call release_tree,1.0) gds
+	$(MAKE) -C $(call release_tree,1.0) gds $(RELEASE_FLOW_THREADS)
 	@$(call release-def-check,1.0)
 
 gds-1.1: release-tree-1.1
-	$(MAKE) -C $(call release_tree,1.1) gds-1.1 eco-start-check
+	$(MAKE) -C $(call release_tree,1.1) gds-1.1 eco-start-check $(RELEASE_FLOW_THREADS)
 	@$(call release-def-check,1.1)
+
+gds-2.0: release-tree-2.0
+	$(MAKE) -C $(call release_tree,2.0) gds $(RELEASE_FLOW_THREADS)
+	@$(call release-def-check,2.0)
 
 define release-def-check
 	echo "$(RELEASE_DEF_MD5_$(1))  $(RELEASE_DEF_$(1))" | (cd $(call release_tree,$(1)) && md5sum -c --status) \
@@ -59,15 +69,33 @@ define release-def-check
 	echo "PASS  release $(1): the rebuilt DEF is the released one ($(RELEASE_DEF_MD5_$(1)))"
 endef
 
-# Quick checks of each release's RTL and bench, by sign-off with its own configuration
-.PHONY: ci-1.0 ci-1.1
+# Quick checks of each release's RTL and bench, by sign-off with its own configuration. The 2.0
+# configuration judges frozen against 1.1's rebuilt DEF, which these groups don't read.
+RELEASE_CONFIG_1.0 := signoff/schio_fhs.toml
+RELEASE_CONFIG_1.1 := signoff/schio_fhs_1_1.toml
+RELEASE_CONFIG_2.0 := signoff/schio_fhs.toml
+
+# The copy's target that patches the testbench into build/src, where the release has one
+RELEASE_BENCH_1.1 := eco-src
+RELEASE_BENCH_2.0 := bench-src
+
+# Sign-off jobs of the quick checks, as in make ci
+RELEASE_CI_JOBS ?= 8
+
+.PHONY: $(addprefix ci-,$(RELEASES))
 
 ci-1.0: release-tree-1.0
-	cd $(call release_tree,1.0) && signoff run signoff/schio_fhs.toml -j 8 --only design,bench --out build/ci/signoff
+	cd $(call release_tree,1.0) && signoff run $(RELEASE_CONFIG_1.0) -j $(RELEASE_CI_JOBS) --only design,bench --out build/ci/signoff
 
 ci-1.1: release-tree-1.1
-	$(MAKE) -C $(call release_tree,1.1) eco-src
-	cd $(call release_tree,1.1) && signoff run signoff/schio_fhs_1_1.toml -j 8 --only design,bench --out build/ci/signoff_1_1
+	$(MAKE) -C $(call release_tree,1.1) $(RELEASE_BENCH_1.1)
+	cd $(call release_tree,1.1) && signoff run $(RELEASE_CONFIG_1.1) -j $(RELEASE_CI_JOBS) --only design,bench \
+	  --out build/ci/signoff_1_1
+
+ci-2.0: release-tree-2.0
+	$(MAKE) -C $(call release_tree,2.0) $(RELEASE_BENCH_2.0)
+	cd $(call release_tree,2.0) && signoff run $(RELEASE_CONFIG_2.0) -j $(RELEASE_CI_JOBS) --only design,bench \
+	  --out build/ci/signoff_2_0
 
 # Hand-off timing models of release 1.1, written in its copy from the parasitics and report of a sign-off
 # timing run of its own layout
