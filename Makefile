@@ -193,7 +193,7 @@ signoff: bench-src
 	exit $$status
 
 # Release: the full sign-off with the release bars, under which nothing may be open, then the hand-off
-# views, their check, and their timing models against those of release 1.1. Run it from a clean checkout.
+# views, their check, and their timing models against those of release 2.0. Run it from a clean checkout.
 .PHONY: release
 release:
 	status=0; \

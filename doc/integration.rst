@@ -362,9 +362,12 @@ layout's results and of the sign-off run instead of
 ``build/pnr/results/asap7/schio_fhs/base`` and
 ``build/signoff/schio_fhs-2.0``. The constraint files and the check stop
 unless that sign-off run judged exactly the DEF of that layout. ``make
-release`` writes the views of release 2.0 into ``build/handoff``, and the
-views of release 1.1, whose models it compares them with, in the rebuilt
-1.1 tree (``build/releases/1.1/tree/build/handoff_1_1``).
+release`` writes the views of the checkout's layout into
+``build/handoff``, and those of release 2.0, whose models it compares them
+with, in the rebuilt 2.0 tree (``build/releases/2.0/tree/build/handoff_2_0``).
+Run 35, the release of 2.0, compared them with release 1.1's, which ``make
+handoff-1.1`` writes in the rebuilt 1.1 tree
+(``build/releases/1.1/tree/build/handoff_1_1``).
 
 =========  =====================================================  ============================
 View       Contents                                               Path in ``build/handoff``
@@ -501,9 +504,10 @@ Each clocked output has two timing groups to its clock pin: the first,
 with ``sdf_cond : "1'b1"``, holds the smaller delays, and a top's timer
 takes the smaller for hold and the larger for setup.
 
-``make model-changes`` compares each model of release 2.0 with the model
-of release 1.1 of the same mode and corner, table by table, with the
-release's own views of 1.1 written in its rebuilt tree. In run 35 the
+``make model-changes-1.1`` compares each model of the checkout with the
+model of release 1.1 of the same mode and corner, table by table, with the
+release's own views of 1.1 written in its rebuilt tree (``make
+model-changes`` now compares them with release 2.0's). In run 35 the
 models held the same 540 pins and the same 3,047 tables as 1.1's. A new
 layout moves nearly all of them: 2,756 tables moved by 1 ps or more at SS
 and 2,742 at FF (``func``; ``shift`` alike), 256 and 77 of them by 50 ps or

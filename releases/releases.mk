@@ -97,31 +97,50 @@ ci-2.0: release-tree-2.0
 	cd $(call release_tree,2.0) && signoff run $(RELEASE_CONFIG_2.0) -j $(RELEASE_CI_JOBS) --only design,bench \
 	  --out build/ci/signoff_2_0
 
-# Hand-off timing models of release 1.1, written in its copy from the parasitics and report of a sign-off
-# timing run of its own layout
-RELEASE_1.1_SIGNOFF := build/signoff/schio_fhs-1.1
-RELEASE_1.1_HANDOFF := build/handoff_1_1
-RELEASE_1.1_MODELS = $(foreach set,$(HANDOFF_SETS),$(RELEASE_1.1_HANDOFF)/schio_fhs_$(set).lib)
+# Hand-off timing models of a release, written in its copy from the parasitics and report of a sign-off
+# timing run of its own layout, and the tables of each model counted by comparing it with itself. The
+# 1.1 copy keeps its hand-off work apart from the 1.0 layout's.
+RELEASE_HANDOFFS := 1.1 2.0
+RELEASE_WORK_1.1 := build/eco/handoff_work
+RELEASE_WORK_2.0 := build/handoff_work_2_0
 
-.PHONY: handoff-1.1 model-changes model-changes-cases
+release_signoff = build/signoff/schio_fhs-$(1)
+release_handoff = build/handoff_$(subst .,_,$(1))
 
-handoff-1.1: gds-1.1
-	cd $(call release_tree,1.1) && signoff run signoff/schio_fhs_1_1.toml -j 8 --only slack --out $(RELEASE_1.1_SIGNOFF) \
-	  > $(CURDIR)/$(RELEASE_DIR)/1.1/slack.log 2>&1; tail -n 1 $(CURDIR)/$(RELEASE_DIR)/1.1/slack.log
-	test -s $(call release_tree,1.1)/$(RELEASE_1.1_SIGNOFF)/parasitics/SS.spef
-	$(MAKE) -C $(call release_tree,1.1) --no-print-directory $(RELEASE_1.1_MODELS) \
-	  HANDOFF_LAYOUT=$(RELEASE_DEF_1.1:%/6_final.def=%) HANDOFF_SIGNOFF=$(RELEASE_1.1_SIGNOFF) \
-	  HANDOFF_DIR=$(RELEASE_1.1_HANDOFF) HANDOFF_WORK=build/eco/handoff_work
+.PHONY: $(addprefix handoff-,$(RELEASE_HANDOFFS))
 
-# Timing models of this hand-off against those of release 1.1, table by table, for the integration notes
+$(addprefix handoff-,$(RELEASE_HANDOFFS)): handoff-%: gds-%
+	$(if $(RELEASE_BENCH_$*),$(MAKE) -C $(call release_tree,$*) $(RELEASE_BENCH_$*))
+	cd $(call release_tree,$*) && signoff run $(RELEASE_CONFIG_$*) -j $(RELEASE_THREADS) --only slack \
+	  --out $(call release_signoff,$*) > $(CURDIR)/$(RELEASE_DIR)/$*/slack.log 2>&1; tail -n 1 $(CURDIR)/$(RELEASE_DIR)/$*/slack.log
+	test -s $(call release_tree,$*)/$(call release_signoff,$*)/parasitics/SS.spef
+	$(MAKE) -C $(call release_tree,$*) --no-print-directory \
+	  $(foreach set,$(HANDOFF_SETS),$(call release_handoff,$*)/schio_fhs_$(set).lib) \
+	  HANDOFF_LAYOUT=$(RELEASE_DEF_$*:%/6_final.def=%) HANDOFF_SIGNOFF=$(call release_signoff,$*) \
+	  HANDOFF_DIR=$(call release_handoff,$*) HANDOFF_WORK=$(RELEASE_WORK_$*)
+	@for set in $(HANDOFF_SETS); do \
+	  model=$(call release_tree,$*)/$(call release_handoff,$*)/schio_fhs_$$set.lib; \
+	  python3 flow/handoff_model_diff.py $$model $$model $(MODEL_THRESHOLD_PS) > $(RELEASE_DIR)/$*/tables_$$set.txt || exit 1; \
+	  echo "$* $$set: $$(head -n 1 $(RELEASE_DIR)/$*/tables_$$set.txt)"; \
+	done
+
+# Timing models of this hand-off against those of release 2.0, table by table, for the integration notes.
+# model-changes-1.1 compares them with release 1.1's instead.
 MODEL_CHANGES := $(HANDOFF_DIR)/model_changes
 MODEL_THRESHOLD_PS := 1.0
+MODEL_RELEASE := 2.0
 
-model-changes: handoff-1.1
+.PHONY: model-changes $(addprefix model-changes-,$(RELEASE_HANDOFFS)) model-changes-cases
+
+model-changes: model-changes-$(MODEL_RELEASE)
+
+model-changes-1.1: MODEL_CHANGES := $(HANDOFF_DIR)/model_changes_1_1
+
+$(addprefix model-changes-,$(RELEASE_HANDOFFS)): model-changes-%: handoff-%
 	$(MAKE) --no-print-directory $(foreach set,$(HANDOFF_SETS),$(HANDOFF_DIR)/schio_fhs_$(set).lib)
 	mkdir -p $(MODEL_CHANGES)
 	@for set in $(HANDOFF_SETS); do \
-	  python3 flow/handoff_model_diff.py $(call release_tree,1.1)/$(RELEASE_1.1_HANDOFF)/schio_fhs_$$set.lib \
+	  python3 flow/handoff_model_diff.py $(call release_tree,$*)/$(call release_handoff,$*)/schio_fhs_$$set.lib \
 	    $(HANDOFF_DIR)/schio_fhs_$$set.lib $(MODEL_THRESHOLD_PS) > $(MODEL_CHANGES)/$$set.txt || exit 1; \
 	  echo "$$set: $$(head -n 1 $(MODEL_CHANGES)/$$set.txt)"; \
 	done
