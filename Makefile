@@ -48,7 +48,7 @@ include formal/formal.mk
 # Single testbench runs in the simulator, whose rules stand in tools/bench.mk
 include tools/bench.mk
 
-# Releases 1.0 and 1.1, rebuilt in patched copies of this checkout
+# Releases 1.0, 1.1 and 2.0, rebuilt in patched copies of this checkout
 include releases/releases.mk
 
 # Power by class, memory and register group, from the power report of a sign-off run
@@ -155,7 +155,7 @@ lock: bench-src
 # read the pops, the comparison with release 1.1 and its planted differences, the formal proofs with their
 # bad inputs, the bad inputs of the model comparison and the power breakdown, the flow through placement
 # with its legality and supply checks, equivalence of the placed netlist, early sign-off of the placed
-# layout, the floorplan and scan targets, and the quick checks of releases 1.0 and 1.1
+# layout, the floorplan and scan targets, and the quick checks of releases 1.0, 1.1 and 2.0
 CI_DIR := build/ci
 
 .PHONY: ci
@@ -169,7 +169,7 @@ ci: bench-src
 	$(MAKE) equiv EQUIV_NETLIST=$(PNR_RESULTS)/3_place.v
 	signoff run $(SIGNOFF_CONFIG) -j 8 --early $(PNR_PLACED_DEF) --out $(CI_DIR)/early
 	$(MAKE) layout-check layout-check-cases
-	$(MAKE) ci-1.0 ci-1.1
+	$(MAKE) ci-1.0 ci-1.1 ci-2.0
 
 # Full sign-off: the layout to GDS, release 1.1 rebuilt to GDS as the start that the frozen check compares
 # with, the sign-off command, the project's own checks on the layout, the formal proofs, the bench runs that
