@@ -144,20 +144,38 @@ or never. The 78 windows left are not checked, and the die is not covered.
 | 2.0 | 15131bc | Memory clocks gated by their enables: 34.5 mW on the workload at SS against 51.5 mW. A new layout from the 2.0 RTL with 552 spare cells, on 1.1's die, ports, pins and pin order. The same views, written by `make release` into `build/handoff`, with their timing models compared to 1.1's. Signed off by `make release` at that commit (record in `runs/r34_release_2_0.rst`). |
 
 `rtl/` holds the RTL of release 2.0, and the repository builds release 2.0.
-Releases 1.0 and 1.1 are rebuilt from this checkout's files:
-`releases/1.0.patch` and `releases/1.1.patch`, with `tools/release_1.0.patch`
-and `tools/release_1.1.patch` for `tools/`, take a copy of the checkout to
-the files of commits bc67f58 and 611c4e2, and `releases/*.md5` list
-every file that the copy must then hold, with its sum
-(`releases/write_patches.sh` writes both from git, and must run whenever a
-file that they cover changes). `make gds-1.0` and `make gds-1.1` build each
-copy in `build/releases` with its own targets and check its final DEF
-against the released MD5 sum; `make ci-1.0` and `make ci-1.1` run the
-design and bench checks of each. `make signoff` builds release 1.1, whose
-final DEF is the start of the frozen check. Release runs 34 and 35 rebuilt
-1.1's DEF (f01bb2f2) and its 1.0 start (40aaef7d) that way, and `make
-gds-1.0` rebuilt 1.0's DEF from its own commit's files in 306 s, after run
-34.
+Earlier releases are rebuilt from this checkout's files. For each of 1.0,
+1.1 and 2.0 (commits bc67f58, 611c4e2 and 15131bc), `releases/RELEASE.patch`
+and `tools/release_RELEASE.patch` take a copy of the checkout to the files
+of the release's commit, and `releases/RELEASE.md5` lists every file that
+the copy must then hold, with its sum. `releases/write_patches.sh` writes
+them from the index, so run it after `git add` whenever a file that they
+cover changes, and commit its output with the change. The copy of 2.0 also
+holds 2.0's own `releases/releases.mk`, which its Makefile reads, but not
+2.0's patches of the older releases, so the copy's own release targets
+(`gds-1.1`, `lockstep`, `release`) stop at their first patch.
+
+| Target | What it does |
+|---|---|
+| `make gds-1.0`, `gds-1.1`, `gds-2.0` | Builds the copy in `build/releases/RELEASE/tree` with its own targets, layout and synthesis on 4 threads, and checks its final DEF against the released MD5 sum |
+| `make ci-1.0`, `ci-1.1`, `ci-2.0` | Sign-off's design and bench checks of the copy with its own configuration |
+| `make handoff-1.1`, `handoff-2.0` | Sign-off's slack check of the copy's layout, then its four timing models in `build/handoff_1_1` or `build/handoff_2_0` of the copy |
+| `make model-changes` | This checkout's timing models against those of 2.0, table by table, into `build/handoff/model_changes` |
+| `make model-changes-1.1` | The same against 1.1, into `build/handoff/model_changes_1_1` |
+
+`make signoff` builds release 1.1, whose final DEF is the start of the
+frozen check, and `make release` builds release 2.0 for the model
+comparison. Release runs 34 and 35 rebuilt 1.1's DEF (f01bb2f2) and its
+1.0 start (40aaef7d) this way on 8 threads, and `make gds-1.0` rebuilt
+1.0's DEF from its own commit's files in 306 s after run 34. The rebuilds
+on 4 threads gave the released DEFs again, with other work on the machine:
+
+| Run (commit) | Result | Time |
+|---|---|---|
+| `make gds-2.0` (7432d6c) | DEF 4099fd5f, the released one; the copy's netlist equals 2.0's synthesis | 407 s |
+| `make gds-1.1` (7432d6c) | 1.0 start 40aaef7d and 1.1 DEF f01bb2f2, the released ones | 527 s |
+| `make handoff-2.0` (77f4b73) | slack 42 of 42 items passed (setup +254.5 ps, hold +12.6 ps); four models of 3,047 tables each, byte for byte those of release run 35 | 815 s, 666 s of it sign-off |
+| `make ci-2.0 RELEASE_CI_JOBS=4` (77f4b73) | design 14 of 14 and bench 17 of 17 items passed | 163 s |
 
 ## Open items and known gaps
 
@@ -246,8 +264,11 @@ flow through placement (which stops on an illegal cell or macro and on an
 unconnected supply pin), equivalence of the placed netlist with the RTL,
 sign-off's early check of the placed layout, the floorplan, spare cell and
 scan check with its bad inputs, and the design and bench checks of
-releases 1.0 and 1.1 in their rebuilt copies. It passed in a clean clone of commit 52a3651 in 18 minutes (1,072 s) with
-an empty HOME, and of 6953d53 in 22 minutes.
+releases 1.0, 1.1 and 2.0 in their rebuilt copies. It passed in a clean
+clone of commit 52a3651 in 18 minutes (1,072 s) with an empty HOME, and of
+6953d53 in 22 minutes, both before the check of 2.0 was added. That check
+took 163 s on its own at 4 jobs with the machine loaded, so CI should now
+take about 21 to 25 minutes. The whole of `make ci` has not been run since.
 
 `make signoff` lays out release 2.0 from the RTL to GDS, rebuilds release
 1.1 to its released DEF (`make gds-1.1`, the start of the frozen check),
@@ -258,17 +279,18 @@ of the final netlist (`make final-equiv`) and the check that sign-off's
 power run shows every memory clock gated (`make power-gate-check`). All run
 even when one fails, and the target fails if any does. `make release` runs
 the same with the release bars (`--release`), then writes the hand-off
-views, checks them and compares their timing models with release 1.1's
-(`make model-changes`). From a clean checkout it took 84 minutes on 8
-threads (run 35). Other targets: `make synth`, `make place`,
-`make route`, `make gds`, `make equiv`, `make own-checks`,
-`make own-checks-cases`, `make formal-cases`, `make pin-skew`,
-`make power-breakdown`, `make bench-run`, `make bench-seeds`,
-`make bench-cases`, `make memory-read-check`, `make memory-gating-compare`,
-`make layout-picture`, `make handoff`, `make handoff-check`,
-`make handoff-check-cases`, `make gds-1.0`, `make gds-1.1` and
-`make handoff-1.1`. The build folder `build/` may be a link to a cache
-folder, and every stage is rebuilt when the content of its inputs changes.
+views, checks them and compares their timing models with release 2.0's
+(`make model-changes`, which also rebuilds release 2.0 and runs its
+`handoff-2.0`). From a clean checkout it took 84 minutes on 8 threads (run
+35), when it compared the models with release 1.1's. Other targets:
+`make synth`, `make place`, `make route`, `make gds`, `make equiv`,
+`make own-checks`, `make own-checks-cases`, `make formal-cases`,
+`make pin-skew`, `make power-breakdown`, `make bench-run`,
+`make bench-seeds`, `make bench-cases`, `make memory-read-check`,
+`make memory-gating-compare`, `make layout-picture`, `make handoff`,
+`make handoff-check`, `make handoff-check-cases` and the release targets
+above. The build folder `build/` may be a link to a cache folder, and
+every stage is rebuilt when the content of its inputs changes.
 
 The project needs the installed `signoff` command (sign-off, configured in
 `signoff/`), OpenROAD-flow-scripts with its ASAP7 platform (`FLOW_HOME`),
@@ -389,7 +411,7 @@ turn a passing item into a failing one. The patches are in
 | `flow/` | Floorplan, pin table, power grid, scan, spare cells, clock tree, routing, ECO and hand-off scripts |
 | `checks/` | The project's own checks of what sign-off does not measure, and the lockstep testbench |
 | `formal/` | Formal proofs of the branches that coverage excludes |
-| `releases/` | Patches and file lists that rebuild releases 1.0 and 1.1 from this checkout |
+| `releases/` | Patches and file lists that rebuild releases 1.0, 1.1 and 2.0 from this checkout |
 | `signoff/` | Sign-off configuration, faults, locked limits and the pending list |
 | `doc/` | Plan, interface, review table, integration notes, formal proofs, skew schedule |
 | `runs/` | Table and records of the layout runs, sign-off figures and excerpt |
