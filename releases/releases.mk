@@ -17,7 +17,8 @@ RELEASE_DEF_MD5_1.1 := f01bb2f2be437d38f9c673f738858b77
 RELEASE_DEF_2.0 := build/pnr/results/asap7/schio_fhs/base/6_final.def
 RELEASE_DEF_MD5_2.0 := 4099fd5fd24627de561a80bd10fc0f66
 
-# Threads of the layout, synthesis and sign-off runs in the copies, fixed so that a rebuild repeats
+# Threads of the layout, synthesis and slack runs in the copies, fixed so that a rebuild repeats. On 4
+# threads the copies gave the DEFs of 2.0, 1.1 and its 1.0 start that the releases made on 8.
 RELEASE_THREADS := 4
 RELEASE_FLOW_THREADS := NUM_CORES=$(RELEASE_THREADS) SYNTH_THREADS=$(RELEASE_THREADS)
 

@@ -172,10 +172,11 @@ on 4 threads gave the released DEFs again, with other work on the machine:
 
 | Run (commit) | Result | Time |
 |---|---|---|
-| `make gds-2.0` (7432d6c) | DEF 4099fd5f, the released one; the copy's netlist equals 2.0's synthesis | 407 s |
+| `make gds-2.0` (7432d6c) | DEF 4099fd5f, the released one; the copy's netlist equals 2.0's synthesis, and its GDS has the content of run 35's (KLayout's layout comparison) | 407 s |
 | `make gds-1.1` (7432d6c) | 1.0 start 40aaef7d and 1.1 DEF f01bb2f2, the released ones | 527 s |
 | `make handoff-2.0` (77f4b73) | slack 42 of 42 items passed (setup +254.5 ps, hold +12.6 ps); four models of 3,047 tables each, byte for byte those of release run 35 | 815 s, 666 s of it sign-off |
 | `make ci-2.0 RELEASE_CI_JOBS=4` (77f4b73) | design 14 of 14 and bench 17 of 17 items passed | 163 s |
+| `make model-changes` (5b2b766), with `HANDOFF_LAYOUT` and `HANDOFF_SIGNOFF` naming the 2.0 copy's layout and slack run | the checkout's four models against 2.0's: 3,047 tables each, 0 moved by 1.0 ps or more | 639 s, with `handoff-2.0` again |
 
 ## Open items and known gaps
 
