@@ -177,6 +177,7 @@ on 4 threads gave the released DEFs again, with other work on the machine:
 | `make handoff-2.0` (77f4b73) | slack 42 of 42 items passed (setup +254.5 ps, hold +12.6 ps); four models of 3,047 tables each, byte for byte those of release run 35 | 815 s, 666 s of it sign-off |
 | `make ci-2.0 RELEASE_CI_JOBS=4` (77f4b73) | design 14 of 14 and bench 17 of 17 items passed | 163 s |
 | `make model-changes` (5b2b766), with `HANDOFF_LAYOUT` and `HANDOFF_SIGNOFF` naming the 2.0 copy's layout and slack run | the checkout's four models against 2.0's: 3,047 tables each, 0 moved by 1.0 ps or more | 639 s, with `handoff-2.0` again |
+| `make model-changes-1.1` (edb57ed), the same models | against 1.1's, rebuilt with `handoff-1.1`: 2,756 (SS) and 2,742 (FF) of 3,047 tables moved by 1.0 ps or more in each mode, as in run 35 | 539 s |
 
 ## Open items and known gaps
 
