@@ -6,14 +6,21 @@
 # The copy then runs its own targets. A file whose content stays the same keeps its date, so that the
 # copy's flow redoes only what changed.
 RELEASE_DIR := build/releases
-RELEASES := 1.0 1.1
+RELEASES := 1.0 1.1 2.0
 
-# Final DEF of each release, as its release record gives it (runs/r25_release_1_0.rst and
-# runs/r29_release_1_1.rst)
+# Final DEF of each release, as its release record gives it (runs/r25_release_1_0.rst,
+# runs/r29_release_1_1.rst and runs/r34_release_2_0.rst)
 RELEASE_DEF_1.0 := build/pnr/results/asap7/schio_fhs/base/6_final.def
 RELEASE_DEF_MD5_1.0 := 40aaef7d0e2c966969ab813cb26741aa
 RELEASE_DEF_1.1 := build/pnr/results/asap7/schio_fhs/eco_1_1/6_final.def
 RELEASE_DEF_MD5_1.1 := f01bb2f2be437d38f9c673f738858b77
+RELEASE_DEF_2.0 := build/pnr/results/asap7/schio_fhs/base/6_final.def
+RELEASE_DEF_MD5_2.0 := 4099fd5fd24627de561a80bd10fc0f66
+
+# Threads of the layout, synthesis and slack runs in the copies, fixed so that a rebuild repeats. On 4
+# threads the copies gave the DEFs of 2.0, 1.1 and its 1.0 start that the releases made on 8.
+RELEASE_THREADS := 4
+RELEASE_FLOW_THREADS := NUM_CORES=$(RELEASE_THREADS) SYNTH_THREADS=$(RELEASE_THREADS)
 
 release_tree = $(RELEASE_DIR)/$(1)/tree
 
@@ -43,15 +50,19 @@ $(addprefix release-tree-,$(RELEASES)): release-tree-%:
 	@echo "PASS  $(call release_tree,$*) holds the files of release $* ($$(wc -l < $(RELEASE_DIR)/$*/files.txt) files)"
 
 # The layout of each release to GDS, by its own targets, and its final DEF against the released one
-.PHONY: gds-1.0 gds-1.1
+.PHONY: $(addprefix gds-,$(RELEASES))
 
 gds-1.0: release-tree-1.0
-	$(MAKE) -C $(call release_tree,1.0) gds
+	$(MAKE) -C $(call release_tree,1.0) gds $(RELEASE_FLOW_THREADS)
 	@$(call release-def-check,1.0)
 
 gds-1.1: release-tree-1.1
-	$(MAKE) -C $(call release_tree,1.1) gds-1.1 eco-start-check
+	$(MAKE) -C $(call release_tree,1.1) gds-1.1 eco-start-check $(RELEASE_FLOW_THREADS)
 	@$(call release-def-check,1.1)
+
+gds-2.0: release-tree-2.0
+	$(MAKE) -C $(call release_tree,2.0) gds $(RELEASE_FLOW_THREADS)
+	@$(call release-def-check,2.0)
 
 define release-def-check
 	echo "$(RELEASE_DEF_MD5_$(1))  $(RELEASE_DEF_$(1))" | (cd $(call release_tree,$(1)) && md5sum -c --status) \
@@ -59,41 +70,78 @@ define release-def-check
 	echo "PASS  release $(1): the rebuilt DEF is the released one ($(RELEASE_DEF_MD5_$(1)))"
 endef
 
-# Quick checks of each release's RTL and bench, by sign-off with its own configuration
-.PHONY: ci-1.0 ci-1.1
+# Quick checks of each release's RTL and bench, by sign-off with its own configuration. The 2.0
+# configuration judges frozen against 1.1's rebuilt DEF, which these groups don't read.
+RELEASE_CONFIG_1.0 := signoff/schio_fhs.toml
+RELEASE_CONFIG_1.1 := signoff/schio_fhs_1_1.toml
+RELEASE_CONFIG_2.0 := signoff/schio_fhs.toml
+
+# The copy's target that patches the testbench into build/src, where the release has one
+RELEASE_BENCH_1.1 := eco-src
+RELEASE_BENCH_2.0 := bench-src
+
+# Sign-off jobs of the quick checks, as in make ci
+RELEASE_CI_JOBS ?= 8
+
+.PHONY: $(addprefix ci-,$(RELEASES))
 
 ci-1.0: release-tree-1.0
-	cd $(call release_tree,1.0) && signoff run signoff/schio_fhs.toml -j 8 --only design,bench --out build/ci/signoff
+	cd $(call release_tree,1.0) && signoff run $(RELEASE_CONFIG_1.0) -j $(RELEASE_CI_JOBS) --only design,bench --out build/ci/signoff
 
 ci-1.1: release-tree-1.1
-	$(MAKE) -C $(call release_tree,1.1) eco-src
-	cd $(call release_tree,1.1) && signoff run signoff/schio_fhs_1_1.toml -j 8 --only design,bench --out build/ci/signoff_1_1
+	$(MAKE) -C $(call release_tree,1.1) $(RELEASE_BENCH_1.1)
+	cd $(call release_tree,1.1) && signoff run $(RELEASE_CONFIG_1.1) -j $(RELEASE_CI_JOBS) --only design,bench \
+	  --out build/ci/signoff_1_1
 
-# Hand-off timing models of release 1.1, written in its copy from the parasitics and report of a sign-off
-# timing run of its own layout
-RELEASE_1.1_SIGNOFF := build/signoff/schio_fhs-1.1
-RELEASE_1.1_HANDOFF := build/handoff_1_1
-RELEASE_1.1_MODELS = $(foreach set,$(HANDOFF_SETS),$(RELEASE_1.1_HANDOFF)/schio_fhs_$(set).lib)
+ci-2.0: release-tree-2.0
+	$(MAKE) -C $(call release_tree,2.0) $(RELEASE_BENCH_2.0)
+	cd $(call release_tree,2.0) && signoff run $(RELEASE_CONFIG_2.0) -j $(RELEASE_CI_JOBS) --only design,bench \
+	  --out build/ci/signoff_2_0
 
-.PHONY: handoff-1.1 model-changes model-changes-cases
+# Hand-off timing models of a release, written in its copy from the parasitics and report of a sign-off
+# timing run of its own layout, and the tables of each model counted by comparing it with itself. The
+# 1.1 copy keeps its hand-off work apart from the 1.0 layout's.
+RELEASE_HANDOFFS := 1.1 2.0
+RELEASE_WORK_1.1 := build/eco/handoff_work
+RELEASE_WORK_2.0 := build/handoff_work_2_0
 
-handoff-1.1: gds-1.1
-	cd $(call release_tree,1.1) && signoff run signoff/schio_fhs_1_1.toml -j 8 --only slack --out $(RELEASE_1.1_SIGNOFF) \
-	  > $(CURDIR)/$(RELEASE_DIR)/1.1/slack.log 2>&1; tail -n 1 $(CURDIR)/$(RELEASE_DIR)/1.1/slack.log
-	test -s $(call release_tree,1.1)/$(RELEASE_1.1_SIGNOFF)/parasitics/SS.spef
-	$(MAKE) -C $(call release_tree,1.1) --no-print-directory $(RELEASE_1.1_MODELS) \
-	  HANDOFF_LAYOUT=$(RELEASE_DEF_1.1:%/6_final.def=%) HANDOFF_SIGNOFF=$(RELEASE_1.1_SIGNOFF) \
-	  HANDOFF_DIR=$(RELEASE_1.1_HANDOFF) HANDOFF_WORK=build/eco/handoff_work
+release_signoff = build/signoff/schio_fhs-$(1)
+release_handoff = build/handoff_$(subst .,_,$(1))
 
-# Timing models of this hand-off against those of release 1.1, table by table, for the integration notes
+.PHONY: $(addprefix handoff-,$(RELEASE_HANDOFFS))
+
+$(addprefix handoff-,$(RELEASE_HANDOFFS)): handoff-%: gds-%
+	$(if $(RELEASE_BENCH_$*),$(MAKE) -C $(call release_tree,$*) $(RELEASE_BENCH_$*))
+	cd $(call release_tree,$*) && signoff run $(RELEASE_CONFIG_$*) -j $(RELEASE_THREADS) --only slack \
+	  --out $(call release_signoff,$*) > $(CURDIR)/$(RELEASE_DIR)/$*/slack.log 2>&1; tail -n 1 $(CURDIR)/$(RELEASE_DIR)/$*/slack.log
+	test -s $(call release_tree,$*)/$(call release_signoff,$*)/parasitics/SS.spef
+	$(MAKE) -C $(call release_tree,$*) --no-print-directory \
+	  $(foreach set,$(HANDOFF_SETS),$(call release_handoff,$*)/schio_fhs_$(set).lib) \
+	  HANDOFF_LAYOUT=$(RELEASE_DEF_$*:%/6_final.def=%) HANDOFF_SIGNOFF=$(call release_signoff,$*) \
+	  HANDOFF_DIR=$(call release_handoff,$*) HANDOFF_WORK=$(RELEASE_WORK_$*)
+	@for set in $(HANDOFF_SETS); do \
+	  model=$(call release_tree,$*)/$(call release_handoff,$*)/schio_fhs_$$set.lib; \
+	  python3 flow/handoff_model_diff.py $$model $$model $(MODEL_THRESHOLD_PS) > $(RELEASE_DIR)/$*/tables_$$set.txt || exit 1; \
+	  echo "$* $$set: $$(head -n 1 $(RELEASE_DIR)/$*/tables_$$set.txt)"; \
+	done
+
+# Timing models of this hand-off against those of release 2.0, table by table, for the integration notes.
+# model-changes-1.1 compares them with release 1.1's instead.
 MODEL_CHANGES := $(HANDOFF_DIR)/model_changes
 MODEL_THRESHOLD_PS := 1.0
+MODEL_RELEASE := 2.0
 
-model-changes: handoff-1.1
+.PHONY: model-changes $(addprefix model-changes-,$(RELEASE_HANDOFFS)) model-changes-cases
+
+model-changes: model-changes-$(MODEL_RELEASE)
+
+model-changes-1.1: MODEL_CHANGES := $(HANDOFF_DIR)/model_changes_1_1
+
+$(addprefix model-changes-,$(RELEASE_HANDOFFS)): model-changes-%: handoff-%
 	$(MAKE) --no-print-directory $(foreach set,$(HANDOFF_SETS),$(HANDOFF_DIR)/schio_fhs_$(set).lib)
 	mkdir -p $(MODEL_CHANGES)
 	@for set in $(HANDOFF_SETS); do \
-	  python3 flow/handoff_model_diff.py $(call release_tree,1.1)/$(RELEASE_1.1_HANDOFF)/schio_fhs_$$set.lib \
+	  python3 flow/handoff_model_diff.py $(call release_tree,$*)/$(call release_handoff,$*)/schio_fhs_$$set.lib \
 	    $(HANDOFF_DIR)/schio_fhs_$$set.lib $(MODEL_THRESHOLD_PS) > $(MODEL_CHANGES)/$$set.txt || exit 1; \
 	  echo "$$set: $$(head -n 1 $(MODEL_CHANGES)/$$set.txt)"; \
 	done
