@@ -10,23 +10,7 @@ MEMORIES := fakeram_256x128 fakeregfile_128x64 fakeram7_128x64 fakeram7_64x28
 SIGNOFF_CONFIG := signoff/schio_fhs.toml
 SIGNOFF_DIR := build/signoff/schio_fhs-2.0
 
-.PHONY: synth equiv early lock floorplan place bench-src
-
-# The testbench is tb/ with eco/tb.patch applied, in a copy. The copy is patched afresh whenever a file
-# or the patch changes, and a file whose content stays the same keeps its date.
-BENCH_DIR := build/bench
-BENCH_SRC := build/src
-
-bench-src: $(BENCH_SRC)/patched
-
-$(BENCH_SRC)/patched: $(wildcard tb/*.sv) eco/tb.patch
-	rm -rf $(BENCH_SRC)/patching
-	mkdir -p $(BENCH_SRC)/patching
-	cp -r tb $(BENCH_SRC)/patching/
-	patch -d $(BENCH_SRC)/patching -p1 --no-backup-if-mismatch -s < eco/tb.patch || { echo "FAIL  eco/tb.patch does not apply"; exit 1; }
-	rsync -r --checksum --delete $(BENCH_SRC)/patching/tb $(BENCH_SRC)/
-	rm -rf $(BENCH_SRC)/patching
-	md5sum eco/tb.patch > $@
+.PHONY: synth equiv early lock floorplan place
 
 # Synthesis and equivalence, whose rules stand in tools/tools.mk
 include tools/tools.mk
@@ -46,6 +30,7 @@ include tools/checks.mk
 include formal/formal.mk
 
 # Single testbench runs in the simulator, whose rules stand in tools/bench.mk
+BENCH_DIR := build/bench
 include tools/bench.mk
 
 # Releases 1.0 and 1.1, rebuilt in patched copies of this checkout
@@ -113,7 +98,7 @@ DRC_WINDOWS = python3 checks/drc_windows.py 228.96 114.48 23 12
 
 .PHONY: drc-seeds drc-windows drc-windows-cases
 
-drc-seeds: bench-src
+drc-seeds:
 	status=0; \
 	for seed in $(DRC_SEEDS); do \
 	  signoff run $(SIGNOFF_CONFIG) -j 4 --only drc --seed $$seed --out build/signoff/drc_seed$$seed \
@@ -144,11 +129,11 @@ include checks/lockstep.mk
 # Constraints and taps before routing, on the placed DEF that layout.mk names, else on the netlist
 EARLY_DESIGN ?= $(SYNTH_NETLIST)
 
-early: $(EARLY_DESIGN) bench-src
+early: $(EARLY_DESIGN)
 	signoff run $(SIGNOFF_CONFIG) -j 8 --early $(EARLY_DESIGN) --out build/signoff_early
 
 # Locked limits, testbench, design description and configuration
-lock: bench-src
+lock:
 	signoff run $(SIGNOFF_CONFIG) -j 8 --only lock,design --out build/signoff_lock
 
 # Continuous integration: sign-off of the lock, design, bench, coverage and mutants, the own bench runs that
@@ -159,7 +144,7 @@ lock: bench-src
 CI_DIR := build/ci
 
 .PHONY: ci
-ci: bench-src
+ci:
 	mkdir -p $(CI_DIR)
 	signoff run $(SIGNOFF_CONFIG) -j 8 --only lock,design,bench,coverage,mutants --out $(CI_DIR)/signoff
 	$(MAKE) bench-check model-changes-cases power-breakdown-cases power-gate-check-cases drc-windows-cases
@@ -184,7 +169,7 @@ OWN_CHECKS = PIN_SKEW_SPEF_SS=$(SIGNOFF_DIR)/parasitics/SS.spef PIN_SKEW_SPEF_FF
 final-equiv: final
 	$(MAKE) equiv EQUIV_NETLIST=$(PNR_RESULTS)/6_final.v
 
-signoff: bench-src
+signoff:
 	$(MAKE) gds gds-1.1
 	status=0; \
 	signoff run $(SIGNOFF_CONFIG) -j 8 $(SIGNOFF_FLAGS) --out $(SIGNOFF_DIR) || status=1; \

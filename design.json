@@ -59,10 +59,10 @@
   "bench": {
     "top": "schio_fhs_tb",
     "files": [
-      "build/src/tb/fhs_tb_pkg.sv",
-      "build/src/tb/fhs_ref_model.sv",
-      "build/src/tb/fhs_tb_iq.sv",
-      "build/src/tb/schio_fhs_tb.sv"
+      "tb/fhs_tb_pkg.sv",
+      "tb/fhs_ref_model.sv",
+      "tb/fhs_tb_iq.sv",
+      "tb/schio_fhs_tb.sv"
     ],
     "inc": [],
     "data": [],
@@ -83,7 +83,7 @@
     "seconds": 40
   },
   "spec": "doc/interface.rst",
-  "model": "build/src/tb/fhs_ref_model.sv",
+  "model": "tb/fhs_ref_model.sv",
   "macros": [
     "fakeram_256x128",
     "fakeregfile_128x64",

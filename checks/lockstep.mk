@@ -6,7 +6,7 @@ LOCKSTEP_OLD_RTL := $(LOCKSTEP_DIR)/rtl_1_1
 LOCKSTEP_START := $(LOCKSTEP_DIR)/lockstep_start_state.sv
 LOCKSTEP_RUNS := $(LOCKSTEP_DIR)/runs
 LOCKSTEP_CASES := $(LOCKSTEP_DIR)/cases
-LOCKSTEP_BENCH = $(addprefix $(BENCH_SRC)/tb/,fhs_tb_pkg.sv fhs_ref_model.sv fhs_tb_iq.sv schio_fhs_tb.sv fhs_tb_pops.sv)
+LOCKSTEP_BENCH = $(addprefix tb/,fhs_tb_pkg.sv fhs_ref_model.sv fhs_tb_iq.sv schio_fhs_tb.sv fhs_tb_pops.sv)
 
 # Sources of a run: $(1) the block's RTL files, $(2) the start-state copy
 lockstep_sources = $(1) $$(cat $(LOCKSTEP_DIR)/rtl_1_1.f) $(LOCKSTEP_BENCH) checks/lockstep_tb.sv $(2)
@@ -16,7 +16,7 @@ lockstep_sources = $(1) $$(cat $(LOCKSTEP_DIR)/rtl_1_1.f) $(LOCKSTEP_BENCH) chec
 # Release 1.1's RTL, from its rebuilt tree, with every module and package renamed r11_. The copy must name
 # no module of the block, which it would otherwise take in place of its own. Both releases share the memory
 # and cell models of models/, so these must be the ones that release 1.1 holds.
-lockstep-src: bench-src
+lockstep-src:
 	$(MAKE) --no-print-directory release-tree-1.1
 	$(MAKE) --no-print-directory -C $(LOCKSTEP_TREE) eco-src
 	@diff -r -q models $(LOCKSTEP_TREE)/models \

@@ -4,28 +4,24 @@
 [[fault]]
 name = "memory_gate_late"
 patch = "tests/cases/fault_memory_gate_late.patch"
-build = "make bench-src"
 fails = "bench"
 
 # A memory clock gate held open: the memories clocked in every cycle, which the gates' assertions catch
 [[fault]]
 name = "memory_gate_open"
 patch = "tests/cases/fault_memory_gate_open.patch"
-build = "make bench-src"
 fails = "bench"
 
 # The list memory's read gate a cycle late (the two-port memory's gates)
 [[fault]]
 name = "memory_read_gate_late"
 patch = "tests/cases/fault_memory_read_gate_late.patch"
-build = "make bench-src"
 fails = "bench"
 
 # Release 1.0's behaviour: a frame size write taken without waiting for the lists in flight
 [[fault]]
 name = "size_applied_at_once"
 patch = "tests/cases/fault_size_applied_at_once.patch"
-build = "make bench-src"
 fails = "bench:run/test=intake_burst,seed=8,next=size_changes,next_seed=19"
 
 # First beat of a popped list 8 cycles after the pop: the payload accept seen a cycle late. The
@@ -34,7 +30,6 @@ fails = "bench:run/test=intake_burst,seed=8,next=size_changes,next_seed=19"
 [[fault]]
 name = "frames_accept_late"
 patch = "tests/cases/fault_frames_accept_late.patch"
-build = "make bench-src"
 command = "make bench-run BENCH_RUN='+test=short_frames +seed=7'"
 says = "ERROR pop to first beat:"
 
@@ -42,7 +37,6 @@ says = "ERROR pop to first beat:"
 [[fault]]
 name = "intake_no_queue_room"
 patch = "tests/cases/fault_intake_no_queue_room.patch"
-build = "make bench-src"
 fails = "bench"
 
 # The same queue overflow, against a walker that holds one bank in every cycle
@@ -65,12 +59,11 @@ release = true
 [[fault]]
 name = "gray_sync_one_stage"
 patch = "tests/cases/fault_gray_sync_one_stage.patch"
-build = "make bench-src netlist-def SYNTH_THREADS=4"
+build = "make netlist-def SYNTH_THREADS=4"
 fails = "crossings:synchroniser/u_airtime.air_gray*"
 
 # First beat of a popped list 8 cycles after the pop: the pop permission allows one beat too many
 [[fault]]
 name = "builder_pop_beats"
 patch = "tests/cases/fault_builder_pop_beats.patch"
-build = "make bench-src"
 fails = "bench:run/test=random,seed=1"

@@ -14,6 +14,7 @@ package fhs_tb_pkg;
   localparam logic [11:0] REG_MTU            = 12'h020;
   localparam logic [11:0] REG_PRB_BYTES      = 12'h024;
   localparam logic [11:0] REG_COMP           = 12'h028;
+  localparam logic [11:0] REG_FRAME_SIZE     = 12'h02C;
   localparam logic [11:0] REG_MAC_DA_LO      = 12'h030;
   localparam logic [11:0] REG_MAC_DA_HI      = 12'h034;
   localparam logic [11:0] REG_MAC_SA_LO      = 12'h038;
@@ -46,6 +47,8 @@ package fhs_tb_pkg;
   localparam int FAR_LIMIT   = 1 << 22;
   localparam int MAX_OUTSTANDING = 4;
   localparam int POP_TO_BEAT = 7;
+  // Largest MTU that the pacing charge counts correctly
+  localparam int MTU_MAX     = 16365;
 
   // The core sees the air time 4 to 6 core cycles late and the count starts two or three
   // air cycles after the reset release, so its value lies this many ticks below ours.
@@ -68,6 +71,8 @@ package fhs_tb_pkg;
     int start_prb;
     int prb_count;
     int payload_addr;
+    // Payload bytes kept free for the descriptor until its list is popped
+    int payload_room;
   } desc_t;
 
   function automatic logic [95:0] desc_pack(desc_t d);

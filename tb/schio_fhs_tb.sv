@@ -228,7 +228,7 @@ module schio_fhs_tb;
     int lists;
     lists = 0;
     foreach (model.active[i])
-      if (model.active[i].next_send < model.active[i].frames.size() && model.active[i].stream.epoch == model.epoch)
+      if (model.active[i].unsent() && model.active[i].stream.epoch == model.epoch)
         lists++;
     reset_met_frame[which] = frame_open;
     reset_traffic[which] = $sformatf("frame on the MAC stream %0d, payload requests outstanding %0d, lists with frames to send %0d, descriptor offered %0d",
@@ -244,6 +244,12 @@ module schio_fhs_tb;
   // Asserted at a point within a cycle drawn from the run's seed, or delay_ns from now
   realtime reset_fall_at[string];
   realtime reset_rise_at[string];
+
+  // A reset that falls in the time step of a clock edge races the outputs that it gates, so
+  // that edge is not judged
+  function automatic bit fell_now(string which);
+    return reset_fall_at.exists(which) && reset_fall_at[which] == $realtime;
+  endfunction
 
   task automatic core_reset_pulse(int cycles, real delay_ns = -1.0);
     #(delay_ns >= 0.0 ? delay_ns : core_period * rng.range(50, 950) / 1000.0);
@@ -266,12 +272,10 @@ module schio_fhs_tb;
     model.cfg = cfg_reset_values();
     model.previous_cfg_until = cycle + 1000000;
     fs_count_expected = 0;
-    recompute_begin();
     #(2.0 * core_period * cycles + 0.01);
     cfg_rst_n = 1'b1;
     reset_rise_at["cfg"] = $realtime;
     model.previous_cfg_until = cycle + 24;
-    recompute_end(3);
   endtask
 
   task automatic air_reset_pulse(int cycles, real delay_ns = -1.0);
@@ -286,28 +290,6 @@ module schio_fhs_tb;
     air_rst_n = 1'b1;
     reset_rise_at["air"] = $realtime;
   endtask
-
-  // PRB_PER_FRAME may read 0 from a cfg reset, or from a write of MTU, PRB_BYTES or COMP, to
-  // 16 cfg cycles after the cfg domain leaves the reset or answers the write. The end is
-  // counted in core cycles from the release or the response, with one cycle added for a
-  // release between two edges.
-  int     recomputes_open = 0;
-  longint recompute_until = -1;
-
-  function automatic void recompute_begin();
-    recomputes_open++;
-  endfunction
-
-  function automatic void recompute_end(int edges);
-    recomputes_open--;
-    if (cycle + 2 * (edges + 16) + 1 > recompute_until)
-      recompute_until = cycle + 2 * (edges + 16) + 1;
-  endfunction
-
-  always @(posedge core_clk) begin : zero_per_frame_window
-    if (recomputes_open > 0 || cycle <= recompute_until)
-      model.zero_per_frame_cycle(air_now(), air_rst_n === 1'b1);
-  end
 
   task automatic reset_pulse(string which, real delay_ns = -1.0);
     case (which)
@@ -325,7 +307,7 @@ module schio_fhs_tb;
     else if (core_edges_after_release < 1000)
       core_edges_after_release++;
     if (judge_core && (core_rst_n !== 1'b1 || core_edges_after_release <= 3)) begin
-      if (desc_tready !== 1'b0 || pldat_tready !== 1'b0 || plreq_valid !== 1'b0 || mac_tvalid !== 1'b0)
+      if (!fell_now("core") && (desc_tready !== 1'b0 || pldat_tready !== 1'b0 || plreq_valid !== 1'b0 || mac_tvalid !== 1'b0))
         fail($sformatf("core reset: desc_tready %b pldat_tready %b plreq_valid %b mac_tvalid %b, all must be low",
                        desc_tready, pldat_tready, plreq_valid, mac_tvalid));
     end else if (judge_core) begin
@@ -394,6 +376,8 @@ module schio_fhs_tb;
 
   int section_next = 0;
   int payload_next = 0;
+  // Largest PRB_BYTES that a list may yet be popped with, for tests that change it under traffic
+  int payload_prb_bytes = 0;
 
   function automatic desc_t make_desc(int carrier, int slot, int deadline, int prbs);
     desc_t d;
@@ -409,8 +393,9 @@ module schio_fhs_tb;
     d.start_prb = rng.range(0, 511);
     d.prb_count = prbs;
     // Payload ranges of frames still to be requested never overlap, so that a request
-    // names one frame
-    for (int tries = 0; model.payload_in_use(payload_next * 64, prbs * model.cfg.prb_bytes); tries++) begin
+    // names one frame. A list takes its PRB size only at its pop.
+    d.payload_room = prbs * (payload_prb_bytes > model.cfg.prb_bytes ? payload_prb_bytes : model.cfg.prb_bytes);
+    for (int tries = 0; model.payload_in_use(payload_next * 64, d.payload_room); tries++) begin
       if (tries == 4096) begin
         fail("testbench: no free payload range");
         break;
@@ -418,7 +403,7 @@ module schio_fhs_tb;
       payload_next = (payload_next + 1) & 12'hFFF;
     end
     d.payload_addr = payload_next;
-    payload_next = (payload_next + (prbs * model.cfg.prb_bytes + 63) / 64) & 12'hFFF;
+    payload_next = (payload_next + (d.payload_room + 63) / 64) & 12'hFFF;
     return d;
   endfunction
 
@@ -463,7 +448,7 @@ module schio_fhs_tb;
 
   always @(posedge core_clk) begin : request_monitor
     if (judge_core && core_rst_n === 1'b1 && plreq_valid === 1'b1 && plreq_ready === 1'b1)
-      model.check_request(plreq_addr, plreq_len);
+      model.check_request(plreq_addr, plreq_len, cycle);
   end
 
   //--------------------------------------------------------------------------
@@ -513,6 +498,7 @@ module schio_fhs_tb;
   int               frame_first_now = 0;
   int               frame_epoch = 0;
   longint           frame_pop_bound = 0;
+  longint           frame_held_before = 0;
   bit               frame_debited = 1'b0;
   bit               beat_waiting = 1'b0;
   logic [127:0]     held_data = '0;
@@ -578,6 +564,7 @@ module schio_fhs_tb;
           frame_first_now = air_now();
           frame_epoch = model.epoch;
           frame_pop_bound = non_stall[(non_stall_head + 16 - 10) % 16];
+          frame_held_before = held_before;
           frame_debited = 1'b0;
         end
         if (frame_beats == 1 && !frame_debited) begin
@@ -627,6 +614,14 @@ module schio_fhs_tb;
     same_epoch = frame_epoch == model.epoch;
     record = model.check_frame(frame_data, frame_first_cycle, frame_first_now, frame_pop_bound, same_epoch);
     if (record != null) begin
+      if (record.next_send == 1)
+        measure_first_beat(record);
+      if (record.next_send == record.frames.size())
+        record.end_cycle = cycle;
+      if (record.leave_by >= 0 && cycle >= record.leave_by)
+        fail($sformatf("list carrier %0d slot %0d deadline %0d sent a frame in cycle %0d, but a list was popped in cycle %0d with a new frame size, which waits until it has left",
+                       record.stream.carrier, record.stream.list % 4, record.stream.deadline, cycle,
+                       record.leave_by));
       if (record.stream.epoch != model.epoch && frame_first_cycle > air_assert_cycle + 20)
         fail($sformatf("frame of carrier %0d from before the air reset started %0d cycles after it",
                        record.stream.carrier, frame_first_cycle - air_assert_cycle));
@@ -711,7 +706,7 @@ module schio_fhs_tb;
       fail($sformatf("cfg reset released %0d edges ago: awready %b wready %b arready %b, all must be low",
                      cfg_edges_after_release, axil_awready, axil_wready, axil_arready));
     if (cfg_rst_n !== 1'b1) begin
-      if (judge_cfg && (axil_awready !== 1'b0 || axil_wready !== 1'b0 || axil_arready !== 1'b0))
+      if (judge_cfg && !fell_now("cfg") && (axil_awready !== 1'b0 || axil_wready !== 1'b0 || axil_arready !== 1'b0))
         fail($sformatf("cfg reset: awready %b wready %b arready %b, all must be low",
                        axil_awready, axil_wready, axil_arready));
       aw_count = 0;
@@ -792,6 +787,7 @@ module schio_fhs_tb;
   logic [1:0]    write_resp = '0;
   logic [1:0]    read_resp = '0;
   logic [31:0]   read_data = '0;
+  longint        read_ar_cycle = 0;
 
   initial begin : axil_write_server
     axil_request_t request;
@@ -877,6 +873,8 @@ module schio_fhs_tb;
           response_taken = axil_rready && axil_rvalid === 1'b1;
           response = axil_rresp;
           value = axil_rdata;
+          if (address_taken)
+            read_ar_cycle = cycle;
           #(DRIVE_DELAY);
           if (address_taken)
             axil_arvalid = 1'b0;
@@ -927,6 +925,7 @@ module schio_fhs_tb;
       REG_MTU:              return 32'h0000_3FFF;
       REG_PRB_BYTES:        return 32'h0000_00FF;
       REG_COMP:             return 32'h0000_FF01;
+      REG_FRAME_SIZE:       return 32'hFFFF_BFFF;
       REG_MAC_DA_LO:        return 32'hFFFF_FFFF;
       REG_MAC_DA_HI:        return 32'h0000_FFFF;
       REG_MAC_SA_LO:        return 32'hFFFF_FFFF;
@@ -952,64 +951,56 @@ module schio_fhs_tb;
   endfunction
 
   function automatic logic [31:0] config_value(logic [11:0] address);
-    case (address)
-      REG_WINDOW:    return model.cfg.window;
-      REG_RATE:      return model.cfg.rate;
-      REG_DEPTH:     return model.cfg.depth;
-      REG_OVERHEAD:  return model.cfg.overhead;
-      REG_MTU:       return model.cfg.mtu;
-      REG_PRB_BYTES: return model.cfg.prb_bytes;
-      REG_COMP:      return {16'h0, model.cfg.comp_hdr[7:0], 7'h0, model.cfg.comp_en};
-      REG_MAC_DA_LO: return model.cfg.mac_da[31:0];
-      REG_MAC_DA_HI: return {16'h0, model.cfg.mac_da[47:32]};
-      REG_MAC_SA_LO: return model.cfg.mac_sa[31:0];
-      REG_MAC_SA_HI: return {16'h0, model.cfg.mac_sa[47:32]};
-      REG_VLAN_PCP:  return model.cfg.vlan_pcp;
-      default:       return 32'h0;
-    endcase
+    return config_value_of(model.cfg, address);
   endfunction
 
   function automatic void model_write(logic [11:0] address, logic [31:0] data, logic [3:0] strobe);
-    logic [31:0] value;
     if (is_header(address)) begin
       model.header[(address - REG_HDR) >> 2] = data[27:0];
       return;
     end
-    value = config_value(address);
+    model.cfg = config_written(model.cfg, address, data, strobe);
+  endfunction
+
+  function automatic fhs_cfg_t config_written(fhs_cfg_t c, logic [11:0] address, logic [31:0] data,
+                                              logic [3:0] strobe);
+    logic [31:0] value;
+    value = config_value_of(c, address);
     for (int b = 0; b < 4; b++)
       if (strobe[b])
         value[b*8 +: 8] = data[b*8 +: 8];
     value &= field_mask(address);
     case (address)
-      REG_WINDOW:    model.cfg.window = value;
-      REG_RATE:      model.cfg.rate = value;
-      REG_DEPTH:     model.cfg.depth = value;
-      REG_OVERHEAD:  model.cfg.overhead = value;
-      REG_MTU:       model.cfg.mtu = value;
-      REG_PRB_BYTES: model.cfg.prb_bytes = value;
+      REG_WINDOW:     c.window = value;
+      REG_RATE:       c.rate = value;
+      REG_DEPTH:      c.depth = value;
+      REG_OVERHEAD:   c.overhead = value;
+      REG_MTU:        c.mtu = value;
+      REG_PRB_BYTES:  c.prb_bytes = value;
       REG_COMP: begin
-        model.cfg.comp_en = value[0];
-        model.cfg.comp_hdr = value[15:8];
+        c.comp_en = value[0];
+        c.comp_hdr = value[15:8];
       end
-      REG_MAC_DA_LO: model.cfg.mac_da[31:0] = value;
-      REG_MAC_DA_HI: model.cfg.mac_da[47:32] = value[15:0];
-      REG_MAC_SA_LO: model.cfg.mac_sa[31:0] = value;
-      REG_MAC_SA_HI: model.cfg.mac_sa[47:32] = value[15:0];
-      REG_VLAN_PCP:  model.cfg.vlan_pcp = value;
+      REG_FRAME_SIZE: begin
+        c.mtu = value[13:0];
+        c.comp_en = value[15];
+        c.prb_bytes = value[23:16];
+        c.comp_hdr = value[31:24];
+      end
+      REG_MAC_DA_LO:  c.mac_da[31:0] = value;
+      REG_MAC_DA_HI:  c.mac_da[47:32] = value[15:0];
+      REG_MAC_SA_LO:  c.mac_sa[31:0] = value;
+      REG_MAC_SA_HI:  c.mac_sa[47:32] = value[15:0];
+      REG_VLAN_PCP:   c.vlan_pcp = value;
       default: ;
     endcase
+    return c;
   endfunction
 
   task automatic write_reg(input logic [11:0] address, input logic [31:0] data,
                            input logic [3:0] strobe = 4'hF, input logic [1:0] expected = RESP_OKAY);
     logic [1:0] resp;
-    bit         frame_size;
-    frame_size = address inside {REG_MTU, REG_PRB_BYTES, REG_COMP};
-    if (frame_size)
-      recompute_begin();
     axil_write(address, data, strobe, resp);
-    if (frame_size)
-      recompute_end(0);
     if (resp !== expected)
       fail($sformatf("write of 0x%08h to 0x%03h: response %0d, expected %0d", data, address, resp, expected));
     if (resp === RESP_OKAY)
@@ -1046,14 +1037,12 @@ module schio_fhs_tb;
     logic [31:0] drops;
     logic [63:0] bytes;
     read_counters(carrier, packets, drops, bytes);
-    if ($isunknown(drops) || packets !== 32'(model.packets_sent[carrier]) || !model.drops_match(carrier, drops) ||
+    if ($isunknown(drops) || packets !== 32'(model.packets_sent[carrier]) ||
+        !model.drops_match(carrier, drops, air_now(), cycle) ||
         bytes !== 64'(model.bytes_sent[carrier]))
       fail($sformatf("carrier %0d counters: packets %0d drops %0d bytes %0d, expected %0d, %s, %0d",
                      carrier, packets, drops, bytes, model.packets_sent[carrier],
-                     model.drops_text(carrier), model.bytes_sent[carrier]));
-    else if (drops != 32'(model.drops_expected(carrier)))
-      note($sformatf("carrier %0d: %0d drops, %0d if every dropped descriptor had counted its frames (some were dropped while PRB_PER_FRAME may read 0)",
-                     carrier, drops, model.drops_expected(carrier)));
+                     model.drops_text(carrier, air_now(), cycle), model.bytes_sent[carrier]));
   endtask
 
   task automatic check_counters();
@@ -1070,20 +1059,29 @@ module schio_fhs_tb;
 
   task automatic check_config_registers();
     logic [31:0] status;
+    longint      start;
     foreach (config_addresses[i])
       expect_reg(config_addresses[i], config_value(config_addresses[i]), "configuration register");
-    // PRB_PER_FRAME reads 0 for up to 16 cfg cycles after a write that changes it
-    wait_cfg(17);
-    read_reg(REG_STATUS, status);
+
+    // The frame size is taken once the lists in flight have left
+    start = cycle;
+    forever begin
+      read_status(status);
+      if (status[2] === 1'b0)
+        break;
+      if (cycle - start > 40000) begin
+        fail($sformatf("STATUS 0x%08h: frame size change still pending %0d cycles on", status, cycle - start));
+        break;
+      end
+      wait_cfg(8);
+    end
     if (status[15:8] !== 8'(prb_per_frame(model.cfg)))
       fail($sformatf("STATUS PRB_PER_FRAME %0d, expected %0d", status[15:8], prb_per_frame(model.cfg)));
-    if (status[31:16] !== 16'h0 || status[7:2] !== 6'h0)
-      fail($sformatf("STATUS 0x%08h has bits set outside its fields", status));
   endtask
 
-  logic [11:0] config_addresses[12] = '{REG_WINDOW, REG_RATE, REG_DEPTH, REG_OVERHEAD, REG_MTU, REG_PRB_BYTES,
-                                        REG_COMP, REG_MAC_DA_LO, REG_MAC_DA_HI, REG_MAC_SA_LO, REG_MAC_SA_HI,
-                                        REG_VLAN_PCP};
+  logic [11:0] config_addresses[13] = '{REG_WINDOW, REG_RATE, REG_DEPTH, REG_OVERHEAD, REG_MTU, REG_PRB_BYTES,
+                                        REG_COMP, REG_FRAME_SIZE, REG_MAC_DA_LO, REG_MAC_DA_HI, REG_MAC_SA_LO,
+                                        REG_MAC_SA_HI, REG_VLAN_PCP};
 
   task automatic wait_core_ready(int limit = 4000);
     logic [31:0] status;
@@ -1100,6 +1098,478 @@ module schio_fhs_tb;
       end
       wait_cfg(8);
     end
+  endtask
+
+  //--------------------------------------------------------------------------
+  // Pops and frame size changes
+  //--------------------------------------------------------------------------
+
+  // No port shows a pop. The project's own runs of the RTL read the pops inside the design
+  // (tb/fhs_tb_pops.sv), which sets pops_read and calls take_pop and take_apply. Sign-off's
+  // runs, also on netlists, see the ports alone.
+  bit pops_read = 1'b0;
+
+  function automatic void take_pop(logic [7:0] l, logic drop);
+    fhs_stream_frames record;
+    record = model.pop(l, drop, cycle, held_before);
+    if (record == null)
+      return;
+    if (cfg_rst_n !== 1'b1 && cfg_reset_seen && cycle > cfg_reset_from)
+      fail($sformatf("list carrier %0d slot %0d deadline %0d popped%s in cycle %0d, during the cfg reset that took effect in cycle %0d",
+                     record.stream.carrier, record.stream.list % 4, record.stream.deadline, drop ? " as a drop" : "",
+                     cycle, cfg_reset_from - 1));
+    if (!change_open)
+      return;
+    if (cycle <= change_first) begin
+      change_lists.push_back(record);
+      change_left = -1;
+      if (cycle == change_first && !change_by_reset)
+        pops_after_response++;
+    end else begin
+      change_resume(record);
+    end
+  endfunction
+
+  // Frame size applies seen inside the design, at every cfg edge by take_apply: writes answered
+  // at the edge of an apply or while PRB_PER_FRAME is recomputed after one, and the writes
+  // answered up to 4 cfg cycles before an apply and 24 after it, by their distance from it
+  localparam int APPLY_BEFORE = 4;
+  localparam int APPLY_AFTER = 24;
+
+  int     writes_at_apply = 0;
+  int     writes_in_recompute = 0;
+  int     apply_offsets[int];
+  longint cfg_edges = 0;
+  longint last_apply_edge = -1000;
+  longint recent_writes[$];
+
+  function automatic void take_apply(bit written, bit apply, bit recompute);
+    cfg_edges++;
+    if (written && apply)
+      writes_at_apply++;
+    if (written && recompute)
+      writes_in_recompute++;
+    if (apply) begin
+      foreach (recent_writes[i])
+        apply_offsets[recent_writes[i] - cfg_edges]++;
+      last_apply_edge = cfg_edges;
+    end
+    if (written && cfg_edges - last_apply_edge <= APPLY_AFTER)
+      apply_offsets[cfg_edges - last_apply_edge]++;
+    while (recent_writes.size() > 0 && recent_writes[0] < cfg_edges - APPLY_BEFORE + 1)
+      void'(recent_writes.pop_front());
+    if (written && !apply)
+      recent_writes.push_back(cfg_edges);
+  endfunction
+
+  function automatic string apply_offsets_text();
+    string text;
+    text = "";
+    for (int d = -APPLY_BEFORE; d <= APPLY_AFTER; d++)
+      text = {text, $sformatf("%s%0d:%0d", d == -APPLY_BEFORE ? "" : " ", d,
+                              apply_offsets.exists(d) ? apply_offsets[d] : 0)};
+    return text;
+  endfunction
+
+  // Held cycles before this one, as the pop-to-first-beat limit leaves them out
+  longint held_before = 0;
+
+  always @(posedge core_clk) begin : held_cycles
+    if (core_rst_n === 1'b1 && ((mac_tvalid === 1'b1 && mac_tready !== 1'b1) ||
+                                (plreq_valid === 1'b1 && plreq_ready !== 1'b1)))
+      held_before <= held_before + 1;
+  end
+
+  // From each pop of a list to send to the first beat of its first frame. A list whose every
+  // frame is dropped as late has no first beat and is counted apart, as is a list that a core
+  // reset ends.
+  function automatic void measure_first_beat(fhs_stream_frames record);
+    longint held;
+    longint counted;
+    if (record.measured || !record.pop_seen)
+      return;
+    record.measured = 1;
+    held = frame_held_before - record.held_at_pop;
+    counted = frame_first_cycle - record.pop_cycle - held;
+    model.first_beat_lists++;
+    if (counted > model.first_beat_worst)
+      model.first_beat_worst = counted;
+    if (counted > POP_TO_BEAT)
+      fail($sformatf("pop to first beat: list carrier %0d slot %0d deadline %0d popped in cycle %0d, first beat in cycle %0d, %0d cycles with %0d held cycles left out, over the limit of %0d",
+                     record.stream.carrier, record.stream.list % 4, record.stream.deadline, record.pop_cycle,
+                     frame_first_cycle, counted, held, POP_TO_BEAT));
+  endfunction
+
+  // Frame size changes. A write of MTU, PRB_BYTES, COMP or FRAME_SIZE answered with bvalid first
+  // high in cycle c, which rose at the cfg edge that began cycle c - 1, and a cfg reset first seen
+  // at the cfg edge of cycle c - 1, apply to lists popped after cycle c. The sizes are merged in
+  // the order the block answers the writes.
+  bit     bvalid_seen = 1'b0;
+  bit     cfg_reset_seen = 1'b0;
+  bit     cfg_reset_low = 1'b1;
+  longint cfg_reset_from = 0;
+
+  always @(posedge core_clk) begin : size_responses
+    fhs_cfg_t value;
+    if (cfg_rst_n !== 1'b1 || axil_bvalid !== 1'b1) begin
+      bvalid_seen = 1'b0;
+    end else if (!bvalid_seen) begin
+      bvalid_seen = 1'b1;
+      if (axil_bresp === RESP_OKAY && axil_awaddr inside {REG_MTU, REG_PRB_BYTES, REG_COMP, REG_FRAME_SIZE}) begin
+        value = config_written(model.size_written(), axil_awaddr, axil_wdata, axil_wstrb);
+        model.size_change(cycle, value);
+        size_event(cycle, 1'b0);
+      end
+    end
+  end
+
+  always @(posedge cfg_clk) begin : size_cfg_reset
+    if (cfg_rst_n === 1'b1) begin
+      cfg_reset_seen = 1'b0;
+    end else if (!cfg_reset_seen) begin
+      cfg_reset_seen = 1'b1;
+      cfg_reset_from = cycle + 1;
+      model.size_change(cycle + 1, cfg_reset_values());
+      size_event(cycle + 1, 1'b1);
+    end
+  end
+
+  // The release of a cfg reset, at the first core edge that sees it
+  always @(posedge core_clk) begin : size_cfg_release
+    if (cfg_rst_n !== 1'b1) begin
+      cfg_reset_low = 1'b1;
+    end else if (cfg_reset_low) begin
+      cfg_reset_low = 1'b0;
+      if (change_open && change_by_reset)
+        change_release = cycle;
+    end
+  end
+
+  // A change lasts from the first write or cfg reset that finds pops running to the first
+  // pop after it. Pops must resume at most 20 cfg cycles after the lists in flight have left
+  // and 32 after the last write, whichever is later. A cfg reset replaces the writes before
+  // it, and pops must resume at most 20 cfg cycles after the later of its release and the
+  // lists in flight leaving. Where a list in flight ends out of sight (a dropped list, or
+  // frames dropped as late) the bound is not judged and the change is counted as unchecked.
+  localparam int CHANGE_AFTER_LEFT = 40;
+  localparam int CHANGE_AFTER_WRITE = 64;
+  localparam int CHANGE_MARGIN = 4;
+
+  bit               check_change_wait = 1'b0;
+  bit               change_open = 1'b0;
+  longint           change_first = 0;
+  longint           change_last = 0;
+  longint           change_last_write = -1;
+  bit               change_by_reset = 1'b0;
+  longint           change_release = -1;
+  bit               change_core_reset = 1'b0;
+  string            change_unchecked = "";
+  fhs_stream_frames change_lists[$];
+  longint           change_left = -1;
+  longint           change_ready = -1;
+  bit               change_late_noted = 1'b0;
+  longint           changes_seen = 0;
+  longint           changes_checked = 0;
+  longint           changes_checked_reset = 0;
+  longint           changes_checked_after_response = 0;
+  int               changes_unchecked[string];
+  longint           change_wait_worst = -1;
+  longint           change_wait_checked = -1;
+  longint           change_slack_least = 1 << 30;
+  longint           bound_slack[string];
+  int               bound_count[string];
+
+  // Reads whose address is taken from this cycle on show no change pending, until the response
+  // of the next change. -1 until a change has ended.
+  longint           status_low_from = -1;
+
+  // Pops in the first core cycle after the response that made a change, and STATUS reads whose
+  // address was taken at the edge of that response or at the cfg edge before it
+  int               pops_after_response = 0;
+  int               status_reads_at_response = 0;
+  int               status_reads_before_response = 0;
+
+  function automatic void size_event(longint from_cycle, bit by_reset);
+    fhs_stream_frames record;
+    if (!change_open) begin
+      change_open = 1'b1;
+      change_first = from_cycle;
+      change_by_reset = 1'b0;
+      change_release = -1;
+      change_last_write = -1;
+      change_core_reset = 1'b0;
+      change_unchecked = "";
+      change_left = -1;
+      change_late_noted = 1'b0;
+      change_lists.delete();
+      changes_seen++;
+      if (!pops_read)
+        change_unchecked = "the pops are not seen";
+      foreach (model.active[i]) begin
+        record = model.active[i];
+        if (record.popped && record.pop_cycle <= from_cycle && !long_late(record) &&
+            (record.dropped || !record.sent_all() || record.end_cycle >= from_cycle)) begin
+          change_lists.push_back(record);
+          if (record.pop_cycle == from_cycle && !by_reset)
+            pops_after_response++;
+        end
+      end
+    end
+    change_last = from_cycle;
+    if (by_reset) begin
+      change_by_reset = 1'b1;
+      change_release = -1;
+      change_last_write = -1;
+    end else begin
+      change_last_write = from_cycle;
+    end
+    change_ready = -1;
+  endfunction
+
+  // Which of the three gives the bound of a change
+  function automatic string change_bound_by();
+    longint bound;
+    bound = change_bound();
+    if (change_last_write >= 0 && bound == change_last_write + CHANGE_AFTER_WRITE)
+      return "the last write";
+    if (change_by_reset && bound == change_release + CHANGE_AFTER_LEFT)
+      return "the release of a cfg reset";
+    return "the lists in flight leaving";
+  endfunction
+
+  // A list past its deadline by CLOSE_MARGIN has had its late frames dropped, unless its frame
+  // is the one on the MAC stream, which must then have started before that deadline
+  function automatic bit long_late(fhs_stream_frames record);
+    return !record.sent_all() && record.stream.epoch == model.epoch &&
+           time_diff(air_now() - NOW_TOLERANCE, record.stream.deadline) >= CLOSE_MARGIN &&
+           time_diff(air_now() - NOW_TOLERANCE, record.stream.deadline) < TIME_HALF &&
+           (!frame_open || time_passed(record.stream.deadline, frame_first_now - NOW_TOLERANCE - 2));
+  endfunction
+
+  function automatic longint change_bound();
+    longint bound;
+    if (change_left < 0 || (change_by_reset && change_release < 0))
+      return -1;
+    bound = change_left + CHANGE_AFTER_LEFT;
+    if (change_by_reset && change_release + CHANGE_AFTER_LEFT > bound)
+      bound = change_release + CHANGE_AFTER_LEFT;
+    if (change_last_write >= 0 && change_last_write + CHANGE_AFTER_WRITE > bound)
+      bound = change_last_write + CHANGE_AFTER_WRITE;
+    return bound;
+  endfunction
+
+  // A list popped to send that was surely in flight in cycle at: its last beat had not left,
+  // and it still had frames to send before its deadline. An air reset drops the frames of a
+  // list of the old time base.
+  function automatic fhs_stream_frames change_in_flight(longint at);
+    fhs_stream_frames record;
+    foreach (change_lists[i]) begin
+      record = change_lists[i];
+      if (record.dropped)
+        continue;
+      if (record.sent_all() ? record.end_cycle >= at
+                            : record.stream.epoch == model.epoch && !time_passed(record.stream.deadline, air_now()))
+        return record;
+    end
+    return null;
+  endfunction
+
+  function automatic string change_text();
+    string text;
+    text = $sformatf("the lists in flight left in cycle %0d", change_left);
+    if (change_by_reset)
+      text = {text, $sformatf(", the cfg reset was released in cycle %0d", change_release)};
+    if (change_last_write >= 0)
+      text = {text, $sformatf(", the last write was answered in cycle %0d", change_last_write)};
+    return text;
+  endfunction
+
+  function automatic void change_resume(fhs_stream_frames record);
+    fhs_stream_frames waiting;
+    longint bound;
+    longint answered;
+    string  bound_by;
+    waiting = change_in_flight(cycle);
+    if (waiting != null)
+      fail($sformatf("list carrier %0d slot %0d popped in cycle %0d while list carrier %0d slot %0d deadline %0d, popped before the frame size change of cycle %0d, is still in flight",
+                     record.stream.carrier, record.stream.list % 4, cycle, waiting.stream.carrier,
+                     waiting.stream.list % 4, waiting.stream.deadline, change_first));
+    foreach (change_lists[i])
+      change_lists[i].leave_by = cycle;
+    if (!change_core_reset && cycle - change_first > change_wait_worst)
+      change_wait_worst = cycle - change_first;
+    bound = change_bound();
+    if (change_core_reset)
+      changes_unchecked["a core reset ended the lists in flight"]++;
+    else if (change_unchecked != "")
+      changes_unchecked[change_unchecked]++;
+    else if (!check_change_wait)
+      changes_unchecked["the test leaves the bound unjudged"]++;
+    else if (bound < 0)
+      changes_unchecked["the lists in flight had not been seen to leave"]++;
+    else if (change_ready < 0 || change_ready + CHANGE_MARGIN > cycle)
+      changes_unchecked["no list was waiting for the pop"]++;
+    else begin
+      changes_checked++;
+      if (change_by_reset)
+        changes_checked_reset++;
+      foreach (change_lists[i])
+        if (change_lists[i].pop_cycle == change_first && !change_by_reset) begin
+          changes_checked_after_response++;
+          break;
+        end
+      if (bound - cycle < change_slack_least)
+        change_slack_least = bound - cycle;
+      bound_by = change_bound_by();
+      if (!bound_slack.exists(bound_by) || bound - cycle < bound_slack[bound_by])
+        bound_slack[bound_by] = bound - cycle;
+      bound_count[bound_by]++;
+      if (cycle - change_first > change_wait_checked)
+        change_wait_checked = cycle - change_first;
+    end
+    change_open = 1'b0;
+    status_low_from = cycle;
+
+    // A write answered in the cycle of this pop is still pending, and makes a change of its own
+    answered = change_last_write;
+    if (answered >= cycle)
+      size_event(answered, 1'b0);
+  endfunction
+
+  // The list at the head of the sorter, if it can surely be popped: its writes are done, and
+  // its deadline has passed or its window is open with a frame size that lets it be sent
+  function automatic fhs_stream_frames head_ready();
+    fhs_stream_frames head;
+    fhs_stream_frames record;
+    int               now;
+    head = null;
+    foreach (model.active[i]) begin
+      record = model.active[i];
+      if (!record.popped && record.stream.epoch == model.epoch &&
+          (head == null || time_before(record.stream.deadline, head.stream.deadline)))
+        head = record;
+    end
+    if (head == null || head.last_accept_cycle > cycle - INTAKE_LATENCY - CHANGE_MARGIN)
+      return null;
+    now = air_now();
+    if (time_passed(head.stream.deadline, now - NOW_TOLERANCE))
+      return head;
+    if (time_passed(head.stream.deadline, now))
+      return null;
+    if (time_diff(head.stream.deadline, now) + NOW_TOLERANCE <= model.cfg.window &&
+        prb_per_frame(model.size_written()) != 0)
+      return head;
+    return null;
+  endfunction
+
+  always @(posedge core_clk) begin : size_change_watch
+    fhs_stream_frames record;
+    longint           left;
+    bit               seen;
+    longint           bound;
+    if (change_open && !change_core_reset && judge_core) begin
+      // A pop in the cycle of the first response still joins the lists in flight
+      if (change_left < 0 && change_unchecked == "" && cycle > change_first) begin
+        left = 0;
+        seen = 1'b1;
+        foreach (change_lists[i]) begin
+          record = change_lists[i];
+          if (record.dropped) begin
+            change_unchecked = "a dropped list was in flight";
+          end else if (record.sent_all()) begin
+            if (record.end_cycle > left)
+              left = record.end_cycle;
+          end else if (record.stream.epoch != model.epoch) begin
+            change_unchecked = "an air reset dropped a list in flight";
+          end else if (time_passed(record.stream.deadline, air_now())) begin
+            change_unchecked = "a list in flight reached its deadline";
+          end else begin
+            seen = 1'b0;
+          end
+        end
+        if (seen && change_unchecked == "")
+          change_left = left;
+      end
+      // From the first cycle that finds a list ready, the pop shows when pops resumed
+      bound = change_bound();
+      if (bound >= 0 && change_ready < 0 && head_ready() != null)
+        change_ready = cycle;
+      if (check_change_wait && bound >= 0 && !change_late_noted && cycle >= bound + CHANGE_MARGIN) begin
+        record = head_ready();
+        if (record != null) begin
+          change_late_noted = 1'b1;
+          fail($sformatf("frame size change of cycle %0d: no pop by cycle %0d, though %s, and list carrier %0d slot %0d deadline %0d was ready",
+                         change_first, cycle, change_text(), record.stream.carrier, record.stream.list % 4,
+                         record.stream.deadline));
+        end
+      end
+    end
+  end
+
+  // A core reset ends the lists in flight, and the change is taken in the reset
+  always @(negedge core_rst_n) begin : size_core_reset
+    if (change_open) begin
+      change_core_reset = 1'b1;
+      change_lists.delete();
+    end
+  end
+
+  // STATUS as it must read at the address handshake. Bit 2 rises at the edge that asserts the
+  // first response of a change, which began cycle change_first - 1. It is high while a list
+  // popped before the change is surely in flight, and low before that edge, once pops have
+  // resumed or once the bound has passed. PRB_PER_FRAME is that of the frame size in force, or
+  // 0 while it is recomputed.
+  function automatic void check_status(logic [31:0] status, longint ar_cycle);
+    fhs_stream_frames waiting;
+    int               written;
+    int               in_force;
+    longint           bound;
+    if (status[31:16] !== 16'h0 || status[7:3] !== 5'h0)
+      fail($sformatf("STATUS 0x%08h has bits set outside its fields", status));
+    written = prb_per_frame(model.size_written());
+    if (change_open && !change_core_reset) begin
+      in_force = prb_per_frame(model.size_at(change_first));
+      waiting = change_in_flight(ar_cycle);
+      bound = change_bound();
+      if (!change_by_reset && ar_cycle == change_first - 1 && waiting != null)
+        status_reads_at_response++;
+      if (!change_by_reset && ar_cycle == change_first - 3 && status_low_from >= 0 && ar_cycle >= status_low_from)
+        status_reads_before_response++;
+      if (ar_cycle >= change_first - 1 && waiting != null && status[2] !== 1'b1)
+        fail($sformatf("STATUS 0x%08h read in cycle %0d: change pending low, while the change of cycle %0d waits for list carrier %0d slot %0d deadline %0d",
+                       status, ar_cycle, change_first, waiting.stream.carrier, waiting.stream.list % 4,
+                       waiting.stream.deadline));
+      if (!change_by_reset && ar_cycle < change_first - 1 && status_low_from >= 0 && ar_cycle >= status_low_from &&
+          status[2] !== 1'b0)
+        fail($sformatf("STATUS 0x%08h read in cycle %0d: change pending high before the response of cycle %0d that made the change",
+                       status, ar_cycle, change_first - 1));
+      if (bound >= 0 && ar_cycle >= bound + 2 && status[2] !== 1'b0)
+        fail($sformatf("STATUS 0x%08h read in cycle %0d: change pending high, past the bound of cycle %0d (%s)",
+                       status, ar_cycle, bound, change_text()));
+      if (!model.per_frame_seen(change_first, status[15:8]))
+        fail($sformatf("STATUS PRB_PER_FRAME %0d during a frame size change from %0d to %0d", status[15:8], in_force,
+                       written));
+      if (status[2] === 1'b0 && ar_cycle >= change_last - 1) begin
+        if (status[15:8] !== 8'(written))
+          fail($sformatf("STATUS PRB_PER_FRAME %0d with no change pending, expected %0d", status[15:8], written));
+        change_open = 1'b0;
+        status_low_from = ar_cycle;
+        if (change_unchecked == "")
+          change_unchecked = "pops resumed without a list to pop";
+        changes_unchecked[change_unchecked]++;
+      end
+    end else if (!change_open && status_low_from >= 0 && ar_cycle >= status_low_from) begin
+      if (status[2] !== 1'b0)
+        fail($sformatf("STATUS 0x%08h read in cycle %0d: change pending high with no frame size write since cycle %0d",
+                       status, ar_cycle, status_low_from));
+      if (status[15:8] !== 8'(written))
+        fail($sformatf("STATUS PRB_PER_FRAME %0d, expected %0d", status[15:8], written));
+    end
+  endfunction
+
+  task automatic read_status(output logic [31:0] status);
+    read_reg(REG_STATUS, status);
+    check_status(status, read_ar_cycle);
   endtask
 
   //--------------------------------------------------------------------------
@@ -1275,7 +1745,7 @@ module schio_fhs_tb;
     end
     while (cycle - mac_idle_since < 400 || frame_open)
       wait_core(16);
-    model.retire(air_now());
+    model.retire(air_now(), cycle);
   endtask
 
   task automatic final_checks();
@@ -1296,8 +1766,36 @@ module schio_fhs_tb;
       return;
     end
     finished = 1'b1;
-    model.check_must_send();
+    model.check_must_send(air_now());
     $display("FIGURE cycles %0d", cycle);
+    if (pops_read) begin
+      $display("FIGURE pop_first_beat_lists %0d", model.first_beat_lists);
+      $display("FIGURE pop_first_beat_worst %0d", model.first_beat_worst);
+      note($sformatf("pop to first beat: %0d lists measured, worst %0d cycles (limit %0d); of %0d lists popped to send, %0d had every frame dropped as late and %0d were ended by a core reset; %0d lists popped as drops",
+                     model.first_beat_lists, model.first_beat_worst, POP_TO_BEAT, model.pops_sent, model.first_beat_none,
+                     model.first_beat_cut, model.pops_dropped));
+      if (model.first_beat_lists + model.first_beat_none + model.first_beat_cut != model.pops_sent)
+        fail($sformatf("pop to first beat: %0d lists popped to send, but %0d measured, %0d without a first beat and %0d ended by a core reset",
+                       model.pops_sent, model.first_beat_lists, model.first_beat_none, model.first_beat_cut));
+    end else begin
+      note($sformatf("pops not read: pop to first beat not measured; %0d lists sent from, %0d sent nothing",
+                     model.pops_sent, model.lists_unrequested));
+    end
+    if (changes_checked > 0) begin
+      $display("FIGURE size_change_wait_cfg %0d", (change_wait_checked + 1) / 2);
+      $display("FIGURE size_change_slack_cfg %0d", change_slack_least / 2);
+    end
+    if (changes_checked > 0)
+      note($sformatf("frame size changes: %0d, %0d judged against the bound on the wait (longest wait %0d cycles, least slack %0d cycles), longest wait from a first write to the next pop %0d cycles; of those judged, %0d made by a cfg reset and %0d with a list popped in the first core cycle after the response",
+                     changes_seen, changes_checked, change_wait_checked, change_slack_least, change_wait_worst,
+                     changes_checked_reset, changes_checked_after_response));
+    else
+      note($sformatf("frame size changes: %0d, none judged against the bound on the wait", changes_seen));
+    foreach (bound_count[by])
+      note($sformatf("frame size changes judged with the bound set by %s: %0d, least slack %0d cycles", by,
+                     bound_count[by], bound_slack[by]));
+    foreach (changes_unchecked[why])
+      note($sformatf("frame size changes not judged against the bound: %0d, %s", changes_unchecked[why], why));
     note($sformatf("test %s: %0d descriptors accepted (new %0d append %0d malformed %0d late %0d far %0d collision %0d), %0d frames sent, %0d frames expected, %0d requests, %0d cut by reset",
                    test_name, desc_accepted, intake_outcomes[INTAKE_NEW], intake_outcomes[INTAKE_APPEND],
                    intake_outcomes[INTAKE_MALFORMED], intake_outcomes[INTAKE_LATE], intake_outcomes[INTAKE_FAR],
@@ -1315,7 +1813,7 @@ module schio_fhs_tb;
   // A frame whose first beat waits in a MAC stall may belong to a list long past its deadline
   always @(posedge core_clk)
     if (cycle % 2048 == 1000 && !frame_open)
-      model.retire(air_now());
+      model.retire(air_now(), cycle);
 
   initial begin : watchdog
     wait (clocks_running);
@@ -1499,7 +1997,7 @@ module schio_fhs_tb;
           end
           default: begin
             deadline = model.list_deadline(l);
-            if (model.open_list[l].stream.epoch == model.epoch && model.open_list[l].frames.size() < 12 &&
+            if (model.open_list[l].stream.epoch == model.epoch && model.open_list[l].descs.size() < 12 &&
                 time_diff(deadline, now) > 3500 && time_diff(deadline, now) < TIME_HALF)
               send_desc(make_desc(l / 4, l % 4, deadline, prbs));
           end
@@ -1714,6 +2212,15 @@ module schio_fhs_tb;
 
   string reset_names[3] = '{"core", "cfg", "air"};
 
+  // A reset that must meet a frame waits for one on the MAC stream with a few beats to go, so
+  // that its place in the traffic does not hang on the timing of what came before
+  task automatic wait_frame_on_mac();
+    longint waited;
+    waited = cycle;
+    while (!(frame_beats > 1 && mac_frame_beats - mac_next_beat >= 4) && cycle - waited < 5000)
+      @(posedge core_clk);
+  endtask
+
   // Minimum-length resets, alone and together, and in each cycle of a crossing transfer
   task automatic test_reset_sweep();
     int          count;
@@ -1738,6 +2245,7 @@ module schio_fhs_tb;
         symbol_traffic(3, 4, 8, 1, 0, 2000);
       join_none
       wait_core(rng.range(300, 900));
+      wait_frame_on_mac();
       traffic_stop = 1'b1;
       flush_desc_fifo();
       reset_met_frame.delete();
@@ -1908,6 +2416,7 @@ module schio_fhs_tb;
         symbol_traffic(4, 4, 8, 1, 0, 2000);
       join_none
       wait_core(rng.range(400, 900));
+      wait_frame_on_mac();
       case (which)
         0: core_reset_pulse(4);
         1: cfg_reset_pulse(4);
@@ -1993,7 +2502,7 @@ module schio_fhs_tb;
     slots = 0;
     foreach (model.open_list[l])
       if (model.open_list[l] != null && model.open_list[l].stream.deadline == deadline)
-        slots += model.open_list[l].frames.size() + 1;
+        slots += model.open_list[l].descs.size() + 1;
     $display("FIGURE store_slots_used %0d", slots);
     note($sformatf("descriptor store: intake waiting with %0d slots in use", slots));
     if (slots > DESC_SLOTS)
@@ -2267,6 +2776,8 @@ module schio_fhs_tb;
 
     // Stall while Z's first frame is on the stream and its second frame's payload is requested
     z = model.open_list[5 * 4];
+    while (!z.popped)
+      @(posedge core_clk);
     while (!(frame_open && z.frames[1].requested) && !z.frames[0].sent)
       @(posedge core_clk);
     if (z.frames[0].sent)
@@ -2408,8 +2919,8 @@ module schio_fhs_tb;
     logic [31:0] low_before;
     logic [31:0] high;
     logic [31:0] packets;
-    logic [11:0] unmapped[$] = '{12'h00C, 12'h02C, 12'h044, 12'h048, 12'h04C, 12'h058, 12'h05C,
-                                 12'h070, 12'h100, 12'h3FC, 12'h900, 12'hA00, 12'hFFC};
+    logic [11:0] unmapped[$] = '{12'h00C, 12'h044, 12'h048, 12'h04C, 12'h058, 12'h05C, 12'h070,
+                                 12'h100, 12'h3FC, 12'h900, 12'hA00, 12'hFFC};
     logic [11:0] read_only[$] = '{REG_ID, REG_STATUS, REG_AIR_TIME, REG_FS_TIME, REG_FS_COUNT,
                                   REG_DROP_LATE, REG_DROP_FAR, REG_DROP_COLLISION, REG_DROP_MALFORMED,
                                   12'h400, 12'h404, 12'h408, 12'h40C, 12'h7FC};
@@ -2432,10 +2943,10 @@ module schio_fhs_tb;
 
     // Byte strobes, and bits outside the fields
     foreach (config_addresses[i]) begin
-      write_reg(config_addresses[i], 32'hFFFF_FFFF);
+      write_within_mtu(config_addresses[i], 32'hFFFF_FFFF, 4'hF);
       expect_reg(config_addresses[i], config_value(config_addresses[i]), "register written with ones");
       for (int b = 0; b < 4; b++) begin
-        write_reg(config_addresses[i], rng.next(), 4'(1 << b));
+        write_within_mtu(config_addresses[i], rng.next(), 4'(1 << b));
         expect_reg(config_addresses[i], config_value(config_addresses[i]), "register after a byte write");
       end
     end
@@ -2444,9 +2955,9 @@ module schio_fhs_tb;
     // both values while another byte is written
     foreach (config_addresses[i]) begin
       for (int pass = 0; pass < 2; pass++) begin
-        write_reg(config_addresses[i], pass == 0 ? 32'hFFFF_FFFF : 32'h0);
+        write_within_mtu(config_addresses[i], pass == 0 ? 32'hFFFF_FFFF : 32'h0, 4'hF);
         for (int b = 0; b < 4; b++) begin
-          write_reg(config_addresses[i], pass == 0 ? 32'h0 : 32'hFFFF_FFFF, 4'(1 << b));
+          write_within_mtu(config_addresses[i], pass == 0 ? 32'h0 : 32'hFFFF_FFFF, 4'(1 << b));
           expect_reg(config_addresses[i], config_value(config_addresses[i]), "register after a byte write");
         end
       end
@@ -2454,15 +2965,22 @@ module schio_fhs_tb;
     write_reg(REG_HDR + 12'h010, 32'hF123_4567, 4'h1);
     expect_reg(REG_HDR + 12'h010, 32'h0123_4567, "header entry written with one strobe");
 
-    // PRB_PER_FRAME after each write of MTU, PRB_BYTES and COMP
+    // PRB_PER_FRAME after each write of MTU, PRB_BYTES and COMP, and of all three in FRAME_SIZE
     for (int i = 0; i < 8; i++) begin
       write_reg(REG_PRB_BYTES, rng.range(1, 255));
-      write_reg(REG_MTU, rng.range(1, 16383));
+      write_reg(REG_MTU, rng.range(1, MTU_MAX));
       write_reg(REG_COMP, {16'h0, 8'(rng.next()), 7'h0, 1'(rng.next())});
       check_config_registers();
     end
+    for (int i = 0; i < 8; i++) begin
+      write_reg(REG_FRAME_SIZE, {8'(rng.next()), 8'(rng.range(1, 255)), 1'(rng.next()), 1'(rng.next()),
+                                 14'(rng.range(1, MTU_MAX))});
+      check_config_registers();
+    end
     write_reg(REG_PRB_BYTES, 1);
-    write_reg(REG_MTU, 16383);
+    write_reg(REG_MTU, MTU_MAX);
+    check_config_registers();
+    write_reg(REG_FRAME_SIZE, {8'h00, 8'd1, 1'b1, 1'b0, 14'(MTU_MAX)});
     check_config_registers();
 
     // PRB_PER_FRAME of 0 for a PRB size of 0, and for an MTU shorter than the header after
@@ -2513,7 +3031,7 @@ module schio_fhs_tb;
     send_desc(make_desc(30, 1, deadline, 50));
     wait_desc_sent();
     record = model.open_list[30 * 4 + 1];
-    while (!(record.next_send == record.frames.size() && !frame_open))
+    while (!(record.sent_all() && !frame_open))
       @(posedge core_clk);
     wait_core(8);
     read_reg(REG_CNT + 12'(30 * 16), packets);
@@ -2559,16 +3077,32 @@ module schio_fhs_tb;
     final_checks();
   endtask
 
+  // The pacing charge counts MTU up to MTU_MAX, so a write that would go above it keeps MTU bits
+  // 4 and 1 low, or bit 13 where it leaves the low byte alone
+  task automatic write_within_mtu(logic [11:0] address, logic [31:0] data, logic [3:0] strobe);
+    fhs_cfg_t after;
+    after = config_written(model.cfg, address, data, strobe);
+    if (address inside {REG_MTU, REG_FRAME_SIZE} && after.mtu > MTU_MAX)
+      data &= strobe[0] ? ~32'h12 : ~32'h2000;
+    write_reg(address, data, strobe);
+  endtask
+
   function automatic logic [31:0] config_value_of(fhs_cfg_t c, logic [11:0] address);
     case (address)
-      REG_WINDOW:    return c.window;
-      REG_RATE:      return c.rate;
-      REG_DEPTH:     return c.depth;
-      REG_OVERHEAD:  return c.overhead;
-      REG_MTU:       return c.mtu;
-      REG_PRB_BYTES: return c.prb_bytes;
-      REG_COMP:      return {16'h0, c.comp_hdr[7:0], 7'h0, c.comp_en};
-      default:       return config_value(address);
+      REG_WINDOW:     return c.window;
+      REG_RATE:       return c.rate;
+      REG_DEPTH:      return c.depth;
+      REG_OVERHEAD:   return c.overhead;
+      REG_MTU:        return c.mtu;
+      REG_PRB_BYTES:  return c.prb_bytes;
+      REG_COMP:       return {16'h0, c.comp_hdr[7:0], 7'h0, c.comp_en};
+      REG_FRAME_SIZE: return {c.comp_hdr[7:0], c.prb_bytes[7:0], c.comp_en, 1'b0, c.mtu[13:0]};
+      REG_MAC_DA_LO:  return c.mac_da[31:0];
+      REG_MAC_DA_HI:  return {16'h0, c.mac_da[47:32]};
+      REG_MAC_SA_LO:  return c.mac_sa[31:0];
+      REG_MAC_SA_HI:  return {16'h0, c.mac_sa[47:32]};
+      REG_VLAN_PCP:   return c.vlan_pcp;
+      default:        return 32'h0;
     endcase
   endfunction
 
@@ -2667,7 +3201,7 @@ module schio_fhs_tb;
       while (!update_reads_done)
         @(posedge core_clk);
 
-      if (!list_x.frames[0].sent || list_x.frames[1].sent || list_y.frames[0].sent || list_z.frames[0].sent)
+      if (list_x.next_send != 1 || list_y.next_send != 0 || list_z.next_send != 0)
         fail($sformatf("counter updates, round %0d: only the first frame of list X should have been sent", round));
       check_carrier(carrier);
     end
@@ -2704,6 +3238,489 @@ module schio_fhs_tb;
     final_checks();
   endtask
 
+  // F1: writes of MTU, PRB_BYTES and COMP at random cycles while lists of several frames are
+  // in flight. In the first phase every list must be sent. In the second the MAC stalls at
+  // times, so that lists reach their deadline in the sorter or in flight, and some writes
+  // leave PRB_PER_FRAME at 0 for a while.
+  localparam int SIZE_PRB_BYTES_MAX = 96;
+
+  int size_counts[string];
+
+  task automatic test_size_changes();
+    longint stop_cycle;
+    longint requested_before;
+    start_from_defaults();
+    write_reg(REG_RATE, 32'hFF_FFFF);
+    write_reg(REG_DEPTH, 32'hF_FFFF);
+    write_reg(REG_WINDOW, 4000);
+    payload_prb_bytes = SIZE_PRB_BYTES_MAX;
+    iq_latency_min = 1;
+    iq_latency_max = 4;
+    axil_ready_percent = 70;
+    check_change_wait = 1'b1;
+    requested_before = model.requested_not_sent;
+
+    for (int phase = 0; phase < 2; phase++) begin
+      stop_cycle = cycle + 16000;
+      policy_must_send = phase == 0;
+      mac_ready_percent = phase == 0 ? 100 : 90;
+      iq_ready_percent = phase == 0 ? 100 : 80;
+      fork
+        size_traffic(phase, stop_cycle);
+        size_writer(phase, stop_cycle);
+        if (phase == 1)
+          mac_stalls(stop_cycle);
+      join
+      wait_drained();
+    end
+    size_edges();
+    check_config_registers();
+    foreach (size_counts[what])
+      note($sformatf("size changes: %0d %s", size_counts[what], what));
+    note($sformatf("size changes: %0d lists sent from, %0d that sent nothing, %0d requested frames dropped as late",
+                   model.pops_sent, pops_read ? model.pops_dropped : model.lists_unrequested,
+                   model.requested_not_sent - requested_before));
+    note($sformatf("size changes: %0d STATUS reads taken at the edge of the response that made a change, %0d at the cfg edge before",
+                   status_reads_at_response, status_reads_before_response));
+    if (pops_read) begin
+      note($sformatf("size changes: %0d writes answered at the edge of an apply, %0d during a recompute, %0d pops in the first core cycle after a response",
+                     writes_at_apply, writes_in_recompute, pops_after_response));
+      note($sformatf("size changes: writes answered around an apply, by cfg cycles from it: %s", apply_offsets_text()));
+    end
+    if (size_counts["writes within 64 cycles of the one before"] == 0 || size_counts["writes with PRB_PER_FRAME 0"] == 0 ||
+        (pops_read ? model.pops_dropped : model.lists_unrequested) == 0 || model.requested_not_sent == requested_before)
+      fail("testbench: size changes lacked a second write soon after another, a PRB_PER_FRAME of 0, a dropped list or a late frame");
+    if (size_counts["writes of FRAME_SIZE"] == 0 || status_reads_at_response == 0 || status_reads_before_response == 0)
+      fail("testbench: size changes lacked a FRAME_SIZE write, or a STATUS read at a response's edge or the edge before");
+    if (pops_read) begin
+      for (int d = -2; d <= 17; d++)
+        if (!apply_offsets.exists(d))
+          fail($sformatf("testbench: size changes had no write answered %0d cfg cycles from an apply", d));
+      if (writes_at_apply == 0 || writes_in_recompute == 0 || pops_after_response == 0 || changes_checked_after_response == 0)
+        fail("testbench: size changes lacked a write answered at the edge of an apply or during a recompute, or a pop in the first core cycle after a response, or a wait judged after such a pop");
+    end
+    final_checks();
+  endtask
+
+  // At most three lists with frames to send, so that every list in phase 0 meets its deadline.
+  // Carriers 62 and 63 are left to the stalls.
+  task automatic size_traffic(int phase, longint stop_cycle);
+    int l;
+    int waiting;
+    int deadline;
+    int prbs;
+    l = 0;
+    while (cycle < stop_cycle) begin
+      waiting = 0;
+      foreach (model.active[i])
+        if (model.active[i].unsent() && model.active[i].stream.epoch == model.epoch)
+          waiting++;
+      l = (l + rng.range(1, 7)) % (LISTS - 8);
+      if (waiting >= 3 || queued[l] != 0 || (model.open_list[l] != null && !model.open_list[l].popped)) begin
+        wait_core(16);
+        continue;
+      end
+      if (phase == 0)
+        deadline = air_now() + rng.range(2000, 3500);
+      else if (rng.chance(20))
+        deadline = air_now() + rng.range(150, 400);
+      else
+        deadline = air_now() + rng.range(800, 3500);
+      for (int k = rng.chance(30) ? rng.range(2, 3) : 1; k > 0; k--) begin
+        prbs = rng.chance(25) ? rng.range(1, 8) : rng.range(9, phase == 0 ? 48 : 120);
+        send_desc(make_desc(l / 4, l % 4, deadline, prbs));
+      end
+      wait_desc_sent();
+      wait_core(rng.range(20, 300));
+    end
+  endtask
+
+  task automatic size_writer(int phase, longint stop_cycle);
+    int          zero_writes;
+    logic [31:0] zero_word;
+    zero_writes = 0;
+    for (int step = 0; cycle < stop_cycle; step++) begin
+      wait_core(rng.range(40, 900));
+      if (phase == 1 && step % 8 == 3) begin
+        // PRB_PER_FRAME of 0 for a while: PRB_BYTES of 0, or an MTU below the header and one PRB,
+        // through the single registers or FRAME_SIZE
+        zero_word = config_value_of(model.cfg, REG_FRAME_SIZE);
+        case (zero_writes++ % 4)
+          0: size_write(REG_PRB_BYTES, 0, 4'hF);
+          1: size_write(REG_MTU, rng.range(0, header_bytes(model.cfg) - 18 + model.cfg.prb_bytes - 1), 4'hF);
+          2: size_write(REG_FRAME_SIZE, {zero_word[31:24], 8'h00, zero_word[15:0]}, 4'hF);
+          default: size_write(REG_FRAME_SIZE, {zero_word[31:14],
+                                               14'(rng.range(0, header_bytes(model.cfg) - 18 + model.cfg.prb_bytes - 1))}, 4'hF);
+        endcase
+        size_counts["writes with PRB_PER_FRAME 0"]++;
+        wait_core(rng.range(100, 600));
+        if (zero_writes % 2 == 0) begin
+          size_write(REG_PRB_BYTES, rng.range(8, SIZE_PRB_BYTES_MAX), 4'hF);
+          size_write(REG_MTU, rng.range(200, 3000), 4'hF);
+        end else begin
+          size_write(REG_FRAME_SIZE, {zero_word[31:24], 8'(rng.range(8, SIZE_PRB_BYTES_MAX)), zero_word[15:14],
+                                      14'(rng.range(200, 3000))}, 4'hF);
+        end
+      end else begin
+        for (int w = rng.chance(30) ? rng.range(2, 3) : 1; w > 0; w--) begin
+          size_write_random();
+          if (rng.chance(40))
+            wait_cfg(rng.range(0, 40));
+        end
+      end
+      if (rng.chance(50))
+        size_readback();
+    end
+  endtask
+
+  // A write of a random frame size register, over all bytes or some, that leaves a size with
+  // which a list can be sent and whose PRBs fit the payload room
+  task automatic size_write_random();
+    logic [11:0] address;
+    logic [31:0] value;
+    logic [3:0]  strobe;
+    fhs_cfg_t    after;
+    case (rng.range(0, 3))
+      0: begin
+        address = REG_MTU;
+        value = rng.range(200, 3000);
+      end
+      1: begin
+        address = REG_PRB_BYTES;
+        value = rng.range(8, SIZE_PRB_BYTES_MAX);
+      end
+      2: begin
+        address = REG_COMP;
+        value = {16'h0, 8'(rng.next()), 7'h0, 1'(rng.next())};
+      end
+      default: begin
+        address = REG_FRAME_SIZE;
+        value = {8'(rng.next()), 8'(rng.range(8, SIZE_PRB_BYTES_MAX)), 1'(rng.next()), 1'b0, 14'(rng.range(200, 3000))};
+      end
+    endcase
+    value |= rng.next() & ~field_mask(address);
+    strobe = rng.chance(70) ? 4'hF : 4'(rng.range(1, 15));
+    after = config_written(model.cfg, address, value, strobe);
+    if (prb_per_frame(after) == 0 || after.prb_bytes > SIZE_PRB_BYTES_MAX || after.mtu > 3000 || after.mtu < 100) begin
+      value &= field_mask(address);
+      strobe = 4'hF;
+    end
+    if (strobe != 4'hF)
+      size_counts["writes with byte strobes"]++;
+    size_write(address, value, strobe);
+  endtask
+
+  longint last_size_write = -1000;
+
+  // Seen from the ports, a change cannot be known to be pending, but a write that follows the
+  // one before within 64 cycles meets it pending or being recomputed
+  task automatic size_write(logic [11:0] address, logic [31:0] value, logic [3:0] strobe);
+    if (pops_read && change_open && !change_core_reset && cycle > change_first)
+      size_counts["writes while a change was pending"]++;
+    if (cycle - last_size_write < 64)
+      size_counts["writes within 64 cycles of the one before"]++;
+    case (address)
+      REG_MTU:       size_counts["writes of MTU"]++;
+      REG_PRB_BYTES: size_counts["writes of PRB_BYTES"]++;
+      REG_COMP: begin
+        size_counts["writes of COMP"]++;
+        if (value[0] && strobe[0])
+          size_counts["writes with COMP.enable set"]++;
+      end
+      default: begin
+        size_counts["writes of FRAME_SIZE"]++;
+        if (value[15] && strobe[1])
+          size_counts["writes with COMP.enable set"]++;
+      end
+    endcase
+    write_reg(address, value, strobe);
+    last_size_write = cycle;
+  endtask
+
+  // Each register reads the value last written, pending or not
+  task automatic size_readback();
+    logic [31:0] status;
+    case (rng.range(0, 3))
+      0: expect_reg(REG_MTU, config_value(REG_MTU), "MTU during frame size changes");
+      1: expect_reg(REG_PRB_BYTES, config_value(REG_PRB_BYTES), "PRB_BYTES during frame size changes");
+      2: expect_reg(REG_COMP, config_value(REG_COMP), "COMP during frame size changes");
+      default: expect_reg(REG_FRAME_SIZE, config_value(REG_FRAME_SIZE), "FRAME_SIZE during frame size changes");
+    endcase
+    read_status(status);
+    size_counts[status[2] ? "STATUS reads with a change pending" : "STATUS reads with no change pending"]++;
+  endtask
+
+  // List A goes out and the MAC stalls on its first frame past A's deadline, so that A's
+  // other frames are dropped as late, while list B reaches its deadline in the sorter and is
+  // dropped at its pop
+  task automatic mac_stalls(longint stop_cycle);
+    fhs_stream_frames list_a;
+    longint           waited;
+    int               slot;
+    slot = 0;
+    while (cycle < stop_cycle) begin
+      wait_core(rng.range(1500, 4000));
+      slot = (slot + 1) % 4;
+      send_desc(make_desc(63, slot, air_now() + 600, 90));
+      wait_desc_sent();
+      list_a = model.open_list[63 * 4 + slot];
+      waited = cycle;
+      while (!(list_a.popped && frame_open) && cycle - waited < 3000)
+        @(posedge core_clk);
+      mac_hold = 1'b1;
+      send_desc(make_desc(62, slot, air_now() + 200, 20));
+      wait_core(rng.range(1100, 1600));
+      mac_hold = 1'b0;
+    end
+  endtask
+
+  // Writes answered at each cfg cycle around the apply of a change, and pops at each core cycle
+  // around a write's response, with every stream at full speed
+  task automatic size_edges();
+    mac_ready_percent = 100;
+    iq_ready_percent = 100;
+    iq_latency_min = 4;
+    iq_latency_max = 4;
+    axil_ready_percent = 100;
+    policy_must_send = 1'b1;
+    for (int offset = -6; offset <= 22; offset++)
+      write_at_apply(offset);
+    for (int offset = -14; offset <= 8; offset++)
+      pop_at_response(offset);
+    wait_drained();
+    policy_must_send = 1'b0;
+  endtask
+
+  // A FRAME_SIZE word of another frame size that a list can be sent with, whose PRB bytes and
+  // PRB_PER_FRAME both differ from those of c, so that every frame shows which size it has
+  function automatic logic [31:0] frame_size_other(fhs_cfg_t c);
+    logic [31:0] word;
+    fhs_cfg_t    other;
+    do begin
+      word = {8'(rng.next()), 8'(rng.range(8, SIZE_PRB_BYTES_MAX)), 1'(rng.next()), 1'b0, 14'(rng.range(1000, 3000))};
+      other = config_written(c, REG_FRAME_SIZE, word, 4'hF);
+    end while (other.prb_bytes == c.prb_bytes || prb_per_frame(other) == prb_per_frame(c));
+    return word;
+  endfunction
+
+  // The last beat of list X waits at the MAC with frame size A pending. The MAC lets it go, and
+  // frame size B is written offset cfg cycles later (earlier where negative), so that B is
+  // answered before the apply, at its edge, while PRB_PER_FRAME is recomputed, or after pops
+  // have resumed. The next list is popped after B and must be built with it.
+  task automatic write_at_apply(int offset);
+    fhs_stream_frames list_x;
+    int               l;
+    longint           waited;
+    logic [31:0]      word;
+    l = 160 + (offset + 6) % 64;
+    mac_hold_at_last = 1'b1;
+    send_desc(make_desc(l / 4, l % 4, air_now() + 1500, rng.range(4, 12)));
+    wait_desc_sent();
+    list_x = model.open_list[l];
+    waited = cycle;
+    while (!mac_hold && cycle - waited < 3000)
+      @(posedge core_clk);
+    if (!mac_hold || !list_x.popped || list_x.next_send != 0)
+      fail($sformatf("testbench: list carrier %0d slot %0d did not wait at the MAC with its last beat", l / 4, l % 4));
+    size_write(REG_FRAME_SIZE, frame_size_other(model.cfg), 4'hF);
+    word = frame_size_other(model.cfg);
+    @(posedge cfg_clk);
+    fork
+      begin
+        wait_cfg(offset < 0 ? -offset : 0);
+        #(DRIVE_DELAY);
+        mac_hold = 1'b0;
+      end
+      begin
+        wait_cfg(offset > 0 ? offset : 0);
+        #(DRIVE_DELAY);
+        size_write(REG_FRAME_SIZE, word, 4'hF);
+      end
+    join
+    check_config_registers();
+  endtask
+
+  // List X stalls at the MAC in its last frame with more beats left than a pop allows, while
+  // lists Y and Z wait in the sorter with their windows open. Frame size C is written, and the
+  // MAC lets X go offset core cycles after the write is issued (before it where negative), so
+  // that Y is popped at each core cycle around C's response. A STATUS read is taken at one of
+  // the cfg edges around that response.
+  localparam int EDGE_WRITE_AT = 16;
+
+  task automatic pop_at_response(int offset);
+    fhs_stream_frames list_x;
+    int               first;
+    int               deadline;
+    int               read_at;
+    longint           waited;
+    logic [31:0]      word;
+    logic [31:0]      status;
+    first = 200 + 3 * ((offset + 14) % 16);
+    deadline = air_now() + 1500;
+    send_desc(make_desc(first / 4, first % 4, deadline, prb_per_frame(model.cfg)));
+    send_desc(make_desc((first + 1) / 4, (first + 1) % 4, deadline + 40, rng.range(2, 8)));
+    send_desc(make_desc((first + 2) / 4, (first + 2) % 4, deadline + 80, rng.range(2, 8)));
+    wait_desc_sent();
+    list_x = model.open_list[first];
+    waited = cycle;
+    while (!(list_x.popped && frame_open && list_x.next_send == list_x.frames.size() - 1 && mac_next_beat > 1 &&
+             mac_frame_beats - mac_next_beat <= 16) && cycle - waited < 3000)
+      @(posedge core_clk);
+    mac_hold = 1'b1;
+    if (cycle - waited >= 3000)
+      fail($sformatf("testbench: list carrier %0d slot %0d did not reach the MAC", first / 4, first % 4));
+    wait_core(48);
+    word = frame_size_other(model.cfg);
+    read_at = EDGE_WRITE_AT + 2 * ((offset + 14) % 4 - 1);
+    @(posedge cfg_clk);
+    fork
+      begin
+        wait_core(EDGE_WRITE_AT + offset);
+        #(DRIVE_DELAY);
+        mac_hold = 1'b0;
+      end
+      begin
+        wait_core(EDGE_WRITE_AT);
+        #(DRIVE_DELAY);
+        size_write(REG_FRAME_SIZE, word, 4'hF);
+      end
+      begin
+        wait_core(read_at);
+        #(DRIVE_DELAY);
+        read_status(status);
+      end
+    join
+    check_config_registers();
+  endtask
+
+  // A list held in flight by the MAC while a frame size write waits, then a cfg reset, and
+  // then a core reset, each with the change still pending. Last, a long cfg reset while a list
+  // leaves, another passes its deadline and a third waits to be sent.
+  task automatic test_size_resets();
+    logic [31:0]      status;
+    fhs_stream_frames list_x;
+    fhs_stream_frames list_w;
+    fhs_stream_frames list_v;
+    int               per_frame;
+    start_from_defaults();
+    write_reg(REG_RATE, 32'hFF_FFFF);
+    write_reg(REG_DEPTH, 32'hF_FFFF);
+    write_reg(REG_WINDOW, 3000);
+    payload_prb_bytes = 64;
+    check_change_wait = 1'b1;
+
+    // cfg reset: the reset values replace the pending PRB_BYTES, and list X keeps the size in
+    // force, which differs from the reset values in every register
+    write_reg(REG_MTU, 1000);
+    write_reg(REG_PRB_BYTES, 40);
+    write_reg(REG_COMP, 32'h0000_5A01);
+    check_config_registers();
+    policy_must_send = 1'b1;
+    for (int k = 0; k < 3; k++)
+      send_desc(make_desc(12, 0, air_now() + 2800, 100));
+    hold_in_flight(12 * 4, list_x);
+    per_frame = prb_per_frame(model.cfg);
+    write_reg(REG_PRB_BYTES, 32);
+    expect_pending(per_frame, "PRB_BYTES written with a list in flight");
+    expect_reg(REG_PRB_BYTES, 32, "PRB_BYTES while its change is pending");
+    send_desc(make_desc(13, 1, air_now() + 2900, 70));
+    wait_desc_sent();
+    cfg_reset_pulse(rng.range(4, 8));
+    expect_mid_traffic("cfg", "size resets, cfg reset");
+    expect_reg(REG_PRB_BYTES, 48, "PRB_BYTES after a cfg reset with its change pending");
+    expect_reg(REG_MTU, 1500, "MTU after a cfg reset with a change pending");
+    expect_reg(REG_COMP, 0, "COMP after a cfg reset with a change pending");
+    expect_pending(per_frame, "cfg reset with a list in flight");
+    write_reg(REG_RATE, 32'hFF_FFFF);
+    write_reg(REG_DEPTH, 32'hF_FFFF);
+    mac_hold = 1'b0;
+    wait_drained();
+    if (list_x.per_frame != per_frame || model.open_list[13 * 4 + 1].per_frame != prb_per_frame(cfg_reset_values()))
+      fail("testbench: size resets, the lists did not take the frame sizes meant");
+    check_config_registers();
+    restore_config();
+
+    // Core reset: the pending MTU is taken in the reset
+    write_reg(REG_PRB_BYTES, 40);
+    check_config_registers();
+    for (int k = 0; k < 3; k++)
+      send_desc(make_desc(20, 2, air_now() + 2800, 100));
+    hold_in_flight(20 * 4 + 2, list_x);
+    per_frame = prb_per_frame(model.cfg);
+    write_reg(REG_MTU, 700);
+    expect_pending(per_frame, "MTU written with a list in flight");
+    core_reset_pulse(rng.range(4, 8));
+    expect_mid_traffic("core", "size resets, core reset");
+    mac_hold = 1'b0;
+    wait_core_ready();
+    read_reg(REG_STATUS, status);
+    if (status[2] !== 1'b0 || status[15:8] !== 8'(prb_per_frame(model.cfg)))
+      fail($sformatf("STATUS 0x%08h after a core reset with a frame size change pending, expected PRB_PER_FRAME %0d and no change pending",
+                     status, prb_per_frame(model.cfg)));
+    send_desc(make_desc(21, 3, air_now() + 1500, 60));
+    wait_desc_sent();
+    list_x = model.open_list[21 * 4 + 3];
+    wait_drained();
+    if (list_x.per_frame != prb_per_frame(model.cfg))
+      fail("testbench: size resets, the list after the core reset did not take the new frame size");
+
+    // Long cfg reset: list X leaves the MAC in the reset, list W passes its deadline in the sorter
+    // and must be dropped, and list V waits with its window open. Nothing is popped in the reset,
+    // W not even as a drop, and pops resume at most 20 cfg cycles after the release.
+    write_reg(REG_RATE, 32'hFF_FFFF);
+    write_reg(REG_DEPTH, 32'hF_FFFF);
+    check_config_registers();
+    send_desc(make_desc(24, 0, air_now() + 2800, 40));
+    hold_in_flight(24 * 4, list_x);
+    policy_must_send = 1'b0;
+    policy_must_drop = 1'b1;
+    send_desc(make_desc(25, 1, air_now() + 100, 10));
+    policy_must_drop = 1'b0;
+    policy_must_send = 1'b1;
+    send_desc(make_desc(26, 2, air_now() + 2900, 30));
+    wait_desc_sent();
+    list_w = model.open_list[25 * 4 + 1];
+    list_v = model.open_list[26 * 4 + 2];
+    wait_core(40);
+    fork
+      cfg_reset_pulse(200);
+      begin
+        wait_cfg(12);
+        mac_hold = 1'b0;
+      end
+    join
+    expect_mid_traffic("cfg", "size resets, long cfg reset");
+    if (!time_passed(list_w.stream.deadline, air_now() - NOW_TOLERANCE) ||
+        (pops_read && list_w.popped && list_w.pop_cycle < cfg_reset_from))
+      fail("testbench: size resets, list W did not pass its deadline in the long cfg reset");
+    wait_drained();
+    if (list_v.per_frame != prb_per_frame(cfg_reset_values()) || (pops_read && !list_w.dropped))
+      fail("testbench: size resets, the lists after the long cfg reset were not sent and dropped as meant");
+    restore_config();
+    policy_must_send = 1'b0;
+    final_checks();
+  endtask
+
+  // The first frame of list l on the MAC stream, then the MAC holds it
+  task automatic hold_in_flight(input int l, output fhs_stream_frames record);
+    longint waited;
+    wait_desc_sent();
+    record = model.open_list[l];
+    waited = cycle;
+    while (!(record.popped && frame_open) && cycle - waited < 5000)
+      @(posedge core_clk);
+    mac_hold = 1'b1;
+    if (!record.popped || record.next_send != 0)
+      fail($sformatf("testbench: list carrier %0d slot %0d was not in flight when the MAC stalled", l / 4, l % 4));
+  endtask
+
+  task automatic expect_pending(int per_frame, string where);
+    logic [31:0] status;
+    read_status(status);
+    if (status[2] !== 1'b1 || status[15:8] !== 8'(per_frame))
+      fail($sformatf("STATUS 0x%08h after %s, expected a change pending and PRB_PER_FRAME %0d", status, where, per_frame));
+  endtask
+
   // One list on a carrier, sent in full, and its counters read back
   task automatic count_one_list(int carrier, int slot);
     fhs_stream_frames record;
@@ -2715,7 +3732,7 @@ module schio_fhs_tb;
       fail($sformatf("testbench: no list open on carrier %0d slot %0d", carrier, slot));
       return;
     end
-    while (!(record.next_send == record.frames.size() && !frame_open))
+    while (!(record.sent_all() && !frame_open))
       @(posedge core_clk);
     wait_core(8);
     check_carrier(carrier);
@@ -3344,11 +4361,14 @@ module schio_fhs_tb;
                    core_period, air_phase));
     clocks_running = 1'b1;
     power_up();
+    model.pops_read = pops_read;
+    note(pops_read ? "pops read from the design" : "pops not read, the ports alone are seen");
     foreach (run_tests[i])
       if (!(run_tests[i] inside {"workload", "random", "core_reset", "cfg_reset", "air_reset", "reset_sweep",
                                  "sorter_fill", "short_frames", "intake_burst", "drop_storm", "stall_cases",
                                  "registers", "counter_updates", "list_chain", "latch_reset", "reset_pairs",
-                                 "crossing_resets", "axil_resets", "queue_worst"})) begin
+                                 "crossing_resets", "axil_resets", "queue_worst", "size_changes",
+                                 "size_resets"})) begin
         fail($sformatf("unknown test %s", run_tests[i]));
         next_test = "";
         finish_bench();
@@ -3522,6 +4542,26 @@ module schio_fhs_tb;
       wait (next_started);
     if (test_name == "queue_worst") begin
       test_queue_worst();
+      finish_bench();
+    end
+  end
+
+  initial begin
+    wait (test_started);
+    if (test_name != "size_changes")
+      wait (next_started);
+    if (test_name == "size_changes") begin
+      test_size_changes();
+      finish_bench();
+    end
+  end
+
+  initial begin
+    wait (test_started);
+    if (test_name != "size_resets")
+      wait (next_started);
+    if (test_name == "size_resets") begin
+      test_size_resets();
       finish_bench();
     end
   end

@@ -284,7 +284,7 @@ so its ports must behave exactly as release 1.1's, cycle for cycle.
 `make lockstep` checks this in each of the twelve bench runs of
 `design.json`. It rebuilds release 1.1's RTL in its tree
 (`make release-tree-1.1`), copies it to `build/lockstep` with every module
-and the package renamed with the prefix `r11_`, and runs the locked
+and the package renamed with the prefix `r11_`, and runs the
 testbench, with `fhs_tb_pops` as usual, inside `checks/lockstep_tb.sv`.
 That top places `r11_schio_fhs` beside the block and drives it from the
 block's own input ports. Both releases use the memory and cell models of
@@ -383,8 +383,7 @@ turn a passing item into a failing one. The patches are in
 |---|---|
 | `rtl/` | SystemVerilog RTL of release 2.0, one module per file, top `schio_fhs` |
 | `models/` | Behavioural models of the four memory macros and three kit cells |
-| `tb/` | Self-checking testbench and reference model of release 1.0, locked |
-| `eco/` | `tb.patch`, the testbench change of release 1.1, locked |
+| `tb/` | Self-checking testbench and reference model, with `fhs_tb_pops.sv` as the top of the own runs that read the pops |
 | `constraints/` | SDC for the `func` and `shift` modes and for the flow |
 | `flow/` | Floorplan, pin table, power grid, scan, spare cells, clock tree, routing, ECO and hand-off scripts |
 | `checks/` | The project's own checks of what sign-off does not measure, and the lockstep testbench |
