@@ -1,6 +1,6 @@
 # Testbench runs in Poppy
 
-# The runs take the RTL and the patched bench copy with tb/fhs_tb_pops.sv as the top, which reads the
+# The runs take the RTL and the bench with tb/fhs_tb_pops.sv as the top, which reads the
 # pops inside the design. The reference model then knows each list's frame size exactly, and the
 # bench times every list from its pop to its first beat. Sign-off's runs leave that file out.
 # +start=random takes its random start state from Poppy's two-state mode, seeded as the run's
@@ -9,7 +9,7 @@
 BENCH_RUN ?= +test=workload
 BENCH_PERIOD_NS := 1.241212
 BENCH_TIMEOUT ?= 600
-BENCH_FILES = $(addprefix $(BENCH_SRC)/tb/,fhs_tb_pkg.sv fhs_ref_model.sv fhs_tb_iq.sv schio_fhs_tb.sv fhs_tb_pops.sv)
+BENCH_FILES = $(addprefix tb/,fhs_tb_pkg.sv fhs_ref_model.sv fhs_tb_iq.sv schio_fhs_tb.sv fhs_tb_pops.sv)
 BENCH_LOG = $(BENCH_DIR)/bench_run.log
 BENCH_RUNS = $(BENCH_DIR)/bench_runs
 
@@ -21,7 +21,7 @@ bench_sim = timeout $(BENCH_TIMEOUT) poppy sim --threads 4 --build-threads 4 --t
 .PHONY: bench-run bench-check
 
 # One run, for a planted fault that must fail with a message of its own
-bench-run: bench-src
+bench-run:
 	mkdir -p $(BENCH_DIR)
 	$(call bench_sim,$(BENCH_RUN)) > $(BENCH_LOG) 2>&1; status=$$?; \
 	  grep -m 5 -E "ERROR|^BENCH (PASS|FAIL)" $(BENCH_LOG); \
@@ -29,7 +29,7 @@ bench-run: bench-src
 
 # Every run of design.json, one after the other, with the pop-to-first-beat and frame size
 # change figures of each
-bench-check: bench-src
+bench-check:
 	rm -rf $(BENCH_RUNS)
 	mkdir -p $(BENCH_RUNS)
 	python3 -c "import json; print('\n'.join(json.load(open('design.json'))['bench']['plusargs']))" \
@@ -54,7 +54,7 @@ BENCH_SEEDS ?= $(shell seq 101 130)
 BENCH_SEED_RUNS = $(BENCH_DIR)/bench_seeds
 BENCH_VERILATED = $(BENCH_SEED_RUNS)/verilator/bench
 
-$(BENCH_VERILATED): $(BENCH_SRC)/patched $(RTL_FILES) $(wildcard models/*.v)
+$(BENCH_VERILATED): $(BENCH_FILES) $(RTL_FILES) $(wildcard models/*.v)
 	rm -rf $(@D)
 	mkdir -p $(@D)
 	verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT -Wno-MODDUP \
@@ -65,7 +65,7 @@ $(BENCH_VERILATED): $(BENCH_SRC)/patched $(RTL_FILES) $(wildcard models/*.v)
 
 .PHONY: bench-seeds
 
-bench-seeds: bench-src $(BENCH_VERILATED)
+bench-seeds: $(BENCH_VERILATED)
 	rm -f $(BENCH_SEED_RUNS)/*.pops.log $(BENCH_SEED_RUNS)/*.ports.log
 	@echo "Poppy with the pops, Verilator from the ports"
 	@status=0; \
@@ -101,7 +101,7 @@ bench-seeds: bench-src $(BENCH_VERILATED)
 BENCH_CASES = $(BENCH_DIR)/bench_cases
 
 bench_case_sim = timeout $(BENCH_TIMEOUT) poppy sim --threads 4 --build-threads 4 --timescale 1ns/1ps \
-  $(addprefix $(BENCH_CASES)/$(1)/src/,$(RTL_FILES)) $(patsubst $(BENCH_SRC)/%,$(BENCH_CASES)/$(1)/src/%,$(BENCH_FILES)) $(wildcard models/*.v) \
+  $(addprefix $(BENCH_CASES)/$(1)/src/,$(RTL_FILES)) $(addprefix $(BENCH_CASES)/$(1)/src/,$(BENCH_FILES)) $(wildcard models/*.v) \
   --top fhs_tb_pops $(2) +period_ns=$(BENCH_PERIOD_NS)
 
 # A case: $(1) patch name, $(2) run, $(3) message of the failure
@@ -110,7 +110,6 @@ define bench-case
 	mkdir -p $(BENCH_CASES)/$(1)/src
 	cp -r rtl tb $(BENCH_CASES)/$(1)/src/
 	patch -d $(BENCH_CASES)/$(1)/src -p1 -s < tests/cases/$(1).patch
-	patch -d $(BENCH_CASES)/$(1)/src -p1 -s < eco/tb.patch
 	$(call bench_case_sim,$(1),$(2)) > $(BENCH_CASES)/$(1)/run.log 2>&1; \
 	  if grep -q "^BENCH PASS" $(BENCH_CASES)/$(1)/run.log; then echo "$(1): passed, but must fail"; exit 1; fi; \
 	  grep -m 1 -E "$(3)" $(BENCH_CASES)/$(1)/run.log || { echo "$(1): no failure of the kind expected"; exit 1; }; \
@@ -126,20 +125,20 @@ bench-cases:
 	$(call bench-case,size_cfg_reset_no_hold,+test=size_resets +seed=20,ERROR .* during the cfg reset that took effect)
 
 # Memory clock gates of release 2.0 against the memory models. Each case runs on a copy of the RTL and the
-# patched bench with patches of tests/cases applied, and a run passes only with exit status 0 and BENCH PASS.
+# bench with patches of tests/cases applied, and a run passes only with exit status 0 and BENCH PASS.
 MEMORY_CASES = $(BENCH_DIR)/memory_cases
 
 # $(1) folder, $(2) patch names
 define memory-case-copy
 	rm -rf $(1)
 	mkdir -p $(1)
-	cp -r rtl $(BENCH_SRC)/tb $(1)/
+	cp -r rtl tb $(1)/
 	$(foreach patch,$(2),patch -d $(1) -p1 -s < tests/cases/$(patch).patch &&) true
 endef
 
 # $(1) folder, $(2) run, $(3) further sources
 memory_case_sim = timeout $(BENCH_TIMEOUT) poppy sim --threads 4 --build-threads 4 --timescale 1ns/1ps \
-  $(addprefix $(1)/,$(RTL_FILES)) $(patsubst $(BENCH_SRC)/%,$(1)/%,$(BENCH_FILES)) $(wildcard models/*.v) $(3) \
+  $(addprefix $(1)/,$(RTL_FILES)) $(addprefix $(1)/,$(BENCH_FILES)) $(wildcard models/*.v) $(3) \
   --top fhs_tb_pops \
   $$(echo "$(2)" | sed -n 's/.*+start=random.*+verilator+seed+\([0-9]*\).*/--two-state=random:\1 --two-state-module schio_fhs/p') \
   $(2) +period_ns=$(BENCH_PERIOD_NS)
@@ -154,7 +153,7 @@ $(MEMORY_CASES)/runs.txt: design.json
 
 # Read data that a macro holds for one cycle only: every run must pass, and data valid only in the
 # second cycle must fail
-memory-read-check: bench-src $(MEMORY_CASES)/runs.txt
+memory-read-check: $(MEMORY_CASES)/runs.txt
 	$(call memory-case-copy,$(MEMORY_CASES)/one_cycle,memory_read_one_cycle)
 	$(call memory-case-copy,$(MEMORY_CASES)/second_cycle,memory_read_second_cycle)
 	@status=0; run=0; \
@@ -174,7 +173,7 @@ memory-read-check: bench-src $(MEMORY_CASES)/runs.txt
 
 # Ports of the gated RTL and of the RTL with release 1.1's memory wrappers, cycle for cycle in every run of
 # design.json. A gate that opens a cycle late must change the workload run's ports.
-memory-gating-compare: bench-src $(MEMORY_CASES)/runs.txt
+memory-gating-compare: $(MEMORY_CASES)/runs.txt
 	$(call memory-case-copy,$(MEMORY_CASES)/gated,)
 	$(call memory-case-copy,$(MEMORY_CASES)/ungated,memory_clocks_ungated)
 	$(call memory-case-copy,$(MEMORY_CASES)/gate_late,fault_memory_gate_late)
@@ -204,7 +203,7 @@ memory-gating-compare: bench-src $(MEMORY_CASES)/runs.txt
 # The list-table word read while the other half of it is written at the same edge, with a register file that
 # returns noise on such a read. The case must first pass with the project's model. It is not part of any
 # suite: the RTL fails it, because it takes the unwritten half of such a read as valid.
-list-collision-check: bench-src
+list-collision-check:
 	$(call memory-case-copy,$(MEMORY_CASES)/halves,list_halves_test)
 	$(call memory-case-copy,$(MEMORY_CASES)/collision,list_halves_test list_row_collision)
 	@status=0; \
