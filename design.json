@@ -73,7 +73,7 @@
       "+test=cfg_reset +seed=3 +next=axil_resets +next_seed=15 +start=random +verilator+rand+reset+2 +verilator+seed+3",
       "+test=air_reset +seed=4 +next=crossing_resets +next_seed=16 +start=random +verilator+rand+reset+2 +verilator+seed+4",
       "+test=reset_sweep +seed=5 +next=reset_pairs +next_seed=17 +start=random +verilator+rand+reset+2 +verilator+seed+5",
-      "+test=sorter_fill +seed=6",
+      "+test=sorter_fill +seed=6 +next=cfg_reset_at_pop +next_seed=21",
       "+test=short_frames +seed=7 +next=list_chain +next_seed=13",
       "+test=intake_burst +seed=8 +next=size_changes +next_seed=19",
       "+test=drop_storm +seed=9 +next=counter_updates +next_seed=12",

@@ -1344,6 +1344,78 @@ These points remain open:
   dropped list's walk and of a frame dropped as late without a payload
   request cannot be seen at the ports.
 
+Release 2.1 testbench
+~~~~~~~~~~~~~~~~~~~~~
+
+Release 2.1 keeps the frame size in force for a list popped at a cfg
+reset, the one claimed at the reset's first cfg edge included (Schio-FHS
+interface, Frame size changes). The testbench is one tree from this
+release on: ``tb/`` holds the release 1.1 bench with its patch folded in,
+and sign-off and our own runs read it as it stands.
+
+The reference model already gave the reset values only to the lists
+popped after the core cycle that follows the reset's first cfg edge. Seen
+from the ports it now also takes the rule that no list is popped while the
+reset is asserted. A list whose first payload request comes after that
+cycle and before the release was therefore popped in it at the latest, and
+can only have the frame size that was in force then. A list first
+requested after the release may still have either size, and its requests
+and frames decide.
+
+``cfg_reset_at_pop`` follows ``sorter_fill`` in run 7
+(``+test=sorter_fill +seed=6 +next=cfg_reset_at_pop +next_seed=21``). Each
+round takes one list of one 100-PRB section and asserts a cfg reset of 4 to
+8 cfg cycles in one core cycle of a sweep, 0 to 9 core cycles after the
+core edge that takes the descriptor, at a point in that cycle drawn from
+the seed. It aims at the pop planned just before the reset's first cfg
+edge, which the release 1.1 bench left without a test. The descriptor is
+taken at a cfg edge (phase 0) or one core cycle later (phase 1), and the
+frame size in force is either the reset values or ``MTU`` 1000. With the reset values a list leaves as four frames
+(30, 30, 30 and 10 PRBs, the last 514 bytes), with ``MTU`` 1000 as five of
+20 PRBs (994 bytes), so 40 rounds in all. In our runs the list is popped 7
+core cycles after the take. From offset 4 in phase 0 and offset 5 in phase
+1 it is popped before the reset takes effect, and the reset's first cfg
+edge is then the edge that claims the pop. At the smaller offsets the list
+waits for the reset to end.
+
+The model judges every request and frame, and the carrier's counters are
+read after each round. Besides, a list whose first beat leaves before the
+release must have the frame size in force at its pop, and one whose first
+beat leaves more than 9 core cycles after the release must have the reset
+values. The test fails unless both kinds were seen in each phase and with
+each size.
+
+Sixteen more rounds drop a list at its pop. With ``WINDOW`` at 0 no list
+is sent, and a list is dropped once the core's air time reaches its
+deadline. The test reads how far ``AIR_TIME`` lies behind its own count
+and sweeps the reset over 8 core cycles around that moment, twice, with
+``MTU`` 1000 in force (5 drops for the section, against 4 with the reset
+values). Seen from the ports a list that sent nothing counts as dropped
+only long after its deadline, so the drop counts are judged in the final
+check. The reset returns ``WINDOW`` to its reset value, so a list held
+through it may also be sent. Because ``air_clk`` is asynchronous, the
+phase of the drop against ``cfg_clk`` varies, and a drop claimed at the
+reset's first edge itself is reached at some seeds only. Run alone with
+seeds 21, 22, 24 and 25 the test had 1 to 5 such drops and with seed 23
+none, which the run then notes. It does not fail on it.
+
+``make bench-run BENCH_RUN='+test=sorter_fill +seed=6 +next=cfg_reset_at_pop
++next_seed=21'`` (the simulator with the pops read) passed with these
+rounds:
+
+=====================================  =======  =======
+Round                                  Phase 0  Phase 1
+=====================================  =======  =======
+Sent in the reset, reset values        6        5
+Sent in the reset, ``MTU`` 1000        6        5
+Sent after the reset, reset values     4        5
+Sent after the reset, ``MTU`` 1000     4        5
+=====================================  =======  =======
+
+Of the 16 drops, 10 were popped before the reset, 1 at its first edge and
+5 after it. The run took 95,111 core cycles, and every list met the
+pop-to-first-beat limit (385 lists, worst 7).
+
 Size
 ----
 

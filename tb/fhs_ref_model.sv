@@ -109,6 +109,11 @@ package fhs_ref_pkg;
     // Pops read from the design
     bit          pops_read;
 
+    // cfg resets, from the cycle after which no list is popped to the release. The list claimed at
+    // the reset's first cfg edge is popped in that cycle.
+    longint      hold_from[$];
+    longint      hold_until[$];
+
     // Lists and their frames
     fhs_stream_frames open_list [LISTS];
     fhs_stream_frames active[$];
@@ -230,6 +235,29 @@ package fhs_ref_pkg;
         void'(size_value.pop_front());
         void'(size_from.pop_front());
       end
+    endfunction
+
+    // No list is popped while a cfg reset is asserted. The release is not known yet while it lasts.
+    function void pop_hold(longint from_cycle);
+      hold_from.push_back(from_cycle);
+      hold_until.push_back(-1);
+      if (hold_from.size() > 64) begin
+        void'(hold_from.pop_front());
+        void'(hold_until.pop_front());
+      end
+    endfunction
+
+    function void pop_hold_end(longint release_cycle);
+      if (hold_until.size() > 0 && hold_until[$] < 0)
+        hold_until[$] = release_cycle;
+    endfunction
+
+    // The latest cycle in which a list can have been popped, if not after cycle upto
+    function longint latest_pop(longint upto);
+      foreach (hold_from[i])
+        if (upto > hold_from[i] && (hold_until[i] < 0 || upto < hold_until[i]))
+          return hold_from[i];
+      return upto;
     endfunction
 
     function fhs_cfg_t size_written();
@@ -545,7 +573,8 @@ package fhs_ref_pkg;
     endfunction
 
     // Seen from the ports, the first payload request of a list shows that it was popped before
-    // that cycle. It keeps the sizes whose first frame asks for this payload.
+    // that cycle, and a request in a cfg reset that it was popped at the reset's first edge at the
+    // latest. It keeps the sizes whose first frame asks for this payload.
     function bit take_first_request(int address, int length, longint cycle);
       fhs_cfg_t         sizes[$];
       fhs_cfg_t         kept[$];
@@ -555,7 +584,7 @@ package fhs_ref_pkg;
         record = active[i];
         if (record.popped || record.descs.size() == 0 || record.descs[0].payload_addr * 64 != address)
           continue;
-        sizes_between(record.last_accept_cycle, cycle - 1, sizes);
+        sizes_between(record.last_accept_cycle, latest_pop(cycle - 1), sizes);
         foreach (sizes[c]) begin
           build_frames(record, sizes[c], frames);
           if (prb_per_frame(sizes[c]) != 0 && frames[0].payload_bytes == length)

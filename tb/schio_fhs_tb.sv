@@ -1229,6 +1229,7 @@ module schio_fhs_tb;
     end else if (!cfg_reset_seen) begin
       cfg_reset_seen = 1'b1;
       cfg_reset_from = cycle + 1;
+      model.pop_hold(cycle + 1);
       model.size_change(cycle + 1, cfg_reset_values());
       size_event(cycle + 1, 1'b1);
     end
@@ -1240,6 +1241,7 @@ module schio_fhs_tb;
       cfg_reset_low = 1'b1;
     end else if (cfg_reset_low) begin
       cfg_reset_low = 1'b0;
+      model.pop_hold_end(cycle);
       if (change_open && change_by_reset)
         change_release = cycle;
     end
@@ -3701,6 +3703,178 @@ module schio_fhs_tb;
     final_checks();
   endtask
 
+  // cfg reset at a pop. Each round takes one list of one 100-PRB section and asserts a cfg reset
+  // in one core cycle of a sweep after the take, at a point in the cycle drawn from the seed. The
+  // descriptor is taken at a cfg edge (phase 0) or one core cycle later (phase 1), and the frame
+  // size in force is either the reset values or MTU 1000 (20 PRBs a frame against 30).
+  localparam int POP_RESET_OFFSETS = 10;
+  localparam int POP_RESET_DROPS = 8;
+  localparam int POP_RESET_PRBS = 100;
+  localparam int POP_RESET_MTU = 1000;
+
+  int pop_reset_sides[string];
+
+  // Keys are built without ?: on string literals, which Verilator pads to the longer one's width
+  function automatic string pop_reset_key(string side, int phase, int written);
+    string size;
+    if (written)
+      size = "MTU 1000";
+    else
+      size = "reset values";
+    return $sformatf("%s, phase %0d, %s", side, phase, size);
+  endfunction
+
+  task automatic test_cfg_reset_at_pop();
+    string key;
+    start_from_defaults();
+    check_change_wait = 1'b1;
+    for (int written = 0; written < 2; written++)
+      for (int phase = 0; phase < 2; phase++)
+        for (int offset = 0; offset < POP_RESET_OFFSETS; offset++)
+          sent_at_reset(written, phase, offset);
+    for (int round = 0; round < 2 * POP_RESET_DROPS; round++)
+      dropped_at_reset(3 + round % POP_RESET_DROPS, round);
+
+    // Every phase and size must have lists on both sides of the pop, or the sweep missed it
+    foreach (pop_reset_sides[side])
+      note($sformatf("cfg reset at pop: %s %0d times", side, pop_reset_sides[side]));
+    for (int written = 0; written < 2; written++)
+      for (int phase = 0; phase < 2; phase++)
+        for (int k = 0; k < 2; k++) begin
+          if (k == 0)
+            key = pop_reset_key("sent in the reset", phase, written);
+          else
+            key = pop_reset_key("sent after the reset", phase, written);
+          if (!pop_reset_sides.exists(key))
+            fail($sformatf("testbench: cfg reset at pop never had a list %s", key));
+        end
+    if (pops_read && !pop_reset_sides.exists("dropped at the first edge of the reset"))
+      note("cfg reset at pop: no list was dropped at the first edge of a reset");
+    check_change_wait = 1'b0;
+    policy_must_send = 1'b0;
+    final_checks();
+  endtask
+
+  task automatic sent_at_reset(int written, int phase, int offset);
+    fhs_stream_frames record;
+    int               l;
+    int               in_force;
+    int               phase_seen;
+    longint           edge_cycle;
+    longint           release_cycle;
+    string            side;
+
+    if (written)
+      write_reg(REG_MTU, POP_RESET_MTU);
+    check_config_registers();
+    in_force = prb_per_frame(model.cfg);
+    policy_must_send = 1'b1;
+    policy_must_drop = 1'b0;
+    l = (offset * 2 + phase) * 4 + written;
+
+    @(posedge cfg_clk);
+    #(DRIVE_DELAY);
+    edge_cycle = cycle - 1;
+    repeat (phase) @(posedge core_clk);
+    #(DRIVE_DELAY);
+    send_desc(make_desc(l / 4, l % 4, air_now() + 3000, POP_RESET_PRBS));
+    while (desc_pending || desc_fifo.size() > 0) begin
+      @(posedge core_clk);
+      #(DRIVE_DELAY);
+    end
+    record = model.open_list[l];
+    phase_seen = (last_accept_cycle - edge_cycle) % 2;
+
+    while (cycle < last_accept_cycle + 1 + offset) begin
+      @(posedge core_clk);
+      #(DRIVE_DELAY);
+    end
+    cfg_reset_pulse(rng.range(4, 8), core_period * rng.range(50, 900) / 1000.0);
+    release_cycle = cycle;
+    wait_drained();
+    restore_config();
+
+    // A first beat before the release comes from a list popped at the reset's first cfg edge at
+    // the latest, and one more than the pop-to-first-beat limit after it from a list popped after
+    // the release. Between the two either is allowed.
+    if (record == null || !record.started) begin
+      fail($sformatf("testbench: cfg reset at pop, phase %0d offset %0d: the list was not sent", phase, offset));
+      return;
+    end
+    if (record.first_cycle <= release_cycle) begin
+      side = "sent in the reset";
+      if (record.per_frame != in_force)
+        fail($sformatf("list carrier %0d slot %0d sent in a cfg reset with PRB_PER_FRAME %0d, not the %0d in force at its pop",
+                       l / 4, l % 4, record.per_frame, in_force));
+    end else if (record.first_cycle > release_cycle + POP_TO_BEAT + 2) begin
+      side = "sent after the reset";
+      if (record.per_frame != prb_per_frame(cfg_reset_values()))
+        fail($sformatf("list carrier %0d slot %0d popped after a cfg reset with PRB_PER_FRAME %0d, not the %0d of the reset values",
+                       l / 4, l % 4, record.per_frame, prb_per_frame(cfg_reset_values())));
+    end else begin
+      side = "sent at the release";
+    end
+    pop_reset_sides[pop_reset_key(side, phase_seen, written)]++;
+    if (pops_read)
+      note($sformatf("cfg reset at pop: phase %0d offset %0d, popped %0d cycles after the take, reset first seen by cfg_clk in cycle %0d, first beat %0d cycles after the release",
+                     phase_seen, offset, record.pop_cycle - last_accept_cycle, cfg_reset_from - 1,
+                     record.first_cycle - release_cycle));
+    check_carrier(l / 4);
+  endtask
+
+  // A list dropped at its pop: with WINDOW 0 no list is sent, and the list is dropped once the
+  // core's air time reaches its deadline. The core's air time, read from AIR_TIME, lies some
+  // ticks below ours, and the sweep starts 5 ticks before the core's reaches the deadline. The
+  // reset returns WINDOW to its reset value, so a list held through it may also be sent. Seen from
+  // the ports, a list that sent nothing counts as dropped only long after its deadline, so the
+  // round ends once the MAC is quiet and the final check reads the drop counts.
+  task automatic dropped_at_reset(int offset, int round);
+    fhs_stream_frames record;
+    logic [31:0]      core_now;
+    int               lag;
+    int               l;
+    int               deadline;
+    longint           reached;
+
+    write_reg(REG_WINDOW, 0);
+    write_reg(REG_MTU, POP_RESET_MTU);
+    check_config_registers();
+    policy_must_send = 1'b0;
+    policy_must_drop = 1'b0;
+    l = (32 + round) * 4 + 2;
+    read_reg(REG_AIR_TIME, core_now);
+    lag = time_diff(air_now(), core_now[23:0]);
+    deadline = (air_now() + 150) & TIME_MASK;
+    send_desc(make_desc(l / 4, l % 4, deadline, POP_RESET_PRBS));
+    wait_desc_sent();
+    record = model.open_list[l];
+    wait_air_until((deadline + lag - 5) & TIME_MASK);
+    #(DRIVE_DELAY);
+    reached = cycle;
+    while (cycle < reached + offset) begin
+      @(posedge core_clk);
+      #(DRIVE_DELAY);
+    end
+    cfg_reset_pulse(rng.range(4, 8), core_period * rng.range(50, 900) / 1000.0);
+    wait_core(200);
+    while (cycle - mac_idle_since < 400 || frame_open)
+      wait_core(16);
+    restore_config();
+    if (pops_read && record != null && record.popped) begin
+      if (record.dropped && record.pop_cycle == cfg_reset_from)
+        pop_reset_sides["dropped at the first edge of the reset"]++;
+      else if (record.dropped && record.pop_cycle < cfg_reset_from)
+        pop_reset_sides["dropped before the reset"]++;
+      else if (record.dropped)
+        pop_reset_sides["dropped after the reset"]++;
+      else
+        pop_reset_sides["not dropped, sent after the reset"]++;
+      note($sformatf("cfg reset at pop: drop offset %0d, AIR_TIME %0d ticks behind, popped%s in cycle %0d, reset first seen by cfg_clk in cycle %0d",
+                     offset, lag, record.dropped ? " as a drop" : "", record.pop_cycle, cfg_reset_from - 1));
+    end
+    check_carrier(l / 4);
+  endtask
+
   // The first frame of list l on the MAC stream, then the MAC holds it
   task automatic hold_in_flight(input int l, output fhs_stream_frames record);
     longint waited;
@@ -4368,7 +4542,7 @@ module schio_fhs_tb;
                                  "sorter_fill", "short_frames", "intake_burst", "drop_storm", "stall_cases",
                                  "registers", "counter_updates", "list_chain", "latch_reset", "reset_pairs",
                                  "crossing_resets", "axil_resets", "queue_worst", "size_changes",
-                                 "size_resets"})) begin
+                                 "size_resets", "cfg_reset_at_pop"})) begin
         fail($sformatf("unknown test %s", run_tests[i]));
         next_test = "";
         finish_bench();
@@ -4562,6 +4736,16 @@ module schio_fhs_tb;
       wait (next_started);
     if (test_name == "size_resets") begin
       test_size_resets();
+      finish_bench();
+    end
+  end
+
+  initial begin
+    wait (test_started);
+    if (test_name != "cfg_reset_at_pop")
+      wait (next_started);
+    if (test_name == "cfg_reset_at_pop") begin
+      test_cfg_reset_at_pop();
       finish_bench();
     end
   end
