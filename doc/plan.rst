@@ -975,13 +975,14 @@ as one of them fell where two or three are asserted together.
    * - Pairs at minimum length
      - ``reset_pairs``
      - Core and cfg, core and air, cfg and air in mid-traffic, the second
-       asserted 0, 3, 6 or 12 ns after the first, or 3, 6 or 12 ns before
-       it, seven times for each pair. The test fails unless each pair was
-       seen one after the other, overlapping and one inside the other. Each
-       pair is followed by a frame start and lists that must all be sent.
-     - Where each reset falls inside its cycle comes from the seed. Run
-       alone with ``+seed=18``, 20, 24 or 25, the test never has the cfg and
-       air pair one inside the other and fails on that check.
+       asserted exactly 0, 3, 6 or 12 ns after the first, or 3, 6 or 12 ns
+       before it, seven times for each pair. The test fails unless each pair
+       was seen one after the other, overlapping and one inside the other.
+       Each pair is followed by a frame start and lists that must all be
+       sent.
+     - Where the first reset falls inside its cycle comes from the seed, and
+       the relations come from the offsets alone. The cfg and air pair is
+       one inside the other only at offset 0.
    * - Random start state
      - runs with ``+start=random``
      - The first test of the run starts from random values in every
@@ -1415,6 +1416,20 @@ Sent after the reset, ``MTU`` 1000     4        5
 Of the 16 drops, 10 were popped before the reset, 1 at its first edge and
 5 after it. The run took 95,111 core cycles, and every list met the
 pop-to-first-beat limit (385 lists, worst 7).
+
+``reset_pairs`` reached all three relations of each pair at seed 17 only
+among those tried. The reset not delayed by the offset fell at a point of
+its own cycle drawn apart from the other, so the real distance between
+the two was the offset plus or minus up to a cycle, and the cfg and air
+pair, whose resets differ by 1.8 ns in length, was one inside the other
+only where the two draws happened to fit. Both resets now fall after one
+delay drawn within a core cycle, the second exactly the offset after the
+first. With resets of 4.98, 9.94 and 8.15 ns the offsets then give each
+relation of each pair at any seed, the cfg and air pair one inside the
+other at offset 0. Run alone in the simulator with the pops read
+(``make bench-run``), seeds 17, 18, 20, 24 and 25 all passed with the same
+counts: core and cfg, and core and air, 3 times one after the other, 2
+overlapping and 2 one inside the other, cfg and air 2, 4 and 1 times.
 
 Size
 ----

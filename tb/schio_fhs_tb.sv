@@ -4142,6 +4142,7 @@ module schio_fhs_tb;
     string  key;
     int     count;
     longint waited;
+    real    start;
     start_from_defaults();
     foreach (pairs[p]) begin
       first = pairs[p][0];
@@ -4165,11 +4166,14 @@ module schio_fhs_tb;
         while (frame_beats == 0 && cycle - waited < 5000)
           @(posedge core_clk);
 
-        // A negative offset delays the first reset
+        // Both fall after a delay within a core cycle drawn from the seed, the second exactly the
+        // offset after the first, so that each relation comes from its offsets whatever the seed.
+        // A negative offset delays the first reset.
         reset_met_frame.delete();
+        start = core_period * rng.range(50, 950) / 1000.0;
         fork
-          reset_pulse(first, offsets[k] < 0.0 ? -offsets[k] : -1.0);
-          reset_pulse(second, offsets[k] > 0.0 ? offsets[k] : -1.0);
+          reset_pulse(first, start + (offsets[k] < 0.0 ? -offsets[k] : 0.0));
+          reset_pulse(second, start + (offsets[k] > 0.0 ? offsets[k] : 0.0));
         join
         if (!(reset_met_frame[first] || reset_met_frame[second]))
           fail($sformatf("testbench: %s and %s resets %0.1f ns apart met no frame on the MAC stream", first, second,

@@ -223,8 +223,6 @@ Nothing is pending. These gaps remain and are written down where they apply:
   its clock pin sits on no balanced leaf (Schio-FHS plan, Spare cells).
 - **The east memories' offsets** are kept in two places, the skew plan's
   pattern and `CLOCK_OFFSET_EAST_GROUPS` of the clock tree settings.
-- **Reset tests.** `+test=reset_pairs` reaches all three relations of each
-  pair of resets at its seed (17) but not at seeds 18, 20, 24 and 25.
 - `MTU` must be at most 16,365 (review row F10), the list tag is
   `deadline[11:0]`, the R8 byte-counter wrap is not reached in a run, the
   bank-sharing tests rely on the design's bank rotation, and the builder
