@@ -67,3 +67,9 @@ fails = "crossings:synchroniser/u_airtime.air_gray*"
 name = "builder_pop_beats"
 patch = "tests/cases/fault_builder_pop_beats.patch"
 fails = "bench:run/test=random,seed=1"
+
+# Release 2.0's behaviour: the reset values applied under the list claimed at a cfg reset's first edge
+[[fault]]
+name = "cfg_reset_at_pop"
+patch = "tests/cases/fault_cfg_reset_at_pop.patch"
+fails = "bench:run/test=sorter_fill,seed=6,next=cfg_reset_at_pop,next_seed=21"

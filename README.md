@@ -374,6 +374,7 @@ turn a passing item into a failing one. The patches are in
 | `gray_bus_unbounded` | Gray bits skewed by more than 793 ps (S4) | slack, setup/func/SS, release runs only |
 | `gray_sync_one_stage` | metastable air time in the core | crossings, synchroniser/u_airtime.air_gray* |
 | `builder_pop_beats` | first beat 8 cycles after the pop | bench, random run (`pop_to_first_beat`) |
+| `cfg_reset_at_pop` | release 2.0's behaviour: the reset values applied and `PRB_PER_FRAME` recomputed under the list claimed at a cfg reset's first edge | bench, `sorter_fill`, `cfg_reset_at_pop` run |
 
 ## Repository
 
