@@ -16,9 +16,10 @@ CHECKS_DEF ?= $(firstword $(wildcard $(addprefix $(CHECKS_RESULTS)/,6_final.def 
   clock-check clock-check-cases cell-check cell-check-cases skew-schedule skew-schedule-cases pin-skew pin-skew-cases \
   queue-check queue-check-cases cfg-reset-pop-check cfg-reset-pop-check-cases
 
-own-checks: scan-check reset-check reset-check-netlist clock-check cell-check skew-schedule pin-skew queue-check
+own-checks: scan-check reset-check reset-check-netlist clock-check cell-check skew-schedule pin-skew queue-check \
+  cfg-reset-pop-check
 own-checks-cases: scan-check-cases reset-check-cases clock-check-cases cell-check-cases skew-schedule-cases pin-skew-cases \
-  queue-check-cases
+  queue-check-cases cfg-reset-pop-check-cases
 
 CHECK_LINES := ^(PASS|FAIL|INFO|NOTE)  |^      [^ ]|^[A-Z ]+ (PASSED|FAILED|WRITTEN)
 
@@ -149,8 +150,8 @@ queue-check-cases:
 	patch -s -d $(QUEUE_CASE) -p1 < tests/cases/fault_intake_no_queue_room.patch
 	$(call check-case,$(call QUEUE_SIM_RUN,$(addprefix $(QUEUE_CASE)/,$(QUEUE_UNITS))),$(QUEUE_CASE)/queue.log,^FAIL  write queue: a push found all 16 entries held,STORE QUEUE FAILED)
 
-# A cfg reset that falls at each core cycle around a pop. It is not part of own-checks: release 1.1's RTL fails it in
-# phase 1 at offsets 4 and 5, where a list is popped at the cfg edge at which the reset restarts PRB_PER_FRAME.
+# A cfg reset that falls at each core cycle around a pop. Releases 1.1 and 2.0 fail it in phase 1 at offsets 4 and 5,
+# where a list is popped at the cfg edge at which the reset restarts PRB_PER_FRAME.
 POP_RESET_DIR := $(CHECKS_DIR)/cfg_reset_pop
 POP_RESET_SIM_RUN = $(CHECKS_POPPY) $(1) $(wildcard models/*.v) checks/cfg_reset_pop_tb.sv --top cfg_reset_pop_tb
 
