@@ -236,7 +236,9 @@ The test command, which CI runs through `.ci/run`, is:
     make ci
 
 It runs sign-off's lock, design, bench, coverage and mutant checks, the own
-bench runs that read the pops (`make bench-check`), the comparison with
+bench runs that read the pops (`make bench-check`), the cfg reset sweep
+around a pop with its mutant case (`make cfg-reset-pop-check
+cfg-reset-pop-check-cases`), the comparison with
 release 1.1 and its planted differences (`make lockstep lockstep-cases`),
 the bad inputs of the timing model comparison and the power checks, the
 formal proofs behind the coverage exclusions with their bad inputs, the
