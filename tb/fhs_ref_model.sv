@@ -1102,8 +1102,10 @@ package fhs_ref_pkg;
             fail($sformatf("frame %0d of list carrier %0d slot %0d deadline %0d (section %0d) was never sent",
                            j, active[i].stream.carrier, active[i].stream.list % 4,
                            active[i].stream.deadline, active[i].frames[j].desc.section_id));
+        // An air reset drops the queued frames of a list popped before it, whose deadline is then
+        // of the old time base
         if (active[i].pop_seen && !active[i].dropped && !active[i].measured) begin
-          if (time_passed(active[i].stream.deadline, now - NOW_TOLERANCE))
+          if (active[i].stream.epoch != epoch || time_passed(active[i].stream.deadline, now - NOW_TOLERANCE))
             first_beat_none++;
           else
             fail($sformatf("list carrier %0d slot %0d deadline %0d popped in cycle %0d has not sent its first frame by the end of the run",
