@@ -1417,6 +1417,31 @@ Of the 16 drops, 10 were popped before the reset, 1 at its first edge and
 5 after it. The run took 95,111 core cycles, and every list met the
 pop-to-first-beat limit (385 lists, worst 7).
 
+On the RTL of release 2.1, with ``signoff run signoff/schio_fhs.toml -j 4
+--only ...`` and each group in its own ``--out`` (faults with the saved
+layout and netlist given by ``-D layout=`` and ``-D synth=``):
+
+==============================  ==========================================================
+Check                           Result
+==============================  ==========================================================
+bench                           All 12 runs pass. Run 7 took 4.3 s of Verilator's CPU time
+                                (``sorter_fill`` 1.5 s of it run alone), and the twelve runs
+                                32.6 s, on a machine with a load of about 25
+coverage                        Lines 100% (1,298), branches 584 of 585, the one left the
+                                builder branch that release 1.0 leaves uncovered
+mutants                         28 of 30 and 19 of 20 caught. ``!pop_plan`` stuck at 1 in
+                                the window's ``list_idle``, which the release 1.1 section
+                                takes as unable to change an output, is caught by run 7.
+                                The survivors are the three of release 1.0
+faults                          10 of 10 caught in 18 minutes, ``cfg_reset_at_pop`` by run 7
+                                (a payload request of 4,800 bytes that no frame size
+                                gives). The timing fault runs only at a release
+==============================  ==========================================================
+
+The bench, coverage and mutant runs came before the count of lists without
+a first beat was mended (below), which acts only where the pops are read,
+and the faults run after it.
+
 ``reset_pairs`` reached all three relations of each pair at seed 17 only
 among those tried. The reset not delayed by the offset fell at a point of
 its own cycle drawn apart from the other, so the real distance between
@@ -1430,6 +1455,16 @@ other at offset 0. Run alone in the simulator with the pops read
 (``make bench-run``), seeds 17, 18, 20, 24 and 25 all passed with the same
 counts: core and cfg, and core and air, 3 times one after the other, 2
 overlapping and 2 one inside the other, cfg and air 2, 4 and 1 times.
+
+With the exact offsets, run 6 pops a list a few core cycles before an air
+reset (seed 17, cfg and air at -3 ns), and the block drops its queued
+frames as late. The end-of-run count of lists without a first beat judged
+that list's deadline against the new time base and failed our own run of
+run 6. A popped list of an older time base now counts as one whose every
+frame was dropped, and ``make bench-check`` passed all twelve runs (run 6:
+512 lists popped to send, 493 measured, 1 with every frame dropped, 18
+ended by a core reset). ``make bench-cases`` rejected its four bad inputs
+as before.
 
 Size
 ----

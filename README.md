@@ -170,18 +170,29 @@ Nothing is pending. These gaps remain and are written down where they apply:
   review row P1), so on silicon the block would stay near 50 mW. No power
   run with views that charge only enabled edges was made. The figure also
   holds for the workload run alone.
-- **Frame size restarted under a list in a cfg reset (RTL fault, kept from
-  1.1).** In a cfg reset the registers apply the frame size at every
-  `cfg_clk` edge at which `list_idle` is high, and at that edge `list_idle`
-  does not yet show a pop planned in the core cycle before it. A cfg reset
-  that falls in the `cfg_clk` cycle at whose closing edge a pop is claimed
+- **Frame size in a cfg reset at a pop (RTL fault of 1.1 and 2.0).** In a
+  cfg reset releases 1.1 and 2.0 apply the frame size at every `cfg_clk`
+  edge at which `list_idle` is high, and at that edge `list_idle` does not
+  yet show a pop planned in the core cycle before it. A cfg reset that
+  falls in the `cfg_clk` cycle at whose closing edge a pop is claimed
   therefore restarts `PRB_PER_FRAME` under the popped list, whose sections
   then leave as single frames: a 100-PRB section as one 4,834-byte frame
-  with `MTU` 1500 (Schio-FHS interface, Frames). Release 2.0 keeps 1.1's
-  function cycle for cycle, so it has the fault too. `make
-  cfg-reset-pop-check` fails on it in phase 1 at offsets 4 and 5; it is a
-  listed miss, outside `own-checks` and CI, until the RTL is corrected in a
-  release of its own.
+  with `MTU` 1500 (Schio-FHS interface, Frames). Release 2.1 also reads the
+  window's `pop_plan` at that edge (`list_free` in `fhs_regs`), so the
+  popped list keeps the frame size in force at its pop. `make
+  cfg-reset-pop-check`, now in `own-checks` and CI, and the bench's
+  `cfg_reset_at_pop` (run 7) pass on 2.1's RTL and fail on 2.0's, and the
+  fault `cfg_reset_at_pop` plants 2.0's behaviour back. They therefore
+  need release 2.1's change of `rtl/fhs_regs.sv`, and so do the patches of
+  that file in `tests/cases`.
+- **Release 1.1 in lockstep.** Release 2.1 differs from 1.1 by design in a
+  cfg reset at a pop, which run 7's `cfg_reset_at_pop` aims at, so `make
+  lockstep` can no longer hold the block to 1.1 in that run. It was not run
+  on 2.1's RTL.
+- **Drops at a cfg reset's first edge.** `cfg_reset_at_pop` sweeps a cfg
+  reset around 16 drops too, but `air_clk` sets when a drop is decided, so
+  a drop claimed at the reset's first edge itself is reached at some seeds
+  only (not at seed 23 run alone). The run notes it and does not fail.
 - **List table read beside a write of the same word (review row P3).** Two
   lists share a list-table word, and a read of one half in the edge that
   writes the other half returns the old word in the model. The design
@@ -194,17 +205,14 @@ Nothing is pending. These gaps remain and are written down where they apply:
   others, most of them over the memories, which no probed draw reached, were
   not checked (see DRC coverage).
 - **Surviving mutants.** The three of 1.0 (the Gray synchronizer's reset
-  term, the sorter's sweep, the list table's `read_upper` on idle cycles)
-  and `!pop_plan` stuck at 1 in `list_idle`. The README of release 1.1
-  said no test could see the last one. That was wrong: it changes the MAC
-  stream when a cfg reset falls in the two core cycles after a pop is
-  planned at a `cfg_clk` edge, and `make cfg-reset-pop-check-cases` shows
-  it failing in phase 0 at offsets 5 and 6, where the RTL passes. The same
-  test fails on the RTL itself in phase 1 (the fault above), so it cannot
-  stand in the suite, and sign-off's locked bench has no reset at that
-  moment, so sign-off still counts the mutant as surviving. No proof was
-  written, since the mutant is observable. Mutant 106 of 1.0 is caught only
-  through a test's own stimulus check.
+  term, the sorter's sweep, the list table's `read_upper` on idle cycles).
+  `!pop_plan` stuck at 1 in `list_idle`, which survived releases 1.1 and
+  2.0, changes the MAC stream when a cfg reset falls in the two core cycles
+  after a pop is planned at a `cfg_clk` edge. The bench's
+  `cfg_reset_at_pop` in run 7 catches it in sign-off's mutant check, and
+  `make cfg-reset-pop-check-cases` shows the own check failing on it in
+  phase 0 at offsets 5 and 6. Mutant 106 of 1.0 is caught only through a
+  test's own stimulus check.
 - **Pops seen only in own runs.** Sign-off's bench, mutant and gate-level
   runs see the ports alone, so the checks on lists popped while a change
   waits, the hold in a cfg reset and the wait bounds run only in the
