@@ -975,13 +975,14 @@ as one of them fell where two or three are asserted together.
    * - Pairs at minimum length
      - ``reset_pairs``
      - Core and cfg, core and air, cfg and air in mid-traffic, the second
-       asserted 0, 3, 6 or 12 ns after the first, or 3, 6 or 12 ns before
-       it, seven times for each pair. The test fails unless each pair was
-       seen one after the other, overlapping and one inside the other. Each
-       pair is followed by a frame start and lists that must all be sent.
-     - Where each reset falls inside its cycle comes from the seed. Run
-       alone with ``+seed=18``, 20, 24 or 25, the test never has the cfg and
-       air pair one inside the other and fails on that check.
+       asserted exactly 0, 3, 6 or 12 ns after the first, or 3, 6 or 12 ns
+       before it, seven times for each pair. The test fails unless each pair
+       was seen one after the other, overlapping and one inside the other.
+       Each pair is followed by a frame start and lists that must all be
+       sent.
+     - Where the first reset falls inside its cycle comes from the seed, and
+       the relations come from the offsets alone. The cfg and air pair is
+       one inside the other only at offset 0.
    * - Random start state
      - runs with ``+start=random``
      - The first test of the run starts from random values in every
@@ -1343,6 +1344,127 @@ These points remain open:
 - The wait bound is judged for about 40% of the changes. The end of a
   dropped list's walk and of a frame dropped as late without a payload
   request cannot be seen at the ports.
+
+Release 2.1 testbench
+~~~~~~~~~~~~~~~~~~~~~
+
+Release 2.1 keeps the frame size in force for a list popped at a cfg
+reset, the one claimed at the reset's first cfg edge included (Schio-FHS
+interface, Frame size changes). The testbench is one tree from this
+release on: ``tb/`` holds the release 1.1 bench with its patch folded in,
+and sign-off and our own runs read it as it stands.
+
+The reference model already gave the reset values only to the lists
+popped after the core cycle that follows the reset's first cfg edge. Seen
+from the ports it now also takes the rule that no list is popped while the
+reset is asserted. A list whose first payload request comes after that
+cycle and before the release was therefore popped in it at the latest, and
+can only have the frame size that was in force then. A list first
+requested after the release may still have either size, and its requests
+and frames decide.
+
+``cfg_reset_at_pop`` follows ``sorter_fill`` in run 7
+(``+test=sorter_fill +seed=6 +next=cfg_reset_at_pop +next_seed=21``). Each
+round takes one list of one 100-PRB section and asserts a cfg reset of 4 to
+8 cfg cycles in one core cycle of a sweep, 0 to 9 core cycles after the
+core edge that takes the descriptor, at a point in that cycle drawn from
+the seed. It aims at the pop planned just before the reset's first cfg
+edge, which the release 1.1 bench left without a test. The descriptor is
+taken at a cfg edge (phase 0) or one core cycle later (phase 1), and the
+frame size in force is either the reset values or ``MTU`` 1000. With the reset values a list leaves as four frames
+(30, 30, 30 and 10 PRBs, the last 514 bytes), with ``MTU`` 1000 as five of
+20 PRBs (994 bytes), so 40 rounds in all. In our runs the list is popped 7
+core cycles after the take. From offset 4 in phase 0 and offset 5 in phase
+1 it is popped before the reset takes effect, and the reset's first cfg
+edge is then the edge that claims the pop. At the smaller offsets the list
+waits for the reset to end.
+
+The model judges every request and frame, and the carrier's counters are
+read after each round. Besides, a list whose first beat leaves before the
+release must have the frame size in force at its pop, and one whose first
+beat leaves more than 9 core cycles after the release must have the reset
+values. The test fails unless both kinds were seen in each phase and with
+each size.
+
+Sixteen more rounds drop a list at its pop. With ``WINDOW`` at 0 no list
+is sent, and a list is dropped once the core's air time reaches its
+deadline. The test reads how far ``AIR_TIME`` lies behind its own count
+and sweeps the reset over 8 core cycles around that moment, twice, with
+``MTU`` 1000 in force (5 drops for the section, against 4 with the reset
+values). Seen from the ports a list that sent nothing counts as dropped
+only long after its deadline, so the drop counts are judged in the final
+check. The reset returns ``WINDOW`` to its reset value, so a list held
+through it may also be sent. Because ``air_clk`` is asynchronous, the
+phase of the drop against ``cfg_clk`` varies, and a drop claimed at the
+reset's first edge itself is reached at some seeds only. Run alone with
+seeds 21, 22, 24 and 25 the test had 1 to 5 such drops and with seed 23
+none, which the run then notes. It does not fail on it.
+
+``make bench-run BENCH_RUN='+test=sorter_fill +seed=6 +next=cfg_reset_at_pop
++next_seed=21'`` (the simulator with the pops read) passed with these
+rounds:
+
+=====================================  =======  =======
+Round                                  Phase 0  Phase 1
+=====================================  =======  =======
+Sent in the reset, reset values        6        5
+Sent in the reset, ``MTU`` 1000        6        5
+Sent after the reset, reset values     4        5
+Sent after the reset, ``MTU`` 1000     4        5
+=====================================  =======  =======
+
+Of the 16 drops, 10 were popped before the reset, 1 at its first edge and
+5 after it. The run took 95,111 core cycles, and every list met the
+pop-to-first-beat limit (385 lists, worst 7).
+
+On the RTL of release 2.1, with ``signoff run signoff/schio_fhs.toml -j 4
+--only ...`` and each group in its own ``--out`` (faults with the saved
+layout and netlist given by ``-D layout=`` and ``-D synth=``):
+
+==============================  ==========================================================
+Check                           Result
+==============================  ==========================================================
+bench                           All 12 runs pass. Run 7 took 4.3 s of Verilator's CPU time
+                                (``sorter_fill`` 1.5 s of it run alone), and the twelve runs
+                                32.6 s, on a machine with a load of about 25
+coverage                        Lines 100% (1,298), branches 584 of 585, the one left the
+                                builder branch that release 1.0 leaves uncovered
+mutants                         28 of 30 and 19 of 20 caught. ``!pop_plan`` stuck at 1 in
+                                the window's ``list_idle``, which the release 1.1 section
+                                takes as unable to change an output, is caught by run 7.
+                                The survivors are the three of release 1.0
+faults                          10 of 10 caught in 18 minutes, ``cfg_reset_at_pop`` by run 7
+                                (a payload request of 4,800 bytes that no frame size
+                                gives). The timing fault runs only at a release
+==============================  ==========================================================
+
+The bench, coverage and mutant runs came before the count of lists without
+a first beat was mended (below), which acts only where the pops are read,
+and the faults run after it.
+
+``reset_pairs`` reached all three relations of each pair at seed 17 only
+among those tried. The reset not delayed by the offset fell at a point of
+its own cycle drawn apart from the other, so the real distance between
+the two was the offset plus or minus up to a cycle, and the cfg and air
+pair, whose resets differ by 1.8 ns in length, was one inside the other
+only where the two draws happened to fit. Both resets now fall after one
+delay drawn within a core cycle, the second exactly the offset after the
+first. With resets of 4.98, 9.94 and 8.15 ns the offsets then give each
+relation of each pair at any seed, the cfg and air pair one inside the
+other at offset 0. Run alone in the simulator with the pops read
+(``make bench-run``), seeds 17, 18, 20, 24 and 25 all passed with the same
+counts: core and cfg, and core and air, 3 times one after the other, 2
+overlapping and 2 one inside the other, cfg and air 2, 4 and 1 times.
+
+With the exact offsets, run 6 pops a list a few core cycles before an air
+reset (seed 17, cfg and air at -3 ns), and the block drops its queued
+frames as late. The end-of-run count of lists without a first beat judged
+that list's deadline against the new time base and failed our own run of
+run 6. A popped list of an older time base now counts as one whose every
+frame was dropped, and ``make bench-check`` passed all twelve runs (run 6:
+512 lists popped to send, 493 measured, 1 with every frame dropped, 18
+ended by a core reset). ``make bench-cases`` rejected its four bad inputs
+as before.
 
 Size
 ----

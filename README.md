@@ -196,18 +196,29 @@ Nothing is pending. These gaps remain and are written down where they apply:
   review row P1), so on silicon the block would stay near 50 mW. No power
   run with views that charge only enabled edges was made. The figure also
   holds for the workload run alone.
-- **Frame size restarted under a list in a cfg reset (RTL fault, kept from
-  1.1).** In a cfg reset the registers apply the frame size at every
-  `cfg_clk` edge at which `list_idle` is high, and at that edge `list_idle`
-  does not yet show a pop planned in the core cycle before it. A cfg reset
-  that falls in the `cfg_clk` cycle at whose closing edge a pop is claimed
+- **Frame size in a cfg reset at a pop (RTL fault of 1.1 and 2.0).** In a
+  cfg reset releases 1.1 and 2.0 apply the frame size at every `cfg_clk`
+  edge at which `list_idle` is high, and at that edge `list_idle` does not
+  yet show a pop planned in the core cycle before it. A cfg reset that
+  falls in the `cfg_clk` cycle at whose closing edge a pop is claimed
   therefore restarts `PRB_PER_FRAME` under the popped list, whose sections
   then leave as single frames: a 100-PRB section as one 4,834-byte frame
-  with `MTU` 1500 (Schio-FHS interface, Frames). Release 2.0 keeps 1.1's
-  function cycle for cycle, so it has the fault too. `make
-  cfg-reset-pop-check` fails on it in phase 1 at offsets 4 and 5; it is a
-  listed miss, outside `own-checks` and CI, until the RTL is corrected in a
-  release of its own.
+  with `MTU` 1500 (Schio-FHS interface, Frames). Release 2.1 also reads the
+  window's `pop_plan` at that edge (`list_free` in `fhs_regs`), so the
+  popped list keeps the frame size in force at its pop. `make
+  cfg-reset-pop-check`, now in `own-checks` and CI, and the bench's
+  `cfg_reset_at_pop` (run 7) pass on 2.1's RTL and fail on 2.0's, and the
+  fault `cfg_reset_at_pop` plants 2.0's behaviour back. They therefore
+  need release 2.1's change of `rtl/fhs_regs.sv`, and so do the patches of
+  that file in `tests/cases`.
+- **Release 1.1 in lockstep.** Release 2.1 differs from 1.1 by design in a
+  cfg reset at a pop, which run 7's `cfg_reset_at_pop` aims at, so `make
+  lockstep` can no longer hold the block to 1.1 in that run. It was not run
+  on 2.1's RTL.
+- **Drops at a cfg reset's first edge.** `cfg_reset_at_pop` sweeps a cfg
+  reset around 16 drops too, but `air_clk` sets when a drop is decided, so
+  a drop claimed at the reset's first edge itself is reached at some seeds
+  only (not at seed 23 run alone). The run notes it and does not fail.
 - **List table read beside a write of the same word (review row P3).** Two
   lists share a list-table word, and a read of one half in the edge that
   writes the other half returns the old word in the model. The design
@@ -220,17 +231,14 @@ Nothing is pending. These gaps remain and are written down where they apply:
   others, most of them over the memories, which no probed draw reached, were
   not checked (see DRC coverage).
 - **Surviving mutants.** The three of 1.0 (the Gray synchronizer's reset
-  term, the sorter's sweep, the list table's `read_upper` on idle cycles)
-  and `!pop_plan` stuck at 1 in `list_idle`. The README of release 1.1
-  said no test could see the last one. That was wrong: it changes the MAC
-  stream when a cfg reset falls in the two core cycles after a pop is
-  planned at a `cfg_clk` edge, and `make cfg-reset-pop-check-cases` shows
-  it failing in phase 0 at offsets 5 and 6, where the RTL passes. The same
-  test fails on the RTL itself in phase 1 (the fault above), so it cannot
-  stand in the suite, and sign-off's locked bench has no reset at that
-  moment, so sign-off still counts the mutant as surviving. No proof was
-  written, since the mutant is observable. Mutant 106 of 1.0 is caught only
-  through a test's own stimulus check.
+  term, the sorter's sweep, the list table's `read_upper` on idle cycles).
+  `!pop_plan` stuck at 1 in `list_idle`, which survived releases 1.1 and
+  2.0, changes the MAC stream when a cfg reset falls in the two core cycles
+  after a pop is planned at a `cfg_clk` edge. The bench's
+  `cfg_reset_at_pop` in run 7 catches it in sign-off's mutant check, and
+  `make cfg-reset-pop-check-cases` shows the own check failing on it in
+  phase 0 at offsets 5 and 6. Mutant 106 of 1.0 is caught only through a
+  test's own stimulus check.
 - **Pops seen only in own runs.** Sign-off's bench, mutant and gate-level
   runs see the ports alone, so the checks on lists popped while a change
   waits, the hold in a cfg reset and the wait bounds run only in the
@@ -249,8 +257,6 @@ Nothing is pending. These gaps remain and are written down where they apply:
   its clock pin sits on no balanced leaf (Schio-FHS plan, Spare cells).
 - **The east memories' offsets** are kept in two places, the skew plan's
   pattern and `CLOCK_OFFSET_EAST_GROUPS` of the clock tree settings.
-- **Reset tests.** `+test=reset_pairs` reaches all three relations of each
-  pair of resets at its seed (17) but not at seeds 18, 20, 24 and 25.
 - `MTU` must be at most 16,365 (review row F10), the list tag is
   `deadline[11:0]`, the R8 byte-counter wrap is not reached in a run, the
   bank-sharing tests rely on the design's bank rotation, and the builder
@@ -264,7 +270,9 @@ The test command, which CI runs through `.ci/run`, is:
     make ci
 
 It runs sign-off's lock, design, bench, coverage and mutant checks, the own
-bench runs that read the pops (`make bench-check`), the comparison with
+bench runs that read the pops (`make bench-check`), the cfg reset sweep
+around a pop with its mutant case (`make cfg-reset-pop-check
+cfg-reset-pop-check-cases`), the comparison with
 release 1.1 and its planted differences (`make lockstep lockstep-cases`),
 the bad inputs of the timing model comparison and the power checks, the
 formal proofs behind the coverage exclusions with their bad inputs, the
@@ -314,7 +322,7 @@ so its ports must behave exactly as release 1.1's, cycle for cycle.
 `make lockstep` checks this in each of the twelve bench runs of
 `design.json`. It rebuilds release 1.1's RTL in its tree
 (`make release-tree-1.1`), copies it to `build/lockstep` with every module
-and the package renamed with the prefix `r11_`, and runs the locked
+and the package renamed with the prefix `r11_`, and runs the
 testbench, with `fhs_tb_pops` as usual, inside `checks/lockstep_tb.sv`.
 That top places `r11_schio_fhs` beside the block and drives it from the
 block's own input ports. Both releases use the memory and cell models of
@@ -406,6 +414,7 @@ turn a passing item into a failing one. The patches are in
 | `gray_bus_unbounded` | Gray bits skewed by more than 793 ps (S4) | slack, setup/func/SS, release runs only |
 | `gray_sync_one_stage` | metastable air time in the core | crossings, synchroniser/u_airtime.air_gray* |
 | `builder_pop_beats` | first beat 8 cycles after the pop | bench, random run (`pop_to_first_beat`) |
+| `cfg_reset_at_pop` | release 2.0's behaviour: the reset values applied and `PRB_PER_FRAME` recomputed under the list claimed at a cfg reset's first edge | bench, `sorter_fill`, `cfg_reset_at_pop` run |
 
 ## Repository
 
@@ -413,8 +422,7 @@ turn a passing item into a failing one. The patches are in
 |---|---|
 | `rtl/` | SystemVerilog RTL of release 2.0, one module per file, top `schio_fhs` |
 | `models/` | Behavioural models of the four memory macros and three kit cells |
-| `tb/` | Self-checking testbench and reference model of release 1.0, locked |
-| `eco/` | `tb.patch`, the testbench change of release 1.1, locked |
+| `tb/` | Self-checking testbench and reference model, with `fhs_tb_pops.sv` as the top of the own runs that read the pops |
 | `constraints/` | SDC for the `func` and `shift` modes and for the flow |
 | `flow/` | Floorplan, pin table, power grid, scan, spare cells, clock tree, routing, ECO and hand-off scripts |
 | `checks/` | The project's own checks of what sign-off does not measure, and the lockstep testbench |
