@@ -675,3 +675,33 @@ a routed and extracted patch, sign-off on it, ``make pin-skew`` on it,
 the bench in Verilator with the 2.1 RTL, sign-off's mutants, a proof of
 the assertion, and a reset asserted within the setup window of a
 ``cfg_clk`` edge, which 2.1 handles as 2.0 did.
+
+After the review
+~~~~~~~~~~~~~~~~
+
+Each row was then taken up as its disposition says.
+
+- Q2: the patch was routed and extracted before it was committed. The
+  router joined the NAND2 to ``net26``'s existing route, as the row asks,
+  and the ECO chose ``spare_08_1_4`` for the inverter and
+  ``spare_09_1_0`` for the NAND2. The new path is the worst setup path at
+  SS, with +15.0 ps in the flow's timing and +38.7 ps in sign-off's, so
+  the metal-only form stands. ``make pin-skew`` runs on the patched layout
+  in ``make signoff``, and the integration notes give its limits.
+- Q3: the release patches were regenerated in the commits that landed the
+  interface change's follow-ups and the RTL, and ``make release-tree-1.0``,
+  ``release-tree-1.1`` and ``release-tree-2.0`` pass.
+- Q4: the lockstep now compares 2.1 with release 2.0 on the twelve bench
+  runs of 2.0's ``design.json``, and ``checks/lockstep_state.py`` knows
+  ``u_regs.list_free`` and ``u_regs.pop_plan``. All twelve runs are equal,
+  and both planted differences fail. The term's effect outside a reset
+  rests on the assertion in every bench run, as before, with no proof.
+- Q5: ``make cfg-reset-pop-check`` and its case are in ``own-checks``,
+  ``own-checks-cases`` and CI, and the bench's ``cfg_reset_at_pop`` (run 7)
+  catches the 2.0 behaviour as the fault ``cfg_reset_at_pop``.
+- Q6: the interface now says that no list is popped after the reset's
+  first ``cfg_clk`` edge.
+- Q7: ``cfg_reset_at_pop`` sweeps a cfg reset around 16 drops as well. A
+  drop claimed at the reset's first edge itself is reached at some seeds
+  only, since ``air_clk`` sets when a drop is decided, and the run notes
+  it rather than failing. ``cfg_reset_pop_tb`` still sends lists only.
