@@ -62,3 +62,24 @@ schio_fhs-2.0,setup_slack_ns,0.25453
 schio_fhs-2.0,synth_cells,48144
 schio_fhs-2.0,timed_endpoints,48118
 schio_fhs-2.0,wire_length_um,405151
+schio_fhs-2.1,bench_cycles,44059
+schio_fhs-2.1,bench_intake_rate,0.9662
+schio_fhs-2.1,bench_line_gbps,100.233
+schio_fhs-2.1,bench_queue_worst_cycles,179
+schio_fhs-2.1,bench_release_latency_cycles,17
+schio_fhs-2.1,bench_short_frame_gbps_0,99.981
+schio_fhs-2.1,bench_short_frame_gbps_1,99.942
+schio_fhs-2.1,bench_store_slots_used,1017
+schio_fhs-2.1,cell_area_um2,8233.73
+schio_fhs-2.1,core_area_um2,24270.5
+schio_fhs-2.1,die_area_um2,26211.3
+schio_fhs-2.1,excepted_endpoints,177
+schio_fhs-2.1,exceptions,11
+schio_fhs-2.1,hold_slack_ns,0.012569
+schio_fhs-2.1,max_delays_ns,1.84121
+schio_fhs-2.1,period_ns,1.24121
+schio_fhs-2.1,power_mw,34.5011
+schio_fhs-2.1,setup_slack_ns,0.038664
+schio_fhs-2.1,synth_cells,47984
+schio_fhs-2.1,timed_endpoints,48118
+schio_fhs-2.1,wire_length_um,405194
