@@ -255,7 +255,7 @@ signoff:
 	status=0; \
 	signoff run $(SIGNOFF_CONFIG) -j 8 $(SIGNOFF_FLAGS) --out $(SIGNOFF_DIR) || status=1; \
 	$(MAKE) -k own-checks $(OWN_CHECKS) || status=1; \
-	$(MAKE) -k formal bench-check final-equiv power-gate-check POWER_SIGNOFF=$(SIGNOFF_DIR) || status=1; \
+	$(MAKE) -k formal bench-check final-equiv power-gate-check eco-layout-cases POWER_SIGNOFF=$(SIGNOFF_DIR) || status=1; \
 	exit $$status
 
 # Release: the full sign-off with the release bars, under which nothing may be open, then the hand-off
