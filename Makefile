@@ -52,6 +52,17 @@ include tools/spare_eco.mk
 gds-2.1: synth gds-2.0
 	$(MAKE) eco-gds
 
+# The nets that the ECO routed again, highlighted over the layout around them
+ECO_PICTURE ?= doc/eco_2_1.png
+
+.PHONY: eco-picture
+eco-picture: eco-final
+	QT_QPA_PLATFORM=offscreen LAYOUT_DEF=$(abspath $(ECO_FINAL_DEF)) ECO_SPARE_REPORT=$(abspath $(ECO_REPORTS))/6_1_eco_spares.rpt \
+	  ECO_PICTURE=$(abspath $(ECO_PICTURE)) PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 \
+	  $(OPENROAD) -gui -no_init flow/eco_picture.tcl > $(PNR_DIR)/eco_picture.log 2>&1; status=$$?; \
+	  grep -E "^(PASS|FAIL)" $(PNR_DIR)/eco_picture.log; \
+	  if [ $$status -ne 0 ] || ! grep -q "^PASS" $(PNR_DIR)/eco_picture.log; then tail -n 20 $(PNR_DIR)/eco_picture.log; exit 1; fi
+
 # Bad patches: each must stop the ECO with its message, run in the variant eco_case on the same start,
 # and a run that writes 6_1_fill.odb fails the target
 ECO_CASES := tests/cases/eco_patch_load_elsewhere.tcl:FLW-1107 tests/cases/eco_patch_not_pop_plan.tcl:FLW-1104 \
