@@ -27,6 +27,10 @@ synth: $(SYNTH_NETLIST)
 # Floorplan and placement, whose rules stand in tools/layout.mk
 include tools/layout.mk
 
+# Release 2.1: the metal-only ECO on the spare cells of the 2.0 layout, whose rules stand in
+# tools/spare_eco.mk. The hand-off views and the own checks read its results.
+include tools/spare_eco.mk
+
 # Hand-off views of the final layout, whose rules stand in tools/handoff.mk
 include tools/handoff.mk
 
@@ -43,8 +47,6 @@ include tools/bench.mk
 # Releases 1.0, 1.1 and 2.0, rebuilt in patched copies of this checkout
 include releases/releases.mk
 
-# Release 2.1: the metal-only ECO on the spare cells of the 2.0 layout, whose rules stand in tools/spare_eco.mk
-include tools/spare_eco.mk
 
 # Release 2.1 to GDS from a clean checkout: the 2.1 netlist, release 2.0 rebuilt to its released DEF, then
 # the ECO on it to its own GDS
