@@ -33,7 +33,7 @@ release_files = { git ls-files 2>/dev/null || find . -path ./build -prune -o -pa
 $(addprefix release-tree-,$(RELEASES)): release-tree-%:
 	@rm -rf $(RELEASE_DIR)/$*/stage
 	@mkdir -p $(RELEASE_DIR)/$*/stage $(call release_tree,$*)
-	@$(release_files) | grep -v -E '^(releases/|\.ci/|README\.md$$|runs/.*\.(rst|txt)$$|doc/layout\.png$$|tools/release_.*\.patch$$)' \
+	@$(release_files) | grep -v -E '^(releases/|\.ci/|README\.md$$|runs/.*\.(rst|txt)$$|doc/[^/]*\.png$$|tools/release_.*\.patch$$)' \
 	  | rsync -a --files-from=- ./ $(RELEASE_DIR)/$*/stage/
 	@for patch in releases/$*.patch tools/release_$*.patch; do \
 	  patch -d $(RELEASE_DIR)/$*/stage -p1 -s --no-backup-if-mismatch < $$patch \
