@@ -8,15 +8,60 @@ west edge. Its ports, registers and their behaviour are specified in Schio-FHS
 interface. These notes give what the NIC's top level must provide and what it
 receives.
 
-This is release 2.0 of the block: a new layout of the 1.1 function, cycle
-for cycle, with each memory's clock gated by its enable, which cuts the
-workload power from 51.5 to 34.5 mW at SS. It drops in for release 1.1: the
-die, ports, pin shapes and pin order are 1.1's, which sign-off's frozen
-check compares with 1.1's final DEF. Figures of release 2.0 below are from
-sign-off's record run of layout run 33 and from the release runs 34 and
-35, which rebuilt the same layout (the README names the commit of each release).
-Figures of release 1.1 are from its release run 29. Figures that rest on
-the memories' typical-only views are estimates.
+This is release 2.1 of the block: release 2.0 with one functional fix, made
+as a metal-only ECO on the 2.0 layout. A list popped at a cfg reset keeps the
+frame size in force at its pop (Schio-FHS interface, Frame size changes).
+Every cell of 2.0 keeps its master and its place, two spare cells take the
+new logic, and six nets are routed again. The die, ports, pin shapes, pin
+order and outline are 2.0's (and so 1.1's), which sign-off's frozen check
+compares with 2.0's final DEF. Release 2.0 gated each memory's clock by its
+enable, which cut the workload power from 51.5 to 34.5 mW at SS. Figures of
+release 2.1 below are from its release run 39 (the README names the
+commit of each release). Figures of release 2.0 are from sign-off's record
+run of layout run 33 and from the release runs 34 and 35, and those of
+release 1.1 from its release run 29. Figures that rest on the memories'
+typical-only views are estimates.
+
+Changes in release 2.1
+----------------------
+
+=========================  ===================================================
+Item                       Release 2.1 against 2.0
+=========================  ===================================================
+Function                   A cfg reset whose first ``cfg_clk`` edge claims a
+                           pop leaves that list with the frame size in force
+                           at its pop, where 2.0 restarted ``PRB_PER_FRAME``
+                           under it. Otherwise unchanged: the ports of the
+                           2.0 and 2.1 RTL are equal at every clock edge in
+                           the twelve bench runs of 2.0 (``make lockstep``)
+Layout                     Metal only. No cell added, removed, resized or
+                           moved (sign-off frozen, base layers). Spares
+                           ``spare_08_1_4`` (``INVx1``) and ``spare_09_1_0``
+                           (``NAND2x1``) are used, 550 spares are left
+Pins, pin order, LEF       The same ports, pin shapes, pin order and outline
+                           (sign-off frozen, 0 changes of each). The LEF
+                           abstract and the pin table are byte for byte 2.0's
+Clock tree                 Unchanged: no clock net, driver or sink changed
+Timing                     The new path from ``core_clk`` registers through
+                           the window's pop decision to the ``cfg_clk``
+                           frame-size registers is the block's worst setup
+                           path at SS: +38.7 ps (2.0: +254.5 ps, a
+                           ``core_clk`` path). Hold and every other corner
+                           and mode are as in 2.0
+Clock pin skew limits      ``cfg_clk`` may reach its pin at most 25.1 ps
+                           later or 37.4 ps earlier than ``core_clk`` (FF),
+                           as in 2.0. At SS the early limit falls from 81.7
+                           to 61.2 ps, set by the new path
+Power                      34.5 mW on the workload at SS, as 2.0
+Scan                       The same chains, flops and order. The new gates
+                           are on no chain
+Timing models              The same pins and arcs (3,047 tables in each
+                           model). Against 2.0's, 6 tables at SS and 4 at FF
+                           moved by 1 ps or more, all of ``axil_rdata[0]``'s
+                           clock-to-output arcs from ``cfg_clk``, by at most
+                           2.4 ps (``make model-changes``, run 39). A top
+                           timed with the 2.0 models may keep them
+=========================  ===================================================
 
 Changes in release 2.0
 ----------------------
@@ -122,7 +167,7 @@ paths, so the divider and its routing must keep the rising edges aligned at
 the pins, within the limits below. A ``cfg_clk`` edge that comes late takes
 its skew from the hold slack of the paths from ``core_clk`` to ``cfg_clk``
 and from the setup slack of the paths back. An early one takes it from the
-other two. These are the worst slacks of release 2.0 (run 33) in the
+other two. These are the worst slacks of release 2.1 (run 39) in the
 ``func`` mode, timed with the parasitics that sign-off extracted from it:
 
 .. list-table::
@@ -136,10 +181,9 @@ other two. These are the worst slacks of release 2.0 (run 33) in the
      - Worst endpoint at SS, at FF
    * - ``core_clk`` to ``cfg_clk``, 135 endpoints
      - setup
-     - 457.0
-     - 857.2
-     - ``u_regs.axil_rdata[18]$_SDFFE_PP0P_/D``,
-       ``u_regs.axil_rdata[1]$_SDFFE_PP0P_/D``
+     - 38.7
+     - 636.4
+     - ``u_regs.cfg_prb_per_frame[3]$_DFFE_PP_/D``, the same
    * - ``core_clk`` to ``cfg_clk``
      - hold
      - 107.7
@@ -154,15 +198,19 @@ other two. These are the worst slacks of release 2.0 (run 33) in the
        ``u_desc_store.u_desc_bank0.g_256x128.u_macro/addr_in[7]``
    * - ``cfg_clk`` to ``core_clk``
      - hold
-     - 59.1
+     - 59.2
      - 27.9
      - ``u_builder.u_frames.g_frame[1].entry[18]$_DFF_P_/D``,
        ``u_builder.u_header_mem.g_64x28.u_macro/wd_in[13]``
 
-Against release 1.1 (run 29: setup 479.6 / 853.1 and 217.3 / 685.5 ps,
-hold 91.0 / 26.5 and 58.6 / 18.8 ps), both hold figures at FF grew, and the
-tightest path from ``cfg_clk`` now ends at the header memory's write data,
-whose clock comes 32 ps before the flops' in place of 53 ps.
+Release 2.0 (run 33) had 457.0 / 857.2 ps of setup from ``core_clk`` to
+``cfg_clk``, to ``u_regs.axil_rdata``, and the other three figures as
+above. The fix's path, from the window's pop decision to the frame-size
+registers, now sets that setup slack at both corners. Against release 1.1
+(run 29: setup 479.6 / 853.1 and 217.3 / 685.5 ps, hold 91.0 / 26.5 and
+58.6 / 18.8 ps), both hold figures at FF grew in 2.0, and the tightest path
+from ``cfg_clk`` ends at the header memory's write data, whose clock comes
+32 ps before the flops' in place of 53 ps.
 
 The skew that the top level may allow between the pins follows from these
 slacks. Each limit counts the late edge at one pin against the early edge at
@@ -172,20 +220,21 @@ the other, as the top level's own timing gives them:
 ``cfg_clk`` at its pin, at most        SS        FF
 =====================================  ========  ========
 later than ``core_clk``                89.8 ps   25.1 ps
-earlier than ``core_clk``              81.7 ps   37.4 ps
+earlier than ``core_clk``              61.2 ps   37.4 ps
 =====================================  ========  ========
 
 So ``cfg_clk`` must reach its pin no more than 25.1 ps after ``core_clk`` and
-no more than 37.4 ps before it. FF sets both limits. Release 1.1 allowed
-19.2 ps later and 28.0 ps earlier, so a top built for 1.1 meets 2.0's
-limits.
+no more than 37.4 ps before it. FF sets both limits, as in 2.0, so a top
+built for 2.0 meets 2.1's. At SS the early limit fell from 81.7 ps in 2.0,
+since the fix's path has little setup slack. Release 1.1 allowed 19.2 ps
+later and 28.0 ps earlier, so a top built for 1.1 meets them too.
 
 The limits at the pins are smaller than the slacks because of the way the
 two trees were matched. The block's constraints drive every input with
 ``BUFx4_ASAP7_75t_R``, and the ``core_clk`` pin carries more wire than the
 ``cfg_clk`` pin, so in the block's own timing the ``core_clk`` edge reaches
 its pin 8 to 9 ps (FF) and 19 to 22 ps (SS) after the ``cfg_clk`` edge
-(run 33: ``core_clk`` 9.3 to 11.0 ps and ``cfg_clk`` 1.4 to 1.9 ps after
+(runs 33 and 39: ``core_clk`` 9.3 to 11.0 ps and ``cfg_clk`` 1.4 to 1.9 ps after
 the edge at FF, 21.5 to 25.3 ps and 2.6 to 3.6 ps at SS). The
 ``cfg_clk`` tree was matched to the ``core_clk`` tree with these drivers in
 place. With the edges aligned at the pins, the ``cfg_clk`` flops therefore
@@ -194,7 +243,7 @@ offset out, and they hold for pin slews near those of that driver.
 
 Counted as source latency on ``cfg_clk`` in the SDC instead, from the clock
 edges before the drivers, the same limits are +107.7 and +32.6 ps late (SS,
-FF) and -59.1 and -27.9 ps early (run 33). Timed again with each of these
+FF) and -38.6 and -27.9 ps early (run 39; 2.0 had -59.1 at SS). Timed again with each of these
 latencies, the slack that it eats comes out between 0.0 and 0.1 ps.
 
 ``make pin-skew`` gives these figures from the final DEF and a SPEF of the

@@ -58,6 +58,10 @@ Run  Stage reached           Setup SS / FF ps   Hold SS / FF ps    Overflow  DRC
 33   east memories 75 / 32    +244.1 / +406.9    +27.4 / +9.7       4         0    8,234      4:40     ``r32_release_2_0_layout.rst``
 34   2.0 release, clean      +254.5 / +425.3    +32.2 / +12.6      4         0    8,234      100:54   ``r34_release_2_0.rst``
 35   2.0 release, clean      +254.5 / +425.3    +32.2 / +12.6      4         0    8,234      83:51    ``r34_release_2_0.rst``
+36   2.1 metal-only ECO      +15.0 / +406.9     +31.9 / +12.6      -         0    8,234      0:52     ``r36_release_2_1.rst``
+37   2.1 record              +38.7 / +425.3     +32.2 / +12.6      -         0    8,234      42:45    ``r36_release_2_1.rst``
+38   2.1 release, clean      +38.7 / +425.3     +32.2 / +12.6      -         0    8,234      58:37    ``r36_release_2_1.rst``
+39   2.1 release, clean      +38.7 / +425.3     +32.2 / +12.6      -         0    8,234      73:00    ``r36_release_2_1.rst``
 ===  ======================  =================  =================  ========  ===  =========  =======  ==========================
 
 Runs 1 and 2 list their area from the design area that the flow reports,
@@ -91,6 +95,14 @@ threads, with the slacks before the ECO stage, which then mended the hold
 at FF. Runs 34 and 35 are ``make release`` of commits 5501f41 and 15131bc
 from a clean clone, which rebuilt run 33's DEF exactly; their slacks are
 sign-off's, and their times count everything from synthesis to the model
-comparison. The full sign-off of each release and the commit
+comparison. Run 36 is the metal-only ECO of release 2.1 on the routed 2.0
+database, with the flow's slacks after it; its time counts the ECO stage,
+the final report and the GDS, and its routing was incremental, so no
+overflow was read. Run 37 is sign-off's ``--record`` run of run 36's
+layout, and runs 38 and 39 are ``make release`` of commits af06a55 and
+40f88b5 from a clean clone, which rebuilt release 2.0 and run 36's DEF
+exactly; their slacks are sign-off's, and their times count everything
+from synthesis to the model comparison (run 38 stopped at the hand-off
+step). The full sign-off of each release and the commit
 it was run from are given in the README, with the figures in
 ``runs/signoff.csv``.

@@ -13,38 +13,40 @@ seven memory macros and about 48,000 cells.
 
 ![Routed layout](doc/layout.png)
 
-**Status: release 2.0 signed off.** `make release` of commit 15131bc from
-a clean clone (run 35) gave `SIGNOFF PASS schio_fhs-2.0: 31 passed; not
-applicable: antenna, rebuilt, levels`, with the power goal met and
-sign-off's frozen check judged against release 1.1's final DEF, and every
-own check, proof, own bench run, the final netlist's equivalence and the
-hand-off check passed. Release 2.0 draws 34.5 mW on the workload at SS
-against release 1.1's 51.5 mW, 33% less (its goal is at most 41.2 mW),
-with the same function as 1.1 cycle for cycle. It gates each memory port's
-clock by its enable and is a new layout from its RTL, with 552 spare cells,
-on the die, ports, pins and pin order of release 1.1, which sign-off's
-frozen check compares with 1.1's final DEF. The saving is what the
-memories' views charge for idle clock edges, and a real memory whose chip
-enable already stops its array would save much less (Open items). The
-release runs are recorded in `runs/r34_release_2_0.rst` (run 35 signed
-off; run 34 failed one fault item), with an excerpt of run 35's sign-off in
-`runs/signoff_excerpt.txt`. The list of pending items
-(`signoff/pending`) is empty.
+**Status: release 2.1 signed off.** `make release` of commit 40f88b5 from
+a clean clone (run 39) gave `SIGNOFF PASS schio_fhs-2.1: 31 passed; not
+applicable: antenna, rebuilt, levels`, with sign-off's frozen check judged
+against release 2.0's final DEF rebuilt in the run, keeping the base
+layers, ports, pins, pin order and outline, and every own check, proof,
+own bench run, the final netlist's equivalence and the hand-off check
+passed. Release 2.1 fixes one fault of the function: a list popped at a
+cfg reset now keeps the frame size in force at its pop (Schio-FHS
+interface, Frame size changes), where 1.1 and 2.0 sent a 100-PRB section
+as one 4,834-byte frame. The fix is a metal-only ECO on the spare cells of
+release 2.0: two spares (`spare_08_1_4`, `INVx1`, and `spare_09_1_0`,
+`NAND2x1`) take the new logic, 6 nets are routed again, and no cell is
+added, removed, resized or moved. Release 2.0 gated each memory's clock by
+its enable, and 2.1 keeps its 34.5 mW on the workload at SS. The release
+run is recorded in `runs/r36_release_2_1.rst` (run 38 of commit af06a55
+signed off but stopped in its hand-off step; run 39 is the rerun), with an
+excerpt of run 39's sign-off in `runs/signoff_excerpt.txt`. The list of
+pending items (`signoff/pending`) is empty.
 
 ## Targets and results
 
-Figures are from sign-off's record run of layout run 33 and the project's
-own checks on it (`runs/r32_release_2_0_layout.rst`); release runs 34 and
-35 rebuilt that layout from clean clones, DEF for DEF, and gave the same
-figures (`runs/r34_release_2_0.rst`). The memories have typical-only timing and
-power views, so every timing, power and IR figure is an estimate. The
-figures of releases 1.0 and 1.1 are in their records
-(`runs/r25_release_1_0.rst`, `runs/r29_release_1_1.rst`).
+Figures are from release run 39 and the project's own checks in it
+(`runs/r36_release_2_1.rst`). Run 39 rebuilt release 2.0's layout to its
+released DEF and the ECO to the DEF of layout run 36 (MD5 eed9023a), and
+sign-off's record run 37 of that layout gave the same figures. The memories
+have typical-only timing and power views, so every timing, power and IR
+figure is an estimate. The figures of releases 1.0, 1.1 and 2.0 are in
+their records (`runs/r25_release_1_0.rst`, `runs/r29_release_1_1.rst`,
+`runs/r34_release_2_0.rst`).
 
 | Target (specification) | Limit | Result | Judged by |
 |---|---|---|---|
 | Clock, core_clk | 805.664 MHz | met | sign-off slack |
-| Setup slack, func, SS / TT / FF | >= 0 | +254.5 / +385.3 / +425.3 ps, TNS 0 | sign-off slack |
+| Setup slack, func, SS / TT / FF | >= 0 | +38.7 / +385.3 / +425.3 ps, TNS 0 (2.0: +254.5 at SS); the worst at SS is the new path from the window's pop decision to `u_regs.cfg_prb_per_frame[3]` | sign-off slack |
 | Hold slack, func, SS / TT / FF | >= 0 | +32.2 / +20.7 / +12.6 ps, TNS 0 | sign-off slack |
 | Setup slack, shift, SS / TT / FF | >= 0 | +917.6 / +1020.6 / +1080.6 ps, TNS 0 (reset ports, 1.24 ns bound) | sign-off slack |
 | Hold slack, shift, SS / TT / FF | >= 0 | +32.2 / +20.7 / +12.6 ps, TNS 0 | sign-off slack |
@@ -52,68 +54,138 @@ figures of releases 1.0 and 1.1 are in their records
 | Port register skew, core_clk, SS | <= 62 ps | 11.6 ps | sign-off clocks |
 | Clock-pin slew at TT | <= 60 ps | 29.3 ps | sign-off clocks |
 | core_clk insertion delay, offsets aside, SS / FF | <= 350 ps | 297.8 / 167.1 ps | own clock check |
-| Spread at flops, offsets aside, SS / FF | <= 80 ps | core_clk 45.7 / 24.8, cfg_clk 13.8 / 9.1, air_clk 1.9 / 2.0 ps | own clock check |
+| Spread at flops, offsets aside, SS / FF | <= 80 ps | core_clk 45.7 / 24.8, cfg_clk 13.7 / 9.1, air_clk 1.9 / 2.0 ps | own clock check |
 | Memory clock offsets, west (banks 0 and 1, list memory), SS / FF | plan 100 / 53 ps, within 15, at most 150 | 94.3 to 101.8 / 47.8 to 50.7 ps | own clock check |
 | Memory clock offsets, east (banks 2 and 3, counter and header memories), SS / FF | plan 75 / 32 ps, within 15, at most 150 | 67.3 to 77.5 / 25.3 to 34.2 ps | own clock check |
 | Insert-key offset, SS / FF | plan 50 / 27 ps, within 15, at most 150 | 44.1 to 46.6 / 24.1 to 26.6 ps | own clock check |
 | Hold buffers | < 8% of cell area | 3.48% (4,034 cells, 286.7 um2) | own cell check |
 | SLVT cells | <= 32% | 1.53% (892 of 58,278) | own cell check |
-| Outline | 2:1, die at most 26,500 um2 | 228.96 x 114.48 um die (26,211 um2), 220.32 x 110.16 um core, as 1.1 | sign-off goals and frozen |
-| Ports, pins, pin order, outline of 1.1 | unchanged | 0 changes of each against 1.1's final DEF | sign-off frozen |
+| Outline | 2:1, die at most 26,500 um2 | 228.96 x 114.48 um die (26,211 um2), 220.32 x 110.16 um core, as 1.1 and 2.0 | sign-off goals and frozen |
+| Cells, places, fill, ports, pins, pin order, outline of 2.0 | unchanged (metal-only ECO) | 0 changes of each against 2.0's rebuilt final DEF: 0 cells added, removed, resized or moved, 6 nets rerouted | sign-off frozen (base layers) |
 | Signal layers | M1 to M7 | met | sign-off routing |
 | Routing | clean | 0 router violations | sign-off routing |
 | Static IR drop at SS | <= 3% per rail | 1.26% (7.96 mV) | sign-off ir |
-| DRC, LVS, routing | clean | 0 sign-off DRC markers judged in every draw (DRC coverage below), LVS, routing and electrical clean (worst slew 0.2497 ns against 0.32 ns at SS) | sign-off |
+| DRC, LVS, routing | clean | 0 sign-off DRC markers judged in the release draw and in four further draws that together check every window a rerouted net crosses (DRC coverage below); LVS, routing and electrical clean (worst slew 0.2497 ns against 0.32 ns at SS) | sign-off |
 | Paced MAC rate, workload run | 99.0 to 100.5 Gb/s | 100.23 Gb/s | sign-off bench |
-| Pop to first MAC beat | <= 7 cycles | every list in the twelve own bench runs, worst 7; the RTL assertion `pop_to_first_beat` in every sign-off run | RTL assertion, own bench runs |
-| Same ports as release 1.1, cycle for cycle | equal | equal in all twelve bench runs (`make lockstep`) | own lockstep runs |
-| Cells | about 50,000 (limit 100,000) | 48,144 synthesized (sign-off's count), 58,278 placed, 552 of them spare | sign-off size |
-| Power, workload at SS | at most 41.2 mW (release 2.0 goal) | 34.5 mW (27.2 mW memories), against 51.5 mW in release 1.1 | sign-off power and goals |
-| Memory clocks gated | each pin only in cycles of its enable | 0.0067 to 0.0496 edges a cycle, each equal to its enable's duty | own power check |
-| Coverage, lines / branches | >= 90% | 100.0% / 99.8% (4 walker branches excluded by proof, `fhs_builder.sv:483` uncovered) | sign-off coverage |
-| Mutants, all / control | 26 of 30 / 14 of 20 | 27 / 19 | sign-off mutants |
-| Block faults | each caught | 10 of 10 caught (the timing fault in release runs only) | sign-off faults |
-| Equivalence, netlist to RTL | equal | equal: final netlist to the synthesis and to the RTL (sign-off), and to the RTL by equivalence (`make final-equiv`) | sign-off equiv and rtl, own |
+| Pop to first MAC beat | <= 7 cycles | every list in the twelve own bench runs, worst 7 over 2,955 lists; the RTL assertion `pop_to_first_beat` in every sign-off run | RTL assertion, own bench runs |
+| Same ports as release 2.0, cycle for cycle, but for a cfg reset at a pop | equal | equal in all twelve bench runs of release 2.0 (`make lockstep`) | own lockstep runs |
+| Cells | about 50,000 (limit 100,000) | 47,984 synthesized (sign-off's count; 2.0: 48,144), 58,278 placed, 552 of them spare, 550 still free | sign-off size |
+| Power, workload at SS | at most 41.2 mW (release 2.0 goal) | 34.5 mW (27.2 mW memories), as 2.0 | sign-off power and goals |
+| Memory clocks gated | each pin only in cycles of its enable | every pin's edges equal its enable's duty | own power check |
+| Coverage, lines / branches | >= 90% | 100.0% / 99.8% (4 walker branches excluded by proof, `fhs_builder.sv:484` uncovered) | sign-off coverage |
+| Mutants, all / control | 26 of 30 / 14 of 20 | 28 / 19 | sign-off mutants |
+| Block faults | each caught | 11 of 11 caught (the timing fault in release runs only), release 2.0's behaviour at a cfg reset among them | sign-off faults |
+| Equivalence, netlist to RTL | equal | equal: the ECO's final netlist to the resynthesized 2.1 netlist and to the RTL (sign-off), and to the RTL by equivalence (`make final-equiv`) | sign-off equiv and rtl, own |
 | Scan shift through 8 chains | intact | passes (six chains of 1,809 flops, 535 and 78), also with the 51 hold-cut capture points held unknown | own scan check |
 | No control output unknown after reset | none | passes on the RTL and the final netlist | own reset check |
-| core_clk / cfg_clk pin skew the top may allow | none | cfg_clk at most 25.1 ps later or 37.4 ps earlier (FF) | own pin skew check |
-| Hand-off views | stand alone, consistent | pass (runs 34 and 35): 4 constraint files, every endpoint within 0.0015 ps of sign-off, 540 pins, 4 models of the same 3,047 tables as 1.1's (2,756 at SS and 2,742 at FF moved by 1 ps or more, run 35), LEF and pin table equal to 1.1's | own hand-off check |
+| core_clk / cfg_clk pin skew the top may allow | none | cfg_clk at most 25.1 ps later or 37.4 ps earlier (FF), as 2.0; at SS at most 61.2 ps earlier (2.0: 81.7), set by the new path | own pin skew check |
+| Hand-off views | stand alone, consistent | pass (run 39): 4 constraint files, every endpoint within 0.0016 ps of sign-off, 4 models of the same 3,047 tables as 2.0's (6 at SS and 4 at FF moved by 1 ps or more, all on `axil_rdata[0]`, at most 2.4 ps), LEF and pin table byte for byte 2.0's | own hand-off check |
 
 The skew schedule, with the paths each offset serves and the hold-buffer
-area, is in `doc/skew_schedule.rst` (layout run 33). For each offset it
+area, is in `doc/skew_schedule.rst`, generated in release run 39 from the
+2.1 layout. For each offset it
 counts the setup and hold endpoints at its pins and gives the worst setup
 path launched and captured there, with that path's slack once the offset
 is taken out. The west memories' worst read has 337.6 ps at SS, and would
 have 235.8 ps without their offset, while the worst path into them has
-296.8 ps and would have 398.7 ps. The insert key's worst fan-out path has
+296.8 ps and would have 398.6 ps. The insert key's worst fan-out path has
 279.9 ps, and 235.6 ps without its offset (`make skew-paths`). Where the power goes and what
 each measure saved is in the power section of the plan, and what the top
 level needs, with the hand-off views, the pin skew limits and what changed
-in 2.0, in `doc/integration.rst`. The formal proofs behind the coverage
+in 2.1 and 2.0, in `doc/integration.rst`. The fix and its metal-only form
+are described in the plan (Schio-FHS plan, Release 2.1: cfg reset at a
+pop), and the review of the change in the review table (rows Q1 to Q7). The formal proofs behind the coverage
 exclusions are described in `doc/formal.rst`.
+
+### The metal-only ECO
+
+`make gds-2.1` rebuilds release 2.0 in its copy to its released DEF
+(4099fd5f), then runs `eco/spare_eco.tcl` on a copy of its routed database
+with the patch `eco/patch_2_1.tcl`. The patch is written against the names
+of the 2.0 netlist: an inverter turns the `QN` of `u_window.list_idle` back
+into `list_idle`, and a NAND2 makes `!(list_idle && !pop_plan)` from it and
+`net26` (`!pop_plan`), which replaces `!list_idle` on the two gates of the
+frame-size apply and of the pending flag's reset value. For each gate the
+script takes the free spare of its master nearest the median of the pins it
+joins, unties its inputs, moves the loads, reroutes only the nets whose pins
+changed, and stops if a cell of the start changed master, place or
+orientation, if a cell came in, or if the clock tree changed. Three bad
+patches must stop it (`make eco-layout-cases`). No tool computes the patch
+from the RTL; sign-off's `equiv` and `rtl` prove the result against the
+resynthesized 2.1 netlist and the RTL.
+
+| Spare | Master | Place (um) | Drives | From its target |
+|---|---|---|---|---|
+| `spare_08_1_4` | `INVx1_ASAP7_75t_R` | 137.29, 25.79 | `eco_list_idle` to `spare_09_1_0/A` | 9.98 um |
+| `spare_09_1_0` | `NAND2x1_ASAP7_75t_R` | 152.28, 25.52 | `eco_list_busy` to `_054973_/B` and `_084289_/B` | 9.42 um |
+
+Spares left: 550 (69 each of `AOI22x1`, `BUFx2`, `NOR2x1` and `OAI22x1`, 68
+each of `INVx1` and `NAND2x1`, 138 `SDFHx1`). No spare flop was used, no
+cell was left without a load, and no timing repair was needed. The rerouted
+nets are `_011105_`, `net26`, the two new nets and the tie nets of groups
+08_1 and 09_1; the router changed no other net's wires and left no
+violation. Sign-off's frozen figures: 0 cells added, removed, resized or
+moved, 6 nets rerouted. `doc/eco_2_1.png` shows the six nets
+(`make eco-picture`).
+
+![Nets rerouted by the 2.1 ECO](doc/eco_2_1.png)
+
+The new path, from core registers through the window's pop decision and
+the NAND2 to the frame-size registers in `cfg_clk`, is the block's worst
+setup path at SS: +38.7 ps in sign-off, +15.0 ps in the flow's own timing
+after the ECO. Hold on it is +50.5 ps at FF in the flow. It also sets the
+pin skew limit for an early `cfg_clk` at SS (61.2 ps), though FF's 37.4 ps
+still binds.
 
 ### Power
 
-| Power at SS, workload (mW) | Release 1.1 (run 29) | Release 2.0 (run 33) | Plan's estimate |
+| Power at SS, workload (mW) | Release 1.1 (run 29) | Release 2.0 (run 33) | Release 2.1 (run 39) |
 |---|---|---|---|
 | Memories, fixed figures | 26.000 | 26.000 | 26.000 |
 | Memory clock pins | 17.327 | 0.271 | 0.271 |
-| Memory views, other pins and leakage | 0.905 | 0.906 | 0.905 |
-| Flops | 4.193 | 4.201 | 4.193 |
-| Clock tree and gates | 2.410 | 2.441 | 2.412 |
-| Other cells | 0.710 | 0.682 | 0.710 |
-| Block | 51.547 | 34.501 | 34.49 |
+| Memory views, other pins and leakage | 0.905 | 0.906 | 0.906 |
+| Flops | 4.193 | 4.201 | 4.201 |
+| Clock tree and gates | 2.410 | 2.441 | 2.441 |
+| Other cells | 0.710 | 0.682 | 0.682 |
+| Block | 51.547 | 34.501 | 34.501 |
 
-The only measure taken, gating each memory's clock by its enable, saved
-17.06 mW at the clock pins, as estimated (`make power-breakdown`). Each
-pin now toggles in 0.7% to 5.0% of the workload's cycles, exactly its
-enable's duty (`make power-gate-check`). The 552 spare cells and the new
-tree moved the rest by under 0.1 mW.
+Release 2.0's one measure, gating each memory's clock by its enable, saved
+17.06 mW at the clock pins, as its plan estimated (`make power-breakdown`).
+Each pin toggles in 0.7% to 5.0% of the workload's cycles, exactly its
+enable's duty (`make power-gate-check`). Release 2.1 draws the same to
+within 1 uW: its two spares and the branch it adds to `net26` switch with
+the pops, and are small beside the rest.
 
 ### DRC coverage
 
 Sign-off's DRC cuts the die into 276 windows of about 10 um (23 by 12) and
-runs the deck on 56 of them in a run, drawn from the run's seed. Beside the
+runs the deck on 56 of them in a run, drawn from the run's seed. The
+nets that the 2.1 ECO routed again cross 13 windows (`make eco-windows`,
+from the ECO's final DEF): 4,2 to 15,2 along the banks' south edge and
+15,3. Beside release run 39's own draw, four further draws ran on layout
+run 36, whose DEF the release rebuilt exactly (`make drc-eco-seeds`,
+seeds 38, 42, 44 and 46, each with its own `--out`, 16 to 21 minutes a
+draw on 4 threads). The seeds were chosen from 34 draws (seeds 31 to 64) whose windows were
+read before their deck ran, as four that together reach all 13. Every draw
+passed with 0 judged markers, and `make drc-eco-windows` finds all 13
+windows checked (`+` on the map of the release draw and the four draws, `#`
+the other windows they checked, 155 in all; `runs/drc_eco_coverage.txt`):
+
+    ...##...#...#....####.#
+    ....#..#....#....###.##
+    #.##...#....##...######
+    ####...##...#....#.###.
+    #####..##...#...#####..
+    #####..##...#...#####..
+    #####..##...#...####...
+    #####..#.....#...##....
+    ######.##.####.+.##.#..
+    .###++++++++++++#####..
+    .#.##################..
+    .#.##.###.#..#.#####...
+
+Release 2.0's coverage, below, was measured on layout run 33, whose cells,
+places and fill 2.1 keeps. Beside the 2.0
 release run's own draw, ten further draws ran on layout run 33, whose GDS
 has the same content as the release's (`make drc-seeds`, seeds 22, 6, 16,
 2, 11, 14, 15, 20, 4 and 27, each with its own `--out`, 17 to 20 minutes a
@@ -148,8 +220,10 @@ or never. The 78 windows left are not checked, and the die is not covered.
 | 1.0 | bc67f58 | Layout run 24 from the RTL frozen at eedf347. GDS, DEF, LEF abstract, Liberty models and stand-alone SDC of the `func` and `shift` modes at SS and FF, netlist, SPEF and pin table. Signed off by `make release` at that commit (record in `runs/r25_release_1_0.rst`). |
 | 1.1 | 611c4e2 | Frame size taken between lists, `FRAME_SIZE` at 0x02C and `STATUS[2]`, the pop-to-first-beat assertion widened to every list. An ECO on the rebuilt 1.0 layout: 419 cells added, 57 removed, 0 resized or moved, 831 nets rerouted (sign-off's frozen figures). Signed off by `make release` at that commit (record in `runs/r29_release_1_1.rst`). |
 | 2.0 | 15131bc | Memory clocks gated by their enables: 34.5 mW on the workload at SS against 51.5 mW. A new layout from the 2.0 RTL with 552 spare cells, on 1.1's die, ports, pins and pin order. The same views, written by `make release` into `build/handoff`, with their timing models compared to 1.1's. Signed off by `make release` at that commit (record in `runs/r34_release_2_0.rst`). |
+| 2.1 | 40f88b5 | A list popped at a cfg reset keeps the frame size in force at its pop (`list_free` in `fhs_regs`). A metal-only ECO on the rebuilt 2.0 layout: 2 spare cells used, 0 cells added, removed, resized or moved, 6 nets rerouted (sign-off's frozen figures, base layers kept). The same views, written by `make release` into `build/handoff`, with their timing models compared to 2.0's. Signed off by `make release` at that commit (record in `runs/r36_release_2_1.rst`). |
 
-`rtl/` holds the RTL of release 2.0, and the repository builds release 2.0.
+`rtl/` holds the RTL of release 2.1, and the repository builds release 2.1
+as the ECO on release 2.0's layout, which it rebuilds (`make gds-2.1`).
 Earlier releases are rebuilt from this checkout's files. For each of 1.0,
 1.1 and 2.0 (commits bc67f58, 611c4e2 and 15131bc), `releases/RELEASE.patch`
 and `tools/release_RELEASE.patch` take a copy of the checkout to the files
@@ -169,9 +243,10 @@ holds 2.0's own `releases/releases.mk`, which its Makefile reads, but not
 | `make model-changes` | This checkout's timing models against those of 2.0, table by table, into `build/handoff/model_changes` |
 | `make model-changes-1.1` | The same against 1.1, into `build/handoff/model_changes_1_1` |
 
-`make signoff` builds release 1.1, whose final DEF is the start of the
-frozen check, and `make release` builds release 2.0 for the model
-comparison. Release runs 34 and 35 rebuilt 1.1's DEF (f01bb2f2) and its
+`make signoff` builds release 2.0, whose final DEF is both the ECO's start
+and the start of the frozen check, and `make release` runs its
+`handoff-2.0` for the model comparison. Release run 39 rebuilt 2.0's DEF
+(4099fd5f) in its copy that way. Release runs 34 and 35 rebuilt 1.1's DEF (f01bb2f2) and its
 1.0 start (40aaef7d) this way on 8 threads, and `make gds-1.0` rebuilt
 1.0's DEF from its own commit's files in 306 s after run 34. The rebuilds
 on 4 threads gave the released DEFs again, with other work on the machine:
@@ -196,25 +271,22 @@ Nothing is pending. These gaps remain and are written down where they apply:
   review row P1), so on silicon the block would stay near 50 mW. No power
   run with views that charge only enabled edges was made. The figure also
   holds for the workload run alone.
-- **Frame size in a cfg reset at a pop (RTL fault of 1.1 and 2.0).** In a
-  cfg reset releases 1.1 and 2.0 apply the frame size at every `cfg_clk`
-  edge at which `list_idle` is high, and at that edge `list_idle` does not
-  yet show a pop planned in the core cycle before it. A cfg reset that
-  falls in the `cfg_clk` cycle at whose closing edge a pop is claimed
-  therefore restarts `PRB_PER_FRAME` under the popped list, whose sections
-  then leave as single frames: a 100-PRB section as one 4,834-byte frame
-  with `MTU` 1500 (Schio-FHS interface, Frames). Release 2.1 also reads the
-  window's `pop_plan` at that edge (`list_free` in `fhs_regs`), so the
-  popped list keeps the frame size in force at its pop. `make
-  cfg-reset-pop-check`, now in `own-checks` and CI, and the bench's
-  `cfg_reset_at_pop` (run 7) pass on 2.1's RTL and fail on 2.0's, and the
-  fault `cfg_reset_at_pop` plants 2.0's behaviour back. They therefore
-  need release 2.1's change of `rtl/fhs_regs.sv`, and so do the patches of
-  that file in `tests/cases`.
-- **Release 1.1 in lockstep.** Release 2.1 differs from 1.1 by design in a
-  cfg reset at a pop, which run 7's `cfg_reset_at_pop` aims at, so `make
-  lockstep` can no longer hold the block to 1.1 in that run. It was not run
-  on 2.1's RTL.
+- **Thin setup margin on the fix's path.** The path from the window's pop
+  decision through the new NAND2 to the frame-size registers has +38.7 ps
+  at SS, the block's worst (2.0's worst was +254.5 ps). It is met, and the
+  ECO found nothing to gain from spares or rerouting: 0.34 ns of it lie in
+  the registers' 2.0 logic after the new gate. A later change on this path
+  may need a registered form of the term, which is an RTL change. The same
+  path sets the SS pin skew limit for an early `cfg_clk` at 61.2 ps.
+- **The term's effect outside a cfg reset rests on an assertion.** The fix
+  changes nothing while a change is pending outside a reset because
+  `frame_size_hold` holds every pop plan low; the RTL asserts it at every
+  `cfg_clk` edge in every bench run, and `make lockstep` finds 2.1 equal to
+  2.0 in all twelve of 2.0's runs. No proof was written (review row Q4).
+- **The ECO patch is written, not derived.** `eco/patch_2_1.tcl` names the
+  2.0 netlist's nets and gates; no tool derived it from the RTL. It checks
+  that each load is where it expects, and the proofs of sign-off's `equiv`
+  and `rtl` and of `make final-equiv` stand behind it.
 - **Drops at a cfg reset's first edge.** `cfg_reset_at_pop` sweeps a cfg
   reset around 16 drops too, but `air_clk` sets when a drop is decided, so
   a drop claimed at the reset's first edge itself is reached at some seeds
@@ -227,9 +299,12 @@ Nothing is pending. These gaps remain and are written down where they apply:
   appends dropped) and is a listed miss until the macro's behaviour is
   known.
 - **DRC coverage.** Sign-off's DRC draws 56 windows of the die's 276 in a
-  run. The release run and ten further draws checked 198 of them, all clean; the 78
-  others, most of them over the memories, which no probed draw reached, were
-  not checked (see DRC coverage).
+  run. For 2.1 the release draw and four further draws checked every
+  window that a rerouted net crosses (13), all clean. For the base layers,
+  which 2.1 keeps, the 2.0 release draw and ten further draws checked 198
+  windows, all clean; the 78 others, most of them over the memories, which
+  no probed draw reached, were not checked in either release (see DRC
+  coverage).
 - **Surviving mutants.** The three of 1.0 (the Gray synchronizer's reset
   term, the sorter's sweep, the list table's `read_upper` on idle cycles).
   `!pop_plan` stuck at 1 in `list_idle`, which survived releases 1.1 and
@@ -244,7 +319,7 @@ Nothing is pending. These gaps remain and are written down where they apply:
   waits, the hold in a cfg reset and the wait bounds run only in the
   project's own RTL runs (`make bench-check`, in CI and `make signoff`).
   Pop to first beat is checked in every sign-off run by the RTL assertion.
-- **One uncovered branch.** `fhs_builder.sv:483` (the counter accounting
+- **One uncovered branch.** `fhs_builder.sv:484` (the counter accounting
   holding while a second list ends and the previous update waits) is not
   covered and not excluded (Schio-FHS formal proofs, Open branch in the
   builder).
@@ -252,9 +327,9 @@ Nothing is pending. These gaps remain and are written down where they apply:
   neither (review row P5). In shift every memory is clocked and takes what
   the chains present, so a scan test overwrites the header table and the
   counters (integration notes, Scan).
-- **Spare cells.** 552 spares in 69 groups, inputs tied low; no metal-only
-  change was tried on them. A spare flop has no reset and only `QN`, and
-  its clock pin sits on no balanced leaf (Schio-FHS plan, Spare cells).
+- **Spare cells.** 550 of the 552 spares are still free, inputs tied low.
+  A spare flop has no reset and only `QN`, and its clock pin sits on no
+  balanced leaf (Schio-FHS plan, Spare cells); 2.1 used none.
 - **The east memories' offsets** are kept in two places, the skew plan's
   pattern and `CLOCK_OFFSET_EAST_GROUPS` of the clock tree settings.
 - `MTU` must be at most 16,365 (review row F10), the list tag is
@@ -273,7 +348,7 @@ It runs sign-off's lock, design, bench, coverage and mutant checks, the own
 bench runs that read the pops (`make bench-check`), the cfg reset sweep
 around a pop with its mutant case (`make cfg-reset-pop-check
 cfg-reset-pop-check-cases`), the comparison with
-release 1.1 and its planted differences (`make lockstep lockstep-cases`),
+release 2.0 and its planted differences (`make lockstep lockstep-cases`),
 the bad inputs of the timing model comparison and the power checks, the
 formal proofs behind the coverage exclusions with their bad inputs, the
 flow through placement (which stops on an illegal cell or macro and on an
@@ -286,20 +361,24 @@ clone of commit 52a3651 in 18 minutes (1,072 s) with an empty HOME, and of
 took 163 s on its own at 4 jobs with the machine loaded, so CI should now
 take about 21 to 25 minutes. The whole of `make ci` has not been run since.
 
-`make signoff` lays out release 2.0 from the RTL to GDS, rebuilds release
-1.1 to its released DEF (`make gds-1.1`, the start of the frozen check),
-runs the full sign-off (`signoff run signoff/schio_fhs.toml`, both modes at
-SS, TT and FF, with the block's faults planted in copies), the project's
-own checks on the layout, the proofs, the own bench runs, the equivalence
-of the final netlist (`make final-equiv`) and the check that sign-off's
-power run shows every memory clock gated (`make power-gate-check`). All run
-even when one fails, and the target fails if any does. `make release` runs
-the same with the release bars (`--release`), then writes the hand-off
-views, checks them and compares their timing models with release 2.0's
-(`make model-changes`, which also rebuilds release 2.0 and runs its
-`handoff-2.0`). From a clean checkout it took 84 minutes on 8 threads (run
-35), when it compared the models with release 1.1's. Other targets:
-`make synth`, `make place`, `make route`, `make gds`, `make equiv`,
+`make signoff` synthesizes the 2.1 RTL, rebuilds release 2.0 to its
+released DEF (`make gds-2.0`, the start of both the ECO and the frozen
+check), runs the ECO to GDS (`make gds-2.1`), then the full sign-off
+(`signoff run signoff/schio_fhs.toml`, both modes at SS, TT and FF, with
+the block's faults planted in copies), the project's own checks on the
+layout, the proofs, the own bench runs, the equivalence of the final
+netlist (`make final-equiv`), the check that sign-off's power run shows
+every memory clock gated (`make power-gate-check`) and the ECO's bad
+patches (`make eco-layout-cases`). All run even when one fails, and the
+target fails if any does. `make release` runs the same with the release
+bars (`--release`), then writes the hand-off views, checks them and
+compares their timing models with release 2.0's (`make model-changes`,
+which runs `handoff-2.0` in 2.0's copy). From a clean checkout it took 73
+minutes on 8 threads (run 39). Other targets:
+`make synth`, `make gds-2.1`, `make eco-layout`, `make eco-picture`,
+`make eco-windows`, `make drc-eco-seeds`, `make drc-eco-windows`, `make
+place`, `make route`, `make gds` (a new layout of the RTL, which no
+release uses), `make equiv`,
 `make own-checks`, `make own-checks-cases`, `make formal-cases`,
 `make pin-skew`, `make power-breakdown`, `make bench-run`,
 `make bench-seeds`, `make bench-cases`, `make memory-read-check`,
@@ -315,18 +394,19 @@ OpenROAD, Yosys, SymbiYosys with Yices, Verilator, KLayout, git (for
 simulation and equivalence tools, their versions and which one runs each
 step are listed in [tools/README.rst](tools/README.rst).
 
-### Release 1.1 in lockstep
+### Release 2.0 in lockstep
 
-Release 2.0 adds clock gates to the memory clocks and changes nothing else,
-so its ports must behave exactly as release 1.1's, cycle for cycle.
-`make lockstep` checks this in each of the twelve bench runs of
-`design.json`. It rebuilds release 1.1's RTL in its tree
-(`make release-tree-1.1`), copies it to `build/lockstep` with every module
-and the package renamed with the prefix `r11_`, and runs the
+Release 2.1 changes the function only where a cfg reset's first `cfg_clk`
+edge claims a pop, so elsewhere its ports must behave exactly as release
+2.0's, cycle for cycle. `make lockstep` checks this in each of the twelve
+bench runs of release 2.0's `design.json` (2.1 chains `cfg_reset_at_pop`
+onto run 7, where the two differ by design). It rebuilds release 2.0's RTL
+in its tree (`make release-tree-2.0`), copies it to `build/lockstep` with
+every module and the package renamed with the prefix `r20_`, and runs the
 testbench, with `fhs_tb_pops` as usual, inside `checks/lockstep_tb.sv`.
-That top places `r11_schio_fhs` beside the block and drives it from the
+That top places `r20_schio_fhs` beside the block and drives it from the
 block's own input ports. Both releases use the memory and cell models of
-`models/`, which must equal those of release 1.1, and the renamed copy
+`models/`, which must equal those of release 2.0, and the renamed copy
 must name no module of the block.
 
 The 18 output ports are compared bit by bit at every rising edge of
@@ -336,7 +416,7 @@ are taken as values, so a bit that is X in one release and 0 in the other
 is a mismatch, while X in both is not. The first mismatch ends the run with
 one line for each port that differs:
 
-    LOCKSTEP MISMATCH axil_rdata at 13078.882 ns (settled, after core_clk edge 10531): 2.0 32'h1, 1.1 32'h0
+    LOCKSTEP MISMATCH axil_rdata at 13078.882 ns (settled, after core_clk edge 10531): 2.1 32'h1, 2.0 32'h0
 
 A run passes only with exit status 0, the bench's `BENCH PASS` and the
 closing `LOCKSTEP PASS` line, which counts the edges compared. A compile
@@ -349,51 +429,47 @@ The three runs with `+start=random` start both releases in the simulator's
 two-state mode from the run's seed. The simulator draws each register's
 start value from its hierarchical path, so the two releases would start
 from different states. At 1 ps, before any clock edge, the testbench
-therefore sets every variable of release 1.1 to the value of its twin in
-the block: 1,321 variables by force and release, and 31 memories and
-register arrays whole. `checks/lockstep_state.py` writes that copy from
-the header of a VCD dump of the elaborated testbench, and it stops if a
-variable of release 1.1 has no twin or if the block has one outside its new
-clock gates. A variable with a continuous driver is evaluated afresh in
-release 1.1 once released, so it still differs where the block holds its
-drawn value. In run 4 that is `u_sorter.probe_ahead`, a select past the
-end of `ahead` that holds until the core reset clears `sweep_index`. The
-run lists such variables and the outputs decide. These three runs have no X, so the X
-rule applies to the other nine.
+therefore sets every variable of release 2.0 to the value of its twin in
+the block (1,345 variables and 31 memories and register arrays).
+`checks/lockstep_state.py` writes that copy from the header of a VCD dump
+of the elaborated testbench, and it stops if a variable of release 2.0 has
+no twin or if the block has one other than the fix's `u_regs.list_free`
+and `u_regs.pop_plan`. A variable with a continuous driver is evaluated
+afresh in release 2.0 once released, so it can still differ where the
+block holds its drawn value; the run lists such variables and the outputs
+decide.
 
-All twelve runs passed in `make lockstep` at commit 15d426a, whose RTL is
-that of 4db0afd, on 4 threads in 81 s. The bench's own figures in each run
-equal those of `make bench-check`, so release 1.1 beside the block does not
-disturb it.
+All twelve runs passed in `make lockstep` at commit 8e740b3, whose RTL and
+bench are those of the release, on 4 threads in about 80 s, and both
+planted differences were rejected.
 
-| Run | Tests | core_clk / cfg_clk / air_clk edges compared | Time |
-|---|---|---|---|
-| 1 | `workload` | 44,060 / 22,030 / 26,904 | 6 s |
-| 2 | `random` | 52,620 / 26,310 / 32,131 | 7 s |
-| 3 | `core_reset`, `latch_reset` | 67,298 / 33,649 / 41,093 | 7 s |
-| 4 | `cfg_reset`, `axil_resets`, random start | 42,527 / 21,264 / 25,969 | 5 s |
-| 5 | `air_reset`, `crossing_resets`, random start | 83,675 / 41,838 / 51,094 | 9 s |
-| 6 | `reset_sweep`, `reset_pairs`, random start | 105,839 / 52,920 / 64,629 | 9 s |
-| 7 | `sorter_fill` | 38,086 / 19,043 / 23,256 | 6 s |
-| 8 | `short_frames`, `list_chain` | 19,580 / 9,790 / 11,955 | 4 s |
-| 9 | `intake_burst`, `size_changes` | 66,042 / 33,021 / 40,326 | 8 s |
-| 10 | `drop_storm`, `counter_updates` | 50,408 / 25,204 / 30,780 | 7 s |
-| 11 | `stall_cases`, `size_resets` | 42,544 / 21,272 / 25,978 | 6 s |
-| 12 | `registers`, `queue_worst` | 32,868 / 16,434 / 20,070 | 6 s |
-| All | | 645,547 / 322,775 / 394,185 | 80 s |
+| Run | Tests | core_clk / cfg_clk / air_clk edges compared |
+|---|---|---|
+| 1 | `workload` | 44,060 / 22,030 / 26,904 |
+| 2 | `random` | 52,620 / 26,310 / 32,131 |
+| 3 | `core_reset`, `latch_reset` | 67,298 / 33,649 / 41,093 |
+| 4 | `cfg_reset`, `axil_resets`, random start | 42,527 / 21,264 / 25,969 |
+| 5 | `air_reset`, `crossing_resets`, random start | 83,675 / 41,838 / 51,094 |
+| 6 | `reset_sweep`, `reset_pairs`, random start | 104,509 / 52,255 / 63,817 |
+| 7 | `sorter_fill` | 38,086 / 19,043 / 23,256 |
+| 8 | `short_frames`, `list_chain` | 19,580 / 9,790 / 11,955 |
+| 9 | `intake_burst`, `size_changes` | 66,042 / 33,021 / 40,326 |
+| 10 | `drop_storm`, `counter_updates` | 50,408 / 25,204 / 30,780 |
+| 11 | `stall_cases`, `size_resets` | 42,544 / 21,272 / 25,978 |
+| 12 | `registers`, `queue_worst` | 32,868 / 16,434 / 20,070 |
+| All | | 644,217 / 322,110 / 393,373 |
 
 | Case in `tests/cases` | Difference planted in the block | Rejected by (run 10) |
 |---|---|---|
-| `lockstep_counter_high_word.patch` | Bit 0 of carrier 23's byte counter high word inverted where the latch answers it | `LOCKSTEP MISMATCH axil_rdata at 13078.882 ns`; the bench itself fails 3.7 ns later |
-| `lockstep_rdata_after_response.patch` | `axil_rdata[31]` set once a counter response of carrier 23 is taken, while `axil_rvalid` is low | `LOCKSTEP MISMATCH axil_rdata at 13029.202 ns`; the bench alone passes runs 10 and 12 |
+| `lockstep_counter_high_word.patch` | Bit 0 of carrier 23's byte counter high word inverted where the latch answers it | `LOCKSTEP MISMATCH axil_rdata at 13078.882 ns` |
+| `lockstep_rdata_after_response.patch` | `axil_rdata[31]` set once a counter response of carrier 23 is taken, while `axil_rvalid` is low | `LOCKSTEP MISMATCH axil_rdata at 13029.202 ns` |
 
 The comparison sees the ports only, in the stimulus of these twelve runs.
-A difference inside the block that no run carries to a port, such as a
-memory word written on a gated clock and never read back, passes, and so
-would a difference that lasts less than 1 ps between edges. Sign-off's
-Verilator runs of the bench do not compare the releases. A variable that
-the dump left out would keep its own drawn value in release 1.1, which can
-only cause a false mismatch.
+None of them puts a cfg reset's first edge on a pop claim, so the equality
+says nothing about the fixed case itself, which `make cfg-reset-pop-check`
+and the bench's `cfg_reset_at_pop` judge. A difference inside the block
+that no run carries to a port passes, and so would a difference that lasts
+less than 1 ps between edges.
 
 ### Planted faults
 
@@ -420,7 +496,8 @@ turn a passing item into a failing one. The patches are in
 
 | Folder | Contents |
 |---|---|
-| `rtl/` | SystemVerilog RTL of release 2.0, one module per file, top `schio_fhs` |
+| `rtl/` | SystemVerilog RTL of release 2.1, one module per file, top `schio_fhs` |
+| `eco/` | The 2.1 patch on the 2.0 netlist and the metal-only ECO script that applies it |
 | `models/` | Behavioural models of the four memory macros and three kit cells |
 | `tb/` | Self-checking testbench and reference model, with `fhs_tb_pops.sv` as the top of the own runs that read the pops |
 | `constraints/` | SDC for the `func` and `shift` modes and for the flow |
