@@ -685,7 +685,8 @@ Each row was then taken up as its disposition says.
   router joined the NAND2 to ``net26``'s existing route, as the row asks,
   and the ECO chose ``spare_08_1_4`` for the inverter and
   ``spare_09_1_0`` for the NAND2. The new path is the worst setup path at
-  SS, with +15.0 ps in the flow's timing and +38.7 ps in sign-off's, so
+  SS, with +15.0 ps in the flow's timing (layout run 36) and +38.7 ps in
+  sign-off's (release run 39), so
   the metal-only form stands. ``make pin-skew`` runs on the patched layout
   in ``make signoff``, and the integration notes give its limits.
 - Q3: the release patches were regenerated in the commits that landed the

@@ -2189,9 +2189,10 @@ Timing
 ~~~~~~
 
 The new path is the block's worst setup path at SS. In the flow's timing
-after the ECO it has +15.0 ps, and in sign-off's +38.7 ps, from
+after the ECO (layout run 36) it has +15.0 ps, and in sign-off's +38.7 ps
+(release run 39), from
 ``u_sorter.data[0][2]`` through the window's decision, the ``NAND2x1`` and
 the apply to ``u_regs.cfg_prb_per_frame[3]``. Of its 1.13 ns, 0.34 ns lie in
 the registers' logic after the new gate and 0.06 ns in the long wire and the
 gate, so spares and rerouting cannot buy much back. Hold on it is +50.5 ps at
-FF.
+FF (run 36).

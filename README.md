@@ -132,8 +132,9 @@ moved, 6 nets rerouted. `doc/eco_2_1.png` shows the six nets
 
 The new path, from core registers through the window's pop decision and
 the NAND2 to the frame-size registers in `cfg_clk`, is the block's worst
-setup path at SS: +38.7 ps in sign-off, +15.0 ps in the flow's own timing
-after the ECO. Hold on it is +50.5 ps at FF in the flow. It also sets the
+setup path at SS: +38.7 ps in sign-off (run 39), +15.0 ps in the flow's
+own timing after the ECO (run 36). Hold on it is +50.5 ps at FF in the
+flow (run 36). It also sets the
 pin skew limit for an early `cfg_clk` at SS (61.2 ps), though FF's 37.4 ps
 still binds.
 
@@ -355,11 +356,12 @@ flow through placement (which stops on an illegal cell or macro and on an
 unconnected supply pin), equivalence of the placed netlist with the RTL,
 sign-off's early check of the placed layout, the floorplan, spare cell and
 scan check with its bad inputs, and the design and bench checks of
-releases 1.0, 1.1 and 2.0 in their rebuilt copies. It passed in a clean
-clone of commit 52a3651 in 18 minutes (1,072 s) with an empty HOME, and of
-6953d53 in 22 minutes, both before the check of 2.0 was added. That check
-took 163 s on its own at 4 jobs with the machine loaded, so CI should now
-take about 21 to 25 minutes. The whole of `make ci` has not been run since.
+releases 1.0, 1.1 and 2.0 in their rebuilt copies. It passed with an empty
+HOME in a clean clone of commit 6b02e60 in 19 minutes (1,127 s). A run on
+1e70017 before it failed at the lockstep's copy of release 2.0, since that
+commit had changed `tools/README.rst` without new release patches. CI does
+not lay out release 2.0, so the ECO and its bad patches
+(`make eco-layout-cases`) run in `make signoff` only.
 
 `make signoff` synthesizes the 2.1 RTL, rebuilds release 2.0 to its
 released DEF (`make gds-2.0`, the start of both the ECO and the frozen
