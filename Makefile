@@ -230,7 +230,7 @@ lock:
 	signoff run $(SIGNOFF_CONFIG) -j 8 --only lock,design --out build/signoff_lock
 
 # Continuous integration: sign-off of the lock, design, bench, coverage and mutants, the own bench runs that
-# read the pops, the cfg reset sweep around a pop with its bad input, the comparison with release 1.1 and its planted differences, the formal proofs with their
+# read the pops, the cfg reset sweep around a pop with its bad input, the comparison with release 2.0 and its planted differences, the formal proofs with their
 # bad inputs, the bad inputs of the model comparison and the power breakdown, the flow through placement
 # with its legality and supply checks, equivalence of the placed netlist, early sign-off of the placed
 # layout, the floorplan and scan targets, and the quick checks of releases 1.0, 1.1 and 2.0

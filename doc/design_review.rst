@@ -695,8 +695,11 @@ Each row was then taken up as its disposition says.
 - Q4: the lockstep now compares 2.1 with release 2.0 on the twelve bench
   runs of 2.0's ``design.json``, and ``checks/lockstep_state.py`` knows
   ``u_regs.list_free`` and ``u_regs.pop_plan``. All twelve runs are equal,
-  and both planted differences fail. The term's effect outside a reset
-  rests on the assertion in every bench run, as before, with no proof.
+  and both planted differences fail. That the term changes nothing
+  outside a reset was later proven (Schio-FHS formal proofs, The 2.1 fix
+  outside a cfg reset): the window plans no pop while pops are held, and
+  under that rule the register block's apply equals 2.0's in every cycle
+  out of reset.
 - Q5: ``make cfg-reset-pop-check`` and its case are in ``own-checks``,
   ``own-checks-cases`` and CI, and the bench's ``cfg_reset_at_pop`` (run 7)
   catches the 2.0 behaviour as the fault ``cfg_reset_at_pop``.

@@ -106,7 +106,7 @@ last descriptor (``walker_sends_list``) and a dropped list's drop report
 Results
 -------
 
-``make formal`` runs the four jobs below and passes only when each ends in
+``make formal`` runs the seven jobs below and passes only when each ends in
 PASS and its model still holds every named property. ``make formal-cases``
 runs the bad inputs, each of which must fail with a counterexample from reset
 on the property it plants. The output is in ``build/formal``.
@@ -120,6 +120,11 @@ Job                    Model                   Mode            Depth  Result    
                        builder
 ``release_reach``      Window, walker,         cover           24     both hit    4 s
                        builder
+``fix_window``         Window                  k-induction     4      PASS        0 s
+``fix_regs``           Register block, window  k-induction     4      PASS        0 s
+                       rule
+``fix_regs_reach``     Register block, window  cover           8      both hit    0 s
+                       rule
 =====================  ======================  ==============  =====  ==========  ======
 
 The induction step closes over two cycles in the walker proof and over
@@ -133,11 +138,46 @@ Bad input                                   Planted fault                       
 Walker proof without the send rule          A send pop with ``bd_room`` low                  ``branch_not_covered_walker_88``, step 3
 ``formal_walker_state_code.patch``          The report state steps to the fourth code        ``branch_not_covered_walker_135``, step 6
 ``formal_window_send_without_room.patch``   The window sends without ``builder_pop_ok``      ``walker_send_pop_room``, step 13
+Register proof without the window rule      A pop planned while a change is pending          ``regs_apply_as_2_0``, step 1
+``formal_window_plan_in_hold.patch``        ``eligible`` without ``!frame_size_hold``        ``window_no_plan_in_hold``, step 1
 ==========================================  ===============================================  ==========================================
 
 The patches are in ``tests/cases`` and are applied to a copy of the RTL under
 ``build/formal/cases``. With the window patch, the testbench's workload run
 also stops on the send rule's assertion.
+
+The 2.1 fix outside a cfg reset
+-------------------------------
+
+Release 2.1 changed one term of the register block: the frame size is
+applied, and the pending flag cleared in a cfg reset, only at an edge where
+``list_free = list_idle && !pop_plan`` holds, where 2.0 took ``list_idle``
+alone. The new term is meant to act only in a cfg reset. Outside one, a
+pending change holds every pop, so ``pop_plan`` is low whenever the apply
+could be taken, and the register block behaves as 2.0's did.
+
+Two proofs in ``formal/fhs_fix.sby`` state this. ``fix_window`` proves on
+``fhs_window`` that no pop is planned while ``frame_size_hold`` is high
+(``window_no_plan_in_hold``). It holds in every state, reset included,
+because ``eligible`` carries ``!frame_size_hold``. ``fix_regs`` takes that
+rule as an assumption (``regs_window_rule``) and proves on ``fhs_regs``
+that, in every cycle out of reset, ``frame_size_apply`` equals 2.0's
+``list_idle && frame_size_pending && !divide_busy``
+(``regs_apply_as_2_0``). The RTL's own assertion, that no pop is planned
+while a change is pending, is proven in the same run. Out of reset the
+pending flag's next value depends only on the apply and on the host's
+writes, so with equal apply every register of the block takes 2.0's next
+value, and this is the only place where the two releases' RTL differ. The
+clock-gate cells are left open and their registers cut, as above, which
+only adds behaviour.
+
+``schio_fhs`` joins the two units by the nets ``pop_plan`` and
+``frame_size_hold`` and nothing else, so the rule proven on the window is
+the one assumed by the register block. Both values are compared at the
+same ``cfg_clk`` edge, which is also a ``core_clk`` edge. The cover run
+``fix_regs_reach`` shows that the rule leaves the case of interest open: a
+pop planned from idle out of reset (``regs_pop_from_idle``), and a cfg reset
+at such a pop, where the apply differs from 2.0's (``regs_reset_at_pop``).
 
 Coverage exclusions
 -------------------

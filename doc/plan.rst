@@ -2135,7 +2135,9 @@ once it has left.
 Outside a cfg reset the new term changes nothing. A pending change raises
 ``frame_size_hold``, which holds every pop plan low in the core from the edge
 that sets the flag, so ``pop_plan`` is low whenever the apply could act. The
-RTL asserts this at every ``cfg_clk`` edge out of reset, in every bench run.
+RTL asserts this at every ``cfg_clk`` edge out of reset, in every bench run,
+and ``make formal`` proves it, with the apply equal to 2.0's in every cycle
+out of reset (Schio-FHS formal proofs, The 2.1 fix outside a cfg reset).
 ``make lockstep`` runs the 2.0 and 2.1 RTL side by side on the twelve bench
 runs of release 2.0 and compares every output at every edge.
 

@@ -1,4 +1,4 @@
-# Formal proofs of the walker's unreachable branches, in SymbiYosys
+# Formal proofs of the walker's unreachable branches and of the 2.1 fix, in SymbiYosys
 
 FORMAL_DIR := build/formal
 FORMAL_CASES := $(FORMAL_DIR)/cases
@@ -8,6 +8,9 @@ FORMAL_SBY = timeout $(FORMAL_TIMEOUT) sby -f
 FORMAL_PROPERTIES := branch_not_covered_walker_88 branch_not_covered_walker_97 branch_not_covered_walker_135 \
   branch_not_covered_walker_166 walker_head_pending_low walker_send_pop_room start_in_reset
 FORMAL_COVERS := walker_sends_list walker_reports_drops
+FIX_WINDOW_PROPERTIES := window_no_plan_in_hold
+FIX_REGS_PROPERTIES := regs_apply_as_2_0 regs_window_rule
+FIX_REGS_COVERS := regs_pop_from_idle regs_reset_at_pop
 
 .PHONY: formal formal-cases
 
@@ -48,15 +51,21 @@ formal:
 	$(call formal-run,.,formal/fhs_walker.sby,reach,$(FORMAL_DIR)/walker_reach,$(FORMAL_COVERS))
 	$(call formal-run,.,formal/fhs_release.sby,prove,$(FORMAL_DIR)/release_prove,$(FORMAL_PROPERTIES))
 	$(call formal-run,.,formal/fhs_release.sby,reach,$(FORMAL_DIR)/release_reach,$(FORMAL_COVERS))
+	$(call formal-run,.,formal/fhs_fix.sby,window,$(FORMAL_DIR)/fix_window,$(FIX_WINDOW_PROPERTIES))
+	$(call formal-run,.,formal/fhs_fix.sby,regs,$(FORMAL_DIR)/fix_regs,$(FIX_REGS_PROPERTIES))
+	$(call formal-run,.,formal/fhs_fix.sby,regs_reach,$(FORMAL_DIR)/fix_regs_reach,$(FIX_REGS_COVERS))
 
 # Bad inputs: the walker proof without its rule, and copies of the RTL with a planted fault
 formal-cases:
 	$(call formal-case,.,formal/fhs_walker.sby,no_rule,$(FORMAL_DIR)/walker_no_rule,branch_not_covered_walker_88)
 	@rm -rf $(FORMAL_CASES)
-	@for name in state_code send_without_room; do \
+	$(call formal-case,.,formal/fhs_fix.sby,regs_no_rule,$(FORMAL_DIR)/fix_regs_no_rule,regs_apply_as_2_0)
+	@for name in state_code send_without_room plan_in_hold; do \
 	  mkdir -p $(FORMAL_CASES)/$$name && cp -r rtl formal $(FORMAL_CASES)/$$name || exit 1; \
 	done
 	patch -s -d $(FORMAL_CASES)/state_code -p1 < tests/cases/formal_walker_state_code.patch
 	$(call formal-case,$(FORMAL_CASES)/state_code,formal/fhs_walker.sby,prove,walker_prove,branch_not_covered_walker_135)
 	patch -s -d $(FORMAL_CASES)/send_without_room -p1 < tests/cases/formal_window_send_without_room.patch
 	$(call formal-case,$(FORMAL_CASES)/send_without_room,formal/fhs_release.sby,prove,release_prove,walker_send_pop_room)
+	patch -s -d $(FORMAL_CASES)/plan_in_hold -p1 < tests/cases/formal_window_plan_in_hold.patch
+	$(call formal-case,$(FORMAL_CASES)/plan_in_hold,formal/fhs_fix.sby,window,fix_window,window_no_plan_in_hold)

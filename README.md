@@ -68,7 +68,7 @@ their records (`runs/r25_release_1_0.rst`, `runs/r29_release_1_1.rst`,
 | DRC, LVS, routing | clean | 0 sign-off DRC markers judged in the release draw and in four further draws that together check every window a rerouted net crosses (DRC coverage below); LVS, routing and electrical clean (worst slew 0.2497 ns against 0.32 ns at SS) | sign-off |
 | Paced MAC rate, workload run | 99.0 to 100.5 Gb/s | 100.23 Gb/s | sign-off bench |
 | Pop to first MAC beat | <= 7 cycles | every list in the twelve own bench runs, worst 7 over 2,955 lists; the RTL assertion `pop_to_first_beat` in every sign-off run | RTL assertion, own bench runs |
-| Same ports as release 2.0, cycle for cycle, but for a cfg reset at a pop | equal | equal in all twelve bench runs of release 2.0 (`make lockstep`) | own lockstep runs |
+| Same ports as release 2.0, cycle for cycle, but for a cfg reset at a pop | equal | equal in all twelve bench runs of release 2.0 (`make lockstep`); the register block's apply proven equal to 2.0's in every cycle out of reset (`make formal`, `fix_regs`) | own lockstep runs, own proof |
 | Cells | about 50,000 (limit 100,000) | 47,984 synthesized (sign-off's count; 2.0: 48,144), 58,278 placed, 552 of them spare, 550 still free | sign-off size |
 | Power, workload at SS | at most 41.2 mW (release 2.0 goal) | 34.5 mW (27.2 mW memories), as 2.0 | sign-off power and goals |
 | Memory clocks gated | each pin only in cycles of its enable | every pin's edges equal its enable's duty | own power check |
@@ -95,7 +95,8 @@ level needs, with the hand-off views, the pin skew limits and what changed
 in 2.1 and 2.0, in `doc/integration.rst`. The fix and its metal-only form
 are described in the plan (Schio-FHS plan, Release 2.1: cfg reset at a
 pop), and the review of the change in the review table (rows Q1 to Q7). The formal proofs behind the coverage
-exclusions are described in `doc/formal.rst`.
+exclusions, and the proof that the fix's term acts only in a cfg reset, are
+described in `doc/formal.rst`.
 
 ### The metal-only ECO
 
@@ -279,11 +280,6 @@ Nothing is pending. These gaps remain and are written down where they apply:
   the registers' 2.0 logic after the new gate. A later change on this path
   may need a registered form of the term, which is an RTL change. The same
   path sets the SS pin skew limit for an early `cfg_clk` at 61.2 ps.
-- **The term's effect outside a cfg reset rests on an assertion.** The fix
-  changes nothing while a change is pending outside a reset because
-  `frame_size_hold` holds every pop plan low; the RTL asserts it at every
-  `cfg_clk` edge in every bench run, and `make lockstep` finds 2.1 equal to
-  2.0 in all twelve of 2.0's runs. No proof was written (review row Q4).
 - **The ECO patch is written, not derived.** `eco/patch_2_1.tcl` names the
   2.0 netlist's nets and gates; no tool derived it from the RTL. It checks
   that each load is where it expects, and the proofs of sign-off's `equiv`
@@ -351,7 +347,7 @@ around a pop with its mutant case (`make cfg-reset-pop-check
 cfg-reset-pop-check-cases`), the comparison with
 release 2.0 and its planted differences (`make lockstep lockstep-cases`),
 the bad inputs of the timing model comparison and the power checks, the
-formal proofs behind the coverage exclusions with their bad inputs, the
+formal proofs behind the coverage exclusions and of the 2.1 fix with their bad inputs, the
 flow through placement (which stops on an illegal cell or macro and on an
 unconnected supply pin), equivalence of the placed netlist with the RTL,
 sign-off's early check of the placed layout, the floorplan, spare cell and
@@ -505,7 +501,7 @@ turn a passing item into a failing one. The patches are in
 | `constraints/` | SDC for the `func` and `shift` modes and for the flow |
 | `flow/` | Floorplan, pin table, power grid, scan, spare cells, clock tree, routing, ECO and hand-off scripts |
 | `checks/` | The project's own checks of what sign-off does not measure, and the lockstep testbench |
-| `formal/` | Formal proofs of the branches that coverage excludes |
+| `formal/` | Formal proofs of the branches that coverage excludes and of the 2.1 fix outside a cfg reset |
 | `releases/` | Patches and file lists that rebuild releases 1.0, 1.1 and 2.0 from this checkout |
 | `signoff/` | Sign-off configuration, faults, locked limits and the pending list |
 | `doc/` | Plan, interface, review table, integration notes, formal proofs, skew schedule |
