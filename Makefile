@@ -214,7 +214,46 @@ drc-windows-cases:
 	  || { echo "FAIL  the missing net failed for another reason"; cat build/drc_cases/missing.log; exit 1; }
 	@echo "PASS  a rerouted net that the DEF lacks is rejected"
 
-# The block against release 1.1, cycle for cycle in every bench run, with the simulator's command lines in
+# Static drop with the supplies fed at bump sites that the top might use, in place of sign-off's feed along
+# every M9 strap: each rail's bumps PITCH um apart, over pads PAD um wide (0: one point on the nearest strap).
+# These are figures for the top level, not a target, and a run without a drop figure for each rail fails.
+IR_FEEDS ?= 50:16 50:0 100:16
+IR_FEED_DIR := build/ir_feed
+
+.PHONY: ir-feed ir-feed-cases
+
+# The runs go side by side, on 4 threads each.
+ir-feed: eco-final
+	mkdir -p $(IR_FEED_DIR)
+	folders=; \
+	for feed in $(IR_FEEDS); do \
+	  pitch=$${feed%%:*}; pad=$${feed#*:}; name=bumps_$${pitch}_$${pad}; \
+	  python3 flow/ir_feed.py config $(ECO_FINAL_DEF) $(SIGNOFF_CONFIG) --die 228.96 114.48 --pitch $$pitch --pad $$pad \
+	    > $(IR_FEED_DIR)/$$name.toml || exit 1; \
+	  signoff run $(IR_FEED_DIR)/$$name.toml -j 4 --only power,ir --out build/signoff/ir_$$name \
+	    > build/signoff/ir_$$name.log 2>&1 & \
+	  folders="$$folders build/signoff/ir_$$name"; \
+	done; \
+	wait; \
+	for folder in $$folders; do tail -n 1 $$folder.log; done; \
+	python3 flow/ir_feed.py report $$folders > $(IR_FEED_DIR)/drops.txt; status=$$?; \
+	cat $(IR_FEED_DIR)/drops.txt; exit $$status
+
+# A report with one rail's drop missing, and a DEF without M9 straps, must stop the script
+ir-feed-cases:
+	mkdir -p $(IR_FEED_DIR)
+	@if python3 flow/ir_feed.py report tests/cases/ir_feed_no_drop > $(IR_FEED_DIR)/no_drop.log 2>&1; then \
+	  echo "FAIL  a report without the VSS drop was passed"; exit 1; fi
+	@grep -q "^FAIL  tests/cases/ir_feed_no_drop/report.json: no drop figure for VSS$$" $(IR_FEED_DIR)/no_drop.log \
+	  || { echo "FAIL  the report failed for another reason"; cat $(IR_FEED_DIR)/no_drop.log; exit 1; }
+	@echo "PASS  a report without the VSS drop is rejected"
+	@if python3 flow/ir_feed.py config tests/cases/net_windows_case.def $(SIGNOFF_CONFIG) --die 10 10 --pitch 5 --pad 1 \
+	  > $(IR_FEED_DIR)/no_straps.log 2>&1; then echo "FAIL  a DEF without M9 straps was passed"; exit 1; fi
+	@grep -q "^FAIL  tests/cases/net_windows_case.def: no M9 strap of VDD$$" $(IR_FEED_DIR)/no_straps.log \
+	  || { echo "FAIL  the DEF failed for another reason"; cat $(IR_FEED_DIR)/no_straps.log; exit 1; }
+	@echo "PASS  a DEF without M9 straps is rejected"
+
+# The block against release 2.0, cycle for cycle in every bench run, with the simulator's command lines in
 # tools/lockstep.mk
 include tools/lockstep.mk
 include checks/lockstep.mk
@@ -231,7 +270,7 @@ lock:
 
 # Continuous integration: sign-off of the lock, design, bench, coverage and mutants, the own bench runs that
 # read the pops, the cfg reset sweep around a pop with its bad input, the comparison with release 2.0 and its planted differences, the formal proofs with their
-# bad inputs, the bad inputs of the model comparison and the power breakdown, the flow through placement
+# bad inputs, the bad inputs of the model comparison, the power breakdown and the drop figures, the flow through placement
 # with its legality and supply checks, equivalence of the placed netlist, early sign-off of the placed
 # layout, the floorplan and scan targets, and the quick checks of releases 1.0, 1.1 and 2.0
 CI_DIR := build/ci
@@ -240,7 +279,7 @@ CI_DIR := build/ci
 ci:
 	mkdir -p $(CI_DIR)
 	signoff run $(SIGNOFF_CONFIG) -j 8 --only lock,design,bench,coverage,mutants --out $(CI_DIR)/signoff
-	$(MAKE) bench-check model-changes-cases power-breakdown-cases power-gate-check-cases drc-windows-cases
+	$(MAKE) bench-check model-changes-cases power-breakdown-cases power-gate-check-cases drc-windows-cases ir-feed-cases
 	$(MAKE) cfg-reset-pop-check cfg-reset-pop-check-cases
 	$(MAKE) lockstep lockstep-cases
 	$(MAKE) formal formal-cases

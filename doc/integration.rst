@@ -366,6 +366,41 @@ for an idle edge, so on silicon the saving would be a small part of this
 figure (Schio-FHS plan, Release 2.0: power). The figure also holds for this
 workload only: a traffic mix that accesses the memories more often draws
 more, up to release 1.1's figure with every memory accessed in every cycle.
+Release 2.1 draws the same 34.501 mW and drops 1.24% on VDD and 1.26% on
+VSS (release run 39).
+
+Feeding the straps
+~~~~~~~~~~~~~~~~~~
+
+Sign-off feeds each rail along the whole length of its M9 straps, as if
+the top's grid joined them everywhere. With bumps the current enters the
+straps at a few points, and the block's own drop then depends on the bump
+pitch and on how many straps each bump reaches. ``make ir-feed`` runs
+sign-off's power and drop checks on the 2.1 layout with the supplies fed
+only at assumed bump sites (``flow/ir_feed.py``). Each rail's bumps lie on a
+square grid, centred on the die, with the VSS grid offset by half a pitch
+in both directions. A 16 um pad feeds every strap of its rail that it
+covers (one or two, since a rail's straps are 10.8 um apart) at its centre
+line and at its two edges, and a point feed joins only the nearest strap of
+its rail at the bump's centre.
+
+==========================  ==============  ==============  ==============
+Feed, each rail             Bumps VDD/VSS   Drop VDD        Drop VSS
+==========================  ==============  ==============  ==============
+Along every strap           (sign-off)      1.24%           1.26%
+50 um pitch, 16 um pads     15 / 8          1.70%           1.81%
+50 um pitch, point feeds    15 / 8          2.14%           3.76%
+100 um pitch, 16 um pads    6 / 2           3.11%           2.86%
+==========================  ==============  ==============  ==============
+
+The worst point is the header memory (161.6, 86.7 um) in every case, since
+its 2 mW leave through the straps above it. The drop therefore stays within
+3% only with bumps about 50 um apart on each rail whose pads spread the
+current over the straps, or with a top grid that joins every strap. A
+single via stack per bump is not enough at that pitch. The top's own drop
+comes on top of these figures. The runs rest on the memories' stated power,
+so they are estimates like the rest, and the bump grid is an assumption,
+not the chip's plan.
 
 Memory macros
 -------------

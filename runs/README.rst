@@ -103,6 +103,8 @@ layout, and runs 38 and 39 are ``make release`` of commits af06a55 and
 40f88b5 from a clean clone, which rebuilt release 2.0 and run 36's DEF
 exactly; their slacks are sign-off's, and their times count everything
 from synthesis to the model comparison (run 38 stopped at the hand-off
-step). The full sign-off of each release and the commit
+step). Run 40 lays nothing out: it is ``make ir-feed``, sign-off's power
+and drop checks on run 36's layout with the supplies fed at assumed bump
+sites. The full sign-off of each release and the commit
 it was run from are given in the README, with the figures in
 ``runs/signoff.csv``.

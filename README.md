@@ -64,7 +64,7 @@ their records (`runs/r25_release_1_0.rst`, `runs/r29_release_1_1.rst`,
 | Cells, places, fill, ports, pins, pin order, outline of 2.0 | unchanged (metal-only ECO) | 0 changes of each against 2.0's rebuilt final DEF: 0 cells added, removed, resized or moved, 6 nets rerouted | sign-off frozen (base layers) |
 | Signal layers | M1 to M7 | met | sign-off routing |
 | Routing | clean | 0 router violations | sign-off routing |
-| Static IR drop at SS | <= 3% per rail | 1.26% (7.96 mV) | sign-off ir |
+| Static IR drop at SS | <= 3% per rail | 1.26% (7.96 mV), fed along every M9 strap; 1.81% with bumps 50 um apart on each rail and 16 um pads, 3.76% with one point feed a bump (run 40, `make ir-feed`) | sign-off ir |
 | DRC, LVS, routing | clean | 0 sign-off DRC markers judged in the release draw and in four further draws that together check every window a rerouted net crosses (DRC coverage below); LVS, routing and electrical clean (worst slew 0.2497 ns against 0.32 ns at SS) | sign-off |
 | Paced MAC rate, workload run | 99.0 to 100.5 Gb/s | 100.23 Gb/s | sign-off bench |
 | Pop to first MAC beat | <= 7 cycles | every list in the twelve own bench runs, worst 7 over 2,955 lists; the RTL assertion `pop_to_first_beat` in every sign-off run | RTL assertion, own bench runs |
@@ -288,6 +288,13 @@ Nothing is pending. These gaps remain and are written down where they apply:
   reset around 16 drops too, but `air_clk` sets when a drop is decided, so
   a drop claimed at the reset's first edge itself is reached at some seeds
   only (not at seed 23 run alone). The run notes it and does not fail.
+- **IR drop depends on the top's feed.** Sign-off feeds each rail along
+  every M9 strap and reads 1.26%. Fed only at assumed bumps (run 40, `make
+  ir-feed`, on the 2.1 layout), the block drops 1.81% with each rail's
+  bumps 50 um apart on 16 um pads, but 3.76% on VSS with one point feed a
+  bump and 3.11% on VDD at a 100 um pitch, each at the header memory. The
+  chip's bump plan is not known here, so these are conditions for the top
+  (integration notes, Feeding the straps), not a check of the block.
 - **List table read beside a write of the same word (review row P3).** Two
   lists share a list-table word, and a read of one half in the edge that
   writes the other half returns the old word in the model. The design
@@ -346,7 +353,7 @@ bench runs that read the pops (`make bench-check`), the cfg reset sweep
 around a pop with its mutant case (`make cfg-reset-pop-check
 cfg-reset-pop-check-cases`), the comparison with
 release 2.0 and its planted differences (`make lockstep lockstep-cases`),
-the bad inputs of the timing model comparison and the power checks, the
+the bad inputs of the timing model comparison, the power checks and the drop figures of `make ir-feed`, the
 formal proofs behind the coverage exclusions and of the 2.1 fix with their bad inputs, the
 flow through placement (which stops on an illegal cell or macro and on an
 unconnected supply pin), equivalence of the placed netlist with the RTL,
@@ -378,7 +385,7 @@ minutes on 8 threads (run 39). Other targets:
 place`, `make route`, `make gds` (a new layout of the RTL, which no
 release uses), `make equiv`,
 `make own-checks`, `make own-checks-cases`, `make formal-cases`,
-`make pin-skew`, `make power-breakdown`, `make bench-run`,
+`make pin-skew`, `make power-breakdown`, `make ir-feed`, `make bench-run`,
 `make bench-seeds`, `make bench-cases`, `make memory-read-check`,
 `make memory-gating-compare`, `make layout-picture`, `make handoff`,
 `make handoff-check`, `make handoff-check-cases` and the release targets
