@@ -257,6 +257,7 @@ on 4 threads gave the released DEFs again, with other work on the machine:
 |---|---|---|
 | `make gds-2.0` (7432d6c) | DEF 4099fd5f, the released one; the copy's netlist equals 2.0's synthesis, and its GDS has the content of run 35's (KLayout's layout comparison) | 407 s |
 | `make gds-1.1` (7432d6c) | 1.0 start 40aaef7d and 1.1 DEF f01bb2f2, the released ones | 527 s |
+| `make gds-1.1`, then `make gds-2.0`, in a clean clone of c19888b | 1.0 start 40aaef7d, 1.1 DEF f01bb2f2 and 2.0 DEF 4099fd5f, the released ones | 495 s and 348 s |
 | `make handoff-2.0` (77f4b73) | slack 42 of 42 items passed (setup +254.5 ps, hold +12.6 ps); four models of 3,047 tables each, byte for byte those of release run 35 | 815 s, 666 s of it sign-off |
 | `make ci-2.0 RELEASE_CI_JOBS=4` (77f4b73) | design 14 of 14 and bench 17 of 17 items passed | 163 s |
 | `make model-changes` (5b2b766), with `HANDOFF_LAYOUT` and `HANDOFF_SIGNOFF` naming the 2.0 copy's layout and slack run | the checkout's four models against 2.0's: 3,047 tables each, 0 moved by 1.0 ps or more | 639 s, with `handoff-2.0` again |
@@ -360,7 +361,9 @@ unconnected supply pin), equivalence of the placed netlist with the RTL,
 sign-off's early check of the placed layout, the floorplan, spare cell and
 scan check with its bad inputs, and the design and bench checks of
 releases 1.0, 1.1 and 2.0 in their rebuilt copies. It passed with an empty
-HOME in a clean clone of commit 6b02e60 in 19 minutes (1,127 s). A run on
+HOME in a clean clone of commit 6b02e60 in 19 minutes (1,127 s), and in a
+clean clone of c19888b in 24 minutes (1,467 s), with the rebuilds of
+releases 1.1 and 2.0 running beside it. A run on
 1e70017 before it failed at the lockstep's copy of release 2.0, since that
 commit had changed `tools/README.rst` without new release patches. CI does
 not lay out release 2.0, so the ECO and its bad patches
