@@ -31,7 +31,7 @@ $(HANDOFF_SOURCES): handoff-sources-force
 handoff-sources-force:
 
 HANDOFF_MODES := func shift
-HANDOFF_CORNERS := ss ff
+HANDOFF_CORNERS := ss tt ff
 HANDOFF_SETS := $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(mode)_$(corner)))
 
 HANDOFF_VIEWS := $(addprefix $(HANDOFF_DIR)/schio_fhs,.gds .def .v .spef .lef _pins.csv) \
@@ -71,14 +71,19 @@ HANDOFF_FILES := $(HANDOFF_WORK)/flow_files.sh
 $(HANDOFF_FILES): flow/config.mk
 	@test -d "$(FLOW_HOME)/platforms/asap7" || { echo "FLOW_HOME must name the flow folder of OpenROAD-flow-scripts"; exit 1; }
 	@mkdir -p $(@D)
-	$(PNR_MAKE) print-SLOW_LIB_FILES print-FAST_LIB_FILES print-TECH_LEF print-SC_LEF print-ADDITIONAL_LEFS \
-	  | sed -n "s/^\([A-Z_]*\): *\(.*\)/\1='\2'/p" > $@.new
-	test $$(grep -c "='[^']" $@.new) -eq 5 || { cat $@.new; rm -f $@.new; exit 1; }
+	$(PNR_MAKE) print-SLOW_LIB_FILES print-FAST_LIB_FILES print-TC_NLDM_LIB_FILES print-ADDITIONAL_LIBS print-TECH_LEF \
+	  print-SC_LEF print-ADDITIONAL_LEFS | sed -n "s/^\([A-Z_]*\): *\(.*\)/\1='\2'/p" > $@.new
+	test $$(grep -c "='[^']" $@.new) -eq 7 || { cat $@.new; rm -f $@.new; exit 1; }
+	echo 'TYPICAL_LIB_FILES="$$TC_NLDM_LIB_FILES $$ADDITIONAL_LIBS"' >> $@.new
 	mv $@.new $@
 
+# The flow lays out at the slow and fast corners only, so the typical list is the kit's typical cells and the
+# memories' views
 handoff_libraries_ss := SLOW_LIB_FILES
+handoff_libraries_tt := TYPICAL_LIB_FILES
 handoff_libraries_ff := FAST_LIB_FILES
 handoff_signoff_corner_ss := SS
+handoff_signoff_corner_tt := TT
 handoff_signoff_corner_ff := FF
 
 # Libraries for OpenROAD, with run-time copies of the sequential cells whose open clock gates pass the clock
@@ -208,6 +213,7 @@ handoff-check-cases:
 	$(call handoff-lef-case,handoff_lef_pin_covered.sed,lef_covered.log,^FAIL  LEF pin access,^      covered: mac_tvalid \(M5\)$$)
 	$(call handoff-lef-case,handoff_lef_pin_crowded.sed,lef_crowded.log,^FAIL  LEF pin access,^      closer than the clearance: axil_awaddr\[2\] \(M4\)$$)
 	$(call check-case,HANDOFF_FUNC_FF_LIB=$(HANDOFF_DIR)/schio_fhs_func_ss.lib $(HANDOFF_CHECK),$(HANDOFF_CASES)/corner.log,^FAIL  func FF clock-to-output,^      not below: )
+	$(call check-case,HANDOFF_SHIFT_TT_LIB=$(HANDOFF_DIR)/schio_fhs_shift_ss.lib $(HANDOFF_CHECK),$(HANDOFF_CASES)/corner_tt.log,^FAIL  shift TT clock-to-output is below SS,^      not below: )
 	head -c 200000 $(HANDOFF_DIR)/schio_fhs_func_ff.lib > $(HANDOFF_CASE_CUT)
 	$(call check-case,HANDOFF_FUNC_FF_LIB=$(HANDOFF_CASE_CUT) $(HANDOFF_CHECK),$(HANDOFF_CASES)/cut.log,^FAIL  could not read the views: .*schio_fhs_func_ff.lib)
 	sed -f tests/cases/handoff_sdc_sources_helper.sed $(HANDOFF_DIR)/schio_fhs_func_ss.sdc > $(HANDOFF_CASES)/sources_helper.sdc
