@@ -11,9 +11,10 @@ SIGNOFF_CONFIG := signoff/schio_fhs.toml
 SIGNOFF_DIR := build/signoff/schio_fhs-2.1
 
 # The layout of release 2.1 is the ECO's, on the 2.0 layout that make gds-2.0 rebuilds. The own checks and the
-# hand-off views read it.
+# hand-off views read it, the views with the sign-off run of make signoff.
 CHECKS_RESULTS = $(ECO_RESULTS)
 HANDOFF_LAYOUT = $(ECO_RESULTS)
+HANDOFF_SIGNOFF = $(SIGNOFF_DIR)
 LAYOUT_PICTURE_LAYOUT = eco-gds
 LAYOUT_PICTURE_DEF = $(ECO_FINAL_DEF)
 

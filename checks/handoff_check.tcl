@@ -307,7 +307,7 @@ proc run {} {
   set spef [view HANDOFF_SPEF schio_fhs.spef]
   set lef [view HANDOFF_LEF schio_fhs.lef]
   set pin_table [view HANDOFF_PINS schio_fhs_pins.csv]
-  set views {func_ss func_ff shift_ss shift_ff}
+  set views {func_ss func_tt func_ff shift_ss shift_tt shift_ff}
   set libraries [dict create]
   set constraints [dict create]
   set slack_files [dict create]
@@ -512,13 +512,14 @@ proc run {} {
   }
 
   # Clock-to-output, which tells the corners apart
+  set corners {ss tt ff}
   foreach mode {func shift} {
     set compared 0
-    set slower {}
+    set slower {tt {} ff {}}
     dict for {pin_name direction} $signals {
       if {$direction ne "output"} continue
       set delays {}
-      foreach corner {ss ff} {
+      foreach corner $corners {
         foreach clock {core_clk cfg_clk air_clk} {
           set found [arcs [dict get $models ${mode}_$corner] $pin_name rising_edge $clock]
           if {[llength $found]} break
@@ -527,17 +528,23 @@ proc run {} {
         dict set delays $corner [tcl::mathfunc::max {*}[lmap arc $found { lindex $arc 3 }]]
         dict set delays ${corner}_first [tcl::mathfunc::min {*}[lmap arc $found { lindex $arc 2 }]]
       }
-      if {[dict size $delays] < 4} continue
+      if {[dict size $delays] < 6} continue
       incr compared
-      if {[dict get $delays ff_first] >= [dict get $delays ss_first]} { lappend slower $pin_name }
+      foreach faster {tt ff} slower_corner {ss tt} {
+        if {[dict get $delays ${faster}_first] >= [dict get $delays ${slower_corner}_first]} { dict lappend slower $faster $pin_name }
+      }
       if {$pin_name eq "mac_tvalid"} {
-        puts "INFO  $mode mac_tvalid clock-to-output: SS [dict get $delays ss_first] ps, FF [dict get $delays ff_first] ps\
-          (fastest clock slew, least load), SS [dict get $delays ss] ps, FF [dict get $delays ff] ps (largest in the tables)"
+        puts "INFO  $mode mac_tvalid clock-to-output: SS [dict get $delays ss_first] ps, TT [dict get $delays tt_first] ps,\
+          FF [dict get $delays ff_first] ps (fastest clock slew, least load), SS [dict get $delays ss] ps,\
+          TT [dict get $delays tt] ps, FF [dict get $delays ff] ps (largest in the tables)"
       }
     }
-    check {$compared > 0 && ![llength $slower]} \
-      "$mode FF clock-to-output is below SS on all $compared outputs with a clock arc in both models"
-    if {[llength $slower]} { puts "      not below: [lrange $slower 0 9]" }
+    foreach faster {FF TT} slower_corner {TT SS} {
+      set pins [dict get $slower [string tolower $faster]]
+      check {$compared > 0 && ![llength $pins]} \
+        "$mode $faster clock-to-output is below $slower_corner on all $compared outputs with a clock arc in all three models"
+      if {[llength $pins]} { puts "      not below: [lrange $pins 0 9]" }
+    }
   }
 }
 

@@ -463,8 +463,8 @@ checks them. The target takes the layout as it stands and never runs the
 layout itself, so ``make signoff`` must have finished first.
 ``HANDOFF_LAYOUT`` and ``HANDOFF_SIGNOFF`` can name saved copies of the
 layout's results and of the sign-off run instead of
-``build/pnr/results/asap7/schio_fhs/base`` and
-``build/signoff/schio_fhs-2.0``. The constraint files and the check stop
+``build/pnr/results/asap7/schio_fhs/eco_2_1`` and
+``build/signoff/schio_fhs-2.1``. The constraint files and the check stop
 unless that sign-off run judged exactly the DEF of that layout. ``make
 release`` writes the views of the checkout's layout into
 ``build/handoff``, and those of release 2.0, whose models it compares them
@@ -486,8 +486,11 @@ SPEF       The flow's extracted parasitics, for both corners      ``schio_fhs.sp
 Pin table  Port, edge, layer and position of each pin             ``schio_fhs_pins.csv``
 =========  =====================================================  ============================
 
-The modes are ``func`` and ``shift``, the corners ``ss`` (0.63 V, 100 C) and
-``ff`` (0.77 V), so there are four models and four constraint files. The
+The modes are ``func`` and ``shift``, the corners ``ss`` (0.63 V, 100 C),
+``tt`` (0.70 V, 25 C) and ``ff`` (0.77 V, 0 C), so there are six models and
+six constraint files. The TT views are new since release 2.1's hand-off,
+which had the SS and FF views only, and no earlier release has them to
+compare with. The
 GDS, DEF, netlist and SPEF are copies of the layout's final results. The
 netlist holds every logic cell and scan flop but none of the taps, filler
 and decap cells, which stand in the DEF and GDS only, so it can be
@@ -504,8 +507,10 @@ block was closed against.
 Mode   Corner  Model                       Constraints                 Cell libraries
 =====  ======  ==========================  ==========================  ======================
 func   SS      ``schio_fhs_func_ss.lib``   ``schio_fhs_func_ss.sdc``   ASAP7 SS, 0.63 V
+func   TT      ``schio_fhs_func_tt.lib``   ``schio_fhs_func_tt.sdc``   ASAP7 TT, 0.70 V
 func   FF      ``schio_fhs_func_ff.lib``   ``schio_fhs_func_ff.sdc``   ASAP7 FF, 0.77 V
 shift  SS      ``schio_fhs_shift_ss.lib``  ``schio_fhs_shift_ss.sdc``  ASAP7 SS, 0.63 V
+shift  TT      ``schio_fhs_shift_tt.lib``  ``schio_fhs_shift_tt.sdc``  ASAP7 TT, 0.70 V
 shift  FF      ``schio_fhs_shift_ff.lib``  ``schio_fhs_shift_ff.sdc``  ASAP7 FF, 0.77 V
 =====  ======  ==========================  ==========================  ======================
 
@@ -661,7 +666,6 @@ Limits of the views
   measured with sign-off's extraction, while the SPEF view is the flow's
   own, so timing the block with the SPEF view does not give sign-off's
   slacks. The check times the files with sign-off's extraction only.
-- There are no views at TT, which sign-off also judges.
 - OpenSTA passes no clock edge through a clock gate whose test enable is
   held at 1 while the gate's clock arcs carry their ``when`` condition, as
   the kit's libraries have them. In ``shift`` the registers behind the

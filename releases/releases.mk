@@ -102,6 +102,9 @@ ci-2.0: release-tree-2.0
 # timing run of its own layout, and the tables of each model counted by comparing it with itself. The
 # 1.1 copy keeps its hand-off work apart from the 1.0 layout's.
 RELEASE_HANDOFFS := 1.1 2.0
+
+# Releases 1.1 and 2.0 wrote views at SS and FF only
+RELEASE_HANDOFF_SETS := func_ss func_ff shift_ss shift_ff
 RELEASE_WORK_1.1 := build/eco/handoff_work
 RELEASE_WORK_2.0 := build/handoff_work_2_0
 
@@ -116,10 +119,10 @@ $(addprefix handoff-,$(RELEASE_HANDOFFS)): handoff-%: gds-%
 	  --out $(call release_signoff,$*) > $(CURDIR)/$(RELEASE_DIR)/$*/slack.log 2>&1; tail -n 1 $(CURDIR)/$(RELEASE_DIR)/$*/slack.log
 	test -s $(call release_tree,$*)/$(call release_signoff,$*)/parasitics/SS.spef
 	$(MAKE) -C $(call release_tree,$*) --no-print-directory \
-	  $(foreach set,$(HANDOFF_SETS),$(call release_handoff,$*)/schio_fhs_$(set).lib) \
+	  $(foreach set,$(RELEASE_HANDOFF_SETS),$(call release_handoff,$*)/schio_fhs_$(set).lib) \
 	  HANDOFF_LAYOUT=$(RELEASE_DEF_$*:%/6_final.def=%) HANDOFF_SIGNOFF=$(call release_signoff,$*) \
 	  HANDOFF_DIR=$(call release_handoff,$*) HANDOFF_WORK=$(RELEASE_WORK_$*)
-	@for set in $(HANDOFF_SETS); do \
+	@for set in $(RELEASE_HANDOFF_SETS); do \
 	  model=$(call release_tree,$*)/$(call release_handoff,$*)/schio_fhs_$$set.lib; \
 	  python3 flow/handoff_model_diff.py $$model $$model $(MODEL_THRESHOLD_PS) > $(RELEASE_DIR)/$*/tables_$$set.txt || exit 1; \
 	  echo "$* $$set: $$(head -n 1 $(RELEASE_DIR)/$*/tables_$$set.txt)"; \
@@ -140,11 +143,12 @@ model-changes-1.1: MODEL_CHANGES := $(HANDOFF_DIR)/model_changes_1_1
 $(addprefix model-changes-,$(RELEASE_HANDOFFS)): model-changes-%: handoff-%
 	$(MAKE) --no-print-directory $(foreach set,$(HANDOFF_SETS),$(HANDOFF_DIR)/schio_fhs_$(set).lib)
 	mkdir -p $(MODEL_CHANGES)
-	@for set in $(HANDOFF_SETS); do \
+	@for set in $(RELEASE_HANDOFF_SETS); do \
 	  python3 flow/handoff_model_diff.py $(call release_tree,$*)/$(call release_handoff,$*)/schio_fhs_$$set.lib \
 	    $(HANDOFF_DIR)/schio_fhs_$$set.lib $(MODEL_THRESHOLD_PS) > $(MODEL_CHANGES)/$$set.txt || exit 1; \
 	  echo "$$set: $$(head -n 1 $(MODEL_CHANGES)/$$set.txt)"; \
 	done
+	@echo "$(filter-out $(RELEASE_HANDOFF_SETS),$(HANDOFF_SETS)): new, release $* has no such view to compare with"
 
 # Bad inputs of the model comparison: a move of the first of two timing groups must be reported,
 # and a table outside any pin must stop it
