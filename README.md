@@ -257,6 +257,7 @@ on 4 threads gave the released DEFs again, with other work on the machine:
 |---|---|---|
 | `make gds-2.0` (7432d6c) | DEF 4099fd5f, the released one; the copy's netlist equals 2.0's synthesis, and its GDS has the content of run 35's (KLayout's layout comparison) | 407 s |
 | `make gds-1.1` (7432d6c) | 1.0 start 40aaef7d and 1.1 DEF f01bb2f2, the released ones | 527 s |
+| `make model-changes` (52fd191), on run 39's sign-off of the same layout | the four SS and FF models against 2.0's: 6 (SS) and 4 (FF) tables moved by 1.0 ps or more in each mode, as in run 39; the TT models named new, since 2.0 has none | 14 min, with `handoff-2.0` again |
 | `make gds-1.1`, then `make gds-2.0`, in a clean clone of c19888b | 1.0 start 40aaef7d, 1.1 DEF f01bb2f2 and 2.0 DEF 4099fd5f, the released ones | 495 s and 348 s |
 | `make handoff-2.0` (77f4b73) | slack 42 of 42 items passed (setup +254.5 ps, hold +12.6 ps); four models of 3,047 tables each, byte for byte those of release run 35 | 815 s, 666 s of it sign-off |
 | `make ci-2.0 RELEASE_CI_JOBS=4` (77f4b73) | design 14 of 14 and bench 17 of 17 items passed | 163 s |
