@@ -62,6 +62,7 @@ Run  Stage reached           Setup SS / FF ps   Hold SS / FF ps    Overflow  DRC
 37   2.1 record              +38.7 / +425.3     +32.2 / +12.6      -         0    8,234      42:45    ``r36_release_2_1.rst``
 38   2.1 release, clean      +38.7 / +425.3     +32.2 / +12.6      -         0    8,234      58:37    ``r36_release_2_1.rst``
 39   2.1 release, clean      +38.7 / +425.3     +32.2 / +12.6      -         0    8,234      73:00    ``r36_release_2_1.rst``
+41   2.1 release, clean      +38.7 / +425.3     +32.2 / +12.6      -         0    8,234      72:38    ``r41_release_views.rst``
 ===  ======================  =================  =================  ========  ===  =========  =======  ==========================
 
 Runs 1 and 2 list their area from the design area that the flow reports,
@@ -105,6 +106,8 @@ exactly; their slacks are sign-off's, and their times count everything
 from synthesis to the model comparison (run 38 stopped at the hand-off
 step). Run 40 lays nothing out: it is ``make ir-feed``, sign-off's power
 and drop checks on run 36's layout with the supplies fed at assumed bump
-sites. The full sign-off of each release and the commit
+sites. Run 41 is ``make release`` of 67a1726 from a clean clone, after the
+TT views were added, and repeats run 39's figures. The full sign-off of each
+release and the commit
 it was run from are given in the README, with the figures in
 ``runs/signoff.csv``.

@@ -29,8 +29,12 @@ added, removed, resized or moved. Release 2.0 gated each memory's clock by
 its enable, and 2.1 keeps its 34.5 mW on the workload at SS. The release
 run is recorded in `runs/r36_release_2_1.rst` (run 38 of commit af06a55
 signed off but stopped in its hand-off step; run 39 is the rerun), with an
-excerpt of run 39's sign-off in `runs/signoff_excerpt.txt`. The list of
-pending items (`signoff/pending`) is empty.
+excerpt of run 39's sign-off in `runs/signoff_excerpt.txt`. After the
+release the hand-off gained views at TT, and `make release` of commit
+67a1726 from a clean clone (run 41, `runs/r41_release_views.rst`) gave
+SIGNOFF PASS again with 117 of sign-off's 118 figures as in run 39 (all but
+the simulation time) and the hand-off check passed on all six views. The
+list of pending items (`signoff/pending`) is empty.
 
 ## Targets and results
 
@@ -79,7 +83,7 @@ their records (`runs/r25_release_1_0.rst`, `runs/r29_release_1_1.rst`,
 | Scan shift through 8 chains | intact | passes (six chains of 1,809 flops, 535 and 78), also with the 51 hold-cut capture points held unknown | own scan check |
 | No control output unknown after reset | none | passes on the RTL and the final netlist | own reset check |
 | core_clk / cfg_clk pin skew the top may allow | none | cfg_clk at most 25.1 ps later or 37.4 ps earlier (FF), as 2.0; at SS at most 61.2 ps earlier (2.0: 81.7), set by the new path | own pin skew check |
-| Hand-off views | stand alone, consistent | pass (run 39): 4 constraint files, every endpoint within 0.0016 ps of sign-off, 4 models of the same 3,047 tables as 2.0's (6 at SS and 4 at FF moved by 1 ps or more, all on `axil_rdata[0]`, at most 2.4 ps), LEF and pin table byte for byte 2.0's. Since the release the hand-off also writes TT views of both modes: on run 39's sign-off they pass the same check, every endpoint within 0.0014 ps, with clock-to-output falling from SS to TT to FF on all 228 clocked outputs, and the SS and FF models equal run 39's byte for byte | own hand-off check |
+| Hand-off views | stand alone, consistent | pass (run 39): 4 constraint files, every endpoint within 0.0016 ps of sign-off, 4 models of the same 3,047 tables as 2.0's (6 at SS and 4 at FF moved by 1 ps or more, all on `axil_rdata[0]`, at most 2.4 ps), LEF and pin table byte for byte 2.0's. Since the release the hand-off also writes TT views of both modes: on run 39's sign-off and in release run 41 they pass the same check, every endpoint within 0.0014 ps, with clock-to-output falling from SS to TT to FF on all 228 clocked outputs, and the SS and FF models equal run 39's byte for byte | own hand-off check |
 
 The skew schedule, with the paths each offset serves and the hold-buffer
 area, is in `doc/skew_schedule.rst`, generated in release run 39 from the
