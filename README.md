@@ -367,7 +367,8 @@ scan check with its bad inputs, and the design and bench checks of
 releases 1.0, 1.1 and 2.0 in their rebuilt copies. It passed with an empty
 HOME in a clean clone of commit 6b02e60 in 19 minutes (1,127 s), and in a
 clean clone of c19888b in 24 minutes (1,467 s), with the rebuilds of
-releases 1.1 and 2.0 running beside it. A run on
+releases 1.1 and 2.0 running beside it, and in a clean clone of 67a1726,
+after the TT views, in 22 minutes (1,300 s). A run on
 1e70017 before it failed at the lockstep's copy of release 2.0, since that
 commit had changed `tools/README.rst` without new release patches. CI does
 not lay out release 2.0, so the ECO and its bad patches
