@@ -8,15 +8,14 @@ RTL_FILES := rtl/fhs_pkg.sv $(sort $(filter-out rtl/fhs_pkg.sv,$(wildcard rtl/*.
 MEMORIES := fakeram_256x128 fakeregfile_128x64 fakeram7_128x64 fakeram7_64x28
 
 SIGNOFF_CONFIG := signoff/schio_fhs.toml
-SIGNOFF_DIR := build/signoff/schio_fhs-2.1
+SIGNOFF_DIR := build/signoff/schio_fhs-3.0
 
-# The layout of release 2.1 is the ECO's, on the 2.0 layout that make gds-2.0 rebuilds. The own checks and the
-# hand-off views read it, the views with the sign-off run of make signoff.
-CHECKS_RESULTS = $(ECO_RESULTS)
-HANDOFF_LAYOUT = $(ECO_RESULTS)
+# Release 3.0 is a new layout of the 2.1 netlist on a smaller outline. The own checks and the hand-off views
+# read the flow's results, the views with the sign-off run of make signoff.
 HANDOFF_SIGNOFF = $(SIGNOFF_DIR)
-LAYOUT_PICTURE_LAYOUT = eco-gds
-LAYOUT_PICTURE_DEF = $(ECO_FINAL_DEF)
+
+# The die, as flow/config.mk sets it, for the scripts that cut it into sign-off's DRC windows
+DIE_SIZE := $(shell sed -n 's/^export DIE_AREA *= *0 0 \([0-9.]*\) \([0-9.]*\).*/\1 \2/p' flow/config.mk)
 
 .PHONY: synth equiv early lock floorplan place
 
@@ -27,10 +26,6 @@ synth: $(SYNTH_NETLIST)
 
 # Floorplan and placement, whose rules stand in tools/layout.mk
 include tools/layout.mk
-
-# Release 2.1: the metal-only ECO on the spare cells of the 2.0 layout, whose rules stand in
-# tools/spare_eco.mk. The hand-off views and the own checks read its results.
-include tools/spare_eco.mk
 
 # Hand-off views of the final layout, whose rules stand in tools/handoff.mk
 include tools/handoff.mk
@@ -45,47 +40,9 @@ include formal/formal.mk
 BENCH_DIR := build/bench
 include tools/bench.mk
 
-# Releases 1.0, 1.1 and 2.0, rebuilt in patched copies of this checkout
+# Releases 1.0 to 2.1, rebuilt in patched copies of this checkout
 include releases/releases.mk
 
-
-# Release 2.1 to GDS from a clean checkout: the 2.1 netlist, release 2.0 rebuilt to its released DEF, then
-# the ECO on it to its own GDS
-.PHONY: gds-2.1
-gds-2.1: synth gds-2.0
-	$(MAKE) eco-gds
-
-# The nets that the ECO routed again, highlighted over the layout around them
-ECO_PICTURE ?= doc/eco_2_1.png
-
-.PHONY: eco-picture
-eco-picture: eco-final
-	QT_QPA_PLATFORM=offscreen LAYOUT_DEF=$(abspath $(ECO_FINAL_DEF)) ECO_SPARE_REPORT=$(abspath $(ECO_REPORTS))/6_1_eco_spares.rpt \
-	  ECO_PICTURE=$(abspath $(ECO_PICTURE)) PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 \
-	  $(OPENROAD) -gui -no_init flow/eco_picture.tcl > $(PNR_DIR)/eco_picture.log 2>&1; status=$$?; \
-	  grep -E "^(PASS|FAIL)" $(PNR_DIR)/eco_picture.log; \
-	  if [ $$status -ne 0 ] || ! grep -q "^PASS" $(PNR_DIR)/eco_picture.log; then tail -n 20 $(PNR_DIR)/eco_picture.log; exit 1; fi
-
-# Bad patches: each must stop the ECO with its message, run in the variant eco_case on the same start,
-# and a run that writes 6_1_fill.odb fails the target
-ECO_CASES := tests/cases/eco_patch_load_elsewhere.tcl:FLW-1107 tests/cases/eco_patch_not_pop_plan.tcl:FLW-1104 \
-  tests/cases/eco_patch_no_spare_left.tcl:FLW-1105
-ECO_CASE_RESULTS := $(PNR_DIR)/results/asap7/schio_fhs/eco_case
-ECO_CASE_LOGS := $(PNR_DIR)/logs/asap7/schio_fhs/eco_case
-
-.PHONY: eco-layout-cases
-eco-layout-cases: eco-layout
-	@for case in $(ECO_CASES); do \
-	  file=$${case%%:*}; line=$${case##*:}; \
-	  rm -rf $(ECO_CASE_RESULTS) $(ECO_CASE_LOGS); mkdir -p $(ECO_CASE_RESULTS); \
-	  cp $(ECO_RESULTS)/6_0_start.odb $(ECO_RESULTS)/6_0_start.sdc $(ECO_CASE_RESULTS)/; \
-	  $(ECO_MAKE) FLOW_VARIANT=eco_case ECO_PATCH=$(CURDIR)/$$file \
-	    run RUN_SCRIPT=$(CURDIR)/eco/spare_eco.tcl RUN_LOG_NAME_STEM=6_1_eco > /dev/null; \
-	  if [ -f $(ECO_CASE_RESULTS)/6_1_fill.odb ]; then echo "$$file: passed, but must fail"; exit 1; fi; \
-	  if ! grep -q "$$line" $(ECO_CASE_LOGS)/6_1_eco.log; then \
-	    echo "$$file: failed without $$line"; tail -n 5 $(ECO_CASE_LOGS)/6_1_eco.log; exit 1; fi; \
-	  echo "$$file: rejected as it must be"; grep -E "$$line" $(ECO_CASE_LOGS)/6_1_eco.log; \
-	done
 
 # Power by class, memory and register group, from the power report of a sign-off run
 POWER_SIGNOFF ?= $(SIGNOFF_DIR)
@@ -145,7 +102,7 @@ power-gate-check-cases:
 # release run's draw and these cover together. Sign-off cuts the die into 23 by 12 windows (its 276) and
 # checks 56 of them in a run; a window file that maps to no window stops the count.
 DRC_SEEDS ?= 22 6 16 2 11 14 15 20 4 27
-DRC_WINDOWS = python3 checks/drc_windows.py 228.96 114.48 23 12
+DRC_WINDOWS = python3 checks/drc_windows.py $(DIE_SIZE) $(DRC_GRID)
 
 .PHONY: drc-seeds drc-windows drc-windows-cases
 
@@ -161,33 +118,6 @@ drc-seeds:
 
 drc-windows:
 	$(DRC_WINDOWS) $(SIGNOFF_DIR)/drc $(foreach seed,$(DRC_SEEDS),build/signoff/drc_seed$(seed)/drc)
-
-# The windows that the nets rerouted by the ECO cross, from its final DEF and spare report. The release run's
-# draw and the draws of ECO_DRC_SEEDS, each in a folder of its own, must check every one of them.
-ECO_DRC_SEEDS ?= 38 42 44 46
-ECO_WINDOWS := build/eco_windows/windows.txt
-NET_WINDOWS = python3 checks/net_windows.py $(ECO_FINAL_DEF) 228.96 114.48 23 12
-
-.PHONY: eco-windows drc-eco-seeds drc-eco-windows
-
-eco-windows: eco-final
-	mkdir -p $(dir $(ECO_WINDOWS))
-	$(NET_WINDOWS) $(ECO_REPORTS)/6_1_eco_spares.rpt > $(ECO_WINDOWS) || { cat $(ECO_WINDOWS); exit 1; }
-	cat $(ECO_WINDOWS)
-
-drc-eco-seeds:
-	status=0; \
-	for seed in $(ECO_DRC_SEEDS); do \
-	  signoff run $(SIGNOFF_CONFIG) -j 4 --only drc --seed $$seed --out build/signoff/drc_eco_seed$$seed \
-	    > build/signoff/drc_eco_seed$$seed.log 2>&1 || status=1; \
-	  tail -n 1 build/signoff/drc_eco_seed$$seed.log; \
-	done; \
-	$(MAKE) --no-print-directory drc-eco-windows || status=1; \
-	exit $$status
-
-drc-eco-windows: eco-windows
-	python3 checks/drc_windows.py --need $(ECO_WINDOWS) 228.96 114.48 23 12 \
-	  $(SIGNOFF_DIR)/drc $(foreach seed,$(ECO_DRC_SEEDS),build/signoff/drc_eco_seed$(seed)/drc)
 
 # A folder with no window files must stop the count, as must a needed window that no run checked and a
 # rerouted net that the DEF lacks
@@ -224,12 +154,12 @@ IR_FEED_DIR := build/ir_feed
 .PHONY: ir-feed ir-feed-cases
 
 # The runs go side by side, on 4 threads each.
-ir-feed: eco-final
+ir-feed: final
 	mkdir -p $(IR_FEED_DIR)
 	folders=; \
 	for feed in $(IR_FEEDS); do \
 	  pitch=$${feed%%:*}; pad=$${feed#*:}; name=bumps_$${pitch}_$${pad}; \
-	  python3 flow/ir_feed.py config $(ECO_FINAL_DEF) $(SIGNOFF_CONFIG) --die 228.96 114.48 --pitch $$pitch --pad $$pad \
+	  python3 flow/ir_feed.py config $(PNR_FINAL_DEF) $(SIGNOFF_CONFIG) --die $(DIE_SIZE) --pitch $$pitch --pad $$pad \
 	    > $(IR_FEED_DIR)/$$name.toml || exit 1; \
 	  signoff run $(IR_FEED_DIR)/$$name.toml -j 4 --only power,ir --out build/signoff/ir_$$name \
 	    > build/signoff/ir_$$name.log 2>&1 & \
@@ -288,7 +218,7 @@ ci:
 	$(MAKE) equiv EQUIV_NETLIST=$(PNR_RESULTS)/3_place.v
 	signoff run $(SIGNOFF_CONFIG) -j 8 --early $(PNR_PLACED_DEF) --out $(CI_DIR)/early
 	$(MAKE) layout-check layout-check-cases
-	$(MAKE) ci-1.0 ci-1.1 ci-2.0
+	$(MAKE) ci-1.0 ci-1.1 ci-2.0 ci-2.1
 
 # Full sign-off: release 2.0 rebuilt to GDS, which is also the start that the frozen check compares with, the
 # ECO on it to GDS, the sign-off command, the project's own checks on the layout, the formal proofs, the
@@ -300,15 +230,15 @@ OWN_CHECKS = PIN_SKEW_SPEF_SS=$(SIGNOFF_DIR)/parasitics/SS.spef PIN_SKEW_SPEF_FF
 
 .PHONY: signoff final-equiv
 
-final-equiv: eco-final
-	$(MAKE) equiv EQUIV_NETLIST=$(ECO_RESULTS)/6_final.v
+final-equiv: final
+	$(MAKE) equiv EQUIV_NETLIST=$(PNR_RESULTS)/6_final.v
 
 signoff:
-	$(MAKE) gds-2.1
+	$(MAKE) gds gds-2.1
 	status=0; \
 	signoff run $(SIGNOFF_CONFIG) -j 8 $(SIGNOFF_FLAGS) --out $(SIGNOFF_DIR) || status=1; \
 	$(MAKE) -k own-checks $(OWN_CHECKS) || status=1; \
-	$(MAKE) -k formal bench-check final-equiv power-gate-check eco-layout-cases POWER_SIGNOFF=$(SIGNOFF_DIR) || status=1; \
+	$(MAKE) -k formal bench-check final-equiv power-gate-check POWER_SIGNOFF=$(SIGNOFF_DIR) || status=1; \
 	exit $$status
 
 # Release: the full sign-off with the release bars, under which nothing may be open, then the hand-off

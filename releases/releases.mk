@@ -6,16 +6,18 @@
 # The copy then runs its own targets. A file whose content stays the same keeps its date, so that the
 # copy's flow redoes only what changed.
 RELEASE_DIR := build/releases
-RELEASES := 1.0 1.1 2.0
+RELEASES := 1.0 1.1 2.0 2.1
 
 # Final DEF of each release, as its release record gives it (runs/r25_release_1_0.rst,
-# runs/r29_release_1_1.rst and runs/r34_release_2_0.rst)
+# runs/r29_release_1_1.rst, runs/r34_release_2_0.rst and runs/r36_release_2_1.rst)
 RELEASE_DEF_1.0 := build/pnr/results/asap7/schio_fhs/base/6_final.def
 RELEASE_DEF_MD5_1.0 := 40aaef7d0e2c966969ab813cb26741aa
 RELEASE_DEF_1.1 := build/pnr/results/asap7/schio_fhs/eco_1_1/6_final.def
 RELEASE_DEF_MD5_1.1 := f01bb2f2be437d38f9c673f738858b77
 RELEASE_DEF_2.0 := build/pnr/results/asap7/schio_fhs/base/6_final.def
 RELEASE_DEF_MD5_2.0 := 4099fd5fd24627de561a80bd10fc0f66
+RELEASE_DEF_2.1 := build/pnr/results/asap7/schio_fhs/eco_2_1/6_final.def
+RELEASE_DEF_MD5_2.1 := eed9023aae45ff911da6ffe186e17e92
 
 # Threads of the layout, synthesis and slack runs in the copies, fixed so that a rebuild repeats. On 4
 # threads the copies gave the DEFs of 2.0, 1.1 and its 1.0 start that the releases made on 8.
@@ -64,6 +66,14 @@ gds-2.0: release-tree-2.0
 	$(MAKE) -C $(call release_tree,2.0) gds $(RELEASE_FLOW_THREADS)
 	@$(call release-def-check,2.0)
 
+# Release 2.1 is an ECO on the 2.0 layout, which its copy finds where its own gds-2.0 would build it. Its
+# own release targets can't run in the copy, so the link names this checkout's 2.0 copy.
+gds-2.1: release-tree-2.1 gds-2.0
+	mkdir -p $(call release_tree,2.1)/$(RELEASE_DIR)
+	ln -sfn $(CURDIR)/$(RELEASE_DIR)/2.0 $(call release_tree,2.1)/$(RELEASE_DIR)/2.0
+	$(MAKE) -C $(call release_tree,2.1) synth eco-gds $(RELEASE_FLOW_THREADS)
+	@$(call release-def-check,2.1)
+
 define release-def-check
 	echo "$(RELEASE_DEF_MD5_$(1))  $(RELEASE_DEF_$(1))" | (cd $(call release_tree,$(1)) && md5sum -c --status) \
 	  || { echo "FAIL  release $(1): the rebuilt DEF is not the released one"; exit 1; }; \
@@ -75,6 +85,7 @@ endef
 RELEASE_CONFIG_1.0 := signoff/schio_fhs.toml
 RELEASE_CONFIG_1.1 := signoff/schio_fhs_1_1.toml
 RELEASE_CONFIG_2.0 := signoff/schio_fhs.toml
+RELEASE_CONFIG_2.1 := signoff/schio_fhs.toml
 
 # The copy's target that patches the testbench into build/src, where the release has one
 RELEASE_BENCH_1.1 := eco-src
@@ -97,6 +108,10 @@ ci-2.0: release-tree-2.0
 	$(MAKE) -C $(call release_tree,2.0) $(RELEASE_BENCH_2.0)
 	cd $(call release_tree,2.0) && signoff run $(RELEASE_CONFIG_2.0) -j $(RELEASE_CI_JOBS) --only design,bench \
 	  --out build/ci/signoff_2_0
+
+ci-2.1: release-tree-2.1
+	cd $(call release_tree,2.1) && signoff run $(RELEASE_CONFIG_2.1) -j $(RELEASE_CI_JOBS) --only design,bench \
+	  --out build/ci/signoff_2_1
 
 # Hand-off timing models of a release, written in its copy from the parasitics and report of a sign-off
 # timing run of its own layout, and the tables of each model counted by comparing it with itself. The
