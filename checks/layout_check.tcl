@@ -16,6 +16,14 @@ proc um {value} {
   return [expr {$value / double([[ord::get_db_block] getDbUnitsPerMicron])}]
 }
 
+# A macro's top edge stands on the M4 pitch, so it may sit up to one pitch
+# below the core's north edge
+proc flush_north {box core} {
+  set pitch [expr {round(0.048 * [[ord::get_db_block] getDbUnitsPerMicron])}]
+  set gap [expr {[$core yMax] - [$box yMax]}]
+  return [expr {$gap >= 0 && $gap < $pitch}]
+}
+
 proc setting {name} {
   if {![regexp -line "^(?:override )?export $name\\s*\\??=\\s*(.*)$" $::config_text -> value]} {
     error "no $name in $::config_file"
@@ -108,7 +116,7 @@ if {[catch {
   lassign [setting MACRO_PLACE_HALO] halo_x halo_y
   check {$halo_x >= 1.0 && $halo_y >= 1.0} "macro keep-out of at least 1 um ($halo_x by $halo_y)"
 
-  # Floorplan: 2:1 outline, core for 53% utilization
+  # Floorplan: 2:1 outline of at most 22,279 um2, 63% utilization at the floorplan
   set block [read_layout $::env(LAYOUT_FLOORPLAN_DEF)]
   set die [$block getDieArea]
   set core [$block getCoreArea]
@@ -121,7 +129,7 @@ if {[catch {
   }
   set core_area [expr {[um [$core dx]] * [um [$core dy]]}]
   set utilization [expr {100.0 * $area / $core_area}]
-  check {abs($utilization - 53.0) <= 1.0} [format "floorplan utilization 53%% within 1 point (%.1f%% of %.0f um2)" $utilization $core_area]
+  check {abs($utilization - 63.0) <= 1.0} [format "floorplan utilization 63%% within 1 point (%.1f%% of %.0f um2)" $utilization $core_area]
 
   # Placed design
   set block [read_layout $::env(LAYOUT_DEF)]
@@ -130,6 +138,8 @@ if {[catch {
   }
   set core [$block getCoreArea]
   set die [$block getDieArea]
+  set die_area [expr {[um [$die dx]] * [um [$die dy]]}]
+  check {$die_area <= 22279.0} [format "die at most 22,279 um2 (%.0f um2)" $die_area]
   set m4_offset 0
   set m4_pitch 1
   foreach grid [$block getTrackGrids] {
@@ -176,12 +186,12 @@ if {[catch {
   foreach bank $banks {
     set box [$bank getBBox]
     lappend bank_boxes [list [expr {[um [$box xMin]] - $x0}] [expr {[um [$box xMax]] - $x0}]]
-    check {[$box yMax] == [$core yMax]} "[$bank getName] flush with the north edge of the core"
+    check {[flush_north $box $core]} "[$bank getName] flush with the north edge of the core"
   }
   if {[llength $banks] == 4} {
     set row_start [lindex $bank_boxes 0 0]
     set row_end [lindex $bank_boxes 3 1]
-    check {$row_start >= 45.0 && $row_end <= 153.0} [format "bank row between x = 48 and 150 um of the core (%.2f to %.2f)" $row_start $row_end]
+    check {$row_start >= 40.0 && $row_end <= 144.0} [format "bank row between x = 42.6 and 141.5 um of the core (%.2f to %.2f)" $row_start $row_end]
     foreach {left right} {0 1 2 3} {
       set width [expr {[lindex $bank_boxes $right 0] - [lindex $bank_boxes $left 1]}]
       check {$width >= 14.0 && $width <= 18.0} [format "channel between banks %d and %d about 16 um (%.2f)" $left $right $width]
@@ -193,7 +203,7 @@ if {[catch {
     if {[llength $insts] == 1 && [llength $banks] == 4} {
       set box [[lindex $insts 0] getBBox]
       if {$side eq "west"} {
-        set ok [expr {[$box xMax] <= [[[lindex $banks 0] getBBox] xMin] && [$box yMax] == [$core yMax]}]
+        set ok [expr {[$box xMax] <= [[[lindex $banks 0] getBBox] xMin] && [flush_north $box $core]}]
       } else {
         set ok [expr {[$box xMin] >= [[[lindex $banks 3] getBBox] xMax]}]
       }

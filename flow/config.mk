@@ -28,8 +28,8 @@ export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(MEMORY_LIBS)
 override export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4_*
 
 # Floorplan, derived in the layout section of tools/README.rst
-export DIE_AREA = 0 0 228.96 114.48
-export CORE_AREA = 4.32 2.16 224.64 112.32
+export DIE_AREA = 0 0 210.6 105.3
+export CORE_AREA = 4.32 2.16 206.28 103.14
 export FOOTPRINT_TCL = $(LAYOUT_DIR)/pins.tcl
 export PIN_TABLE = $(LAYOUT_DIR)/pins.csv
 export MACRO_PLACEMENT_TCL = $(LAYOUT_DIR)/macros.tcl
@@ -59,10 +59,10 @@ export POST_RESIZE_TCL = $(LAYOUT_DIR)/place_repair.tcl
 export POST_DETAIL_PLACE_TCL = $(LAYOUT_DIR)/place_write.tcl
 
 # Spare cells for metal-only changes, added once the cells have a global
-# place: one group at the centre of each tile of a 14 by 7 grid over the
+# place: one group at the centre of each tile of a 13 by 8 grid over the
 # core, where that point lies on a row. Every input is tied low.
 export POST_GLOBAL_PLACE_TCL = $(LAYOUT_DIR)/spares.tcl
-export SPARE_TILES = 14 7
+export SPARE_TILES = 13 8
 export SPARE_GROUP = NAND2x1_ASAP7_75t_R NOR2x1_ASAP7_75t_R AOI22x1_ASAP7_75t_R OAI22x1_ASAP7_75t_R INVx1_ASAP7_75t_R BUFx2_ASAP7_75t_R SDFHx1_ASAP7_75t_R SDFHx1_ASAP7_75t_R
 export SPARE_TIE_CELL = TIELOx1_ASAP7_75t_R L
 

@@ -407,6 +407,13 @@ proc hang_at_arrival {name iterms target {clock core_clk} {kind offset} {fast_ta
     }
   }
   if {![llength $options]} {
+    foreach candidate [dict get $::offset_candidates $clock] {
+      lassign $candidate net arrival source_x source_y
+      set distance [expr {(abs($source_x - $x) + abs($source_y - $y)) / double($dbu)}]
+      if {$arrival < $target - 15.0} {
+        utl::info FLW 958 [format "%s: %s at %.1f ps, %.1f um away." $name [$net getName] $arrival $distance]
+      }
+    }
     utl::error FLW 952 "No tree net of $clock brings $name near [format %.1f $target] ps."
   }
 

@@ -51,8 +51,12 @@ proc height_of {inst} {
 # Descriptor banks along the north edge, mirrored in pairs so that each
 # pair's pins face a 16 um channel for its address mux and data registers.
 # Banks 1 and 2 abut on their pinless edges.
+# The row starts 5.376 um (112 vertical tracks) west of where the larger
+# die had it, so each macro keeps its place against the M3 and M5 tracks. A
+# shift of 5.4 um left the list table's pins half a track off, and the
+# router could not reach them cleanly.
 set banks [macros_of fakeram_256x128 4]
-set bank_row_x 48.0
+set bank_row_x 42.624
 set channel 16.0
 set orientations {MY R0 MY R0}
 set halo [lindex $::env(MACRO_PLACE_HALO) 0]
@@ -73,7 +77,7 @@ place $list_mem [format %.3f $list_x] [on_m4_pitch [expr {$core_y1 - [height_of 
 # it, pins facing east towards the counter and builder logic
 set count_mem [lindex [macros_of fakeram7_128x64 1] 0]
 set header_mem [lindex [macros_of fakeram7_64x28 1] 0]
-set east_x [format %.3f [expr {$core_x0 + 150.0}]]
+set east_x [format %.3f [expr {$core_x0 + 144.624}]]
 set count_y [on_m4_pitch [expr {$core_y1 - [height_of $count_mem]}]]
 place $count_mem $east_x $count_y MY
 place $header_mem $east_x [on_m4_pitch [expr {$count_y - $halo - [height_of $header_mem]}]] MY

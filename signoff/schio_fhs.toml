@@ -1,5 +1,5 @@
 include = ["signoff/schio_fhs.limits.toml", "signoff/schio_fhs.faults.toml"]
-name = "schio_fhs-2.1"
+name = "schio_fhs-3.0"
 design = "design.json"
 
 # cfg_clk is core_clk divided by two outside the block, with rising edges aligned
@@ -7,21 +7,25 @@ related_clocks = [["core_clk", "cfg_clk"]]
 
 # A run can judge a saved copy of a layout with -D layout=FOLDER -D synth=FILE -D start=FILE
 [vars]
-layout = "build/pnr/results/asap7/schio_fhs/eco_2_1"
+layout = "build/pnr/results/asap7/schio_fhs/base"
 synth = "build/synth/schio_fhs.v"
-start = "build/releases/2.0/tree/build/pnr/results/asap7/schio_fhs/base/6_final.def"
+start = "build/releases/2.1/tree/build/pnr/results/asap7/schio_fhs/eco_2_1/6_final.def"
 
 [files]
 synth = "$synth"
 def = "$layout/6_final.def"
 gds = "$layout/6_final.gds"
 
-# Release 2.1 is a metal-only ECO on the spare cells of release 2.0: every cell of 2.0's final DEF, which
-# make gds-2.0 rebuilds, keeps its master and place, fill included, and the top level sees the same die,
-# ports, pin shapes and pin order
+# Release 3.0 is a new layout of release 2.1's netlist on a smaller die. The top level sees the same ports
+# on the same edges in the same order, against 2.1's final DEF, which make gds-2.1 rebuilds.
 [frozen]
 start = "$start"
-keep = ["base_layers", "ports", "pins", "pin_order", "outline"]
+keep = ["ports", "pin_order"]
+
+# Die of release 3.0: 15% below release 2.1's 26,211 um2, so that the top can place two instances
+[[goal]]
+figure = "die_area_um2"
+max = 22279
 
 # Workload power at the slow corner: release 2.0's goal, 20% below release 1.1's 51.5 mW (run 29)
 [[goal]]

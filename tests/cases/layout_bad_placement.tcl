@@ -1,4 +1,5 @@
-# Placed layout with a bank turned the wrong way, a cell in a keep-out and a chain across clocks
+# Placed layout on a larger die, with a bank turned the wrong way, another one row low, a cell in a keep-out
+# and a chain across clocks
 
 set banks {}
 foreach inst [$block getInsts] {
@@ -10,6 +11,14 @@ set bank1 [lindex [lsort -dictionary -index 0 $banks] 1 1]
 set bank0 [lindex [lsort -dictionary -index 0 $banks] 0 1]
 $bank1 setPlacementStatus PLACED
 $bank1 setOrient MY
+set bank3 [lindex [lsort -dictionary -index 0 $banks] 3 1]
+$bank3 setPlacementStatus PLACED
+lassign [$bank3 getLocation] bank3_x bank3_y
+$bank3 setLocation $bank3_x [expr {$bank3_y - 270}]
+
+set die [odb::Rect]
+$die init 0 0 228960 114480
+$block setDieArea $die
 
 foreach inst [$block getInsts] {
   if {[string match "NAND2*" [[$inst getMaster] getName]]} {
