@@ -634,8 +634,12 @@ Floorplan
 Outline
 ~~~~~~~
 
-The outline is 2:1, long along the south edge, and its core is sized for 53%
-utilization at the floorplan, counting the synthesized cells, taps and macros.
+The outline is 2:1, long along the south edge. Releases 1.0 to 2.1 sized its
+core for 53% utilization at the floorplan, counting the synthesized cells,
+taps and macros, as derived below. From release 3.0 the die must be at most
+22,279 um2, 15% below release 2.1's 26,211 um2, so that the NIC's next
+floorplan can place its two instances. That bound sets the outline, and the
+utilization follows from it (Release 3.0: area).
 
 =======================================  ====================  ==========
 Item                                     Arithmetic            um2
@@ -2198,3 +2202,189 @@ the apply to ``u_regs.cfg_prb_per_frame[3]``. Of its 1.13 ns, 0.34 ns lie in
 the registers' logic after the new gate and 0.06 ns in the long wire and the
 gate, so spares and rerouting cannot buy much back. Hold on it is +50.5 ps at
 FF (run 36).
+
+Release 3.0: area
+-----------------
+
+Release 3.0 is release 2.1's function, cycle for cycle, in a new layout on a
+die 15% smaller, with the same ports on the same edges in the same order. The
+RTL and the netlist are release 2.1's. Only the floorplan and the layout
+change.
+
+Where 2.1 leaves area
+~~~~~~~~~~~~~~~~~~~~~
+
+Release 2.1's die is 228.96 x 114.48 um (26,211 um2) and its core 220.32 x
+110.16 um (24,270 um2). At the end its standard cells take 8,234 um2 and the
+seven memories 6,348 um2, 60% of the core (sign-off's figures of release run
+39). Its layout picture shows two light regions. East of the counter memory
+the builder, walker and window fill a region 53.6 um wide at about 40%, and
+the north-west corner above the intake and beside the list memory is nearly
+empty. The bank row itself is dense and can't shrink, because each bank is
+84 um tall and the channels hold each pair's muxes and read registers.
+
+Outline
+~~~~~~~
+
+A 2:1 die of at most 22,279 um2 is at most 105.54 um tall. The rows are
+0.27 um, so we take 390 of them: the die is 210.6 x 105.3 um (22,176 um2,
+15.4% below 2.1). The margins stay at 4.32 um east and west and 2.16 um north
+and south, so the core is 201.96 x 100.98 um (3,740 sites by 374 rows,
+20,394 um2).
+
+=============================================  ==================  ==========
+Item                                           From                um2
+=============================================  ==================  ==========
+Memories                                       abstracts           6,348
+Keep-outs of 1.08 um round the memories        outline             about 1,000
+Synthesized cells (47,984)                     2.1 netlist         6,388
+Taps and end caps                              floorplan           97
+Scan flops, tree, hold and repair buffers      as 2.1 measured     about 1,650
+Spare cells and their ties                     552 + 69            94
+Standard cells at the end                                          about 8,230
+Core                                           201.96 x 100.98     20,394
+=============================================  ==================  ==========
+
+At the floorplan the memories, synthesized cells and taps fill 63% of the
+core (12,833 um2), against 53% in 2.1. At the end the cells and memories fill
+about 71%. The standard cells take about 63% of the 13,050 um2 that the
+memories and their keep-outs leave, against 53% in 2.1. The placer's target
+density stays at 0.60, which the south strip and the east region will exceed
+locally.
+
+Macros
+~~~~~~
+
+The data flow and the macro order are those of 2.1. Descriptors come in on
+the west part of the south edge, the intake and sorter fill the west region,
+the list table stands at the west end of the bank row, the four banks and
+their two channels fill the middle, and the counter and header memories stand
+at the east end beside the builder, whose ``pldat`` and ``mac`` pins lie on
+the east half of the south edge. The whole row moves 5.376 um west (112
+vertical tracks), which takes the area out of the east region, and the die
+is 9.18 um less tall, which takes it out of the south strip under the banks
+and the north-west corner.
+
+=================  =========  =========  ======  =================================
+Instance           x (um)     y (um)     Orient  Pins face
+=================  =========  =========  ======  =================================
+``u_list_mem``     37.504     69.504     R0      Intake, to the west
+``u_desc_bank0``   46.944     19.104     MY      Channel 1, to the east
+``u_desc_bank1``   79.664     19.104     R0      Channel 1, to the west
+``u_desc_bank2``   96.384     19.104     MY      Channel 2, to the east
+``u_desc_bank3``   129.104    19.104     R0      Channel 2, to the west
+``u_count_mem``    148.944    81.504     MY      Counters, to the east
+``u_header_mem``   148.944    74.400     MY      Builder, to the east
+=================  =========  =========  ======  =================================
+
+Coordinates are of the lower left corner in the die. Every macro's top edge
+stands on the 0.048 um M4 pitch, 0.036 um below the core's north edge, since
+103.14 um is not on that pitch. The shift is a whole number of M3 and M5
+tracks: a trial at 5.4 um put the list table's pins half a track off, and the
+router left 112 violations at them.
+
+The channels stay 16 um wide, so the next pointer's bank select and address
+reach banks 0 and 1 in channel 1 and banks 2 and 3 in channel 2 as in 2.1.
+The bank row spans x 46.9 to 145.8 um, and the routing street under it
+(2.16 um of soft blockage, y 15.66 to 17.82 um) is kept for the read data of
+banks 0 and 1.
+
+Regions
+~~~~~~~
+
+=================================  ========  ============================  =====
+Region                             Free um2  Units                         Fill
+=================================  ========  ============================  =====
+West, x 4.3 to 45.9                3,830     Intake, sorter, registers,    80%
+                                             air time (18,000 cells)
+Middle, channels and south strip   3,930     Descriptor store              35%
+                                             (8,000 cells)
+East, x 146.9 to 206.3             5,430     Builder, walker, window,      70%
+                                             counters (22,500 cells)
+=================================  ========  ============================  =====
+
+Each fill shares out the 8,230 um2 of standard cells by the region's part of
+the synthesized cells (Size). The west region is the fullest, so the intake
+and sorter will spill into the strip under bank 0 and into channel 1, as
+builder logic spills west under banks 2 and 3. The south strip is 15.9 um of
+rows under the banks (2.1: 25.1 um).
+
+Pins
+~~~~
+
+The south edge keeps its 410 pins on M5 and the west edge its 130 pins on M4,
+in the same order. The pitch stays 10 tracks (0.48 um) on the south edge and
+12 tracks (0.576 um) on the west. The gap between the south groups shrinks
+from 50 to 30 tracks (1.44 um), so that the south row spans 200.6 um and
+stays within the core's 202 um; with the old gaps it would run 0.8 um past
+each end of the core. The west row spans 81.2 um as before, centred on the
+shorter edge. Every pin moves, so the pin table is a new hand-off view.
+
+A south pin is reached on M5 from the rows above it. Under the banks the
+strip is 58 rows deep, and the ``pldat`` and ``mac`` pins (278 of them, x 80
+to 206 um) feed registers in that strip and in the east region. The pin row
+needs about one M5 track in ten, and M3 and M5 carry the strip's vertical
+wires.
+
+Power grid
+~~~~~~~~~~
+
+The grid is that of 2.1, with its straps counted from the core's corner, so
+the die has fewer of them: M5 and M6 pairs every 5.4 um and the M7 to M9
+mesh every 10.8 um. The row shift of 5.376 um moves the macros 0.024 um
+against the M5 straps, which keeps every strap where it was against each
+macro's pins. The header memory, which set 2.1's drop, sits at the same
+place against the mesh, so we expect a drop near 2.1's 1.26% with the feed
+along every M9 strap. Sign-off's drop check and ``make ir-feed`` judge it.
+
+Clock tree
+~~~~~~~~~~
+
+The clock ports stay on the west edge at the same height against the core.
+The east memories are 5.4 um closer and every flop at most 202 um away, so
+the insertion delay should fall by a few ps against 2.1's 297.8 ps at SS.
+The skew plan stays: the west memories 100 / 53 ps early at SS / FF, the east
+ones 75 / 32 ps, the insert-key registers 50 / 27 ps. The key registers now
+stand 42 to 55 um from the first two levels of the tree, the only nets early
+enough to feed them, so their feed may start up to 60 um away (40 um in
+2.1). Hold buffers should stay near 2.1's 3.5% of the cell area, since the
+offsets and the tree are the same.
+
+Spare cells
+~~~~~~~~~~~
+
+The 552 spares keep their masters and groups. On the new core the 14 by 7
+tiles of 2.1 would give only 58 groups, because the macros cover a larger
+part of it. A 13 by 8 grid of 15.54 by 12.62 um tiles gives 69 groups, none
+over a macro, and every point on a row stays within 30 um of a spare of each
+cell.
+
+Routing demand
+~~~~~~~~~~~~~~
+
+The wire length should stay near 2.1's 523 mm after global routing. The
+bank buses and the pins set it, and they don't get shorter, while the
+sorter's key fan-out and the builder's logic lose a few percent. The tracks
+fall with the area, by 16%, so the demand per gcell rises by about 15% and
+lands in the south strip under banks 1 to 3 and in the east region.
+
+What would show the plan fails
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The floorplan goes on to detailed routing only if, at placement and global
+routing:
+
+- global routing ends with no edge short of tracks and at most 50 tracks of
+  overflow, with none in the south strip under the banks,
+- placed slack at SS, with scan, clock gates, OCV and uncertainty, is at
+  least +100 ps,
+- the clock step brings every offset within 15 ps of its plan at SS and FF,
+  and hold repair after the tree keeps hold buffers under 5% of cell area,
+- the layout check passes (69 spare groups, pins and macros where planned).
+
+If global routing fails in the south strip, the bank row can't move north,
+since it is flush with the core's edge. The ``pldat`` input registers would
+then have to leave the strip for the east region, or the south pins would
+take 9-track steps with wider gaps between the groups. If the east region
+fails timing, the counter and header memories can move west into the gap
+of 3.12 um beside bank 3 and the builder gains that width.
