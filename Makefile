@@ -189,6 +189,9 @@ ir-feed-cases:
 include tools/lockstep.mk
 include checks/lockstep.mk
 
+# Area of this layout beside release 2.1's, by cell class, with the rules in checks/area.mk
+include checks/area.mk
+
 # Constraints and taps before routing, on the placed DEF that layout.mk names, else on the netlist
 EARLY_DESIGN ?= $(SYNTH_NETLIST)
 
