@@ -99,9 +99,11 @@ power-gate-check-cases:
 	@echo "PASS  the gated small run passes"
 
 # Further draws of sign-off's DRC on the final layout, each in a folder of its own, and the windows that the
-# release run's draw and these cover together. Sign-off cuts the die into 23 by 12 windows (its 276) and
-# checks 56 of them in a run; a window file that maps to no window stops the count.
+# release run's draw and these cover together. Sign-off cuts the die into windows of about 10 um (22 by 11,
+# 242 windows, on the 210.6 x 105.3 um die) and checks a fifth of them in a run; a window file that maps to
+# no window stops the count.
 DRC_SEEDS ?= 22 6 16 2 11 14 15 20 4 27
+DRC_GRID := $(shell echo $(DIE_SIZE) | awk '{ c = int($$1 / 10); r = int($$2 / 10); print c + ($$1 > c * 10), r + ($$2 > r * 10) }')
 DRC_WINDOWS = python3 checks/drc_windows.py $(DIE_SIZE) $(DRC_GRID)
 
 .PHONY: drc-seeds drc-windows drc-windows-cases
@@ -206,7 +208,7 @@ lock:
 # read the pops, the cfg reset sweep around a pop with its bad input, the comparison with release 2.0 and its planted differences, the formal proofs with their
 # bad inputs, the bad inputs of the model comparison, the power breakdown and the drop figures, the flow through placement
 # with its legality and supply checks, equivalence of the placed netlist, early sign-off of the placed
-# layout, the floorplan and scan targets, and the quick checks of releases 1.0, 1.1 and 2.0
+# layout, the floorplan and scan targets, and the quick checks of releases 1.0 to 2.1
 CI_DIR := build/ci
 
 .PHONY: ci
@@ -245,7 +247,7 @@ signoff:
 	exit $$status
 
 # Release: the full sign-off with the release bars, under which nothing may be open, then the hand-off
-# views, their check, and their timing models against those of release 2.0. Run it from a clean checkout.
+# views, their check, and their timing models against those of release 2.1. Run it from a clean checkout.
 .PHONY: release
 release:
 	status=0; \

@@ -20,7 +20,7 @@ RELEASE_DEF_2.1 := build/pnr/results/asap7/schio_fhs/eco_2_1/6_final.def
 RELEASE_DEF_MD5_2.1 := eed9023aae45ff911da6ffe186e17e92
 
 # Threads of the layout, synthesis and slack runs in the copies, fixed so that a rebuild repeats. On 4
-# threads the copies gave the DEFs of 2.0, 1.1 and its 1.0 start that the releases made on 8.
+# threads the copies gave the DEFs of 2.1, 2.0, 1.1 and its 1.0 start that the releases made on 8.
 RELEASE_THREADS := 4
 RELEASE_FLOW_THREADS := NUM_CORES=$(RELEASE_THREADS) SYNTH_THREADS=$(RELEASE_THREADS)
 
@@ -81,7 +81,8 @@ define release-def-check
 endef
 
 # Quick checks of each release's RTL and bench, by sign-off with its own configuration. The 2.0
-# configuration judges frozen against 1.1's rebuilt DEF, which these groups don't read.
+# configuration judges frozen against 1.1's rebuilt DEF and 2.1's against 2.0's, which these groups don't
+# read.
 RELEASE_CONFIG_1.0 := signoff/schio_fhs.toml
 RELEASE_CONFIG_1.1 := signoff/schio_fhs_1_1.toml
 RELEASE_CONFIG_2.0 := signoff/schio_fhs.toml
@@ -115,13 +116,14 @@ ci-2.1: release-tree-2.1
 
 # Hand-off timing models of a release, written in its copy from the parasitics and report of a sign-off
 # timing run of its own layout, and the tables of each model counted by comparing it with itself. The
-# 1.1 copy keeps its hand-off work apart from the 1.0 layout's.
-RELEASE_HANDOFFS := 1.1 2.0
+# 1.1 copy keeps its hand-off work apart from the 1.0 layout's. The layout of 1.1 and 2.1 is their ECO's.
+RELEASE_HANDOFFS := 1.1 2.0 2.1
 
-# Releases 1.1 and 2.0 wrote views at SS and FF only
+# Releases 1.1, 2.0 and 2.1 wrote views at SS and FF only
 RELEASE_HANDOFF_SETS := func_ss func_ff shift_ss shift_ff
 RELEASE_WORK_1.1 := build/eco/handoff_work
 RELEASE_WORK_2.0 := build/handoff_work_2_0
+RELEASE_WORK_2.1 := build/handoff_work_2_1
 
 release_signoff = build/signoff/schio_fhs-$(1)
 release_handoff = build/handoff_$(subst .,_,$(1))
@@ -143,17 +145,18 @@ $(addprefix handoff-,$(RELEASE_HANDOFFS)): handoff-%: gds-%
 	  echo "$* $$set: $$(head -n 1 $(RELEASE_DIR)/$*/tables_$$set.txt)"; \
 	done
 
-# Timing models of this hand-off against those of release 2.0, table by table, for the integration notes.
-# model-changes-1.1 compares them with release 1.1's instead.
+# Timing models of this hand-off against those of release 2.1, table by table, for the integration notes.
+# model-changes-1.1 and model-changes-2.0 compare them with release 1.1's and 2.0's instead.
 MODEL_CHANGES := $(HANDOFF_DIR)/model_changes
 MODEL_THRESHOLD_PS := 1.0
-MODEL_RELEASE := 2.0
+MODEL_RELEASE := 2.1
 
 .PHONY: model-changes $(addprefix model-changes-,$(RELEASE_HANDOFFS)) model-changes-cases
 
 model-changes: model-changes-$(MODEL_RELEASE)
 
 model-changes-1.1: MODEL_CHANGES := $(HANDOFF_DIR)/model_changes_1_1
+model-changes-2.0: MODEL_CHANGES := $(HANDOFF_DIR)/model_changes_2_0
 
 $(addprefix model-changes-,$(RELEASE_HANDOFFS)): model-changes-%: handoff-%
 	$(MAKE) --no-print-directory $(foreach set,$(HANDOFF_SETS),$(HANDOFF_DIR)/schio_fhs_$(set).lib)
