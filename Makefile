@@ -27,6 +27,9 @@ synth: $(SYNTH_NETLIST)
 # Floorplan and placement, whose rules stand in tools/layout.mk
 include tools/layout.mk
 
+# Picture of the global-routing congestion map, whose rules stand in tools/pictures.mk
+include tools/pictures.mk
+
 # Hand-off views of the final layout, whose rules stand in tools/handoff.mk
 include tools/handoff.mk
 
@@ -208,7 +211,8 @@ lock:
 # read the pops, the cfg reset sweep around a pop with its bad input, the comparison with release 2.0 and its planted differences, the formal proofs with their
 # bad inputs, the bad inputs of the model comparison, the power breakdown and the drop figures, the flow through placement
 # with its legality and supply checks, equivalence of the placed netlist, early sign-off of the placed
-# layout, the floorplan and scan targets, and the quick checks of releases 1.0 to 2.1
+# layout, the floorplan and scan targets, the area report's bad input, and the quick checks of releases 1.0
+# to 2.1
 CI_DIR := build/ci
 
 .PHONY: ci
@@ -223,10 +227,11 @@ ci:
 	$(MAKE) equiv EQUIV_NETLIST=$(PNR_RESULTS)/3_place.v
 	signoff run $(SIGNOFF_CONFIG) -j 8 --early $(PNR_PLACED_DEF) --out $(CI_DIR)/early
 	$(MAKE) layout-check layout-check-cases
+	$(MAKE) area-report-cases AREA_CASE_DEF=$(PNR_PLACED_DEF)
 	$(MAKE) ci-1.0 ci-1.1 ci-2.0 ci-2.1
 
-# Full sign-off: release 2.0 rebuilt to GDS, which is also the start that the frozen check compares with, the
-# ECO on it to GDS, the sign-off command, the project's own checks on the layout, the formal proofs, the
+# Full sign-off: the layout to GDS, release 2.1 rebuilt to its final DEF, which is the start that the frozen
+# check compares with, the sign-off command, the project's own checks on the layout, the formal proofs, the
 # bench runs that read the pops and the equivalence of the final netlist. All run even when one fails, and
 # the target fails if any does. The pin skew check reads the parasitics that sign-off extracted, so that its
 # limits are sign-off's.
@@ -247,11 +252,13 @@ signoff:
 	exit $$status
 
 # Release: the full sign-off with the release bars, under which nothing may be open, then the hand-off
-# views, their check, and their timing models against those of release 2.1. Run it from a clean checkout.
+# views, their check, their timing models against those of release 2.1, and the area by class beside 2.1's.
+# Run it from a clean checkout.
 .PHONY: release
 release:
 	status=0; \
 	$(MAKE) signoff SIGNOFF_FLAGS=--release || status=1; \
 	$(MAKE) handoff handoff-check HANDOFF_SIGNOFF=$(SIGNOFF_DIR) || status=1; \
 	$(MAKE) model-changes HANDOFF_SIGNOFF=$(SIGNOFF_DIR) || status=1; \
+	$(MAKE) area-report || status=1; \
 	exit $$status

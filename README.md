@@ -395,7 +395,8 @@ release uses), `make equiv`,
 `make own-checks`, `make own-checks-cases`, `make formal-cases`,
 `make pin-skew`, `make power-breakdown`, `make ir-feed`, `make bench-run`,
 `make bench-seeds`, `make bench-cases`, `make memory-read-check`,
-`make memory-gating-compare`, `make layout-picture`, `make handoff`,
+`make memory-gating-compare`, `make layout-picture`,
+`make congestion-picture`, `make handoff`,
 `make handoff-check`, `make handoff-check-cases` and the release targets
 above. The build folder `build/` may be a link to a cache folder, and
 every stage is rebuilt when the content of its inputs changes.
