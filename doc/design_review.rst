@@ -709,3 +709,195 @@ Each row was then taken up as its disposition says.
   drop claimed at the reset's first edge itself is reached at some seeds
   only, since ``air_clk`` sets when a drop is decided, and the run notes
   it rather than failing. ``cfg_reset_pop_tb`` still sends lists only.
+
+Release 3.0
+-----------
+
+Release 3.0 lays out release 2.1's netlist on a die 15% smaller, 210.6 by
+105.3 um, with the same ports on the same edges in the same order
+(Schio-FHS plan, Release 3.0: area). We read that section against the 2.1
+baseline in the plan's Floorplan, Power grid, Spare cells and Skew
+schedule sections, and the flow settings and hook scripts that carry it
+out. We looked for faults at the south pins and the strip under the
+banks, in the next-pointer loop and the sorter's key fan-out, in the skew
+schedule and hold at FF, in the drop at the header memory, in the spread
+of the spares and in what the top level receives. The first 3.0 layout
+(commit 5d1b2bb, in ``build/pnr``) was read from its databases, logs and
+reports, and compared with release 2.0's layout as ``make gds-2.0``
+rebuilds it, which stands on 2.1's floorplan. On copies of the 3.0
+results we ran the layout check, ``make clock-check``, ``skew-paths``,
+``cell-check`` and ``pin-skew``, OpenROAD timing of the bank-to-bank loop,
+the key fan-out and the ``cfg_clk`` to ``core_clk`` hold paths with the
+flow's SPEF at SS and FF, and Python measurements on the DEF files
+(placement density, track use per layer, strap positions, spare spread).
+Sign-off's run of the same layout (``build/signoff/l1``) was read, not
+repeated.
+
+Sign-off passes on this layout, with setup +205.7 ps at SS, hold +12.3 ps
+at FF, 34.5 mW of workload power, 1.31% of drop on VDD and DRC clean on
+the 49 windows it drew. The flow's own gates in the plan's What would show
+the plan fails also pass. The two serious findings are therefore not
+faults that sign-off reports. A1 is a clock limit that the NIC's top level
+must now meet, and A2 is DRC that no run has looked at, in the places this
+floorplan made tighter.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 37 8 28 22
+
+   * - ID
+     - Finding
+     - Severity
+     - Disposition
+     - Test or run
+   * - A1
+     - The clock pin skew that the top may leave between ``cfg_clk`` and
+       ``core_clk`` shrinks. At FF ``cfg_clk`` may now reach its pin at most
+       30.4 ps earlier than ``core_clk``, where release 2.1 allowed 37.4 ps
+       (Schio-FHS integration notes, Changes in release 2.1). The later limit
+       is 25.7 ps (2.1: 25.1), and at SS the limits are 74.6 ps later and 64.3
+       ps earlier. The earlier limit is set by hold from ``cfg_clk`` to
+       ``core_clk``, 27.2 ps at ``u_builder.u_merge.carry[16]`` from
+       ``u_regs.cfg_comp_hdr[0]``, and 48 of the 1,386 such endpoints have
+       less than 37.4 ps. For the top, the plan's Release 3.0 section covers
+       the outline and the pins, not the clock pins. A NIC tree balanced to
+       2.1's figure can bring ``cfg_clk`` up to 7 ps too early, and hold then
+       fails at FF in flat timing.
+     - serious
+     - Keep 2.1's limit in the block by repairing hold on the ``cfg_clk`` to
+       ``core_clk`` paths to about 40 ps in the ECO, which their setup can pay
+       for (633.8 ps at FF, and 168.3 ps at SS with ``cfg_clk`` 77.3 ps late).
+       Otherwise the integration notes and the NIC's clock constraints must
+       carry 30.4 ps before the top is timed again. ``make pin-skew`` reruns
+       on every later 3.0 layout.
+     - ``make pin-skew`` on the 3.0 final DEF and SPEF. OpenROAD hold at FF on
+       the same files for the endpoint count
+   * - A2
+     - DRC has been judged on a fifth of the die. Sign-off cuts the new die
+       into 22 by 11 windows of its 10 um grid (242) and ran the deck on 49.
+       Of the south pins, 27 have a supply strap pair on their M5 track and
+       are reached by a jog in the margin below the core. They lie in 18
+       windows of row 0, of which the draw checked 9. Under the bank row 4 of
+       11 windows of row 0 and 3 of 11 of row 1, which holds the street, were
+       checked, and none of the four top-row windows over banks 1 and 2, where
+       M6 is most used (A3). ``make drc-seeds`` and ``make drc-windows``
+       cannot add to this. ``DRC_GRID`` is set nowhere, so
+       ``checks/drc_windows.py`` gets the die size and then a folder where it
+       expects the column count, and ``DRC_SEEDS`` were chosen for 2.0's 23 by
+       12 windows.
+     - serious
+     - Set ``DRC_GRID`` to 22 11, or derive it from ``DIE_SIZE`` and the 10 um
+       window. Read the windows of further draws before their deck runs, as
+       for 2.1, and keep seeds that reach rows 0 and 1 under the banks and the
+       top row over banks 1 and 2. Run ``make drc-seeds`` and record the
+       coverage map before the release.
+     - Sign-off drc (run l1, its window files mapped at 22 by 11). ``make
+       drc-windows`` as committed
+   * - A3
+     - Routing demand did not land where the plan expects it. In track use of
+       signal wire per 5 um square of the final DEF, the strip under the banks
+       is near 2.0 (M4 41.9% against 39.4%, M6 34.4% against 31.0%), and the
+       west region rose most (M3 31.2% against 21.9%, M6 18.2% against 9.6%).
+       The street band under banks 1 and 2 carries M4 at 73% (2.0: 64%). M6
+       across banks 1 and 2 reaches 94% of its tracks in 2.5 um squares along
+       the die's north edge and just inside the bank row's south edge (2.0: at
+       most 89%). Global routing leaves 2.7% of the die above what detailed
+       routing can fill (2.0: 0.5%), tightest at bank 2's pins (110.6, 98.0 to
+       112.9, 100.3 um, 120%), and 532 mm of wire against the plan's 523. Its
+       final report has no overflow (7 tracks after the second extra pass),
+       and the router left no violation.
+     - minor
+     - Watch the M6 band over banks 1 and 2. A later change whose nets cross
+       it has few tracks left, so a metal-only ECO there should be routed
+       before it is committed. The plan's Routing demand should name the west
+       region and the M6 band.
+     - ``5_1_grt.log``. Review measurement of track use on both final DEFs.
+       Sign-off routing, 6 of 6
+   * - A4
+     - The tree meets its limits with less room than the plan says. The
+       insertion delay rose to 307.6 ps at SS (2.0: 297.9 ps), where the plan
+       expects a fall of a few ps, and six of the seven memory feeds take four
+       or five SLVT stages (2.0: two or three). After the ECO trim the header
+       memory stays 7.5 ps earlier than its FF plan (39.5 against 32 ps). The
+       insert-key feed starts at ``clknet_leaf_0_core_clk``, whose driver
+       stands 58.2 um from the feed's last buffer, 1.8 um inside
+       ``CLOCK_OFFSET_KEY_REACH``. The comment in ``cts.mk`` speaks of the
+       first two levels at 42 to 55 um, and Tools, Clock tree still gives 40
+       um. That net also clocks the sorter's entry gate, so the key paths keep
+       a long common path, and the 60 um reach is sound for timing (key
+       fan-out +245.0 ps at SS, hold +69.5 ps at FF).
+     - minor
+     - Watch. A placement that moves that driver 2 um further leaves no source
+       within reach, and the clock step stops with FLW-0952. Note the achieved
+       insertion and feed lengths in the plan, and bring the ``cts.mk``
+       comment and the README in line with the run.
+     - ``make clock-check`` (SS and FF pass). The clock step's feed lines in
+       ``4_1_cts.log``, ``6_clock.rpt``
+   * - A5
+     - The top's power hook-up changes more than the plan says. The M9 supply
+       pins keep 2.1's offsets and 10.8 um pitch, with 18 VDD straps (x =
+       12.42 + 10.8k um) and 19 VSS straps (x = 7.02 + 10.8k um) against 20
+       and 21. The width is 19.5 pitches (2.1: 21.2), so in two instances
+       abutted east to west the second's VSS straps fall on the first's VDD
+       positions. The bump figures of the integration notes (Feeding the
+       straps) are 2.1's, and ``make ir-feed`` has not run on 3.0. The
+       integration notes still describe release 2.1. The south pins moved by
+       7.7 to 10.6 um west and the west pins by 4.6 um south.
+     - minor
+     - The NIC's floorplan places the two instances on the 10.8 um grid (5.4
+       um apart) or feeds each from its own bumps. Run ``make ir-feed`` on the
+       release layout, and write Changes in release 3.0 in the integration
+       notes with the outline, the pin table, the strap counts, the bump
+       figures and the clock pin limits of A1.
+     - Review measurement of the M9 straps in both final DEFs. ``make
+       ir-feed`` (not run)
+
+These areas were measured and came out clean.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - Concern
+     - Run
+     - Result
+   * - South pins and the strip under the banks
+     - Layout check on ``3_place.def``. Review measurement of placement
+       density under the banks. Sign-off routing and slack
+     - All 410 south pins where the pin table puts them, on M5. The strip is
+       placed to 60.6% (2.0: 47.8%), at the placer's target, and cells cover
+       11% of the street. Port paths pass at every corner
+   * - Next-pointer loop and key fan-out
+     - OpenROAD on the final DEF with the flow's SPEF, SS and FF. ``make
+       skew-paths``
+     - Worst loop leg bank 3 to bank 0, +674.8 ps at SS on 147 um of wire
+       through channel 2, the north edge and channel 1. Hold of the loop at FF
+       at least +152.2 ps. Key to every sorter compare +245.0 ps at SS
+   * - Skew schedule and hold at FF
+     - ``make clock-check``, ``make cell-check``, sign-off slack
+     - Every offset within 10.8 ps of its plan after the tree and within 7.5
+       ps at the end. Spread 33.2 ps, insertion 307.6 ps at SS. Hold buffers
+       3.60% of the cell area (1.50% after the tree). Sign-off hold +12.3 ps
+       at FF
+   * - Drop at the header memory
+     - Sign-off ir (run l1). Strap positions from the final DEFs
+     - 1.31% on VDD and 1.27% on VSS at the header memory (2.1: 1.24% and
+       1.26%). The memory keeps its place against the M5 straps only. Over it
+       the VDD and VSS straps of M7 and M9 change places, one M6 pair crosses
+       it where 2.1 had two and a VSS M8 strap lies on its north edge, and the
+       drop still stays near 2.1's
+   * - Spread of the spares
+     - Layout check, and every row end on ``3_place.def`` and ``6_final.def``
+     - 69 groups of 552 spares. The farthest point on a row lies 22.9 um from
+       an ``SDFHx1`` at (166.8, 103.1 um), beside the counter memory (the
+       check's 2.7 um sampling reads 21.9 um)
+   * - The plan's own gates
+     - ``3_place_slack.rpt``, ``5_1_grt.log``, ``4_cts_clock.rpt``, layout
+       check
+     - Placed slack +147.4 ps, no global-routing overflow at the end, every
+       offset within 15 ps at the tree step, 69 spare groups. Die 22,176 um2,
+       and sign-off frozen keeps ports and pin order
+
+Not run: ``make ir-feed``, further DRC draws, the hand-off views and
+their check, and the TT corner in the own checks. The measurement
+scripts of this review are not committed.

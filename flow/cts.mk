@@ -46,8 +46,8 @@ export CLOCK_OFFSET_BUFFER = BUFx16f_ASAP7_75t_SL
 # The insert-key registers sit inside the core logic, so their feed can
 # start from a tree net nearby. It is built of the tree's own buffers, and
 # a long feed of SLVT buffers does not scale with the tree between corners.
-# On the smaller die the tree's first two levels, the only nets early enough,
-# stand 42 to 55 um from the registers, past the 40 um that the larger one
+# On the smaller die the tree's early nets, the only ones that can feed them,
+# stand 42 to 58 um from the registers, past the 40 um that the larger one
 # needed.
 export CLOCK_OFFSET_KEY_BUFFER = $(firstword $(CTS_BUF_LIST))
 export CLOCK_OFFSET_KEY_REACH = 60

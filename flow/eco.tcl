@@ -83,17 +83,26 @@ dict for {group pins} [offset_groups] {
 
 report_timing_summary $reports/6_1_eco_before.rpt
 
+# The top may bring cfg_clk to its pin up to ECO_CFG_SKEW ps early or late
+# against core_clk. The check and the repair see it both ways, so that the
+# paths between the two clocks keep that much more hold.
+set cfg_skews [list -$::env(ECO_CFG_SKEW) $::env(ECO_CFG_SKEW)]
+
 # Hold counts as missed below ECO_HOLD_TARGET, setup below 0
 set misses 0
 set hold_target $::env(ECO_HOLD_TARGET)
-foreach scene $::env(CORNERS) {
-  lassign [timing_figures $scene max] worst total failing
-  incr misses $failing
-  lassign [timing_figures $scene min] worst total failing
-  if {$worst < $hold_target} {
-    incr misses [expr {max($failing, 1)}]
+foreach skew $cfg_skews {
+  set_clock_latency -source $skew [get_clocks cfg_clk]
+  foreach scene $::env(CORNERS) {
+    lassign [timing_figures $scene max] worst total failing
+    incr misses $failing
+    lassign [timing_figures $scene min] worst total failing
+    if {$worst < $hold_target} {
+      incr misses [expr {max($failing, 1)}]
+    }
   }
 }
+unset_clock_latency -source [get_clocks cfg_clk]
 set bare [llength [bare_ports]]
 utl::info FLW 961 "$misses endpoints miss setup, or hold by $hold_target ps, on the extracted layout; $bare ports have no buffer."
 
@@ -113,7 +122,11 @@ if {$misses > 0 || $bare > 0} {
   remove_fillers
   source [file join [file dirname [info script]] global_route_prepare.tcl]
   global_route -start_incremental
-  repair_setup_and_hold
+  foreach skew $cfg_skews {
+    set_clock_latency -source $skew [get_clocks cfg_clk]
+    repair_setup_and_hold
+  }
+  unset_clock_latency -source [get_clocks cfg_clk]
   buffer_bare_ports
   detailed_placement
   check_placement -verbose
