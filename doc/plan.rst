@@ -2350,6 +2350,12 @@ enough to feed them, so their feed may start up to 60 um away (40 um in
 2.1). Hold buffers should stay near 2.1's 3.5% of the cell area, since the
 offsets and the tree are the same.
 
+The tree came out 10 ps slower than this, not faster: 307.6 ps of insertion
+at SS in the first 3.0 layout, with six of the seven memory feeds in four
+or five stages (2.1: two or three), and the key feed starting 58 um from
+its registers, close to the reach. Every offset ended within 7.5 ps of its
+plan (design review, row A4).
+
 Spare cells
 ~~~~~~~~~~~
 
@@ -2365,8 +2371,15 @@ Routing demand
 The wire length should stay near 2.1's 523 mm after global routing. The
 bank buses and the pins set it, and they don't get shorter, while the
 sorter's key fan-out and the builder's logic lose a few percent. The tracks
-fall with the area, by 16%, so the demand per gcell rises by about 15% and
-lands in the south strip under banks 1 to 3 and in the east region.
+fall with the area, by 16%, so the demand per gcell rises by about 15%.
+
+The first 3.0 layout took 532 mm after global routing and 412 mm of routed
+signal wire (2.1: 405 mm). The rise did not land in the south strip, whose
+M4 and M6 use stayed near 2.1's, but in the west region (M3 31% of its
+tracks against 22%, M6 18% against 10%) and in an M6 band across banks 1
+and 2, which reaches 94% of its tracks along the north edge and at the bank
+row's south edge (design review, row A3). A later metal-only change whose
+nets cross that band should be routed before it is committed.
 
 What would show the plan fails
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
