@@ -83,3 +83,24 @@ schio_fhs-2.1,setup_slack_ns,0.038664
 schio_fhs-2.1,synth_cells,47984
 schio_fhs-2.1,timed_endpoints,48118
 schio_fhs-2.1,wire_length_um,405194
+schio_fhs-3.0,bench_cycles,44059
+schio_fhs-3.0,bench_intake_rate,0.9662
+schio_fhs-3.0,bench_line_gbps,100.233
+schio_fhs-3.0,bench_queue_worst_cycles,179
+schio_fhs-3.0,bench_release_latency_cycles,17
+schio_fhs-3.0,bench_short_frame_gbps_0,99.981
+schio_fhs-3.0,bench_short_frame_gbps_1,99.942
+schio_fhs-3.0,bench_store_slots_used,1017
+schio_fhs-3.0,cell_area_um2,8286.95
+schio_fhs-3.0,core_area_um2,20393.9
+schio_fhs-3.0,die_area_um2,22176.2
+schio_fhs-3.0,excepted_endpoints,177
+schio_fhs-3.0,exceptions,11
+schio_fhs-3.0,hold_slack_ns,0.012347
+schio_fhs-3.0,max_delays_ns,1.84121
+schio_fhs-3.0,period_ns,1.24121
+schio_fhs-3.0,power_mw,34.5335
+schio_fhs-3.0,setup_slack_ns,0.191893
+schio_fhs-3.0,synth_cells,47984
+schio_fhs-3.0,timed_endpoints,48118
+schio_fhs-3.0,wire_length_um,412493
