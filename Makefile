@@ -197,6 +197,28 @@ include checks/lockstep.mk
 # Area of this layout beside release 2.1's, by cell class, with the rules in checks/area.mk
 include checks/area.mk
 
+# Slack at SS of release 2.1's thinnest path (the window's pop decision to the frame-size registers) in this
+# layout, with sign-off's parasitics. A layout without the end of that path must stop the report.
+THIN_PATH_SPEF ?= $(SIGNOFF_DIR)/parasitics/SS.spef
+THIN_PATH = THIN_PATH_SDC=constraints/schio_fhs_func.sdc PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 \
+  $(OPENROAD) -no_init -exit checks/thin_path.tcl
+
+.PHONY: thin-path thin-path-cases
+
+thin-path:
+	mkdir -p build/thin_path
+	THIN_PATH_DEF=$(PNR_FINAL_DEF) THIN_PATH_SPEF=$(THIN_PATH_SPEF) $(THIN_PATH) > build/thin_path/report.log 2>&1; \
+	  status=$$?; grep -E "^(INFO|FAIL)  " build/thin_path/report.log; \
+	  [ $$status -eq 0 ] && grep -q "^THIN PATH REPORTED$$" build/thin_path/report.log
+
+thin-path-cases:
+	mkdir -p build/thin_path
+	@if THIN_PATH_DEF=$(PNR_FINAL_DEF) THIN_PATH_SPEF=$(THIN_PATH_SPEF) THIN_PATH_EDIT=tests/cases/thin_path_no_register.tcl $(THIN_PATH) \
+	  > build/thin_path/case.log 2>&1; then echo "FAIL  a layout whose path end has lost its data input was reported"; exit 1; fi
+	@grep -q "^FAIL  the report could not run: no path 2.1's path" build/thin_path/case.log \
+	  || { echo "FAIL  the case failed for another reason"; tail -n 3 build/thin_path/case.log; exit 1; }
+	@echo "PASS  a layout whose path end has lost its data input is rejected"
+
 # Constraints and taps before routing, on the placed DEF that layout.mk names, else on the netlist
 EARLY_DESIGN ?= $(SYNTH_NETLIST)
 
@@ -248,7 +270,7 @@ signoff:
 	status=0; \
 	signoff run $(SIGNOFF_CONFIG) -j 8 $(SIGNOFF_FLAGS) --out $(SIGNOFF_DIR) || status=1; \
 	$(MAKE) -k own-checks $(OWN_CHECKS) || status=1; \
-	$(MAKE) -k formal bench-check final-equiv power-gate-check POWER_SIGNOFF=$(SIGNOFF_DIR) || status=1; \
+	$(MAKE) -k formal bench-check final-equiv power-gate-check thin-path thin-path-cases POWER_SIGNOFF=$(SIGNOFF_DIR) || status=1; \
 	exit $$status
 
 # Release: the full sign-off with the release bars, under which nothing may be open, then the hand-off
