@@ -18,8 +18,9 @@ import sys
 
 import klayout.db as db
 
-# Clipped layers reach this far past the window on each side
+# Clipped layers reach this far past the window on each side, and their edges may stand this much further
 MARGIN_UM = 1.5
+TOLERANCE_UM = 0.5
 
 
 def fail(message):
@@ -31,23 +32,36 @@ def window_of(path, pitch_x, pitch_y, columns, rows):
     layout = db.Layout()
     layout.read(path)
     top = layout.top_cell()
-    box = db.DBox()
+    boxes = []
     for index in layout.layer_indexes():
         if layout.get_info(index).layer == 235:
             continue
         bounds = top.dbbox_per_layer(index)
-        if bounds.empty() or bounds.width() > pitch_x + MARGIN_UM or bounds.height() > pitch_y + MARGIN_UM:
+        if bounds.empty() or bounds.width() > pitch_x + 2 * MARGIN_UM + TOLERANCE_UM \
+                or bounds.height() > pitch_y + 2 * MARGIN_UM + TOLERANCE_UM:
             continue
-        box += bounds
-    if box.empty():
+        boxes.append(bounds)
+    if not boxes:
         fail(f"{path}: no clipped layer gives the window")
-    if box.width() < pitch_x * 0.5 or box.height() < pitch_y * 0.5:
-        fail(f"{path}: box {box} is smaller than a window")
-    column = int(box.center().x // pitch_x)
-    row = int(box.center().y // pitch_y)
-    if not (0 <= column < columns and 0 <= row < rows):
-        fail(f"{path}: box {box} lies outside the die")
-    return column, row
+    # A wire or cell that crosses the window's edge may reach past the margin, and a window over a memory
+    # holds shapes along one side only, so each window is scored by how many layers it holds whole, and
+    # the best must be the only best.
+    scores = {}
+    for column in range(columns):
+        for row in range(rows):
+            left = column * pitch_x - MARGIN_UM - TOLERANCE_UM
+            right = (column + 1) * pitch_x + MARGIN_UM + TOLERANCE_UM
+            bottom = row * pitch_y - MARGIN_UM - TOLERANCE_UM
+            top_edge = (row + 1) * pitch_y + MARGIN_UM + TOLERANCE_UM
+            scores[column, row] = sum(1 for box in boxes if left <= box.left and box.right <= right
+                                      and bottom <= box.bottom and box.top <= top_edge)
+    best = max(scores.values())
+    winners = [window for window, score in scores.items() if score == best]
+    if best == 0:
+        fail(f"{path}: no window holds a clipped layer whole")
+    if len(winners) > 1:
+        fail(f"{path}: windows {' '.join(f'{c},{r}' for c, r in winners)} hold its layers equally")
+    return winners[0]
 
 
 def read_need(path):

@@ -901,3 +901,27 @@ These areas were measured and came out clean.
 Not run: ``make ir-feed``, further DRC draws, the hand-off views and
 their check, and the TT corner in the own checks. The measurement
 scripts of this review are not committed.
+
+After the review
+~~~~~~~~~~~~~~~~
+
+- A1: the ECO stage now times and repairs the layout with ``cfg_clk``'s
+  source 30 ps early and then 30 ps late (``ECO_CFG_SKEW``), so that the
+  paths between the two clocks keep that much more hold than the repair's
+  own 10 ps. In layout run 43 it added 1,827 hold buffers where run 42's
+  ECO added 1,394, hold buffers came to 3.90% of the cell area, and with
+  sign-off's parasitics ``cfg_clk`` may reach its pin 58.3 ps earlier or
+  55.1 ps later than ``core_clk`` at FF, more than 2.1's 37.4 and 25.1 ps.
+  Setup at SS stays at +191.9 ps in sign-off.
+- A2: ``DRC_GRID`` is derived from the die (22 by 11). The windows of 60
+  seeds were read before their deck ran: together they reach 210 of the
+  242 windows, and further draws of sign-off's DRC check the seeds that
+  add most (the release record gives the seeds, the windows checked and
+  those never drawn).
+- A3: the plan's Routing demand now names the west region and the M6 band
+  over banks 1 and 2.
+- A4: the comment in ``flow/cts.mk`` gives 42 to 58 um, and the plan's
+  Clock tree gives the insertion and feeds that the run reached.
+- A5: ``make ir-feed`` ran on the release layout, and the integration notes
+  describe release 3.0, its strap counts and how two instances must stand
+  against the 10.8 um strap pitch.

@@ -63,6 +63,11 @@ Run  Stage reached           Setup SS / FF ps   Hold SS / FF ps    Overflow  DRC
 38   2.1 release, clean      +38.7 / +425.3     +32.2 / +12.6      -         0    8,234      58:37    ``r36_release_2_1.rst``
 39   2.1 release, clean      +38.7 / +425.3     +32.2 / +12.6      -         0    8,234      73:00    ``r36_release_2_1.rst``
 41   2.1 release, clean      +38.7 / +425.3     +32.2 / +12.6      -         0    8,234      72:38    ``r41_release_views.rst``
+42a  3.0 floorplan, routed   +220.9 / +368.2    +17.1 / +10.3      1         112  -          -        ``r42_release_3_0_layout.rst``
+42b  3.0 tree step stopped   +147.5 / -         -                  -         -    -          -        ``r42_release_3_0_layout.rst``
+42   3.0 GDS, full sign-off  +187.0 / +419.1    +31.5 / +12.5      7         0    8,261      3:32     ``r42_release_3_0_layout.rst``
+43   3.0 GDS, record         +178.4 / +419.1    +31.5 / +12.5      7         0    8,287      3:44     ``r42_release_3_0_layout.rst``
+44   3.0 release, clean      RUN44S             RUN44H             7         0    8,287      RUN44T   ``r44_release_3_0.rst``
 ===  ======================  =================  =================  ========  ===  =========  =======  ==========================
 
 Runs 1 and 2 list their area from the design area that the flow reports,
@@ -107,7 +112,15 @@ from synthesis to the model comparison (run 38 stopped at the hand-off
 step). Run 40 lays nothing out: it is ``make ir-feed``, sign-off's power
 and drop checks on run 36's layout with the supplies fed at assumed bump
 sites. Run 41 is ``make release`` of 67a1726 from a clean clone, after the
-TT views were added, and repeats run 39's figures. The full sign-off of each
+TT views were added, and repeats run 39's figures. Runs 42a to 43 lay out
+the 2.1 netlist on release 3.0's smaller die, all on 8 threads: 42a and
+42b are floorplans that went no further (42a's slacks are those of global
+routing, 42b's placed slack), 42 is the first routed layout and 43 the same
+with the ECO's repair between the clocks; their times count the flow from
+synthesis to GDS. Run 44 is ``make release`` of 3.0 from a clean clone,
+which rebuilt run 43's DEF exactly, with sign-off's slacks, and its time
+counts everything from synthesis to the area report. Run 45 lays nothing
+out: it is ``make ir-feed`` on run 43's layout. The full sign-off of each
 release and the commit
 it was run from are given in the README, with the figures in
 ``runs/signoff.csv``.
