@@ -105,7 +105,7 @@ power-gate-check-cases:
 # release run's draw and these cover together. Sign-off cuts the die into windows of about 10 um (22 by 11,
 # 242 windows, on the 210.6 x 105.3 um die) and checks a fifth of them in a run; a window file that maps to
 # no window stops the count.
-DRC_SEEDS ?= 22 6 16 2 11 14 15 20 4 27
+DRC_SEEDS ?= 16 8 6 31 35 17 12 3 59
 DRC_GRID := $(shell echo $(DIE_SIZE) | awk '{ c = int($$1 / 10); r = int($$2 / 10); print c + ($$1 > c * 10), r + ($$2 > r * 10) }')
 DRC_WINDOWS = python3 checks/drc_windows.py $(DIE_SIZE) $(DRC_GRID)
 

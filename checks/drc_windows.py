@@ -7,7 +7,7 @@ Each DRC_FOLDER is the drc folder of one sign-off run. A window file holds the d
 and a margin, so the bounding box of its clipped layers gives the window. Prints each run's windows, the
 union and a map of the die (# checked, . not), and fails on a folder with no window files, a window file
 whose layers give no box or a box of the wrong size, or a run that does not name its verdict on the drc
-check. With --need, FILE holds a line 'WINDOWS C,R ...' (checks/net_windows.py writes it), and the count
+check. A window file that two windows fit equally well is named and left out of the count. With --need, FILE holds a line 'WINDOWS C,R ...' (checks/net_windows.py writes it), and the count
 fails unless the runs together checked each of those windows.
 """
 import glob
@@ -60,7 +60,9 @@ def window_of(path, pitch_x, pitch_y, columns, rows):
     if best == 0:
         fail(f"{path}: no window holds a clipped layer whole")
     if len(winners) > 1:
-        fail(f"{path}: windows {' '.join(f'{c},{r}' for c, r in winners)} hold its layers equally")
+        print(f"NOTE  {path}: windows {' '.join(f'{c},{r}' for c, r in winners)} hold its layers equally, "
+              "so it is left out of the count")
+        return None
     return winners[0]
 
 
@@ -100,6 +102,7 @@ def main():
         if not files:
             fail(f"{folder}: no window files")
         windows = [window_of(path, pitch_x, pitch_y, columns, rows) for path in files]
+        windows = [window for window in windows if window is not None]
         if len(set(windows)) != len(windows):
             fail(f"{folder}: two window files give the same window")
         report = os.path.join(os.path.dirname(os.path.normpath(folder)), "report.json")

@@ -667,7 +667,7 @@ These concerns were settled by runs or by reading, and came out clean.
        and the nearest INV is ``spare_08_1_4`` (15.5 um), 68 of each left
 
 Equivalence of the patched netlist with the 2.1 RTL was tried and not
-reached. eqcheck, with the 2.0 synthesis stages as hints, ended
+reached. Equivalence checking, with the 2.0 synthesis stages as hints, ended
 INCONCLUSIVE after 1,614 s of its 1,800 s budget, so the patch's logic
 rests on the gate-level run of row Q1 and on reading the netlist, where
 ``_011105_`` drives only the two AOI21 pins and one scan input. Not run:
@@ -914,14 +914,16 @@ After the review
   55.1 ps later than ``core_clk`` at FF, more than 2.1's 37.4 and 25.1 ps.
   Setup at SS stays at +191.9 ps in sign-off.
 - A2: ``DRC_GRID`` is derived from the die (22 by 11). The windows of 60
-  seeds were read before their deck ran: together they reach 210 of the
-  242 windows, and further draws of sign-off's DRC check the seeds that
-  add most (the release record gives the seeds, the windows checked and
-  those never drawn).
+  seeds were read before their deck ran: together they reach about 210 of
+  the 242 windows. Ten further draws of the seeds that add most ran on
+  layout run 43, all clean, and with the release draw they check 186
+  windows; the 56 others, nearly all over the memories, were not checked
+  (release record, run 44).
 - A3: the plan's Routing demand now names the west region and the M6 band
   over banks 1 and 2.
 - A4: the comment in ``flow/cts.mk`` gives 42 to 58 um, and the plan's
   Clock tree gives the insertion and feeds that the run reached.
-- A5: ``make ir-feed`` ran on the release layout, and the integration notes
+- A5: ``make ir-feed`` ran on layout run 43, whose DEF the release rebuilt
+  (run 45), and the integration notes
   describe release 3.0, its strap counts and how two instances must stand
   against the 10.8 um strap pitch.

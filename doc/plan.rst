@@ -2401,3 +2401,14 @@ then have to leave the strip for the east region, or the south pins would
 take 9-track steps with wider gaps between the groups. If the east region
 fails timing, the counter and header memories can move west into the gap
 of 3.12 um beside bank 3 and the builder gains that width.
+
+Result
+~~~~~~
+
+Release run 44 laid out the die of 210.6 x 105.3 um (22,176 um2) with
+SIGNOFF PASS. The memories, cells and taps filled 62.9% of the core at the
+floorplan and 72.2% at the end, the standard cells took 8,287 um2 (2.1:
+8,234), and global routing ended with no overflow in its final report.
+Setup at SS is +191.9 ps and hold at FF +12.3 ps, the workload draws
+34.5 mW at SS and the drop is 1.31% at the header memory. The area by
+class, beside 2.1's, is in the README and the release record.

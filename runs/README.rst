@@ -67,7 +67,7 @@ Run  Stage reached           Setup SS / FF ps   Hold SS / FF ps    Overflow  DRC
 42b  3.0 tree step stopped   +147.5 / -         -                  -         -    -          -        ``r42_release_3_0_layout.rst``
 42   3.0 GDS, full sign-off  +187.0 / +419.1    +31.5 / +12.5      7         0    8,261      3:32     ``r42_release_3_0_layout.rst``
 43   3.0 GDS, record         +178.4 / +419.1    +31.5 / +12.5      7         0    8,287      3:44     ``r42_release_3_0_layout.rst``
-44   3.0 release, clean      RUN44S             RUN44H             7         0    8,287      RUN44T   ``r44_release_3_0.rst``
+44   3.0 release, clean      +191.9 / +426.1    +31.4 / +12.3      7         0    8,287      113:23   ``r44_release_3_0.rst``
 ===  ======================  =================  =================  ========  ===  =========  =======  ==========================
 
 Runs 1 and 2 list their area from the design area that the flow reports,
