@@ -31,7 +31,8 @@ Which release a top level takes: 3.0 for the NIC's floorplan with two
 instances (its outline, pin table, LEF and timing models are new); 2.1
 for a top already built around the 228.96 x 114.48 um die (same function,
 rebuilt by `make gds-2.1`). Releases 1.0, 1.1 and 2.0 remain buildable for
-reference and carry faults that 2.1 and 3.0 fix (see Releases).
+reference only: 1.0 takes a frame size change at once, and 1.1 and 2.0
+restart it under a list popped at a cfg reset (see Releases).
 
 ![Global-routing congestion map of the 3.0 layout](doc/congestion.png)
 
