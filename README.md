@@ -229,6 +229,8 @@ moved at SS, 4 at FF). Earlier rebuilds:
 
 | Run (commit) | Result | Time |
 |---|---|---|
+| `make release` (5bfdbba), run 44 | 2.0 DEF 4099fd5f and 2.1 DEF eed9023a, the released ones, in the release's clean clone | part of run 44 |
+| `make gds-1.1 gds-1.0` in a clean clone of 302e5ed | 1.0 start 40aaef7d, 1.1 DEF f01bb2f2 and 1.0 DEF 40aaef7d, the released ones | 771 s |
 | `make gds-2.0` (7432d6c) | DEF 4099fd5f, the released one; the copy's netlist equals 2.0's synthesis, and its GDS has the content of run 35's (KLayout's layout comparison) | 407 s |
 | `make gds-1.1` (7432d6c) | 1.0 start 40aaef7d and 1.1 DEF f01bb2f2, the released ones | 527 s |
 | `make gds-1.1`, then `make gds-2.0`, in a clean clone of c19888b | 1.0 start 40aaef7d, 1.1 DEF f01bb2f2 and 2.0 DEF 4099fd5f, the released ones | 495 s and 348 s |
@@ -339,9 +341,9 @@ with the RTL, sign-off's early check of the placed layout, the floorplan,
 spare cell and scan check with its bad inputs, the area report's bad input,
 and the design and bench checks of releases 1.0, 1.1, 2.0 and 2.1 in their
 rebuilt copies. It passed with an empty HOME in a clean clone of commit
-e8d67f1 in 33 minutes (1,990 s), with the release run 44 and DRC draws
-running beside it; for 2.1 it took 22 minutes (1,300 s, clean clone of
-67a1726).
+302e5ed in 24 minutes (1,419 s), with a rebuild of releases 1.0 and 1.1
+beside it, and in a clean clone of e8d67f1 in 33 minutes (1,990 s), with
+the release run 44 and DRC draws running beside it.
 
 `make signoff` synthesizes the RTL, lays out release 3.0 to GDS (`make
 gds`), rebuilds release 2.1 to its released DEF in its copy (`make
