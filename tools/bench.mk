@@ -40,7 +40,7 @@ bench-check:
 	  $(call bench_sim,$$args) > $$log 2>&1; code=$$?; \
 	  if grep -q "^BENCH PASS" $$log && [ $$code -eq 0 ]; then verdict=PASS; else verdict=FAIL; status=1; fi; \
 	  echo "$$verdict  $$args"; \
-	  grep -h -E "pop to first beat: [0-9]+ lists|frame size changes: [0-9]+,|bound set by|around an apply|taken at the edge" $$log \
+	  grep -h -E "pop to first beat: [0-9]+ lists|frame size changes: [0-9]+,|bound set by|around an apply|taken at the edge|dropped list walks: [0-9]+" $$log \
 	    | sed 's/^\[[^]]*\] /      /'; \
 	  grep -m 3 -E "ERROR|Error" $$log; \
 	done < $(BENCH_RUNS)/runs.txt; \
@@ -95,8 +95,8 @@ bench-seeds: $(BENCH_VERILATED)
 	done; \
 	exit $$status
 
-# The bench's checks of the frame size change on bad inputs: each patch in tests/cases edits the
-# RTL, is planted in a copy of the sources, and its run with the pops read must fail
+# The bench's checks of the frame size change and of the dropped list counts on bad inputs: each patch in
+# tests/cases edits the RTL, is planted in a copy of the sources, and its run with the pops read must fail
 # with the message given, which a run that cannot start never prints
 BENCH_CASES = $(BENCH_DIR)/bench_cases
 
@@ -123,6 +123,7 @@ bench-cases:
 	$(call bench-case,size_claimed_pop_idle,+test=size_changes +seed=19,ERROR STATUS .* change pending low)
 	$(call bench-case,size_status_after_response,+test=size_changes +seed=19,ERROR STATUS .* change pending low)
 	$(call bench-case,size_cfg_reset_no_hold,+test=size_resets +seed=20,ERROR .* during the cfg reset that took effect)
+	$(call bench-case,drop_count_one_per_descriptor,+test=drop_walk +seed=22,ERROR drop report for carrier [0-9]+ of [0-9]+ frames$(comma) expected)
 
 # Memory clock gates of release 2.0 against the memory models. Each case runs on a copy of the RTL and the
 # bench with patches of tests/cases applied, and a run passes only with exit status 0 and BENCH PASS.
