@@ -43,7 +43,7 @@ include formal/formal.mk
 BENCH_DIR := build/bench
 include tools/bench.mk
 
-# Releases 1.0 to 2.1, rebuilt in patched copies of this checkout
+# Releases 1.0 to 3.0, rebuilt in patched copies of this checkout
 include releases/releases.mk
 
 
@@ -234,7 +234,7 @@ lock:
 # bad inputs, the bad inputs of the model comparison, the power breakdown and the drop figures, the flow through placement
 # with its legality and supply checks, equivalence of the placed netlist, early sign-off of the placed
 # layout, the floorplan and scan targets, the area report's bad input, and the quick checks of releases 1.0
-# to 2.1
+# to 3.0
 CI_DIR := build/ci
 
 .PHONY: ci
@@ -250,7 +250,7 @@ ci:
 	signoff run $(SIGNOFF_CONFIG) -j 8 --early $(PNR_PLACED_DEF) --out $(CI_DIR)/early
 	$(MAKE) layout-check layout-check-cases
 	$(MAKE) area-report-cases AREA_CASE_DEF=$(PNR_PLACED_DEF)
-	$(MAKE) ci-1.0 ci-1.1 ci-2.0 ci-2.1
+	$(MAKE) ci-1.0 ci-1.1 ci-2.0 ci-2.1 ci-3.0
 
 # Full sign-off: the layout to GDS, release 2.1 rebuilt to its final DEF, which is the start that the frozen
 # check compares with, the sign-off command, the project's own checks on the layout, the formal proofs, the

@@ -6,10 +6,10 @@
 # The copy then runs its own targets. A file whose content stays the same keeps its date, so that the
 # copy's flow redoes only what changed.
 RELEASE_DIR := build/releases
-RELEASES := 1.0 1.1 2.0 2.1
+RELEASES := 1.0 1.1 2.0 2.1 3.0
 
 # Final DEF of each release, as its release record gives it (runs/r25_release_1_0.rst,
-# runs/r29_release_1_1.rst, runs/r34_release_2_0.rst and runs/r36_release_2_1.rst)
+# runs/r29_release_1_1.rst, runs/r34_release_2_0.rst, runs/r36_release_2_1.rst and runs/r44_release_3_0.rst)
 RELEASE_DEF_1.0 := build/pnr/results/asap7/schio_fhs/base/6_final.def
 RELEASE_DEF_MD5_1.0 := 40aaef7d0e2c966969ab813cb26741aa
 RELEASE_DEF_1.1 := build/pnr/results/asap7/schio_fhs/eco_1_1/6_final.def
@@ -18,6 +18,8 @@ RELEASE_DEF_2.0 := build/pnr/results/asap7/schio_fhs/base/6_final.def
 RELEASE_DEF_MD5_2.0 := 4099fd5fd24627de561a80bd10fc0f66
 RELEASE_DEF_2.1 := build/pnr/results/asap7/schio_fhs/eco_2_1/6_final.def
 RELEASE_DEF_MD5_2.1 := eed9023aae45ff911da6ffe186e17e92
+RELEASE_DEF_3.0 := build/pnr/results/asap7/schio_fhs/base/6_final.def
+RELEASE_DEF_MD5_3.0 := 5e3edde05e83779082458bee858c84f2
 
 # Threads of the layout, synthesis and slack runs in the copies, fixed so that a rebuild repeats. On 4
 # threads the copies gave the DEFs of 2.1, 2.0, 1.1 and its 1.0 start that the releases made on 8.
@@ -74,6 +76,10 @@ gds-2.1: release-tree-2.1 gds-2.0
 	$(MAKE) -C $(call release_tree,2.1) synth eco-gds $(RELEASE_FLOW_THREADS)
 	@$(call release-def-check,2.1)
 
+gds-3.0: release-tree-3.0
+	$(MAKE) -C $(call release_tree,3.0) gds $(RELEASE_FLOW_THREADS)
+	@$(call release-def-check,3.0)
+
 define release-def-check
 	echo "$(RELEASE_DEF_MD5_$(1))  $(RELEASE_DEF_$(1))" | (cd $(call release_tree,$(1)) && md5sum -c --status) \
 	  || { echo "FAIL  release $(1): the rebuilt DEF is not the released one"; exit 1; }; \
@@ -81,12 +87,13 @@ define release-def-check
 endef
 
 # Quick checks of each release's RTL and bench, by sign-off with its own configuration. The 2.0
-# configuration judges frozen against 1.1's rebuilt DEF and 2.1's against 2.0's, which these groups don't
-# read.
+# configuration judges frozen against 1.1's rebuilt DEF, 2.1's against 2.0's and 3.0's against 2.1's, which
+# these groups don't read.
 RELEASE_CONFIG_1.0 := signoff/schio_fhs.toml
 RELEASE_CONFIG_1.1 := signoff/schio_fhs_1_1.toml
 RELEASE_CONFIG_2.0 := signoff/schio_fhs.toml
 RELEASE_CONFIG_2.1 := signoff/schio_fhs.toml
+RELEASE_CONFIG_3.0 := signoff/schio_fhs.toml
 
 # The copy's target that patches the testbench into build/src, where the release has one
 RELEASE_BENCH_1.1 := eco-src
@@ -114,16 +121,23 @@ ci-2.1: release-tree-2.1
 	cd $(call release_tree,2.1) && signoff run $(RELEASE_CONFIG_2.1) -j $(RELEASE_CI_JOBS) --only design,bench \
 	  --out build/ci/signoff_2_1
 
+ci-3.0: release-tree-3.0
+	cd $(call release_tree,3.0) && signoff run $(RELEASE_CONFIG_3.0) -j $(RELEASE_CI_JOBS) --only design,bench \
+	  --out build/ci/signoff_3_0
+
 # Hand-off timing models of a release, written in its copy from the parasitics and report of a sign-off
 # timing run of its own layout, and the tables of each model counted by comparing it with itself. The
 # 1.1 copy keeps its hand-off work apart from the 1.0 layout's. The layout of 1.1 and 2.1 is their ECO's.
-RELEASE_HANDOFFS := 1.1 2.0 2.1
+RELEASE_HANDOFFS := 1.1 2.0 2.1 3.0
 
-# Releases 1.1, 2.0 and 2.1 wrote views at SS and FF only
+# Releases 1.1, 2.0 and 2.1 wrote views at SS and FF only, 3.0 at TT as well
 RELEASE_HANDOFF_SETS := func_ss func_ff shift_ss shift_ff
+RELEASE_HANDOFF_SETS_3.0 := func_ss func_tt func_ff shift_ss shift_tt shift_ff
+release_handoff_sets = $(or $(RELEASE_HANDOFF_SETS_$(1)),$(RELEASE_HANDOFF_SETS))
 RELEASE_WORK_1.1 := build/eco/handoff_work
 RELEASE_WORK_2.0 := build/handoff_work_2_0
 RELEASE_WORK_2.1 := build/handoff_work_2_1
+RELEASE_WORK_3.0 := build/handoff_work_3_0
 
 release_signoff = build/signoff/schio_fhs-$(1)
 release_handoff = build/handoff_$(subst .,_,$(1))
@@ -136,10 +150,10 @@ $(addprefix handoff-,$(RELEASE_HANDOFFS)): handoff-%: gds-%
 	  --out $(call release_signoff,$*) > $(CURDIR)/$(RELEASE_DIR)/$*/slack.log 2>&1; tail -n 1 $(CURDIR)/$(RELEASE_DIR)/$*/slack.log
 	test -s $(call release_tree,$*)/$(call release_signoff,$*)/parasitics/SS.spef
 	$(MAKE) -C $(call release_tree,$*) --no-print-directory \
-	  $(foreach set,$(RELEASE_HANDOFF_SETS),$(call release_handoff,$*)/schio_fhs_$(set).lib) \
+	  $(foreach set,$(call release_handoff_sets,$*),$(call release_handoff,$*)/schio_fhs_$(set).lib) \
 	  HANDOFF_LAYOUT=$(RELEASE_DEF_$*:%/6_final.def=%) HANDOFF_SIGNOFF=$(call release_signoff,$*) \
 	  HANDOFF_DIR=$(call release_handoff,$*) HANDOFF_WORK=$(RELEASE_WORK_$*)
-	@for set in $(RELEASE_HANDOFF_SETS); do \
+	@for set in $(call release_handoff_sets,$*); do \
 	  model=$(call release_tree,$*)/$(call release_handoff,$*)/schio_fhs_$$set.lib; \
 	  python3 flow/handoff_model_diff.py $$model $$model $(MODEL_THRESHOLD_PS) > $(RELEASE_DIR)/$*/tables_$$set.txt || exit 1; \
 	  echo "$* $$set: $$(head -n 1 $(RELEASE_DIR)/$*/tables_$$set.txt)"; \
@@ -161,12 +175,12 @@ model-changes-2.0: MODEL_CHANGES := $(HANDOFF_DIR)/model_changes_2_0
 $(addprefix model-changes-,$(RELEASE_HANDOFFS)): model-changes-%: handoff-%
 	$(MAKE) --no-print-directory $(foreach set,$(HANDOFF_SETS),$(HANDOFF_DIR)/schio_fhs_$(set).lib)
 	mkdir -p $(MODEL_CHANGES)
-	@for set in $(RELEASE_HANDOFF_SETS); do \
+	@for set in $(call release_handoff_sets,$*); do \
 	  python3 flow/handoff_model_diff.py $(call release_tree,$*)/$(call release_handoff,$*)/schio_fhs_$$set.lib \
 	    $(HANDOFF_DIR)/schio_fhs_$$set.lib $(MODEL_THRESHOLD_PS) > $(MODEL_CHANGES)/$$set.txt || exit 1; \
 	  echo "$$set: $$(head -n 1 $(MODEL_CHANGES)/$$set.txt)"; \
 	done
-	@echo "$(filter-out $(RELEASE_HANDOFF_SETS),$(HANDOFF_SETS)): new, release $* has no such view to compare with"
+	@$(if $(filter-out $(call release_handoff_sets,$*),$(HANDOFF_SETS)),echo "$(filter-out $(call release_handoff_sets,$*),$(HANDOFF_SETS)): new, release $* has no such view to compare with"
 
 # Bad inputs of the model comparison: a move of the first of two timing groups must be reported,
 # and a table outside any pin must stop it

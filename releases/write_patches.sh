@@ -14,7 +14,8 @@ cd "$(dirname "$0")/.."
 releases="1.0 bc67f58
 1.1 611c4e2
 2.0 15131bc
-2.1 40f88b5"
+2.1 40f88b5
+3.0 5bfdbba"
 
 # Files a release copy holds: all tracked files but this folder, the CI script, the README, the run
 # records and excerpts, which no build reads, and the layout pictures, which patch(1) can't carry. The
