@@ -29,11 +29,11 @@ Line      Branch                       Condition                                
 97        ``head_pending ?`` true arm  ``word_ready && head_pending``                      ``branch_not_covered_walker_97``
 135       ``default`` of the state     ``state == 2'd3``                                   ``branch_not_covered_walker_135``
           case
-166       ``else if (walk_start)``     ``!(pop && state == STATE_IDLE) && walk_start``     ``branch_not_covered_walker_166``
+223       ``else if (walk_start)``     ``!(pop && state == STATE_IDLE) && walk_start``     ``branch_not_covered_walker_223``
 ========  ===========================  ==================================================  ================================
 
 Outside the idle pop, ``walk_start`` reduces to ``fetch && head_pending``, so
-line 166 also needs ``head_pending`` high. The properties are in
+line 223 also needs ``head_pending`` high. The properties are in
 ``formal/fhs_walker_branches.sv``, a checker that is bound into
 ``fhs_walker``.
 
@@ -54,11 +54,11 @@ included. The RTL's own assertions in the walker and the builder check the
 units' inputs, so they are left out of the proofs and run in simulation
 only.
 
-Line 166 is not inductive on its own. A state with ``head_pending`` high and
+Line 223 is not inductive on its own. A state with ``head_pending`` high and
 ``bd_room`` low satisfies B and can stay that way for any number of cycles,
 and then fail B when ``bd_room`` rises. The proof therefore carries the
 lemma ``walker_head_pending_low`` (``head_pending`` is low), which is
-inductive under the send rule below and implies B for lines 88, 97 and 166.
+inductive under the send rule below and implies B for lines 88, 97 and 223.
 Line 135 needs no rule, because every assignment of ``state_next`` is one of
 the three codes of ``state_t``.
 
@@ -130,13 +130,14 @@ Job                    Model                   Mode            Depth  Result    
 The induction step closes over two cycles in the walker proof and over
 three on the release path, which matches the chain from ``split_idle`` to
 ``builder_pop_ok``, ``pop_plan`` and the pop. The covers are reached at steps
-3 and 5 in the walker and at steps 5 and 7 on the release path.
+3 and 8 in the walker and at steps 5 and 10 on the release path, the drop
+report after the three stages of the walker's frame count.
 
 ==========================================  ===============================================  ==========================================
 Bad input                                   Planted fault                                    Expected failure
 ==========================================  ===============================================  ==========================================
 Walker proof without the send rule          A send pop with ``bd_room`` low                  ``branch_not_covered_walker_88``, step 3
-``formal_walker_state_code.patch``          The report state steps to the fourth code        ``branch_not_covered_walker_135``, step 6
+``formal_walker_state_code.patch``          The report state steps to the fourth code        ``branch_not_covered_walker_135``, step 9
 ``formal_window_send_without_room.patch``   The window sends without ``builder_pop_ok``      ``walker_send_pop_room``, step 13
 Register proof without the window rule      A pop planned while a change is pending          ``regs_apply_as_2_0``, step 1
 ``formal_window_plan_in_hold.patch``        ``eligible`` without ``!frame_size_hold``        ``window_no_plan_in_hold``, step 1

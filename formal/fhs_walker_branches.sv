@@ -40,13 +40,13 @@ module fhs_walker_branches (
   branch_not_covered_walker_135: assert property (@(posedge clk)
     !initialized || state != 2'd3);
 
-  // Line 166, walk_start when the idle pop before it is not taken. It is not inductive alone, because a
+  // Line 223, walk_start when the idle pop before it is not taken. It is not inductive alone, because a
   // state with head_pending high can wait on bd_room for any number of cycles. The lemma below closes
   // the induction.
   walker_head_pending_low: assert property (@(posedge clk)
     !initialized || !head_pending);
 
-  branch_not_covered_walker_166: assert property (@(posedge clk)
+  branch_not_covered_walker_223: assert property (@(posedge clk)
     !initialized || !(!idle_pop && walk_start));
 
   // Normal work still reachable under the assumptions

@@ -6,7 +6,7 @@ FORMAL_TIMEOUT ?= 600
 FORMAL_SBY = timeout $(FORMAL_TIMEOUT) sby -f
 
 FORMAL_PROPERTIES := branch_not_covered_walker_88 branch_not_covered_walker_97 branch_not_covered_walker_135 \
-  branch_not_covered_walker_166 walker_head_pending_low walker_send_pop_room start_in_reset
+  branch_not_covered_walker_223 walker_head_pending_low walker_send_pop_room start_in_reset
 FORMAL_COVERS := walker_sends_list walker_reports_drops
 FIX_WINDOW_PROPERTIES := window_no_plan_in_hold
 FIX_REGS_PROPERTIES := regs_apply_as_2_0 regs_window_rule

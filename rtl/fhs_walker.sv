@@ -2,8 +2,8 @@
 // We read the head in the pop cycle and get the list's tail and count one cycle
 // later, then follow the next pointers until count descriptors are read, freeing
 // each slot and finally the reserved tail slot. A dropped list is read even while
-// the builder stalls, its frames are counted by subtracting PRB_PER_FRAME once a
-// cycle, and the total goes to the carrier's drop counter in one update.
+// the builder stalls, a divider pipeline counts each descriptor's frames behind
+// the read, and the total goes to the carrier's drop counter in one update.
 module fhs_walker
   import fhs_pkg::*;
 (
@@ -74,7 +74,7 @@ module fhs_walker
   logic              fetch;
   logic              start;
   logic              finish;
-  logic [8:0]        prb_left;
+  logic [2:0]        count_valid;
   logic [19:0]       frames;
   logic              per_frame_zero;
 
@@ -103,16 +103,16 @@ module fhs_walker
 
   // A sent list reads at most one descriptor a cycle and only while bd_room is
   // high, so no more than three are in flight past the room the builder last
-  // saw. A dropped list reads the next descriptor only when the frame count of
-  // the previous one ends before its data arrive.
-  assign gate = drop ? !arrive && (per_frame_zero || prb_left <= 9'(cfg_prb_per_frame)) : bd_room;
+  // saw. A dropped list reads one a cycle, whatever its frame counts, which the
+  // divider pipeline takes at the same rate.
+  assign gate = drop || bd_room;
   assign fetch = state == STATE_WALK && more && gate;
   assign walk_start = start || (fetch && head_pending);
   assign walk_head = state == STATE_IDLE ? pop_ptr : head;
   assign walk_follow = fetch && !head_pending;
 
-  // The walk ends one cycle after the last data, when the count is done
-  assign finish = state == STATE_WALK && !word_ready && !head_pending && left == '0 && !arrive && prb_left == '0;
+  // The walk ends one cycle after the last data, once the count is done
+  assign finish = state == STATE_WALK && !word_ready && !head_pending && left == '0 && !arrive && count_valid == '0;
 
   always_comb begin
     state_next = state;
@@ -138,6 +138,63 @@ module fhs_walker
     endcase
   end
 
+  // Frame count of each dropped descriptor, ceil(num_prb / PRB_PER_FRAME),
+  // or 1 while PRB_PER_FRAME reads 0. The bank data arrive late in the cycle,
+  // so we register them first and then divide three quotient bits a stage.
+  // PRB_PER_FRAME does not change while a list is in flight.
+  localparam int COUNT_STAGES = $bits(count_valid);
+  localparam int COUNT_STEPS = 3;
+
+  typedef struct packed {
+    logic [8:0] rest;
+    logic [7:0] remainder;
+    logic [8:0] quotient;
+    logic [7:0] per_frame;
+    logic       one;
+  } count_t;
+
+  function automatic count_t divide(count_t in);
+    count_t     out;
+    logic [8:0] trial;
+    out = in;
+    for (int step = 0; step < COUNT_STEPS; step++) begin
+      trial = {out.remainder, out.rest[8]};
+      out.rest = out.rest << 1;
+      if (trial >= 9'(out.per_frame)) begin
+        out.remainder = 8'(trial - 9'(out.per_frame));
+        out.quotient = {out.quotient[7:0], 1'b1};
+      end else begin
+        out.remainder = trial[7:0];
+        out.quotient = {out.quotient[7:0], 1'b0};
+      end
+    end
+    return out;
+  endfunction
+
+  count_t     count_stage [COUNT_STAGES];
+  // Only the quotient, the remainder and the flag of the last step are used
+  /* verilator lint_off UNUSEDSIGNAL */
+  count_t     count_last;
+  /* verilator lint_on UNUSEDSIGNAL */
+  logic [9:0] count_frames;
+
+  always_ff @(posedge clk) begin
+    if (drop && arrive) begin
+      count_stage[0] <= '{rest: walk_desc.num_prb, remainder: '0, quotient: '0,
+                          per_frame: cfg_prb_per_frame, one: per_frame_zero};
+    end
+    for (int stage = 1; stage < COUNT_STAGES; stage++) begin
+      if (count_valid[stage-1]) begin
+        count_stage[stage] <= divide(count_stage[stage-1]);
+      end
+    end
+  end
+
+  // A remainder rounds up. Intake drops a descriptor of 0 PRBs, so the count
+  // is at least 1.
+  assign count_last = divide(count_stage[COUNT_STAGES-1]);
+  assign count_frames = count_last.one ? 10'd1 : 10'(count_last.quotient) + 10'(count_last.remainder != '0);
+
   always_ff @(posedge clk) begin
     if (rst) begin
       state <= STATE_IDLE;
@@ -149,7 +206,7 @@ module fhs_walker
       arrive <= 1'b0;
       arrive_first <= 1'b0;
       arrive_last <= 1'b0;
-      prb_left <= '0;
+      count_valid <= '0;
       frames <= '0;
       upd_valid <= 1'b0;
     end else begin
@@ -171,24 +228,12 @@ module fhs_walker
         left <= left_now - 10'(fetch);
       end
 
-      // Frames of a dropped list, ceil(num_prb / PRB_PER_FRAME) a descriptor
+      // Frames of a dropped list
+      count_valid <= {count_valid[1:0], drop && arrive};
       if (pop && state == STATE_IDLE) begin
-        prb_left <= '0;
         frames <= '0;
-      end else if (drop && arrive) begin
-        frames <= frames + 20'd1;
-        if (per_frame_zero || walk_desc.num_prb <= 9'(cfg_prb_per_frame)) begin
-          prb_left <= '0;
-        end else begin
-          prb_left <= walk_desc.num_prb - 9'(cfg_prb_per_frame);
-        end
-      end else if (prb_left != '0) begin
-        frames <= frames + 20'd1;
-        if (per_frame_zero || prb_left <= 9'(cfg_prb_per_frame)) begin
-          prb_left <= '0;
-        end else begin
-          prb_left <= prb_left - 9'(cfg_prb_per_frame);
-        end
+      end else if (count_valid[COUNT_STAGES-1]) begin
+        frames <= frames + 20'(count_frames);
       end
 
       if (finish && drop) begin

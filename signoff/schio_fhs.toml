@@ -136,4 +136,4 @@ reason = "unreachable: formal/fhs_walker.sby proves branch_not_covered_walker_13
 [[coverage.exclude]]
 module = "fhs_walker"
 text = ["end else if (walk_start) begin"]
-reason = "unreachable: formal/fhs_walker.sby proves branch_not_covered_walker_166 (formal/fhs_walker_branches.sv) by k-induction with the lemma walker_head_pending_low, under the rule walker_send_pop_room (a send pops only with bd_room high), which rtl/fhs_walker.sv asserts in every testbench run and formal/fhs_release.sby proves on the window, walker and builder together"
+reason = "unreachable: formal/fhs_walker.sby proves branch_not_covered_walker_223 (formal/fhs_walker_branches.sv) by k-induction with the lemma walker_head_pending_low, under the rule walker_send_pop_room (a send pops only with bd_room high), which rtl/fhs_walker.sv asserts in every testbench run and formal/fhs_release.sby proves on the window, walker and builder together"
