@@ -68,7 +68,7 @@
     "data": [],
     "plusargs": [
       "+test=workload",
-      "+test=random +seed=1",
+      "+test=random +seed=1 +next=drop_walk +next_seed=22",
       "+test=core_reset +seed=2 +next=latch_reset +next_seed=14",
       "+test=cfg_reset +seed=3 +next=axil_resets +next_seed=15 +start=random +verilator+rand+reset+2 +verilator+seed+3",
       "+test=air_reset +seed=4 +next=crossing_resets +next_seed=16 +start=random +verilator+rand+reset+2 +verilator+seed+4",

@@ -66,10 +66,16 @@ fails = "crossings:synchroniser/u_airtime.air_gray*"
 [[fault]]
 name = "builder_pop_beats"
 patch = "tests/cases/fault_builder_pop_beats.patch"
-fails = "bench:run/test=random,seed=1"
+fails = "bench:run/test=random,seed=1,next=drop_walk,next_seed=22"
 
 # Release 2.0's behaviour: the reset values applied under the list claimed at a cfg reset's first edge
 [[fault]]
 name = "cfg_reset_at_pop"
 patch = "tests/cases/fault_cfg_reset_at_pop.patch"
 fails = "bench:run/test=sorter_fill,seed=6,next=cfg_reset_at_pop,next_seed=21"
+
+# Release 3.0's walker: a dropped list walked one frame a cycle, so the list behind it is dropped as late
+[[fault]]
+name = "walker_drop_per_frame"
+patch = "tests/cases/fault_walker_drop_per_frame.patch"
+fails = "bench:run/test=random,seed=1,next=drop_walk,next_seed=22"

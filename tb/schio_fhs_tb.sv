@@ -1105,8 +1105,8 @@ module schio_fhs_tb;
   //--------------------------------------------------------------------------
 
   // No port shows a pop. The project's own runs of the RTL read the pops inside the design
-  // (tb/fhs_tb_pops.sv), which sets pops_read and calls take_pop and take_apply. Sign-off's
-  // runs, also on netlists, see the ports alone.
+  // (tb/fhs_tb_pops.sv), which sets pops_read and calls take_pop, take_drop_report,
+  // take_update_room and take_apply. Sign-off's runs, also on netlists, see the ports alone.
   bit pops_read = 1'b0;
 
   function automatic void take_pop(logic [7:0] l, logic drop);
@@ -1114,6 +1114,13 @@ module schio_fhs_tb;
     record = model.pop(l, drop, cycle, held_before);
     if (record == null)
       return;
+    if (drop) begin
+      walks.push_back('{cycle, record.descs.size(), record.stream.carrier, record.stream.list % 4,
+                        record.frames.size(), 1'b0});
+      if (cycle - drop_pop_last < drop_gap_least)
+        drop_gap_least = cycle - drop_pop_last;
+      drop_pop_last = cycle;
+    end
     if (cfg_rst_n !== 1'b1 && cfg_reset_seen && cycle > cfg_reset_from)
       fail($sformatf("list carrier %0d slot %0d deadline %0d popped%s in cycle %0d, during the cfg reset that took effect in cycle %0d",
                      record.stream.carrier, record.stream.list % 4, record.stream.deadline, drop ? " as a drop" : "",
@@ -1129,6 +1136,90 @@ module schio_fhs_tb;
       change_resume(record);
     end
   endfunction
+
+  // Walks of dropped lists. The walker must offer a dropped list's frame count to the counters
+  // within n + 8 cycles of the pop for a list of n descriptors. tb/fhs_tb_pops.sv calls
+  // take_drop_report in every cycle in which the offer is up.
+  localparam int WALK_SLACK = 8;
+
+  typedef struct {
+    longint pop_cycle;
+    int     descriptors;
+    int     carrier;
+    int     slot;
+    int     frames;
+    bit     late;
+  } walk_t;
+
+  walk_t  walks[$];
+  bit     report_open = 1'b0;
+  longint report_offered = 0;
+  longint walks_judged = 0;
+  longint walks_cut = 0;
+  longint walk_margin_least = 1 << 30;
+  int     walk_longest = 0;
+  longint report_wait_worst = 0;
+  longint last_walk_pop = -1;
+  longint last_walk_report = -1;
+
+  // Cycles in which the counter update queue was too full for a pop, and the least gap between
+  // two pops of dropped lists since a test last set it
+  longint update_queue_full = 0;
+  longint drop_pop_last = -1000;
+  longint drop_gap_least = 1000;
+
+  function automatic void take_drop_report(bit taken, int carrier, int drops);
+    walk_t  walk;
+    longint delay;
+    if (!report_open) begin
+      report_offered = cycle;
+      if (walks.size() == 0) begin
+        fail($sformatf("drop report of %0d frames for carrier %0d in cycle %0d, with no dropped list popped before it",
+                       drops, carrier, cycle));
+      end else begin
+        walk = walks.pop_front();
+        delay = cycle - walk.pop_cycle;
+        walks_judged++;
+        last_walk_pop = walk.pop_cycle;
+        last_walk_report = cycle;
+        if (walk.descriptors + WALK_SLACK - delay < walk_margin_least)
+          walk_margin_least = walk.descriptors + WALK_SLACK - delay;
+        if (walk.descriptors > walk_longest)
+          walk_longest = walk.descriptors;
+        if (carrier != walk.carrier || drops != walk.frames)
+          fail($sformatf("drop report for carrier %0d of %0d frames, expected carrier %0d and %0d frames for the dropped list of slot %0d with %0d descriptors popped in cycle %0d",
+                         carrier, drops, walk.carrier, walk.frames, walk.slot, walk.descriptors, walk.pop_cycle));
+        if (delay > walk.descriptors + WALK_SLACK && !walk.late)
+          fail($sformatf("dropped list carrier %0d slot %0d of %0d descriptors popped in cycle %0d: drop report %0d cycles after the pop, over n + %0d = %0d",
+                         walk.carrier, walk.slot, walk.descriptors, walk.pop_cycle, delay, WALK_SLACK,
+                         walk.descriptors + WALK_SLACK));
+      end
+    end
+    report_open = !taken;
+    if (taken && cycle - report_offered > report_wait_worst)
+      report_wait_worst = cycle - report_offered;
+  endfunction
+
+  function automatic void take_update_room(bit room);
+    if (!room)
+      update_queue_full++;
+  endfunction
+
+  always @(posedge core_clk) begin : drop_walks
+    if (core_rst_n !== 1'b1) begin
+      walks_cut += walks.size();
+      walks.delete();
+      report_open = 1'b0;
+    end else begin
+      foreach (walks[i])
+        if (!walks[i].late && cycle - walks[i].pop_cycle > walks[i].descriptors + WALK_SLACK) begin
+          walks[i].late = 1'b1;
+          fail($sformatf("dropped list carrier %0d slot %0d of %0d descriptors popped in cycle %0d: no drop report by cycle %0d, n + %0d = %0d cycles after the pop",
+                         walks[i].carrier, walks[i].slot, walks[i].descriptors, walks[i].pop_cycle, cycle,
+                         WALK_SLACK, walks[i].descriptors + WALK_SLACK));
+        end
+    end
+  end
 
   // Frame size applies seen inside the design, at every cfg edge by take_apply: writes answered
   // at the edge of an apply or while PRB_PER_FRAME is recomputed after one, and the writes
@@ -1779,6 +1870,16 @@ module schio_fhs_tb;
       if (model.first_beat_lists + model.first_beat_none + model.first_beat_cut != model.pops_sent)
         fail($sformatf("pop to first beat: %0d lists popped to send, but %0d measured, %0d without a first beat and %0d ended by a core reset",
                        model.pops_sent, model.first_beat_lists, model.first_beat_none, model.first_beat_cut));
+      if (walks_judged + walks_cut + walks.size() != model.pops_dropped)
+        fail($sformatf("dropped list walks: %0d lists popped as drops, but %0d drop reports, %0d walks ended by a core reset and %0d unreported",
+                       model.pops_dropped, walks_judged, walks_cut, walks.size()));
+      if (walks_judged > 0)
+        note($sformatf("dropped list walks: %0d judged, least margin %0d cycles to the bound of n + %0d from pop to drop report, longest list %0d descriptors, report taken at most %0d cycles after its offer, %0d walks ended by a core reset, %0d unreported",
+                       walks_judged, walk_margin_least, WALK_SLACK, walk_longest, report_wait_worst, walks_cut,
+                       walks.size()));
+      else
+        note($sformatf("dropped list walks: none judged, %0d walks ended by a core reset, %0d unreported", walks_cut,
+                       walks.size()));
     end else begin
       note($sformatf("pops not read: pop to first beat not measured; %0d lists sent from, %0d sent nothing",
                      model.pops_sent, model.lists_unrequested));
@@ -2913,6 +3014,352 @@ module schio_fhs_tb;
                    desc_lost_cycles - lost_before));
     policy_must_send = 1'b0;
     final_checks();
+  endtask
+
+  // A dropped list X and a list Y behind it. With WINDOW at 0, X can only be dropped at its
+  // deadline, and Y's window opens just after X's pop, so Y waits for the walk of X alone. For
+  // an X of n descriptors, Y's first beat may come n + 32 cycles after the response of that
+  // WINDOW write: n + 8 for the walk, a few cycles for Y's pop, 7 to its first beat, and room
+  // to spare.
+  localparam int DROP_HOLD_SLACK = 32;
+
+  // A list that must be dropped never requests its payload, so each of its descriptors keeps
+  // a one-PRB payload range whatever its PRB count. Long lists of large sections then fit the
+  // payload address space.
+  function automatic desc_t drop_desc(int carrier, int slot, int deadline, int prbs);
+    desc_t d;
+    d = make_desc(carrier, slot, deadline, 1);
+    d.prb_count = prbs;
+    return d;
+  endfunction
+
+  // Frames of one section under the frame size in force, 1 while PRB_PER_FRAME is 0
+  function automatic int section_frames(int prbs);
+    int per_frame;
+    per_frame = prb_per_frame(model.cfg);
+    return per_frame == 0 ? 1 : (prbs + per_frame - 1) / per_frame;
+  endfunction
+
+  // PRB counts of long dropped lists, many of them at a multiple of PRB_PER_FRAME or one off it
+  function automatic int drop_prbs();
+    int per_frame;
+    int draw;
+    int prbs;
+    per_frame = prb_per_frame(model.cfg);
+    draw = rng.range(0, 99);
+    if (draw < 20)
+      prbs = 511;
+    else if (draw < 30)
+      prbs = 1;
+    else if (draw < 60 && per_frame > 1)
+      prbs = rng.range(1, 511 / per_frame) * per_frame + rng.range(-1, 1);
+    else
+      prbs = rng.range(1, 511);
+    return prbs < 1 ? 1 : prbs > 511 ? 511 : prbs;
+  endfunction
+
+  task automatic write_frame_size(int mtu, int prb_bytes);
+    write_reg(REG_FRAME_SIZE, {8'h00, 8'(prb_bytes), 2'b00, 14'(mtu)});
+    check_config_registers();
+  endtask
+
+  task automatic drop_then_send(int carrier_x, int slot_x, int prbs[$], int carrier_y, int slot_y, int lead);
+    logic [31:0]      packets_x;
+    logic [31:0]      drops_x;
+    logic [31:0]      packets_y;
+    logic [31:0]      drops_y;
+    logic [31:0]      packets;
+    logic [31:0]      drops;
+    logic [63:0]      bytes;
+    int               deadline_x;
+    int               deadline_y;
+    int               frames_x;
+    int               frames_y;
+    int               bound;
+    longint           opened;
+    longint           delay;
+    fhs_stream_frames list_y;
+
+    write_reg(REG_WINDOW, 0);
+    read_counters(carrier_x, packets_x, drops_x, bytes);
+    read_counters(carrier_y, packets_y, drops_y, bytes);
+
+    // X to drop, Y to send
+    deadline_x = (air_now() + lead) & TIME_MASK;
+    deadline_y = (deadline_x + 1500) & TIME_MASK;
+    frames_x = 0;
+    policy_must_drop = 1'b1;
+    foreach (prbs[i]) begin
+      send_desc(drop_desc(carrier_x, slot_x, deadline_x, prbs[i]));
+      frames_x += section_frames(prbs[i]);
+    end
+    policy_must_drop = 1'b0;
+    policy_must_send = 1'b1;
+    send_desc(make_desc(carrier_y, slot_y, deadline_y, 2));
+    policy_must_send = 1'b0;
+    frames_y = section_frames(2);
+    wait_desc_sent();
+    list_y = model.open_list[carrier_y * 4 + slot_y];
+    if (time_passed(deadline_x, air_now() + 50))
+      fail($sformatf("testbench: drop walk, the %0d descriptors of carrier %0d were taken less than 50 ticks before their deadline",
+                     prbs.size(), carrier_x));
+
+    // Y's window opens once X is surely popped
+    wait_air_until(deadline_x + NOW_TOLERANCE + 2);
+    write_reg(REG_WINDOW, 32'h8000);
+    opened = cycle;
+    bound = prbs.size() + DROP_HOLD_SLACK;
+    while (!list_y.started && !time_passed(deadline_y, air_now() - NOW_TOLERANCE - 2))
+      @(posedge core_clk);
+    delay = list_y.first_cycle - opened;
+    if (!list_y.started)
+      fail($sformatf("drop walk: list carrier %0d slot %0d deadline %0d was not sent by its deadline, behind a dropped list of %0d descriptors (%0d frames) on carrier %0d; its window opened in cycle %0d",
+                     carrier_y, slot_y, deadline_y, prbs.size(), frames_x, carrier_x, opened));
+    else if (delay > bound)
+      fail($sformatf("drop walk: list carrier %0d slot %0d sent its first beat %0d cycles after its window opened, behind a dropped list of %0d descriptors (%0d frames) on carrier %0d, over n + %0d = %0d",
+                     carrier_y, slot_y, delay, prbs.size(), frames_x, carrier_x, DROP_HOLD_SLACK, bound));
+
+    // X's frames counted by then
+    while (cycle < opened + bound)
+      @(posedge core_clk);
+    read_reg(REG_CNT + 12'(carrier_x * 16) + 12'd4, drops);
+    if (drops - drops_x != frames_x)
+      fail($sformatf("drop walk: carrier %0d drops +%0d read %0d cycles after the window opened, expected +%0d for %0d dropped descriptors",
+                     carrier_x, drops - drops_x, cycle - opened, frames_x, prbs.size()));
+
+    wait_drained();
+    read_counters(carrier_x, packets, drops, bytes);
+    if (packets != packets_x || drops - drops_x != frames_x)
+      fail($sformatf("drop walk: carrier %0d packets +%0d drops +%0d, expected +0 and +%0d for %0d dropped descriptors",
+                     carrier_x, packets - packets_x, drops - drops_x, frames_x, prbs.size()));
+    read_counters(carrier_y, packets, drops, bytes);
+    if (packets - packets_y != frames_y || drops != drops_y)
+      fail($sformatf("drop walk: carrier %0d packets +%0d drops +%0d, expected +%0d and +0 for the list behind the dropped one",
+                     carrier_y, packets - packets_y, drops - drops_y, frames_y));
+    check_carrier(carrier_x);
+    check_carrier(carrier_y);
+    note($sformatf("drop walk: %0d descriptors of %0d frames dropped on carrier %0d at PRB_PER_FRAME %0d, the list behind sent %0d cycles after its window opened",
+                   prbs.size(), frames_x, carrier_x, prb_per_frame(model.cfg), list_y.started ? delay : -1));
+  endtask
+
+  // Long dropped lists at PRB_PER_FRAME 1, 30 and 52, each with a list behind it that must be sent,
+  // followed by the checks of drop_walk_queues
+  task automatic test_drop_walk();
+    int prbs[$];
+    start_from_defaults();
+    write_reg(REG_RATE, 32'hFF_FFFF);
+    write_reg(REG_DEPTH, 32'hF_FFFF);
+
+    // PRB_PER_FRAME 1: eight sections of 511 PRBs, 537 of them, then 200 of random length
+    write_frame_size(64, 48);
+    for (int i = 0; i < 8; i++)
+      prbs.push_back(511);
+    drop_then_send(5, 0, prbs, 40, 1, 400);
+    prbs.delete();
+    for (int i = 0; i < 537; i++)
+      prbs.push_back(511);
+    drop_then_send(6, 2, prbs, 41, 3, 400 + prbs.size());
+    prbs.delete();
+    for (int i = 0; i < 200; i++)
+      prbs.push_back(drop_prbs());
+    drop_then_send(7, 1, prbs, 42, 0, 400 + prbs.size());
+
+    // PRB_PER_FRAME 30: 40 sections of 273 PRBs, then 400 of random length
+    write_frame_size(1500, 48);
+    prbs.delete();
+    for (int i = 0; i < 40; i++)
+      prbs.push_back(273);
+    drop_then_send(8, 3, prbs, 43, 2, 400);
+    prbs.delete();
+    for (int i = 0; i < 400; i++)
+      prbs.push_back(drop_prbs());
+    drop_then_send(9, 0, prbs, 44, 1, 400 + prbs.size());
+
+    // PRB_PER_FRAME 52, with udCompHdr
+    write_reg(REG_FRAME_SIZE, {8'h5A, 8'd28, 2'b10, 14'd1500});
+    check_config_registers();
+    prbs.delete();
+    for (int i = 0; i < 300; i++)
+      prbs.push_back(drop_prbs());
+    drop_then_send(10, 2, prbs, 45, 3, 400 + prbs.size());
+    final_checks();
+
+    test_drop_walk_queues();
+  endtask
+
+  // S1 again, beside the walk of a dropped list, and the counter update queue under dropped lists
+  // that end back to back
+  localparam int DROP_QUEUE_LONG = 500;
+  localparam int DROP_BURST_LISTS = 40;
+
+  task automatic test_drop_walk_queues();
+    int          deadline_x;
+    int          deadline_lists;
+    int          frames_x;
+    int          prbs;
+    longint      lost_before;
+    longint      rounds_start;
+    longint      rounds_end;
+    logic [31:0] packets;
+    logic [31:0] drops_before;
+    logic [31:0] drops;
+    logic [63:0] bytes;
+    start_from_defaults();
+    write_reg(REG_RATE, 32'hFF_FFFF);
+    write_reg(REG_WINDOW, 0);
+    mac_ready_percent = 100;
+
+    // X is dropped at its deadline. The 44 lists behind it take their head banks in turn, so
+    // list j opened j-th with 4 - j mod 4 descriptors has its tail in the head bank of list 0.
+    read_counters(45, packets, drops_before, bytes);
+    deadline_x = air_now() + 1000;
+    deadline_lists = deadline_x + 1700;
+    frames_x = 0;
+    policy_must_drop = 1'b1;
+    for (int i = 0; i < DROP_QUEUE_LONG; i++) begin
+      prbs = drop_prbs();
+      send_desc(drop_desc(45, 0, deadline_x, prbs));
+      frames_x += section_frames(prbs);
+    end
+    policy_must_drop = 1'b0;
+    policy_must_send = 1'b1;
+    for (int j = 0; j < QUEUE_WORST_LISTS; j++)
+      for (int k = 0; k < 4 - j % 4; k++)
+        send_desc(make_desc(j, 1, deadline_lists + 40 * j, 1));
+    wait_desc_sent();
+    if (time_passed(deadline_x, air_now() + 50))
+      fail("testbench: drop walk queues, the dropped list was taken less than 50 ticks before its deadline");
+
+    // One append to each list in turn, one a cycle, while X is walked. The slots of X rotate
+    // through the banks, so its walk reads each bank every fourth cycle.
+    wait_air_until(deadline_x + NOW_TOLERANCE + 2);
+    desc_gap_percent = 0;
+    for (int round = 0; round < QUEUE_WORST_ROUNDS; round++)
+      for (int j = 0; j < QUEUE_WORST_LISTS; j++)
+        send_desc(make_desc(j, 1, deadline_lists + 40 * j, 1));
+    lost_before = desc_lost_cycles;
+    rounds_start = cycle;
+    wait_desc_sent();
+    rounds_end = cycle;
+    if (desc_lost_cycles == lost_before)
+      fail("drop walk queues: desc_tready never fell for the write queue's room while the dropped list was walked");
+    wait_core(DROP_QUEUE_LONG + 2 * WALK_SLACK);
+    while (pops_read && walks.size() > 0 && cycle < rounds_end + 400000)
+      @(posedge core_clk);
+    if (pops_read && !(last_walk_pop <= rounds_start && last_walk_report >= rounds_end))
+      fail($sformatf("testbench: drop walk queues, the appends in cycles %0d to %0d fell outside the walk of the dropped list, popped in cycle %0d and reported in cycle %0d",
+                     rounds_start, rounds_end, last_walk_pop, last_walk_report));
+    note($sformatf("drop walk queues: %0d appends in %0d cycles beside the walk of %0d dropped descriptors, %0d lost",
+                   QUEUE_WORST_ROUNDS * QUEUE_WORST_LISTS, rounds_end - rounds_start, DROP_QUEUE_LONG,
+                   desc_lost_cycles - lost_before));
+
+    // The 44 lists are sent in full
+    write_reg(REG_WINDOW, 32'h8000);
+    wait_drained();
+    policy_must_send = 1'b0;
+    read_counters(45, packets, drops, bytes);
+    if (drops - drops_before != frames_x)
+      fail($sformatf("drop walk queues: carrier 45 drops +%0d, expected +%0d for %0d dropped descriptors",
+                     drops - drops_before, frames_x, DROP_QUEUE_LONG));
+    check_counters_of(0, 46);
+
+    // Short dropped lists back to back, at PRB_PER_FRAME 30, 1, 0 and 30 again
+    for (int round = 0; round < 4; round++) begin
+      case (round)
+        1: write_frame_size(64, 48);
+        2: begin
+          write_reg(REG_PRB_BYTES, 0);
+          check_config_registers();
+        end
+        3: write_frame_size(1500, 48);
+        default: ;
+      endcase
+      drop_burst(round);
+    end
+    final_checks();
+  endtask
+
+  // Forty lists of one or two descriptors on one deadline, dropped one after another. Even rounds
+  // spread them over 12 carriers, odd rounds put the four slots of a carrier next to each other.
+  // Host reads of the drop counters take the counter memory between the updates meanwhile.
+  bit drop_reads_on = 1'b0;
+  bit drop_reads_done = 1'b1;
+
+  task automatic drop_burst(int round);
+    int          carriers[$];
+    longint      expected[int];
+    logic [31:0] base_drops[int];
+    logic [31:0] packets;
+    logic [31:0] drops;
+    logic [31:0] seen;
+    logic [63:0] bytes;
+    int          deadline;
+    int          carrier;
+    int          slot;
+    int          count;
+    int          prbs;
+    longint      full_before;
+    write_reg(REG_WINDOW, 0);
+    for (int i = 0; i < DROP_BURST_LISTS; i++) begin
+      carrier = round % 2 == 0 ? 12 * round + i % 12 : 12 * round + i / 4;
+      if (!expected.exists(carrier)) begin
+        carriers.push_back(carrier);
+        expected[carrier] = 0;
+        read_counters(carrier, packets, base_drops[carrier], bytes);
+      end
+    end
+
+    deadline = air_now() + 300;
+    policy_must_drop = 1'b1;
+    for (int i = 0; i < DROP_BURST_LISTS; i++) begin
+      carrier = round % 2 == 0 ? 12 * round + i % 12 : 12 * round + i / 4;
+      slot = round % 2 == 0 ? i / 12 : i % 4;
+      count = rng.range(1, 2);
+      for (int k = 0; k < count; k++) begin
+        prbs = drop_prbs();
+        send_desc(drop_desc(carrier, slot, deadline, prbs));
+        expected[carrier] += section_frames(prbs);
+      end
+    end
+    policy_must_drop = 1'b0;
+    wait_desc_sent();
+    if (time_passed(deadline, air_now() + 50))
+      fail("testbench: drop burst, the lists were taken less than 50 ticks before their deadline");
+
+    full_before = update_queue_full;
+    drop_gap_least = 1000;
+    drop_reads_on = 1'b1;
+    drop_reads_done = 1'b0;
+    fork
+      begin
+        while (drop_reads_on)
+          foreach (carriers[i]) begin
+            read_reg(REG_CNT + 12'(carriers[i] * 16) + 12'd4, seen);
+            if (seen < base_drops[carriers[i]] || seen - base_drops[carriers[i]] > expected[carriers[i]])
+              fail($sformatf("drop burst: carrier %0d drops read +%0d during the updates, expected +0 to +%0d",
+                             carriers[i], seen - base_drops[carriers[i]], expected[carriers[i]]));
+          end
+        drop_reads_done = 1'b1;
+      end
+    join_none
+    wait_air_until(deadline + NOW_TOLERANCE + 2);
+    wait_core(20 * DROP_BURST_LISTS);
+    drop_reads_on = 1'b0;
+    while (!drop_reads_done)
+      @(posedge core_clk);
+    wait_drained();
+
+    foreach (carriers[i]) begin
+      read_counters(carriers[i], packets, drops, bytes);
+      if (drops - base_drops[carriers[i]] != expected[carriers[i]])
+        fail($sformatf("drop burst, round %0d: carrier %0d drops +%0d, expected +%0d", round, carriers[i],
+                       drops - base_drops[carriers[i]], expected[carriers[i]]));
+      check_carrier(carriers[i]);
+    end
+    if (pops_read)
+      note($sformatf("drop burst, round %0d at PRB_PER_FRAME %0d: %0d lists on %0d carriers, dropped lists popped at least %0d cycles apart, update queue too full for a pop in %0d cycles",
+                     round, prb_per_frame(model.cfg), DROP_BURST_LISTS, carriers.size(), drop_gap_least,
+                     update_queue_full - full_before));
   endtask
 
   // Register access rules, counter reads beside updates, frame starts
@@ -4546,7 +4993,7 @@ module schio_fhs_tb;
                                  "sorter_fill", "short_frames", "intake_burst", "drop_storm", "stall_cases",
                                  "registers", "counter_updates", "list_chain", "latch_reset", "reset_pairs",
                                  "crossing_resets", "axil_resets", "queue_worst", "size_changes",
-                                 "size_resets", "cfg_reset_at_pop"})) begin
+                                 "size_resets", "cfg_reset_at_pop", "drop_walk", "drop_walk_queues"})) begin
         fail($sformatf("unknown test %s", run_tests[i]));
         next_test = "";
         finish_bench();
@@ -4750,6 +5197,26 @@ module schio_fhs_tb;
       wait (next_started);
     if (test_name == "cfg_reset_at_pop") begin
       test_cfg_reset_at_pop();
+      finish_bench();
+    end
+  end
+
+  initial begin
+    wait (test_started);
+    if (test_name != "drop_walk")
+      wait (next_started);
+    if (test_name == "drop_walk") begin
+      test_drop_walk();
+      finish_bench();
+    end
+  end
+
+  initial begin
+    wait (test_started);
+    if (test_name != "drop_walk_queues")
+      wait (next_started);
+    if (test_name == "drop_walk_queues") begin
+      test_drop_walk_queues();
       finish_bench();
     end
   end
