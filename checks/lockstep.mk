@@ -1,4 +1,6 @@
-# Release 2.1 against release 2.0, cycle for cycle, on every bench run of release 2.0
+# The block against release 2.0, cycle for cycle, on every bench run of release 2.0. The walker walks a dropped
+# list one descriptor a cycle since release 3.1, which moves every later output of a run with a dropped list,
+# so release 2.0 is compared with this checkout's walker in place of its own. Every other unit is compared.
 
 LOCKSTEP_DIR := build/lockstep
 LOCKSTEP_TREE = $(call release_tree,2.0)
@@ -7,15 +9,17 @@ LOCKSTEP_START := $(LOCKSTEP_DIR)/lockstep_start_state.sv
 LOCKSTEP_RUNS := $(LOCKSTEP_DIR)/runs
 LOCKSTEP_CASES := $(LOCKSTEP_DIR)/cases
 LOCKSTEP_BENCH = $(addprefix tb/,fhs_tb_pkg.sv fhs_ref_model.sv fhs_tb_iq.sv schio_fhs_tb.sv fhs_tb_pops.sv)
+LOCKSTEP_OWN := fhs_walker.sv
 
 # Sources of a run: $(1) the block's RTL files, $(2) the start-state copy
 lockstep_sources = $(1) $$(cat $(LOCKSTEP_DIR)/rtl_2_0.f) $(LOCKSTEP_BENCH) checks/lockstep_tb.sv $(2)
 
 .PHONY: lockstep-src lockstep lockstep-cases
 
-# Release 2.0's RTL, from its rebuilt tree, with every module and package renamed r20_. The copy must name
-# no module of the block, which it would otherwise take in place of its own. Both releases share the memory
-# and cell models of models/, so these must be the ones that release 2.0 holds.
+# Release 2.0's RTL, from its rebuilt tree, with every module and package renamed r20_ and the files of
+# LOCKSTEP_OWN taken from this checkout. The copy must name no module of the block, which it would otherwise
+# take in place of its own. Both releases share the memory and cell models of models/, so these must be the
+# ones that release 2.0 holds.
 lockstep-src:
 	$(MAKE) --no-print-directory release-tree-2.0
 	@diff -r -q models $(LOCKSTEP_TREE)/models \
@@ -26,7 +30,14 @@ lockstep-src:
 	  names=$$(sed -n -E 's/^\s*(module|package|interface)\s+([A-Za-z_][A-Za-z0-9_]*).*/\2/p' $$source/*.sv | sort -u); \
 	  [ -n "$$names" ] || { echo "FAIL  no RTL of release 2.0 in $$source"; exit 1; }; \
 	  script=$$(for name in $$names; do printf 's/\\<%s\\>/r20_%s/g;' $$name $$name; done); \
-	  for file in $$source/*.sv; do sed "$$script" $$file > $(LOCKSTEP_OLD_RTL)/r20_$$(basename $$file); done; \
+	  for own in $(LOCKSTEP_OWN); do \
+	    test -f $$source/$$own && test -f rtl/$$own || { echo "FAIL  $$own is not in both releases"; exit 1; }; \
+	  done; \
+	  for file in $$source/*.sv; do \
+	    name=$$(basename $$file); from=$$file; \
+	    case " $(LOCKSTEP_OWN) " in *" $$name "*) from=rtl/$$name;; esac; \
+	    sed "$$script" $$from > $(LOCKSTEP_OLD_RTL)/r20_$$name; \
+	  done; \
 	  { grep -l -E '^\s*package\s' $(LOCKSTEP_OLD_RTL)/*.sv; grep -L -E '^\s*package\s' $(LOCKSTEP_OLD_RTL)/*.sv; } \
 	    > $(LOCKSTEP_DIR)/rtl_2_0.f; \
 	  grep -q -E '^module r20_schio_fhs\b' $(LOCKSTEP_OLD_RTL)/*.sv \
@@ -35,7 +46,7 @@ lockstep-src:
 	    ! grep -q -w $$name $(LOCKSTEP_OLD_RTL)/*.sv \
 	      || { echo "FAIL  the renamed copy of release 2.0 still names $$name of the block"; exit 1; }; \
 	  done; \
-	  echo "INFO  release 2.0: $$(wc -l < $(LOCKSTEP_DIR)/rtl_2_0.f) files, $$(echo $$names | wc -w) modules and packages renamed r20_"
+	  echo "INFO  release 2.0: $$(wc -l < $(LOCKSTEP_DIR)/rtl_2_0.f) files, $$(echo $$names | wc -w) modules and packages renamed r20_, $(LOCKSTEP_OWN) from this checkout"
 	rm -rf $(LOCKSTEP_DIR)/stub
 	mkdir -p $(LOCKSTEP_DIR)/stub
 	python3 checks/lockstep_state.py --out $(LOCKSTEP_DIR)/stub/lockstep_start_state.sv
@@ -48,7 +59,7 @@ lockstep-src:
 	python3 checks/lockstep_state.py --vcd $(LOCKSTEP_DIR)/hierarchy.vcd --out $(LOCKSTEP_START)
 
 # Every run of release 2.0's design.json, with the block and release 2.0 on the same inputs. The runs that
-# 2.1 adds put cfg resets at pops, where the two differ by design. A run passes only with
+# later releases add put cfg resets at pops, where the two differ by design, or walk dropped lists. A run passes only with
 # exit status 0, the bench's BENCH PASS and the comparison's LOCKSTEP PASS, so a compile error, a crash
 # or the time-out fails it.
 lockstep: lockstep-src

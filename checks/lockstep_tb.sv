@@ -1,4 +1,4 @@
-// Release 2.0 beside the block in the locked testbench, on the same inputs, with every output compared
+// Release 2.0 beside the block in the testbench, on the same inputs, with every output compared
 `timescale 1ns/1ps
 
 module lockstep_tb;
@@ -165,7 +165,7 @@ module lockstep_tb;
   task automatic report_port(string where, string port, int width, logic [127:0] new_value,
                              logic [127:0] old_value);
     if (new_value !== old_value)
-      $error("LOCKSTEP MISMATCH %s at %0.3f ns (%s): 2.1 %s, 2.0 %s", port, $realtime, where,
+      $error("LOCKSTEP MISMATCH %s at %0.3f ns (%s): block %s, 2.0 %s", port, $realtime, where,
              value_text(new_value, width), value_text(old_value, width));
   endtask
 
@@ -225,10 +225,10 @@ module lockstep_tb;
     if (hierarchy_only)
       $display("LOCKSTEP NOTE hierarchy dumped at time 0, nothing compared");
     else if (mismatches == 0 && core_edges > 0 && cfg_edges > 0 && air_edges > 0)
-      $display("LOCKSTEP PASS release 2.1 against 2.0: %0d outputs equal at %0d core_clk, %0d cfg_clk and %0d air_clk rising edges (%0d compared cycles) and between them",
+      $display("LOCKSTEP PASS the block against release 2.0: %0d outputs equal at %0d core_clk, %0d cfg_clk and %0d air_clk rising edges (%0d compared cycles) and between them",
                OUTPUT_PORTS, core_edges, cfg_edges, air_edges, core_edges + cfg_edges + air_edges);
     else
-      $display("LOCKSTEP FAIL release 2.1 against 2.0: %0d mismatches, %0d core_clk, %0d cfg_clk and %0d air_clk rising edges compared",
+      $display("LOCKSTEP FAIL the block against release 2.0: %0d mismatches, %0d core_clk, %0d cfg_clk and %0d air_clk rising edges compared",
                mismatches, core_edges, cfg_edges, air_edges);
   end
 
