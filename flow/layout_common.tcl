@@ -525,15 +525,42 @@ proc bare_ports {} {
   return $bare
 }
 
+# A buffer inserted on an output's net drives all its loads. Logic that also
+# reads the output is moved back to the buffer's input, so that the buffer
+# drives the port alone. An output whose buffer drives logic as well gets no
+# second buffer, only that move.
 proc buffer_bare_ports {} {
+  set block [ord::get_db_block]
   set added 0
+  set moved 0
   foreach bterm [bare_ports] {
-    set net [get_nets -of_objects [get_ports [$bterm getName]]]
-    set buffer [insert_buffer -net $net -buffer_cell $::env(PORT_BUFFER_CELL) \
-      -buffer_name port_buffer -net_name port_buffer_net]
-    set_dont_touch $buffer
-    incr added
+    set net [$bterm getNet]
+    set buffer NULL
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {[$iterm isOutputSignal] && [string match port_buffer* [$inst getName]]} {
+        set buffer $inst
+      }
+    }
+    if {$buffer eq "NULL"} {
+      set sta_buffer [insert_buffer -net [get_nets -of_objects [get_ports [$bterm getName]]] \
+        -buffer_cell $::env(PORT_BUFFER_CELL) -buffer_name port_buffer -net_name port_buffer_net]
+      set_dont_touch $sta_buffer
+      set buffer [$block findInst [get_full_name $sta_buffer]]
+      incr added
+    }
+    if {[$bterm getIoType] ne "OUTPUT"} {
+      continue
+    }
+    set input [[$buffer findITerm A] getNet]
+    foreach iterm [[$bterm getNet] getITerms] {
+      if {[$iterm getInst] ne $buffer && [$iterm isInputSignal]} {
+        $iterm disconnect
+        $iterm connect $input
+        incr moved
+      }
+    }
   }
-  utl::info FLW 943 "Put a buffer on $added ports that had lost theirs."
+  utl::info FLW 943 "Put a buffer on $added ports that had lost theirs, and moved $moved loads off output ports."
   return $added
 }
