@@ -8,10 +8,10 @@ RTL_FILES := rtl/fhs_pkg.sv $(sort $(filter-out rtl/fhs_pkg.sv,$(wildcard rtl/*.
 MEMORIES := fakeram_256x128 fakeregfile_128x64 fakeram7_128x64 fakeram7_64x28
 
 SIGNOFF_CONFIG := signoff/schio_fhs.toml
-SIGNOFF_DIR := build/signoff/schio_fhs-3.0
+SIGNOFF_DIR := build/signoff/schio_fhs-3.1
 
-# Release 3.0 is a new layout of the 2.1 netlist on a smaller outline. The own checks and the hand-off views
-# read the flow's results, the views with the sign-off run of make signoff.
+# The own checks and the hand-off views read the flow's results, the views with the sign-off run of make
+# signoff.
 HANDOFF_SIGNOFF = $(SIGNOFF_DIR)
 
 # The die, as flow/config.mk sets it, for the scripts that cut it into sign-off's DRC windows
@@ -194,7 +194,7 @@ ir-feed-cases:
 include tools/lockstep.mk
 include checks/lockstep.mk
 
-# Area of this layout beside release 2.1's, by cell class, with the rules in checks/area.mk
+# Area of this layout beside release 3.0's, by cell class, with the rules in checks/area.mk
 include checks/area.mk
 
 # Slack at SS of release 2.1's thinnest path (the window's pop decision to the frame-size registers) in this
@@ -230,7 +230,8 @@ lock:
 	signoff run $(SIGNOFF_CONFIG) -j 8 --only lock,design --out build/signoff_lock
 
 # Continuous integration: sign-off of the lock, design, bench, coverage and mutants, the own bench runs that
-# read the pops, the cfg reset sweep around a pop with its bad input, the comparison with release 2.0 and its planted differences, the formal proofs with their
+# read the pops, the cfg reset sweep around a pop with its bad input, the comparison with release 2.0 (with this
+# checkout's walker) and its planted differences, the formal proofs with their
 # bad inputs, the bad inputs of the model comparison, the power breakdown and the drop figures, the flow through placement
 # with its legality and supply checks, equivalence of the placed netlist, early sign-off of the placed
 # layout, the floorplan and scan targets, the area report's bad input, and the quick checks of releases 1.0
@@ -252,7 +253,7 @@ ci:
 	$(MAKE) area-report-cases AREA_CASE_DEF=$(PNR_PLACED_DEF)
 	$(MAKE) ci-1.0 ci-1.1 ci-2.0 ci-2.1 ci-3.0
 
-# Full sign-off: the layout to GDS, release 2.1 rebuilt to its final DEF, which is the start that the frozen
+# Full sign-off: the layout to GDS, release 3.0 rebuilt to its final DEF, which is the start that the frozen
 # check compares with, the sign-off command, the project's own checks on the layout, the formal proofs, the
 # bench runs that read the pops and the equivalence of the final netlist. All run even when one fails, and
 # the target fails if any does. The pin skew check reads the parasitics that sign-off extracted, so that its
@@ -266,7 +267,7 @@ final-equiv: final
 	$(MAKE) equiv EQUIV_NETLIST=$(PNR_RESULTS)/6_final.v
 
 signoff:
-	$(MAKE) gds gds-2.1
+	$(MAKE) gds gds-3.0
 	status=0; \
 	signoff run $(SIGNOFF_CONFIG) -j 8 $(SIGNOFF_FLAGS) --out $(SIGNOFF_DIR) || status=1; \
 	$(MAKE) -k own-checks $(OWN_CHECKS) || status=1; \
@@ -274,7 +275,7 @@ signoff:
 	exit $$status
 
 # Release: the full sign-off with the release bars, under which nothing may be open, then the hand-off
-# views, their check, their timing models against those of release 2.1, and the area by class beside 2.1's.
+# views, their check, their timing models against those of release 3.0, and the area by class beside 3.0's.
 # Run it from a clean checkout.
 .PHONY: release
 release:

@@ -1,20 +1,20 @@
-# Area of this checkout's layout beside release 2.1's: die, core, cell area by class, utilization at the
+# Area of this checkout's layout beside release 3.0's: die, core, cell area by class, utilization at the
 # floorplan and at the end, and routed signal wire length, from the layout files (checks/area_classes.tcl in
 # OpenROAD for each layout, checks/area_table.py for the table). The OpenROAD runs and their pass lines are
 # those of tools/checks.mk.
 #
-# Each side is a floorplan DEF and a final DEF of one layout. Release 2.1 is a metal-only ECO on release 2.0
-# and kept its floorplan, so its side takes 2.0's floorplan DEF. A side's floorplan newer than its final DEF
-# is of another run, and the script itself fails a floorplan whose design, die or core is not the final's.
+# Each side is a floorplan DEF and a final DEF of one layout. A side's floorplan newer than its final DEF is
+# of another run, and the script itself fails a floorplan whose design, die or core is not the final's.
+# Release 2.1 kept 2.0's floorplan, so with AREA_OLD set to 2.1's folder the old side takes 2.0's floorplan DEF.
 AREA_DIR := build/area
 AREA_NEW ?= build/pnr/results/asap7/schio_fhs/base
 AREA_NEW_DEF ?= $(AREA_NEW)/6_final.def
 AREA_NEW_FLOORPLAN ?= $(AREA_NEW)/2_floorplan.def
-AREA_NEW_NAME ?= 3.0
-AREA_OLD ?= $(RELEASE_DIR)/2.1/tree/build/pnr/results/asap7/schio_fhs/eco_2_1
+AREA_NEW_NAME ?= 3.1
+AREA_OLD ?= $(RELEASE_DIR)/3.0/tree/build/pnr/results/asap7/schio_fhs/base
 AREA_OLD_DEF ?= $(AREA_OLD)/6_final.def
 AREA_OLD_FLOORPLAN ?= $(or $(wildcard $(AREA_OLD)/2_floorplan.def),$(RELEASE_DIR)/2.0/tree/build/pnr/results/asap7/schio_fhs/base/2_floorplan.def)
-AREA_OLD_NAME ?= 2.1
+AREA_OLD_NAME ?= 3.0
 
 # The bad case runs on this checkout's layout unless told otherwise
 AREA_CASE_DEF ?= $(AREA_NEW_DEF)
@@ -27,7 +27,7 @@ AREA_RUN = AREA_FLOORPLAN_DEF=$(1) AREA_DEF=$(2) AREA_NAME=$(3) AREA_RESULTS=$(4
 # $(1) floorplan DEF, $(2) final DEF, $(3) name
 define area-inputs
 	@for def in $(1) $(2); do \
-	  test -f "$$def" || { echo "FAIL  $(3): no $$def (make gds-2.1 rebuilds release 2.1's layout, make gds this one's)"; exit 1; }; \
+	  test -f "$$def" || { echo "FAIL  $(3): no $$def (make gds-3.0 rebuilds release 3.0's layout, make gds this one's)"; exit 1; }; \
 	done
 	@if [ $(1) -nt $(2) ]; then echo "FAIL  $(3): $(1) is newer than $(2), which is not of that floorplan"; exit 1; fi
 endef

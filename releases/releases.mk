@@ -159,11 +159,11 @@ $(addprefix handoff-,$(RELEASE_HANDOFFS)): handoff-%: gds-%
 	  echo "$* $$set: $$(head -n 1 $(RELEASE_DIR)/$*/tables_$$set.txt)"; \
 	done
 
-# Timing models of this hand-off against those of release 2.1, table by table, for the integration notes.
-# model-changes-1.1 and model-changes-2.0 compare them with release 1.1's and 2.0's instead.
+# Timing models of this hand-off against those of release 3.0, table by table, for the integration notes.
+# model-changes-1.1, model-changes-2.0 and model-changes-2.1 compare them with those releases' instead.
 MODEL_CHANGES := $(HANDOFF_DIR)/model_changes
 MODEL_THRESHOLD_PS := 1.0
-MODEL_RELEASE := 2.1
+MODEL_RELEASE := 3.0
 
 .PHONY: model-changes $(addprefix model-changes-,$(RELEASE_HANDOFFS)) model-changes-cases
 
@@ -171,6 +171,7 @@ model-changes: model-changes-$(MODEL_RELEASE)
 
 model-changes-1.1: MODEL_CHANGES := $(HANDOFF_DIR)/model_changes_1_1
 model-changes-2.0: MODEL_CHANGES := $(HANDOFF_DIR)/model_changes_2_0
+model-changes-2.1: MODEL_CHANGES := $(HANDOFF_DIR)/model_changes_2_1
 
 $(addprefix model-changes-,$(RELEASE_HANDOFFS)): model-changes-%: handoff-%
 	$(MAKE) --no-print-directory $(foreach set,$(HANDOFF_SETS),$(HANDOFF_DIR)/schio_fhs_$(set).lib)

@@ -1,5 +1,5 @@
 include = ["signoff/schio_fhs.limits.toml", "signoff/schio_fhs.faults.toml"]
-name = "schio_fhs-3.0"
+name = "schio_fhs-3.1"
 design = "design.json"
 
 # cfg_clk is core_clk divided by two outside the block, with rising edges aligned
@@ -9,18 +9,18 @@ related_clocks = [["core_clk", "cfg_clk"]]
 [vars]
 layout = "build/pnr/results/asap7/schio_fhs/base"
 synth = "build/synth/schio_fhs.v"
-start = "build/releases/2.1/tree/build/pnr/results/asap7/schio_fhs/eco_2_1/6_final.def"
+start = "build/releases/3.0/tree/build/pnr/results/asap7/schio_fhs/base/6_final.def"
 
 [files]
 synth = "$synth"
 def = "$layout/6_final.def"
 gds = "$layout/6_final.gds"
 
-# Release 3.0 is a new layout of release 2.1's netlist on a smaller die. The top level sees the same ports
-# on the same edges in the same order, against 2.1's final DEF, which make gds-2.1 rebuilds.
+# Release 3.1 is release 3.0's floorplan with a new walker. A top built for 3.0 sees the same ports, pin
+# shapes, pin order and outline, against 3.0's final DEF, which make gds-3.0 rebuilds.
 [frozen]
 start = "$start"
-keep = ["ports", "pin_order"]
+keep = ["ports", "pins", "pin_order", "outline"]
 
 # Die of release 3.0: 15% below release 2.1's 26,211 um2, so that the top can place two instances
 [[goal]]
