@@ -354,12 +354,13 @@ The MAC transmit path and the IQ buffer's read side must be reset with
 ``tlast``, and the IQ buffer would otherwise keep delivering the rest of an
 old request into the new one.
 
-The ready and valid outputs are registers with a synchronous reset. They fall
-at the first rising edge of their clock after the reset asserts, and a
-transfer that completes at that edge is lost. Reset the descriptor source
-with ``core_rst_n`` too, or have it send that descriptor again. In the same
-way a cfg reset ends an AXI4-Lite transaction without a response, so the
-master port that drives ``axil_*`` should be reset with ``cfg_rst_n``.
+Every ready and valid output, of the four streams and of the AXI4-Lite
+port, passes one gate with its domain's synchronized reset. It falls as
+soon as the reset asserts, and no transfer completes after that. Reset the
+descriptor source with ``core_rst_n`` too, since a descriptor it still
+offers may be taken after the release. A cfg reset ends an AXI4-Lite
+transaction without a response, so the master port that drives ``axil_*``
+should be reset with ``cfg_rst_n``.
 
 IQ buffer
 ---------
@@ -408,8 +409,10 @@ the top routes no signal across the block.
 Every output comes from a register and every input goes straight into one.
 The four stream handshakes (``desc_tready``, ``plreq_valid``,
 ``pldat_tready`` and ``mac_tvalid``) also pass one gate that holds them low
-while the core reset synchronizer's output is asserted, so they fall as soon
-as ``core_rst_n`` does. The port budgets in Schio-FHS plan, section Ports
+while the core reset synchronizer's output is asserted, and the five
+AXI4-Lite handshakes (``axil_awready``, ``axil_wready``, ``axil_bvalid``,
+``axil_arready`` and ``axil_rvalid``) one that does so with the cfg reset.
+They fall as soon as ``core_rst_n`` or ``cfg_rst_n`` does. The port budgets in Schio-FHS plan, section Ports
 and budgets, assume an input driven by ``BUFx4_ASAP7_75t_R`` and an output
 load of 5 fF.
 

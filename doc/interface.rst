@@ -46,15 +46,19 @@ domain stay low until then.
    may be accepted during the clearing, but no list is released before it
    ends. Configuration registers keep their values.
 ``cfg_rst_n``
-   Returns every register to its reset value, ends any AXI4-Lite
-   transaction in progress without a response, and clears the frame-start
-   capture count. The core keeps running with the reset values of the
+   Returns every configuration register to its reset value, ends any
+   AXI4-Lite transaction in progress without a response, and clears
+   ``FS_TIME`` and ``FS_COUNT``. The ``DROP_*`` and ``CNT`` counters keep
+   their counts, since they are cleared by ``core_rst_n`` alone. A frame
+   start captured shortly before the reset may be lost, or counted after the
+   release. The core keeps running with the reset values of the
    configuration (see the register table), except for the frame size
    (``MTU``, ``PRB_BYTES``, ``COMP``). Its reset values become a pending
    change, which the datapath takes at the next list boundary like a write
    (see Frame size changes). A change that was pending at the reset is
-   replaced by the reset values. ``axil_awready``, ``axil_wready`` and
-   ``axil_arready`` are low while the reset is asserted.
+   replaced by the reset values. ``axil_awready``, ``axil_wready``,
+   ``axil_bvalid``, ``axil_arready`` and ``axil_rvalid`` are low while the
+   reset is asserted.
 ``air_rst_n``
    Restarts the air-time count from 0 and makes the air time invalid in the
    core (see Air time). A frame-start pulse that arrives while the reset is
@@ -95,8 +99,10 @@ Port                    Dir    Clock        Description
 ``scan_out[7:0]``       out    scan         Scan chain outputs
 ======================  =====  ===========  ====================================
 
-Every output comes straight from a register. Every input goes straight
-into a register, so no path runs from an input to an output in one cycle.
+Every output comes straight from a register. The ready and valid outputs
+pass one gate as well, which holds them low while their domain's reset is
+asserted. Every input goes straight into a register, so no path runs from an
+input to an output in one cycle.
 The streams follow AXI4-Stream: once ``tvalid`` is high, the data hold until
 ``tready`` is seen high at a rising edge.
 
@@ -163,15 +169,18 @@ The sorter holds ``SORT_DEPTH`` lists (48 in this design). At most 1,024
 descriptor slots exist. An open list keeps one empty slot at
 its tail, so a list of n descriptors holds n + 1 slots. With every slot
 taken, ``desc_tready`` stays low until a list is released and walked.
-Because each bank keeps two free slots for every descriptor in flight,
-``desc_tready`` falls while any bank has fewer than 10 free slots. Every
+Because each bank keeps two free slots for every descriptor in flight and
+the next one, ``desc_tready`` falls while any bank has fewer than 10 free
+slots with four descriptors in flight, and fewer than 2 with none. Every
 descriptor that is accepted is either stored or counted as dropped.
 
 Air time
 --------
 
 The air-time counter counts ``air_clk`` cycles from 0 after ``air_rst_n``
-and wraps at 2^24 (34.13 ms). The core sees it through a Gray-coded
+and wraps at 2^24 (34.13 ms). It reads 0 in the first cycle out of an air
+reset, so a frame-start pulse at the edge at which the air domain leaves
+its reset is captured as 0. The core sees it through a Gray-coded
 crossing, 4 to 6 ``core_clk`` cycles behind. The core accepts a new sample
 only if it equals the last accepted value or that value plus one. Any other
 sample, or the air reset, makes the air time invalid. It becomes valid
@@ -215,7 +224,11 @@ counter memory is cleared, and either:
 A pop also waits while a write of the head list is still in the intake
 pipeline or the write queue, while the counter update queue is full, and
 while a frame size change is pending or ``PRB_PER_FRAME`` is being
-recomputed (see Frame size changes).
+recomputed (see Frame size changes). With nothing else holding it, the head
+is popped two ``core_clk`` cycles after the core's air time enters its
+window. Lists with equal deadlines are popped in the order they were
+opened. A pop in the three cycles after a frame's first beat is loaded into
+the MAC output register does not see that frame's charge (see Pacing).
 
 Pacing
 ------
@@ -224,8 +237,10 @@ The bucket gains ``RATE / 2^16`` bytes every ``core_clk`` cycle, up to
 ``DEPTH`` bytes. It starts at 0 after a core reset. Each frame sent takes
 its length on the MAC stream plus ``OVERHEAD`` bytes from the bucket, in
 the cycle its first beat is loaded into the MAC output register. Dropped
-frames take nothing. The credit may go negative by up to one list's
-bytes. With the default ``RATE`` the long-run rate on the MAC stream,
+frames take nothing. The credit may go negative by up to one list's bytes
+and the charge of one frame loaded just before the pop. A ``DEPTH`` written
+below the bucket's level cuts the level to the new ``DEPTH`` at once. With
+the default ``RATE`` the long-run rate on the MAC stream,
 counting ``OVERHEAD`` bytes a frame, is 100 Gb/s. The charge counts a
 frame's length in 14 bits, so ``MTU`` must be at most 16,365 (frames of at
 most 16,383 bytes). A longer frame is charged 16,384 bytes too little.
@@ -276,6 +291,9 @@ Bytes     Length  Content
 H-        n*PB    Payload bytes, in the order the IQ buffer returns them
 ========  ======  ============================================================
 
+A frame takes ``MAC_DA``, ``MAC_SA`` and ``VLAN_PCP`` as they read when the
+builder builds its first beat for the MAC output.
+
 The sequence ID of each carrier starts at 0 after a core reset and adds
 one (modulo 256) for each frame of the carrier that is sent. Dropped frames
 do not use a sequence ID.
@@ -324,8 +342,10 @@ The host sees the change as follows:
 - A read of ``MTU``, ``PRB_BYTES`` or ``COMP`` returns the value last
   written, pending or not.
 - ``STATUS[2]`` is high from the edge at which the write's response is
-  asserted until pops resume. ``STATUS[15:8]`` shows the ``PRB_PER_FRAME``
-  in force, and 0 while it is being recomputed.
+  asserted until the change has been taken and ``PRB_PER_FRAME``
+  recomputed. It falls then even while pops are still held by an invalid
+  air time. ``STATUS[15:8]`` shows the ``PRB_PER_FRAME`` in force, and 0
+  while it is being recomputed.
 - A second write while a change is pending joins it: the datapath takes the
   latest value of each register. A write whose response is asserted at the
   edge at which the registers take their values, or later while
@@ -379,7 +399,11 @@ A frame is late if, in the cycle its first beat would be loaded into the
 MAC output register, its deadline has passed (``d`` is 0 or at least 2^23)
 or it was marked late while queued. A late frame is not sent. Its payload,
 if already requested, is read from ``pldat`` and discarded up to its
-``tlast``. It adds one to its carrier's drop counter. Every frame queued
+``tlast``. It adds one to its carrier's drop counter. A frame that turns
+late before its payload request may still be requested. Its payload is then
+read and discarded. Once a list has turned late, its remaining frames get
+no payload request and are dropped one a cycle, and the next list waits
+for that. Every frame queued
 after a pop is compared with the air time every cycle and marked late once
 its deadline passes, so a long stall on ``mac_tready`` never lets a frame's
 deadline wrap into the future.
@@ -394,7 +418,8 @@ order. The first beat of a request comes at most 4 cycles after the
 request is accepted, or right after the previous request's last beat,
 whichever is later, and then one beat a cycle while ``pldat_tready`` is
 high. The block issues a request while earlier payload is still streaming,
-and holds at most 4 requests outstanding.
+and holds at most 4 requests outstanding. ``plreq_valid``, ``plreq_addr``
+and ``plreq_len`` hold until the request is accepted.
 
 Pop to first beat
 -----------------
@@ -422,15 +447,20 @@ bytes        64    Bytes of the frames sent, as on the MAC stream
 Updates are made once per list, after its last frame. A host read of a
 carrier includes every update of a list whose last frame had been sent or
 dropped at least 8 ``core_clk`` cycles before the read was accepted on
-``axil_ar*``.
+``axil_ar*``. A read may include a list's update once its last frame's
+first beat has been loaded into the MAC output register or the frame
+dropped.
 
 Registers
 ---------
 
-Access is 32-bit. Writes to read-only or unmapped addresses get SLVERR and
-change nothing. Reads of unmapped addresses get SLVERR and data 0. ``wstrb``
-selects the bytes written in the configuration registers. Header-table
-writes take the whole word.
+Access is 32-bit. Address bits 1:0 are ignored. Writes to read-only or
+unmapped addresses get SLVERR and change nothing. Reads of unmapped
+addresses get SLVERR and data 0. Bits outside the fields read 0, and writes
+to them are ignored. ``wstrb`` selects the bytes written in the
+configuration registers. Header-table writes take the whole word. A
+configuration register takes its new value at the edge at which the
+write's response is asserted (the frame size as under Frame size changes).
 
 =======  ================  ====  ============  ===================================================
 Offset   Name              Acc   Reset         Fields
@@ -464,11 +494,11 @@ Offset   Name              Acc   Reset         Fields
 0x040    VLAN_PCP          RW    0             [2:0] VLAN priority
 0x050    FS_TIME           RO    0             [23:0] air time of the last frame start
 0x054    FS_COUNT          RO    0             [31:0] frame starts captured
-0x060    DROP_LATE         RO    0             Descriptors dropped at intake as late
-0x064    DROP_FAR          RO    0             Descriptors dropped as too far ahead
-0x068    DROP_COLLISION    RO    0             Descriptors dropped on a tag mismatch
-0x06C    DROP_MALFORMED    RO    0             Descriptors dropped with PRB count 0
-0x400    CNT (64 x 16)     RO    0             Carrier c at 0x400 + 16c: +0 packets, +4 drops,
+0x060    DROP_LATE         RO    0, core only  Descriptors dropped at intake as late
+0x064    DROP_FAR          RO    0, core only  Descriptors dropped as too far ahead
+0x068    DROP_COLLISION    RO    0, core only  Descriptors dropped on a tag mismatch
+0x06C    DROP_MALFORMED    RO    0, core only  Descriptors dropped with PRB count 0
+0x400    CNT (64 x 16)     RO    0, core only  Carrier c at 0x400 + 16c: +0 packets, +4 drops,
                                                +8 bytes[31:0], +12 bytes[63:32]
 0x800    HDR (64 x 4)      RW    --            Carrier c at 0x800 + 4c: [11:0] VLAN ID,
                                                [27:12] eAxC ID
@@ -478,8 +508,10 @@ The MAC address bytes go out most significant first: ``MAC_DA_HI[15:8]``
 is byte 0 of the frame. The destination MAC is ``{MAC_DA_HI[15:0],
 MAC_DA_LO}``.
 
-The intake drop counters are cleared by a core reset. The header table is
-not initialised by any reset, so the host must write every carrier it uses.
+The Reset column gives each register's value after a cfg reset. The
+counters marked "core only" are cleared by ``core_rst_n`` alone and keep
+their counts over a cfg reset. The header table is not initialised by any reset, so the
+host must write every carrier it uses.
 
 A read of ``bytes[31:0]`` of carrier c also latches ``bytes[63:32]`` of the
 same update state, and the next read of ``bytes[63:32]`` of carrier c
@@ -516,8 +548,12 @@ Pop of list L and an append to L     A pop of L waits while any write of L is in
 AXI4-Lite read and write together    Served in either order. A read of a
                                      register being written returns the old or
                                      the new value
-Core reset during a counter or       The access ends with SLVERR
-header access
+Core reset during a counter or       The access ends with SLVERR, or with
+header access                        OKAY and the value from before the reset
+                                     when its response was asserted within
+                                     one ``core_clk`` cycle of the reset's
+                                     assertion. A header write that ends with
+                                     SLVERR may have been written
 cfg reset during an access           The access ends with no response. The core
                                      finishes or drops its half, and nothing is
                                      written after the reset is released

@@ -361,7 +361,11 @@ the MAC stream carries 12.5e9 / 805.664e6 = 15.515 bytes a cycle, and
 ``RATE`` resets to 15.515 x 2^16 = 0x0F83E1. Each frame debits its length plus
 ``OVERHEAD`` bytes, 24 by default (preamble and start delimiter 8, FCS 4,
 inter-frame gap 12), when its first beat is loaded into the MAC output
-register.
+register. The charge reaches the credit through three registers
+(``first_loaded`` in the merge unit, the window's ``debit`` and ``credit``),
+so a pop in the three cycles after the load does not see it. The credit can
+therefore go negative by one list's bytes and the charge of one frame loaded
+just before the pop.
 
 With that overhead any frame length fits the datapath. A frame of L bytes
 takes ceil(L/16) beats, at most (L + 15)/16 cycles, while the bucket allows
@@ -497,8 +501,8 @@ Cycle   Step
         request is registered from the descriptor word
 2       ``plreq_valid`` is high and the request is accepted
 3 to 5  IQ buffer latency. At the end of cycle 5 header beat 0 is loaded
-        into the MAC output register, lateness is judged and the credit
-        debited
+        into the MAC output register and lateness is judged. The frame's
+        charge is taken from the credit at the end of cycle 7
 6       Header beat 0 on ``mac_tdata``. The first payload beat arrives at
         the latest
 7       Header beat 1
