@@ -213,10 +213,10 @@ earliest deadline (the head) is popped when the air time is valid, the
 counter memory is cleared, and either:
 
 - the head is expired, or its deadline has passed (``d`` as above is 0 or
-  at least 2^23). It is then dropped: its descriptors are walked and freed
-  without any payload request or MAC beat, and each descriptor adds
-  ``ceil(PRB count / PRB_PER_FRAME)`` to the carrier's drop counter, or 1
-  while ``PRB_PER_FRAME`` is 0; or
+  at least 2^23). It is then dropped: its descriptors are walked one a
+  cycle and freed without any payload request or MAC beat, and each
+  descriptor adds ``ceil(PRB count / PRB_PER_FRAME)`` to the carrier's drop
+  counter, or 1 while ``PRB_PER_FRAME`` is 0; or
 - its window is open (``d <= WINDOW``), the pacing credit is not negative,
   ``PRB_PER_FRAME`` is not 0, and the builder will be free within the
   pop-to-first-beat limit.
@@ -229,6 +229,10 @@ is popped two ``core_clk`` cycles after the core's air time enters its
 window. Lists with equal deadlines are popped in the order they were
 opened. A pop in the three cycles after a frame's first beat is loaded into
 the MAC output register does not see that frame's charge (see Pacing).
+
+A dropped list of n descriptors is reported to the counter update queue
+n + 5 ``core_clk`` cycles after its pop, and the next list can be popped
+once the queue has taken the report.
 
 Pacing
 ------

@@ -348,7 +348,7 @@ builder's descriptor queue. The builder splits each descriptor into
 eAxC ID from the header memory, sends one payload request per frame and merges
 the returned payload behind the 34-byte header (36 with ``udCompHdr``) onto the
 MAC stream. ``PRB_PER_FRAME`` is computed in the register block after each
-change of the frame size, and the datapath needs no divider. From release
+change of the frame size, and the builder needs no divider. From release
 1.1 a change is taken only between lists (see Release 1.1 below).
 The builder keeps up to four payload requests outstanding, so that no idle
 beat appears inside or between frames.
@@ -433,9 +433,10 @@ Counter update queue
    One update takes four memory cycles. A sent list takes at least as many
    cycles as the beats of its frames, and a frame with a 48-byte PRB is
    82 bytes (6 beats). Sent traffic therefore keeps up. Dropped lists are
-   walked without the builder, and short ones can end every cycle or two. The eight
-   entries take such a burst of eight carriers, merging repeats, before pops
-   stop.
+   walked without the builder. A list of n descriptors is reported n + 5
+   cycles after its pop and the next pop follows the report, so dropped
+   lists end at most one every eight cycles. The eight entries take a burst
+   of eight carriers, merging repeats, before pops stop.
 
 Special cases
 ~~~~~~~~~~~~~
@@ -464,6 +465,12 @@ Dropped lists
    The walker frees a dropped list's slots without payload requests or MAC
    beats and adds ``ceil(PRB count / PRB_PER_FRAME)`` per descriptor to the
    carrier's drop counter, the number of frames the builder would have made.
+   It reads one descriptor a cycle, as for a sent list. Behind the bank read
+   a divider of three stages, three quotient bits each, counts each
+   descriptor's frames, and the report follows the last descriptor's data
+   by five cycles. A dropped list of 8 descriptors of 511 PRBs at
+   ``PRB_PER_FRAME`` 1 (4,088 frames) is thus read in 8 cycles and reported
+   13 cycles after its pop.
    While ``PRB_PER_FRAME`` reads 0 each descriptor adds 1. In release 1.1
    that needs ``PRB_BYTES`` at 0 or an ``MTU`` shorter than the header,
    because no list is popped during a recompute. In release 1.0 it also
@@ -1473,6 +1480,64 @@ frame was dropped, and ``make bench-check`` passed all twelve runs (run 6:
 512 lists popped to send, 493 measured, 1 with every frame dropped, 18
 ended by a core reset). ``make bench-cases`` rejected its four bad inputs
 as before.
+
+Release 3.1 testbench
+~~~~~~~~~~~~~~~~~~~~~
+
+Release 3.1 walks a dropped list one descriptor a cycle (Schio-FHS
+interface, Release), and the testbench times each walk. In every run that
+reads the pops it takes each dropped list's pop with its descriptor count
+n and the reference model's frame count, and the walker's drop report must
+come within n + 8 cycles of the pop, with the model's carrier and count.
+Every dropped pop must be reported, or cut by a core reset, before the run
+ends. The walker reports at n + 5, so the least margin is 3 cycles in each
+run that drops a list.
+
+``drop_walk`` follows ``random`` in run 2 (``+test=random +seed=1
++next=drop_walk +next_seed=22``) and judges from the ports alone, so
+sign-off's runs check it too. Each case drops one list and puts one list
+behind it, whose window a write of ``WINDOW`` opens once the dropped list
+has expired. The list behind must be sent, its first beat at most n + 32
+cycles after the write's response, and the carrier's drop counter must by
+then hold the whole count of the dropped list. The first case is 8
+sections of 511 PRBs at ``PRB_PER_FRAME`` 1 (``MTU`` 64, ``PRB_BYTES`` 48)
+with a 2-PRB list behind it whose deadline lies 1,490 ticks after its
+window opens.
+
+==================  ================================  ==============  =================
+``PRB_PER_FRAME``   Dropped list                      Frames dropped  List behind sent
+==================  ================================  ==============  =================
+1                   8 sections of 511 PRBs            4,088           after 5 cycles
+1                   537 sections of 511 PRBs          274,407         after 528 cycles
+1                   200 sections, random PRB counts   57,790          after 190 cycles
+30                  40 sections of 273 PRBs           400             after 31 cycles
+30                  400 sections, random              4,257           after 391 cycles
+52, udCompHdr       300 sections, random              1,684           after 291 cycles
+==================  ================================  ==============  =================
+
+The last column counts from the ``WINDOW`` write's response, in
+``make bench-check`` at commit b78f6d0.
+
+The second part of the test, which also runs alone as
+``drop_walk_queues``, repeats the write queue case of review row S1 beside
+the walk of a dropped list of 500 descriptors, whose reads take each bank
+every fourth cycle. The 44 lists with their tails in one bank take four
+rounds of appends, intake must be held back for queue room at least once,
+the appends must fall inside the walk, and every list must be sent whole
+(176 appends in 179 cycles, intake held back for 2). Four bursts of 40
+dropped lists of one or two descriptors on one deadline, on 10 to 12
+carriers with repeats and at ``PRB_PER_FRAME`` 30, 1, 0 and 30, then load
+the counter update queue while the host reads the drop counters, and every
+count must be exact. The dropped lists pop at least 8 cycles apart and the
+queue drains an update in 4, so the bursts never fill the queue.
+
+On release 3.0's walker the run fails: the 8-descriptor list has no drop
+report by n + 8 = 16 cycles after its pop, the list behind it is dropped as
+late, and its carrier's drop counter has not moved 2,462 cycles after the
+window opened. Sign-off's faults check plants that walker
+(``walker_drop_per_frame``), and ``make bench-cases`` plants one that
+counts a dropped descriptor as one frame, which the drop report check
+rejects.
 
 Size
 ----
