@@ -231,7 +231,7 @@ lock:
 
 # Continuous integration: sign-off of the lock, design, bench, coverage and mutants, the own bench runs that
 # read the pops, the cfg reset sweep around a pop with its bad input, the comparison with release 2.0 (with this
-# checkout's walker) and its planted differences, the formal proofs with their
+# checkout's walker, and with its own in the runs that drop no list) and its bad inputs, the formal proofs with their
 # bad inputs, the bad inputs of the model comparison, the power breakdown and the drop figures, the flow through placement
 # with its legality and supply checks, equivalence of the placed netlist, early sign-off of the placed
 # layout, the floorplan and scan targets, the area report's bad input, and the quick checks of releases 1.0
@@ -244,7 +244,7 @@ ci:
 	signoff run $(SIGNOFF_CONFIG) -j 8 --only lock,design,bench,coverage,mutants --out $(CI_DIR)/signoff
 	$(MAKE) bench-check model-changes-cases power-breakdown-cases power-gate-check-cases drc-windows-cases ir-feed-cases
 	$(MAKE) cfg-reset-pop-check cfg-reset-pop-check-cases
-	$(MAKE) lockstep lockstep-cases
+	$(MAKE) lockstep lockstep-cases lockstep-walker lockstep-walker-cases
 	$(MAKE) formal formal-cases
 	$(MAKE) place
 	$(MAKE) equiv EQUIV_NETLIST=$(PNR_RESULTS)/3_place.v

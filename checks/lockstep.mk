@@ -10,11 +10,14 @@ LOCKSTEP_RUNS := $(LOCKSTEP_DIR)/runs
 LOCKSTEP_CASES := $(LOCKSTEP_DIR)/cases
 LOCKSTEP_BENCH = $(addprefix tb/,fhs_tb_pkg.sv fhs_ref_model.sv fhs_tb_iq.sv schio_fhs_tb.sv fhs_tb_pops.sv)
 LOCKSTEP_OWN := fhs_walker.sv
+LOCKSTEP_STATE := copy
+LOCKSTEP_RUN_NUMBERS :=
+LOCKSTEP_NO_DROPS :=
 
 # Sources of a run: $(1) the block's RTL files, $(2) the start-state copy
 lockstep_sources = $(1) $$(cat $(LOCKSTEP_DIR)/rtl_2_0.f) $(LOCKSTEP_BENCH) checks/lockstep_tb.sv $(2)
 
-.PHONY: lockstep-src lockstep lockstep-cases
+.PHONY: lockstep-src lockstep lockstep-cases lockstep-walker lockstep-walker-cases
 
 # Release 2.0's RTL, from its rebuilt tree, with every module and package renamed r20_ and the files of
 # LOCKSTEP_OWN taken from this checkout. The copy must name no module of the block, which it would otherwise
@@ -46,10 +49,13 @@ lockstep-src:
 	    ! grep -q -w $$name $(LOCKSTEP_OLD_RTL)/*.sv \
 	      || { echo "FAIL  the renamed copy of release 2.0 still names $$name of the block"; exit 1; }; \
 	  done; \
-	  echo "INFO  release 2.0: $$(wc -l < $(LOCKSTEP_DIR)/rtl_2_0.f) files, $$(echo $$names | wc -w) modules and packages renamed r20_, $(LOCKSTEP_OWN) from this checkout"
+	  echo "INFO  release 2.0: $$(wc -l < $(LOCKSTEP_DIR)/rtl_2_0.f) files, $$(echo $$names | wc -w) modules and packages renamed r20_$(if $(LOCKSTEP_OWN),$(comma) $(LOCKSTEP_OWN) from this checkout)"
 	rm -rf $(LOCKSTEP_DIR)/stub
 	mkdir -p $(LOCKSTEP_DIR)/stub
 	python3 checks/lockstep_state.py --out $(LOCKSTEP_DIR)/stub/lockstep_start_state.sv
+ifeq ($(LOCKSTEP_STATE),)
+	cp $(LOCKSTEP_DIR)/stub/lockstep_start_state.sv $(LOCKSTEP_START)
+else
 	@$(call lockstep_hierarchy,$(call lockstep_sources,$(RTL_FILES),$(LOCKSTEP_DIR)/stub/lockstep_start_state.sv),$(LOCKSTEP_DIR)/hierarchy.vcd) \
 	  > $(LOCKSTEP_DIR)/hierarchy.log 2>&1; status=$$?; \
 	  if [ $$status -ne 0 ] || ! grep -q "^LOCKSTEP NOTE hierarchy dumped" $(LOCKSTEP_DIR)/hierarchy.log; then \
@@ -57,6 +63,7 @@ lockstep-src:
 	    echo "FAIL  the lockstep testbench did not elaborate (status $$status, $(LOCKSTEP_DIR)/hierarchy.log)"; exit 1; \
 	  fi
 	python3 checks/lockstep_state.py --vcd $(LOCKSTEP_DIR)/hierarchy.vcd --out $(LOCKSTEP_START)
+endif
 
 # Every run of release 2.0's design.json, with the block and release 2.0 on the same inputs. The runs that
 # later releases add put cfg resets at pops, where the two differ by design, or walk dropped lists. A run passes only with
@@ -71,13 +78,19 @@ lockstep: lockstep-src
 	@status=0; run=0; \
 	while read -r args; do \
 	  run=$$((run + 1)); log=$(LOCKSTEP_RUNS)/run$$run.log; \
+	  if [ -n "$(LOCKSTEP_RUN_NUMBERS)" ] && ! echo " $(LOCKSTEP_RUN_NUMBERS) " | grep -q " $$run "; then continue; fi; \
+	  if [ -z "$(LOCKSTEP_STATE)" ] && echo "$$args" | grep -q "+start=random"; then \
+	    echo "FAIL  run $$run, $$args: a random start needs the state copy"; status=1; continue; fi; \
 	  start=$$(date +%s.%N); \
 	  $(call lockstep_sim,$(call lockstep_sources,$(RTL_FILES),$(LOCKSTEP_START)),$$args) > $$log 2>&1; code=$$?; \
 	  seconds=$$(echo "$$start $$(date +%s.%N)" | awk '{ printf "%.0f", $$2 - $$1 }'); \
 	  if [ $$code -eq 0 ] && grep -q "^BENCH PASS" $$log && grep -q "^LOCKSTEP PASS" $$log \
-	     && ! grep -q -E "LOCKSTEP (MISMATCH|FAIL)" $$log; then verdict=PASS; else verdict=FAIL; status=1; fi; \
+	     && ! grep -q -E "LOCKSTEP (MISMATCH|FAIL)" $$log \
+	     && { [ -z "$(LOCKSTEP_NO_DROPS)" ] || grep -q "dropped list walks: none judged" $$log; }; then verdict=PASS; \
+	  else verdict=FAIL; status=1; fi; \
 	  echo "$$verdict  run $$run, $$args ($$seconds s, status $$code)"; \
-	  grep -h -E "^LOCKSTEP (PASS|FAIL)|^LOCKSTEP NOTE (start state|differs)" $$log | sed 's/^/      /'; \
+	  grep -h -E "^LOCKSTEP (PASS|FAIL)|^LOCKSTEP NOTE (start state|differs)|dropped list walks: " $$log \
+	    | sed -E 's/^\[[^]]*\] //; s/^/      /'; \
 	  grep -h -m 5 -E "LOCKSTEP MISMATCH|ERROR|error:" $$log | sed 's/^/      /'; \
 	done < $(LOCKSTEP_RUNS)/runs.txt; \
 	exit $$status
@@ -102,3 +115,22 @@ endef
 lockstep-cases: lockstep-src
 	$(call lockstep-case,lockstep_counter_high_word,+test=drop_storm +seed=9 +next=counter_updates +next_seed=12)
 	$(call lockstep-case,lockstep_rdata_after_response,+test=drop_storm +seed=9 +next=counter_updates +next_seed=12)
+
+# Release 2.0 with its own walker, in the runs of its design.json that start from reset and drop no list.
+# There the walker only walks sent lists, as release 2.0's does, so the two releases must agree at every edge
+# with nothing taken from this checkout. Each run must also end with the bench's note that no dropped list was
+# walked, so that a run that drops one fails rather than passing by chance. These runs copy no start state.
+LOCKSTEP_WALKER_RUNS := 1 3 8 12
+LOCKSTEP_WALKER = $(MAKE) --no-print-directory lockstep LOCKSTEP_DIR=$(LOCKSTEP_DIR)/walker LOCKSTEP_OWN= LOCKSTEP_STATE= \
+  LOCKSTEP_NO_DROPS=1
+
+lockstep-walker:
+	$(LOCKSTEP_WALKER) LOCKSTEP_RUN_NUMBERS="$(LOCKSTEP_WALKER_RUNS)"
+
+# Run 10 drops lists from its first microseconds, and with release 2.0's walker the outputs must part
+lockstep-walker-cases:
+	@if $(LOCKSTEP_WALKER) LOCKSTEP_RUN_NUMBERS=10 > $(LOCKSTEP_DIR)/walker_case.log 2>&1; then \
+	  echo "FAIL  run 10 with release 2.0's walker passed, but must fail"; exit 1; fi
+	@grep -m 1 "LOCKSTEP MISMATCH" $(LOCKSTEP_DIR)/walker_case.log \
+	  || { echo "FAIL  run 10 with release 2.0's walker failed for another reason"; tail -n 5 $(LOCKSTEP_DIR)/walker_case.log; exit 1; }
+	@echo "PASS  run 10 with release 2.0's walker is rejected"
