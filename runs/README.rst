@@ -68,6 +68,10 @@ Run  Stage reached           Setup SS / FF ps   Hold SS / FF ps    Overflow  DRC
 42   3.0 GDS, full sign-off  +187.0 / +419.1    +31.5 / +12.5      7         0    8,261      3:32     ``r42_release_3_0_layout.rst``
 43   3.0 GDS, record         +178.4 / +419.1    +31.5 / +12.5      7         0    8,287      3:44     ``r42_release_3_0_layout.rst``
 44   3.0 release, clean      +191.9 / +426.1    +31.4 / +12.3      7         0    8,287      113:23   ``r44_release_3_0.rst``
+46a  3.1 ECO stage stopped   -                  -                  2         -    -          2:15     ``r46_release_3_1_layout.rst``
+46b  3.1 GDS                 +165.7 / +424.0    +33.0 / +12.7      1         0    -          1:45     ``r46_release_3_1_layout.rst``
+46   3.1 GDS                 +177.3 / +384.4    +32.3 / +12.8      1         0    8,307      2:08     ``r46_release_3_1_layout.rst``
+47   3.1 record              +196.0 / +387.1    +32.1 / +12.5      -         0    8,307      24:38    ``r46_release_3_1_layout.rst``
 ===  ======================  =================  =================  ========  ===  =========  =======  ==========================
 
 Runs 1 and 2 list their area from the design area that the flow reports,
@@ -120,7 +124,11 @@ with the ECO's repair between the clocks; their times count the flow from
 synthesis to GDS. Run 44 is ``make release`` of 3.0 from a clean clone,
 which rebuilt run 43's DEF exactly, with sign-off's slacks, and its time
 counts everything from synthesis to the area report. Run 45 lays nothing
-out: it is ``make ir-feed`` on run 43's layout. The full sign-off of each
+out: it is ``make ir-feed`` on run 43's layout. Runs 46a to 46 lay out
+the 3.1 netlist on release 3.0's floorplan, on 8 threads, from synthesis
+(46b from the clock step): 46a stopped in the ECO stage, 46b routed an
+earlier form of the walker, and 46 is the layout of the release. Run 47
+is sign-off's ``--record`` run of run 46, with sign-off's slacks. The full sign-off of each
 release and the commit
 it was run from are given in the README, with the figures in
 ``runs/signoff.csv``.

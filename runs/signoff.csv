@@ -104,3 +104,24 @@ schio_fhs-3.0,setup_slack_ns,0.191893
 schio_fhs-3.0,synth_cells,47984
 schio_fhs-3.0,timed_endpoints,48118
 schio_fhs-3.0,wire_length_um,412493
+schio_fhs-3.1,bench_cycles,44059
+schio_fhs-3.1,bench_intake_rate,0.9662
+schio_fhs-3.1,bench_line_gbps,100.233
+schio_fhs-3.1,bench_queue_worst_cycles,179
+schio_fhs-3.1,bench_release_latency_cycles,17
+schio_fhs-3.1,bench_short_frame_gbps_0,99.981
+schio_fhs-3.1,bench_short_frame_gbps_1,99.942
+schio_fhs-3.1,bench_store_slots_used,1017
+schio_fhs-3.1,cell_area_um2,8306.74
+schio_fhs-3.1,core_area_um2,20393.9
+schio_fhs-3.1,die_area_um2,22176.2
+schio_fhs-3.1,excepted_endpoints,177
+schio_fhs-3.1,exceptions,11
+schio_fhs-3.1,hold_slack_ns,0.011915
+schio_fhs-3.1,max_delays_ns,1.84121
+schio_fhs-3.1,period_ns,1.24121
+schio_fhs-3.1,power_mw,34.4369
+schio_fhs-3.1,setup_slack_ns,0.19601
+schio_fhs-3.1,synth_cells,49012
+schio_fhs-3.1,timed_endpoints,48406
+schio_fhs-3.1,wire_length_um,411863
