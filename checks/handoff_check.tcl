@@ -387,7 +387,9 @@ proc run {} {
   # Each file is read alone in a session without the helper (checks/handoff_timing.tcl). Here its slack at every
   # endpoint is set against that of the sign-off run on the same layout.
   set report [::json::json2dict [read_text [file join $signoff report.json]]]
-  set judged [dict filter [dict get $report inputs] key */$::env(HANDOFF_LAYOUT_NAME)/6_final.def]
+  # The run names each DEF by its path from the project, the frozen check's start too, so the key that ends
+  # the layout's own path is the one judged
+  set judged [dict filter [dict get $report inputs] script {key digest} {string match */$key $::env(HANDOFF_LAYOUT_DEF)}]
   set digest [lindex [exec sha256sum $def] 0]
   check {[dict size $judged] == 1 && [lindex [dict values $judged] 0] eq $digest} \
     "sign-off run $signoff ([dict get $report verdict]) judged this DEF ([string range $digest 0 11])"

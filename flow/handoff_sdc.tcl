@@ -5,8 +5,9 @@ package require json
 set channel [open $::env(HANDOFF_SIGNOFF_REPORT) r]
 set report [json::json2dict [read $channel]]
 close $channel
-# A run of an ECO also names the start's 6_final.def, so the layout's own folder picks the one judged
-set judged [dict values [dict filter [dict get $report inputs] key */[file tail [file dirname $::env(HANDOFF_DEF)]]/6_final.def]]
+# The run names each DEF that it read by its path from the project, the start of an ECO or of the frozen
+# check too, which may lie in a folder of the same name. The key that ends the layout's own path is the one judged.
+set judged [dict values [dict filter [dict get $report inputs] script {key digest} {string match */$key $::env(HANDOFF_DEF)}]]
 if {$judged ne [list [lindex [exec sha256sum $::env(HANDOFF_DEF)] 0]]} {
   error "$::env(HANDOFF_SIGNOFF_REPORT) does not name $::env(HANDOFF_DEF) as the DEF it judged"
 }

@@ -181,7 +181,7 @@ $(addprefix model-changes-,$(RELEASE_HANDOFFS)): model-changes-%: handoff-%
 	    $(HANDOFF_DIR)/schio_fhs_$$set.lib $(MODEL_THRESHOLD_PS) > $(MODEL_CHANGES)/$$set.txt || exit 1; \
 	  echo "$$set: $$(head -n 1 $(MODEL_CHANGES)/$$set.txt)"; \
 	done
-	@$(if $(filter-out $(call release_handoff_sets,$*),$(HANDOFF_SETS)),echo "$(filter-out $(call release_handoff_sets,$*),$(HANDOFF_SETS)): new, release $* has no such view to compare with"
+	@$(if $(filter-out $(call release_handoff_sets,$*),$(HANDOFF_SETS)),echo "$(filter-out $(call release_handoff_sets,$*),$(HANDOFF_SETS)): new$(comma) release $* has no such view to compare with")
 
 # Bad inputs of the model comparison: a move of the first of two timing groups must be reported,
 # and a table outside any pin must stop it
