@@ -2481,3 +2481,52 @@ floorplan and 72.2% at the end, the standard cells took 8,287 um2 (2.1:
 Setup at SS is +191.9 ps and hold at FF +12.3 ps, the workload draws
 34.5 mW at SS and the drop is 1.31% at the header memory. The area by
 class, beside 2.1's, is in the README and the release record.
+
+Release 3.1: walk of dropped lists
+----------------------------------
+
+Release 3.1 changes one unit, the walker. A dropped list is read one
+descriptor a cycle, as a sent list is, and a divider behind the bank read
+counts each descriptor's frames (Special cases, Dropped lists). The other
+units are release 3.0's, and the layout keeps 3.0's floorplan, outline,
+pins and pin order, so a top built for 3.0 takes 3.1 as it is.
+
+Divider
+~~~~~~~
+
+Each dropped descriptor's PRB count and the ``PRB_PER_FRAME`` of its cycle
+are registered as they leave the bank, since the bank data arrive late in
+the cycle. Two more stages of registers follow, and each of the three
+stages takes three quotient bits of the 9-bit count by restoring division.
+The last stage's quotient, plus one for a remainder, is added to the
+list's total in the same cycle. ``PRB_PER_FRAME`` at 0 gives 1, as before,
+and a PRB count of 0 never reaches the walker, since intake drops it. The
+registers take new values only behind a dropped descriptor. A sent list's
+walk is unchanged, and the report of a list of n descriptors follows its
+pop by n + 5 cycles.
+
+The path from the last stage through the addition into ``frames`` was the
+worst of layout run 46b at SS (+165.7 ps in the flow's timing). In run 46
+the worst path at SS ends in the window's ``credit`` (+177.3 ps), and
+sign-off's setup slack at SS is +196.0 ps (run 47).
+
+Load on the banks and queues
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A dropped list now reads the banks as a sent list does, each bank every
+fourth cycle, which the write queue's budget already takes (Store budgets).
+Short dropped lists end at most one every eight cycles, where release 3.0
+ended one-descriptor lists every five or six, and an update takes four memory
+cycles, so the counter update queue fills no faster than before. The
+release 3.1 testbench checks both cases.
+
+Comparison with earlier releases
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Every walk after the first dropped list of a run moves, so the outputs of
+3.1 and of earlier releases part there. ``make lockstep`` builds release
+2.0's RTL with this checkout's walker and compares every output at every
+edge in the twelve runs of 2.0's ``design.json``, which holds every other
+unit to 2.0's behaviour. ``make lockstep-walker`` builds it with its own
+walker and compares the four runs that start from reset and drop no list,
+where only sent lists are walked.
