@@ -8,29 +8,72 @@ west edge. Its ports, registers and their behaviour are specified in Schio-FHS
 interface. These notes give what the NIC's top level must provide and what it
 receives.
 
-This is release 3.0 of the block: release 2.1's function and netlist, cycle
-for cycle, in a new layout on a die 15% smaller (Schio-FHS plan, Release 3.0:
-area). The die is 210.6 x 105.3 um (22,176 um2), where 2.1 took 228.96 x
-114.48 um (26,211 um2). The ports stand on the same edges in the same order,
-which sign-off's frozen check compares with 2.1's final DEF, but every pin,
-the macros, the supply straps and the clock tree have moved. A top built for
-2.1 therefore needs a new floorplan around the block, new routes to its pins
-and supplies, and the 3.0 timing models. Release 2.1 was release 2.0 with one
-functional fix, made as a metal-only ECO: a list popped at a cfg reset keeps
-the frame size in force at its pop (Schio-FHS interface, Frame size changes).
-Release 2.0 gated each memory's clock by its enable, which cut the workload
-power from 51.5 to 34.5 mW at SS.
+This is release 3.1 of the block: release 3.0's floorplan, outline, pins
+and pin order with a new walker, which reads a dropped list one descriptor
+a cycle (Schio-FHS interface, Release). Release 3.0 walked a dropped list
+one frame a cycle, so a long dropped list could hold the lists behind it
+until they were dropped as late. The die is 210.6 x 105.3 um (22,176 um2).
+Sign-off's frozen check compares the ports, pin shapes, pin order and
+outline with 3.0's final DEF, so a top built for 3.0 takes 3.1 in the same
+place with the same routes to its pins. The cells, the clock tree and the
+wires are new, and the timing models with them. Release 3.0 was release
+2.1's function and netlist on a die 15% smaller than 2.1's (Schio-FHS
+plan, Release 3.0: area). Release 2.1 kept the frame size in force for a
+list popped at a cfg reset, and release 2.0 gated each memory's clock by
+its enable, which cut the workload power from 51.5 to 34.5 mW at SS.
 
-Figures of release 3.0 below are from sign-off's record run of layout run 43
-and the own checks on that layout, and those of its hand-off views from its
-release run 44 (``make release`` of commit 5bfdbba). The release run laid
-the block out again to a final DEF identical to that of run 43, and its
-sign-off passed with the release bars, so the figures of run 43 hold for
-the release. Figures of release 2.1 are from its release run 39 and its
-bump runs (run 40), those of release 2.0 from sign-off's record run of
-layout run 33 and from the release runs 34 and 35, and those of release 1.1
-from its release run 29. Figures that rest on the memories' typical-only
-views are estimates.
+Figures of release 3.1 below are from its release run 49 (``make release``
+of commit b7c272a), which laid out the block to the final DEF of layout
+run 46 (MD5 488e8909) and signed it off with the release bars, from
+sign-off's record run 47 of that layout and from the own checks and
+bump-feed runs named with them. Figures of release 3.0 are from its
+release run 44 and layout run 43, those of release 2.1 from its release
+run 39 and its bump runs (run 40), those of release 2.0 from sign-off's
+record run of layout run 33 and from the release runs 34 and 35, and those
+of release 1.1 from its release run 29. Figures that rest on the memories'
+typical-only views are estimates.
+
+Changes in release 3.1
+----------------------
+
+=========================  ===================================================
+Item                       Release 3.1 against 3.0
+=========================  ===================================================
+Function                   A dropped list is walked one descriptor a cycle
+                           and reported to the counters n + 5 cycles after
+                           its pop (3.0: one cycle a frame), so the lists
+                           behind it are popped on time. Drop counts are
+                           unchanged. Every other unit is 3.0's: the ports
+                           of release 2.0's RTL with the 3.1 walker equal
+                           the block's at every edge in the twelve bench
+                           runs of 2.0 (``make lockstep``)
+Outline, pins, LEF         The same die, ports, pin shapes and pin order
+                           (sign-off frozen against 3.0's final DEF, 0
+                           changes of each). The LEF abstract and the pin
+                           table are byte for byte 3.0's
+Cells and clock tree       New placement and tree from a netlist of 49,012
+                           cells (3.0: 47,984). ``core_clk`` insertion
+                           285.2 / 160.9 ps (SS / FF, 3.0: 307.6 / 180.0
+                           ps). The skew plan is 3.0's, and every offset
+                           ends within 12.9 ps of it
+Clock pin skew limits      ``cfg_clk`` may reach its pin at most 57.5 ps
+                           later or 58.6 ps earlier than ``core_clk`` (FF;
+                           3.0: 55.1 and 58.3 ps), so a top built for 3.0
+                           meets them. Table under Clocks
+Power                      34.4 mW on the workload at SS (3.0: 34.5).
+                           Static drop 1.31% on VDD, fed along every strap
+Scan                       The same eight chains, ports and polarity. The
+                           chains were stitched again from the new
+                           placement, six of 1,821 flops (3.0: 1,809), one
+                           of 535 and one of 78, so patterns made for 3.0
+                           must be generated again
+Timing models              The same 540 pins and 3,047 tables in each model,
+                           with new figures. Against 3.0's, 2,806 (SS),
+                           2,781 (TT) and 2,761 (FF) tables moved by 1 ps
+                           or more, 406, 214 and 107 by 50 ps or more
+                           (``make model-changes``, run 49). The top level
+                           must time with the 3.1 models
+=========================  ===================================================
 
 Changes in release 3.0
 ----------------------
@@ -242,8 +285,9 @@ paths, so the divider and its routing must keep the rising edges aligned at
 the pins, within the limits below. A ``cfg_clk`` edge that comes late takes
 its skew from the hold slack of the paths from ``core_clk`` to ``cfg_clk``
 and from the setup slack of the paths back. An early one takes it from the
-other two. These are the worst slacks of release 3.0 (layout run 43) in the
-``func`` mode, timed with the parasitics that sign-off extracted from it:
+other two. These are the worst slacks of release 3.1 (layout run 46, own
+checks of release run 49) in the ``func`` mode, timed with the parasitics
+that sign-off extracted from it:
 
 .. list-table::
    :header-rows: 1
@@ -256,84 +300,83 @@ other two. These are the worst slacks of release 3.0 (layout run 43) in the
      - Worst endpoint at SS, at FF
    * - ``core_clk`` to ``cfg_clk``, 135 endpoints
      - setup
-     - 320.6
-     - 715.4
-     - ``u_regs.frame_size_pending$_DFFE_PP_/D``,
-       ``u_regs.g_config_gate[5].u_gate.u_cell/ENA``
+     - 216.6
+     - 716.1
+     - ``u_regs.cfg_prb_per_frame[0]$_DFFE_PP_/D``,
+       ``u_regs.g_config_gate[6].u_gate.u_cell/ENA``
    * - ``core_clk`` to ``cfg_clk``
      - hold
-     - 144.6
-     - 56.7
-     - ``u_regs.axil_rdata[2]$_SDFFE_PP0P_/D``,
-       ``u_regs.latch_high[25]$_DFFE_PP_/D``
-   * - ``cfg_clk`` to ``core_clk``, 1386 endpoints
+     - 180.3
+     - 64.5
+     - ``u_regs.read_error$_SDFFE_PP0P_/D``,
+       ``u_regs.axil_rdata[14]$_SDFFE_PP0P_/D``
+   * - ``cfg_clk`` to ``core_clk``, 1211 endpoints
      - setup
-     - 191.9
-     - 633.6
-     - ``u_window.clamped[19]$_SDFF_PP0_/D``,
-       ``u_desc_store.u_desc_bank0.g_256x128.u_macro/addr_in[4]``
+     - 217.7
+     - 685.7
+     - ``u_window.clamped[18]$_SDFF_PP0_/D``,
+       ``u_window.clamped[18]$_SDFF_PP0_/D``
    * - ``cfg_clk`` to ``core_clk``
      - hold
-     - 103.3
-     - 55.2
-     - ``u_builder.u_frames.g_frame[0].entry[16]$_DFF_P_/D``,
-       ``u_builder.u_header_mem.g_64x28.u_macro/we_in``
+     - 104.9
+     - 49.6
+     - ``u_builder.u_frames.g_frame[3].entry[18]$_DFF_P_/D``,
+       ``u_window.headroom[31]$_SDFF_PP0_/D``
 
-Release 2.1 (run 39) had 38.7 / 636.4 ps of setup from ``core_clk`` to
-``cfg_clk``, 107.7 / 32.6 ps of hold, 277.2 / 662.5 ps of setup back and
-59.2 / 27.9 ps of hold back (SS / FF). Its fix's path, from the window's pop
-decision to ``u_regs.cfg_prb_per_frame[3]``, ran through two spare cells and
-a long branch. In 3.0 that logic is part of the synthesized netlist and is
-placed with the registers, and the path has +445.4 ps at SS (``make
-thin-path``). Both hold figures at FF grew, by 24 and 27 ps, because the ECO
-now repairs hold between the two clocks with ``cfg_clk``'s source 30 ps
-early and then 30 ps late. The first 3.0 layout, repaired without that
-margin, allowed ``cfg_clk`` only 30.4 ps early at FF (Schio-FHS design
-review, Release 3.0, row A1).
+Release 3.0 (run 43) had 320.6 / 715.4 ps of setup from ``core_clk`` to
+``cfg_clk``, 144.6 / 56.7 ps of hold, 191.9 / 633.6 ps of setup back and
+103.3 / 55.2 ps of hold back (SS / FF), and release 2.1 (run 39) 38.7 /
+636.4, 107.7 / 32.6, 277.2 / 662.5 and 59.2 / 27.9 ps. The path of 2.1's
+fix, from the window's pop decision to ``u_regs.cfg_prb_per_frame[3]``,
+has +270.9 ps at SS in 3.1 (3.0: +445.4 ps, 2.1: +38.7 ps, ``make
+thin-path``). The ECO stage repairs hold between the two clocks with
+``cfg_clk``'s source 30 ps early and then 30 ps late, which keeps both hold
+figures at FF above 45 ps. A layout repaired without that margin allowed
+``cfg_clk`` only 30.4 ps early at FF (Schio-FHS design review, Release 3.0,
+row A1).
 
 The skew that the top level may allow between the pins follows from these
 slacks. Each limit counts the late edge at one pin against the early edge at
 the other, as the top level's own timing gives them:
 
 =====================================  ==================  ==================
-``cfg_clk`` at its pin, at most        SS, 3.0 (2.1)       FF, 3.0 (2.1)
+``cfg_clk`` at its pin, at most        SS, 3.1 (3.0)       FF, 3.1 (3.0)
 =====================================  ==================  ==================
-later than ``core_clk``                141.9 ps (89.8)     55.1 ps (25.1)
-earlier than ``core_clk``              109.3 ps (61.2)     58.3 ps (37.4)
+later than ``core_clk``                164.2 ps (141.9)    57.5 ps (55.1)
+earlier than ``core_clk``              125.5 ps (109.3)    58.6 ps (58.3)
 =====================================  ==================  ==================
 
-So ``cfg_clk`` must reach its pin no more than 55.1 ps after ``core_clk`` and
-no more than 58.3 ps before it. FF sets both limits, as in 2.1. Both are
-wider than those of 2.1 and 2.0 (25.1 and 37.4 ps) and of 1.1 (19.2 and
-28.0 ps), so a top built for any earlier release meets them.
+So ``cfg_clk`` must reach its pin no more than 57.5 ps after ``core_clk`` and
+no more than 58.6 ps before it. FF sets both limits, as in 3.0. Both are
+wider than those of 3.0 (55.1 and 58.3 ps), of 2.1 and 2.0 (25.1 and
+37.4 ps) and of 1.1 (19.2 and 28.0 ps), so a top built for any earlier
+release meets them.
 
 The limits at the pins differ from the slacks because of the way the two
 trees were matched. The block's constraints drive every input with
 ``BUFx4_ASAP7_75t_R``, and the ``core_clk`` pin carries more wire than the
 ``cfg_clk`` pin, so in the block's own timing the ``core_clk`` edge reaches
-its pin 1.6 to 3.2 ps (FF) and 2.6 to 6.2 ps (SS) after the ``cfg_clk``
-edge (run 43: ``core_clk`` 3.4 to 4.6 ps and ``cfg_clk`` 1.4 to 1.8 ps
-after the edge at FF, 6.0 to 8.6 ps and 2.4 to 3.4 ps at SS). In 2.1 the
-gap was 8 to 9 ps at FF and 19 to 22 ps at SS. The ``cfg_clk`` tree was
-matched to the ``core_clk`` tree with these drivers in place. With the
-edges aligned at the pins, the ``cfg_clk`` flops therefore get theirs later
-than in the block's own timing. The limits above take that offset out, and
-they hold for pin slews near those of that driver.
+its pin 7.0 to 9.1 ps (FF) and 16.0 to 20.7 ps (SS) after the ``cfg_clk``
+edge (run 49: ``core_clk`` 8.9 to 10.5 ps and ``cfg_clk`` 1.4 to 1.9 ps
+after the edge at FF, 19.5 to 23.3 ps and 2.6 to 3.5 ps at SS; 3.0: 1.6 to
+3.2 ps at FF and 2.6 to 6.2 ps at SS). The ``cfg_clk`` tree was matched to
+the ``core_clk`` tree with these drivers in place. With the edges aligned
+at the pins, the ``cfg_clk`` flops therefore get theirs later than in the
+block's own timing. The limits above take that offset out, and they hold
+for pin slews near those of that driver.
 
 Counted as source latency on ``cfg_clk`` in the SDC instead, from the clock
-edges before the drivers, the same limits are +144.6 and +56.7 ps late (SS,
-FF) and -103.2 and -55.1 ps early (run 43; 2.1: +107.7 and +32.6, -38.6 and
--27.9 ps). Timed again with each of these latencies, the slack that it eats
-comes out between 0.0 and 0.1 ps.
+edges before the drivers, the same limits are +180.3 and +64.5 ps late (SS,
+FF) and -104.8 and -49.6 ps early (run 49; 3.0: +144.6 and +56.7, -103.2
+and -55.1 ps). Timed again with each of these latencies, the slack that it
+eats comes out between 0.0 and 0.1 ps.
 
 ``make pin-skew`` gives these figures from the final DEF and a SPEF of the
 layout in ``CHECKS_RESULTS``, each corner in an OpenROAD session of its own
 with the corner's Liberty, the memories' views and the derates of the SDC.
 It is one of the own checks, and ``make signoff`` runs it with sign-off's
-extraction (``PIN_SKEW_SPEF_SS`` and ``PIN_SKEW_SPEF_FF``). The layout's
-own SPEF gives 2.5 ps more on the late side and 1.1 ps more on the early
-side at FF (run 43). The figures must be taken again whenever the layout
-changes.
+extraction (``PIN_SKEW_SPEF_SS`` and ``PIN_SKEW_SPEF_FF``). The figures
+must be taken again whenever the layout changes.
 
 ``air_frame_start`` is a one-cycle pulse timed on ``air_clk``, with a budget
 of 900 ps.
@@ -399,9 +442,10 @@ The stream ports sit on the south edge, from west to east ``desc``,
 block it faces, ``desc`` and ``plreq`` ascending from west to east, ``pldat``
 and ``mac`` descending. The AXI4-Lite port, the clocks, resets, frame start and
 scan are on the west edge. South pins are on M5 at a pitch of 0.48 um, west
-pins on M4 at 0.576 um. In release 3.0 the south row runs from x 5.004 to
-205.644 um, with 1.92 um from the last pin of one group to the first of the
-next (2.1: 2.88 um), and the west row from y 12.060 to 93.276 um. The pin table gives the position of each pin.
+pins on M4 at 0.576 um. In releases 3.0 and 3.1 the south row runs from x
+5.004 to 205.644 um, with 1.92 um from the last pin of one group to the
+first of the next (2.1: 2.88 um), and the west row from y 12.060 to
+93.276 um. The pin table gives the position of each pin.
 
 Signals inside the block use M1 to M7, and its supply mesh uses M8 and M9, so
 the top routes no signal across the block.
@@ -412,9 +456,9 @@ The four stream handshakes (``desc_tready``, ``plreq_valid``,
 while the core reset synchronizer's output is asserted, and the five
 AXI4-Lite handshakes (``axil_awready``, ``axil_wready``, ``axil_bvalid``,
 ``axil_arready`` and ``axil_rvalid``) one that does so with the cfg reset.
-They fall as soon as ``core_rst_n`` or ``cfg_rst_n`` does. The port budgets in Schio-FHS plan, section Ports
-and budgets, assume an input driven by ``BUFx4_ASAP7_75t_R`` and an output
-load of 5 fF.
+They fall as soon as ``core_rst_n`` or ``cfg_rst_n`` does. The port
+budgets in Schio-FHS plan, section Ports and budgets, assume an input driven
+by ``BUFx4_ASAP7_75t_R`` and an output load of 5 fF.
 
 Power
 -----
@@ -430,8 +474,8 @@ VDD    18 (20)        12.42 + 10.8k, from 12.42 to 196.02
 VSS    19 (21)        7.02 + 10.8k, from 7.02 to 201.42
 =====  =============  ====================================
 
-Each strap is 1.6 um wide and runs from y 2.151 to 103.149 um (final DEF of
-layout run 43). The offsets and the 10.8 um pitch are 2.1's, since the grid
+Each strap is 1.6 um wide and runs from y 2.151 to 103.149 um (final DEFs
+of layout runs 43 and 46). The offsets and the 10.8 um pitch are 2.1's, since the grid
 is counted from the core's corner and the margins are the same, but the die
 is now 19.5 pitches wide (2.1: 21.2). Two instances abutted east to west
 would therefore have the second's VSS straps where the first's pattern puts
@@ -444,25 +488,26 @@ bumps (Schio-FHS design review, Release 3.0, row A5).
 The static IR drop limit of 3% per rail (18.9 mV at 0.63 V, SS) holds for this
 level on its own. In a hierarchy the drops of the levels add, so the chip's
 limit must be divided between the block and the levels above it. In the
-block's own analysis (sign-off's power and drop checks of release 3.0, layout
-run 43) the block draws 34.5 mW on the workload at SS, 27.2 mW of it in the
-memories, and drops 1.31% (8.25 mV) on VDD and 1.27% (8.02 mV) on VSS, both
-at the header memory. Release 2.1 drew 34.5 mW and dropped 1.24% and 1.26%,
-and release 1.1 drew 51.5 mW and dropped 2.5%. These are estimates, since the
+block's own analysis (sign-off's power and drop checks of release 3.1, record
+run 47 of layout run 46) the block draws 34.4 mW on the workload at SS,
+27.2 mW of it in the memories, and drops 1.31% (8.25 mV) on VDD and 1.27%
+(8.03 mV) on VSS, both at the header memory. Release 3.0 drew 34.5 mW and
+dropped 1.31% and 1.27%, release 2.1 34.5 mW with 1.24% and 1.26%, and
+release 1.1 51.5 mW with 2.5%. These are estimates, since the
 memories' power is only what their views and the specification's fixed
 figures state.
 
-=================================  ===========  ===========  ===========
-Power at SS, workload (mW)         1.1          2.0, 2.1     3.0
-=================================  ===========  ===========  ===========
-Memories, fixed figures            26.000       26.000       26.000
-Memory clock pins                  17.327       0.271        0.271
-Memory views, other pins, leakage  0.905        0.906        0.905
-Flops                              4.193        4.201        4.189
-Clock tree and gates               2.410        2.441        2.452
-Other cells                        0.710        0.682        0.717
-Block                              51.547       34.501       34.533
-=================================  ===========  ===========  ===========
+=================================  ===========  ===========  ===========  ===========
+Power at SS, workload (mW)         1.1          2.0, 2.1     3.0          3.1
+=================================  ===========  ===========  ===========  ===========
+Memories, fixed figures            26.000       26.000       26.000       26.000
+Memory clock pins                  17.327       0.271        0.271        0.271
+Memory views, other pins, leakage  0.905        0.906        0.905        0.905
+Flops                              4.193        4.201        4.189        4.229
+Clock tree and gates               2.410        2.441        2.452        2.329
+Other cells                        0.710        0.682        0.717        0.703
+Block                              51.547       34.501       34.533       34.437
+=================================  ===========  ===========  ===========  ===========
 
 The memory clock pins are what release 2.0 saves: the views charge
 1.345 pJ for every edge at a clock pin, and each pin now sees an edge only
@@ -473,9 +518,11 @@ figure (Schio-FHS plan, Release 2.0: power). The figure also holds for this
 workload only: a traffic mix that accesses the memories more often draws
 more, up to release 1.1's figure with every memory accessed in every cycle.
 Release 2.1 draws what 2.0 draws to within 1 uW (release run 39). In 3.0 the
-clock tree and gates draw 11 uW more, the other cells 35 uW more and the
+clock tree and gates drew 11 uW more, the other cells 35 uW more and the
 flops 12 uW less (``flow/power_breakdown.py`` on sign-off's run of layout
-run 43).
+run 43). In 3.1 the flops draw 40 uW more, 64 uW of it in the walker's
+divider stages, and the clock tree and gates 123 uW less, with a tree of
+285 ps against 308 ps at SS (``make power-breakdown`` on record run 47).
 
 Feeding the straps
 ~~~~~~~~~~~~~~~~~~
@@ -490,18 +537,22 @@ square grid, centred on the die, with the VSS grid offset by half a pitch
 in both directions. A 16 um pad feeds every strap of its rail that it
 covers (none, one or two, since a rail's straps are 10.8 um apart) at its
 centre line and at its two edges, and a point feed joins only the nearest
-strap of its rail at the bump's centre. These are the drops of the 3.0
-layout (``make ir-feed`` on layout run 43), with those of 2.1 (run 40) in
-parentheses:
+strap of its rail at the bump's centre. These are the drops of the 3.1
+layout (``make ir-feed`` on layout run 46, run 50), with those of 3.0 (run
+45) in parentheses:
 
 ==========================  ==============  ===============  ===============
 Feed, each rail             Bumps VDD/VSS   Drop VDD         Drop VSS
 ==========================  ==============  ===============  ===============
-Along every strap           (sign-off)      1.31% (1.24%)    1.27% (1.26%)
-50 um pitch, 16 um pads     15 / 8          1.76% (1.70%)    1.79% (1.81%)
-50 um pitch, point feeds    15 / 8          2.47% (2.14%)    2.54% (3.76%)
-100 um pitch, 16 um pads    6 / 2           5.59% (3.11%)    3.19% (2.86%)
+Along every strap           (sign-off)      1.31% (1.31%)    1.27% (1.27%)
+50 um pitch, 16 um pads     15 / 8          1.76% (1.76%)    1.79% (1.79%)
+50 um pitch, point feeds    15 / 8          2.47% (2.47%)    2.54% (2.54%)
+100 um pitch, 16 um pads    6 / 2           5.57% (5.59%)    3.18% (3.19%)
 ==========================  ==============  ===============  ===============
+
+Release 2.1's die (run 40) dropped 1.24% / 1.26% along the straps, 1.70% /
+1.81% at 50 um with pads, 2.14% / 3.76% with point feeds and 3.11% / 2.86%
+at 100 um.
 
 The worst point is the header memory (156.3, 77.5 um; 2.1: 161.6, 86.7 um)
 in every case, since its 2 mW leave through the straps above it. On the
@@ -545,10 +596,11 @@ There are eight chains. Chains 0 to 5 hold ``core_clk`` flops, chain 6
 ``scan_en`` at 1, drive the 100 MHz shift clock on all three clock pins, and
 shift each chain from ``scan_in[i]`` to ``scan_out[i]``. The scan flops have
 an inverted output only, so a chain's output is its input inverted once per
-flop. The table gives each chain's length and polarity in release 3.0, read
-from the final netlist of layout run 43 (own scan check), and they are those
-of 2.0 and 2.1. The flow stitches the chains from the placement, so the
-order of the flops along them is new in 3.0. The own reset check finds
+flop. The table gives each chain's length and polarity in release 3.1, read
+from the final netlist of layout run 46 (own scan check of release run 49).
+The walker's divider added 72 flops to the ``core_clk`` chains, which held
+1,809 flops each in 3.0. The flow stitches the chains from the placement, so
+the order of the flops along them is new in 3.1. The own reset check finds
 every ``scan_out`` known once the resets have been released in functional
 use, on the RTL and on the final netlist. Synchronizer flops and the 138 spare flops
 are not scanned. ``scan_en`` must be 0 in functional use. In shift the
@@ -559,17 +611,17 @@ contents are lost.
 =====  ============  =====  =======================================
 Chain  Clock         Flops  scan_out
 =====  ============  =====  =======================================
-0      ``core_clk``  1809   inverted
-1      ``core_clk``  1809   inverted
-2      ``core_clk``  1809   inverted
-3      ``core_clk``  1809   inverted
-4      ``core_clk``  1809   inverted
-5      ``core_clk``  1809   inverted
+0      ``core_clk``  1821   inverted
+1      ``core_clk``  1821   inverted
+2      ``core_clk``  1821   inverted
+3      ``core_clk``  1821   inverted
+4      ``core_clk``  1821   inverted
+5      ``core_clk``  1821   inverted
 6      ``cfg_clk``   535    inverted
 7      ``air_clk``   78     equal to scan_in
 =====  ============  =====  =======================================
 
-A full load takes 1809 shift cycles, or 18.1 us at 100 MHz.
+A full load takes 1821 shift cycles, or 18.2 us at 100 MHz.
 
 Hand-off views
 --------------
@@ -581,13 +633,13 @@ layout itself, so ``make signoff`` must have finished first.
 ``HANDOFF_LAYOUT`` and ``HANDOFF_SIGNOFF`` can name saved copies of the
 layout's results and of the sign-off run instead of
 ``build/pnr/results/asap7/schio_fhs/base`` and
-``build/signoff/schio_fhs-3.0``. The constraint files and the check stop
+``build/signoff/schio_fhs-3.1``. The constraint files and the check stop
 unless that sign-off run judged exactly the DEF of that layout. ``make
 release`` writes the views of the checkout's layout into
-``build/handoff``, and those of release 2.1, whose models it compares them
-with, in the rebuilt 2.1 tree (``build/releases/2.1/tree/build/handoff_2_1``).
-``make handoff-2.0`` and ``make handoff-1.1`` write those of the earlier
-releases in their own rebuilt trees in the same way.
+``build/handoff``, and those of release 3.0, whose models it compares them
+with, in the rebuilt 3.0 tree (``build/releases/3.0/tree/build/handoff_3_0``).
+``make handoff-2.1``, ``make handoff-2.0`` and ``make handoff-1.1`` write
+those of the earlier releases in their own rebuilt trees in the same way.
 
 =========  =====================================================  ============================
 View       Contents                                               Path in ``build/handoff``
@@ -604,9 +656,9 @@ Pin table  Port, edge, layer and position of each pin             ``schio_fhs_pi
 
 The modes are ``func`` and ``shift``, the corners ``ss`` (0.63 V, 100 C),
 ``tt`` (0.70 V, 25 C) and ``ff`` (0.77 V, 0 C), so there are six models and
-six constraint files. The TT views came with release run 41 of the 2.1
-layout, but the rebuilt release trees write the SS and FF views only, so
-the TT models of 3.0 have none of an earlier release to be compared with.
+six constraint files. Release 3.0's rebuilt tree writes its six models, so
+the TT models of 3.1 are compared with 3.0's. The trees of 2.1 and earlier
+write the SS and FF views only.
 The GDS, DEF, netlist and SPEF are copies of the layout's final results.
 The netlist holds every logic cell and scan flop but none of the taps,
 filler and decap cells, which stand in the DEF and GDS only, so it can be
@@ -639,9 +691,10 @@ for the mode and corner. Its exceptions and case analysis then apply with
 the block instance's path put in front of each name, and its port budgets
 show what each port of the top must meet.
 
-Every view of release 3.0 belongs to its own layout. The LEF, pin table,
-models and constraint files of 2.1 or an earlier release must not be mixed
-with those of 3.0, since the pins, the clock trees and every arc moved.
+Every view of release 3.1 belongs to its own layout. Its LEF and pin table
+are byte for byte those of 3.0, but its models and constraint files must
+not be mixed with those of 3.0 or an earlier release, since the clock trees
+and nearly every arc moved.
 
 Constraints
 ~~~~~~~~~~~
@@ -662,58 +715,59 @@ and writes that register's arrival into the delay. A maximum input delay is
 the budget plus the late arrival, a maximum output delay the budget less
 it, and the minimum delays take the early arrival in the same way. The
 ``desc`` inputs at SS, with their 560 ps budget and a late arrival of
-289.147 ps, get ``set_input_delay -clock core_clk -max 849.147`` in release
-3.0 (run 44; 2.0: 832.601, run 34). Each file also propagates every clock,
+269.143 ps, get ``set_input_delay -clock core_clk -max 829.143`` in release
+3.1 (run 49; 3.0: 849.147, run 44). Each file also propagates every clock,
 since the trees are built.
 
-The arrivals below were measured by ``make release`` (run 44) on the layout
-of release 3.0 with the parasitics of its sign-off run, and written into
-``build/handoff``. The means equal those of sign-off's run of layout run 43.
+The arrivals below were measured by ``make release`` (run 49) on the layout
+of release 3.1 with the parasitics of its sign-off run, and written into
+``build/handoff``. Release 3.0's are in parentheses (run 44).
 
-===========  ==============  ===================  ==============  ===================
-Clock        Mean, SS (ps)   Early / late, SS     Mean, FF (ps)   Early / late, FF
-===========  ==============  ===================  ==============  ===================
-core_clk     266.423         243.698 / 289.147    156.720         144.323 / 169.117
-cfg_clk      256.469         238.469 / 274.379    156.463         146.505 / 166.419
-air_clk      125.827         117.005 / 134.643    77.142          71.791 / 82.481
-scan_clk     264.980         242.505 / 287.450    156.156         144.148 / 168.163
-===========  ==============  ===================  ==============  ===================
+===========  ==============================  ==============================
+Clock        Mean, early / late, SS (ps)     Mean, early / late, FF (ps)
+===========  ==============================  ==============================
+core_clk     249.309, 229.477 / 269.143      143.211, 133.218 / 153.209
+             (266.423)                       (156.720)
+cfg_clk      256.660, 239.928 / 273.386      157.687, 146.717 / 168.402
+             (256.469)                       (156.463)
+air_clk      115.371, 107.691 / 123.487      65.940, 61.381 / 70.449
+             (125.827)                       (77.142)
+scan_clk     248.728, 229.096 / 268.359      143.353, 132.633 / 154.076
+             (264.980)                       (156.156)
+===========  ==============================  ==============================
 
-In release 2.0 (run 34), whose trees 2.1 kept, the mean arrival of
-``core_clk`` was 252.516 ps at SS and 144.120 ps at FF, and that of
-``cfg_clk`` 261.684 and 161.550 ps. The ``core_clk`` registers are now
-reached 13.9 ps (SS) and 12.6 ps (FF) later, and at SS the mean ``cfg_clk``
-arrival comes 10.0 ps before that of ``core_clk``, where in 2.0 it came
-9.2 ps after it. A new layout needs ``make handoff`` again after its own
-sign-off run.
+The ``core_clk`` registers are now reached 17.1 ps (SS) and 13.5 ps (FF)
+earlier than in 3.0, and at SS the mean ``cfg_clk`` arrival comes 7.4 ps
+after that of ``core_clk``, where in 3.0 it came 10.0 ps before it. A new
+layout needs ``make handoff`` again after its own sign-off run.
 
 ``make handoff-check`` reads each file in its own OpenROAD session, in
 which the helper's folder is covered by an empty file system and any
 ``source`` in the file fails the check. The session times the hand-off DEF
 with sign-off's parasitics of the corner, and every endpoint's worst setup
 and hold slack must lie within 1 ps of that in the sign-off run's timing
-results. In run 44 the largest difference was 0.0016 ps, over 48,085
+results. In run 49 the largest difference was 0.0016 ps, over 48,373
 endpoints in each mode and corner. The worst port slacks of ``func`` from
-that run, equal to sign-off's to 0.001 ps, with release 2.1's (sign-off of
-run 39) in parentheses:
+that run, equal to sign-off's to 0.001 ps, with release 3.0's (run 44) in
+parentheses:
 
 =================  ==================================  ==================================
 Ports              Setup / hold, SS (ps)               Setup / hold, FF (ps)
 =================  ==================================  ==================================
-``desc_``          326.891 / 70.371 (330.6 / 66.2)     458.314 / 23.085 (460.5 / 25.6)
-``plreq_``         224.804 / 79.605 (270.2 / 77.8)     426.071 / 25.326 (447.2 / 28.5)
-``pldat_``         317.612 / 74.613 (308.1 / 67.1)     436.098 / 22.017 (425.3 / 20.9)
-``mac_``           274.343 / 66.017 (309.2 / 88.9)     459.057 / 27.253 (489.9 / 34.2)
-``axil_``          925.088 / 88.047 (908.9 / 96.0)     1095.506 / 37.745 (1139.6 / 48.8)
-air_frame_start    896.860 / 105.618 (895.9 / 116.3)   987.324 / 56.897 (985.0 / 57.7)
-``scan_``          347.244 / 76.423 (407.3 / 69.7)     518.454 / 25.374 (539.8 / 27.4)
-resets (recovery)  657.298 (917.6)                     951.902 (1080.6)
+``desc_``          332.480 / 49.611 (326.9 / 70.4)     463.628 / 18.927 (458.3 / 23.1)
+``plreq_``         285.075 / 72.455 (224.8 / 79.6)     451.712 / 26.298 (426.1 / 25.3)
+``pldat_``         238.296 / 51.643 (317.6 / 74.6)     387.098 / 12.501 (436.1 / 22.0)
+``mac_``           287.265 / 80.982 (274.3 / 66.0)     476.534 / 30.609 (459.1 / 27.3)
+``axil_``          938.393 / 70.472 (925.1 / 88.0)     1114.941 / 27.744 (1095.5 / 37.7)
+air_frame_start    925.616 / 86.871 (896.9 / 105.6)    1005.526 / 42.595 (987.3 / 56.9)
+``scan_``          319.949 / 56.327 (347.2 / 76.4)     500.656 / 22.809 (518.5 / 25.4)
+resets (recovery)  983.268 (657.3)                     1116.109 (951.9)
 =================  ==================================  ==================================
 
-Every port keeps its budget. The setup slack at SS fell most on ``plreq_``,
-``mac_`` and ``scan_`` and on the resets' recovery, and the hold slack on
-``mac_`` at both corners and on ``axil_`` at FF, so a top that used slack
-beyond the budgets on these ports must time them again.
+Every port keeps its budget. The setup slack at SS fell most on ``pldat_``
+and ``scan_``, and the hold slack on ``desc_``, ``pldat_``, ``axil_`` and
+air_frame_start at both corners, so a top that used slack beyond the
+budgets on these ports must time them again.
 
 Timing models
 ~~~~~~~~~~~~~
@@ -730,44 +784,50 @@ shift clock on each pin (``flow/handoff_shift_model.sed``). Their arcs then
 start at the pin that clocks the register, ``cfg_clk`` for chain 6 and
 ``air_clk`` for chain 7. The port registers and their arcs are the same in
 both modes, and the ``func`` and ``shift`` models of layout run 24 differed
-by under 0.001 ps. Some figures read from the models of release 3.0 by
-``make handoff-check`` in run 44, at the fastest slews and the least load,
-with those of release 2.1 (run 39, TT from its TT views of run 41) in
-parentheses:
+by under 0.001 ps. Some figures read from the models of release 3.1 by
+``make handoff-check`` in run 49, at the fastest slews and the least load,
+with those of release 3.0 (run 44) in parentheses:
 
 ==============================================  ===============  ===============  ===============
-Arc (ps)                                        SS, 3.0 (2.1)    TT, 3.0 (2.1)    FF, 3.0 (2.1)
+Arc (ps)                                        SS, 3.1 (3.0)    TT, 3.1 (3.0)    FF, 3.1 (3.0)
 ==============================================  ===============  ===============  ===============
-``core_clk`` to ``mac_tvalid``, faster group    440.7 (408.0)    314.0 (288.6)    241.6 (221.7)
-``desc_tvalid`` setup to ``core_clk``           -48.5 (-21.8)    -51.9 (-29.5)    -49.7 (-32.6)
-``desc_tvalid`` hold to ``core_clk``            126.7 (91.1)     104.4 (77.9)     92.9 (70.2)
+``core_clk`` to ``mac_tvalid``, faster group    410.7 (440.7)    290.9 (314.0)    223.1 (241.6)
+``desc_tvalid`` setup to ``core_clk``           -56.7 (-48.5)    -53.7 (-51.9)    -50.6 (-49.7)
+``desc_tvalid`` hold to ``core_clk``            113.2 (126.7)    94.0 (104.4)     81.4 (92.9)
 ==============================================  ===============  ===============  ===============
 
-The clock-to-output arc grew by 32.6 ps at SS and 20.0 ps at FF, and the
-hold constraint of ``desc_tvalid`` by 35.6 and 22.7 ps, more than the 13.9
-and 12.6 ps by which the trees now reach the registers later. A top that met
-hold at the ``desc`` inputs with less than 23 ps to spare at FF (36 ps at SS)
-with 2.1's models must time them again. Release 1.1 had 463.7, -50.3 and
-122.4 ps at SS and 250.3, -49.4 and 87.7 ps at FF (run 29).
+The clock-to-output arc fell by 30.0 ps at SS and 18.5 ps at FF, and the
+hold constraint of ``desc_tvalid`` by 13.5 and 11.5 ps, with the trees
+reaching the registers 17.1 and 13.5 ps earlier than in 3.0. A top that met
+hold on ``mac_tvalid`` with less than 18.5 ps to spare at FF (30.0 ps at SS)
+with 3.0's models must time it again. Release 2.1 had 408.0, -21.8 and
+91.1 ps at SS and 221.7, -32.6 and 70.2 ps at FF (run 39), and release 1.1
+463.7, -50.3 and 122.4 ps at SS and 250.3, -49.4 and 87.7 ps at FF (run 29).
 
 Each clocked output has two timing groups to its clock pin: the first,
 with ``sdf_cond : "1'b1"``, holds the smaller delays, and a top's timer
 takes the smaller for hold and the larger for setup.
 
 ``make model-changes`` compares each model of the checkout with the model
-of release 2.1 of the same mode and corner, table by table, with the
-release's own views of 2.1 written in its rebuilt tree (``make
-model-changes-2.0`` and ``make model-changes-1.1`` compare them with the
-earlier releases). In release run 44 the 3.0 models held the same 3,047
-tables in each mode as 2.1's, with none gone or added. 2,811 (SS) and 2,789
-(FF) of them moved by 1 ps or more, 745 and 227 by 50 ps or more, the most
-on ``scan_out[7]``'s transition from ``air_clk`` (up to 421 ps at SS and
-494 ps at FF). The TT models are
-new against 2.1, which wrote SS and FF only. The check of run 44 found the same 540 pins in
-every model as in the DEF, setup and hold on all 229 stream inputs and a
-``core_clk`` arc on all 181 stream outputs, with clock-to-output falling
-from SS to TT to FF on all 228 clocked outputs. A new layout moves nearly
-every table. In run
+of release 3.0 of the same mode and corner, table by table, with the
+release's own views of 3.0 written in its rebuilt tree (``make
+model-changes-2.1``, ``make model-changes-2.0`` and ``make
+model-changes-1.1`` compare them with the earlier releases). In release run
+49 the 3.1 models held the same 3,047 tables in each mode as 3.0's, with
+none gone or added. 2,806 (SS), 2,781 (TT) and 2,761 (FF) of them moved by
+1 ps or more, 406, 214 and 107 by 50 ps or more. The ``cfg_clk`` minimum
+period rose from 1,363.4 to 1,687.4 ps at SS (906.6 to 1,116.6 at TT,
+649.8 to 801.5 at FF), still well inside its 2,482.4 ps period, and the
+``core_clk`` one fell from 804.7 to 770.4 ps at TT. The recovery of
+``core_rst_n`` fell by up to 305 ps at SS, and the slowest output
+transitions of ``axil_wready`` fell by up to 261 ps at FF. The check of
+run 49 found the same 540
+pins in every model as in the DEF, setup and hold on all 229 stream inputs
+and a ``core_clk`` arc on all 181 stream outputs, with clock-to-output
+falling from SS to TT to FF on all 228 clocked outputs. A new layout moves
+nearly every table. In run 44 the models of release 3.0 had 2,811 (SS) and
+2,789 (FF) tables moved by 1 ps or more against 2.1's, 745 and 227 by 50 ps
+or more, and in run
 35 the models of release 2.0 held the same 540 pins and the same 3,047
 tables as 1.1's, and 2,756 tables moved by 1 ps or more at SS and 2,742 at
 FF (``func``; ``shift`` alike), 256 and 77 of them by 50 ps or more. The
@@ -788,18 +848,20 @@ parentheses):
 
 The port budgets of the specification hold in every release, so a top that
 kept to the budgets closes with any of them. One that relied on slack
-beyond the budgets must run its timing again with the 3.0 models, and
+beyond the budgets must run its timing again with the 3.1 models, and
 ``build/handoff/model_changes/`` lists every table that moved.
 
 LEF abstract
 ~~~~~~~~~~~~
 
-The LEF and the pin table of release 3.0 are new. The outline is 210.6 x
-105.3 um, and every pin stands where the pin table puts it (see Pins and
-placement). Those of releases 1.1 to 2.1 were byte for byte alike, so the
-top's floorplan and its routes to the block must be made again for 3.0.
-In run 44 the LEF held the DEF's 542 ports and the pin table its 540
-signal ports, in name and direction. The obstruction stood in 132
+The LEF and the pin table of release 3.1 are byte for byte those of 3.0
+(both written from their layouts, 3.0's in its rebuilt tree, and compared
+with ``cmp``), so a top built for 3.0 keeps its floorplan and its routes to
+the block. The outline is 210.6 x 105.3 um, and every pin stands where the
+pin table puts it (see Pins and placement). Those of releases 1.1 to 2.1
+were byte for byte alike, and 3.0's were new. In run 49 the LEF held the
+DEF's 542 ports and the pin table its 540 signal ports, in name and
+direction. The obstruction stood in 132
 rectangles around the 130 pockets on M4 and in 821 around the 410 on M5,
 and every signal pin and its way to the die edge cleared it by 0.072 um.
 
@@ -836,8 +898,8 @@ Limits of the views
   arrival and each minimum delay from its early one, and the files do the
   same. Against a count from the mean itself that is pessimistic for the
   inputs and optimistic for the outputs by half the spread between early
-  and late, 22.7 ps on ``core_clk`` at SS and 12.4 ps at FF in run 44
-  (2.0: 20.1 and 11.8 ps, run 34).
+  and late, 19.8 ps on ``core_clk`` at SS and 10.0 ps at FF in run 49
+  (3.0: 22.7 and 12.4 ps, run 44).
 - ``VDD`` and ``VSS`` stay under the M9 obstruction.
 - The abstract shows the pin alone inside its pocket. The block's own
   wires on the neighbouring tracks there are not in it, which is safe
@@ -855,7 +917,10 @@ Known limits
 - The core sees the air time 4 to 6 ``core_clk`` cycles late. Lateness is
   judged against that time.
 - When the air time has been invalid, after an air reset or a broken crossing,
-  all lists waiting for release are dropped and counted.
+  all lists waiting for release are dropped and counted. Each dropped list
+  of n descriptors holds the next pop for n + 5 ``core_clk`` cycles and
+  until the counters take its report, so a burst of short dropped lists
+  drains at one list every eight cycles at most.
 - While ``PRB_PER_FRAME`` reads 0 a dropped descriptor adds 1 to its
   carrier's drop counter and not its number of frames. In release 1.1 that
   happens only with ``PRB_BYTES`` at 0 or an ``MTU`` shorter than the header,
