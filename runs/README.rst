@@ -72,6 +72,8 @@ Run  Stage reached           Setup SS / FF ps   Hold SS / FF ps    Overflow  DRC
 46b  3.1 GDS                 +165.7 / +424.0    +33.0 / +12.7      1         0    -          1:45     ``r46_release_3_1_layout.rst``
 46   3.1 GDS                 +177.3 / +384.4    +32.3 / +12.8      1         0    8,307      2:08     ``r46_release_3_1_layout.rst``
 47   3.1 record              +196.0 / +387.1    +32.1 / +12.5      -         0    8,307      24:38    ``r46_release_3_1_layout.rst``
+48   3.1 release, hand-off   +196.0 / +387.1    +32.1 / +12.5      1         0    8,307      44:11    ``r48_release_3_1.rst``
+49   3.1 release, clean      +196.0 / +387.1    +32.1 / +12.5      1         0    8,307      50:33    ``r48_release_3_1.rst``
 ===  ======================  =================  =================  ========  ===  =========  =======  ==========================
 
 Runs 1 and 2 list their area from the design area that the flow reports,
@@ -128,7 +130,13 @@ out: it is ``make ir-feed`` on run 43's layout. Runs 46a to 46 lay out
 the 3.1 netlist on release 3.0's floorplan, on 8 threads, from synthesis
 (46b from the clock step): 46a stopped in the ECO stage, 46b routed an
 earlier form of the walker, and 46 is the layout of the release. Run 47
-is sign-off's ``--record`` run of run 46, with sign-off's slacks. The full sign-off of each
+is sign-off's ``--record`` run of run 46, with sign-off's slacks. Runs 48
+and 49 are ``make release`` of commits 48488ab and b7c272a from a clean
+clone, which rebuilt run 46's DEF exactly; run 48 signed it off and
+stopped in the hand-off views, run 49 ran to the end. Their slacks are
+sign-off's, and their times count everything from synthesis to the area
+report. Run 50 lays nothing out: it is ``make ir-feed`` on run 46's
+layout. The full sign-off of each
 release and the commit
 it was run from are given in the README, with the figures in
 ``runs/signoff.csv``.
