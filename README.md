@@ -288,9 +288,10 @@ Nothing is pending. These gaps remain and are written down where they apply:
   allows, and a placement that moves that tree net 2 um further stops the
   clock step with `FLW-0952` (review row A4). The 3.1 layout found a source
   within reach; its distance was not measured.
-- **M6 over banks 1 and 2.** An M6 band there uses up to 94% of its tracks
-  (review row A3), so a later metal-only change whose nets cross it should
-  be routed before it is committed.
+- **M6 over banks 1 and 2.** An M6 band there used up to 94% of its tracks
+  in the 3.0 layout (review row A3), whose floorplan 3.1 keeps, so a later
+  metal-only change whose nets cross it should be routed before it is
+  committed. The band was not measured again on the 3.1 layout.
 - **Drops at a cfg reset's first edge.** `cfg_reset_at_pop` sweeps a cfg
   reset around 16 drops too, but `air_clk` sets when a drop is decided, so
   a drop claimed at the reset's first edge itself is reached at some seeds
@@ -349,7 +350,10 @@ Nothing is pending. These gaps remain and are written down where they apply:
   `make eco-layout-cases`, not run here) and outside CI. Its patch was
   written, not derived, and sign-off's proofs stand behind it.
 - **The east memories' offsets** are kept in two places, the skew plan's
-  pattern and `CLOCK_OFFSET_EAST_GROUPS` of the clock tree settings.
+  pattern and `CLOCK_OFFSET_EAST_GROUPS` of the clock tree settings. In
+  the 3.1 layout one east pin ends 12.9 ps off its plan at SS (62.1 against
+  75 ps), inside the 15 ps that the clock check allows but with little to
+  spare.
 - `MTU` must be at most 16,365 (review row F10), the list tag is
   `deadline[11:0]`, the R8 byte-counter wrap is not reached in a run, the
   bank-sharing tests rely on the design's bank rotation, and the builder
