@@ -379,9 +379,12 @@ macro and on an unconnected supply pin), equivalence of the placed netlist
 with the RTL, sign-off's early check of the placed layout, the floorplan,
 spare cell and scan check with its bad inputs, the area report's bad input,
 and the design and bench checks of releases 1.0 to 3.0 in their rebuilt
-copies. It passed with an empty HOME in a clean clone of commit 48488ab
-(release run 48's commit) in 17 minutes (1,016 s), with release run 48
-running beside it.
+copies. It passed with an empty HOME in a clean clone of commit 2d34f10
+in 16 minutes (955 s), and in a clean clone of 48488ab (release run 48's
+commit) in 17 minutes (1,016 s), with release run 48 running beside it.
+Since the release commit b7c272a, commits have changed only documents,
+records, the pictures and the release patches that `write_patches.sh`
+writes from them.
 
 `make signoff` synthesizes the RTL, lays out release 3.1 to GDS (`make
 gds`), rebuilds release 3.0 to its released DEF in its copy (`make
